@@ -1,0 +1,167 @@
+Region snoop filter: design review
+==================================
+
+The plan was reviewed before any design work by working concrete cases through
+it. Findings R1 to R12 come from the review of the first architecture, and S1
+to S4 from a second review of the plan. Each row gives the failing case, its
+severity, the fix now in Region snoop filter: specification, and the run that
+covers it. Every run is planned, and its result is entered here once it has
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - R1
+     - Core 0 holds an entry for region R. A snoop from another core crosses
+       in cycle *s* and removes the entry only at the end of *s* + 3, so a
+       miss of core 0 searched in *s* + 1 to *s* + 3 still hits and leaves
+       direct after the snoop. Misses in the channel or one stage from the
+       port pass uncompared too.
+     - serious
+     - Ordering is by the west edge, with a request first when both cross in
+       one cycle. Every qualifying snoop is compared with every direct miss
+       from its search to the port, through a four-cycle history and a
+       compare of the raw west input with every held miss.
+     - ``test=ordering`` with the snoop from three cycles before to six after
+       the miss, and the pipeline model (planned)
+   * - R2
+     - Core 1 broadcasts to R. Core 0 holds R and its miss one cycle later
+       leaves direct, long before the echo of core 1's broadcast returns, so
+       memory answers core 0 while core 1 owns the line.
+     - serious
+     - A local broadcast acts from its grant on the other three cores. It
+       invalidates their entries on the invalidation lane, marks their
+       broadcasts and demotes their direct misses.
+     - ``test=ordering`` with two local cores on adjacent cycles, with and
+       without an entry, and the message model with two cores in one cluster
+       (planned)
+   * - R3
+     - A mesh reset comes while entry 0 is in flight with transaction ID 0.
+       The first broadcast after the sweep gets entry 0 and ID 0 again, and
+       the old hint allocates the new region as not shared.
+     - serious
+     - A reset epoch in the request, echoed by the hint. A hint of the old
+       epoch is dropped and counted. S2 closes the case of two resets.
+     - ``test=mesh_reset`` with broadcasts in flight across the reset
+       (planned)
+   * - R4
+     - Two neighbours leave reset one cycle apart. The receiver's first
+       credit reaches a sender still in reset and is lost, and a one-entry
+       link is dead.
+     - serious
+     - Every receiver starts its credits 16 of its own cycles after its reset
+       and initialization end, longer than any release skew.
+     - ``test=mesh_reset`` and ``test=ring_reset`` with the far end released
+       late by every skew up to the bound (planned)
+   * - R5
+     - Snoops accepted in the six cycles before a mesh reset reach their
+       response slot after the pipeline is cleared, and the home never gets
+       their responses.
+     - serious
+     - The response slot tracker keeps shifting through the reset, and owed
+       slots answer with the region present.
+     - ``test=mesh_reset`` with the reset in every cycle of a snoop's pipeline
+       (planned)
+   * - R6
+     - The east column of partitions leaves a 12 um channel mouth of 437 M4
+       and M6 tracks for 824 east ports, and the central channel would carry
+       412 L2 wires on 328 tracks.
+     - serious
+     - A 10 um east port strip over the whole height, and a 30 um M6 corridor
+       in every partition for the L2 buses of cores 2 and 3 and the hub buses
+       of cores 0 and 1.
+     - Track budget in the specification, and the top's first global route
+       with no overflow (planned)
+   * - R7
+     - The macros' Liberty charges about 4.3 mW each at 800 MHz, and the locked
+       macro power is added on top of it, so drop would be judged at four to
+       five times the stated power.
+     - serious
+     - Power and drop runs use a Liberty view written at run time without the
+       macros' internal energy.
+     - Partition power report with each bank at 1.2 mW, top report with each
+       payload macro at 0.6 mW (planned)
+   * - R8
+     - The cluster number was a register cleared by a mesh reset, and credits
+       return before a ring write restores it, so another cluster's core 1 is
+       taken as the local core 1 and its snoop withheld.
+     - minor
+     - Static strap pins ``cluster_number[4:0]``.
+     - ``test=cluster +cluster=7`` against the default run (planned)
+   * - R9
+     - The ring node's view of the mesh reset is a second crossing. If the
+       mesh reset ends first, a request can be both performed and answered
+       with an error.
+     - minor
+     - The reset state is a listed crossing, and the mesh side acts only on a
+       request that it has first seen low.
+     - ``test=ring_reset`` with the mesh reset released in each ring cycle of
+       an access (planned)
+   * - R10
+     - A core that misses eight lines of a new region on eight cycles takes
+       eight broadcast entries and allocates eight region table entries for
+       one region.
+     - minor
+     - A broadcast to a region that its own core already has live goes
+       untracked, and an allocation makes no second entry.
+     - ``test=hints`` with a streaming core, checking one live entry (planned)
+   * - R11
+     - The partition was sized from synthesized area. With 8 to 24% growth to
+       routing, the 115 × 77 um core would end at 50 to 56%.
+     - minor
+     - The core is sized from routed area (121 × 81 um) and set again from the
+       measured routed area at RTL freeze.
+     - Utilization script on each routed partition (planned)
+   * - R12
+     - An insertion split of 250 ps and 300 ps reaches about 603 ps with the
+       5% derate and the port driver, over 595 ps.
+     - minor
+     - 230 ps at the top and 290 ps in the partition.
+     - Insertion delay script, flat across the hierarchy, at every corner
+       (planned)
+   * - S1
+     - Snoops to other regions every cycle keep each partition's snoop port
+       busy. Core 1's broadcast to R must remove core 0's entry for R, but
+       the only free port is core 0's miss port, and a delayed invalidation
+       lets core 0's misses leave direct after the broadcast.
+     - serious
+     - Local broadcasts are searched on the miss port ahead of misses, through
+       an invalidation lane captured in the same register as snoops and
+       allocations.
+     - ``test=ordering`` with a local broadcast while snoops arrive every
+       cycle, and the pipeline model (planned)
+   * - S2
+     - A second mesh reset during the sweep brings the epoch back to its old
+       value. An old hint then matches a new broadcast with the same index, ID
+       and epoch, and allocates a region that another cluster caches.
+     - serious
+     - Broadcasts are untracked for ``HINT_LIFETIME`` after every mesh reset,
+       and the mesh must deliver every hint within that time.
+     - ``test=mesh_reset`` with a second reset during the sweep and the old
+       hint returned afterwards (planned)
+   * - S3
+     - A ring reset of one node alone loses the packets sent to it and gives
+       its upstream neighbour a second set of credits, while its own sender
+       restarts at zero and the downstream node never resends its credits.
+       The ring stops.
+     - serious
+     - No logic change. The interface requires every ring node to be reset
+       together, with overlapping low times, and a node reset alone is not
+       supported.
+     - ``test=ring_reset`` resetting the bench's ring neighbours with the
+       block (planned)
+   * - S4
+     - The top's drop run loads only the two payload macros. The sixteen banks
+       and most cells sit inside the partitions, which are abstracts at the
+       top, so the top can pass 1.5% with most of its load missing.
+     - serious
+     - The top's drop run loads each partition with its measured power, banks
+       included, and the flow's own run stops when that figure is missing.
+     - Top sign-off drop check, which notes the power used for each partition,
+       and the flow's drop run at the top (planned)

@@ -1,0 +1,415 @@
+Region snoop filter: interface
+================================
+
+The snoop filter sits between the cluster's mesh stop on its west side and the
+four private L2 controllers on its east side. It answers every snoop from the
+mesh within a fixed response slot, forwards a snoop to an L2 only when that
+core caches the region, and sends a miss straight to memory when the region is
+known to be cached by no other core. This page gives everything that can be
+seen at the ports and in the registers. It is written so that a testbench can
+be built from it alone.
+
+All times are in ``clk_mesh`` cycles unless a clock is named. Cycle *s* is the
+cycle in which a transfer is valid at a port.
+
+Clocks and resets
+-----------------
+
+=============  ===========  ==============================================
+Clock          Period       Logic
+=============  ===========  ==============================================
+``clk_mesh``   1.25 ns      everything except the ring node
+``clk_ring``   10 ns        ring node, ring side of the register bridge
+=============  ===========  ==============================================
+
+The two clocks are asynchronous. In scan shift both run at 100 MHz.
+
+``rst_mesh_n`` and ``rst_ring_n`` are asynchronous, active-low inputs. Each is
+synchronized in its own domain by two flops and then used as a synchronous
+reset, so a reset takes effect two or three cycles of its clock after the pin
+falls, and ends two or three cycles after the pin rises.
+
+==============  ================================  ============================
+Reset           Minimum low time                  Why
+==============  ================================  ============================
+``rst_mesh_n``  32 ``clk_mesh`` cycles (40 ns)    synchronizer, the six-cycle
+                                                  snoop pipeline, and two
+                                                  ``clk_ring`` cycles for the
+                                                  ring side to see the reset
+``rst_ring_n``  4 ``clk_ring`` cycles (40 ns)     synchronizer and the bridge
+                                                  handshake
+==============  ================================  ============================
+
+The cluster number is taken from the static strap pins ``cluster_number[4:0]``,
+so no reset can lose it. Cores of this cluster have the global core numbers
+``4 * cluster_number + c`` for local core *c* = 0 to 3.
+
+Mesh reset
+~~~~~~~~~~
+
+A mesh reset is a cluster reset: the L2 controllers and the mesh stop's side of
+the west channels are reset with it. It clears the region tables, the
+broadcast table, the queues, the credit counters, the statistics and the error
+flags, and sets ``CONTROL`` to its reset value. It leaves the ring node alone.
+
+* Snoops accepted in the six cycles before the reset still get their response
+  slot (see `Response slot`_). A slot whose snoop was cut by the reset is
+  answered with *response valid* 1 and *region present* 1, which is always safe.
+* After the reset ends, each partition clears its count table by a sweep of
+  128 cycles, one row of all four banks per cycle.
+* Sixteen cycles after the sweep ends, every mesh-domain receiver starts to
+  return credits (see `Credits`_). Before that, no input accepts a transfer.
+* Each reset toggles the reset epoch, which is sent in every request and echoed
+  by every hint. The epoch register itself has no reset.
+* For ``HINT_LIFETIME`` = 1024 cycles after the credits start, every broadcast
+  is sent untracked. This bounds the life of a hint owed from before the reset,
+  so that even two resets close together (which bring the epoch back to its
+  old value) cannot let an old hint allocate a region. The mesh must deliver a
+  hint within 1024 cycles of its broadcast.
+
+Ring reset
+~~~~~~~~~~
+
+A ring reset alone leaves filtering, the statistics and the control registers
+untouched. It drops a register access in flight: the access gets no response.
+The ring node's buffers and credit counters are cleared, and the ring input
+returns its credits 16 ``clk_ring`` cycles after the reset ends.
+
+``rst_ring_n`` must reset every ring node of the chip together, with the low
+times of all nodes overlapping by at least the minimum above. A node reset alone
+would lose the packets in its buffer and would give its upstream neighbour a
+second set of credits, so the ring does not support it.
+
+While the mesh side is in reset, as seen by the ring node through a two-flop
+synchronizer, the ring node answers an access to this node with an error
+response. After its own reset the mesh side of the bridge acts only on a
+request that it has first seen low.
+
+Ports of ``snoop_filter``
+-------------------------
+
+Every data channel is valid/credit: a transfer happens in each cycle in which
+valid is 1, and the sender may only send while it holds a credit.
+
+============================  =====  =====  =====================================
+Port                          Width  Dir    Edge and use
+============================  =====  =====  =====================================
+``clk_mesh``                  1      in     west, mesh clock
+``rst_mesh_n``                1      in     west, mesh reset, active low
+``cluster_number``            5      in     west, static strap
+``mesh_snoop_valid``          1      in     west, snoop from the mesh stop
+``mesh_snoop_data``           80     in     west, snoop flit
+``mesh_snoop_credit``         1      out    west, credit pulse to the mesh stop
+``mesh_request_valid``        1      out    west, request to the mesh stop
+``mesh_request_data``         80     out    west, request flit with response slot
+``mesh_request_credit``       1      in     west, credit pulse from the mesh stop
+``mesh_hint_valid``           1      in     west, hint from the mesh stop
+``mesh_hint_data``            24     in     west, hint flit
+``mesh_hint_credit``          1      out    west, credit pulse to the mesh stop
+``l2_N_miss_valid``           1      in     east, miss from L2 *N*
+``l2_N_miss_data``            80     in     east, miss flit
+``l2_N_miss_credit``          1      out    east, credit pulse to L2 *N*
+``l2_N_snoop_valid``          1      out    east, snoop to L2 *N*
+``l2_N_snoop_data``           80     out    east, snoop flit, unchanged
+``l2_N_snoop_credit``         1      in     east, credit pulse from L2 *N*
+``l2_N_update_valid``         1      in     east, fill or evict update from L2 *N*
+``l2_N_update_data``          40     in     east, update flit
+``l2_N_update_credit``        1      out    east, credit pulse to L2 *N*
+``clk_ring``                  1      in     north, ring clock
+``rst_ring_n``                1      in     north, ring reset, active low
+``ring_in_valid``             1      in     north, packet from the upstream node
+``ring_in_data``              44     in     north, ring packet
+``ring_in_credit``            1      out    north, credit pulse upstream
+``ring_out_valid``            1      out    north, packet to the downstream node
+``ring_out_data``             44     out    north, ring packet
+``ring_out_credit``           1      in     north, credit pulse from downstream
+``scan_en``                   1      in     south, scan shift enable
+``scan_in``                   21     in     south, scan chain inputs
+``scan_out``                  21     out    south, scan chain outputs
+============================  =====  =====  =====================================
+
+*N* is 0 to 3. Core 0 is north-east, core 1 south-east, core 2 north-west and
+core 3 south-west. The east ports of one core are grouped, core 0 northmost.
+Scan chains ``[4p+3:4p]`` belong to partition *p*, ``[19:16]`` to the top's
+``clk_mesh`` flops and ``[20]`` to its ``clk_ring`` flops.
+
+Flits
+-----
+
+Reserved input bits must be zero. They are not read.
+
+Snoop (``mesh_snoop_data`` and ``l2_N_snoop_data``, passed on unchanged):
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+[45:0]     line address; the region is [45:8]
+[49:46]    opcode (not interpreted)
+[56:50]    source core, 0 to 95
+[66:57]    snoop ID (not interpreted)
+[79:67]    attributes (not interpreted)
+=========  ===============================================
+
+Miss (``l2_N_miss_data``):
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+[45:0]     line address; the region is [45:8]
+[49:46]    opcode (not interpreted)
+[59:50]    L2 transaction ID
+[67:60]    attributes (not interpreted)
+[79:68]    reserved
+=========  ===============================================
+
+Request (``mesh_request_data``):
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+[67:0]     miss fields [67:0], unchanged
+[68]       reset epoch
+[70:69]    local core that missed
+[71]       broadcast: 1 sends a snoop to every cluster, 0 goes to memory
+[72]       tracked: a hint is expected for this broadcast
+[77:73]    broadcast table index, valid when tracked is 1, else 0
+[78]       response valid (see `Response slot`_)
+[79]       region present, valid when response valid is 1, else 0
+=========  ===============================================
+
+When ``mesh_request_valid`` is 0, bits [77:0] are 0 and bits [79:78] still
+carry the response slot.
+
+Hint (``mesh_hint_data``):
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+[4:0]      broadcast table index
+[5]        not shared: no other core in any cluster caches the region
+[15:6]     L2 transaction ID echo
+[17:16]    core echo
+[18]       epoch echo
+[23:19]    reserved
+=========  ===============================================
+
+Update (``l2_N_update_data``):
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+[37:0]     region
+[39:38]    operation: 01 fill, 10 evict; 00 and 11 are
+           dropped and counted in ``UPDATES_DROPPED``
+=========  ===============================================
+
+Ring packet (``ring_in_data`` and ``ring_out_data``):
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+[31:0]     data: write data, or read data in a response
+[36:32]    register address
+[41:37]    hop count
+[43:42]    type: 0 read, 1 write, 2 response, 3 error
+=========  ===============================================
+
+Credits
+-------
+
+The sender of a channel starts from zero credits after its reset and holds one
+credit per credit pulse received. It spends one per transfer. The receiver
+returns one credit pulse per free entry of its buffer, at most one pulse per
+cycle, starting 16 of its own cycles after its reset and initialization end.
+That is longer than the worst reset release skew between the two ends, so a
+credit is never lost to a sender that leaves reset late.
+
+=======================  ========  ===========================================
+Channel                  Credits   Notes
+=======================  ========  ===========================================
+``mesh_snoop``           16        returned when all four cores have finished
+                                   with a snoop (withheld, or sent east)
+``mesh_hint``            4         returned as the hint is processed
+``l2_N_miss``            4         returned when the miss is searched
+``l2_N_update``          4         returned when the update reads its bank,
+                                   or at once for a dropped update
+``ring_in``              2         returned as a packet leaves the buffer
+=======================  ========  ===========================================
+
+The block never sends ``mesh_request``, ``l2_N_snoop`` or ``ring_out`` without a
+credit from the far end. The response slot in ``mesh_request_data[79:78]``
+needs no credit.
+
+Snoops
+------
+
+A snoop accepted in cycle *s* goes to all four partitions. For each local core
+*c* it is sent to ``l2_c_snoop`` unless
+
+* core *c*'s count for the snoop's index is zero (see `Counts`_), or
+* its source is core *c* of this cluster (rule 4: never sent back to its
+  source).
+
+With ``CONTROL.filter_enable`` 0 the count is not looked at: the snoop goes to
+every core except its source, and the region bit is 1.
+
+Snoops leave every ``l2_c_snoop`` port in the order in which they were
+accepted. Without credit stalls, the first cycle in which a snoop can be valid
+at ``l2_c_snoop`` is *s* + 6.
+
+Response slot
+~~~~~~~~~~~~~
+
+The response to the snoop accepted in cycle *s* is in
+``mesh_request_data[79:78]`` in cycle *s* + 6 exactly (``RESPONSE_LATENCY`` = 6).
+Bit 78 is 1 for a slot that answers a snoop and 0 otherwise. Bit 79, the region
+present bit, is 1 if
+
+* some local core other than the snoop's source has a non-zero count for the
+  snoop's index, or
+* the broadcast table holds a live broadcast of a local core other than the
+  snoop's source to the snoop's region, or
+* filtering is off, or the snoop was cut by a mesh reset.
+
+Counts
+------
+
+Each partition holds 2,048 16-bit counts, indexed by the hash
+
+``index = region[10:0] ^ region[21:11] ^ region[32:22] ^ region[37:33]``
+
+(the last term zero-extended). Index bits [1:0] select the bank, [8:2] the row
+and [10:9] the 16-bit lane. A fill adds one and an evict subtracts one; a count
+saturates at 0 and at 65,535. Two regions with one index share a count, which
+only ever makes the filter forward more snoops.
+
+A snoop accepted at the west port in cycle *s* sees every fill accepted at the
+core's update port in cycle *s* + 1 or earlier: a fill counts as a non-zero
+count from the cycle in which it is accepted. Whether a fill accepted in cycle
+*s* + 2 or later is seen is free. An evict is seen once it has been written to
+its bank, which can be later. Until then the snoop sees the higher count, which
+can only forward it to a core that no longer needs it.
+
+Updates of one core are applied in the order in which they were accepted. An
+update waits only when a snoop reads the same bank in the same cycle; snoops
+always have the bank's read port first. At one update per cycle per core with
+snoops to other banks, every update is accepted without a stall.
+
+Misses and requests
+-------------------
+
+The partition searches a core's miss in its region table. A miss that hits an
+entry is sent as a direct request (broadcast 0, tracked 0), which the home
+serves from memory. Any other miss is sent as a broadcast. The four cores' misses
+are arbitrated round robin, one per cycle.
+
+Without contention, a miss accepted at ``l2_c_miss`` in cycle *m* is valid at
+``mesh_request`` in cycle *m* + 5.
+
+A broadcast is tracked, and takes a broadcast table entry whose index is in
+the request, unless
+
+* all 32 entries are live,
+* the same core already has a live entry for the same region (rule 10), or
+* ``CONTROL.allocate_enable`` is 0, or
+* it is within ``HINT_LIFETIME`` of a mesh reset.
+
+No miss ever waits for a table entry. Requests of one core leave in the order
+in which its misses were accepted.
+
+The west edge is the ordering point. A request and a snoop that cross it in the
+same cycle are ordered request first.
+
+Demotion
+~~~~~~~~
+
+No direct request crosses the west edge after one of these has crossed it:
+
+* a snoop to its region from any core other than the missing core, or
+* a broadcast to its region of another local core.
+
+A direct miss that such a snoop or broadcast may have overtaken is sent as a
+broadcast instead, tracked if it has not yet passed table allocation and
+untracked otherwise. The block may also demote a miss that such a snoop or
+broadcast follows; a demotion is never wrong, only slower.
+
+Hints and the region table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hint names a broadcast table entry. It is dropped and counted in
+``HINTS_DROPPED`` if the entry is not live, if its transaction ID, core or
+epoch echo differ from the request sent, or if the entry is marked. Otherwise,
+with *not shared* 1, the region is allocated in the region table of the core
+that missed; with *not shared* 0 nothing is allocated. Either way the entry is
+freed.
+
+An entry is marked when, while it is live, a snoop to its region from a core
+other than the entry's core crosses the west edge, or a broadcast to its region
+of another local core is granted (which is before it crosses). So a hint is
+dropped if such a snoop or broadcast passed between its broadcast and the hint.
+
+Every snoop invalidates the entries for its region in all four region tables,
+and every broadcast of core *c* invalidates them in the other three. A
+snoop or broadcast and an allocation to the same region that reach a partition
+together are ordered snoop first, so the allocation is dropped. Such a drop is
+not counted in ``HINTS_DROPPED``. An allocation of a region that the table
+already holds makes no second entry.
+
+When a region table is full, an allocation replaces an entry in round robin
+order.
+
+Control registers
+-----------------
+
+Registers are reached over the ring. A read or write packet whose hop count is
+0 is consumed by this node. Any other read or write packet is forwarded with
+its hop count decremented, and response and error packets are forwarded
+unchanged. The node answers a read with a response packet that carries the
+register's value and a write with a response packet whose data is 0; both keep
+the register address and have hop count 0. An access to an address not listed
+reads 0 and ignores writes. The node's own response goes out ahead of forwarded
+packets.
+
+=======  ====================  ======  ======  ==================================
+Address  Name                  Bits    Reset   Meaning
+=======  ====================  ======  ======  ==================================
+0        ``CONTROL``           [0]     1       filter_enable
+\        \                     [1]     1       direct_enable: 0 sends every miss
+                                               as a broadcast
+\        \                     [2]     1       allocate_enable
+1        ``CLUSTER``           [4:0]   strap   cluster number, read only
+2        ``ERRORS``            [0]     0       an update was dropped
+\        \                     [1]     0       a hint was dropped
+                                               (write 1 to clear)
+3        ``UPDATES_DROPPED``   [15:0]  0       count of dropped updates
+4        ``HINTS_DROPPED``     [15:0]  0       count of dropped hints
+5        ``HINT_LATENCY_MAX``  [11:0]  0       longest broadcast-to-hint time in
+                                               cycles, from the payload's send
+                                               time
+8+c      ``WITHHELD_c``        [15:0]  0       snoops withheld from core *c*
+12+c     ``DIRECT_c``          [15:0]  0       direct requests of core *c*
+16+c     ``BROADCAST_c``       [15:0]  0       broadcasts of core *c*
+=======  ====================  ======  ======  ==================================
+
+Statistics counters saturate and are cleared by a write. All registers are in
+the ``clk_mesh`` domain and are reset by the mesh reset only.
+
+Memories
+--------
+
+======================  ==================  =========  ===============================
+Macro                   Use                 Instances  Wrapper
+======================  ==================  =========  ===============================
+``fakeregfile_128x64``  count table bank    16         ``ram_128x64``
+``fakeregfile_32x46``   broadcast payload   2          ``ram_32x46``
+======================  ==================  =========  ===============================
+
+The broadcast payload holds, for each table entry, the request as sent
+(80 bits) and its send time (12 bits of a free-running cycle counter).
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every flop is a
+scan flop, chains never mix the two clocks, and every clock gate passes the
+clock while ``scan_en`` is 1.

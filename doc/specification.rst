@@ -1,0 +1,913 @@
+Region snoop filter: specification
+==================================
+
+The region snoop filter sits between a cluster's mesh stop on its west side
+and the cluster's four private L2 controllers on its east side. For each core
+it counts the lines cached in every 16 KB region, so that a snoop to a region
+that a core does not cache is answered at once and never reaches that L2. It
+also remembers, for each core, regions that no other core caches, so that a
+miss to such a region goes straight to memory without a broadcast. The block is
+built on ASAP7 at 800 MHz (slow corner SS 0.63 V 100 C) as one partition,
+``core_filter``, placed four times under a top, ``snoop_filter``. What is seen
+at the ports and in the registers is specified in Region snoop filter:
+interface. This page says how the design produces it and how it is laid out.
+
+In normal operation a snoop arrives at the west port every cycle. The top
+registers it and sends it to all four partitions. Each partition hashes the
+region to one of 2,048 counts, reads that count from one of its four banks and
+searches its region table. A zero count withholds the snoop from the core.
+Otherwise the snoop joins the core's east snoop queue. The top ORs the region
+bits of the cores other than the source with its own table of live broadcasts,
+and sends the result in the response slot six cycles after the snoop arrived.
+
+Misses arrive at the east ports, one a cycle from the four cores together. The
+partition searches each miss in its region table. An entry there means that no
+other core caches the region, so the top sends the miss to memory as a direct
+request. Any other miss is sent as a broadcast, and most broadcasts take an
+entry in the top's 32-entry broadcast table. When the hint for such a
+broadcast returns and says that no other core caches the region, the top
+allocates the region in the missing core's table. Fills and evicts from each
+L2 increment and decrement that core's counts.
+
+Levels and units
+----------------
+
+=============  ================  ==============================================  ===================================
+Level          Module            Contents                                        Instances
+=============  ================  ==============================================  ===================================
+partition      ``core_filter``   count table (four macros), region table,        ``u_core_filter0`` to
+                                 snoop, miss and update paths of one core        ``u_core_filter3``
+top            ``snoop_filter``  west ports, miss arbiter, broadcast table       one
+                                 (two macros), response combiner, ring node,
+                                 control registers
+=============  ================  ==============================================  ===================================
+
+The partition is hardened once and placed four times with no parameter
+override. Instance *p* serves local core *p*. Its own ports are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 7 6 40
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Use
+   * - ``clk_mesh``
+     - 1
+     - in
+     - south
+     - mesh clock
+   * - ``rst_n``
+     - 1
+     - in
+     - south
+     - mesh reset, synchronized by the top, active low, used synchronously
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - 4, 4
+     - in, out
+     - south
+     - four scan chains
+   * - ``l2_miss_valid``, ``l2_miss_data``
+     - 1, 80
+     - in
+     - east
+     - miss from the L2
+   * - ``l2_miss_credit``
+     - 1
+     - out
+     - east
+     - credit pulse to the L2
+   * - ``l2_snoop_valid``, ``l2_snoop_data``
+     - 1, 80
+     - out
+     - east
+     - snoop to the L2
+   * - ``l2_snoop_credit``
+     - 1
+     - in
+     - east
+     - credit pulse from the L2
+   * - ``l2_update_valid``, ``l2_update_data``
+     - 1, 40
+     - in
+     - east
+     - fill or evict from the L2
+   * - ``l2_update_credit``
+     - 1
+     - out
+     - east
+     - credit pulse to the L2
+   * - ``hub_snoop_valid``, ``hub_snoop_data``
+     - 1, 80
+     - in
+     - west
+     - snoop lane
+   * - ``hub_snoop_deliver``
+     - 1
+     - in
+     - west
+     - 0 when the snoop's source is this core
+   * - ``hub_snoop_unfiltered``
+     - 1
+     - in
+     - west
+     - ``~CONTROL.filter_enable``
+   * - ``hub_alloc_valid``, ``hub_alloc_region``
+     - 1, 38
+     - in
+     - west
+     - allocation lane
+   * - ``hub_inval_valid``, ``hub_inval_region``
+     - 1, 38
+     - in
+     - west
+     - invalidation lane, for local broadcasts
+   * - ``hub_miss_credit``
+     - 1
+     - in
+     - west
+     - credit pulse from the top's miss buffer
+   * - ``hub_miss_valid``, ``hub_miss_data``, ``hub_miss_hit``
+     - 1, 68, 1
+     - out
+     - west
+     - searched miss and its table hit
+   * - ``hub_region_present``
+     - 1
+     - out
+     - west
+     - count non-zero, or filtering off
+   * - ``hub_snoop_free``
+     - 1
+     - out
+     - west
+     - one pulse per snoop withheld here or sent east
+   * - ``hub_update_dropped``
+     - 1
+     - out
+     - west
+     - an update with operation 00 or 11 was dropped
+
+Every ``hub_*`` output is driven straight from a flop and every ``hub_*`` input
+is captured straight into a flop. The only logic on a hub wire is the top's
+source register, so the channel wires have a whole cycle to themselves.
+
+The top's units are these.
+
+``mesh_port``
+   The west input register for snoops, the hint input buffer (four entries),
+   the credit counters of the three west channels, and the response slot
+   tracker. The tracker is a six-stage shift register of "snoop accepted" that
+   keeps shifting through a mesh reset.
+
+``snoop_distributor``
+   Drives the snoop lane to all four partitions from the west input register,
+   works out ``hub_snoop_deliver`` for each partition, and keeps a free-slot
+   count for each partition's east snoop queue to return ``mesh_snoop`` credits.
+
+``miss_arbiter``
+   Four miss input buffers (four entries each) fed by ``hub_miss``, the
+   demotion history and compares, round-robin arbitration, the grant register,
+   the invalidation lane and the request register.
+
+``broadcast_table``
+   Thirty-two entries. Tags (live, core, region, mark) are flops, and the
+   payload (the request as sent and a 12-bit send time) is in two ``ram_32x46``
+   macros. It allocates at the grant, marks entries, handles hints, drives the
+   allocation lane and runs the ``HINT_LIFETIME`` timer.
+
+``response_combiner``
+   ORs the partitions' region bits, the broadcast table's hit and the filter
+   switch into the response register.
+
+``ring_node``, ``register_bridge``, ``control_registers``
+   The ring node in ``clk_ring`` forwards or consumes ring packets. The bridge
+   carries one register access at a time into ``clk_mesh``, where the control
+   registers and statistics counters live.
+
+The partition's units are these.
+
+``region_hash``
+   ``index = region[10:0] ^ region[21:11] ^ region[32:22] ^ region[37:33]``.
+   Bits [1:0] pick the bank, [8:2] the row and [10:9] the 16-bit lane.
+
+``count_table``
+   Four ``ram_128x64`` banks, the update queue (four entries), the
+   read-modify-write pipeline with forwarding, the pending-fill tracking and the
+   zeroing sweep.
+
+``region_table``
+   ``REGION_TABLE_ENTRIES`` tags in flops with two search ports. The snoop port
+   serves the snoop lane. The miss port serves the invalidation lane first and
+   the core's own misses otherwise. The unit also applies invalidations and
+   allocations and picks round-robin victims.
+
+``snoop_path``
+   The hub input register (snoop, invalidation and allocation lanes captured at
+   one edge), the zero test, ``hub_region_present``, the east snoop queue
+   (sixteen entries) and ``hub_snoop_free``.
+
+``miss_path``
+   The east miss queue (four entries), the hub credit counter and the
+   ``hub_miss`` output register.
+
+Memories, clock gates and synchronizers sit behind wrappers (``ram_128x64``,
+``ram_32x46``, and one wrapper each for the ICG and the two-flop synchronizer).
+
+Pipelines
+---------
+
+All cycles are ``clk_mesh`` cycles. Cycle *s* is the cycle in which a snoop is
+valid at ``mesh_snoop``, *m* the cycle in which a miss is valid at
+``l2_c_miss``, and "end of *x*" is the clock edge that closes cycle *x*.
+
+Snoop
+~~~~~
+
+=====  ===========================================  =============================================
+Cycle  Top                                          Partition
+=====  ===========================================  =============================================
+s      west input register captures the snoop
+s+1    drives the snoop lane from that register,    hub input register captures the snoop lane
+       compares the region with the 32 tags, sets
+       marks and registers the local broadcast hit
+s+2                                                 hash, bank read address into the macro,
+                                                    snoop-port search (match vector registered)
+s+3                                                 count word registered (lane selected, pending
+                                                    fills counted as non-zero), snoop-port
+                                                    invalidation applied
+s+4                                                 zero test, ``hub_region_present`` registered,
+                                                    enqueue east, ``hub_snoop_free``
+s+5    response combiner, response register         queue head to the ``l2_snoop`` output register
+s+6    response in ``mesh_request_data[79:78]``     ``l2_snoop_valid`` at the earliest
+=====  ===========================================  =============================================
+
+A snoop is enqueued east if ``hub_snoop_deliver`` is 1 and the count is
+non-zero or ``hub_snoop_unfiltered`` is 1. ``hub_snoop_free`` pulses once for
+each snoop that is not enqueued and once for each snoop that later leaves the
+queue. The top keeps a free-slot count F\ :sub:`p` for each partition, starting
+at 16. Accepting a snoop decrements all four, a ``hub_snoop_free`` from *p*
+increments F\ :sub:`p`, and a ``mesh_snoop_credit`` pulse goes out whenever the
+smallest F\ :sub:`p` exceeds the credits already granted and unused.
+
+The response combiner ORs ``hub_region_present`` of every partition except the
+source's (when the source is local core *c*, partition *c* is left out), the
+registered broadcast table hit, and ``~CONTROL.filter_enable``.
+
+Miss
+~~~~
+
+=====  =========================================================================
+Cycle  Action
+=====  =========================================================================
+m      partition east miss queue captures the miss
+m+1    search cycle σ, with the miss-port search, ``hub_miss`` registered and
+       ``l2_miss_credit`` returned
+m+2    wire to the top, where the input buffer for this port captures the miss
+m+3    round-robin arbitration over the four buffer heads, broadcast table
+       allocation, grant register
+m+4    request register, payload written when a tracked broadcast enters it
+m+5    ``mesh_request_valid``
+=====  =========================================================================
+
+The partition searches a miss only in a cycle in which it holds a hub credit
+and no invalidation is being searched. The credit makes sure that a searched
+miss always reaches the top exactly two cycles later. The partition starts with
+no hub credits, and the top returns four after reset and then one for each
+buffer entry it pops. The request register holds while there is no
+``mesh_request`` credit, and the grant register and arbiter stall behind it.
+The top forces ``hub_miss_hit`` to 0 when ``CONTROL.direct_enable`` is 0.
+
+A broadcast is tracked, and takes a table entry at the grant, unless the table
+is full, the same core already has a live entry for the region, allocation is
+off, or the ``HINT_LIFETIME`` timer is running.
+
+Update
+~~~~~~
+
+=====  =========================================================================
+Cycle  Action
+=====  =========================================================================
+u      update queue captures the update, or drops it at once with a
+       ``hub_update_dropped`` pulse and its credit if the operation is 00 or 11
+u+1    issue with hash, bank read address into the macro and credit returned,
+       unless the snoop reads that bank in this cycle and the head waits
+u+2    read data, lane select, saturating add or subtract, forwarding from the
+       update one or two stages ahead when the row is the same
+u+3    masked write of the one 16-bit lane
+=====  =========================================================================
+
+Updates issue in order. A fill counts as a non-zero count for a snoop with the
+same index from the cycle after it is accepted until one cycle after its write
+cycle. The extra cycle covers a snoop whose read address is captured at the
+same edge as the write, which reads the old row. The pending-fill check joins
+the count word at *s* + 3, so every fill accepted by *s* + 1 is seen, as Region
+snoop filter: interface, section Counts, promises, with a cycle to spare.
+Evicts are not tracked, so a snoop sees an evict only after its write. Missing
+an evict can only forward a snoop that was not needed.
+
+After a mesh reset the count table writes zero to row *r* of all four banks in
+cycle *r* of a 128-cycle sweep. Credits start 16 cycles after the sweep ends.
+
+Allocation
+~~~~~~~~~~
+
+=====  =========================================================================
+Cycle  Action
+=====  =========================================================================
+h      hint input buffer captures the hint
+h+1    payload macros read at the hint's index, tags read
+h+2    echo fields compared (transaction ID with payload [59:50], core with the
+       tag, epoch with payload [68]), live checked, decision registered
+h+3    allocation lane driven to the missing core's partition if the entry is
+       not marked (mark as registered at the start of h+3), entry freed either
+       way, a marked hint counted as dropped
+h+4    the partition writes the entry at the end of h+4, unless a snoop or
+       invalidation of the same region was captured at the same edge
+h+5    the new entry is visible to searches
+=====  =========================================================================
+
+The allocation takes a free entry, or else the round-robin victim. A region
+that is already in the table gets no second entry. If an allocation writes an
+entry at the same edge as an invalidation of that entry's old contents, the
+allocation wins.
+
+Local broadcast invalidation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  =========================================================================
+Cycle  Action
+=====  =========================================================================
+g      a miss of core *q* is granted as a broadcast
+g+1    the invalidation lane carries the region to the three other partitions
+       from the grant register, and the top marks live entries of other cores
+       with that region
+g+2    each partition searches the region on its miss port, ahead of its own
+       miss
+g+3    the invalidation is applied at the end of g+3
+=====  =========================================================================
+
+A broadcast that is demoted later, at the grant or request register, is also
+put on the invalidation lane in the cycle after its demotion. The lane carries
+one region a cycle. When a grant's invalidation and a later demotion's fall in
+the same cycle, the grant's takes the lane, because the later one is never
+needed. A miss demoted at the grant or request register by a granted broadcast
+crosses the west edge ahead of that broadcast, so that demotion is an extra
+one. A miss demoted there by a snoop from another cluster needs nothing more,
+because that snoop invalidates the region in all four partitions in the same
+cycle as the lane would, and marks the entries of all local cores. A snoop from
+a local core is the echo of a broadcast that crossed earlier, and that
+broadcast has already demoted every direct miss that it could have overtaken.
+
+Ordering
+--------
+
+The filter stays coherent because of the ten rules below, each stated with the
+way the design keeps it.
+
+1. The west edge is the ordering point. The home orders this block's requests
+   and the snoops delivered to it in the order they cross that edge. A request
+   and a snoop that cross in the same cycle are ordered request first.
+
+2. The L2 sends the fill update for a line no later than its miss, and the
+   evict update only once the line is gone and its writeback is complete. This
+   is an obligation of the L2 (Region snoop filter: integration notes).
+
+3. A snoop sees every fill accepted before it, through the pending-fill window
+   of the update pipeline.
+
+4. A snoop is withheld from core *c* only on a zero count, and never sent to
+   its own source, through ``hub_snoop_deliver``.
+
+5. The region bit is set if a core other than the source has a non-zero count,
+   or the broadcast table holds a live broadcast of another local core to the
+   region. The response combiner implements this at *s* + 5.
+
+6. Every snoop invalidates the region in all four region tables (snoop port,
+   applied at the end of *s* + 3) and marks every live broadcast of another
+   core to the region (end of *s* + 1). A marked entry's hint is dropped.
+
+7. A broadcast of core *q* acts on the other three cores from its grant, ahead
+   of its crossing. It goes on the invalidation lane, which uses the
+   partition's miss port because the snoop port is taken by the snoop lane
+   every cycle. The miss port has room, since all four cores together send at
+   most one request a cycle. The broadcast also marks the other cores' live
+   broadcasts and enters the demotion history. Its echo from the mesh acts once
+   more later, which is harmless.
+
+8. No direct request crosses the west edge after a snoop from another core, or
+   a broadcast of another local core, to its region has crossed it. The
+   demotion windows below show how.
+
+9. An allocation travels on the same ordered path as snoops and invalidations
+   (the partition's hub input register). The hint reads its entry's mark in
+   the cycle in which the allocation enters that path.
+
+10. With all 32 entries live, or with the same core already live on the
+    region, a broadcast is sent untracked and no hint is expected for it. No
+    miss waits for a table entry.
+
+Rule 9 closes the window between a hint and a snoop exactly. For a hint in
+cycle *h*, a snoop with *s* ≤ *h* + 1 has set the mark by the end of *h* + 2,
+so the hint is dropped. A snoop with *s* = *h* + 2 reaches the partition at the
+same edge as the allocation, which the partition then drops. A snoop with
+*s* ≥ *h* + 3 reaches the partition after the allocation and invalidates the
+new entry. Local broadcasts follow the same arithmetic with *g* in place of
+*s*.
+
+Demotion windows
+~~~~~~~~~~~~~~~~
+
+A snoop valid at the west port in cycle *s* is searched on the snoop port in
+*s* + 2 and its invalidation is applied at the end of *s* + 3. A miss-port
+search in cycle *x* masks its match vector with both registered invalidation
+match vectors that are about to be applied (the snoop port's and the
+invalidation lane's). With that bypass a miss search sees every invalidation
+whose search was in *x* − 1 or earlier, and every allocation written at the end
+of *x* − 1 or earlier. A miss searched in σ ≥ *s* + 3 therefore cannot hit an
+entry that the snoop removes. The misses that can are those with
+*s* ≥ σ − 2, and the top has to catch them. Without the bypass the
+invalidation would be seen only from *s* + 4, and the window would be one cycle
+longer.
+
+A miss searched in σ is registered at the end of σ, crosses the channel in
+σ + 1 and is in the top's input buffer in σ + 2. There it is compared with the
+snoop at the west input in σ + 2 and with the snoops of the four cycles before,
+σ − 2 to σ + 1. That is why the snoop history is four cycles deep. From then
+on, every direct miss held at the top (in an input buffer, in the grant
+register, in the request register while it waits for a credit, and the miss
+entering the request register) is compared in every cycle with that cycle's raw
+west snoop input. The raw input is needed because a snoop valid in cycle *x*
+crosses the edge before a miss that enters the request register at the end of
+*x*.
+
+A local broadcast granted in *g* is searched on the miss port in *g* + 2, the
+same offset as a snoop's search. So the same window, *g* ≥ σ − 2, and a second
+four-cycle history of granted broadcasts cover it, and held misses are compared
+with each cycle's grant.
+
+A snoop qualifies for a miss of core *p* if its source is not *p*'s global core
+number, and a broadcast of core *q* qualifies for misses of every other core.
+A match turns the miss into a broadcast, tracked if it is still in an input
+buffer and untracked after allocation. Extra demotions are allowed.
+
+For example, core 0 holds an entry for region R, and a snoop to R from core 41
+arrives in cycle 10. Partition 0 searches it in 12 and applies the invalidation
+at the end of 13. Core 0's miss to R searched in 12 still hits, reaches the top
+in 14 and meets the snoop in the history (10 = σ − 2), so it leaves as a
+tracked broadcast. The same miss searched in 13 is masked by the bypass and is
+a broadcast from the start.
+
+Memories
+--------
+
+======================  =======================================  =====  ===============
+Macro                   Use                                      Count  Wrapper
+======================  =======================================  =====  ===============
+``fakeregfile_128x64``  count bank, four 16-bit counts a row,    16     ``ram_128x64``
+                        per-bit write mask
+``fakeregfile_32x46``   broadcast payload, 92 bits an entry      2      ``ram_32x46``
+                        across the two macros
+======================  =======================================  =====  ===============
+
+Both macros are 1R1W with separate read and write clocks, and all their pins
+are on the west edge on M4. Their Liberty gives a read clock-to-output of
+218 ps and a setup and hold of 50 ps on every input. It is a typical view only,
+which stands for every corner, so the macros get a 10% derate and every
+figure that rests on them is an estimate. The kit's models have the wrong
+ports, so the project models the macros from their LEF pins.
+
+A bank's read address is captured at the end of *s* + 2 and the data is
+registered at the end of *s* + 3, which leaves most of a cycle for the lane
+select and the pending-fill OR. Snoops have the read port first. The write port
+is used only by the update pipeline and the sweep. The payload is written when
+a tracked broadcast enters the request register and read at *h* + 1. The hold
+time means that every macro input needs hold buffers, so the floorplan leaves
+room for them beside the pins.
+
+Clocks, resets and modes
+------------------------
+
+The port-level behaviour of the clocks, resets, straps and modes is in Region
+snoop filter: interface, section Clocks and resets. Inside the block it works
+as follows.
+
+Each reset pin is synchronized by two flops in its own domain at the top and
+then used as a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. The synchronized mesh reset reaches each partition's
+``rst_n`` along the central channel. A mesh reset clears the tables, queues and
+counters in both levels, starts the sweep, toggles the epoch and holds the
+``HINT_LIFETIME`` timer, which then runs from the cycle in which credits start.
+The response slot tracker and the epoch register are not reset. The tracker
+shifts in zeros during a reset, so it is empty six cycles into any reset.
+While the timer runs, every broadcast is untracked, so no table entry is live
+when a hint owed from before the reset arrives, however many resets came close
+together. A ring reset clears the ring node and the ring
+side of the bridge only. The ring requires every node of the chip to be reset
+together (Region snoop filter: interface, section Ring reset), because a node
+reset alone would hand its upstream neighbour a second set of credits.
+
+=========================================  ===============================  =======================================
+Crossing                                   Scheme                           Constraint
+=========================================  ===============================  =======================================
+register bridge request and acknowledge    four-phase handshake, two-flop   ``set_max_delay`` of one ``clk_mesh``
+                                           synchronizer each way            period with ``-ignore_clock_latency``,
+                                                                            ``set_false_path -hold``
+register bridge address and data           held stable by the handshake     as above
+mesh reset state into ``clk_ring``         two-flop synchronizer            as above
+``rst_mesh_n``, ``rst_ring_n``             two-flop reset synchronizer      none beyond the synchronizer
+=========================================  ===============================  =======================================
+
+After its own reset the mesh side of the bridge acts only on a request that it
+has first seen low.
+
+=======  ============  ===============================================================
+Mode     ``scan_en``   Clocks
+=======  ============  ===============================================================
+func     0             ``clk_mesh`` 1.25 ns, ``clk_ring`` 10 ns, asynchronous
+shift    1             both at 10 ns
+=======  ============  ===============================================================
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is sized from routed area, because cell area grows by 8 to 24%
+from synthesis to routing. The four banks are 4 × 8.36 × 33.6 = 1,124 um²,
+and the planned cells come to about 3,580 um² once routed, about 4,700 um² in
+all. At 48% utilization the core is 4,700 / 0.48 ≈ 9,800 um². An aspect of
+1.5:1 east-west then gives a width of √(1.5 × 9,800) ≈ 121 um and a height of
+81 um. The core is 2,240 sites by 300 rows, 120.96 × 81.00 um, inside a die of
+123.12 × 83.232 um with a margin of 1.08 um. The die height is 0.032 um over a
+multiple of four M6 pitches, so that the reserved M6 tracks of a mirrored copy
+fall on the same grid. The outline is set again from the measured routed area
+when the RTL is frozen.
+
+::
+
+     x = 0                                                       x = 123
+  y=83 +------+---------------------------------------------+------+
+       | hub  | bank 0 >ch< bank 1       bank 2 >ch< bank 3 | l2   |  corridor
+       | pins |  (MY)       (R0)          (MY)       (R0)   | pins |  (north 30 um)
+  y=53 +------+                                             +------+
+       |    snoop path        region table      miss and update    |
+       |    and hash          (centre)          paths              |
+       |                                                           |
+   y=0 +------------------ clk_mesh, rst_n, scan ------------------+
+
+The banks sit under the north edge in two mirrored pairs, centred on the
+core's quarter lines. In each pair the west bank is mirrored (MY) so that its
+pins face those of its partner across a 15 um channel (the arrows in the sketch
+mark the pin edges). The channel holds the banks' input registers, the read
+data select and about five hold buffers for each bank input. The banks' bottom
+edges lie on the M4 track grid, which puts every bank pin on a track. The
+region table takes the centre, fed by the snoop path from the west and the
+miss path from the east. The ``hub_*`` pins are on the west edge and the
+``l2_*`` pins on the east edge, all on M4 and all inside the corridor, with
+each L2 channel's bits together and the miss channel northmost. ``clk_mesh``,
+``rst_n`` and the scan pins are on M5 within 20 um of the middle of the south
+edge.
+
+The corridor is the north 30 um of the partition, over the bank row, in which
+the partition puts no M6 wire, strap or clock trunk. The top's wires cross the
+partition there. The macros block only M1 to M4, so the band costs the
+partition's logic little M6. The corridor is in the partition's first
+floorplan because the partition is hardened once.
+
+Top
+~~~
+
+The top is 2:1 east-west and routes M1 to M7. The partitions form a 2 × 2 grid,
+cores 2 and 0 in the north row at R0 and cores 3 and 1 in the south row at MX,
+so that every partition's south edge faces the central east-west channel. The
+height is two partition dies and the channel, 2 × 83.232 + 11.488 =
+178.464 um (the channel is set by the track alignment below), and the width is
+then 356.93 um. The partitions and the channel between the columns take
+2 × 123.12 + 12 = 258.24 um of it, the east port strip 10 um, and the top
+logic strip on the west the remaining 88.7 um.
+
+::
+
+    x = 0          89           212  224          347  357
+   y=178 +----------+-------------+----+------------+----+
+         | ring     | corridor    |    | corridor   |    |
+         | node     | core 2 (R0) |    | core 0 (R0)|  e |
+         |          +-------------+    +------------+  a |
+         | top      |        central channel        |  s |
+         | logic    +-------------+    +------------+  t |
+         | payload  | core 3 (MX) |    | core 1 (MX)|    |
+         | macros   | corridor    |    | corridor   |    |
+     y=0 +----------+-------------+----+------------+----+
+
+The top's 16,000 cells, routed at the partition's density of about 0.16 um² a
+cell, and its two macros come to about 2,800 um². That is about 18% of the
+west strip's 15,800 um², which leaves room for the repeaters of the long hub
+and scan wires. The mesh ports, ``clk_mesh``, ``rst_mesh_n`` and the straps are
+on the strip's west edge, the clock at the height of the central channel. The
+south ports (``scan_en``, ``scan_in`` and ``scan_out``) are at the strip's
+south end, and the partitions' scan wires run up the strip and along the
+central channel. The two payload macros (6.08 × 16.8 um) are at the strip's
+west edge, placed MY so that their pins face the logic. The ring node is at its
+north end under the ring pins. The east strip carries the 824 east ports on M4
+and M6. The ports of each core are packed into about 22 um of edge beside the
+corridor that carries them, core 0 northmost, then cores 2, 3 and 1.
+
+Wiring that crosses a column of partitions runs in the corridors. The L2 buses
+of cores 2 and 3 (206 wires each) cross cores 0 and 1, and the hub buses of
+cores 0 and 1 cross cores 2 and 3. A hub bus is 162 inputs and 73 outputs, 235
+wires. The longest corridor wire, about 175 um of M6, has a distributed RC
+delay of about 32 ps, so the corridors need no repeaters.
+
+The top's wires must meet the partitions' M4 pins on track, and the reserved
+M6 tracks must fall on one grid for the whole block. A mirrored partition turns
+its track grids upside down. The platform's M4 tracks start at 0.012 um and its
+M6 tracks at 0.016 um, and with these no placement of an MX copy maps both
+onto the top's grids, because the two offsets differ by 4 nm. Both levels
+therefore start their M4 tracks at 0.016 um, and the partition's banks shift
+by 4 nm to keep their pins on track. A north-row partition is then placed
+at a y that is a multiple of 0.768 um, and a south-row partition at 0.512 um
+over such a multiple. The south row at y = 0.512 um and the north row at
+y = 95.232 um meet this, with the channel of 11.488 um. Both columns sit at an
+x that is a multiple of 0.048 um, so that the south pins are on the top's M5
+tracks.
+
+Track budget
+~~~~~~~~~~~~
+
+Tracks are counted from the pitches of the technology LEF (M4 and M5 48 nm,
+M6 and M7 64 nm) after the reserved tracks are taken out. A use of up to 70% of
+the free tracks leaves room for pin access and vias. The first global route of
+the top must confirm the table with no overflow before any detailed routing.
+
+=========================================  ==========  ===========  ======  =====
+Where                                      Layers      Free tracks  Wires   Use
+=========================================  ==========  ===========  ======  =====
+corridor over core 0 or 1 (30 um)          M6          351          206     59%
+corridor over core 2 or 3 (30 um)          M6          351          235     67%
+channel between the columns, crossing      M4, M6      1,093        441     40%
+at a corridor (30 um)
+central channel, along (11.5 um)           M4, M6      418          37      9%
+east strip, along (10 um)                  M5, M7      325          131     40%
+east edge, one core's ports (22 um)        M4, M6      801          206     26%
+partition west edge, hub pins (27 um)      M4          562          235     42%
+partition east edge, L2 pins (27 um)       M4          562          206     37%
+=========================================  ==========  ===========  ======  =====
+
+A 30 um corridor holds 468 M6 tracks, of which 117 are reserved. The channel
+between the columns is crossed, not run along, by a hub bus and an L2 bus at
+each corridor, which change there between the partition's M4 pins and the M6
+corridor. The partition's pins use the corridor's height less a margin at each
+end, 27 um. The central channel carries the clock trunk (three tracks with its
+double spacing), the partition reset, ``scan_en`` and the 32 partition scan
+wires. In the east strip the worst cut is at the south edge of a corridor,
+where core 2's wires to ports below the corridor (about 131) pass. M3 is not
+counted there.
+
+Clock tree
+----------
+
+``clk_mesh`` enters on the west edge at the height of the central channel. Its
+top trunk runs on M6 along the channel to a point above the channel between
+the columns, then splits east and west by equal lengths to two taps. Each tap
+feeds the clock pins of the two partitions of one column, which face each
+other across the channel. Short vertical drops use M7. A branch on M6 and M7
+feeds the top's own registers in the west strip, balanced to the partitions'
+sinks. Inside the partition the trunk runs on M5 from the south pin to the
+centre and on M6 east and west, south of the corridor. ``clk_ring`` has a
+small tree of its own at the north end of the west strip.
+
+The insertion delay is split as 230 ps at the top (port to partition clock
+pin) and 290 ps in the partition, 520 ps in all. With the 5% late derate that
+is 546 ps, and the port driver adds about 25 ps, which gives 571 ps against the
+limit of 595 ps. The top's own registers are balanced to the same 520 ps. Skew
+is shared as 50 ps inside the partition and 50 ps at the top (spread of the
+four partition pins and of the top's registers against them), 100 ps flat
+across the hierarchy.
+
+Power
+-----
+
+The top's supply is an M8 and M9 mesh of 1.6 um straps over the whole die,
+starting at a 20 um pitch. It reaches down through M7 to the partitions' M6
+straps and the top's own M6 straps in the strips and the channels. In the
+partition, M1 and M2 rails feed M5 straps (0.12 um at a 2.88 um pitch), which
+run through the corridor and also cross the banks' M4 supply bars. The M6
+straps stay south of the corridor and are the partition's supply pins. A strap
+on M6 in the partition, or on M7 at the top, is a single minimum-width wire on
+a free track, because a wider one needs 72 nm of spacing, more than the free
+tracks between two reserved ones leave. In the partition VDD takes the first
+and VSS the third free track of every eighth group of four, a 2.048 um pitch.
+
+Static drop is shared as 0.5% in the partition and 1.5% at the top, 2% in all
+per rail. The sign-off configuration adds 1.2 mW for each bank and 0.6 mW for
+each payload macro. The macros' own Liberty charges 1.345 pJ on each edge of
+each of their two clock pins, about 4.3 mW at 800 MHz, which would count the
+macro power twice. The power and drop runs therefore use a Liberty view written
+at run time under ``build/`` with the macros' internal energy removed and the
+timing arcs unchanged.
+
+At the top each partition is a hardened abstract. The top's drop run must load
+every ``core_filter`` instance with its partition's measured power, cells plus
+the four banks at their 1.2 mW, drawn through the partition's M6 supply pins.
+The sign-off command does this when the partition's Liberty view carries no
+power of its own. It then adds the power figure of the partition's own passing
+sign-off run to each instance. The partition's Liberty view is therefore
+written without power tables. The flow's own drop analysis at the top sets the
+same figure on each instance with ``set_pdnsim_inst_power`` and stops with an
+error when the partition's report or its power figure is missing, so the top
+can never pass with most of its load absent.
+
+Manufacturability rules
+-----------------------
+
+The product sets three rules, and a rule script on each level's routed
+database must report zero violations of them.
+
+* Clock trunks are on M5 and M6 in the partition and on M6 and M7 at the top.
+* Every flop, clock gate and cell of five or more signal pins has one free site
+  on each side in its row.
+* One M6 track in four over each partition and one M7 track in four over the
+  whole block are left free for the chip's mesh wiring.
+
+The flow meets them by a layer range and a non-default rule on the trunk nets
+after the tree is built, by ``set_placement_padding`` on the listed masters
+before every legalization, and by routing obstructions on the reserved tracks
+in the floorplan. The rule script reads the routed DEF with the technology LEF
+and checks each rule on its own.
+
+* A trunk net is a clock net that drives no register, latch or macro clock pin.
+  Every wire of a trunk net must be on the level's two trunk layers, apart from
+  via stacks and pin access within 1 um of a pin.
+* For every padded instance the site to its left and the site to its right must
+  hold no cell but fill or decap.
+* The reserved tracks are M6 at y = 0.016 + 0.256 *j* um over each partition and
+  M7 at x = 0.016 + 0.256 *j* um over the die. No shape on that layer (wire, via
+  enclosure, pin, strap or obstruction) may come within 48 nm of a reserved
+  track's centre, or 88 nm for a shape wider than the minimum, which are the
+  minimum and wide-wire spacings of the LEF. At the top the script also checks
+  that each partition's placement puts its reserved tracks on the top's.
+
+The script fails on an unreadable file or a layer it does not find, and each
+rule is shown to fail once on a database with a planted violation.
+
+Budgets
+-------
+
+===================================  ===================================  ===================================
+Item                                 Partition                            Top
+===================================  ===================================  ===================================
+cells                                about 22,000 (locked 44,000)         about 16,000 (locked 32,000)
+macros                               4                                    2
+worst setup slack after placement,   −62 ps (5% of the period)            −62 ps
+slow corner, no worse than
+SLVT cells                           at most 25%                          at most 25%
+insertion delay                      290 ps                               230 ps
+skew share                           50 ps                                50 ps
+static drop                          0.5%                                 1.5%
+routing layers                       M1 to M6                             M1 to M7, M8 and M9 for power
+utilization                          48%                                  set by the outline
+===================================  ===================================  ===================================
+
+The top's port budgets are locked. Every port is driven by a ``BUFx4`` and
+loaded with 4 fF.
+
+=================================  ==================  ===============
+Ports                              Input and output    Mode
+=================================  ==================  ===============
+``mesh_*``                         500 ps              func
+``l2_*``                           625 ps              func
+``ring_*``                         4 ns                func
+every port                         4 ns                shift
+all other ports                    500 ps              func
+=================================  ==================  ===============
+
+The partition's budgets are derived from the top's wires and stand in the
+partition's constraints. A hub pin sees a top register in the west strip, a
+``BUFx6f`` and up to 160 um of M6 over the neighbouring corridor. At the slow
+corner that is 84 ps of clock to output, 59 ps of buffer into 30 fF and 27 ps
+of wire, 179 ps derated, and 279 ps with the 100 ps of flat skew, so we give
+the top 300 ps each way. An east pin sees the top's 625 ps, its port buffer and
+up to 145 um of wire, 107 ps derated, so the partition counts 750 ps.
+``rst_n`` comes from the top's reset synchronizer through two channel buffers,
+256 ps derated before skew, so 400 ps. The scan pins get the top's 500 ps and
+150 ps of top buffering in func, and the top's 4 ns and 250 ps in shift.
+
+=================================  ==================  ===============
+Partition ports                    Input and output    Mode
+=================================  ==================  ===============
+``hub_*``                          300 ps              func
+``l2_*``                           750 ps              func
+``rst_n``                          400 ps              func
+``scan_en``, ``scan_in``,          650 ps              func
+``scan_out``
+every port                         4.25 ns             shift
+=================================  ==================  ===============
+
+Sizing
+------
+
+``REGION_TABLE_ENTRIES`` in ``core_filter_pkg`` sets the region table's size.
+It is 48 by default and 32 to 48 are accepted. Each entry costs about 200 cells
+(39 flops, two 38-bit comparators and its write path), so the range moves the
+partition by about 3,200 cells, more than any other choice. It is set once,
+after the first synthesis, to the value whose cell count comes nearest 22,000,
+and never overridden per instance.
+
+Scan
+----
+
+The top has 21 chains. ``scan_in[4p+3:4p]`` and ``scan_out[4p+3:4p]`` are
+partition *p*'s four chains, wired straight from the south ports to the
+partition's pins with no top flop. Chains 16 to 19 hold the top's ``clk_mesh``
+flops and chain 20 its ``clk_ring`` flops. Chains never mix the two clocks and
+never end on a synchronizer's first stage. Every flop is a scan flop and every
+clock gate is an ICG whose test enable is ``scan_en``. ``scan_en`` gets a
+buffer tree at each level.
+
+Scan flops are swapped in after the floorplan, and the chains are stitched by
+location after a first global placement, balanced by flop count within each
+level. ASAP7's scan flop has only an inverted output, so a chain may invert its
+data. Chain order and length are as stitched in each level's netlist. A scan
+shift simulation pushes a pattern through every chain of the routed netlist.
+
+Verification
+------------
+
+A SystemVerilog reference model is written from this page and Region snoop
+filter: interface before the RTL. It predicts, for every snoop, the cores that
+receive it and the region bit, and for every miss whether it may leave direct,
+with the order of requests, the counts and the registers. Where the interface
+leaves an outcome free (an extra demotion, an evict not yet seen) it accepts
+both.
+
+The self-checking top-level testbench, written from the specification by
+someone other than the RTL's author, drives the block against the model. It
+has these runs, under 40 seconds together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Cases
+   * - ``test=workload``
+     - A snoop, a miss on every port and an update on every core are offered every cycle with every receiver ready. The run prints the figures and gives the activity for power.
+   * - ``test=ordering``
+     - Snoops from three cycles before to six after a direct miss to the same region, two local cores missing one region on adjacent cycles, a local broadcast while snoops to other regions arrive every cycle, and one core's misses resuming while the other three broadcast back to back.
+   * - ``test=hints``
+     - A streaming core, a hint and a snoop to its region at every offset, a full table, allocation switched off, and hints with a wrong echo.
+   * - ``test=mesh_reset``
+     - A mesh reset in every cycle of a snoop's pipeline, broadcasts in flight across a reset with their hints after it, a second reset during the sweep, the minimum reset length, and an access in the first cycle that the credits allow.
+   * - ``test=ring_reset``
+     - A ring reset alone in mid-traffic, the far end released late by every skew up to the bound, the mesh reset released in each ring cycle of a register access, and all ring nodes reset together.
+   * - ``test=cluster +cluster=7``
+     - Another strap value, with snoops from the same core number in another cluster.
+   * - ``test=updates``
+     - Bank conflicts with snoops, saturation at 0 and 65,535, forwarding, dropped operations and pending fills.
+   * - ``test=registers``
+     - Every control bit, the counters, hop counts and error responses.
+   * - ``test=credits``
+     - Random credit stalls on every output.
+   * - ``test=random +seed=1``, ``test=random +seed=2``
+     - Random traffic from a random start state.
+
+The workload run prints these lines, which sign-off reads as figures with the
+prefix ``bench_``.
+
+========================  ==================================================  =================
+FIGURE line               Meaning                                             Bound
+========================  ==================================================  =================
+``snoop_per_kcycle``      snoops accepted per 1,000 cycles                    at least 1000
+``miss_per_kcycle``       misses accepted from all four ports together per    at least 1000
+                          1,000 cycles
+``update_per_kcycle``     updates accepted per 1,000 cycles on the lowest     at least 1000
+                          core, with snoops on other banks
+``snoop_latency_cycles``  longest uncontended snoop to east snoop or          at most 7
+                          response
+``miss_latency_cycles``   longest uncontended miss to request                 at most 6
+========================  ==================================================  =================
+
+Each path has one cycle in hand against its bound, for a stage that placement
+may ask for.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models are run by ``make model``, outside CI. The message model has
+two clusters' cores, one region and two lines. It carries snoops, broadcasts,
+hints, direct reads and fill and evict updates, and a message that a state does
+not expect is an error. The pipeline model follows one cluster cycle by cycle
+with its region and broadcast tables at their smallest size, and only the
+stalls and bypasses that this page states. Both check ownership, data, order
+and deadlock. Their findings, what their writer had to decide and what each
+model leaves out will be added here, and each counterexample becomes a bench
+case.
