@@ -1,0 +1,144 @@
+# How synthesis, the router, the simulator and equivalence checking are run.
+# Included by the top Makefile; every path is relative to the repository root.
+
+BUILD ?= build
+THREADS ?= 4
+LEVELS := core_filter snoop_filter
+
+# Kit
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+ASAP7_LEF_DIR := $(PLATFORM_DIR)/lef
+ASAP7_VERILOG_DIR := $(PLATFORM_DIR)/verilog/stdcell
+
+VT_FLAVORS := LVT RVT SLVT
+SLOW_LIBS := $(foreach vt,$(VT_FLAVORS), \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_32x46.lib
+TECH_LEF := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach tag,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+MACRO_LEFS := $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef $(ASAP7_LEF_DIR)/fakeregfile_32x46.lef
+MACRO_MODELS := models/fakeregfile_128x64.v models/fakeregfile_32x46.v
+
+# Source lists. A list names one file a line and may take in another list
+# with "-f LIST"; "//" starts a comment.
+
+rtl_list = $(or $(RTL_LIST_$(1)),rtl/$(1).f)
+expand_list = $(if $(1),$(if $(filter -f,$(firstword $(1))),$(call read_list,$(word 2,$(1))) $(call expand_list,$(wordlist 3,$(words $(1)),$(1))),$(firstword $(1)) $(call expand_list,$(wordlist 2,$(words $(1)),$(1)))))
+read_list = $(call expand_list,$(shell sed -e 's://.*$$::' $(1)))
+nested_lists = $(foreach list,$(filter %.f,$(shell sed -e 's://.*$$::' $(1))),$(list) $(call nested_lists,$(list)))
+
+# Synthesis
+
+SYNTH := gatesyn
+SDC_HELPER_DIR := /opt/signoff
+synth_sdc = $(or $(SYNTH_SDC_$(1)),constraints/$(1)_func.sdc)
+
+# The platform's own bar on the xp and x1p cells stays. Flops may only be
+# DFFHQNx1 to x3, whose scan twins SDFHx1 to x3 have the same pins plus SE
+# and SI: DFFHQx4 has no twin, the others have a falling edge, a clear or
+# a latch. Scan flops come in after the floorplan.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+
+# The top is built around the partition, whose body is left out
+SYNTH_BLACKBOX_snoop_filter := core_filter
+SYNTH_EXTRA_LIBS_snoop_filter ?=
+
+.SECONDEXPANSION:
+
+$(foreach level,$(LEVELS),$(BUILD)/synth/$(level)/synth.v): $(BUILD)/synth/%/synth.v: tools/synth.tcl $$(call rtl_list,$$*) $$(call nested_lists,$$(call rtl_list,$$*)) \
+    $$(call read_list,$$(call rtl_list,$$*)) $$(call synth_sdc,$$*)
+	@mkdir -p $(@D)
+	@echo "synthesis of $* with $(call synth_sdc,$*), log in $(@D)/synth.log"
+	@$(SYNTH) tools/synth.tcl top $* out $(@D) threads $(THREADS) \
+	  sdc $(call synth_sdc,$*) sdc_dir $(SDC_HELPER_DIR) \
+	  files "$(strip $(call read_list,$(call rtl_list,$*)))" \
+	  libs "$(strip $(SLOW_LIBS))" macro_libs "$(strip $(MACRO_LIBS) $(SYNTH_EXTRA_LIBS_$*))" \
+	  lefs "$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" dont_use "$(SYNTH_DONT_USE)" \
+	  blackbox "$(SYNTH_BLACKBOX_$*)" > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	@cat $(@D)/cell_counts.txt
+
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/synth/%/synth.v
+
+# Equivalence with the RTL. A layout netlist has scan, taps and fill, so its
+# scan outputs come off both designs and scan_en is held at 0.
+
+EQCHECK_BUDGET_S ?= 3600
+EQCHECK_CLOCKS_core_filter := clk_mesh
+EQCHECK_CLOCKS_snoop_filter := clk_mesh clk_ring
+EQCHECK_IGNORED_CELLS := $(foreach tag,R L SL,TAPCELL_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag) \
+  DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))
+
+eqcheck_env = EQ_FILES="$(strip $(call read_list,$(call rtl_list,$(1))))" \
+  EQ_LIBS="$(strip $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_EXTRA_LIBS_$(1)))" \
+  EQ_CLOCKS="$(EQCHECK_CLOCKS_$(1))" EQ_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" \
+  EQ_IGNORED_CELLS="$(strip $(EQCHECK_IGNORED_CELLS))" EQ_BUDGET_S=$(EQCHECK_BUDGET_S) EQ_THREADS=$(THREADS)
+
+$(foreach level,$(LEVELS),$(BUILD)/eqcheck/$(level)/synth/pass): $(BUILD)/eqcheck/%/synth/pass: $(BUILD)/synth/%/synth.v tools/eqcheck.sh
+	@echo "equivalence of $< with the RTL, log in $(@D)"
+	@$(call eqcheck_env,$*) tools/eqcheck.sh $* $< $(@D) hints $(BUILD)/synth/$*/stages
+	@touch $@
+
+# LAYOUT_NETLIST_<level> names the netlist that the router wrote after scan stitching
+$(foreach level,$(LEVELS),$(BUILD)/eqcheck/$(level)/layout/pass): $(BUILD)/eqcheck/%/layout/pass: $$(LAYOUT_NETLIST_$$*) \
+    $$(call read_list,$$(call rtl_list,$$*)) tools/eqcheck.sh
+	@echo "equivalence of $< with the RTL, scan_en held at 0, log in $(@D)"
+	@$(call eqcheck_env,$*) tools/eqcheck.sh $* $< $(@D) $(if $(wildcard $(BUILD)/synth/$*/stages),hints $(BUILD)/synth/$*/stages) scan layout
+	@touch $@
+
+.PHONY: eqcheck $(addprefix eqcheck-,$(LEVELS)) $(addprefix eqcheck-layout-,$(LEVELS))
+eqcheck: $(addprefix eqcheck-,$(LEVELS))
+$(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(BUILD)/eqcheck/%/synth/pass
+$(addprefix eqcheck-layout-,$(LEVELS)): eqcheck-layout-%: $(BUILD)/eqcheck/%/layout/pass
+
+# Simulator
+
+SIM := poppy
+SIM_SEED ?= 1
+# $(call simulate,FILES,TOP,LOG): compile and run at once; exit 1 on $error or $fatal
+simulate = $(SIM) sim $(1) --top $(2) --seed $(SIM_SEED) > $(3) 2>&1 || (tail -30 $(3); false)
+
+# Gate models of the kit: its RVT files as they stand, and run-time copies
+# renamed to LVT and SLVT, which the kit does not ship. The UDPs stay in the RVT set only.
+CELL_MODELS_RVT := $(sort $(wildcard $(ASAP7_VERILOG_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(ASAP7_VERILOG_DIR)/empty.v
+CELL_MODELS := $(CELL_MODELS_RVT) $(BUILD)/cell_models/asap7_LVT.v $(BUILD)/cell_models/asap7_SLVT.v
+vt_tag_LVT := L
+vt_tag_SLVT := SL
+
+$(BUILD)/cell_models/asap7_LVT.v $(BUILD)/cell_models/asap7_SLVT.v: $(BUILD)/cell_models/asap7_%.v: $(CELL_MODELS_RVT)
+	@mkdir -p $(@D)
+	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$(vt_tag_$*)/g' $^ > $@
+
+# Scan flush of a stitched level. SCAN_NETLISTS_<level> lists its netlists
+# (the top's with the partition's), SCAN_CHAINS_<level> the chain reports
+# as tests/scan/scan_flush.tcl takes them.
+SCAN_NETLISTS_core_filter ?= $(LAYOUT_NETLIST_core_filter)
+SCAN_NETLISTS_snoop_filter ?= $(LAYOUT_NETLIST_snoop_filter) $(LAYOUT_NETLIST_core_filter)
+SCAN_CHAINS_core_filter ?= $(BUILD)/flow/core_filter/scan_chains.txt
+SCAN_CHAINS_snoop_filter ?= $(BUILD)/flow/snoop_filter/scan_chains.txt $(BUILD)/flow/core_filter/scan_chains.txt@0,4,8,12
+
+$(foreach level,$(LEVELS),$(BUILD)/scan/$(level)/flush/pass): $(BUILD)/scan/%/flush/pass: tests/scan/scan_flush.tcl $$(SCAN_NETLISTS_$$*) \
+    $$(foreach report,$$(SCAN_CHAINS_$$*),$$(firstword $$(subst @, ,$$(report)))) $(CELL_MODELS) $(MACRO_MODELS)
+	$(if $(strip $(SCAN_NETLISTS_$*)),,$(error SCAN_NETLISTS_$* names no stitched netlist))
+	@mkdir -p $(@D)
+	@echo "scan flush of $*, log in $(@D)/sim.log"
+	@tclsh tests/scan/scan_flush.tcl $* $(@D)/scan_flush_tb.sv $(SCAN_CHAINS_$*)
+	@$(call simulate,-nospecify $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLISTS_$*) $(@D)/scan_flush_tb.sv,scan_flush_tb,$(@D)/sim.log)
+	@grep 'SCAN FLUSH PASS' $(@D)/sim.log
+	@touch $@
+
+.PHONY: $(addprefix scan-flush-,$(LEVELS))
+$(addprefix scan-flush-,$(LEVELS)): scan-flush-%: $(BUILD)/scan/%/flush/pass
+
+# Router. The flow's stage scripts keep to OpenROAD's commands and odb, and run in it.
+
+PNR := laypnr
+OPENROAD_EXE ?= $(PNR)
