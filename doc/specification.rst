@@ -139,6 +139,12 @@ override. Instance *p* serves local core *p*. Its own ports are these.
      - out
      - west
      - searched miss and its table hit
+   * - ``hub_miss_waiting``
+     - 1
+     - out
+     - west
+     - the invalidation lane kept a ready miss off the miss port in the
+       previous cycle
    * - ``hub_region_present``
      - 1
      - out
@@ -157,40 +163,48 @@ override. Instance *p* serves local core *p*. Its own ports are these.
 
 Every ``hub_*`` output is driven straight from a flop and every ``hub_*`` input
 is captured straight into a flop. The only logic on a hub wire is the top's
-source register, so the channel wires have a whole cycle to themselves.
+source register, so the channel wires have a whole cycle to themselves. In a
+cycle without a result ``hub_region_present`` and ``hub_miss_hit`` are 0.
+``hub_miss_data`` and ``l2_snoop_data`` keep stale contents while their valid
+is 0.
 
 The top's units are these.
 
 ``mesh_port``
-   The west input register for snoops, the hint input buffer (four entries),
-   the credit counters of the three west channels, and the response slot
-   tracker. The tracker is a six-stage shift register of "snoop accepted" that
-   keeps shifting through a mesh reset.
+   The west input registers for snoops and hints, the credit counters of the
+   three west channels, and the request register, which is the output
+   register of ``mesh_request``. The hint pipeline takes a hint every cycle and
+   never stalls, so hints need no buffer beyond the input register.
 
 ``snoop_distributor``
    Drives the snoop lane to all four partitions from the west input register,
-   works out ``hub_snoop_deliver`` for each partition, and keeps a free-slot
-   count for each partition's east snoop queue to return ``mesh_snoop`` credits.
+   works out ``hub_snoop_deliver`` for each partition from the raw west input
+   (a 7-bit compare in front of its flops), and keeps a free-slot count for
+   each partition's east snoop queue to return ``mesh_snoop`` credits.
 
 ``miss_arbiter``
    Four miss input buffers (four entries each) fed by ``hub_miss``, the
-   demotion history and compares, round-robin arbitration, the grant register,
-   the invalidation lane and the request register.
+   demotion history and compares, round-robin arbitration with the broadcast
+   hold, the grant register and the invalidation lane register. Round robin
+   starts at port 0 after reset.
 
 ``broadcast_table``
    Thirty-two entries. Tags (live, core, region, mark) are flops, and the
    payload (the request as sent and a 12-bit send time) is in two ``ram_32x46``
-   macros. It allocates at the grant, marks entries, handles hints, drives the
-   allocation lane and runs the ``HINT_LIFETIME`` timer.
+   macros. It allocates in a broadcast's first cycle in the grant register,
+   marks entries, handles hints and drives the allocation lane. Marks have no
+   reset and are cleared when their entry is allocated.
 
 ``response_combiner``
-   ORs the partitions' region bits, the broadcast table's hit and the filter
-   switch into the response register.
+   The response slot tracker, a shift register of "snoop accepted" that keeps
+   shifting through a mesh reset, and the response register, which ORs the
+   partitions' region bits with the broadcast table's hit.
 
 ``ring_node``, ``register_bridge``, ``control_registers``
    The ring node in ``clk_ring`` forwards or consumes ring packets. The bridge
    carries one register access at a time into ``clk_mesh``, where the control
-   registers and statistics counters live.
+   registers, the statistics counters, the start-up timer and the reset epoch
+   live.
 
 The partition's units are these.
 
@@ -215,8 +229,8 @@ The partition's units are these.
    (sixteen entries) and ``hub_snoop_free``.
 
 ``miss_path``
-   The east miss queue (four entries), the hub credit counter and the
-   ``hub_miss`` output register.
+   The east miss queue (four entries), the hub credit counter, the
+   ``hub_miss`` output register and ``hub_miss_waiting``.
 
 Memories, clock gates and synchronizers sit behind wrappers (``ram_128x64``,
 ``ram_32x46``, and one wrapper each for the ICG and the two-flop synchronizer).
@@ -240,11 +254,12 @@ s+1    drives the snoop lane from that register,    hub input register captures 
        marks and registers the local broadcast hit
 s+2                                                 hash, bank read address into the macro,
                                                     snoop-port search (match vector registered)
-s+3                                                 count word registered (lane selected, pending
-                                                    fills counted as non-zero), snoop-port
-                                                    invalidation applied
-s+4                                                 zero test, ``hub_region_present`` registered,
-                                                    enqueue east, ``hub_snoop_free``
+s+3                                                 count word read and lane selected, zero test
+                                                    with pending fills as non-zero, non-zero bit
+                                                    registered, snoop-port invalidation applied
+s+4                                                 non-zero bit combined with the deliver and
+                                                    unfiltered flags, ``hub_region_present``
+                                                    registered, enqueue east, ``hub_snoop_free``
 s+5    response combiner, response register         queue head to the ``l2_snoop`` output register
 s+6    response in ``mesh_request_data[79:78]``     ``l2_snoop_valid`` at the earliest
 =====  ===========================================  =============================================
@@ -252,14 +267,28 @@ s+6    response in ``mesh_request_data[79:78]``     ``l2_snoop_valid`` at the ea
 A snoop is enqueued east if ``hub_snoop_deliver`` is 1 and the count is
 non-zero or ``hub_snoop_unfiltered`` is 1. ``hub_snoop_free`` pulses once for
 each snoop that is not enqueued and once for each snoop that later leaves the
-queue. The top keeps a free-slot count F\ :sub:`p` for each partition, starting
-at 16. Accepting a snoop decrements all four, a ``hub_snoop_free`` from *p*
-increments F\ :sub:`p`, and a ``mesh_snoop_credit`` pulse goes out whenever the
-smallest F\ :sub:`p` exceeds the credits already granted and unused.
+queue, at most once a cycle. When a withheld snoop and a departing one free two
+slots in the same cycle, the second pulse waits in a small backlog counter and
+goes out in a later cycle. The top keeps a free-slot count F\ :sub:`p` for each
+partition, starting at 16. Accepting a snoop decrements all four, a
+``hub_snoop_free`` from *p* increments F\ :sub:`p`, and a ``mesh_snoop_credit``
+pulse goes out whenever the smallest F\ :sub:`p` exceeds the credits already
+granted and unused.
 
-The response combiner ORs ``hub_region_present`` of every partition except the
-source's (when the source is local core *c*, partition *c* is left out), the
-registered broadcast table hit, and ``~CONTROL.filter_enable``.
+Every valid snoop reads its bank and searches the region table, unfiltered
+snoops and snoops from this core included, so any snoop can hold back an
+update to its bank. Snoops are not blocked during the sweep, because the top
+sends none before its credits start. The queue head goes to the
+``l2_snoop`` output register only with an L2 credit in hand. A credit pulse on
+``l2_snoop_credit`` in cycle *t* allows a snoop valid in *t* + 2, and the
+partition counts at most 31 credits.
+
+The response combiner ORs ``hub_region_present`` of every partition the snoop
+may be delivered to (all four, or all but partition *c* when the source is
+local core *c*) and the registered broadcast table hit. Filtering off needs no
+term of its own, because ``hub_snoop_unfiltered`` makes every partition report
+present. A slot is answered present when a mesh reset falls in any of *s* + 1
+to *s* + 4, since the partitions' bits of that snoop are lost.
 
 Miss
 ~~~~
@@ -271,9 +300,10 @@ m      partition east miss queue captures the miss
 m+1    search cycle σ, with the miss-port search, ``hub_miss`` registered and
        ``l2_miss_credit`` returned
 m+2    wire to the top, where the input buffer for this port captures the miss
-m+3    round-robin arbitration over the four buffer heads, broadcast table
-       allocation, grant register
-m+4    request register, payload written when a tracked broadcast enters it
+m+3    round-robin arbitration over the four buffer heads, grant register
+m+4    broadcast table allocation in the grant register, request register
+       loaded if a mesh credit is held, payload written at the same edge when a
+       tracked broadcast is loaded
 m+5    ``mesh_request_valid``
 =====  =========================================================================
 
@@ -281,13 +311,44 @@ The partition searches a miss only in a cycle in which it holds a hub credit
 and no invalidation is being searched. The credit makes sure that a searched
 miss always reaches the top exactly two cycles later. The partition starts with
 no hub credits, and the top returns four after reset and then one for each
-buffer entry it pops. The request register holds while there is no
-``mesh_request`` credit, and the grant register and arbiter stall behind it.
-The top forces ``hub_miss_hit`` to 0 when ``CONTROL.direct_enable`` is 0.
+buffer entry it pops. A ``hub_miss_credit`` pulse in cycle *t* allows a
+``hub_miss_valid`` in *t* + 2, and the partition's counter holds up to 7.
+The grant register waits for a ``mesh_request`` credit, and the arbiter stalls
+behind it. The request register is loaded only as a request leaves. A credit
+pulse on ``mesh_request_credit`` in cycle *c* allows a request in *c* + 3 at
+the earliest, and the top counts at most 31 credits. The top forces
+``hub_miss_hit`` to 0 when ``CONTROL.direct_enable`` is 0.
 
-A broadcast is tracked, and takes a table entry at the grant, unless the table
-is full, the same core already has a live entry for the region, allocation is
-off, or the ``HINT_LIFETIME`` timer is running.
+A broadcast granted in cycle *g* is tracked, and takes the lowest free table
+entry in *g* + 1, its first cycle in the grant register, unless the table is
+full, the same core already has a live entry for the region, allocation is
+off, or tracking has not yet started after a mesh reset (see `Start times`_).
+The same-core check reuses the invalidation lane's compare, because the lane
+carries the broadcast's region in *g* + 1. Tags and live are written even
+while the request waits for a credit, and the payload is written as the
+request is loaded.
+
+Broadcast hold
+~~~~~~~~~~~~~~
+
+The invalidation lane has priority on a partition's miss port. If the other
+three cores broadcast back to back, the lane takes partition *p*'s port in
+every cycle, and *p*'s misses would never be searched. To avoid this, *p*
+raises ``hub_miss_waiting`` in the cycle after one in which its head miss held
+a hub credit but lost the port to the lane. The top registers the bit. While
+*p*'s registered bit is 1 and *p*'s input buffer is empty, the arbiter grants
+only heads that leave direct. Broadcasts of the other cores wait in their
+buffers, and so does a direct head that a demotion compare catches in that
+cycle, since it would leave as a broadcast. Misses of *p* itself may still be
+granted.
+
+No new event reaches *p*'s lane from the first held grant on, so *p*'s miss is
+searched two cycles after the hold starts. The miss reaches *p*'s input buffer
+in the cycle in which *p*'s registered bit falls, so the hold ends without a
+gap, and the miss then takes its turn in the round robin. Only a miss demoted
+in the grant register can still use the lane during a hold, and each such
+demotion needs a snoop to its region in that very cycle. The hold only delays
+grants, so the demotion windows below are unchanged.
 
 Update
 ~~~~~~
@@ -295,26 +356,31 @@ Update
 =====  =========================================================================
 Cycle  Action
 =====  =========================================================================
-u      update queue captures the update, or drops it at once with a
-       ``hub_update_dropped`` pulse and its credit if the operation is 00 or 11
-u+1    issue with hash, bank read address into the macro and credit returned,
-       unless the snoop reads that bank in this cycle and the head waits
+u      update queue captures the update. An update with operation 00 or 11
+       never enters the queue, and ``hub_update_dropped`` pulses in u+1 and its
+       credit in u+2.
+u+1    issue with hash and bank read address into the macro, unless the snoop
+       reads that bank in this cycle and the head waits. The credit pulses in
+       the cycle after the read.
 u+2    read data, lane select, saturating add or subtract, forwarding from the
        update one or two stages ahead when the row is the same
 u+3    masked write of the one 16-bit lane
 =====  =========================================================================
 
-Updates issue in order. A fill counts as a non-zero count for a snoop with the
-same index from the cycle after it is accepted until one cycle after its write
-cycle. The extra cycle covers a snoop whose read address is captured at the
-same edge as the write, which reads the old row. The pending-fill check joins
-the count word at *s* + 3, so every fill accepted by *s* + 1 is seen, as Region
-snoop filter: interface, section Counts, promises, with a cycle to spare.
-Evicts are not tracked, so a snoop sees an evict only after its write. Missing
-an evict can only forward a snoop that was not needed.
+Updates issue strictly in order, so an update to a free bank never passes a
+head that waits for its bank. A fill counts as a non-zero count for a snoop
+with the same index from the cycle after it is accepted until one cycle after
+its write cycle. The extra cycle covers a snoop whose read address is captured
+at the same edge as the write, which reads the old row. The pending-fill check
+is made at *s* + 3 against the queue, the modify and write stages and the stage
+after the write. So every fill accepted by *s* + 1 is seen, as Region snoop
+filter: interface, section Counts, promises, and a fill accepted in *s* + 2 is
+seen as well. Evicts are not tracked, so a snoop sees an evict only after its
+write. Missing an evict can only forward a snoop that was not needed.
 
 After a mesh reset the count table writes zero to row *r* of all four banks in
-cycle *r* of a 128-cycle sweep. Credits start 16 cycles after the sweep ends.
+cycle *r* of a 128-cycle sweep. Credits start 16 cycles after the sweep ends
+(see `Start times`_).
 
 Allocation
 ~~~~~~~~~~
@@ -322,22 +388,43 @@ Allocation
 =====  =========================================================================
 Cycle  Action
 =====  =========================================================================
-h      hint input buffer captures the hint
-h+1    payload macros read at the hint's index, tags read
+h      hint input register captures the hint
+h+1    payload macros read at the hint's index
 h+2    echo fields compared (transaction ID with payload [59:50], core with the
        tag, epoch with payload [68]), live checked, decision registered
-h+3    allocation lane driven to the missing core's partition if the entry is
-       not marked (mark as registered at the start of h+3), entry freed either
-       way, a marked hint counted as dropped
+h+3    allocation lane driven to the missing core's partition (mark as it
+       stands at the start of h+3), entry freed as in the table below, hint
+       credit returned
 h+4    the partition writes the entry at the end of h+4, unless a snoop or
        invalidation of the same region was captured at the same edge
 h+5    the new entry is visible to searches
 =====  =========================================================================
 
-The allocation takes a free entry, or else the round-robin victim. A region
-that is already in the table gets no second entry. If an allocation writes an
-entry at the same edge as an invalidation of that entry's old contents, the
-allocation wins.
+The hint's outcome depends on its entry and echoes as follows. An entry freed
+at the edge that ends *h* + 2 counts as not live, so a second hint to it is
+dropped.
+
+==================  ======  ==========  =========  ===========  =================
+Live, echoes match  Marked  Not shared  Allocates  Entry freed  ``HINTS_DROPPED``
+==================  ======  ==========  =========  ===========  =================
+yes                 no      1           yes        yes          no
+yes                 no      0           no         yes          no
+yes                 yes     either      no         yes          counted
+no                  either  either      no         no           counted
+==================  ======  ==========  =========  ===========  =================
+
+``HINT_LATENCY_MAX`` takes every hint whose entry is live and whose echoes
+match. Its latency is the hint's cycle at the port less its request's cycle at
+the port, from the send time in the payload.
+
+In the partition the allocation takes the lowest-numbered free entry, or else
+the round-robin victim, and the victim pointer moves only when an entry is
+replaced. The duplicate check and the choice of free entry see the table after
+the invalidations applied at the same edge. A region that is already in the
+table gets no second entry. If an allocation writes an entry at the same edge
+as an invalidation of that entry's old contents, the allocation wins, and a
+snoop or invalidation match on that entry registered at the same edge is
+discarded, so it cannot clear the new region a cycle later.
 
 Local broadcast invalidation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,24 +434,42 @@ Cycle  Action
 =====  =========================================================================
 g      a miss of core *q* is granted as a broadcast
 g+1    the invalidation lane carries the region to the three other partitions
-       from the grant register, and the top marks live entries of other cores
-       with that region
+       from its own register (38 region bits and one valid flop a partition),
+       the top marks live entries of other cores with that region, and the
+       broadcast takes its table entry
 g+2    each partition searches the region on its miss port, ahead of its own
        miss
 g+3    the invalidation is applied at the end of g+3
 =====  =========================================================================
 
-A broadcast that is demoted later, at the grant or request register, is also
-put on the invalidation lane in the cycle after its demotion. The lane carries
-one region a cycle. When a grant's invalidation and a later demotion's fall in
-the same cycle, the grant's takes the lane, because the later one is never
-needed. A miss demoted at the grant or request register by a granted broadcast
-crosses the west edge ahead of that broadcast, so that demotion is an extra
-one. A miss demoted there by a snoop from another cluster needs nothing more,
-because that snoop invalidates the region in all four partitions in the same
-cycle as the lane would, and marks the entries of all local cores. A snoop from
-a local core is the echo of a broadcast that crossed earlier, and that
-broadcast has already demoted every direct miss that it could have overtaken.
+A broadcast that is demoted later, in the grant register, is also put on the
+invalidation lane in the cycle after its demotion. The lane carries one region
+a cycle. When a grant's invalidation and a later demotion's fall in the same
+cycle, the grant's takes the lane, because the later one is never needed. A
+miss demoted in the grant register by a granted broadcast crosses the west edge
+ahead of that broadcast, so that demotion is an extra one. A miss demoted there
+by a snoop from another cluster needs nothing more, because that snoop
+invalidates the region in all four partitions in the same cycle as the lane
+would, and marks the entries of all local cores. A snoop from a local core is
+the echo of a broadcast that crossed earlier, and that broadcast has already
+demoted every direct miss that it could have overtaken.
+
+Registers
+~~~~~~~~~
+
+The ring node keeps packets in a two-entry input buffer. A read or write for
+this node waits at the head until the bridge is free, and the packets behind it
+wait too. Write and error responses carry data 0, hop count 0 and the register
+address, and ``ring_out_data`` holds its last value while ``ring_out_valid`` is
+0. The ring-out credit counter has two bits. Only write data [2:0] crosses the
+bridge, which covers every writable bit.
+
+``WITHHELD_c`` counts the snoops that core *c*'s zero count withheld, taken at
+the response slot, so snoops from core *c* itself and slots cut by a reset are
+not counted. ``DIRECT_c`` and ``BROADCAST_c`` count requests as they leave the
+request register. ``UPDATES_DROPPED`` adds up to four a cycle. A clearing write
+beats an increment in the same cycle, and a new error beats a write-1-to-clear
+of its flag.
 
 Ordering
 --------
@@ -398,9 +503,10 @@ way the design keeps it.
    of its crossing. It goes on the invalidation lane, which uses the
    partition's miss port because the snoop port is taken by the snoop lane
    every cycle. The miss port has room, since all four cores together send at
-   most one request a cycle. The broadcast also marks the other cores' live
-   broadcasts and enters the demotion history. Its echo from the mesh acts once
-   more later, which is harmless.
+   most one request a cycle, and the broadcast hold gives a partition's own
+   misses their turn when the lane is busy. The broadcast also marks the other
+   cores' live broadcasts and enters the demotion history. Its echo from the
+   mesh acts once more later, which is harmless.
 
 8. No direct request crosses the west edge after a snoop from another core, or
    a broadcast of another local core, to its region has crossed it. The
@@ -438,25 +544,37 @@ invalidation would be seen only from *s* + 4, and the window would be one cycle
 longer.
 
 A miss searched in σ is registered at the end of σ, crosses the channel in
-σ + 1 and is in the top's input buffer in σ + 2. There it is compared with the
-snoop at the west input in σ + 2 and with the snoops of the four cycles before,
-σ − 2 to σ + 1. That is why the snoop history is four cycles deep. From then
-on, every direct miss held at the top (in an input buffer, in the grant
-register, in the request register while it waits for a credit, and the miss
-entering the request register) is compared in every cycle with that cycle's raw
-west snoop input. The raw input is needed because a snoop valid in cycle *x*
-crosses the edge before a miss that enters the request register at the end of
-*x*.
+σ + 1 and is in the top's input buffer in σ + 2. In that first cycle it is
+compared with the snoop in the west input register (the snoop of σ + 1) and
+with the three snoops before it in a history, σ − 2 to σ. From then on, while it
+waits in the buffer, it is compared in every cycle with the west input
+register, which holds the previous cycle's snoop. In the grant register, where
+it also waits for a mesh credit, it is compared in every cycle with the west
+input register and with the raw west input. The raw input is needed because a
+snoop valid in cycle *x* crosses the edge before a request loaded into the
+request register at the end of *x*.
 
-A local broadcast granted in *g* is searched on the miss port in *g* + 2, the
-same offset as a snoop's search. So the same window, *g* ≥ σ − 2, and a second
-four-cycle history of granted broadcasts cover it, and held misses are compared
-with each cycle's grant.
+A local broadcast granted in *g* is on the invalidation lane in *g* + 1 and
+searched on the miss port in *g* + 2, the same offset as a snoop's search. The
+lane register plays the part of the west input register. A miss is compared
+with it in every cycle in the buffer and in the grant register, and on arrival
+also with a three-cycle history of the lane, which covers *g* ≥ σ − 2.
 
 A snoop qualifies for a miss of core *p* if its source is not *p*'s global core
 number, and a broadcast of core *q* qualifies for misses of every other core.
-A match turns the miss into a broadcast, tracked if it is still in an input
-buffer and untracked after allocation. Extra demotions are allowed.
+A match turns the miss into a broadcast. A miss caught in or before its grant
+cycle may still be tracked, because the table allocates in the cycle after the
+grant, and a miss caught in the grant register leaves untracked. Extra
+demotions are allowed. For a remote snoop to the region of an uncontended
+direct miss of cycle *m*, the request in *m* + 5 is as follows.
+
+====================  ===========================================================
+Snoop at the port     Request
+====================  ===========================================================
+up to *m* + 2         tracked broadcast
+*m* + 3, *m* + 4      untracked broadcast
+*m* + 5               direct, because the request crosses first in the same cycle
+====================  ===========================================================
 
 For example, core 0 holds an entry for region R, and a snoop to R from core 41
 arrives in cycle 10. Partition 0 searches it in 12 and applies the invalidation
@@ -492,6 +610,20 @@ a tracked broadcast enters the request register and read at *h* + 1. The hold
 time means that every macro input needs hold buffers, so the floorplan leaves
 room for them beside the pins.
 
+A payload entry is laid out as below. The first macro holds bits [45:0], which
+include the region [45:8] that the allocation lane sends, and the second holds
+bits [91:46].
+
+========  =====================================================================
+Bits      Contents
+========  =====================================================================
+[77:0]    request fields as sent (miss fields, epoch, core, broadcast, tracked,
+          table index)
+[79:78]   zero
+[91:80]   send time, the free-running cycle counter in the cycle the request
+          is loaded
+========  =====================================================================
+
 Clocks, resets and modes
 ------------------------
 
@@ -503,16 +635,47 @@ Each reset pin is synchronized by two flops in its own domain at the top and
 then used as a synchronous reset, because no ASAP7 scan flop has an
 asynchronous reset. The synchronized mesh reset reaches each partition's
 ``rst_n`` along the central channel. A mesh reset clears the tables, queues and
-counters in both levels, starts the sweep, toggles the epoch and holds the
-``HINT_LIFETIME`` timer, which then runs from the cycle in which credits start.
-The response slot tracker and the epoch register are not reset. The tracker
-shifts in zeros during a reset, so it is empty six cycles into any reset.
-While the timer runs, every broadcast is untracked, so no table entry is live
-when a hint owed from before the reset arrives, however many resets came close
-together. A ring reset clears the ring node and the ring
-side of the bridge only. The ring requires every node of the chip to be reset
-together (Region snoop filter: interface, section Ring reset), because a node
-reset alone would hand its upstream neighbour a second set of credits.
+counters in both levels, starts the sweep and restarts the start-up timer in
+``control_registers``, which starts the credits and, ``HINT_LIFETIME`` cycles
+later, tracking. Until then every broadcast is untracked, so no table entry is
+live when a hint owed from before the reset arrives, however many resets came
+close together.
+
+The reset epoch toggles in the first cycle of every mesh reset. It is one flop
+without a reset, because only its change matters, and it sits alone in the
+module ``reset_epoch``. The four-state check starts that module from a random
+two-state value, so the epoch is never unknown there. The response slot
+tracker and the response register are not reset either. The tracker shifts in
+zeros during a reset, so it is empty six cycles into any reset.
+
+A ring reset clears the ring node and the ring side of the bridge only. The
+ring requires every node of the chip to be reset together (Region snoop filter:
+interface, section Ring reset), because a node reset alone would hand its
+upstream neighbour a second set of credits. After a ring reset a new access
+waits until the bridge's acknowledge is seen low. A write cut by a ring reset
+may or may not take effect, because the mesh side may already have performed
+it.
+
+Start times
+~~~~~~~~~~~
+
+Cycle 0 is the first cycle in which the synchronized mesh reset (``rst_n`` of
+the partitions) is high.
+
+===================================================  ==================================
+Event                                                Cycle
+===================================================  ==================================
+epoch toggles                                        first cycle of the reset
+sweep writes row *r*                                 *r*, from 0 to 127
+first credit pulse of every ``clk_mesh`` receiver    144
+four credit pulses of ``l2_miss`` and ``l2_update``  144 to 147
+broadcasts may be tracked                            allocation in cycle 1168 or later
+                                                     (144 + ``HINT_LIFETIME``)
+===================================================  ==================================
+
+The ``clk_mesh`` receivers are ``mesh_snoop``, ``mesh_hint``, the top's
+``hub_miss`` buffers, ``l2_miss`` and ``l2_update``. The ring input's credits
+first pulse in ``clk_ring`` cycle 16 after the ring reset ends.
 
 =========================================  ===============================  =======================================
 Crossing                                   Scheme                           Constraint
@@ -623,7 +786,7 @@ corridor that carries them, core 0 northmost, then cores 2, 3 and 1.
 
 Wiring that crosses a column of partitions runs in the corridors. The L2 buses
 of cores 2 and 3 (206 wires each) cross cores 0 and 1, and the hub buses of
-cores 0 and 1 cross cores 2 and 3. A hub bus is 162 inputs and 73 outputs, 235
+cores 0 and 1 cross cores 2 and 3. A hub bus is 162 inputs and 74 outputs, 236
 wires. The longest corridor wire, about 175 um of M6, has a distributed RC
 delay of about 32 ps, so the corridors need no repeaters.
 
@@ -652,13 +815,12 @@ the top must confirm the table with no overflow before any detailed routing.
 Where                                      Layers      Free tracks  Wires   Use
 =========================================  ==========  ===========  ======  =====
 corridor over core 0 or 1 (30 um)          M6          351          206     59%
-corridor over core 2 or 3 (30 um)          M6          351          235     67%
-channel between the columns, crossing      M4, M6      1,093        441     40%
-at a corridor (30 um)
+corridor over core 2 or 3 (30 um)          M6          351          236     67%
+channel between columns, crossed (30 um)   M4, M6      1,093        442     40%
 central channel, along (11.5 um)           M4, M6      418          37      9%
 east strip, along (10 um)                  M5, M7      325          131     40%
 east edge, one core's ports (22 um)        M4, M6      801          206     26%
-partition west edge, hub pins (27 um)      M4          562          235     42%
+partition west edge, hub pins (27 um)      M4          562          236     42%
 partition east edge, L2 pins (27 um)       M4          562          206     37%
 =========================================  ==========  ===========  ======  =====
 
@@ -767,8 +929,7 @@ Item                                 Partition                            Top
 ===================================  ===================================  ===================================
 cells                                about 22,000 (locked 44,000)         about 16,000 (locked 32,000)
 macros                               4                                    2
-worst setup slack after placement,   −62 ps (5% of the period)            −62 ps
-slow corner, no worse than
+placed setup slack, slow corner      −62 ps or better (5% of the period)  −62 ps or better
 SLVT cells                           at most 25%                          at most 25%
 insertion delay                      290 ps                               230 ps
 skew share                           50 ps                                50 ps

@@ -11,5 +11,6 @@ rtl/snoop_filter/broadcast_table.sv
 rtl/snoop_filter/response_combiner.sv
 rtl/snoop_filter/ring_node.sv
 rtl/snoop_filter/register_bridge.sv
+rtl/snoop_filter/reset_epoch.sv
 rtl/snoop_filter/control_registers.sv
 rtl/snoop_filter/snoop_filter.sv

@@ -1,7 +1,9 @@
 // Miss path of one core: the east miss queue and the miss port of the region table.
-// The head miss is searched only in a cycle in which we hold a hub credit and the
-// inval lane leaves the port free, and the result goes to the hub from registers at
-// the end of that cycle. The L2 gets its credit back when the miss is searched.
+// The head miss is searched in a cycle in which we hold a hub credit and the inval
+// lane leaves the port free, and the result goes to the hub from registers at the end
+// of that cycle. A miss held off by the inval lane raises hub_miss_waiting, so that
+// the top stops other cores' broadcasts until it gets through. The L2 gets its credit
+// back when the miss is searched.
 
 module miss_path
   import core_filter_pkg::*;
@@ -22,7 +24,8 @@ module miss_path
   input  logic                    hub_miss_credit,
   output logic                    hub_miss_valid,
   output logic [MISS_WIDTH-1:0]   hub_miss_data,
-  output logic                    hub_miss_hit
+  output logic                    hub_miss_hit,
+  output logic                    hub_miss_waiting
 );
 
   localparam int unsigned POINTER_WIDTH = $clog2(MISS_QUEUE_DEPTH);
@@ -35,6 +38,7 @@ module miss_path
   logic                        queue_empty;
   logic                        queue_full;
   logic [MISS_WIDTH-1:0]       head_data;
+  logic                        credit_available;
   logic                        search;
   logic                        hub_credit_return;
   logic [HUB_CREDIT_WIDTH-1:0] hub_credits;
@@ -59,7 +63,8 @@ module miss_path
   // Search, inval lane first
   // A credit counts from the cycle after its pulse is captured, one cycle before
   // the counter shows it, so that four credits carry one miss a cycle.
-  assign search = ~queue_empty & ((|hub_credits) | hub_credit_return) & ~inval_valid;
+  assign credit_available = (|hub_credits) | hub_credit_return;
+  assign search = ~queue_empty & credit_available & ~inval_valid;
   assign search_region = inval_valid ? inval_region : head_data[REGION_LOW +: REGION_WIDTH];
 
   always_ff @(posedge clk) begin
@@ -80,10 +85,12 @@ module miss_path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hub_miss_valid <= 1'b0;
+      hub_miss_waiting <= 1'b0;
       hub_credit_return <= 1'b0;
       hub_credits <= '0;
     end else begin
       hub_miss_valid <= search;
+      hub_miss_waiting <= ~queue_empty & credit_available & inval_valid;
       hub_credit_return <= hub_miss_credit;
       hub_credits <= hub_credits + HUB_CREDIT_WIDTH'(hub_credit_return) - HUB_CREDIT_WIDTH'(search);
     end

@@ -3,7 +3,7 @@
 // Registers are read and written one access at a time from the register bridge.
 // After each mesh reset a timer starts the credits of the top's receivers and,
 // HINT_LIFETIME cycles later, lets broadcasts be tracked again. The reset epoch
-// toggles in the first cycle after each mesh reset and has no reset of its own.
+// toggles in the first cycle of each mesh reset and has no reset of its own.
 
 module control_registers
   import snoop_filter_pkg::*;
@@ -171,11 +171,14 @@ module control_registers
   assign tracking_started = timer == TIMER_WIDTH'(TRACKING_START);
   assign allocation_enable = control[2] & tracking_started;
 
-  // Reset epoch, deliberately without reset
-  always_ff @(posedge clk) begin
-    if (rst_n && timer == '0) begin
-      epoch <= ~epoch;
-    end
-  end
+  // Reset epoch
+  // The timer is cleared by a reset and non-zero from the second cycle after it, so a
+  // reset cycle with the timer non-zero is the first of that reset.
+  reset_epoch u_reset_epoch (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .running (timer != '0),
+    .epoch   (epoch)
+  );
 
 endmodule

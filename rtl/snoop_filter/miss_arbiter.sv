@@ -23,6 +23,7 @@ module miss_arbiter
   input  logic [CORES-1:0]                           hub_miss_valid,
   input  logic [CORES-1:0][MISS_WIDTH-1:0]           hub_miss_data,
   input  logic [CORES-1:0]                           hub_miss_hit,
+  input  logic [CORES-1:0]                           hub_miss_waiting,
   output logic [CORES-1:0]                           hub_miss_credit,
 
   input  logic                                       raw_snoop_valid,
@@ -81,10 +82,15 @@ module miss_arbiter
   logic [CORES-1:0][MISS_WIDTH-1:0]                        head_data;
   logic [CORES-1:0]                                        head_direct;
   logic [CORES-1:0]                                        head_caught;
+  logic [CORES-1:0]                                        miss_waiting;
+  logic                                                    hold_broadcasts;
+  logic [CORES-1:0]                                        eligible;
   logic [CORE_WIDTH-1:0]                                   last_port;
   logic [CORES-1:0]                                        winner;
   logic [CORES-1:0]                                        pop;
   logic                                                    grant_ready;
+  logic                                                    grant_load;
+  logic                                                    grant_cancel;
   logic                                                    grant;
   logic [MISS_WIDTH-1:0]                                   winner_data;
   logic [CORE_WIDTH-1:0]                                   winner_core;
@@ -236,6 +242,28 @@ module miss_arbiter
     end
   end
 
+  // Broadcast hold for a partition kept off its miss port
+  // While the inval lane takes a partition's miss port, its misses cannot be searched,
+  // so other cores' broadcasts back to back would starve it. When a partition says a
+  // miss was held off and its buffer here is empty, only heads that leave direct are
+  // granted. Its miss port is then free two cycles later, unless a miss demoted in the
+  // grant register takes the lane, which needs a matching snoop in that very cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_waiting <= '0;
+    end else begin
+      miss_waiting <= hub_miss_waiting;
+    end
+  end
+
+  assign hold_broadcasts = |(miss_waiting & ~head_valid);
+
+  always_comb begin
+    for (int port = 0; port < CORES; port++) begin
+      eligible[port] = head_valid[port] & (~hold_broadcasts | (direct_enable & head_direct[port]));
+    end
+  end
+
   // Round robin
   assign grant_leaving = grant_valid & request_credit_available;
   assign grant_ready = ~grant_valid | grant_leaving;
@@ -245,13 +273,18 @@ module miss_arbiter
     winner = '0;
     for (int offset = 1; offset <= CORES; offset++) begin
       candidate = last_port + CORE_WIDTH'(offset);
-      if (head_valid[candidate] && !(|winner)) begin
+      if (eligible[candidate] && !(|winner)) begin
         winner[candidate] = 1'b1;
       end
     end
   end
 
-  assign grant = grant_ready & (|head_valid);
+  // A direct head caught in this cycle would leave as a broadcast, so under the hold
+  // its grant is cancelled. The wide grant fields load without the late cancel, since
+  // the register is free whenever they load.
+  assign grant_load = grant_ready & (|eligible);
+  assign grant_cancel = hold_broadcasts & (|(winner & head_caught));
+  assign grant = grant_load & ~grant_cancel;
   assign pop = grant ? winner : '0;
 
   always_comb begin
@@ -295,7 +328,7 @@ module miss_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (grant) begin
+    if (grant_load) begin
       grant_data <= winner_data;
       grant_core <= winner_core;
       grant_broadcast <= ~winner_direct;
@@ -334,8 +367,9 @@ module miss_arbiter
   assign payload_fields[REQUEST_TRACKED] = 1'b1;
   assign payload_fields[REQUEST_INDEX_LOW +: TABLE_INDEX_WIDTH] = request_index;
 
-  // Credit check
+  // Credit check and broadcast hold
   miss_buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(hub_miss_valid & ~pop & buffer_full)));
+  broadcast_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold_broadcasts |-> !winner_event);
 
   // Event register, also the inval lane
   // A broadcast granted in this cycle takes the lane ahead of a miss demoted in
