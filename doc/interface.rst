@@ -238,7 +238,11 @@ Channel                  Credits   Notes
 
 The block never sends ``mesh_request``, ``l2_N_snoop`` or ``ring_out`` without a
 credit from the far end. The response slot in ``mesh_request_data[79:78]``
-needs no credit.
+needs no credit. The far ends may hold at most 31 credits of ``l2_N_snoop``
+and of ``mesh_request``, and at most 3 of ``ring_out``. After a credit pulse in
+cycle *c*, the block sends at the earliest in cycle *c* + 2 on ``l2_N_snoop``
+and *c* + 3 on ``mesh_request``. While valid is 0, ``l2_N_snoop_data`` and
+``ring_out_data`` keep stale contents.
 
 Snoops
 ------
@@ -301,7 +305,9 @@ Misses and requests
 The partition searches a core's miss in its region table. A miss that hits an
 entry is sent as a direct request (broadcast 0, tracked 0), which the home
 serves from memory. Any other miss is sent as a broadcast. The four cores' misses
-are arbitrated round robin, one per cycle.
+are arbitrated round robin, one per cycle. While one core's miss is held off
+its region table search by the invalidations of other cores' broadcasts, the
+other cores' broadcasts wait for a few cycles, so that no core is starved.
 
 Without contention, a miss accepted at ``l2_c_miss`` in cycle *m* is valid at
 ``mesh_request`` in cycle *m* + 5.
@@ -341,7 +347,11 @@ A hint names a broadcast table entry. It is dropped and counted in
 epoch echo differ from the request sent, or if the entry is marked. Otherwise,
 with *not shared* 1, the region is allocated in the region table of the core
 that missed; with *not shared* 0 nothing is allocated. Either way the entry is
-freed.
+freed. A hint whose echo fields match a live entry frees it even when the
+entry is marked. A hint with a wrong echo leaves the entry live. A second hint
+to an entry freed in the same cycle finds it not live and is dropped.
+``HINT_LATENCY_MAX`` takes the hint's cycle at the port minus its request's
+cycle at the port, for every live hint whose echo fields match.
 
 An entry is marked when, while it is live, a snoop to its region from a core
 other than the entry's core crosses the west edge, or a broadcast to its region
@@ -368,7 +378,9 @@ unchanged. The node answers a read with a response packet that carries the
 register's value and a write with a response packet whose data is 0; both keep
 the register address and have hop count 0. An access to an address not listed
 reads 0 and ignores writes. The node's own response goes out ahead of forwarded
-packets.
+packets. An access that waits for the register bridge holds the packets behind
+it in the input buffer. A write cut by a ring reset may or may not take
+effect.
 
 =======  ====================  ======  ======  ==================================
 Address  Name                  Bits    Reset   Meaning
@@ -391,7 +403,10 @@ Address  Name                  Bits    Reset   Meaning
 16+c     ``BROADCAST_c``       [15:0]  0       broadcasts of core *c*
 =======  ====================  ======  ======  ==================================
 
-Statistics counters saturate and are cleared by a write. All registers are in
+Statistics counters saturate and are cleared by a write. A clearing write
+wins over an increment in the same cycle, and a new error wins over a
+write-1-to-clear of its flag. ``WITHHELD_c`` counts only snoops withheld for a
+zero count, not those from core *c* itself nor slots cut by a reset. All registers are in
 the ``clk_mesh`` domain and are reset by the mesh reset only.
 
 Memories
