@@ -53,15 +53,18 @@ broadcast table, the queues, the credit counters, the statistics and the error
 flags, and sets ``CONTROL`` to its reset value. It leaves the ring node alone.
 
 * Snoops accepted in the six cycles before the reset still get their response
-  slot (see `Response slot`_). A slot whose snoop was cut by the reset is
-  answered with *response valid* 1 and *region present* 1, which is always safe.
+  slot (see `Response slot`_). If ``rst_mesh_n`` falls after a snoop is accepted
+  and before its slot, the slot still comes in cycle *s* + 6 with *response
+  valid* 1. Its *region present* bit is 1, which is always safe, or its normal
+  value when the snoop had already passed its zero test. A slot whose snoop
+  came one or two cycles before the fall is always answered 1.
 * After the reset ends, each partition clears its count table by a sweep of
   128 cycles, one row of all four banks per cycle.
 * Sixteen cycles after the sweep ends, every mesh-domain receiver starts to
   return credits (see `Credits`_). Before that, no input accepts a transfer.
 * Each reset toggles the reset epoch, which is sent in every request and echoed
   by every hint. The epoch register itself has no reset.
-* For ``HINT_LIFETIME`` = 1024 cycles after the credits start, every broadcast
+* For ``HINT_LIFETIME`` = 1024 cycles after the first credit pulse, every broadcast
   is sent untracked. This bounds the life of a hint owed from before the reset,
   so that even two resets close together (which bring the epoch back to its
   old value) cannot let an old hint allocate a region. The mesh must deliver a
@@ -221,8 +224,12 @@ The sender of a channel starts from zero credits after its reset and holds one
 credit per credit pulse received. It spends one per transfer. The receiver
 returns one credit pulse per free entry of its buffer, at most one pulse per
 cycle, starting 16 of its own cycles after its reset and initialization end.
-That is longer than the worst reset release skew between the two ends, so a
-credit is never lost to a sender that leaves reset late.
+That is longer than the worst reset release skew between the two ends, which
+must be at most 15 of the receiver's cycles, so a credit is never lost to a
+sender that leaves reset late. After a mesh reset the first pulse comes in the
+144th cycle after the synchronized reset ends, which is 146 or 147 cycles
+after ``rst_mesh_n`` rises. After a ring reset it comes 18 or 19 ``clk_ring``
+cycles after ``rst_ring_n`` rises.
 
 =======================  ========  ===========================================
 Channel                  Credits   Notes
@@ -267,7 +274,8 @@ Response slot
 The response to the snoop accepted in cycle *s* is in
 ``mesh_request_data[79:78]`` in cycle *s* + 6 exactly (``RESPONSE_LATENCY`` = 6).
 Bit 78 is 1 for a slot that answers a snoop and 0 otherwise. Bit 79, the region
-present bit, is 1 if
+present bit, is 1 exactly when one of these holds, with counts as a snoop sees
+them under `Counts`_:
 
 * some local core other than the snoop's source has a non-zero count for the
   snoop's index, or
@@ -289,10 +297,13 @@ only ever makes the filter forward more snoops.
 
 A snoop accepted at the west port in cycle *s* sees every fill accepted at the
 core's update port in cycle *s* + 1 or earlier: a fill counts as a non-zero
-count from the cycle in which it is accepted. Whether a fill accepted in cycle
-*s* + 2 or later is seen is free. An evict is seen once it has been written to
-its bank, which can be later. Until then the snoop sees the higher count, which
-can only forward it to a core that no longer needs it.
+count from the cycle in which it is accepted until it has been written, and
+through the written count after that. Whether a fill accepted in cycle *s* + 2
+or *s* + 3 is seen is free, and a fill accepted later is not seen. A snoop sees
+an evict accepted in cycle *s* − 2 or earlier, unless snoops to its bank held
+it back. Whether it sees any other evict is free. An unseen evict leaves the
+higher count, which can only forward the snoop to a core that no longer needs
+it.
 
 Updates of one core are applied in the order in which they were accepted. An
 update waits only when a snoop reads the same bank in the same cycle; snoops
@@ -329,7 +340,9 @@ same cycle are ordered request first.
 Demotion
 ~~~~~~~~
 
-No direct request crosses the west edge after one of these has crossed it:
+A direct request of core *c* is sent only for a region that a hint allocated
+to core *c*, and no direct request crosses the west edge after one of these
+has crossed it, later than the broadcast whose hint allocated the region:
 
 * a snoop to its region from any core other than the missing core, or
 * a broadcast to its region of another local core.
@@ -337,12 +350,16 @@ No direct request crosses the west edge after one of these has crossed it:
 A direct miss that such a snoop or broadcast may have overtaken is sent as a
 broadcast instead, tracked if it has not yet passed table allocation and
 untracked otherwise. The block may also demote a miss that such a snoop or
-broadcast follows; a demotion is never wrong, only slower.
+broadcast follows by at most two cycles; a demotion is never wrong, only
+slower. With ``CONTROL.direct_enable`` 0 every miss is sent as a broadcast and
+is tracked by the usual rules.
 
 Hints and the region table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A hint names a broadcast table entry. It is dropped and counted in
+A hint names a broadcast table entry. A hint at the port in cycle *h* is
+processed in cycle *h* + 3, when its credit returns and its allocation leaves
+for the partition. It is dropped and counted in
 ``HINTS_DROPPED`` if the entry is not live, if its transaction ID, core or
 epoch echo differ from the request sent, or if the entry is marked. Otherwise,
 with *not shared* 1, the region is allocated in the region table of the core
@@ -353,7 +370,9 @@ to an entry freed in the same cycle finds it not live and is dropped.
 ``HINT_LATENCY_MAX`` takes the hint's cycle at the port minus its request's
 cycle at the port, for every live hint whose echo fields match.
 
-An entry is marked when, while it is live, a snoop to its region from a core
+An entry is live from the cycle after its broadcast is granted, which is two
+or more cycles before the request crosses the west edge, until its hint is
+processed. An entry is marked when, while it is live, a snoop to its region from a core
 other than the entry's core crosses the west edge, or a broadcast to its region
 of another local core is granted (which is before it crosses). So a hint is
 dropped if such a snoop or broadcast passed between its broadcast and the hint.
@@ -363,7 +382,10 @@ and every broadcast of core *c* invalidates them in the other three. A
 snoop or broadcast and an allocation to the same region that reach a partition
 together are ordered snoop first, so the allocation is dropped. Such a drop is
 not counted in ``HINTS_DROPPED``. An allocation of a region that the table
-already holds makes no second entry.
+already holds makes no second entry. A snoop whose source is local core *c*
+also invalidates core *c*'s own entry for its region. The mesh sends the echo
+of a broadcast before its hint, so the echo never removes the entry that the
+hint allocates.
 
 When a region table is full, an allocation replaces an entry in round robin
 order.
@@ -377,7 +399,10 @@ its hop count decremented, and response and error packets are forwarded
 unchanged. The node answers a read with a response packet that carries the
 register's value and a write with a response packet whose data is 0; both keep
 the register address and have hop count 0. An access to an address not listed
-reads 0 and ignores writes. The node's own response goes out ahead of forwarded
+reads 0 and ignores writes, and bits not listed read 0. While the mesh side is
+in reset the node answers an access with an error packet (type 3, data 0, hop
+count 0, the access's register address), and the access has no effect.
+Registers answer normally during the count table sweep. The node's own response goes out ahead of forwarded
 packets. An access that waits for the register bridge holds the packets behind
 it in the input buffer. A write cut by a ring reset may or may not take
 effect.
