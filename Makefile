@@ -1,0 +1,61 @@
+# Region snoop filter: synthesis, layout and checks, from the repository root
+
+BUILD ?= build
+
+# How synthesis, the router and equivalence checking are run (libraries and
+# LEFs of the kit, THREADS, the synth-LEVEL and eqcheck-LEVEL targets)
+include tools/tools.mk
+
+OPENROAD_EXE ?= openroad
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+export BUILD THREADS OPENROAD_EXE PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
+
+# Synthesis reads each level's functional constraints
+SYNTH_SDC_core_filter = constraints/core_filter_func.sdc
+SYNTH_SDC_snoop_filter = constraints/snoop_filter_func.sdc
+
+# The first netlist with stitched scan chains, proved against the RTL
+LAYOUT_NETLIST_core_filter = $(BUILD)/flow/core_filter/2_place.v
+
+# Layout: make STAGE-LEVEL runs every stage up to STAGE whose inputs changed
+FLOW_STAGES := floorplan place cts grt route final
+FLOW = $(MAKE) --no-print-directory -f flow/common/flow.mk
+
+define flow_target
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/synth/$(2)/synth.v
+	$(FLOW) LEVEL=$(2) $(1)
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_target,$(stage),$(level)))))
+
+# Pictures of a stage's DEF, drawn by openroad: make build/flow/LEVEL/STAGE.png
+$(BUILD)/flow/%.png: $(BUILD)/flow/%.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/common/picture.tcl \
+	  > $(@:.png=.picture.log) 2>&1 || (tail -20 $(@:.png=.picture.log); false)
+
+# Floorplan and scan targets on the placed partition
+.PHONY: check-floorplan-core_filter
+check-floorplan-core_filter: place-core_filter
+	CHECK_DB=$(BUILD)/flow/core_filter/2_place.odb $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/flow/core_filter/logs/check_floorplan.log 2>&1 \
+	  || (grep -E "^(PASS|FAIL)|check_floorplan|rror" $(BUILD)/flow/core_filter/logs/check_floorplan.log; false)
+	grep -E "^(PASS|FAIL)|check_floorplan" $(BUILD)/flow/core_filter/logs/check_floorplan.log
+
+# Constraints and taps before routing
+.PHONY: early-core_filter early-snoop_filter
+early-core_filter: place-core_filter
+	signoff run signoff/core_filter.toml --early $(BUILD)/flow/core_filter/2_place.def
+early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v
+	signoff run signoff/snoop_filter.toml --early $<
+
+# Continuous integration: sources, the partition through global placement
+# with its checks and proof, and every level's constraints
+.PHONY: ci
+ci:
+	signoff run signoff/core_filter.toml --only lock,design,bench
+	signoff run signoff/snoop_filter.toml --only lock,design,bench
+	$(MAKE) place-core_filter
+	$(MAKE) check-floorplan-core_filter
+	$(MAKE) eqcheck-layout-core_filter
+	$(MAKE) early-core_filter
+	$(MAKE) early-snoop_filter

@@ -1,0 +1,70 @@
+# core_filter, functional mode (ps, fF)
+
+# clk_mesh
+create_clock -name clk_mesh -period 1250 [get_ports clk_mesh]
+set_clock_uncertainty -setup 35 [get_clocks clk_mesh]
+set_clock_uncertainty -hold 10 [get_clocks clk_mesh]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The count table banks have a typical view only, so they get twice the cell derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Scan shift is timed in the shift mode, so scan_en is held low here
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+# Timing views are written without the clock port's driver, which write_timing_model
+# would otherwise count into every arc.
+set port_driver BUFx4_ASAP7_75t_R
+if {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)} {
+  set_driving_cell -lib_cell $port_driver [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell $port_driver [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# The hub and L2 outputs drive about 150 um of top-level wire through the channels
+set_load 30 [get_ports -filter "direction == output" {hub_* l2_*}]
+
+# Port budgets, from the mean clock arrival at the partition's registers.
+# Hub: a top register in the west strip, a BUFx6f and up to 160 um of M6 over
+# the west partition's corridor. At SS that is 84 ps clock to output, 59 ps of
+# buffer into 30 fF and 27 ps along the wire, 179 ps derated, and 279 ps with
+# 100 ps of flat skew. Outputs see the same wire, a two-gate combiner and the
+# top's setup. Both get 300 ps.
+# L2: the top's 625 ps, its east-strip port buffer and up to 145 um of wire
+# over the east partition (80 + 22 ps, 107 ps derated), so 750 ps.
+# rst_n: the top's reset synchronizer and two channel buffers, 256 ps derated
+# plus skew, so 400 ps. Scan: the top's 500 ps and 150 ps of top buffering.
+source /opt/signoff/sdc.tcl
+set mesh [at_mean_arrival clk_mesh]
+
+# West: hub
+set hub_inputs [get_ports -filter "direction == input" hub_*]
+set hub_outputs [get_ports -filter "direction == output" hub_*]
+set_input_delay {*}$mesh -max 300 $hub_inputs
+set_input_delay {*}$mesh -min 0 $hub_inputs
+set_output_delay {*}$mesh -max 300 $hub_outputs
+set_output_delay {*}$mesh -min 0 $hub_outputs
+
+# East: L2 miss, snoop and update channels
+set l2_inputs [get_ports -filter "direction == input" l2_*]
+set l2_outputs [get_ports -filter "direction == output" l2_*]
+set_input_delay {*}$mesh -max 750 $l2_inputs
+set_input_delay {*}$mesh -min 0 $l2_inputs
+set_output_delay {*}$mesh -max 750 $l2_outputs
+set_output_delay {*}$mesh -min 0 $l2_outputs
+
+# South: synchronized reset and scan
+set_input_delay {*}$mesh -max 400 [get_ports rst_n]
+set_input_delay {*}$mesh -min 0 [get_ports rst_n]
+set_input_delay {*}$mesh -max 650 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$mesh -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$mesh -max 650 [get_ports scan_out*]
+set_output_delay {*}$mesh -min 0 [get_ports scan_out*]

@@ -1,0 +1,64 @@
+# core_filter clock tree
+
+# The tree builder would give the banks a macro tree of their own, which clocks
+# them well ahead of the flops and costs hold buffers on every bank input. Their
+# clock pins come off clk_mesh before the tree is built and are fed from the
+# register tree after it.
+set bank_clock_pins {}
+foreach bank [find_insts_of fakeregfile_128x64] {
+  foreach pin_name {rclk wclk} {
+    set iterm [$bank findITerm $pin_name]
+    lappend bank_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# Leaf clusters stay within 15 um, so that a cluster in a bank channel does
+# not stretch the channel's height on one leaf wire
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable -sink_clustering_max_diameter 15 -sink_clustering_size 20
+
+# Each bank's clock pins get a buffer of their own, placed beside the tree
+# leaf nearest to them and fed from it. The leaf keeps its compact cluster of
+# flops, and the buffer drives the wire into the bank channel.
+set leaves {}
+foreach inst [[flow_block] getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+      lappend leaves [list [$inst getLocation] $net]
+      break
+    }
+  }
+}
+set bank_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set bank_index 0
+foreach {rclk wclk} $bank_clock_pins {
+  lassign [$rclk getAvgXY] found x y
+  set nearest ""
+  set distance ""
+  foreach leaf $leaves {
+    lassign $leaf location net
+    set d [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+      set nearest $leaf
+    }
+  }
+  lassign $nearest location leaf_net
+  set buffer [odb::dbInst_create [flow_block] $bank_clock_buffer bank_clock_buffer_$bank_index]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $leaf_net
+  set bank_net [odb::dbNet_create [flow_block] bank_clock_$bank_index]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm Y] connect $bank_net
+  $rclk connect $bank_net
+  $wclk connect $bank_net
+  incr bank_index
+}
+global_connect

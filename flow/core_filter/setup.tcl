@@ -1,0 +1,38 @@
+# core_filter: libraries, corners and the settings every stage shares
+
+source flow/common/procs.tcl
+set_thread_count $::env(THREADS)
+
+# Technology, cells and count table banks
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+
+# Slow corner for placement and setup repair, fast corner for hold. The banks
+# have a typical view only, which serves at both.
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+
+# Settings that need the design, applied by every stage once it is loaded
+proc design_settings {} {
+  # Wire values; the clock tree is estimated on M5, where it is routed
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+
+  # The partition routes M1 to M6, with clock nets on M5 and M6
+  set_routing_layers -signal M2-M6 -clock M5-M6
+
+  # The kit's bar on its weakest cells, flops without a scan twin, and clock
+  # gates, which are instantiated in the RTL only
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*}
+}
