@@ -1,0 +1,263 @@
+# Hand-off views of a hardened partition, from its routed database.
+# VIEW_STEP is "layout" (abstract, netlist, parasitics, DEF and the views' SDC)
+# or "timing" (the Liberty model of VIEW_CORNER, one corner a session, and
+# the mean clock arrival at its registers).
+
+proc view_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "views: $name is not set"
+  }
+  return $::env($name)
+}
+
+set design [view_setting VIEW_DESIGN]
+set database [view_setting VIEW_DB]
+set out [view_setting VIEWS_DIR]
+set step [view_setting VIEW_STEP]
+set sdc_copy [file join $out ${design}_views.sdc]
+set spef [file join $out $design.spef]
+file mkdir $out
+set_thread_count [view_setting THREADS]
+
+read_lef [view_setting TECH_LEF]
+foreach lef [concat [view_setting CELL_LEFS] [view_setting MACRO_LEFS]] {
+  read_lef $lef
+}
+
+# Rectangles {y0 y1} across the whole width on which the partition may draw
+# M6: the groups of three free tracks between two reserved ones, south of the
+# corridor. The corridor is the partition's one M6 obstruction taller than a
+# track, and the reserved tracks are those one track tall.
+proc m6_bands {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M6]
+  set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set corridor ""
+  set reserved {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} {
+      continue
+    }
+    if {[$box getDY] > [$layer getWidth]} {
+      if {$corridor ne ""} {
+        error "views: more than one M6 corridor obstruction"
+      }
+      set corridor [$box yMin]
+    } else {
+      lappend reserved [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {$corridor eq "" || [llength $reserved] < 2} {
+    error "views: the partition has no M6 corridor or reserved tracks"
+  }
+  set reserved [lsort -integer -unique $reserved]
+  set bands {}
+  foreach low [lrange $reserved 0 end-1] high [lrange $reserved 1 end] {
+    set y0 [expr {$low + $clearance}]
+    set y1 [expr {min($high - $clearance, $corridor)}]
+    if {$y0 < $y1} {
+      lappend bands [list $y0 $y1]
+    }
+  }
+  return $bands
+}
+
+# Every M6 shape of the partition: wires, special wires, via pads and pins
+proc m6_shapes {} {
+  set block [ord::get_db_block]
+  set shapes {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set paths [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set origin [$via getBBox]
+            foreach box [$via getBoxes] {
+              if {[[$box getTechLayer] getName] eq "M6"} {
+                set dx [expr {[$shape xMin] - [$origin xMin]}]
+                set dy [expr {[$shape yMin] - [$origin yMin]}]
+                lappend shapes [list [$net getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                  [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+              }
+            }
+          } elseif {[[$shape getTechLayer] getName] eq "M6"} {
+            lappend shapes [list [$net getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set origin [$via getBBox]
+          foreach via_box [$via getBoxes] {
+            if {[[$via_box getTechLayer] getName] eq "M6"} {
+              set dx [expr {[$box xMin] - [$origin xMin]}]
+              set dy [expr {[$box yMin] - [$origin yMin]}]
+              lappend shapes [list [$net getName] [expr {[$via_box xMin] + $dx}] [expr {[$via_box yMin] + $dy}] \
+                [expr {[$via_box xMax] + $dx}] [expr {[$via_box yMax] + $dy}]]
+            }
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M6"} {
+          lappend shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          lappend shapes [list "pin [$bterm getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+if {$step eq "layout"} {
+  read_db $database
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Netlist, DEF for the GDS, and parasitics for the timing models
+  write_verilog [file join $out $design.v]
+  write_def [file join $out $design.def]
+  extract_parasitics -ext_model_file [view_setting PLATFORM_DIR]/rcx_patterns.rules
+  write_spef $spef
+
+  # Abstract
+  # Every layer the partition uses is closed over the die, but M6 only on the
+  # bands that the partition's own wires and straps may take. The corridor and
+  # the reserved tracks stay open, so that the top routes the corridor and
+  # keeps the reserved tracks free with its own obstructions.
+  set bands [m6_bands]
+  set misplaced 0
+  foreach shape [m6_shapes] {
+    lassign $shape owner x0 y0 x1 y1
+    set inside 0
+    foreach band $bands {
+      if {$y0 >= [lindex $band 0] && $y1 <= [lindex $band 1]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      incr misplaced
+      if {$misplaced <= 10} {
+        puts [format "views: M6 shape of %s at (%.3f %.3f)-(%.3f %.3f) lies outside the abstract's M6 obstruction" \
+          $owner [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+      }
+    }
+  }
+  if {$misplaced} {
+    error "views: $misplaced M6 shapes of the partition lie in the corridor or on a reserved track"
+  }
+
+  set lef [file join $out $design.lef]
+  write_abstract_lef -bloat_occupied_layers $lef.whole
+  set channel [open $lef.whole]
+  set text [read $channel]
+  close $channel
+  set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+  set m6 "    LAYER M6 ;\n"
+  foreach band $bands {
+    append m6 [format "     RECT  0 %.3f %.3f %.3f ;\n" [expr {double([lindex $band 0]) / $dbu}] $width \
+      [expr {double([lindex $band 1]) / $dbu}]]
+  }
+  set obs [string first "\n  OBS\n" $text]
+  set first [string first "\n    LAYER M6 ;\n" $text $obs]
+  if {$obs < 0 || $first < 0} {
+    error "views: the abstract has no M6 obstruction to replace"
+  }
+  set last [expr {$first + [string length "\n    LAYER M6 ;\n"]}]
+  while {[regexp {^     RECT [^\n]*\n} [string range $text $last end] line]} {
+    incr last [string length $line]
+  }
+  set text [string replace $text [expr {$first + 1}] [expr {$last - 1}] $m6]
+  set channel [open $lef w]
+  puts -nonewline $channel $text
+  close $channel
+  file delete $lef.whole
+  puts "views: abstract with [llength $bands] M6 bands, corridor and reserved tracks open"
+
+  # Constraints for the timing models: the functional SDC without its
+  # drivers, which write_timing_model would count into every arc
+  set channel [open [view_setting VIEW_SDC]]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+  if {[llength $kept] == [llength $lines]} {
+    puts "views: [view_setting VIEW_SDC] sets no driving cell"
+  }
+  set channel [open $sdc_copy w]
+  puts $channel "# [view_setting VIEW_SDC] without set_driving_cell, written for the timing views"
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+
+} elseif {$step eq "timing"} {
+  # One corner a session: with several loaded, every model would take the
+  # slow corner's clock to output
+  set corner [view_setting VIEW_CORNER]
+  foreach lib [concat [view_setting VIEW_LIBS] [view_setting MACRO_LIBS]] {
+    read_liberty $lib
+  }
+  read_db $database
+
+  set ::clock_tree_built 1
+  read_sdc $sdc_copy
+  # scan_en is left free, so that the model has the shift paths too
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+
+  set lib [file join $out ${design}_$corner.lib]
+  write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  if {[regexp {internal_power|leakage_power\s*\(} $text]} {
+    error "views: $lib carries power tables"
+  }
+  puts [format "views: %s, setup WNS %.1f ps, hold WNS %.1f ps" $lib [worst_slack -max] [worst_slack -min]]
+
+  # Mean clock arrival at the registers, which the top balances its own
+  # registers against, and the latest at any sink, which bounds the delay
+  # that the top may put in front of the clock pin
+  set clock_file [file join $out ${design}_$corner.clock]
+  set channel [open $clock_file w]
+  puts $channel "# clock, mean arrival at the registers and latest arrival at any sink, in ps"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    with_output_to_variable text { report_clock_latency -clock $name -digits 1 }
+    set latest ""
+    foreach {match earliest late} [regexp -all -inline {([\d.]+)\s+([\d.]+) latency\n} $text] {
+      set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
+    }
+    if {$latest eq ""} {
+      error "views: no clock latency of $name"
+    }
+    puts $channel [format "%s %.1f %.1f" $name [mean_clock_arrival $name] $latest]
+  }
+  close $channel
+  puts "views: $clock_file, register clock arrivals"
+
+} else {
+  error "views: unknown step $step"
+}

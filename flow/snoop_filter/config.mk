@@ -1,0 +1,37 @@
+# snoop_filter layout settings
+
+DESIGN_NAME = snoop_filter
+NETLIST = $(BUILD)/synth/snoop_filter/synth.v
+SDC_FILE = constraints/snoop_filter_func.sdc
+
+# The partition's abstract, slow and fast models and layout (make views-core_filter)
+PARTITION_LEF = $(BUILD)/views/core_filter.lef
+PARTITION_LIB_SLOW = $(BUILD)/views/core_filter_slow.lib
+PARTITION_LIB_FAST = $(BUILD)/views/core_filter_fast.lib
+PARTITION_GDS = $(BUILD)/views/core_filter.gds
+PARTITION_CLOCK_SLOW = $(BUILD)/views/core_filter_slow.clock
+export PARTITION_LEF PARTITION_LIB_SLOW PARTITION_LIB_FAST PARTITION_CLOCK_SLOW
+EXTRA_INPUTS_1_floorplan = $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(ROUTER_SETTINGS)
+EXTRA_INPUTS_3_cts = $(PARTITION_CLOCK_SLOW)
+
+# Placement
+# The top's cells take under a fifth of the west strip. A bin density near
+# the partition's keeps each unit's cells together, so that the hub and port
+# registers stay near their pins.
+PLACE_DENSITY = 0.55
+
+# Clock tree and repair
+HOLD_MARGIN = 10
+TRUNK_LAYERS = M6-M7
+export TRUNK_LAYERS
+
+# Routing
+# The corridors carry long wires and no pin access, so global routing keeps
+# less capacity in hand than on the partition.
+ROUTING_ADJUSTMENT = 0.15
+TOP_ROUTING_LAYER = M7
+
+# GDS, with the partition's layout beside the kit's cells
+GDS_FILES = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(PARTITION_GDS)
+EXTRA_INPUTS_6_final_gds = $(PARTITION_LEF) $(PARTITION_GDS)
+$(BUILD)/flow/snoop_filter/6_final.gds: private MACRO_LEFS += $(PARTITION_LEF)

@@ -1,0 +1,27 @@
+# Picture of the top's DEF, with the partitions' abstracts and the signal
+# wires of M4 to M7, where the channels and corridors are:
+#   PICTURE_DEF=... PICTURE_PNG=... QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/snoop_filter/picture.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(PARTITION_LEF)] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Signal and clock wires on M4 to M7, cells and macros; supplies, fill and
+# blockages hidden
+gui::set_display_controls "Layers/*" visible false
+foreach layer {M4 M5 M6 M7} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Blockages/*" visible false
+
+# Without an area, a session that never showed a window has no size to draw at
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+  -width 1600 $::env(PICTURE_PNG)

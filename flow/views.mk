@@ -1,0 +1,54 @@
+# Hand-off views of the core_filter partition, for the top and for chip
+# integration. Included by the top Makefile, whose exports give the kit's
+# LEFs and Liberty: make views-core_filter
+
+VIEWS_DIR = $(BUILD)/views
+PARTITION_RESULTS = $(BUILD)/flow/core_filter
+PYTHON_EXE ?= python3
+
+# The final database once the final stage has run on the latest route, the
+# routed one before that
+PARTITION_STAGE ?= $(if $(shell test $(PARTITION_RESULTS)/6_final.odb -nt $(PARTITION_RESULTS)/5_route.odb && echo 1),6_final,5_route)
+PARTITION_DB = $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb
+
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typical = $(subst _SS_,_TT_,$(SLOW_LIBS))
+VIEW_LIBS_fast = $(FAST_LIBS)
+
+PARTITION_LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/core_filter,.lef .v .spef .def _views.sdc)
+PARTITION_TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/core_filter_$(corner).lib \
+  $(VIEWS_DIR)/core_filter_$(corner).clock)
+PARTITION_VIEWS = $(PARTITION_LAYOUT_VIEWS) $(PARTITION_TIMING_VIEWS) $(VIEWS_DIR)/core_filter.gds
+
+view_env = VIEW_DESIGN=core_filter VIEW_DB=$(PARTITION_DB) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEW_SDC=constraints/core_filter_func.sdc THREADS=$(THREADS)
+
+$(PARTITION_LAYOUT_VIEWS) &: $(PARTITION_DB) flow/common/views.tcl constraints/core_filter_func.sdc
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(view_env) VIEW_STEP=layout $(OPENROAD_EXE) -exit flow/common/views.tcl > $(VIEWS_DIR)/logs/layout.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/logs/layout.log; false)
+	@grep "^views:" $(VIEWS_DIR)/logs/layout.log
+
+# Each corner in a session of its own: the Liberty model and the mean clock
+# arrival at the partition's registers
+$(VIEWS_DIR)/core_filter_%.lib $(VIEWS_DIR)/core_filter_%.clock: $(VIEWS_DIR)/core_filter.spef \
+    $(VIEWS_DIR)/core_filter_views.sdc flow/common/views.tcl
+	$(view_env) VIEW_STEP=timing VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
+	  $(OPENROAD_EXE) -exit flow/common/views.tcl > $(VIEWS_DIR)/logs/timing_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/logs/timing_$*.log; false)
+	@grep "^views:" $(VIEWS_DIR)/logs/timing_$*.log
+
+# The count table banks have no layout in the kit and stay empty cells
+CELL_GDS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+$(VIEWS_DIR)/core_filter.gds: $(VIEWS_DIR)/core_filter.def flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $< --top core_filter --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeregfile_.*' \
+	  -o $@ > $(VIEWS_DIR)/logs/gds.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/gds.log; false)
+	@tail -1 $(VIEWS_DIR)/logs/gds.log
+
+.PHONY: views-core_filter
+views-core_filter: $(PARTITION_VIEWS)
+
+# The top is synthesized and timed through the partition's slow model once it exists
+SYNTH_EXTRA_LIBS_snoop_filter := $(wildcard $(VIEWS_DIR)/core_filter_slow.lib)
