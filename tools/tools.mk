@@ -142,3 +142,7 @@ $(addprefix scan-flush-,$(LEVELS)): scan-flush-%: $(BUILD)/scan/%/flush/pass
 
 PNR := laypnr
 OPENROAD_EXE ?= $(PNR)
+
+# Settings that only this router takes, sourced by the layout scripts
+ROUTER_SETTINGS := tools/router_settings.tcl
+export ROUTER_SETTINGS
