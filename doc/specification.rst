@@ -173,8 +173,10 @@ The top's units are these.
 ``mesh_port``
    The west input registers for snoops and hints, the credit counters of the
    three west channels, and the request register, which is the output
-   register of ``mesh_request``. The hint pipeline takes a hint every cycle and
-   never stalls, so hints need no buffer beyond the input register.
+   register of ``mesh_request``. The request register's fields load zeros in
+   every cycle without a request, the cycles of a mesh reset included. The
+   hint pipeline takes a hint every cycle and never stalls, so hints need no
+   buffer beyond the input register.
 
 ``snoop_distributor``
    Drives the snoop lane to all four partitions from the west input register,
@@ -356,27 +358,38 @@ Update
 =====  =========================================================================
 Cycle  Action
 =====  =========================================================================
-u      update queue captures the update. An update with operation 00 or 11
-       never enters the queue, and ``hub_update_dropped`` pulses in u+1 and its
-       credit in u+2.
-u+1    issue with hash and bank read address into the macro, unless the snoop
-       reads that bank in this cycle and the head waits. The credit pulses in
-       the cycle after the read.
+u      update queue captures the update and its hashed index. An update with
+       operation 00 or 11 never enters the queue, and ``hub_update_dropped``
+       pulses in u+1 and its credit in u+2.
+u+1    issue with bank read address into the macro, unless the snoop reads
+       that bank in this cycle and the update waits. The credit pulses in the
+       cycle after the read.
 u+2    read data, lane select, saturating add or subtract, forwarding from the
-       update one or two stages ahead when the row is the same
+       update one or two stages ahead when the index is the same
 u+3    masked write of the one 16-bit lane
 =====  =========================================================================
 
-Updates issue strictly in order, so an update to a free bank never passes a
-head that waits for its bank. A fill counts as a non-zero count for a snoop
-with the same index from the cycle after it is accepted until one cycle after
-its write cycle. The extra cycle covers a snoop whose read address is captured
-at the same edge as the write, which reads the old row. The pending-fill check
-is made at *s* + 3 against the queue, the modify and write stages and the stage
-after the write. So every fill accepted by *s* + 1 is seen, as Region snoop
-filter: interface, section Counts, promises, and a fill accepted in *s* + 2 is
-seen as well. Evicts are not tracked, so a snoop sees an evict only after its
-write. Missing an evict can only forward a snoop that was not needed.
+An update may issue when the snoop does not read its bank and no older update
+in the queue waits for the same bank. Updates to one bank, and so to one index,
+therefore issue in order, while an update to a free bank goes ahead of older
+ones that wait for theirs. The queue keeps its entries oldest first and closes
+the gap when an entry from the middle issues. When several updates may issue,
+an evict captured at the last edge goes first, and otherwise the oldest. So an
+evict that no snoop to its bank holds back reads its bank in the cycle after it
+is accepted, and an evict of *s* − 2 is written by the end of *s* + 1, as Region
+snoop filter: interface, section Counts, asks. An evict that a snoop did hold
+back may then also wait for newer evicts. Fills need no such care, because a
+fill counts as pending until it is written, however long it waits.
+
+A fill counts as a non-zero count for a snoop with the same index from the
+cycle after it is accepted until one cycle after its write cycle. The extra
+cycle covers a snoop whose read address is captured at the same edge as the
+write, which reads the old row. The pending-fill check is made at *s* + 3
+against the queue, the modify and write stages and the stage after the write.
+So every fill accepted by *s* + 1 is seen, as the same section promises, and a
+fill accepted in *s* + 2 is seen as well. Evicts are not tracked, so a snoop
+sees an evict only after its write. Missing an evict can only forward a snoop
+that was not needed.
 
 After a mesh reset the count table writes zero to row *r* of all four banks in
 cycle *r* of a 128-cycle sweep. Credits start 16 cycles after the sweep ends
@@ -705,23 +718,26 @@ Partition
 ~~~~~~~~~
 
 The partition is sized from routed area, because cell area grows by 8 to 24%
-from synthesis to routing. The four banks are 4 × 8.36 × 33.6 = 1,124 um²,
-and the planned cells come to about 3,580 um² once routed, about 4,700 um² in
-all. At 48% utilization the core is 4,700 / 0.48 ≈ 9,800 um². An aspect of
-1.5:1 east-west then gives a width of √(1.5 × 9,800) ≈ 121 um and a height of
-81 um. The core is 2,240 sites by 300 rows, 120.96 × 81.00 um, inside a die of
-123.12 × 83.232 um with a margin of 1.08 um. The die height is 0.032 um over a
-multiple of four M6 pitches, so that the reserved M6 tracks of a mirrored copy
-fall on the same grid. The outline is set again from the measured routed area
+from synthesis to routing. The four banks are 4 × 8.36 × 33.6 = 1,124 um².
+The first routed layout, on a core of 120.96 × 81.00 um, held 4,476 um² of
+cells, taps and banks, 45.7% of the core. At 48% utilization the core is
+4,476 / 0.48 ≈ 9,330 um². An aspect of 1.5:1 east-west then gives a width of
+√(1.5 × 9,330) ≈ 118.3 um and a height of 78.8 um. The core is 2,190 sites by
+292 rows, 118.26 × 78.84 um, inside a die of 120.432 × 80.928 um, with a
+margin of 1.08 um on the west and south edges. The die height is 0.032 um over
+a multiple of four M6 pitches and 0.288 um over a multiple of 0.768 um, so
+that the reserved M6 tracks and the M4 pins of a mirrored copy fall on the
+top's grids (see Top), and the die width is a multiple of the M5 pitch. This
+core routes at 47.8%. The outline is set again from the measured routed area
 when the RTL is frozen.
 
 ::
 
-     x = 0                                                       x = 123
-  y=83 +------+---------------------------------------------+------+
+     x = 0                                                       x = 120
+  y=81 +------+---------------------------------------------+------+
        | hub  | bank 0 >ch< bank 1       bank 2 >ch< bank 3 | l2   |  corridor
        | pins |  (MY)       (R0)          (MY)       (R0)   | pins |  (north 30 um)
-  y=53 +------+                                             +------+
+  y=51 +------+                                             +------+
        |    snoop path        region table      miss and update    |
        |    and hash          (centre)          paths              |
        |                                                           |
@@ -731,14 +747,14 @@ The banks sit under the north edge in two mirrored pairs, centred on the
 core's quarter lines. In each pair the west bank is mirrored (MY) so that its
 pins face those of its partner across a 15 um channel (the arrows in the sketch
 mark the pin edges). The channel holds the banks' input registers, the read
-data select and about five hold buffers for each bank input. The banks' bottom
-edges lie on the M4 track grid, which puts every bank pin on a track. The
-region table takes the centre, fed by the snoop path from the west and the
-miss path from the east. The ``hub_*`` pins are on the west edge and the
-``l2_*`` pins on the east edge, all on M4 and all inside the corridor, with
-each L2 channel's bits together and the miss channel northmost. ``clk_mesh``,
-``rst_n`` and the scan pins are on M5 within 20 um of the middle of the south
-edge.
+data select and about five hold buffers for each bank input. The banks stand
+4 nm above the rows, which puts every bank pin on an M4 track, and no M4 track
+of the cross direction passes through a pin. The region table takes the
+centre, fed by the snoop path from the west and the miss path from the east.
+The ``hub_*`` pins are on the west edge and the ``l2_*`` pins on the east
+edge, all on M4 and all inside the corridor, with each L2 channel's bits
+together and the miss channel northmost. ``clk_mesh``, ``rst_n`` and the scan
+pins are on M5 within 20 um of the middle of the south edge.
 
 The corridor is the north 30 um of the partition, over the bank row, in which
 the partition puts no M6 wire, strap or clock trunk. The top's wires cross the
@@ -752,16 +768,17 @@ Top
 The top is 2:1 east-west and routes M1 to M7. The partitions form a 2 × 2 grid,
 cores 2 and 0 in the north row at R0 and cores 3 and 1 in the south row at MX,
 so that every partition's south edge faces the central east-west channel. The
-height is two partition dies and the channel, 2 × 83.232 + 11.488 =
-178.464 um (the channel is set by the track alignment below), and the width is
-then 356.93 um. The partitions and the channel between the columns take
-2 × 123.12 + 12 = 258.24 um of it, the east port strip 10 um, and the top
-logic strip on the west the remaining 88.7 um.
+height is two partition dies, the channel and the south row's offset,
+2 × 80.928 + 11.488 + 0.512 = 173.856 um (the channel and the offset are set by
+the track alignment below), and the width is then 347.712 um. The partitions
+and the channel between the columns take 2 × 120.432 + 12 = 252.864 um of it,
+the east port strip 10 um, and the top logic strip on the west the remaining
+84.8 um.
 
 ::
 
-    x = 0          89           212  224          347  357
-   y=178 +----------+-------------+----+------------+----+
+    x = 0          85           205  217          338  348
+   y=174 +----------+-------------+----+------------+----+
          | ring     | corridor    |    | corridor   |    |
          | node     | core 2 (R0) |    | core 0 (R0)|  e |
          |          +-------------+    +------------+  a |
@@ -772,8 +789,8 @@ logic strip on the west the remaining 88.7 um.
      y=0 +----------+-------------+----+------------+----+
 
 The top's 16,000 cells, routed at the partition's density of about 0.16 um² a
-cell, and its two macros come to about 2,800 um². That is about 18% of the
-west strip's 15,800 um², which leaves room for the repeaters of the long hub
+cell, and its two macros come to about 2,800 um². That is about 19% of the
+west strip's 14,700 um², which leaves room for the repeaters of the long hub
 and scan wires. The mesh ports, ``clk_mesh``, ``rst_mesh_n`` and the straps are
 on the strip's west edge, the clock at the height of the central channel. The
 south ports (``scan_en``, ``scan_in`` and ``scan_out``) are at the strip's
@@ -799,7 +816,7 @@ therefore start their M4 tracks at 0.016 um, and the partition's banks shift
 by 4 nm to keep their pins on track. A north-row partition is then placed
 at a y that is a multiple of 0.768 um, and a south-row partition at 0.512 um
 over such a multiple. The south row at y = 0.512 um and the north row at
-y = 95.232 um meet this, with the channel of 11.488 um. Both columns sit at an
+y = 92.928 um meet this, with the channel of 11.488 um. Both columns sit at an
 x that is a multiple of 0.048 um, so that the south pins are on the top's M5
 tracks.
 

@@ -1,9 +1,10 @@
 // Count table: 2,048 16-bit counts of lines cached per region index, in four banks
-// of 128 rows of four lanes. Snoops have the first claim on a bank's read port, and
-// updates issue in order from their queue, add or subtract one with saturation, and
-// write their lane two cycles after the read. A fill that is queued or not yet
-// written counts as non-zero for a snoop of its index. After reset a sweep writes
-// zero to row r of every bank in cycle r.
+// of 128 rows of four lanes. Snoops have the first claim on a bank's read port.
+// Updates issue from their queue in order within a bank, and one whose bank is free
+// may go ahead of older ones that wait for theirs. An issued update adds or subtracts
+// one with saturation and writes its lane two cycles after the read. A fill that is
+// queued or not yet written counts as non-zero for a snoop of its index. After reset
+// a sweep writes zero to row r of every bank in cycle r.
 
 module count_table
   import core_filter_pkg::*;
@@ -25,17 +26,24 @@ module count_table
   output logic                    sweep_active
 );
 
-  localparam int unsigned POINTER_WIDTH = $clog2(UPDATE_QUEUE_DEPTH);
   localparam int unsigned CREDIT_WIDTH = $clog2(UPDATE_QUEUE_DEPTH) + 1;
 
-  logic [REGION_WIDTH-1:0]       queue_region [UPDATE_QUEUE_DEPTH];
+  logic [INDEX_WIDTH-1:0]        update_index;
   logic [INDEX_WIDTH-1:0]        queue_index [UPDATE_QUEUE_DEPTH];
   logic [UPDATE_QUEUE_DEPTH-1:0] queue_fill;
   logic [UPDATE_QUEUE_DEPTH-1:0] queue_valid;
+  logic [UPDATE_QUEUE_DEPTH-1:0] queue_new;
   logic [UPDATE_QUEUE_DEPTH-1:0] queue_pending_fill;
-  logic [POINTER_WIDTH-1:0]      queue_write_pointer;
-  logic [POINTER_WIDTH-1:0]      queue_read_pointer;
-  logic                          head_valid;
+  logic [UPDATE_QUEUE_DEPTH-1:0] queue_older_same_bank;
+  logic [UPDATE_QUEUE_DEPTH-1:0] queue_ready;
+  logic [UPDATE_QUEUE_DEPTH-1:0] queue_new_evict;
+  logic [UPDATE_QUEUE_DEPTH-1:0] queue_pick;
+  logic [UPDATE_QUEUE_DEPTH-1:0] queue_shift;
+  logic [UPDATE_QUEUE_DEPTH-1:0] kept_valid;
+  logic [INDEX_WIDTH-1:0]        kept_index [UPDATE_QUEUE_DEPTH];
+  logic [UPDATE_QUEUE_DEPTH-1:0] kept_fill;
+  logic [UPDATE_QUEUE_DEPTH-1:0] free_slot;
+  logic [UPDATE_QUEUE_DEPTH-1:0] append;
   logic [INDEX_WIDTH-1:0]        head_index;
   logic                          head_fill;
   logic                          issue;
@@ -82,54 +90,82 @@ module count_table
   logic [CREDIT_WIDTH-1:0]       credit_owed;
   logic [CREDIT_WIDTH-1:0]       credit_total;
 
-  // Update queue
-  // The free entry at the write pointer takes the port in every cycle, so the
-  // valid only moves the pointer and stays off the wide enables.
-  always_ff @(posedge clk) begin
+  // Index of an arriving update
+  region_hash u_update_hash (
+    .region (update_region),
+    .index  (update_index)
+  );
+
+  // Issue choice
+  // An entry may issue unless the snoop reads its bank or an older entry waits for
+  // the same bank, so the updates of one index stay in order. An evict captured at
+  // the last edge goes first, then the oldest entry, so an evict that no snoop to
+  // its bank holds back always reads its bank in the cycle after it is accepted.
+  // A fill may wait, because it counts as pending until it is written.
+  always_comb begin
     for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
-      if (!queue_valid[i] && queue_write_pointer == POINTER_WIDTH'(i)) begin
-        queue_region[i] <= update_region;
-        queue_fill[i] <= update_fill;
+      queue_older_same_bank[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        queue_older_same_bank[i] = queue_older_same_bank[i] | (queue_valid[j] & (queue_index[j][1:0] == queue_index[i][1:0]));
       end
+      queue_ready[i] = queue_valid[i] & ~queue_older_same_bank[i] & ~(lookup_valid & (lookup_index[1:0] == queue_index[i][1:0]));
     end
   end
+
+  assign queue_new_evict = queue_ready & queue_new & ~queue_fill;
+  assign queue_pick = (|queue_new_evict) ? queue_new_evict : (queue_ready & -queue_ready);
+  assign issue = |queue_ready;
+
+  always_comb begin
+    head_index = '0;
+    head_fill = 1'b0;
+    for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
+      head_index = head_index | (queue_pick[i] ? queue_index[i] : '0);
+      head_fill = head_fill | (queue_pick[i] & queue_fill[i]);
+    end
+  end
+
+  // Update queue, oldest entry first
+  // Entries above the issued one move down by one, and the lowest free entry after
+  // that takes the port in every cycle, so the valid only sets its valid bit and
+  // stays off the wide enables.
+  assign queue_shift = ~(queue_pick - 1'b1);
+
+  always_comb begin
+    for (int i = 0; i < UPDATE_QUEUE_DEPTH - 1; i++) begin
+      kept_valid[i] = queue_shift[i] ? queue_valid[i + 1] : queue_valid[i];
+      kept_index[i] = queue_shift[i] ? queue_index[i + 1] : queue_index[i];
+      kept_fill[i] = queue_shift[i] ? queue_fill[i + 1] : queue_fill[i];
+    end
+    kept_valid[UPDATE_QUEUE_DEPTH - 1] = queue_valid[UPDATE_QUEUE_DEPTH - 1] & ~queue_shift[UPDATE_QUEUE_DEPTH - 1];
+    kept_index[UPDATE_QUEUE_DEPTH - 1] = queue_index[UPDATE_QUEUE_DEPTH - 1];
+    kept_fill[UPDATE_QUEUE_DEPTH - 1] = queue_fill[UPDATE_QUEUE_DEPTH - 1];
+    free_slot[0] = ~kept_valid[0];
+    for (int i = 1; i < UPDATE_QUEUE_DEPTH; i++) begin
+      free_slot[i] = ~kept_valid[i] & kept_valid[i - 1];
+    end
+  end
+
+  assign append = update_valid ? free_slot : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
-      queue_write_pointer <= '0;
-      queue_read_pointer <= '0;
+      queue_new <= '0;
     end else begin
-      for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
-        if (update_valid && queue_write_pointer == POINTER_WIDTH'(i)) begin
-          queue_valid[i] <= 1'b1;
-        end else if (issue && queue_read_pointer == POINTER_WIDTH'(i)) begin
-          queue_valid[i] <= 1'b0;
-        end
-      end
-      if (update_valid) begin
-        queue_write_pointer <= queue_write_pointer + 1'b1;
-      end
-      if (issue) begin
-        queue_read_pointer <= queue_read_pointer + 1'b1;
-      end
+      queue_valid <= kept_valid | append;
+      queue_new <= append;
     end
   end
 
-  for (genvar i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin : gen_queue_hash
-    region_hash u_hash (
-      .region (queue_region[i]),
-      .index  (queue_index[i])
-    );
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
+      queue_index[i] <= free_slot[i] ? update_index : kept_index[i];
+      queue_fill[i] <= free_slot[i] ? update_fill : kept_fill[i];
+    end
   end
 
-  assign head_valid = queue_valid[queue_read_pointer];
-  assign head_index = queue_index[queue_read_pointer];
-  assign head_fill = queue_fill[queue_read_pointer];
-
   // Bank read ports, snoop first
-  assign issue = head_valid & ~(lookup_valid & (lookup_index[1:0] == head_index[1:0]));
-
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       snoop_reads_bank[b] = lookup_valid & (lookup_index[1:0] == 2'(b));
@@ -146,10 +182,12 @@ module count_table
     end
     bank_write_address = sweep_active ? sweep_row : write_index[8:2];
     bank_write_data = sweep_active ? '0 : {LANES{write_count}};
-    bank_write_mask = '0;
-    bank_write_mask[write_index[10:9] * COUNT_WIDTH +: COUNT_WIDTH] = '1;
-    if (sweep_active) begin
-      bank_write_mask = '1;
+    // The mask is decoded lane by lane with constant part-selects. Yosys turns a
+    // part-select write at a variable offset into a part-select with a negative
+    // start, which Verilator reads as lane 0, so a simulation of the Yosys netlist
+    // would lose every write to lanes 1 to 3.
+    for (int lane = 0; lane < LANES; lane++) begin
+      bank_write_mask[lane * COUNT_WIDTH +: COUNT_WIDTH] = {COUNT_WIDTH{sweep_active | (write_index[10:9] == 2'(lane))}};
     end
   end
 
@@ -271,6 +309,6 @@ module count_table
   end
 
   // Credit check
-  update_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) update_valid |-> !queue_valid[queue_write_pointer]);
+  update_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) update_valid |-> !(&kept_valid));
 
 endmodule

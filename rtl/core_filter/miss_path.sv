@@ -82,14 +82,17 @@ module miss_path
   end
 
   // Hub miss port and its credits
+  // hit is 0 whenever valid is, so it is reset with it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hub_miss_valid <= 1'b0;
+      hub_miss_hit <= 1'b0;
       hub_miss_waiting <= 1'b0;
       hub_credit_return <= 1'b0;
       hub_credits <= '0;
     end else begin
       hub_miss_valid <= search;
+      hub_miss_hit <= search & search_hit;
       hub_miss_waiting <= ~queue_empty & credit_available & inval_valid;
       hub_credit_return <= hub_miss_credit;
       hub_credits <= hub_credits + HUB_CREDIT_WIDTH'(hub_credit_return) - HUB_CREDIT_WIDTH'(search);
@@ -98,7 +101,6 @@ module miss_path
 
   always_ff @(posedge clk) begin
     hub_miss_data <= head_data;
-    hub_miss_hit <= search & search_hit;
   end
 
   // L2 miss credits

@@ -122,8 +122,9 @@ module snoop_path
   assign enqueue = decide_valid & decide_deliver & region_present;
   assign withheld = decide_valid & ~enqueue;
 
+  // The bit is 0 in every cycle without a result, also after a reset's first edge
   always_ff @(posedge clk) begin
-    hub_region_present <= decide_valid & region_present;
+    hub_region_present <= rst_n & decide_valid & region_present;
   end
 
   // East snoop queue

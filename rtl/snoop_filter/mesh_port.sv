@@ -32,6 +32,7 @@ module mesh_port
   logic                            hint_credit_return;
   logic                            request_credit_received;
   logic [REQUEST_CREDIT_WIDTH-1:0] request_credits;
+  logic                            request_load;
 
   // Snoop input register, also the hub snoop lane
   always_ff @(posedge clk) begin
@@ -91,17 +92,14 @@ module mesh_port
   request_credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_credit_received |-> !(&request_credits) || request_send);
 
   // Request register
-  // Fields are zero in every cycle without a request.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mesh_request_valid <= 1'b0;
-    end else begin
-      mesh_request_valid <= request_send;
-    end
-  end
+  // Fields are zero in every cycle without a request. The grant register can
+  // still offer a request at the first edge of a reset, so the fields load
+  // under the same condition as the valid, reset included.
+  assign request_load = rst_n & request_send;
 
   always_ff @(posedge clk) begin
-    mesh_request_fields <= request_send ? request_fields : '0;
+    mesh_request_valid <= request_load;
+    mesh_request_fields <= request_load ? request_fields : '0;
   end
 
 endmodule
