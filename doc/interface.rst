@@ -305,10 +305,13 @@ it back. Whether it sees any other evict is free. An unseen evict leaves the
 higher count, which can only forward the snoop to a core that no longer needs
 it.
 
-Updates of one core are applied in the order in which they were accepted. An
-update waits only when a snoop reads the same bank in the same cycle; snoops
-always have the bank's read port first. At one update per cycle per core with
-snoops to other banks, every update is accepted without a stall.
+Updates of one core to one index are applied in the order in which they were
+accepted. An update reads its bank in the cycle after it is accepted, unless a
+snoop reads that bank in that cycle; snoops always have the bank's read port
+first. Once held, an update can also wait behind older updates to its bank and
+behind a newer evict, so an evict held back by a snoop is seen once it has been
+written, with no bound. At one update per cycle per core with snoops to other
+banks, every update is accepted without a stall.
 
 Misses and requests
 -------------------
