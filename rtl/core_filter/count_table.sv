@@ -308,7 +308,16 @@ module count_table
     end
   end
 
+  // Checks start once reset has acted, since every flop is random before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Credit check
-  update_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) update_valid |-> !(&kept_valid));
+  update_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) update_valid |-> !(&kept_valid));
 
 endmodule

@@ -116,7 +116,16 @@ module miss_path
     end
   end
 
+  // Checks start once reset has acted, since every flop is random before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Credit check
-  miss_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) l2_miss_valid |-> !queue_full);
+  miss_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) l2_miss_valid |-> !queue_full);
 
 endmodule

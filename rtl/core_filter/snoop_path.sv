@@ -195,10 +195,19 @@ module snoop_path
     end
   end
 
+  // Checks start once reset has acted, since every flop is random before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Credit checks
   // The top sends no more snoops than the queue holds, and the L2 returns no
   // more credits than the counter holds.
-  snoop_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) enqueue |-> queue_write_pointer != {~queue_read_pointer[POINTER_WIDTH], queue_read_pointer[POINTER_WIDTH-1:0]});
-  l2_snoop_credit_overflow: assert property (@(posedge clk) disable iff (!rst_n) l2_credit_return |-> !(&l2_credits) || send);
+  snoop_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) enqueue |-> queue_write_pointer != {~queue_read_pointer[POINTER_WIDTH], queue_read_pointer[POINTER_WIDTH-1:0]});
+  l2_snoop_credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) l2_credit_return |-> !(&l2_credits) || send);
 
 endmodule

@@ -88,8 +88,17 @@ module mesh_port
 
   assign request_credit_available = |request_credits;
 
+  // Checks start once reset has acted, since every flop is random before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Credit check
-  request_credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_credit_received |-> !(&request_credits) || request_send);
+  request_credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) request_credit_received |-> !(&request_credits) || request_send);
 
   // Request register
   // Fields are zero in every cycle without a request. The grant register can

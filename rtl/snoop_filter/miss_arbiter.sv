@@ -367,9 +367,18 @@ module miss_arbiter
   assign payload_fields[REQUEST_TRACKED] = 1'b1;
   assign payload_fields[REQUEST_INDEX_LOW +: TABLE_INDEX_WIDTH] = request_index;
 
+  // Checks start once reset has acted, since every flop is random before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Credit check and broadcast hold
-  miss_buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(hub_miss_valid & ~pop & buffer_full)));
-  broadcast_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold_broadcasts |-> !winner_event);
+  miss_buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(|(hub_miss_valid & ~pop & buffer_full)));
+  broadcast_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) hold_broadcasts |-> !winner_event);
 
   // Event register, also the inval lane
   // A broadcast granted in this cycle takes the lane ahead of a miss demoted in

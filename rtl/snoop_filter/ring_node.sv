@@ -87,8 +87,17 @@ module ring_node
     end
   end
 
+  // Checks start once reset has acted, since every flop is random before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Credit check
-  ring_buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ring_in_valid |-> count != COUNT_WIDTH'(RING_BUFFER_DEPTH) || pop);
+  ring_buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) ring_in_valid |-> count != COUNT_WIDTH'(RING_BUFFER_DEPTH) || pop);
 
   // Head decode
   assign head = buffer[read_pointer];

@@ -65,10 +65,19 @@ module snoop_distributor
     end
   end
 
+  // Checks start once reset has acted, since every flop is random before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Credit check
   // A partition frees no more slots than the snoops it was sent.
   for (genvar core = 0; core < CORES; core++) begin : g_check
-    snoop_slot_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hub_snoop_free[core] |-> slots_available[core] != SLOT_WIDTH'(SNOOP_CREDITS) || credit_return);
+    snoop_slot_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) hub_snoop_free[core] |-> slots_available[core] != SLOT_WIDTH'(SNOOP_CREDITS) || credit_return);
   end
 
 endmodule
