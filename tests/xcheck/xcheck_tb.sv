@@ -1,4 +1,5 @@
-// Four-state check: no valid or credit output of snoop_filter is unknown after reset
+// Four-state check: no control output of snoop_filter, and no data that it sends, is unknown after reset.
+// The reset epoch flop has no reset, so it alone must start from a random two-state value.
 
 `timescale 1ns/1ps
 
@@ -115,11 +116,20 @@ module xcheck_tb;
   int snoops = 0;
   int ring_packets = 0;
   int mesh_credits = 0;
+  bit [79:0] last_request = 0;
+  int direct_requests = 0;
+  int tracked_requests = 0;
 
   always @(posedge clk_mesh) begin
     mesh_cycle <= mesh_cycle + 1;
-    if (mesh_request_valid === 1)
+    if (mesh_request_valid === 1) begin
       requests++;
+      last_request = mesh_request_data;
+      if (mesh_request_data[71] === 0)
+        direct_requests++;
+      if (mesh_request_data[72] === 1)
+        tracked_requests++;
+    end
     if (l2_snoop_valid[0] === 1)
       snoops++;
     if (mesh_snoop_credit === 1)
@@ -129,6 +139,18 @@ module xcheck_tb;
       $error("mesh cycle %0d: unknown control output: snoop_credit %b request_valid %b hint_credit %b miss_credit %b snoop_valid %b update_credit %b",
              mesh_cycle, mesh_snoop_credit, mesh_request_valid, mesh_hint_credit, l2_miss_credit, l2_snoop_valid, l2_update_credit);
     end
+
+    // The request flit carries the response slot in every cycle, and zeros
+    // while valid is 0
+    if (mesh_checking && $isunknown(mesh_request_data)) begin
+      unknown_count++;
+      $error("mesh cycle %0d: unknown bits in mesh_request_data %h", mesh_cycle, mesh_request_data);
+    end
+    for (int c = 0; c < 4; c++)
+      if (mesh_checking && l2_snoop_valid[c] === 1 && $isunknown(l2_snoop_data[c])) begin
+        unknown_count++;
+        $error("mesh cycle %0d: unknown bits in l2_%0d_snoop_data %h", mesh_cycle, c, l2_snoop_data[c]);
+      end
   end
 
   always @(posedge clk_ring) begin
@@ -138,6 +160,10 @@ module xcheck_tb;
     if (ring_checking && $isunknown({ring_in_credit, ring_out_valid})) begin
       unknown_count++;
       $error("ring cycle %0d: unknown control output: ring_in_credit %b ring_out_valid %b", ring_cycle, ring_in_credit, ring_out_valid);
+    end
+    if (ring_checking && ring_out_valid === 1 && $isunknown(ring_out_data)) begin
+      unknown_count++;
+      $error("ring cycle %0d: unknown bits in ring_out_data %h", ring_cycle, ring_out_data);
     end
   end
 
@@ -182,15 +208,47 @@ module xcheck_tb;
     mesh_hint_valid = 0;
     l2_update_valid = 0;
     mesh_cycles(300);
+
+    // Once the hint lifetime after reset has passed, a broadcast of core 1
+    // is tracked. Its echo and a not-shared hint that echoes its epoch
+    // allocate the region, and the next miss leaves direct.
+    while (mesh_cycle < 1400)
+      mesh_cycles(1);
+    mesh_request_credit = 1;
+    mesh_cycles(2);
+    mesh_request_credit = 0;
+    l2_miss_data = {12'd0, 8'd0, 10'd9, 4'd0, 38'h05_0607_0809, 8'd0};
+    l2_miss_valid = 4'b0010;
+    mesh_cycles(1);
+    l2_miss_valid = 0;
+    mesh_cycles(20);
+    mesh_snoop_data = {23'd3, 7'd13, 4'd0, 38'h05_0607_0809, 8'd0};
+    mesh_snoop_valid = 1;
+    mesh_cycles(1);
+    mesh_snoop_valid = 0;
+    mesh_cycles(20);
+    mesh_hint_data = {5'd0, last_request[68], last_request[70:69], last_request[59:50], 1'b1, last_request[77:73]};
+    mesh_hint_valid = 1;
+    mesh_cycles(1);
+    mesh_hint_valid = 0;
+    mesh_cycles(30);
+    l2_miss_data = {12'd0, 8'd0, 10'd10, 4'd0, 38'h05_0607_0809, 8'd1};
+    l2_miss_valid = 4'b0010;
+    mesh_cycles(1);
+    l2_miss_valid = 0;
+    mesh_cycles(40);
+
     // The transfers must have flowed, or the check saw only idle outputs
-    if (mesh_credits != 18 || requests != 4 || snoops != 2 || ring_packets != 2) begin
+    if (mesh_credits != 19 || requests != 6 || snoops != 2 || ring_packets != 2 || tracked_requests != 1 || direct_requests != 1) begin
       unknown_count++;
-      $error("traffic did not flow: %0d snoop credits, %0d requests, %0d snoops to core 0, %0d ring packets", mesh_credits, requests, snoops, ring_packets);
+      $error("traffic did not flow: %0d snoop credits, %0d requests (%0d tracked, %0d direct), %0d snoops to core 0, %0d ring packets",
+             mesh_credits, requests, tracked_requests, direct_requests, snoops, ring_packets);
     end
+    $display("reset epoch %b", last_request[68]);
     if (unknown_count == 0)
       $display("XCHECK PASS");
     else
-      $display("XCHECK FAIL: %0d cycles with an unknown control output", unknown_count);
+      $display("XCHECK FAIL: %0d failed checks", unknown_count);
     $finish;
   end
 
