@@ -146,3 +146,14 @@ OPENROAD_EXE ?= $(PNR)
 # Settings that only this router takes, sourced by the layout scripts
 ROUTER_SETTINGS := tools/router_settings.tcl
 export ROUTER_SETTINGS
+
+# Four-state check: no valid or credit output is unknown after reset. The
+# reset epoch flop has no reset by design, so it alone starts two-state.
+$(BUILD)/xcheck/pass: tests/xcheck/xcheck.f tests/xcheck/xcheck_tb.sv $(shell cat rtl/snoop_filter.f rtl/core_filter.f | grep '^rtl/')
+	@mkdir -p $(@D)
+	@$(SIM) sim -f tests/xcheck/xcheck.f --top xcheck_tb --seed $(SIM_SEED) --two-state=random:$(SIM_SEED) --two-state-module reset_epoch > $(@D)/sim.log 2>&1 || (tail -30 $(@D)/sim.log; false)
+	@grep -q 'XCHECK PASS' $(@D)/sim.log
+	@touch $@
+
+.PHONY: xcheck
+xcheck: $(BUILD)/xcheck/pass
