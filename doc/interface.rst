@@ -321,7 +321,9 @@ entry is sent as a direct request (broadcast 0, tracked 0), which the home
 serves from memory. Any other miss is sent as a broadcast. The four cores' misses
 are arbitrated round robin, one per cycle. While one core's miss is held off
 its region table search by the invalidations of other cores' broadcasts, the
-other cores' broadcasts wait for a few cycles, so that no core is starved.
+other cores' broadcasts wait until it reaches the top, so that no core is
+starved. This costs throughput: with three ports streaming broadcasts and the
+fourth missing every 16 cycles, about 750 misses per 1,000 cycles leave.
 
 Without contention, a miss accepted at ``l2_c_miss`` in cycle *m* is valid at
 ``mesh_request`` in cycle *m* + 5.
@@ -390,8 +392,8 @@ also invalidates core *c*'s own entry for its region. The mesh sends the echo
 of a broadcast before its hint, so the echo never removes the entry that the
 hint allocates.
 
-When a region table is full, an allocation replaces an entry in round robin
-order.
+Each region table holds 48 entries. When a region table is full, an
+allocation replaces an entry in round robin order.
 
 Control registers
 -----------------
