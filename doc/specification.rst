@@ -370,7 +370,8 @@ u+3    masked write of the one 16-bit lane
 =====  =========================================================================
 
 An update may issue when the snoop does not read its bank and no older update
-in the queue waits for the same bank. Updates to one bank, and so to one index,
+in the queue waits for the same bank. Updates to one bank never pass each
+other. Updates to one bank, and so to one index,
 therefore issue in order, while an update to a free bank goes ahead of older
 ones that wait for theirs. The queue keeps its entries oldest first and closes
 the gap when an entry from the middle issues. When several updates may issue,
@@ -1086,6 +1087,34 @@ hints, direct reads and fill and evict updates, and a message that a state does
 not expect is an error. The pipeline model follows one cluster cycle by cycle
 with its region and broadcast tables at their smallest size, and only the
 stalls and bypasses that this page states. Both check ownership, data, order
-and deadlock. Their findings, what their writer had to decide and what each
-model leaves out will be added here, and each counterexample becomes a bench
-case.
+and deadlock. Both pass, and each run ends within the five-minute limit (the
+longest takes about two minutes).
+
+The models were run with each rule or compare removed in turn, and every
+removal gives a counterexample:
+
+* without the demotion of rule 8, a direct read is served from memory while
+  another core holds the line (review finding R1);
+* without rule 7, a hint earned before another local core's broadcast
+  allocates after it (R2);
+* without the untracked period after a mesh reset, two resets close together
+  let an old hint allocate (the second review's epoch case);
+* without any one of the eight compares and bypasses of the pipelines, a
+  direct request crosses the west edge after a snoop to its region;
+* without the pending-fill check, the stage after the write, or forwarding,
+  the count path loses a count.
+
+The models also show that a miss demoted in the grant register never needs
+the invalidation lane, so a grant may take the lane first. The broadcast-table
+term of the region bit is not needed inside this cluster; the other cluster
+has no filter in the model, so that side is unchecked and the term stays.
+
+To fit the time limit, the pipeline model has two cores, one region, one
+entry in each table, one-entry queues, and hints that always say "not shared".
+It leaves out the broadcast hold, and in the count path how soon an evict is
+seen. The message model gives the other cluster no filter. The decisions taken
+in writing them (the home serves a direct read at once unless a transaction on
+the line has crossed this cluster's west edge, resets only when nothing is in
+flight, an owner writes at once) are listed with the models. The demotion
+offsets, the hint-and-snoop cases and the count-path cases that the models
+produced are bench cases of the ``ordering``, ``hints`` and ``cluster`` runs.
