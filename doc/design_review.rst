@@ -2,15 +2,21 @@ Region snoop filter: design review
 ==================================
 
 The plan was reviewed before any design work by working concrete cases through
-it. Findings R1 to R12 come from the review of the first architecture, and S1
-to S4 from a second review of the plan. Each row gives the failing case, its
-severity, the fix now in Region snoop filter: specification, and the run that
-covers it. Every run is planned, and its result is entered here once it has
-run.
+it. Findings R1 to R12 come from the review of the first architecture, S1 to
+S4 from a second review of the plan, and S5 was found while the specification
+was written. Each row gives the failing case, its severity, the fix now in
+Region snoop filter: specification, and what covers it.
+
+The logic rows are covered by the testbench's eleven runs in Verilator, the
+runs of the sign-off bench check (Testbench of snoop_filter, section Runs), and
+by the two protocol models (Protocol models, section Results). Every one of
+those runs passes, and each model run with a fix removed finds the fault named
+in its row. The layout rows (R6, R7, R11, R12 and S4) are filled in from the
+run records under ``runs/`` once a record there shows their result.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 30 8 29 28
 
    * - ID
      - Failing case
@@ -28,8 +34,10 @@ run.
        one cycle. Every qualifying snoop is compared with every direct miss
        from its search to the port, through a four-cycle history and a
        compare of the raw west input with every held miss.
-     - ``test=ordering`` with the snoop from three cycles before to six after
-       the miss, and the pipeline model (planned)
+     - ``test=ordering`` (a snoop at every offset from three cycles
+       before to six after the miss) passes. The pipeline model passes, and
+       finds an order fault with any one of its eight compares or bypasses
+       removed. The message model finds R1 without the demotion.
    * - R2
      - Core 1 broadcasts to R. Core 0 holds R and its miss one cycle later
        leaves direct, long before the echo of core 1's broadcast returns, so
@@ -38,9 +46,8 @@ run.
      - A local broadcast acts from its grant on the other three cores. It
        invalidates their entries on the invalidation lane, marks their
        broadcasts and demotes their direct misses.
-     - ``test=ordering`` with two local cores on adjacent cycles, with and
-       without an entry, and the message model with two cores in one cluster
-       (planned)
+     - ``test=ordering`` (two local cores on adjacent cycles, with and
+       without an entry) passes. The message model finds R2 without rule 7.
    * - R3
      - A mesh reset comes while entry 0 is in flight with transaction ID 0.
        The first broadcast after the sweep gets entry 0 and ID 0 again, and
@@ -48,8 +55,8 @@ run.
      - serious
      - A reset epoch in the request, echoed by the hint. A hint of the old
        epoch is dropped and counted. S2 closes the case of two resets.
-     - ``test=mesh_reset`` with broadcasts in flight across the reset
-       (planned)
+     - ``test=hints`` (a mesh reset, and two close together, with tracked
+       broadcasts in flight and their hints returned after it) passes.
    * - R4
      - Two neighbours leave reset one cycle apart. The receiver's first
        credit reaches a sender still in reset and is lost, and a one-entry
@@ -57,8 +64,9 @@ run.
      - serious
      - Every receiver starts its credits 16 of its own cycles after its reset
        and initialization end, longer than any release skew.
-     - ``test=mesh_reset`` and ``test=ring_reset`` with the far end released
-       late by every skew up to the bound (planned)
+     - ``test=resets`` (each reset released with the far end late by
+       every skew from 0 to 15 of its cycles, then every credit counted)
+       passes.
    * - R5
      - Snoops accepted in the six cycles before a mesh reset reach their
        response slot after the pipeline is cleared, and the home never gets
@@ -66,8 +74,8 @@ run.
      - serious
      - The response slot tracker keeps shifting through the reset, and owed
        slots answer with the region present.
-     - ``test=mesh_reset`` with the reset in every cycle of a snoop's pipeline
-       (planned)
+     - ``test=mesh_reset`` (the pin falling in each cycle of a snoop's
+       pipeline and after six snoops back to back) passes.
    * - R6
      - The east column of partitions leaves a 12 um channel mouth of 437 M4
        and M6 tracks for 824 east ports, and the central channel would carry
@@ -76,8 +84,9 @@ run.
      - A 10 um east port strip over the whole height, and a 30 um M6 corridor
        in every partition for the L2 buses of cores 2 and 3 and the hub buses
        of cores 0 and 1.
-     - Track budget in the specification, and the top's first global route
-       with no overflow (planned)
+     - The track budget is in the specification, section Track budget.
+       The top's global route is pending, because the full layout sign-off
+       of both levels is running.
    * - R7
      - The macros' Liberty charges about 4.3 mW each at 800 MHz, and the locked
        macro power is added on top of it, so drop would be judged at four to
@@ -85,15 +94,16 @@ run.
      - serious
      - Power and drop runs use a Liberty view written at run time without the
        macros' internal energy.
-     - Partition power report with each bank at 1.2 mW, top report with each
-       payload macro at 0.6 mW (planned)
+     - Pending. The full layout sign-off of both levels is running.
    * - R8
      - The cluster number was a register cleared by a mesh reset, and credits
        return before a ring write restores it, so another cluster's core 1 is
        taken as the local core 1 and its snoop withheld.
      - minor
      - Static strap pins ``cluster_number[4:0]``.
-     - ``test=cluster +cluster=7`` against the default run (planned)
+     - ``test=cluster`` with ``+cluster=4`` and ``+cluster=22`` (the strap
+       read back across a mesh reset, snoops from the same core number of
+       every other cluster) passes.
    * - R9
      - The ring node's view of the mesh reset is a second crossing. If the
        mesh reset ends first, a request can be both performed and answered
@@ -101,8 +111,9 @@ run.
      - minor
      - The reset state is a listed crossing, and the mesh side acts only on a
        request that it has first seen low.
-     - ``test=ring_reset`` with the mesh reset released in each ring cycle of
-       an access (planned)
+     - ``test=ring`` (the mesh reset released in each ring cycle of a
+       write, and the mesh and ring resets falling in each cycle of a read)
+       passes.
    * - R10
      - A core that misses eight lines of a new region on eight cycles takes
        eight broadcast entries and allocates eight region table entries for
@@ -110,21 +121,21 @@ run.
      - minor
      - A broadcast to a region that its own core already has live goes
        untracked, and an allocation makes no second entry.
-     - ``test=hints`` with a streaming core, checking one live entry (planned)
+     - ``test=ordering`` (one core streaming eight misses through a
+       region takes one entry) passes.
    * - R11
      - The partition was sized from synthesized area. With 8 to 24% growth to
        routing, the 115 × 77 um core would end at 50 to 56%.
      - minor
      - The core is sized from routed area (121 × 81 um) and set again from the
        measured routed area at RTL freeze.
-     - Utilization script on each routed partition (planned)
+     - Pending. The full layout sign-off of both levels is running.
    * - R12
      - An insertion split of 250 ps and 300 ps reaches about 603 ps with the
        5% derate and the port driver, over 595 ps.
      - minor
      - 230 ps at the top and 290 ps in the partition.
-     - Insertion delay script, flat across the hierarchy, at every corner
-       (planned)
+     - Pending. The full layout sign-off of both levels is running.
    * - S1
      - Snoops to other regions every cycle keep each partition's snoop port
        busy. Core 1's broadcast to R must remove core 0's entry for R, but
@@ -134,8 +145,11 @@ run.
      - Local broadcasts are searched on the miss port ahead of misses, through
        an invalidation lane captured in the same register as snoops and
        allocations.
-     - ``test=ordering`` with a local broadcast while snoops arrive every
-       cycle, and the pipeline model (planned)
+     - The pipeline model, with a snoop free to come in every cycle,
+       passes, and finds an order fault without the local broadcast's lane.
+       ``test=ordering`` (every region table entry removed by local
+       broadcasts) and ``test=workload`` (a snoop and a miss on every port
+       each cycle) pass.
    * - S2
      - A second mesh reset during the sweep brings the epoch back to its old
        value. An old hint then matches a new broadcast with the same index, ID
@@ -143,8 +157,9 @@ run.
      - serious
      - Broadcasts are untracked for ``HINT_LIFETIME`` after every mesh reset,
        and the mesh must deliver every hint within that time.
-     - ``test=mesh_reset`` with a second reset during the sweep and the old
-       hint returned afterwards (planned)
+     - ``test=hints`` (two mesh resets close together, the old hints
+       returned after them) passes. The message model finds S2 without the
+       quiet time after a mesh reset.
    * - S3
      - A ring reset of one node alone loses the packets sent to it and gives
        its upstream neighbour a second set of credits, while its own sender
@@ -154,8 +169,9 @@ run.
      - No logic change. The interface requires every ring node to be reset
        together, with overlapping low times, and a node reset alone is not
        supported.
-     - ``test=ring_reset`` resetting the bench's ring neighbours with the
-       block (planned)
+     - The bench resets its ring nodes with the block, and ``test=ring``
+       and ``test=random +seed=1`` (ring resets in mid-traffic) pass. A node
+       reset alone is not run.
    * - S4
      - The top's drop run loads only the two payload macros. The sixteen banks
        and most cells sit inside the partitions, which are abstracts at the
@@ -163,5 +179,20 @@ run.
      - serious
      - The top's drop run loads each partition with its measured power, banks
        included, and the flow's own run stops when that figure is missing.
-     - Top sign-off drop check, which notes the power used for each partition,
-       and the flow's drop run at the top (planned)
+     - Pending. The full layout sign-off of both levels is running.
+   * - S5
+     - The invalidation lane has priority on a partition's miss port. When the
+       other three cores broadcast back to back, their invalidations take
+       partition *p*'s port in every cycle, so a miss of core *p* whose input
+       buffer at the top is empty is never searched until the streams stop.
+     - serious
+     - *p* raises ``hub_miss_waiting`` after its head miss lost the port to
+       the lane, and while that bit is registered and *p*'s input buffer is
+       empty, the arbiter grants only heads that leave direct. This costs
+       throughput. With three cores streaming broadcasts and the fourth
+       missing every 16 cycles, about 750 misses per 1,000 cycles leave.
+     - ``test=workload`` (three ports streaming with each port idle in turn)
+       passes at 1,000 misses per 1,000 cycles, so the hold costs nothing
+       while no miss waits. No run has the fourth core missing while the
+       other three stream, and the pipeline model leaves the hold out, so the
+       starvation case itself is open.
