@@ -11,6 +11,9 @@ global_placement -density $::env(PLACE_DENSITY)
 set ::scan_chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 source flow/scan/scan_stitch.tcl
 
+# A buffer at every port, so that the outside sees one known load and driver
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Placement with the chains, driven by timing and congestion
 global_placement -density $::env(PLACE_DENSITY) \
   -timing_driven -routability_driven

@@ -6,6 +6,7 @@ design_settings
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+apply_padding
 
 source $::env(FLOW_DIR)/eco.tcl
 

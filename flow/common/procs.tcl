@@ -61,6 +61,41 @@ proc padded_masters {} {
   return $names
 }
 
+# Clock trunk nets: nets of the clock network that drive tree cells and
+# clock gates only, no register, latch, macro or partition pin
+proc clock_trunk_nets {} {
+  set registers {DFF* SDF* DHL* DLL* ASYNC_DFF*}
+  set trunks {}
+  foreach net [[flow_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set tree 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set sink [$master isBlock]
+      foreach pattern $registers {
+        if {[string match $pattern [$master getName]]} {
+          set sink 1
+        }
+      }
+      if {$sink} {
+        incr sinks
+      } else {
+        incr tree
+      }
+    }
+    if {$tree && !$sinks} {
+      lappend trunks [$net getName]
+    }
+  }
+  return $trunks
+}
+
 # Padding is a placer setting and is not kept in the database, so every
 # stage that legalizes cells applies it again
 proc apply_padding {} {

@@ -5,10 +5,16 @@
 # clock pins come off clk_mesh before the tree is built and are fed from the
 # register tree after it.
 set bank_clock_pins {}
+set bank_clock_net ""
 foreach bank [find_insts_of fakeregfile_128x64] {
   foreach pin_name {rclk wclk} {
     set iterm [$bank findITerm $pin_name]
     lappend bank_clock_pins $iterm
+    if {$bank_clock_net eq ""} {
+      set bank_clock_net [[$iterm getNet] getName]
+    } elseif {[[$iterm getNet] getName] ne $bank_clock_net} {
+      error "clock: bank clock pins on [[$iterm getNet] getName] and $bank_clock_net"
+    }
     $iterm disconnect
   }
 }
@@ -21,19 +27,45 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
 
 # Each bank's clock pins get a buffer of their own, placed beside the tree
 # leaf nearest to them and fed from it. The leaf keeps its compact cluster of
-# flops, and the buffer drives the wire into the bank channel.
+# flops, and the buffer drives the wire into the bank channel. Only leaves
+# whose buffers lead back to the banks' own clock net without a clock gate
+# qualify: a leaf behind a gate would stop the bank whenever its flops idle.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
 set leaves {}
 foreach inst [[flow_block] getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
     continue
   }
-  set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  set net [output_net $inst]
+  if {[clock_root $net] ne $bank_clock_net} {
+    continue
+  }
   foreach load [$net getITerms] {
     if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
       lappend leaves [list [$inst getLocation] $net]
       break
     }
   }
+}
+if {![llength $leaves]} {
+  error "clock: no leaf of $bank_clock_net drives flops"
 }
 set bank_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set bank_index 0

@@ -13,6 +13,8 @@ PLACE_DENSITY = 0.60
 # Hold is repaired with 10 ps in hand (ps, as in the Liberty), because flat
 # timing at the top reads hold inside a block a few ps worse.
 HOLD_MARGIN = 10
+TRUNK_LAYERS = M5-M6
+export TRUNK_LAYERS
 
 # Routing
 ROUTING_ADJUSTMENT = 0.25

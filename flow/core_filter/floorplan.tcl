@@ -1,47 +1,75 @@
 # core_filter floorplan
 
 # Outline
-# The core is 2240 sites by 300 rows, 120.96 by 81.00 um. The die height is
-# 0.032 um over a multiple of four M6 pitches, so the reserved M6 tracks map
-# onto themselves in the mirrored south row.
-set core_width [expr {2240 * 0.054}]
-set core_height [expr {300 * 0.27}]
+# The core is 2190 sites by 292 rows, 118.26 by 78.84 um, sized for 48% of
+# the routed cells, taps and macros at 1.5:1. The die height is 0.032 um over
+# a multiple of four M6 pitches and 0.288 um over a multiple of 0.768 um (four
+# M6 and sixteen M4 pitches), so the reserved M6 tracks and the M4 pins of the
+# mirrored south row land on the top's grids. The die width is on the M5
+# pitch, which keeps the top's columns on its M5 tracks.
+set core_width [expr {2190 * 0.054}]
+set core_height [expr {292 * 0.27}]
 set core_x 1.08
 set core_y 1.08
-set die_width [expr {$core_width + 2 * $core_x}]
-set die_height 83.232
+set die_width 120.432
+set die_height 80.928
 set core_top [expr {$core_y + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] $core_top]
+
+# Tracks
+# The platform's, but M4 starts at 0.016 um like M6, so that both grids keep
+# their offset in a copy mirrored about the die's height (MX). The top uses
+# the same M4 grid.
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set tech [ord::get_db_tech]
+odb::dbTrackGrid_destroy [[flow_block] findTrackGrid [$tech findLayer M4]]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.016 -y_pitch 0.048
 
 # Count table banks
 # Two mirrored pairs under the north edge, centred on the core's quarter lines.
 # In each pair the west bank is flipped (MY), so both banks' pins face the
 # channel between them. The channel takes the banks' input registers, the read
-# data select and about five hold buffers per bank input. The banks' bottom
-# edge lies on the M4 track grid, which puts every pin on an M4 track. In x,
-# each pin edge sits midway between two M5 tracks: a pin centred on an M5
-# track is reached by a via, whose minimum-area patch runs into the bank's
-# own M4 supply bars.
+# data select and about five hold buffers per bank input. A bank's pins lie
+# 0.012 um over a multiple of the M4 pitch from its bottom edge, and the rows
+# end on a multiple of it, so the banks stand 4 nm above the rows to put every
+# pin on an M4 track. The core's north edge is raised with them. In x, each
+# pin sits midway between two M5 tracks: a pin centred on an M5 track is
+# reached by a via, whose minimum-area patch runs into the bank's own M4
+# supply bars. No M4 track across the wires' direction may pass through the
+# pins either: the router then ends the pin's wire on that track, and its
+# end-of-line keepout breaks against the bank's M4 obstruction.
 set bank_width 8.36
 set bank_height 33.6
 set bank_channel 15.0
-set bank_y [expr {$core_top - $bank_height}]
+set bank_lift 0.004
+set bank_y [expr {$core_top + $bank_lift - $bank_height}]
+set dbu [$tech getDbUnitsPerMicron]
+set core_area [[flow_block] getCoreArea]
+set raised_core [odb::Rect]
+$raised_core init [$core_area xMin] [$core_area yMin] [$core_area xMax] [expr {round(($core_top + $bank_lift) * $dbu)}]
+[flow_block] setCoreArea $raised_core
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [find_insts_of fakeregfile_128x64]]
 if {[llength $banks] != 4} {
   error "floorplan: expected four fakeregfile_128x64 banks, found [llength $banks]"
 }
+# Bank x for a pin centre pin_x from the bank's origin, in nm: the nearest
+# position whose pin centre is midway between M5 tracks (12 + 48 k) and whose
+# pin, 24 nm wide, holds no M4 cross track (9 + 36 k)
 set pin_offset 0.012
-set m5_pitch 0.048
-set m5_offset 0.012
 proc bank_x {x pin_x} {
-  global m5_pitch m5_offset
-  set x [expr {round($x / 0.054) * 0.054}]
-  set phase [expr {fmod($x + $pin_x - $m5_offset, $m5_pitch)}]
-  return [expr {round(($x + fmod($m5_pitch / 2 - $phase + $m5_pitch, $m5_pitch)) * 1000) / 1000.0}]
+  set centre [expr {round(($x + $pin_x) * 1000)}]
+  set base [expr {round(($centre - 36) / 48.0)}]
+  foreach step {0 1 -1 2 -2 3 -3} {
+    set candidate [expr {36 + 48 * ($base + $step)}]
+    set next_track [expr {9 + 36 * int(ceil(($candidate - 12 - 9) / 36.0))}]
+    if {$next_track > $candidate + 12} {
+      return [expr {($candidate - round($pin_x * 1000)) / 1000.0}]
+    }
+  }
+  error "floorplan: no bank position near $x keeps its pins clear of the M4 cross tracks"
 }
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set bank_x {}
@@ -52,7 +80,7 @@ foreach quarter {0.25 0.75} {
   lappend bank_x [bank_x $east $pin_offset] R0
 }
 foreach bank $banks {x orientation} $bank_x {
-  place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation $orientation
+  place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation $orientation -exact
   $bank setPlacementStatus FIRM
 }
 
@@ -76,7 +104,7 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # Corridor
 # M6 over the band under the north edge carries only top wires, so no
 # partition signal, strap or clock trunk may use it. The band covers the bank
-# row, 34.75 um, rather than 30 um: with M6 free over the banks' lower part,
+# row, 34.6 um, rather than 30 um: with M6 free over the banks' lower part,
 # the router reached pins there by vias from M6, and their patches shorted to
 # the banks' M4 supply bars. The partition's abstract for the top must leave
 # this blockage out.
@@ -94,6 +122,9 @@ for {set y $m6_offset} {$y < $die_height} {set y [expr {$y + 4 * $m6_pitch}]} {
 
 # Taps
 # The kit asks for a tap within 30 um of every cell. One goes every 25 um in
-# each row, and the rows stop 2.16 um short of the banks.
+# each row. The rows stop 2.16 um short of the banks' sides and ten rows
+# short of their bottom edge. The corridor blocks M6 over the banks, so the
+# read data of the inner banks turns under them towards the centre, and with
+# cells up to the banks that corner overflowed and left shorts in routing.
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -distance 25 -halo_width_x 2.16 -halo_width_y 0.54
+  -distance 25 -halo_width_x 2.16 -halo_width_y 2.7

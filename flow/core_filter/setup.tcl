@@ -35,4 +35,10 @@ proc design_settings {} {
   # The kit's bar on its weakest cells, flops without a scan twin, and clock
   # gates, which are instantiated in the RTL only
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*}
+
+  # Settings of the router's own, kept with the tools; they hold the clock
+  # trunk nets to TRUNK_LAYERS once the tree is built
+  if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
+    source $::env(ROUTER_SETTINGS)
+  }
 }
