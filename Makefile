@@ -6,6 +6,15 @@ BUILD ?= build
 # LEFs of the kit, THREADS, the synth-LEVEL and eqcheck-LEVEL targets)
 include tools/tools.mk
 
+# Hand-off views of the partition, which the top reads
+include flow/views.mk
+
+# The project's own checks of what sign-off does not measure
+include scripts/checks.mk
+
+# Protocol models, run outside CI: make model
+include model/model.mk
+
 OPENROAD_EXE ?= openroad
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 export BUILD THREADS OPENROAD_EXE PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
@@ -17,16 +26,40 @@ SYNTH_SDC_snoop_filter = constraints/snoop_filter_func.sdc
 # The first netlist with stitched scan chains, proved against the RTL
 LAYOUT_NETLIST_core_filter = $(BUILD)/flow/core_filter/2_place.v
 
+# Synthesis for the layout runs again when the content of its sources,
+# script, constraints or settings changes. The stamp holds their checksums
+# and is rewritten only then; -W makes synthesis run on its behalf.
+synth_inputs = tools/synth.tcl $(call synth_sdc,$(1)) $(call rtl_list,$(1)) \
+  $(call nested_lists,$(call rtl_list,$(1))) $(call read_list,$(call rtl_list,$(1))) $(SYNTH_EXTRA_LIBS_$(1))
+synth_settings = $(SLOW_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOX_$(1))
+
+$(foreach level,$(LEVELS),$(BUILD)/synth/$(level)/inputs.sha256): $(BUILD)/synth/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(call synth_inputs,$*); echo "$(strip $(call synth_settings,$*))"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis of $*: inputs changed"; fi
+
+$(foreach level,$(LEVELS),$(BUILD)/synth/$(level)/synth.done): $(BUILD)/synth/%/synth.done: $(BUILD)/synth/%/inputs.sha256
+	@$(MAKE) --no-print-directory -W tools/synth.tcl $(BUILD)/synth/$*/synth.v
+	@touch $@
+
+.PHONY: FORCE
+FORCE:
+
 # Layout: make STAGE-LEVEL runs every stage up to STAGE whose inputs changed
-FLOW_STAGES := floorplan place cts grt route final
+FLOW_STAGES := floorplan place cts grt route final gds
 FLOW = $(MAKE) --no-print-directory -f flow/common/flow.mk
 
 define flow_target
 .PHONY: $(1)-$(2)
-$(1)-$(2): $(BUILD)/synth/$(2)/synth.v
+$(1)-$(2): $(BUILD)/synth/$(2)/synth.done
 	$(FLOW) LEVEL=$(2) $(1)
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_target,$(stage),$(level)))))
+
+# The macros' Liberty without their own power, for sign-off's power and drop runs
+.PHONY: $(addprefix power_views-,$(LEVELS))
+$(addprefix power_views-,$(LEVELS)): power_views-%:
+	$(FLOW) LEVEL=$* power_views
 
 # Pictures of a stage's DEF, drawn by openroad: make build/flow/LEVEL/STAGE.png
 $(BUILD)/flow/%.png: $(BUILD)/flow/%.def flow/common/picture.tcl
@@ -43,7 +76,7 @@ check-floorplan-core_filter: place-core_filter
 
 # Constraints and taps before routing
 .PHONY: early-core_filter early-snoop_filter
-early-core_filter: place-core_filter
+early-core_filter: place-core_filter power_views-core_filter
 	signoff run signoff/core_filter.toml --early $(BUILD)/flow/core_filter/2_place.def
 early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v
 	signoff run signoff/snoop_filter.toml --early $<

@@ -9,7 +9,7 @@ PYTHON ?= python3
 # its sign-off run
 ROUTED_DEF_core_filter ?= $(BUILD)/flow/core_filter/6_final.def
 ROUTED_DEF_snoop_filter ?= $(BUILD)/flow/snoop_filter/6_final.def
-PARTITION_LEF ?= $(BUILD)/flow/core_filter/core_filter.lef
+PARTITION_LEF ?= $(BUILD)/views/core_filter.lef
 SIGNOFF_OUT_core_filter ?= $(BUILD)/signoff/core_filter
 SIGNOFF_OUT_snoop_filter ?= $(BUILD)/signoff/snoop_filter
 FINAL_NETLIST_core_filter ?= $(SIGNOFF_OUT_core_filter)/layout/final.v

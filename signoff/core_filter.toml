@@ -5,11 +5,37 @@ design = "designs/core_filter.json"
 [files]
 synth = "build/synth/core_filter/synth.v"
 def = "build/flow/core_filter/6_final.def"
+gds = "build/flow/core_filter/6_final.gds"
 
-# Count table banks, with the project's model written from their LEF pins
+# Count table banks, with the project's model written from their LEF pins.
+# Their Liberty charges about 4.3 mW a bank, against the specified 1.2 mW
+# that the limits add to each, so power and drop read a view without the
+# banks' own power, written by make power_views-core_filter. Its timing arcs
+# are the kit's.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+lib = "build/flow/core_filter/power/fakeregfile_128x64.lib"
+
+# The top's payload macros, for the top's testbench, which tests the
+# partition where it stands
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+# Reserved bits of the miss flit must be zero and are not read
+[[allow]]
+what = "unread_input"
+names = ["l2_miss_data[68]", "l2_miss_data[69]", "l2_miss_data[7*]"]
+reason = "l2_miss_data[79:68] is reserved in the miss flit (Region snoop filter: interface, Miss)"
+
+# Scan flops are swapped in after the floorplan and stitched after placement,
+# so the functional netlist is compared with scan_en held low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow; the RTL ties scan_out low and leaves scan_in unread"
 
 [[mode]]
 name = "func"
