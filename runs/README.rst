@@ -1,0 +1,36 @@
+Runs
+====
+
+Each run of the partition's layout flow or of its sign-off that decided
+something has a row here and a record beside this file. Flow rows give the
+final stage's own report (setup at SS, hold at FF, both with the flow's
+parasitics), or global routing's where the run stopped earlier. Sign-off rows
+(S) give the sign-off command's figures on that layout. Overflow counts the
+global router's edges without a free track after its last pass, and DRC the
+detailed router's markers, or sign-off's judged DRC markers on an S row.
+Runs are numbered by record, on top of commit 5040837, and n/r marks a
+figure that the run did not reach or keep.
+
+===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
+Run  State                                   Stage reached       WNS ps  TNS ps  Hold WNS ps  Overflow     DRC  Cell area um²
+===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
+01a  outline 118.26 × 78.84 um, M4 at 0.016  route, stopped      +50.0   0       +11.5        n/r          178  3,248.2
+01b  bank pins clear of M4 cross tracks      final, failed       +66.8   0       +11.3        0            3    n/r
+01c  rows stop 2.7 um under the banks        GDS                 +71.9   0       +7.5         0            0    3,270.5
+S1   sign-off of 01c                         FAIL                +81.4   0       +8.0         0            0    3,270.5
+02a  port buffers (SLVT), new count table    GDS                 +83.0   0       +10.7        n/r          0    3,204.1
+02b  RVT port buffers                        GDS                 +42.4   0       +4.6         0            0    3,195.8
+S2   sign-off of 02b                         FAIL                +50.6   0       +4.2         0            0    3,195.8
+03   bank clock leaf, ECO hold margin        GDS                 +60.1   0       +7.9         0            0    3,262.3
+S3   sign-off of 03                          FAIL                +66.2   0       +8.7         0            0    3,262.3
+04a  M5 straps 0.312 um at 1.44 um (trial)   grt, failed         n/r     n/r     n/r          582 for 406  n/r  n/r
+04b  ECO slew repair after hold repair       GDS                 +61.2   0       +13.4        0            0    3,266.7
+S4   sign-off of 04b                         FAIL                +66.2   0       +12.8        0            0    3,266.7
+05   clock trunks held to M5 and M6          GDS                 +65.4   0       +11.7        0            0    3,265.5
+S5   sign-off of 05                          FAIL (ir, mutants)  +66.4   0       +13.1        0            0    3,265.5
+===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
+
+The records are core_filter_01 (outline), core_filter_02 (first sign-off),
+core_filter_03 (bank clock), core_filter_04 (hold buffers and the drop over
+the bank row) and core_filter_05 (clock trunks). ``signoff.csv`` holds the
+figures of S5, written by ``signoff run --record``.
