@@ -92,7 +92,7 @@ ASAP7's scan flop has only an inverted output.
 Floorplan and routing
 ---------------------
 
-The block is 356.93 × 178.46 um, 2:1 east-west, and routes signals on M1 to
+The block is 347.71 × 173.86 um, 2:1 east-west, and routes signals on M1 to
 M7 with power on M8 and M9.
 
 =====  =========================================================  ==========

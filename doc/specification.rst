@@ -757,11 +757,12 @@ edge, all on M4 and all inside the corridor, with each L2 channel's bits
 together and the miss channel northmost. ``clk_mesh``, ``rst_n`` and the scan
 pins are on M5 within 20 um of the middle of the south edge.
 
-The corridor is the north 30 um of the partition, over the bank row, in which
-the partition puts no M6 wire, strap or clock trunk. The top's wires cross the
-partition there. The macros block only M1 to M4, so the band costs the
-partition's logic little M6. The corridor is in the partition's first
-floorplan because the partition is hardened once.
+The corridor is the north 34.6 um of the partition, the height of the bank row,
+in which the partition puts no M6 signal wire or clock trunk and only three
+pairs of supply straps (see Power). The top's wires cross the partition there.
+The macros block only M1 to M4, so the band costs the partition's logic little
+M6. The corridor is in the partition's first floorplan because the partition is
+hardened once.
 
 Top
 ~~~
@@ -832,8 +833,8 @@ the top must confirm the table with no overflow before any detailed routing.
 =========================================  ==========  ===========  ======  =====
 Where                                      Layers      Free tracks  Wires   Use
 =========================================  ==========  ===========  ======  =====
-corridor over core 0 or 1 (30 um)          M6          351          206     59%
-corridor over core 2 or 3 (30 um)          M6          351          236     67%
+corridor over core 0 or 1 (34.6 um)        M6          399          206     52%
+corridor over core 2 or 3 (34.6 um)        M6          399          236     59%
 channel between columns, crossed (30 um)   M4, M6      1,093        442     40%
 central channel, along (11.5 um)           M4, M6      418          37      9%
 east strip, along (10 um)                  M5, M7      325          131     40%
@@ -842,28 +843,32 @@ partition west edge, hub pins (27 um)      M4          562          236     42%
 partition east edge, L2 pins (27 um)       M4          562          206     37%
 =========================================  ==========  ===========  ======  =====
 
-A 30 um corridor holds 468 M6 tracks, of which 117 are reserved. The channel
-between the columns is crossed, not run along, by a hub bus and an L2 bus at
-each corridor, which change there between the partition's M4 pins and the M6
-corridor. The partition's pins use the corridor's height less a margin at each
-end, 27 um. The central channel carries the clock trunk (three tracks with its
-double spacing), the partition reset, ``scan_en`` and the 32 partition scan
-wires. In the east strip the worst cut is at the south edge of a corridor,
-where core 2's wires to ports below the corridor (about 131) pass. M3 is not
-counted there.
+The corridor over the bank row holds 541 M6 tracks. Of these 136 are reserved
+and 6 carry the partition's three strap pairs (see Power), which leaves 399. A
+hub bus of 236 wires needs 337 of them at 70%, so the straps leave 62 tracks
+beyond that margin. The channel between the columns is crossed, not run along,
+by a hub bus and an L2 bus at each corridor, which change there between the
+partition's M4 pins and the M6 corridor. The partition's pins use the
+corridor's height less a margin at each end, 27 um. The central channel carries
+the clock trunk (three tracks with its double spacing), the partition reset,
+``scan_en`` and the 32 partition scan wires. In the east strip the worst cut is
+at the south edge of a corridor, where core 2's wires to ports below the
+corridor (about 131) pass. M3 is not counted there.
 
 Clock tree
 ----------
 
 ``clk_mesh`` enters on the west edge at the height of the central channel. Its
-top trunk runs on M6 along the channel to a point above the channel between
-the columns, then splits east and west by equal lengths to two taps. Each tap
-feeds the clock pins of the two partitions of one column, which face each
-other across the channel. Short vertical drops use M7. A branch on M6 and M7
-feeds the top's own registers in the west strip, balanced to the partitions'
-sinks. Inside the partition the trunk runs on M5 from the south pin to the
-centre and on M6 east and west, south of the corridor. ``clk_ring`` has a
-small tree of its own at the north end of the west strip.
+top trunk runs on M6 along the channel to a point above the channel between the
+columns, then splits east and west by equal lengths to two taps. Each tap feeds
+the clock pins of the two partitions of one column, which face each other
+across the channel. Short vertical drops use M7. A branch on M6 and M7 feeds
+the top's own registers in the west strip, balanced to the partitions' sinks.
+Inside the partition the trunk runs on M5 from the south pin to the centre and
+on M6 east and west, south of the corridor. Tree buffers and clock gates are
+placed south of the bank row, so that only leaf nets, which may use any layer,
+enter it. ``clk_ring`` has a small tree of its own at the north end of the west
+strip.
 
 The insertion delay is split as 230 ps at the top (port to partition clock
 pin) and 290 ps in the partition, 520 ps in all. With the 5% late derate that
@@ -881,11 +886,20 @@ starting at a 20 um pitch. It reaches down through M7 to the partitions' M6
 straps and the top's own M6 straps in the strips and the channels. In the
 partition, M1 and M2 rails feed M5 straps (0.12 um at a 2.88 um pitch), which
 run through the corridor and also cross the banks' M4 supply bars. The M6
-straps stay south of the corridor and are the partition's supply pins. A strap
-on M6 in the partition, or on M7 at the top, is a single minimum-width wire on
-a free track, because a wider one needs 72 nm of spacing, more than the free
-tracks between two reserved ones leave. In the partition VDD takes the first
-and VSS the third free track of every eighth group of four, a 2.048 um pitch.
+straps are the partition's supply pins. A strap on M6 in the partition, or on
+M7 at the top, is a single minimum-width wire on a free track, because a wider
+one needs 72 nm of spacing, more than the free tracks between two reserved ones
+leave. In the partition VSS takes the first and VDD the third free track of
+every eighth group of four, a 2.048 um pitch, up to the corridor.
+
+Over the bank row the same pattern is repeated only in every fortieth group,
+three pairs 10.24 um apart, the northmost about 5 um under the rows' north
+edge. Without them the logic in the bank channels drew its current down the
+M5 straps from the last M6 strap south of the corridor, up to 34 um away, and
+the drop there was 2.2%. With them no cell is more than about 5 um of M5 from
+an M6 strap, and the worst drop moves to the banks themselves. The three
+pairs are supply pins like the others, so the top's M7 straps reach them by
+vias, and the top's wires in the corridor keep clear of their six tracks.
 
 Static drop is shared as 0.5% in the partition and 1.5% at the top, 2% in all
 per rail. The sign-off configuration adds 1.2 mW for each bank and 0.6 mW for

@@ -19,6 +19,31 @@ foreach bank [find_insts_of fakeregfile_128x64] {
   }
 }
 
+# Tree cells stay south of the bank row
+# M6 over the bank row is the top's corridor, so a trunk net that reached a
+# tree buffer there would run its horizontal part on M4, against the trunk
+# layer rule. A placement blockage over the row, from the cell row that the
+# banks' bottom edge crosses, keeps the tree builder's new cells south of it.
+# Only their leaf nets, which may use any layer, run up to the flops in the
+# row. A clock gate that placement left in the row is moved out first.
+set core [[flow_block] getCoreArea]
+set bank_bottom [lindex [lsort -integer [lmap bank [find_insts_of fakeregfile_128x64] {[$bank getBBox] yMin}]] 0]
+set row_height [[[lindex [[flow_block] getRows] 0] getSite] getHeight]
+set bank_row_bottom [expr {[$core yMin] + ($bank_bottom - [$core yMin]) / $row_height * $row_height}]
+set moved 0
+foreach gate [find_insts_of ICG*] {
+  set box [$gate getBBox]
+  if {[$box yMax] > $bank_row_bottom} {
+    $gate setLocation [$box xMin] [expr {$bank_row_bottom - 2 * [$box getDY]}]
+    incr moved
+  }
+}
+if {$moved} {
+  detailed_placement
+}
+puts "clock: $moved clock gates moved south of the bank row"
+set bank_row_blockage [odb::dbBlockage_create [flow_block] [$core xMin] $bank_row_bottom [$core xMax] [$core yMax]]
+
 # Leaf clusters stay within 15 um, so that a cluster in a bank channel does
 # not stretch the channel's height on one leaf wire
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
@@ -94,3 +119,31 @@ foreach {rclk wclk} $bank_clock_pins {
   incr bank_index
 }
 global_connect
+
+# The tree builder still leaves some of its cells in the first rows under
+# the blockage. One legalization, with the other cells in the bank row held
+# in place, moves every cell that a trunk net feeds out of the row. The
+# blockage then goes, so that later legalizations keep the row's flops.
+set trunk_loads {}
+foreach net_name [clock_trunk_nets] {
+  foreach iterm [[[flow_block] findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend trunk_loads [[$iterm getInst] getName]
+    }
+  }
+}
+set held {}
+foreach inst [[flow_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getBBox] yMax] <= $bank_row_bottom} {
+    continue
+  }
+  if {[$inst getName] ni $trunk_loads} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+odb::dbBlockage_destroy $bank_row_blockage

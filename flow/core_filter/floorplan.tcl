@@ -102,12 +102,12 @@ set_io_pin_constraint -pin_names [get_ports {clk_mesh rst_n scan_*}] \
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Corridor
-# M6 over the band under the north edge carries only top wires, so no
-# partition signal, strap or clock trunk may use it. The band covers the bank
-# row, 34.6 um, rather than 30 um: with M6 free over the banks' lower part,
-# the router reached pins there by vias from M6, and their patches shorted to
-# the banks' M4 supply bars. The partition's abstract for the top must leave
-# this blockage out.
+# M6 over the band under the north edge carries top wires, so no partition
+# signal or clock trunk may use it, and only three pairs of supply straps
+# cross it (pdn.tcl). The band covers the bank row, 34.6 um, rather than
+# 30 um: with M6 free over the banks' lower part, the router reached pins
+# there by vias from M6, and their patches shorted to the banks' M4 supply
+# bars. The partition's abstract for the top must leave this blockage out.
 create_obstruction -region [list 0 $corridor_y $die_width $die_height] -layer M6
 
 # Reserved M6 tracks

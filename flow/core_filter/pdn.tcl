@@ -37,5 +37,25 @@ for {set group 0} {1} {incr group 8} {
     lappend straps [list VSS [expr {$reserved + $m6_pitch}]] [list VDD $vdd]
   }
 }
+
+# Corridor straps
+# Over the bank row the corridor keeps M6 for the top's wires, and the logic in
+# the bank channels would draw its current down the M5 straps from the last
+# strap south of the corridor, up to 34 um away. A pair in the same pattern
+# therefore crosses the corridor every corridor_step groups (10.24 um), the
+# northmost half a step under the rows' north edge. Each pair takes two of the
+# top's free tracks there.
+set corridor_step 40
+set rows_top [expr {double([[[flow_block] getCoreArea] yMax]) / $dbu}]
+set group_pitch [expr {4 * $m6_pitch}]
+set group [expr {int(floor(($rows_top - $corridor_step * $group_pitch / 2 - $m6_offset) / $group_pitch))}]
+for {} {1} {incr group -$corridor_step} {
+  set reserved [expr {$m6_offset + $group * $group_pitch}]
+  if {$reserved < $corridor_y} {
+    break
+  }
+  lappend straps [list VSS [expr {$reserved + $m6_pitch}]] [list VDD [expr {$reserved + 3 * $m6_pitch}]]
+}
+
 add_track_straps M6 $straps $core_x [expr {$core_x + $core_width}]
 add_strap_vias VIA56 M5 M6
