@@ -295,8 +295,10 @@ run_check reserved_tracks {
             incr metal
           }
         }
+        # The corridor may hold single-track supply straps, which feed the
+        # bank row, but no wider supply metal
         foreach band $corridors {
-          if {[$box yMax] > [lindex $band 0] && [$box yMin] < [lindex $band 1]} {
+          if {[$box yMax] > [lindex $band 0] && [$box yMin] < [lindex $band 1] && [$box getDY] > [$layer getWidth]} {
             incr metal
           }
         }
@@ -304,7 +306,7 @@ run_check reserved_tracks {
     }
   }
   result reserved_tracks [expr {$missing == 0 && $metal == 0 && [llength $reserved]}] \
-    "[llength $reserved] reserved M6 tracks (one in $reserved_period), $missing without an obstruction, $metal supply shapes on them or in the corridor"
+    "[llength $reserved] reserved M6 tracks (one in $reserved_period), $missing without an obstruction, $metal supply shapes on them or wider than a track in the corridor"
 }
 
 # Padding: a free site beside every flop, clock gate and cell of five or

@@ -148,7 +148,25 @@ if {$step eq "layout"} {
   # the reserved tracks stay open, so that the top routes the corridor and
   # keeps the reserved tracks free with its own obstructions.
   set bands [m6_bands]
+
+  # Supply straps that cross the corridor are block pins, which the abstract
+  # keeps as pins, so the top's wires keep clear of them and its grid reaches
+  # them by vias. Their shapes and via pads may lie in the corridor.
+  set supply_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          lappend supply_pins [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
   set misplaced 0
+  set on_pins 0
   foreach shape [m6_shapes] {
     lassign $shape owner x0 y0 x1 y1
     set inside 0
@@ -156,6 +174,16 @@ if {$step eq "layout"} {
       if {$y0 >= [lindex $band 0] && $y1 <= [lindex $band 1]} {
         set inside 1
         break
+      }
+    }
+    if {!$inside} {
+      foreach pin $supply_pins {
+        lassign $pin net px0 py0 px1 py1
+        if {$owner in [list $net "pin $net"] && $x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+          set inside 1
+          incr on_pins
+          break
+        }
       }
     }
     if {!$inside} {
@@ -195,7 +223,7 @@ if {$step eq "layout"} {
   puts -nonewline $channel $text
   close $channel
   file delete $lef.whole
-  puts "views: abstract with [llength $bands] M6 bands, corridor and reserved tracks open"
+  puts "views: abstract with [llength $bands] M6 bands, corridor and reserved tracks open, $on_pins M6 shapes on supply pins outside the bands"
 
   # Constraints for the timing models: the functional SDC without its
   # drivers, which write_timing_model would count into every arc

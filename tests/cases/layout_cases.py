@@ -23,7 +23,7 @@ ROW = 270
 FLOP = ("DFFHQNx1_ASAP7_75t_", 1080)
 BUFFER = ("BUFx4_ASAP7_75t_", 378)
 BANK = ("fakeregfile_128x64", 8360, 33600)
-PARTITION = ("core_filter", 123120, 83232)
+PARTITION = ("core_filter", 120432, 80928)
 STACK_DOWN_FROM_M6 = ["VIA56", "VIA45", "VIA34", "VIA23", "VIA12"]
 
 
@@ -95,7 +95,7 @@ class Layout:
 
 def partition(bad):
     layout = Layout("core_filter", *PARTITION[1:])
-    core_x, core_y, sites, rows = 1080, 1080, 2240, 300
+    core_x, core_y, sites, rows = 1080, 1080, 2190, 292
     orients = [layout.row(core_x, core_y + ROW * i, sites, i) for i in range(rows)]
     layout.tracks = ["TRACKS Y 16 DO 1301 STEP 64 LAYER M6 ;", "TRACKS X 12 DO 2565 STEP 48 LAYER M5 ;"]
 
@@ -187,16 +187,16 @@ def partition(bad):
 
 
 def top(bad):
-    width = 366928 if bad else 356928
-    layout = Layout("snoop_filter", width, 178464)
-    layout.tracks = ["TRACKS Y 16 DO 2789 STEP 64 LAYER M6 ;", f"TRACKS X 16 DO {(width - 16) // 64 + 1} STEP 64 LAYER M7 ;"]
+    width = 357712 if bad else 347712
+    layout = Layout("snoop_filter", width, 173856)
+    layout.tracks = ["TRACKS Y 16 DO 2717 STEP 64 LAYER M6 ;", f"TRACKS X 16 DO {(width - 16) // 64 + 1} STEP 64 LAYER M7 ;"]
 
     # Partitions: north row at R0, south row mirrored, 12 um between the columns
-    east = 224824 if bad else 223824
+    east = 218248 if bad else 217248
     south = 576 if bad else 512
     blocks = []
-    for name, x, y, orient in (("u_core_filter0", east, 95232, "N"), ("u_core_filter1", east, south, "FS"),
-                               ("u_core_filter2", 88704, 95232, "N"), ("u_core_filter3", 88704, 512, "FS")):
+    for name, x, y, orient in (("u_core_filter0", east, 92928, "N"), ("u_core_filter1", east, south, "FS"),
+                               ("u_core_filter2", 84816, 92928, "N"), ("u_core_filter3", 84816, 512, "FS")):
         layout.place(name, PARTITION[0], x, y, orient, "FIXED")
         tap = "clk_tap_east" if x == east else "clk_tap_west"
         blocks.append((name, PARTITION[0], {"clk_mesh": tap}))
@@ -205,7 +205,7 @@ def top(bad):
     for i in range(20):
         layout.row(1080, 86400 + ROW * i, 1600, i)
     for i in range(39):
-        layout.row(88776, 84240 + ROW * i, 4781, i)
+        layout.row(88776, 82080 + ROW * i, 4781, i)
     tree_y = 86400 + ROW * 9
 
     # clk_mesh: west pin on M6, root, trunk on M6 with a jog on M7, two taps
@@ -254,8 +254,8 @@ def top(bad):
     layout.cell("u_ring_root", BUFFER[0] + vt["u_ring_root"], 20088, ring_y, "FS", {"A": "clk_ring", "Y": "clk_ring_leaf"})
     layout.cell("u_ring_flop", FLOP[0] + "R", 1620, ring_y, "FS", {"CLK": "clk_ring_leaf", "D": "ring_d", "QN": "ring_d"})
     layout.pins.append("- clk_ring + NET clk_ring + DIRECTION INPUT + USE CLOCK\n"
-                       f"  + LAYER M7 ( -16 -200 ) ( 16 0 ) + PLACED ( 20112 178464 ) N ;")
-    ring = ["M7 ( 20112 178464 ) ( 20112 91600 )", "NEW M7 ( 20112 91600 ) VIA67"]
+                       f"  + LAYER M7 ( -16 -200 ) ( 16 0 ) + PLACED ( 20112 173856 ) N ;")
+    ring = ["M7 ( 20112 173856 ) ( 20112 91600 )", "NEW M7 ( 20112 91600 ) VIA67"]
     ring += via_stack(20112, 91600, STACK_DOWN_FROM_M6)
     if bad:
         ring.append("NEW M5 ( 20112 100000 ) ( 20112 120000 )")
