@@ -28,9 +28,13 @@ S3   sign-off of 03                          FAIL                +66.2   0      
 S4   sign-off of 04b                         FAIL                +66.2   0       +12.8        0            0    3,266.7
 05   clock trunks held to M5 and M6          GDS                 +65.4   0       +11.7        0            0    3,265.5
 S5   sign-off of 05                          FAIL (ir, mutants)  +66.4   0       +13.1        0            0    3,265.5
+06   M6 straps over the bank row, tree       GDS                 +41.9   0       +12.8        0            0    3,281.8
+     south of it
+S6   sign-off of 06                          FAIL (mutants)      +50.4   0       +10.7        0            0    3,281.8
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
 core_filter_03 (bank clock), core_filter_04 (hold buffers and the drop over
-the bank row) and core_filter_05 (clock trunks). ``signoff.csv`` holds the
-figures of S5, written by ``signoff run --record``.
+the bank row), core_filter_05 (clock trunks) and core_filter_06 (straps over
+the bank row, and the tree kept south of it). ``signoff.csv`` holds the
+figures of S6, written by ``signoff run --record``.
