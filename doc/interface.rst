@@ -300,17 +300,18 @@ core's update port in cycle *s* + 1 or earlier: a fill counts as a non-zero
 count from the cycle in which it is accepted until it has been written, and
 through the written count after that. Whether a fill accepted in cycle *s* + 2
 or *s* + 3 is seen is free, and a fill accepted later is not seen. A snoop sees
-an evict accepted in cycle *s* − 2 or earlier, unless snoops to its bank held
-it back. Whether it sees any other evict is free. An unseen evict leaves the
+an evict accepted in cycle *s* − 2 or earlier, unless snoops held it or an
+older update of its core back. Whether it sees any other evict is free. An unseen evict leaves the
 higher count, which can only forward the snoop to a core that no longer needs
 it.
 
 Updates of one core to one index are applied in the order in which they were
 accepted. An update reads its bank in the cycle after it is accepted, unless a
 snoop reads that bank in that cycle; snoops always have the bank's read port
-first. Once held, an update can also wait behind older updates to its bank and
-behind a newer evict, so an evict held back by a snoop is seen once it has been
-written, with no bound. At one update per cycle per core with snoops to other
+first. The count table has one read-modify-write pipeline per core, so an
+update can also wait behind older updates that snoops held back, to any bank,
+and behind a newer evict. An evict held back in either way is seen once it has
+been written, with no bound. At one update per cycle per core with snoops to other
 banks, every update is accepted without a stall.
 
 Misses and requests
