@@ -25,6 +25,7 @@ SYNTH_SDC_snoop_filter = constraints/snoop_filter_func.sdc
 
 # The first netlist with stitched scan chains, proved against the RTL
 LAYOUT_NETLIST_core_filter = $(BUILD)/flow/core_filter/2_place.v
+LAYOUT_NETLIST_snoop_filter = $(BUILD)/flow/snoop_filter/2_place.v
 
 # Synthesis for the layout runs again when the content of its sources,
 # script, constraints or settings changes. The stamp holds their checksums
@@ -81,14 +82,39 @@ early-core_filter: place-core_filter power_views-core_filter
 early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v
 	signoff run signoff/snoop_filter.toml --early $<
 
-# Continuous integration: sources, the partition through global placement
-# with its checks and proof, and every level's constraints
+# Continuous integration: sources, bench and mutants of both levels, the
+# project's checks on bad inputs, the four-state check, the partition through
+# global placement with its floorplan check and proof, and every level's
+# constraints
 .PHONY: ci
 ci:
-	signoff run signoff/core_filter.toml --only lock,design,bench
-	signoff run signoff/snoop_filter.toml --only lock,design,bench
+	signoff run signoff/core_filter.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants -j 8
+	$(MAKE) checks-selftest
+	$(MAKE) xcheck
 	$(MAKE) place-core_filter
 	$(MAKE) check-floorplan-core_filter
-	$(MAKE) eqcheck-layout-core_filter
+	$(MAKE) equiv-layout-core_filter
 	$(MAKE) early-core_filter
 	$(MAKE) early-snoop_filter
+
+# Hand-off views of both levels
+.PHONY: views
+views: views-core_filter gds-snoop_filter
+
+# Sign-off: both levels from sources to GDS, the sign-off command at each
+# level (partition first, since the top reads its run), then the project's
+# own checks. Every step runs even when an earlier one fails, and the target
+# fails if any did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) gds-core_filter views-core_filter || status=1; \
+	$(MAKE) gds-snoop_filter || status=1; \
+	signoff run signoff/core_filter.toml -j 4 || status=1; \
+	signoff run signoff/snoop_filter.toml -j 4 || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-flush-core_filter scan-flush-snoop_filter || status=1; \
+	$(MAKE) equiv-layout-core_filter equiv-layout-snoop_filter || status=1; \
+	exit $$status

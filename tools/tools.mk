@@ -157,3 +157,8 @@ $(BUILD)/xcheck/pass: tests/xcheck/xcheck.f tests/xcheck/xcheck_tb.sv $(shell ca
 
 .PHONY: xcheck
 xcheck: $(BUILD)/xcheck/pass
+
+# Tool-neutral names for the equivalence proofs, which the Makefile uses
+.PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-layout-,$(LEVELS))
+$(addprefix equiv-,$(LEVELS)): equiv-%: eqcheck-%
+$(addprefix equiv-layout-,$(LEVELS)): equiv-layout-%: eqcheck-layout-%
