@@ -59,7 +59,8 @@
    "+test=ring +cluster=11",
    "+test=cluster +cluster=4",
    "+test=cluster +cluster=22",
-   "+test=resets +cluster=14"
+   "+test=resets +cluster=14",
+   "+test=update_order +cluster=6"
   ]
  },
  "spec": "doc/specification.rst",
