@@ -39,13 +39,13 @@ $(VIEWS_DIR)/core_filter_%.lib $(VIEWS_DIR)/core_filter_%.clock: $(VIEWS_DIR)/co
 	  || (tail -20 $(VIEWS_DIR)/logs/timing_$*.log; false)
 	@grep "^views:" $(VIEWS_DIR)/logs/timing_$*.log
 
-# The count table banks have no layout in the kit and stay empty cells
-CELL_GDS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-$(VIEWS_DIR)/core_filter.gds: $(VIEWS_DIR)/core_filter.def flow/gds_merge.py
-	$(PYTHON_EXE) flow/gds_merge.py --def $< --top core_filter --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty 'fakeregfile_.*' \
-	  -o $@ > $(VIEWS_DIR)/logs/gds.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/gds.log; false)
-	@tail -1 $(VIEWS_DIR)/logs/gds.log
+# The partition's own GDS, byte for byte, because the top's sign-off finds
+# the partition's sign-off run by the digest of this file
+$(VIEWS_DIR)/core_filter.gds: $(PARTITION_RESULTS)/6_final.gds
+	@test $< -nt $(PARTITION_RESULTS)/6_final.def || \
+	  { echo "views: $< is older than the partition's final DEF; make gds-core_filter first"; false; }
+	@mkdir -p $(@D)
+	cp $< $@
 
 .PHONY: views-core_filter
 views-core_filter: $(PARTITION_VIEWS)

@@ -35,3 +35,27 @@ TOP_ROUTING_LAYER = M7
 GDS_FILES = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(PARTITION_GDS)
 EXTRA_INPUTS_6_final_gds = $(PARTITION_LEF) $(PARTITION_GDS)
 $(BUILD)/flow/snoop_filter/6_final.gds: private MACRO_LEFS += $(PARTITION_LEF)
+
+# Static drop at the typical corner, each partition drawing the power of the
+# partition's own sign-off run: make -f flow/common/flow.mk LEVEL=snoop_filter ir_drop
+# It runs in OpenROAD on the final DEF, as sign-off's does, because the
+# router's own drop analysis put the drop at the partitions' supply pins at a
+# quarter of sign-off's on the same layout.
+PARTITION_LIB_TYPICAL = $(BUILD)/views/core_filter_typical.lib
+PARTITION_SIGNOFF_REPORT ?= $(BUILD)/signoff/core_filter/report.json
+export PARTITION_LIB_TYPICAL PARTITION_SIGNOFF_REPORT PARTITION_GDS
+
+.PHONY: ir_drop
+ir_drop: $(addprefix $(BUILD)/flow/snoop_filter/power/,$(notdir $(MACRO_LIBS))) $(BUILD)/flow/snoop_filter/6_final.def
+	mkdir -p $(BUILD)/flow/snoop_filter/logs
+	openroad -exit flow/snoop_filter/ir_drop.tcl > $(BUILD)/flow/snoop_filter/logs/ir_drop.log 2>&1 \
+	  || (grep -E "^(drop|FAIL)" $(BUILD)/flow/snoop_filter/logs/ir_drop.log || tail -20 $(BUILD)/flow/snoop_filter/logs/ir_drop.log; false)
+	grep -E "^(drop|PASS)" $(BUILD)/flow/snoop_filter/logs/ir_drop.log
+
+# Picture of the routed top for the README, 800 pixels wide
+.PHONY: picture
+picture: $(BUILD)/flow/snoop_filter/6_final.def
+	mkdir -p $(BUILD)/flow/snoop_filter/logs
+	PICTURE_DEF=$< PICTURE_PNG=runs/snoop_filter_layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit flow/snoop_filter/picture.tcl > $(BUILD)/flow/snoop_filter/logs/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/flow/snoop_filter/logs/picture.log; false)

@@ -149,27 +149,105 @@ create_blockage -soft -region [list [expr {$east_x + $partition_width}] 0 $die_w
 # clk_mesh enters the west edge at the height of the central channel, the
 # mesh ports and straps along the rest of the west edge clear of the payload
 # macros, the ring on the north edge over the ring node and scan on the south
-# edge, both within the west strip. The east ports of each core are packed
-# beside the corridor that carries them, core 0 northmost, then cores 2, 3
-# and 1, each channel's bits together.
+# edge, both within the west strip. The east ports are placed on their own
+# further down.
 set clock_y [expr {round((($channel_low + $north_y) / 2 - $m4_phase / double($dbu)) / 0.048) * 0.048 \
   + $m4_phase / double($dbu)}]
 place_pin -pin_name clk_mesh -layer M4 -location [list 0.042 $clock_y] -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports {mesh_* cluster_number* rst_mesh_n}] -region left:2-[expr {round($die_height - 2)}]
 set_io_pin_constraint -pin_names [get_ports {ring_* clk_ring rst_ring_n}] -region top:2-[expr {round($west_x - 2)}]
 set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:2-[expr {round($west_x - 2)}]
-set port_band 22
-set east_bands [list \
-  0 [expr {$die_height - $port_band - 1}] [expr {$die_height - 1}] \
-  2 [expr {$die_height - 2 * $port_band - 1}] [expr {$die_height - $port_band - 1}] \
-  3 [expr {$south_y + $port_band}] [expr {$south_y + 2 * $port_band}] \
-  1 $south_y [expr {$south_y + $port_band}]]
-foreach {core low high} $east_bands {
-  foreach channel {miss snoop update} {
-    set_io_pin_constraint -group -order -pin_names [get_ports l2_${core}_${channel}_*]
+
+# East ports
+# Each core's L2 ports face the corridor of its row, so that no wire has to
+# change height in the 10 um east strip, whose vertical tracks would not hold
+# two buses doing so. A core of the east column has its ports on M4 exactly
+# in line with its own pins. A core of the west column has its ports on M6,
+# in the order of its pins, on free tracks of the corridor that carries its
+# bus, and its wires change to its M4 pins in the channel between the
+# columns. A free track is neither a reserved one nor one of the M6 straps
+# (the first and third of every eighth group of four, see the power grid).
+# The ports take at most two tracks of each group of four and spread over
+# the whole height of the corridor, so that no gcell row of the global
+# router gets more wires than it holds, and so that many of the wires cross
+# the channel between the columns clear of the east partition's hub pins,
+# which face the west partition's L2 pins there.
+set corridor_low 0
+foreach box [$partition_master getObstructions] {
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    set corridor_low [expr {max($corridor_low, double([$box yMax]) / $dbu)}]
   }
-  set_io_pin_constraint -pin_names [get_ports l2_${core}_*] -region right:[expr {round($low)}]-[expr {round($high)}]
 }
+if {!$corridor_low} {
+  error "floorplan: the partition's abstract has no M6 obstruction below its corridor"
+}
+
+# Free M6 tracks of the corridor over the east partition of a row, half a
+# micron inside its edges
+proc corridor_tracks {y orientation} {
+  global partition_height corridor_low
+  if {$orientation eq "R0"} {
+    set low [expr {$y + $corridor_low + 0.5}]
+    set high [expr {$y + $partition_height - 0.5}]
+  } else {
+    set low [expr {$y + 0.5}]
+    set high [expr {$y + $partition_height - $corridor_low - 0.5}]
+  }
+  set tracks {}
+  for {set k [expr {int(ceil(($low - 0.016) / 0.064))}]} {0.016 + 0.064 * $k <= $high} {incr k} {
+    set strap_group [expr {$k % 32 < 4}]
+    if {$k % 4 != 0 && ($strap_group ? $k % 4 == 2 : $k % 4 != 2)} {
+      lappend tracks [expr {0.016 + 0.064 * $k}]
+    }
+  }
+  return $tracks
+}
+
+# Each L2 port with the centre of the partition pin that it is wired to
+set east_ports {}
+foreach bterm [$block getBTerms] {
+  if {![string match l2_* [$bterm getName]]} {
+    continue
+  }
+  set iterm [lindex [[$bterm getNet] getITerms] 0]
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  dict lappend east_ports [$inst getName] [list [$bterm getName] [expr {double($y) / $dbu}]]
+}
+foreach {name x y orientation} $partitions {
+  if {![dict exists $east_ports $name]} {
+    error "floorplan: no L2 port reaches $name"
+  }
+}
+
+set east_count 0
+foreach {name x y orientation} $partitions {
+  set ports [lsort -real -index 1 [dict get $east_ports $name]]
+  if {$x == $east_x} {
+    foreach port $ports {
+      lassign $port port_name pin_y
+      place_pin -pin_name $port_name -layer M4 -location [list $die_width $pin_y] -force_to_die_boundary
+      incr east_count
+    }
+    continue
+  }
+
+  # West column: the row's east partition gives the corridor
+  set tracks [corridor_tracks $y $orientation]
+  set count [llength $ports]
+  if {$count > [llength $tracks]} {
+    error "floorplan: the corridor of the row of $name has too few free M6 tracks for its L2 ports"
+  }
+  set picked {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend picked [lindex $tracks [expr {$count > 1 ? round($i * ([llength $tracks] - 1) / double($count - 1)) : 0}]]
+  }
+  foreach port $ports track $picked {
+    place_pin -pin_name [lindex $port 0] -layer M6 -location [list $die_width $track] -force_to_die_boundary
+    incr east_count
+  }
+}
+puts "floorplan: $east_count east ports in line with their partitions' pins and corridors"
 
 # The M5 straps of the power grid run to the north edge, so the ring pins
 # there keep clear of each pair of them
@@ -212,12 +290,16 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
 # that is a short wire across the east strip. For cores 2 and 3 it runs over
 # the corridor of core 0 or 1, where a buffer has no row to stand on: repairs
 # would legalize it into a channel and lengthen the wire they meant to mend.
-# Each of those ports therefore gets one buffer in the east strip, fixed
-# beside it: a BUFx12f drives an input's corridor wire, and a BUFx6f takes an
-# output's from the partition's own buffer. The corridor wire and its buffer
-# are kept as they are, and the stub to the port is left to the repairs.
-set port_buffer_masters [list INPUT [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] \
-  OUTPUT [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]]
+# Every east port therefore gets one buffer in the east strip, fixed beside
+# it. For cores 2 and 3 a BUFx12f drives an input's corridor wire, and a
+# BUFx6f takes an output's from the partition's own buffer. For cores 0 and 1
+# a BUFx4 is enough, and the buffer that the placement stage would put on
+# the port could land on the far side of the partition, since the strip is
+# closed to the global placer. The wire to the partition and its buffer are
+# kept as they are, and the stub to the port is left to the repairs.
+set port_buffer_masters [dict create \
+  far [list INPUT [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] OUTPUT [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]] \
+  near [list INPUT [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] OUTPUT [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]]]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set strip_left [expr {round(($east_x + $partition_width) * $dbu)}]
 
@@ -283,13 +365,14 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] != 1 || [[$partition_pin getInst] getMaster] ne $partition_master} {
     error "floorplan: [$bterm getName] does not go straight to a partition pin"
   }
-  if {[[[$partition_pin getInst] getBBox] xMin] >= round($east_x * $dbu)} {
-    continue
-  }
+  set reach [expr {[[[$partition_pin getInst] getBBox] xMin] >= round($east_x * $dbu) ? "near" : "far"}]
   set direction [$bterm getIoType]
   set name [string map {[ _ ] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block [dict get $port_buffer_masters $direction] port_buffer_$name]
-  set stub [odb::dbNet_create $block port_stub_$name]
+  set buffer [odb::dbInst_create $block [dict get $port_buffer_masters $reach $direction] port_buffer_$name]
+  # The port's net keeps the port's name, and the wire to the partition
+  # takes a new one
+  $net rename port_wire_$name
+  set stub [odb::dbNet_create $block [$bterm getName]]
   $bterm disconnect
   $bterm connect $stub
   if {$direction eq "INPUT"} {
@@ -305,4 +388,4 @@ foreach bterm [$block getBTerms] {
   place_in_strip $buffer [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   incr port_buffers
 }
-puts "floorplan: $port_buffers port buffers of cores 2 and 3 fixed in the east strip"
+puts "floorplan: $port_buffers port buffers fixed in the east strip"

@@ -8,34 +8,58 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set block [flow_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
+set partition_master [[ord::get_db] findMaster core_filter]
 set partition_boxes {}
 foreach inst [find_insts_of core_filter] {
   set box [$inst getBBox]
   lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# M5 straps stop 1 um short of the partitions' south edges, so that the
-# clock, reset and scan pins there keep their way in from the channel. The
-# keep-outs are for the grid generator alone and go once it has run.
-set keepouts {}
-foreach box $partition_boxes {
-  lassign $box x0 y0 x1 y1
-  foreach edge [list [expr {$y0 - 1000}] $y1] {
-    lappend keepouts [create_obstruction -region [list [expr {double($x0) / $dbu}] [expr {double($edge) / $dbu}] \
-      [expr {double($x1) / $dbu}] [expr {double($edge) / $dbu + 1.0}]] -layer M5]
+# M5 straps stop 1 um short of each partition's south edge where its clock,
+# reset and scan pins are, so that these keep their way in from the channel.
+# Elsewhere the straps run up to the partitions: the rows along the channel's
+# edges take their supply from them, and without them a rail there would be
+# fed only from the west strip. The keep-outs are for the grid generator
+# alone and go once it has run.
+set pin_span {}
+foreach mterm [$partition_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M5" && [$box yMin] == 0} {
+        lappend pin_span [$box xMin] [$box xMax]
+      }
+    }
   }
+}
+if {![llength $pin_span]} {
+  error "pdn: the partition has no M5 pin on its south edge"
+}
+set pin_low [expr {[tcl::mathfunc::min {*}$pin_span] - 2 * $dbu}]
+set pin_high [expr {[tcl::mathfunc::max {*}$pin_span] + 2 * $dbu}]
+set keepouts {}
+foreach inst [find_insts_of core_filter] {
+  set box [$inst getBBox]
+  set origin_x [$box xMin]
+  set edge [expr {[$inst getOrient] eq "R0" ? [$box yMin] - $dbu : [$box yMax]}]
+  lappend keepouts [create_obstruction -region [list [expr {double($origin_x + $pin_low) / $dbu}] \
+    [expr {double($edge) / $dbu}] [expr {double($origin_x + $pin_high) / $dbu}] [expr {double($edge) / $dbu + 1.0}]] -layer M5]
 }
 
 # Rails, M5 straps in the strips and channels (the pins keep clear of them,
 # see the floorplan), and the M8 and M9 mesh over the die. The M8 to M9 vias
-# keep the cut pitch that the deck's spacing asks for.
+# keep the cut pitch that the deck's spacing asks for. M8 and M9 carry power
+# only, so their straps of each net stand 5 um apart, 1.4 um wide, with the
+# 1 um that the LEF asks between wide straps. With straps of 1.6 um at 20 um
+# and M7 straps in every sixteenth group, sign-off's solver read 2.4% of drop
+# at the partitions' supply pins, because their current ran far along the
+# minimum-width M7 straps.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width [dict get $m5_straps width] -spacing [dict get $m5_straps spacing] \
   -pitch [dict get $m5_straps pitch] -offset [dict get $m5_straps offset]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.4 -spacing 1.1 -pitch 5.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.4 -spacing 1.1 -pitch 5.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -82,8 +106,11 @@ foreach net_name {VDD VSS} {
 # take the partition's scheme: in a group of four tracks VSS the first free
 # track above the reserved one and VDD the third. M6 straps, every eighth
 # group, run only outside the partitions and stop 2 um short of the die's
-# edges, where the ports are. M7 straps, every sixteenth group, run over the
-# whole die and reach the partitions' M6 supply pins.
+# edges, where the ports are. M7 straps, every eighth group, run over the
+# whole die and reach the partitions' M6 supply pins. Halfway between them a
+# second set doubles the feed into the partitions, but leaves out the
+# corridors, whose M7 tracks carry the buses' changes of height: with both
+# sets over the corridors the global route overflowed over core 3.
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set half_width [expr {[$m6 getWidth] / 2}]
@@ -136,13 +163,58 @@ for {set reserved $first_track} {$reserved + $group < [$die yMax]} {incr reserve
     }
   }
 }
+# Corridors as {x0 x1 y0 y1}: the band above the partition's M6 obstruction,
+# turned with the partition
+set corridor_low 0
+foreach box [$partition_master getObstructions] {
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    set corridor_low [expr {max($corridor_low, [$box yMax])}]
+  }
+}
+set corridors {}
+foreach inst [find_insts_of core_filter] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    lappend corridors [list [$box xMin] [$box xMax] [expr {[$box yMin] + $corridor_low}] [$box yMax]]
+  } else {
+    lappend corridors [list [$box xMin] [$box xMax] [$box yMin] [expr {[$box yMax] - $corridor_low}]]
+  }
+}
+
 set m7_count 0
-for {set reserved $first_track} {$reserved + $group < [$die xMax] - $edge_gap} {incr reserved [expr {16 * $group}]} {
+set index 0
+for {set reserved $first_track} {$reserved + $group < [$die xMax] - $edge_gap} {incr reserved [expr {4 * $group}]} {
   foreach {net_name offset} {VSS 1 VDD 3} {
     set x [expr {$reserved + $offset * [$m7 getPitch]}]
-    strap $net_name $m7 [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
-    incr m7_count
+    set spans [list [list [$die yMin] [$die yMax]]]
+    if {$index % 2} {
+      foreach corridor $corridors {
+        lassign $corridor c0 c1 low high
+        if {$x < $c0 || $x > $c1} {
+          continue
+        }
+        set cut {}
+        foreach span $spans {
+          lassign $span a b
+          if {$a < $low - $partition_gap} {
+            lappend cut [list $a [expr {min($b, $low - $partition_gap)}]]
+          }
+          if {$b > $high + $partition_gap} {
+            lappend cut [list [expr {max($a, $high + $partition_gap)}] $b]
+          }
+        }
+        set spans $cut
+      }
+    }
+    foreach span $spans {
+      lassign $span y0 y1
+      if {$y1 - $y0 >= 5 * $dbu} {
+        strap $net_name $m7 [expr {$x - $half_width}] $y0 [expr {$x + $half_width}] $y1
+        incr m7_count
+      }
+    }
   }
+  incr index
 }
 puts "pdn: $m6_count M6 straps and $m7_count M7 straps"
 

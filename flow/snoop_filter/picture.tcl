@@ -1,6 +1,6 @@
 # Picture of the top's DEF, with the partitions' abstracts and the signal
 # wires of M4 to M7, where the channels and corridors are:
-#   PICTURE_DEF=... PICTURE_PNG=... QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/snoop_filter/picture.tcl
+#   PICTURE_DEF=... PICTURE_PNG=... [PICTURE_WIDTH=1600] QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/snoop_filter/picture.tcl
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(PARTITION_LEF)] {
@@ -24,4 +24,4 @@ gui::set_display_controls "Blockages/*" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -width 1600 $::env(PICTURE_PNG)
+  -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] $::env(PICTURE_PNG)

@@ -76,8 +76,11 @@ proc design_settings {} {
   # clk_ring carries 300 ps of hold uncertainty, so every path between its
   # registers needs that much delay. The kit's delay cells do it with a
   # fraction of the buffers. Packed together, their M1 pins break the
-  # corner spacing, so each keeps two sites free on either side.
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  # corner spacing, so each keeps two sites free on either side. HB4xp67
+  # stays out: its input pin has a stub 18 nm under an M2 track, and in the
+  # crowded rows of the ring node the router's via there breaks the M1
+  # corner spacing to that stub.
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
   set_placement_padding -masters [lmap master [find_masters HB*xp67_ASAP7_75t_*] {$master getName}] -left 2 -right 2
 
   # scan_en is held low in the functional mode and switches only in the

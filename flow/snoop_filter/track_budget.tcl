@@ -3,16 +3,28 @@
 #   TRACK_DB=build/flow/snoop_filter/4_grt.odb ROUTER -exit flow/snoop_filter/track_budget.tcl
 # TRACK_CONGESTION names the global router's congestion report, whose
 # overflow is counted by region; TRACK_LIMIT_PCT is the use allowed (70).
+# The router writes that report only when it finds overflow, so a report
+# that is missing or older than the clock tree database beside TRACK_DB,
+# from which the global route started, counts as none.
 
 proc fail {message} {
   puts "FAIL track budget: $message"
   exit 1
 }
 foreach name {TRACK_DB TRACK_CONGESTION} {
-  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-    fail "$name is not set or not readable"
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
   }
 }
+if {![file readable $::env(TRACK_DB)]} {
+  fail "cannot read $::env(TRACK_DB)"
+}
+set route_start [file join [file dirname $::env(TRACK_DB)] 3_cts.odb]
+if {![file exists $route_start]} {
+  fail "$route_start, from which the global route started, is missing"
+}
+set congestion_current [expr {[file exists $::env(TRACK_CONGESTION)] &&
+  [file mtime $::env(TRACK_CONGESTION)] >= [file mtime $route_start]}]
 set limit [expr {[info exists ::env(TRACK_LIMIT_PCT)] ? $::env(TRACK_LIMIT_PCT) : 70.0}]
 
 read_db $::env(TRACK_DB)
@@ -186,17 +198,28 @@ proc region_of {x y} {
   return "under the corridors of $column"
 }
 array set overflow {}
-set channel_file [open $::env(TRACK_CONGESTION)]
-set text [read $channel_file]
-close $channel_file
+set text ""
+if {$congestion_current} {
+  set channel_file [open $::env(TRACK_CONGESTION)]
+  set text [read $channel_file]
+  close $channel_file
+} else {
+  puts "no congestion report from the global route of $::env(TRACK_DB)"
+}
+set reported [regexp -all {violation type} $text]
+set parsed 0
 foreach {match excess x0 y0 x1 y1} [regexp -all -inline \
     {capacity:\d+ usage:\d+ congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+  incr parsed
   set region [region_of [expr {($x0 + $x1) / 2 * $dbu}] [expr {($y0 + $y1) / 2 * $dbu}]]
   if {![info exists overflow($region)]} {
     set overflow($region) {0 0}
   }
   lassign $overflow($region) edges tracks
   set overflow($region) [list [incr edges] [incr tracks $excess]]
+}
+if {$parsed != $reported} {
+  fail "read $parsed of the $reported violations in $::env(TRACK_CONGESTION)"
 }
 
 # Report
