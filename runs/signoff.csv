@@ -21,16 +21,16 @@ snoop_filter,bench_miss_per_kcycle,1000
 snoop_filter,bench_snoop_latency_cycles,6
 snoop_filter,bench_snoop_per_kcycle,1000
 snoop_filter,bench_update_per_kcycle,1000
-snoop_filter,cell_area_um2,3677.5
+snoop_filter,cell_area_um2,3677.12
 snoop_filter,core_area_um2,60271.4
 snoop_filter,die_area_um2,60451.8
 snoop_filter,excepted_endpoints,1176
 snoop_filter,exceptions,16
-snoop_filter,hold_slack_ns,0.011098
+snoop_filter,hold_slack_ns,0.010887
 snoop_filter,max_delays_ns,11.25
 snoop_filter,period_ns,1.25
-snoop_filter,power_mw,46.2634
-snoop_filter,setup_slack_ns,0.060229
-snoop_filter,synth_cells,16398
-snoop_filter,timed_endpoints,19412
-snoop_filter,wire_length_um,334693
+snoop_filter,power_mw,48.1106
+snoop_filter,setup_slack_ns,0.024564
+snoop_filter,synth_cells,16223
+snoop_filter,timed_endpoints,19406
+snoop_filter,wire_length_um,336797
