@@ -71,10 +71,54 @@ read_spef $top_spef
 foreach instance $instances {
   read_spef -path $instance $partition_spef
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "no parasitic annotation report"
+}
+
+# A driver whose net has no load (an unused output bit) carries no
+# parasitics and times nothing, so only loaded drivers count as unannotated
+proc net_loads {name} {
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
+  }
+  if {![llength $object]} {
+    fail "unannotated driver $name is neither a pin nor a port"
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {![llength $net]} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $ports]}]
+}
+set section ""
+set unannotated 0
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  set line [string trim $line]
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set section full
+    continue
+  }
+  if {[regexp {^Found} $line]} {
+    set section other
+    continue
+  }
+  if {$section ne "full" || $line eq ""} {
+    continue
+  }
+  if {[net_loads $line]} {
+    incr unannotated
+  } else {
+    incr unloaded
+  }
+}
+if {$unannotated + $unloaded != $listed} {
+  fail "read $unannotated loaded and $unloaded unloaded drivers of $listed unannotated"
 }
 
 # The SDC's port budgets count from the built tree's arrival
@@ -92,7 +136,7 @@ proc judge {name passed text} {
   }
 }
 judge parasitics [expr {$unannotated == 0 && $partial == 0}] \
-  "$unannotated drivers unannotated, $partial partly"
+  "$unannotated loaded drivers unannotated ($unloaded without a load left out), $partial partly"
 
 # Clock figures from report_clock_latency, for the rising edge at the sinks,
 # which every register and macro of the design takes: {clock {min max skew}}
