@@ -67,6 +67,14 @@ $(BUILD)/flow/%.png: $(BUILD)/flow/%.def flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/common/picture.tcl \
 	  > $(@:.png=.picture.log) 2>&1 || (tail -20 $(@:.png=.picture.log); false)
 
+# The top's own drop run, with each partition drawing its sign-off power, and
+# its picture with the partition abstracts and the upper-layer wiring
+.PHONY: ir-snoop_filter picture-snoop_filter
+ir-snoop_filter:
+	$(FLOW) LEVEL=snoop_filter ir_drop
+picture-snoop_filter:
+	$(FLOW) LEVEL=snoop_filter picture
+
 # Floorplan and scan targets on the placed partition
 .PHONY: check-floorplan-core_filter
 check-floorplan-core_filter: place-core_filter

@@ -12,7 +12,7 @@ runs of the sign-off bench check (Testbench of snoop_filter, section Runs), and
 by the two protocol models (Protocol models, section Results). Every one of
 those runs passes, and each model run with a fix removed finds the fault named
 in its row. The layout rows (R6, R7, R11, R12 and S4) are filled in from the
-run records under ``runs/`` once a record there shows their result.
+run records under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +84,10 @@ run records under ``runs/`` once a record there shows their result.
      - A 10 um east port strip over the whole height, and a 30 um M6 corridor
        in every partition for the L2 buses of cores 2 and 3 and the hub buses
        of cores 0 and 1.
-     - The track budget is in the specification, section Track budget.
-       The top's global route is pending, because the full layout sign-off
-       of both levels is running.
+     - The track budget is in the specification, section Track budget. The
+       top's global route ends with no overflow, and the corridors carry 37
+       to 51% of their free tracks (top runs 03 and 06, records
+       snoop_filter_01 and snoop_filter_04).
    * - R7
      - The macros' Liberty charges about 4.3 mW each at 800 MHz, and the locked
        macro power is added on top of it, so drop would be judged at four to
@@ -94,7 +95,9 @@ run records under ``runs/`` once a record there shows their result.
      - serious
      - Power and drop runs use a Liberty view written at run time without the
        macros' internal energy.
-     - Pending. The full layout sign-off of both levels is running.
+     - The partition's sign-off power counts its four banks at 4.80 mW, 1.2 mW
+       each, and the top's each payload macro at 0.6 mW (partition run S7,
+       top run S3).
    * - R8
      - The cluster number was a register cleared by a mesh reset, and credits
        return before a ring write restores it, so another cluster's core 1 is
@@ -129,13 +132,16 @@ run records under ``runs/`` once a record there shows their result.
      - minor
      - The core is sized from routed area (121 × 81 um) and set again from the
        measured routed area at RTL freeze.
-     - Pending. The full layout sign-off of both levels is running.
+     - The routed partition reads 47.9% utilization on a 118.26 × 78.84 um
+       core (partition run S7, record core_filter_07).
    * - R12
      - An insertion split of 250 ps and 300 ps reaches about 603 ps with the
        5% derate and the port driver, over 595 ps.
      - minor
      - 230 ps at the top and 290 ps in the partition.
-     - Pending. The full layout sign-off of both levels is running.
+     - Flat insertion over both levels is 547 ps at SS, under 595 ps
+       (scripts/clock_report.tcl on top run S4). The flat skew of the same
+       run, 179 ps against 100 ps, is open.
    * - S1
      - Snoops to other regions every cycle keep each partition's snoop port
        busy. Core 1's broadcast to R must remove core 0's entry for R, but
@@ -179,7 +185,9 @@ run records under ``runs/`` once a record there shows their result.
      - serious
      - The top's drop run loads each partition with its measured power, banks
        included, and the flow's own run stops when that figure is missing.
-     - Pending. The full layout sign-off of both levels is running.
+     - Each partition draws its 9.97 mW in the top's drop run, which reads
+       1.27% on VDD and 1.25% on VSS against 1.5% (top run S3, record
+       snoop_filter_04).
    * - S5
      - The invalidation lane has priority on a partition's miss port. When the
        other three cores broadcast back to back, their invalidations take
@@ -191,8 +199,8 @@ run records under ``runs/`` once a record there shows their result.
        empty, the arbiter grants only heads that leave direct. This costs
        throughput. With three cores streaming broadcasts and the fourth
        missing every 16 cycles, about 750 misses per 1,000 cycles leave.
-     - ``test=workload`` (three ports streaming with each port idle in turn)
-       passes at 1,000 misses per 1,000 cycles, so the hold costs nothing
-       while no miss waits. No run has the fourth core missing while the
-       other three stream, and the pipeline model leaves the hold out, so the
-       starvation case itself is open.
+     - ``test=workload`` has three ports streaming broadcasts while the
+       fourth misses every 16 cycles, for each port in turn. Every miss of
+       the slow port leaves within 64 cycles, and the run passes. With the
+       hold removed from a copy of the RTL, none of them leaves. The
+       pipeline model leaves the hold out.
