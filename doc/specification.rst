@@ -799,9 +799,24 @@ south ports (``scan_en``, ``scan_in`` and ``scan_out``) are at the strip's
 south end, and the partitions' scan wires run up the strip and along the
 central channel. The two payload macros (6.08 × 16.8 um) are at the strip's
 west edge, placed MY so that their pins face the logic. The ring node is at its
-north end under the ring pins. The east strip carries the 824 east ports on M4
-and M6. The ports of each core are packed into about 22 um of edge beside the
-corridor that carries them, core 0 northmost, then cores 2, 3 and 1.
+north end under the ring pins.
+
+The east strip carries the 824 east ports, and the floorplan script places
+them so that no bus has to change height in the strip. The ports of cores 0
+and 1, in the east column, are on M4 exactly in line with their partition's
+pins, so their wires cross the strip straight. The ports of cores 2 and 3 are
+on M6 in the order of their partition's pins, spread over the whole height of
+the corridor that carries their bus. They take two tracks of each group of
+four, clear of the reserved tracks and the M6 straps, which gives each core's
+206 ports about 246 tracks. Their wires change to the partition's M4 pins in
+the channel between the columns. Every east port has a buffer fixed beside
+it in the strip, so that placement cannot move a port buffer to the far side
+of a partition.
+
+The first layout packed each core's ports into about 22 um of edge beside its
+corridor. The buses of cores 1 and 3 (412 wires) then crossed each other in
+the strip's 325 or so vertical tracks, as did those of cores 0 and 2, and the
+global route overflowed on 41 edges at the corridors' east ends.
 
 Wiring that crosses a column of partitions runs in the corridors. The L2 buses
 of cores 2 and 3 (206 wires each) cross cores 0 and 1, and the hub buses of
@@ -830,76 +845,143 @@ M6 and M7 64 nm) after the reserved tracks are taken out. A use of up to 70% of
 the free tracks leaves room for pin access and vias. The first global route of
 the top must confirm the table with no overflow before any detailed routing.
 
-=========================================  ==========  ===========  ======  =====
-Where                                      Layers      Free tracks  Wires   Use
-=========================================  ==========  ===========  ======  =====
-corridor over core 0 or 1 (34.6 um)        M6          399          206     52%
-corridor over core 2 or 3 (34.6 um)        M6          399          236     59%
-channel between columns, crossed (30 um)   M4, M6      1,093        442     40%
-central channel, along (11.5 um)           M4, M6      418          37      9%
-east strip, along (10 um)                  M5, M7      325          131     40%
-east edge, one core's ports (22 um)        M4, M6      801          206     26%
-partition west edge, hub pins (27 um)      M4          562          236     42%
-partition east edge, L2 pins (27 um)       M4          562          206     37%
-=========================================  ==========  ===========  ======  =====
+The table gives the free tracks and the wires that the track budget script
+counts across the middle of each region in the global route of run 06 of the
+top, against the wires planned.
+
+=======================================  ======  ===========  =======  ============  ============
+Where                                    Layers  Free tracks  Planned  Run 06        Use
+=======================================  ======  ===========  =======  ============  ============
+corridor over core 0 (34.6 um)           M6      405          206      206           51%
+corridor over core 1                     M6      405          206      206           51%
+corridor over core 2                     M6      405          236      162           40%
+corridor over core 3                     M6      405          236      199           49%
+channel between columns, north           M4, M6  1,262        442      296           23%
+corridors (crossed, 30 um)
+channel between columns, south           M4, M6  1,262        442      306           24%
+corridors
+central channel, west column (along)     M4, M6  418          37       52            12%
+central channel, east column (along)     M4, M6  418          37       10            2%
+east strip at core 0's corridor (along)  M5, M7  326          0        0             0%
+east strip at core 1's corridor (along)  M5, M7  326          0        0             0%
+partition west edge, hub pins (27 um)    M4      562          236      not counted   42% planned
+partition east edge, L2 pins (27 um)     M4      562          206      not counted   37% planned
+=======================================  ======  ===========  =======  ============  ============
 
 The corridor over the bank row holds 541 M6 tracks. Of these 136 are reserved
-and 6 carry the partition's three strap pairs (see Power), which leaves 399. A
-hub bus of 236 wires needs 337 of them at 70%, so the straps leave 62 tracks
-beyond that margin. The channel between the columns is crossed, not run along,
-by a hub bus and an L2 bus at each corridor, which change there between the
-partition's M4 pins and the M6 corridor. The partition's pins use the
-corridor's height less a margin at each end, 27 um. The central channel carries
-the clock trunk (three tracks with its double spacing), the partition reset,
-``scan_en`` and the 32 partition scan wires. In the east strip the worst cut is
-at the south edge of a corridor, where core 2's wires to ports below the
-corridor (about 131) pass. M3 is not counted there.
+and 6 carry the partition's three strap pairs (see Power), which leaves 399.
+The script reads 405, because the partition's abstract shows the strap pairs
+as supply pins and not as obstructions, so the busiest corridor is at 52% of
+its real free tracks. A hub bus of 236 wires needs 337 of them at 70%. The
+channel between the columns is crossed, not run along, by a hub bus and an L2
+bus at each corridor, which change there between the partition's M4 pins and
+the M6 corridor. The partition's pins use the corridor's height less a margin
+at each end, 27 um. The central channel carries the partitions' clock trunk
+(see `Clock tree`_), the partition reset, ``scan_en`` and the 32 partition
+scan wires. No bus changes height in the east strip any more, so the strip's
+vertical layers carry no wire across a corridor's edge. M3 is not counted
+there.
 
 Clock tree
 ----------
 
-``clk_mesh`` enters on the west edge at the height of the central channel. Its
-top trunk runs on M6 along the channel to a point above the channel between the
-columns, then splits east and west by equal lengths to two taps. Each tap feeds
-the clock pins of the two partitions of one column, which face each other
-across the channel. Short vertical drops use M7. A branch on M6 and M7 feeds
-the top's own registers in the west strip, balanced to the partitions' sinks.
+``clk_mesh`` enters on the west edge at the height of the central channel and
+drives two trees at the top, one for the partitions' clock pins and one for
+the top's own registers. The partitions' trunk starts at a root buffer beside
+the port and runs along the central channel to a repeater at the middle
+between the two columns' clock pins (x = 196.8 um). There it splits east and
+west by equal lengths to a tap under each column, which drives the clock pins
+of the two partitions that face each other across the channel. Repeaters stand
+at most 200 um apart, so the trunk has four buffers in all. Like every trunk
+at the top it is routed on M6 and M7.
+
+The top's registers have a tree of their own from the tree builder. Every clock
+gate is copied once for each group of its flops that one leaf would take (20
+flops within 15 um), and each copy is placed at its group's centre. Without
+the copies the gates of the miss arbiter's sixteen buffer entries, whose flops
+spread over the west strip around one common centre, started sixteen trunks
+in a few gcells and the router took some of them down to M5. At run 06 of the
+top, 49 gates have 188 copies. Each payload macro has a leaf buffer of its own,
+because its two clock pins take 50 fF and a shared leaf broke the 60 ps slew
+limit at the clock pins.
+
+The tree builder would balance the top's registers against a partition's
+latest sink. The partition's registers are on average 200 ps after its pin
+and at most 361 ps, so the top's registers would end up about 50 to 110 ps
+after them. The flow instead brings the top's registers to the mean arrival
+of the partition's registers. It puts delay buffers in front of the register
+tree's root when the top is early, or in front of the partition pins when it
+is late, as long as the latest partition sink stays 10 ps inside the limit of
+595 ps.
+
 Inside the partition the trunk runs on M5 from the south pin to the centre and
 on M6 east and west, south of the corridor. Tree buffers and clock gates are
 placed south of the bank row, so that only leaf nets, which may use any layer,
 enter it. ``clk_ring`` has a small tree of its own at the north end of the west
 strip.
 
-The insertion delay is split as 230 ps at the top (port to partition clock
-pin) and 290 ps in the partition, 520 ps in all. With the 5% late derate that
-is 546 ps, and the port driver adds about 25 ps, which gives 571 ps against the
-limit of 595 ps. The top's own registers are balanced to the same 520 ps. Skew
-is shared as 50 ps inside the partition and 50 ps at the top (spread of the
-four partition pins and of the top's registers against them), 100 ps flat
-across the hierarchy.
+The plan split the insertion delay as 230 ps at the top (port to partition
+clock pin) and 290 ps in the partition, 520 ps in all. As built the partition
+pins are reached earlier, and the partition's registers follow their pin by
+200 ps on average and by up to 361 ps. Skew is shared as 50 ps inside the
+partition and 50 ps at the top (spread of the four partition pins and of the
+top's registers against them), 100 ps flat across the hierarchy. The figures
+at the slow corner are these.
+
+======================================  ==============  ========  ==========================================
+Figure                                  Plan            As built  Run
+======================================  ==============  ========  ==========================================
+partition clock pins                    230 ps          181 ps    run 06 of the top
+partition registers, mean arrival       520 ps          381 ps    run 06 of the top
+top registers, mean arrival             520 ps          379 ps    run 06 of the top
+latest partition sink                   at most 595 ps  554 ps    run 06 of the top
+insertion delay, flat over both levels  at most 595 ps  547 ps    flat check on the layout of run S3 of the top
+skew, flat over both levels             at most 100 ps  179 ps    flat check on the layout of run S3 of the top
+======================================  ==============  ========  ==========================================
+
+The flat skew is over its budget because of the partition's own spread after
+its pin (bank clock buffers and gated branches), whatever the top does. This
+is open, and it is the partition's to close.
 
 Power
 -----
 
-The top's supply is an M8 and M9 mesh of 1.6 um straps over the whole die,
-starting at a 20 um pitch. It reaches down through M7 to the partitions' M6
-straps and the top's own M6 straps in the strips and the channels. In the
-partition, M1 and M2 rails feed M5 straps (0.12 um at a 2.88 um pitch), which
-run through the corridor and also cross the banks' M4 supply bars. The M6
-straps are the partition's supply pins. A strap on M6 in the partition, or on
-M7 at the top, is a single minimum-width wire on a free track, because a wider
-one needs 72 nm of spacing, more than the free tracks between two reserved ones
-leave. In the partition VSS takes the first and VDD the third free track of
-every eighth group of four, a 2.048 um pitch, up to the corridor.
+The top's supply is an M8 and M9 mesh over the whole die, with straps of each
+net every 5 um, 1.4 um wide. Wider straps of 1.6 um broke the 1 um spacing that
+the LEF asks between wide metal. The M9 straps are the top's supply pins. M7
+straps run in every eighth group of four tracks over the whole die and reach
+the partitions' M6 supply pins by vias. A second set of M7 straps, halfway
+between them, doubles the feed into the partitions but leaves out the
+corridors, because the buses change height on M7 there and with both sets over
+the corridors the global route overflowed over core 3. M6 straps in the same
+pattern run only outside the partitions. M5 straps in the strips and channels
+run up to the partitions, except at their clock, reset and scan pins, so that
+the rows along the central channel's edges are not fed from the west strip
+alone.
+
+In the partition, M1 and M2 rails feed M5 straps (0.12 um at a 2.88 um pitch),
+which run through the corridor and also cross the banks' M4 supply bars. The
+M6 straps are the partition's supply pins. A strap on M6 in the partition, or
+on M7 at the top, is a single minimum-width wire on a free track, because a
+wider one needs 72 nm of spacing, more than the free tracks between two
+reserved ones leave. In the partition VSS takes the first and VDD the third
+free track of every eighth group of four, a 2.048 um pitch, up to the
+corridor.
 
 Over the bank row the same pattern is repeated only in every fortieth group,
-three pairs 10.24 um apart, the northmost about 5 um under the rows' north
-edge. Without them the logic in the bank channels drew its current down the
-M5 straps from the last M6 strap south of the corridor, up to 34 um away, and
-the drop there was 2.2%. With them no cell is more than about 5 um of M5 from
-an M6 strap, and the worst drop moves to the banks themselves. The three
-pairs are supply pins like the others, so the top's M7 straps reach them by
-vias, and the top's wires in the corridor keep clear of their six tracks.
+three pairs 10.24 um apart at y of about 54.5, 64.7 and 74.9 um, the northmost
+about 5 um under the rows' north edge. Without them the logic in the bank
+channels drew its current down the M5 straps from the last M6 strap south of
+the corridor, up to 34 um away, and the drop there was 2.2%. With them no cell
+is more than about 5 um of M5 from an M6 strap, and the worst drop moves to
+the bank clock buffers south of the row. The three pairs are supply pins like
+the others, so the top's M7 straps reach them by vias, and the top's wires in
+the corridor keep clear of their six tracks.
+
+The chip's bump map is not defined, so both the sign-off configuration and the
+flow's drop run feed the top through 16 um pads on a 50 um grid, seven by
+four, with VDD and VSS in a checkerboard. Each pad is joined to the M9 straps
+of its own net under it.
 
 Static drop is shared as 0.5% in the partition and 1.5% at the top, 2% in all
 per rail. The sign-off configuration adds 1.2 mW for each bank and 0.6 mW for
@@ -909,7 +991,7 @@ macro power twice. The power and drop runs therefore use a Liberty view written
 at run time under ``build/`` with the macros' internal energy removed and the
 timing arcs unchanged.
 
-At the top each partition is a hardened abstract. The top's drop run must load
+At the top each partition is a hardened abstract. The top's drop run loads
 every ``core_filter`` instance with its partition's measured power, cells plus
 the four banks at their 1.2 mW, drawn through the partition's M6 supply pins.
 The sign-off command does this when the partition's Liberty view carries no
@@ -918,7 +1000,19 @@ sign-off run to each instance. The partition's Liberty view is therefore
 written without power tables. The flow's own drop analysis at the top sets the
 same figure on each instance with ``set_pdnsim_inst_power`` and stops with an
 error when the partition's report or its power figure is missing, so the top
-can never pass with most of its load absent.
+can never pass with most of its load absent. Each payload macro draws its
+specified 0.6 mW.
+
+=========  ========================  ====================================  ======  ======  =====
+Level      Run                       Load                                  VDD     VSS     Limit
+=========  ========================  ====================================  ======  ======  =====
+partition  partition run S6          9.97 mW                               0.37%   0.34%   0.5%
+top        run S3 of the top         48.1 mW, each partition at 9.97 mW    1.27%   1.25%   1.5%
+=========  ========================  ====================================  ======  ======  =====
+
+The two levels add up to 1.64% on VDD, inside the 2%. The top's margin is
+small, and a partition drawing more than about 12 mW would take the top over
+its 1.5%.
 
 Manufacturability rules
 -----------------------
