@@ -3,7 +3,7 @@
 BUILD ?= build
 
 # How synthesis, the router and equivalence checking are run (libraries and
-# LEFs of the kit, THREADS, the synth-LEVEL and eqcheck-LEVEL targets)
+# LEFs of the kit, THREADS, the synth-LEVEL and equiv-LEVEL targets)
 include tools/tools.mk
 
 # Hand-off views of the partition, which the top reads

@@ -99,7 +99,7 @@ var
   epoch: Epoch;
   quiet: boolean;
 
--- Helpers
+-- Shared functions
 
 function held(c: LocalCore): 0..2;
 var n: 0..2;

@@ -179,7 +179,7 @@ var
   target: Core;
   outcome: enum { Pending, LeftDirect, LeftTracked, LeftUntracked };
 
--- Helpers
+-- Shared functions
 
 function qualifies(var e: Event; c: Core): boolean;
 begin
