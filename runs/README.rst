@@ -31,6 +31,7 @@ S5   sign-off of 05                          FAIL (ir, mutants)  +66.4   0      
 06   M6 straps over the bank row, tree       GDS                 +41.9   0       +12.8        0            0    3,281.8
      south of it
 S6   sign-off of 06                          FAIL (mutants)      +50.4   0       +10.7        0            0    3,281.8
+S7   sign-off of 06, new bench cases         PASS                +50.4   0       +10.7        0            0    3,281.8
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -38,3 +39,28 @@ core_filter_03 (bank clock), core_filter_04 (hold buffers and the drop over
 the bank row), core_filter_05 (clock trunks) and core_filter_06 (straps over
 the bank row, and the tree kept south of it). ``signoff.csv`` holds the
 figures of S6, written by ``signoff run --record``.
+
+Top level
+---------
+
+The top's runs, on the partition's views of the time. Their records are
+snoop_filter_01 (east ports in line with their corridors), snoop_filter_02
+(clock gate copies and a trunk for the partitions), snoop_filter_03 (the
+first sign-off runs) and snoop_filter_04 (static drop with the partitions'
+power). S4 is the sign-off run on the partition's passing run S7.
+
+===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
+Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
+===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
+00   committed top, resized partition views     GDS             +26.0   0       +11.0        41        0    3,481.1
+01   east ports in line (trial)                 final           -10.9   -22.5   +12.7        2         1    3,511.3
+02   gate copies, partition trunk, port bufs    GDS             +49.6   0       +10.9        0         2    3,578.7
+03   HB4xp67 out, M8/M9 10 um, M7 every 8th     GDS             +65.8   0       +9.2         0         0    3,659.2
+S1   sign-off of 03                             FAIL            -38.4   -115.4  -20.1        n/r       0    3,659.2
+04   trunk net names, macro clock leaves        GDS             +70.2   0       +11.5        0         0    3,677.5
+S2   sign-off of 04                             FAIL            +60.2   0       +11.1        n/r       0    3,677.5
+05   new partition views, M8/M9 5 um, M7 4th    GDS             +58.2   0       +11.7        2         0    3,677.2
+06   second M7 set outside the corridors        GDS             +49.7   0       +11.2        0         0    3,677.1
+S3   sign-off of 06                             FAIL            +24.6   0       +10.9        n/r       0    3,677.1
+S4   sign-off of 06, partition run S7           PASS            +24.6   0       +10.9        n/r       0    3,677.1
+===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
