@@ -1109,6 +1109,29 @@ partition by about 3,200 cells, more than any other choice. It is set once,
 after the first synthesis, to the value whose cell count comes nearest 22,000,
 and never overridden per instance.
 
+The first synthesis gave 16,752 cells at 48 entries, below 22,000 even at the
+largest accepted size, so the parameter stays at 48.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 7890b0b, the last change to ``rtl/``. After it,
+an RTL change needs a reason from a report, a review or a failing test. The
+routed areas at freeze, from partition run S7 and top run S4, are these.
+
+==================================  ==================  ==================
+Figure                              Partition           Top
+==================================  ==================  ==================
+cells, routed (no fill or taps)     3,281.8 um²         3,677.1 um²
+macros                              4 x 280.9 um²       2 x 102.1 um²
+cells and macros over the core      4,463 um²           set by the outline
+utilization                         47.9%               71.4%
+core                                118.26 x 78.84 um   set by the outline
+==================================  ==================  ==================
+
+The partition's outline was set from this routed area at 48% utilization and
+1.5:1, and joins the limits as the outline of the specification.
+
 Scan
 ----
 
