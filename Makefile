@@ -87,7 +87,7 @@ check-floorplan-core_filter: place-core_filter
 .PHONY: early-core_filter early-snoop_filter
 early-core_filter: place-core_filter power_views-core_filter
 	signoff run signoff/core_filter.toml --early $(BUILD)/flow/core_filter/2_place.def
-early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v
+early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v power_views-snoop_filter
 	signoff run signoff/snoop_filter.toml --early $<
 
 # Continuous integration: sources, bench and mutants of both levels, the
