@@ -51,10 +51,14 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -sink_clustering_enable -sink_clustering_max_diameter 15 -sink_clustering_size 20
 
 # Each bank's clock pins get a buffer of their own, placed beside the tree
-# leaf nearest to them and fed from it. The leaf keeps its compact cluster of
-# flops, and the buffer drives the wire into the bank channel. Only leaves
-# whose buffers lead back to the banks' own clock net without a clock gate
-# qualify: a leaf behind a gate would stop the bank whenever its flops idle.
+# leaf nearest to them and fed from the net that feeds that leaf. The pins sit
+# at the banks' north end, 32 um up the bank channel, and a leaf's flops
+# would see that wire. Fed from one level above the leaves, a BUFx12f brings
+# the bank clock to the pins about when the leaves reach their flops. Fed
+# from the leaf itself, a BUFx4 clocked the banks 130 ps after the flops,
+# which broke the flat skew limit. Only leaves whose buffers lead back to the
+# banks' own clock net without a clock gate qualify: a leaf behind a gate
+# would stop the bank whenever its flops idle.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -84,7 +88,7 @@ foreach inst [[flow_block] getInsts] {
   }
   foreach load [$net getITerms] {
     if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-      lappend leaves [list [$inst getLocation] $net]
+      lappend leaves [list [$inst getLocation] [[$inst findITerm A] getNet]]
       break
     }
   }
@@ -92,7 +96,7 @@ foreach inst [[flow_block] getInsts] {
 if {![llength $leaves]} {
   error "clock: no leaf of $bank_clock_net drives flops"
 }
-set bank_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set bank_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set bank_index 0
 foreach {rclk wclk} $bank_clock_pins {
   lassign [$rclk getAvgXY] found x y
@@ -106,11 +110,11 @@ foreach {rclk wclk} $bank_clock_pins {
       set nearest $leaf
     }
   }
-  lassign $nearest location leaf_net
+  lassign $nearest location feed_net
   set buffer [odb::dbInst_create [flow_block] $bank_clock_buffer bank_clock_buffer_$bank_index]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm A] connect $feed_net
   set bank_net [odb::dbNet_create [flow_block] bank_clock_$bank_index]
   $bank_net setSigType CLOCK
   [$buffer findITerm Y] connect $bank_net
