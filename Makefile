@@ -119,6 +119,7 @@ signoff:
 	@status=0; \
 	$(MAKE) gds-core_filter views-core_filter || status=1; \
 	$(MAKE) gds-snoop_filter || status=1; \
+	$(MAKE) power_views-core_filter power_views-snoop_filter || status=1; \
 	signoff run signoff/core_filter.toml -j 4 || status=1; \
 	signoff run signoff/snoop_filter.toml -j 4 || status=1; \
 	$(MAKE) checks || status=1; \
