@@ -59,7 +59,11 @@ if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$folder/in/reference.fin
 fi
 
 clocks=$(printf "'%s', " $EQ_CLOCKS)
-libs=$(printf "'%s', " $EQ_LIBS)
+# The job runs in its own folder, so every library goes in by its real path
+libs=""
+for lib in $EQ_LIBS; do
+  libs+="'$(realpath -e "$lib")', "
+done
 {
   echo "input_paths:"
   echo "  - ['in/reference.v', 'in/reference.v.boxes']"

@@ -152,7 +152,7 @@ export ROUTER_SETTINGS
 $(BUILD)/xcheck/pass: tests/xcheck/xcheck.f tests/xcheck/xcheck_tb.sv $(shell cat rtl/snoop_filter.f rtl/core_filter.f | grep '^rtl/')
 	@mkdir -p $(@D)
 	@$(SIM) sim -f tests/xcheck/xcheck.f --top xcheck_tb --seed $(SIM_SEED) --two-state=random:$(SIM_SEED) --two-state-module reset_epoch > $(@D)/sim.log 2>&1 || (tail -30 $(@D)/sim.log; false)
-	@grep -q 'XCHECK PASS' $(@D)/sim.log
+	@grep 'XCHECK PASS' $(@D)/sim.log
 	@touch $@
 
 .PHONY: xcheck
