@@ -90,14 +90,14 @@ early-core_filter: place-core_filter power_views-core_filter
 early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v power_views-snoop_filter
 	signoff run signoff/snoop_filter.toml --early $<
 
-# Continuous integration: sources, bench and mutants of both levels, the
+# Continuous integration: sources, bench, coverage and mutants of both levels, the
 # project's checks on bad inputs, the four-state check, the partition through
 # global placement with its floorplan check and proof, and every level's
 # constraints
 .PHONY: ci
 ci:
-	signoff run signoff/core_filter.toml --only lock,design,bench,mutants -j 8
-	signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/core_filter.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) checks-selftest
 	$(MAKE) xcheck
 	$(MAKE) place-core_filter

@@ -100,7 +100,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, takes the
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the
 partition through global placement and holds it to its floorplan and scan
 targets, proves that netlist equal to the RTL, and runs `signoff run --early`
 on both levels.
