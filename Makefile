@@ -67,6 +67,13 @@ $(BUILD)/flow/%.png: $(BUILD)/flow/%.def flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/common/picture.tcl \
 	  > $(@:.png=.picture.log) 2>&1 || (tail -20 $(@:.png=.picture.log); false)
 
+# The partition's picture for runs/, 800 pixels wide
+.PHONY: picture-core_filter
+picture-core_filter: $(BUILD)/flow/core_filter/6_final.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=runs/core_filter_layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit flow/common/picture.tcl > $(BUILD)/flow/core_filter/logs/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/flow/core_filter/logs/picture.log; false)
+
 # The top's own drop run, with each partition drawing its sign-off power, and
 # its picture with the partition abstracts and the upper-layer wiring
 .PHONY: ir-snoop_filter picture-snoop_filter
@@ -108,7 +115,7 @@ ci:
 
 # Hand-off views of both levels
 .PHONY: views
-views: views-core_filter gds-snoop_filter
+views: views-core_filter views-snoop_filter
 
 # Sign-off: both levels from sources to GDS, the sign-off command at each
 # level (partition first, since the top reads its run), then the project's
@@ -118,7 +125,7 @@ views: views-core_filter gds-snoop_filter
 signoff:
 	@status=0; \
 	$(MAKE) gds-core_filter views-core_filter || status=1; \
-	$(MAKE) gds-snoop_filter || status=1; \
+	$(MAKE) gds-snoop_filter views-snoop_filter || status=1; \
 	$(MAKE) power_views-core_filter power_views-snoop_filter || status=1; \
 	signoff run signoff/core_filter.toml -j 4 || status=1; \
 	signoff run signoff/snoop_filter.toml -j 4 || status=1; \

@@ -119,7 +119,8 @@ Views
 -----
 
 Each level, ``core_filter`` and ``snoop_filter``, is delivered with these
-views, all built by the Makefile from that level's routed database.
+views, all built from that level's routed database by ``make views`` into
+``build/views``.
 
 =========  ======================================================================
 View       Contents
@@ -128,7 +129,8 @@ GDS        layout, the top's with the four partitions merged in
 LEF        abstract with pins and obstructions, leaving the reserved tracks open
            (the partition's also leaves its M6 corridor open)
 Liberty    slow, typical and fast timing views, each written in a session of
-           its own corner (the partition's without power tables)
+           its own corner (the partition's without power tables, the top's
+           timed through the partition's view of the same corner)
 netlist    Verilog with scan stitched
 SPEF       extracted parasitics
 SDC        constraints for the func and shift modes

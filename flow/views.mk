@@ -1,6 +1,7 @@
 # Hand-off views of the core_filter partition, for the top and for chip
-# integration. Included by the top Makefile, whose exports give the kit's
-# LEFs and Liberty: make views-core_filter
+# integration, and of the snoop_filter top. Included by the top Makefile,
+# whose exports give the kit's LEFs and Liberty: make views-core_filter
+# views-snoop_filter
 
 VIEWS_DIR = $(BUILD)/views
 PARTITION_RESULTS = $(BUILD)/flow/core_filter
@@ -21,7 +22,7 @@ PARTITION_TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/core_filt
   $(VIEWS_DIR)/core_filter_$(corner).clock)
 PARTITION_VIEWS = $(PARTITION_LAYOUT_VIEWS) $(PARTITION_TIMING_VIEWS) $(VIEWS_DIR)/core_filter.gds
 
-view_env = VIEW_DESIGN=core_filter VIEW_DB=$(PARTITION_DB) VIEWS_DIR=$(VIEWS_DIR) \
+view_env = VIEW_DESIGN=core_filter VIEW_ABSTRACT=partition VIEW_DB=$(PARTITION_DB) VIEWS_DIR=$(VIEWS_DIR) \
   VIEW_SDC=constraints/core_filter_func.sdc THREADS=$(THREADS)
 
 $(PARTITION_LAYOUT_VIEWS) &: $(PARTITION_DB) flow/common/views.tcl constraints/core_filter_func.sdc
@@ -49,6 +50,37 @@ $(VIEWS_DIR)/core_filter.gds: $(PARTITION_RESULTS)/6_final.gds
 
 .PHONY: views-core_filter
 views-core_filter: $(PARTITION_VIEWS)
+
+# The top's views, timed through the partition's model of each corner
+TOP_RESULTS = $(BUILD)/flow/snoop_filter
+TOP_DB = $(TOP_RESULTS)/6_final.odb
+TOP_LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/snoop_filter,.lef .v .spef .def _views.sdc)
+TOP_TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snoop_filter_$(corner).lib \
+  $(VIEWS_DIR)/snoop_filter_$(corner).clock)
+TOP_VIEWS = $(TOP_LAYOUT_VIEWS) $(TOP_TIMING_VIEWS) $(VIEWS_DIR)/snoop_filter.gds
+
+top_view_env = VIEW_DESIGN=snoop_filter VIEW_ABSTRACT=top VIEW_DB=$(TOP_DB) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEW_SDC=constraints/snoop_filter_func.sdc THREADS=$(THREADS)
+
+$(TOP_LAYOUT_VIEWS) &: $(TOP_DB) flow/common/views.tcl constraints/snoop_filter_func.sdc
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(top_view_env) VIEW_STEP=layout $(OPENROAD_EXE) -exit flow/common/views.tcl > $(VIEWS_DIR)/logs/top_layout.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/logs/top_layout.log; false)
+	@grep "^views:" $(VIEWS_DIR)/logs/top_layout.log
+
+$(VIEWS_DIR)/snoop_filter_%.lib $(VIEWS_DIR)/snoop_filter_%.clock: $(VIEWS_DIR)/snoop_filter.spef \
+    $(VIEWS_DIR)/snoop_filter_views.sdc $(VIEWS_DIR)/core_filter_%.lib flow/common/views.tcl
+	$(top_view_env) VIEW_STEP=timing VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*) $(VIEWS_DIR)/core_filter_$*.lib" \
+	  $(OPENROAD_EXE) -exit flow/common/views.tcl > $(VIEWS_DIR)/logs/top_timing_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/logs/top_timing_$*.log; false)
+	@grep "^views:" $(VIEWS_DIR)/logs/top_timing_$*.log
+
+$(VIEWS_DIR)/snoop_filter.gds: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views-snoop_filter
+views-snoop_filter: $(TOP_VIEWS)
 
 # The top is synthesized and timed through the partition's slow model once it exists
 SYNTH_EXTRA_LIBS_snoop_filter := $(wildcard $(VIEWS_DIR)/core_filter_slow.lib)

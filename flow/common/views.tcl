@@ -1,5 +1,5 @@
-# Hand-off views of a hardened partition, from its routed database.
-# VIEW_STEP is "layout" (abstract, netlist, parasitics, DEF and the views' SDC)
+# Hand-off views of a level, from its routed database.
+# VIEW_ABSTRACT is "partition" or "top", and VIEW_STEP is "layout" (abstract, netlist, parasitics, DEF and the views' SDC)
 # or "timing" (the Liberty model of VIEW_CORNER, one corner a session, and
 # the mean clock arrival at its registers).
 
@@ -131,6 +131,82 @@ proc m6_shapes {} {
   return $shapes
 }
 
+# Rectangles {x0 y0 x1 y1} of the die outside the one-track obstructions of
+# a layer, each widened by the layer's spacing across its track. These are
+# the top's reserved tracks: M7 over the whole die, M6 over the partitions.
+proc open_tracks {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [$layer getWidth]
+  set spacing [$layer getSpacing]
+  set die [$block getDieArea]
+  set keepouts {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $layer_name} {
+      continue
+    }
+    if {[$box getDY] <= $width} {
+      lappend keepouts [list [$box xMin] [expr {max([$die yMin], [$box yMin] - $spacing)}] \
+        [$box xMax] [expr {min([$die yMax], [$box yMax] + $spacing)}]]
+    } elseif {[$box getDX] <= $width} {
+      lappend keepouts [list [expr {max([$die xMin], [$box xMin] - $spacing)}] [$box yMin] \
+        [expr {min([$die xMax], [$box xMax] + $spacing)}] [$box yMax]]
+    }
+  }
+  if {![llength $keepouts]} {
+    error "views: the top has no reserved $layer_name track"
+  }
+
+  # Sweep up the die: between two edges, the die's width less the keepouts
+  # that span the whole slab
+  set edges [list [$die yMin] [$die yMax]]
+  foreach keepout $keepouts {
+    lappend edges [lindex $keepout 1] [lindex $keepout 3]
+  }
+  set edges [lsort -integer -unique $edges]
+  set rects {}
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    set covered {}
+    foreach keepout $keepouts {
+      if {[lindex $keepout 1] <= $y0 && [lindex $keepout 3] >= $y1} {
+        lappend covered [list [lindex $keepout 0] [lindex $keepout 2]]
+      }
+    }
+    set x [$die xMin]
+    foreach interval [lsort -integer -index 0 $covered] {
+      lassign $interval low high
+      if {$low > $x} {
+        lappend rects [list $x $y0 $low $y1]
+      }
+      set x [expr {max($x, $high)}]
+    }
+    if {$x < [$die xMax]} {
+      lappend rects [list $x $y0 [$die xMax] $y1]
+    }
+  }
+  return [list [llength $keepouts] $rects]
+}
+
+# The abstract's obstruction on one layer, replaced by the given rectangles
+proc replace_obstruction {text layer_name rects} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set lines "    LAYER $layer_name ;\n"
+  foreach rect $rects {
+    append lines [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $rect {expr {double($value) / $dbu}}]]
+  }
+  set obs [string first "\n  OBS\n" $text]
+  set first [string first "\n    LAYER $layer_name ;\n" $text $obs]
+  if {$obs < 0 || $first < 0} {
+    error "views: the abstract has no $layer_name obstruction to replace"
+  }
+  set last [expr {$first + [string length "\n    LAYER $layer_name ;\n"]}]
+  while {[regexp {^     RECT [^\n]*\n} [string range $text $last end] line]} {
+    incr last [string length $line]
+  }
+  return [string replace $text [expr {$first + 1}] [expr {$last - 1}] $lines]
+}
+
 if {$step eq "layout"} {
   read_db $database
   set block [ord::get_db_block]
@@ -142,88 +218,88 @@ if {$step eq "layout"} {
   extract_parasitics -ext_model_file [view_setting PLATFORM_DIR]/rcx_patterns.rules
   write_spef $spef
 
-  # Abstract
-  # Every layer the partition uses is closed over the die, but M6 only on the
-  # bands that the partition's own wires and straps may take. The corridor and
-  # the reserved tracks stay open, so that the top routes the corridor and
-  # keeps the reserved tracks free with its own obstructions.
-  set bands [m6_bands]
-
-  # Supply straps that cross the corridor are block pins, which the abstract
-  # keeps as pins, so the top's wires keep clear of them and its grid reaches
-  # them by vias. Their shapes and via pads may lie in the corridor.
-  set supply_pins {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        if {[[$box getTechLayer] getName] eq "M6"} {
-          lappend supply_pins [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  set misplaced 0
-  set on_pins 0
-  foreach shape [m6_shapes] {
-    lassign $shape owner x0 y0 x1 y1
-    set inside 0
-    foreach band $bands {
-      if {$y0 >= [lindex $band 0] && $y1 <= [lindex $band 1]} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      foreach pin $supply_pins {
-        lassign $pin net px0 py0 px1 py1
-        if {$owner in [list $net "pin $net"] && $x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
-          set inside 1
-          incr on_pins
-          break
-        }
-      }
-    }
-    if {!$inside} {
-      incr misplaced
-      if {$misplaced <= 10} {
-        puts [format "views: M6 shape of %s at (%.3f %.3f)-(%.3f %.3f) lies outside the abstract's M6 obstruction" \
-          $owner [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
-      }
-    }
-  }
-  if {$misplaced} {
-    error "views: $misplaced M6 shapes of the partition lie in the corridor or on a reserved track"
-  }
-
+  # Abstract, with the reserved tracks opened below
   set lef [file join $out $design.lef]
   write_abstract_lef -bloat_occupied_layers $lef.whole
   set channel [open $lef.whole]
   set text [read $channel]
   close $channel
-  set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
-  set m6 "    LAYER M6 ;\n"
-  foreach band $bands {
-    append m6 [format "     RECT  0 %.3f %.3f %.3f ;\n" [expr {double([lindex $band 0]) / $dbu}] $width \
-      [expr {double([lindex $band 1]) / $dbu}]]
+
+  # The top's closes every layer over the die but the reserved tracks, which
+  # the chip may use: M7 over the whole die and M6 over the partitions.
+  set kind [view_setting VIEW_ABSTRACT]
+  if {$kind eq "top"} {
+    foreach layer_name {M6 M7} {
+      lassign [open_tracks $layer_name] tracks rects
+      set text [replace_obstruction $text $layer_name $rects]
+      puts "views: abstract with $tracks reserved $layer_name tracks open, [llength $rects] rectangles"
+    }
+  } elseif {$kind eq "partition"} {
+    # A partition's closes every layer it uses over the die, but M6 only on
+    # the bands that the partition's own wires and straps may take. The
+    # corridor and the reserved tracks stay open, so that the top routes the
+    # corridor and keeps the reserved tracks free with its own obstructions.
+    set bands [m6_bands]
+
+    # Supply straps that cross the corridor are block pins, which the abstract
+    # keeps as pins, so the top's wires keep clear of them and its grid reaches
+    # them by vias. Their shapes and via pads may lie in the corridor.
+    set supply_pins {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M6"} {
+            lappend supply_pins [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    set misplaced 0
+    set on_pins 0
+    foreach shape [m6_shapes] {
+      lassign $shape owner x0 y0 x1 y1
+      set inside 0
+      foreach band $bands {
+        if {$y0 >= [lindex $band 0] && $y1 <= [lindex $band 1]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        foreach pin $supply_pins {
+          lassign $pin net px0 py0 px1 py1
+          if {$owner in [list $net "pin $net"] && $x0 >= $px0 && $y0 >= $py0 && $x1 <= $px1 && $y1 <= $py1} {
+            set inside 1
+            incr on_pins
+            break
+          }
+        }
+      }
+      if {!$inside} {
+        incr misplaced
+        if {$misplaced <= 10} {
+          puts [format "views: M6 shape of %s at (%.3f %.3f)-(%.3f %.3f) lies outside the abstract's M6 obstruction" \
+            $owner [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+        }
+      }
+    }
+    if {$misplaced} {
+      error "views: $misplaced M6 shapes of the partition lie in the corridor or on a reserved track"
+    }
+
+    set width [[$block getDieArea] xMax]
+    set text [replace_obstruction $text M6 [lmap band $bands {list 0 [lindex $band 0] $width [lindex $band 1]}]]
+    puts "views: abstract with [llength $bands] M6 bands, corridor and reserved tracks open, $on_pins M6 shapes on supply pins outside the bands"
+  } else {
+    error "views: VIEW_ABSTRACT is $kind, not top or partition"
   }
-  set obs [string first "\n  OBS\n" $text]
-  set first [string first "\n    LAYER M6 ;\n" $text $obs]
-  if {$obs < 0 || $first < 0} {
-    error "views: the abstract has no M6 obstruction to replace"
-  }
-  set last [expr {$first + [string length "\n    LAYER M6 ;\n"]}]
-  while {[regexp {^     RECT [^\n]*\n} [string range $text $last end] line]} {
-    incr last [string length $line]
-  }
-  set text [string replace $text [expr {$first + 1}] [expr {$last - 1}] $m6]
   set channel [open $lef w]
   puts -nonewline $channel $text
   close $channel
   file delete $lef.whole
-  puts "views: abstract with [llength $bands] M6 bands, corridor and reserved tracks open, $on_pins M6 shapes on supply pins outside the bands"
 
   # Constraints for the timing models: the functional SDC without its
   # drivers, which write_timing_model would count into every arc
@@ -263,7 +339,7 @@ if {$step eq "layout"} {
   if {[regexp {internal_power|leakage_power\s*\(} $text]} {
     error "views: $lib carries power tables"
   }
-  puts [format "views: %s, setup WNS %.1f ps, hold WNS %.1f ps" $lib [worst_slack -max] [worst_slack -min]]
+  puts [format "views: %s, setup WNS %.1f ps, hold WNS %.1f ps, scan_en free" $lib [worst_slack -max] [worst_slack -min]]
 
   # Mean clock arrival at the registers, which the top balances its own
   # registers against, and the latest at any sink, which bounds the delay
