@@ -906,42 +906,44 @@ because its two clock pins take 50 fF and a shared leaf broke the 60 ps slew
 limit at the clock pins.
 
 The tree builder would balance the top's registers against a partition's
-latest sink. The partition's registers are on average 200 ps after its pin
-and at most 361 ps, so the top's registers would end up about 50 to 110 ps
-after them. The flow instead brings the top's registers to the mean arrival
-of the partition's registers. It puts delay buffers in front of the register
-tree's root when the top is early, or in front of the partition pins when it
-is late, as long as the latest partition sink stays 10 ps inside the limit of
-595 ps.
+latest sink, and the partition's registers come earlier than that. The flow
+instead brings the top's registers to the mean arrival of the partition's
+registers. It puts delay buffers in front of the register tree's root when
+the top is early, or in front of the partition pins when it is late, as long
+as the latest partition sink stays 10 ps inside the limit of 595 ps.
 
 Inside the partition the trunk runs on M5 from the south pin to the centre and
 on M6 east and west, south of the corridor. Tree buffers and clock gates are
 placed south of the bank row, so that only leaf nets, which may use any layer,
-enter it. ``clk_ring`` has a small tree of its own at the north end of the west
-strip.
+enter it. Each bank's two clock pins, at the bank's north end, get a
+``BUFx12f`` of their own beside the nearest ungated leaf, fed from the net one
+level above that leaf, so that the banks are clocked with the flops. A
+``BUFx4`` on the leaf itself clocked them 130 ps after the flops, and the
+flat skew was then 179 ps (record core_filter_08). ``clk_ring`` has a small
+tree of its own at the north end of the west strip.
 
 The plan split the insertion delay as 230 ps at the top (port to partition
 clock pin) and 290 ps in the partition, 520 ps in all. As built the partition
 pins are reached earlier, and the partition's registers follow their pin by
-200 ps on average and by up to 361 ps. Skew is shared as 50 ps inside the
-partition and 50 ps at the top (spread of the four partition pins and of the
-top's registers against them), 100 ps flat across the hierarchy. The figures
-at the slow corner are these.
+200 ps on average. Skew is shared as 50 ps inside the partition and 50 ps at
+the top (spread of the four partition pins and of the top's registers against
+them), 100 ps flat across the hierarchy. The figures at the slow corner are
+these, from partition run 08 and top run 07, built by one ``make signoff``.
 
-======================================  ==============  ========  ==========================================
-Figure                                  Plan            As built  Run
-======================================  ==============  ========  ==========================================
-partition clock pins                    230 ps          181 ps    run 06 of the top
-partition registers, mean arrival       520 ps          381 ps    run 06 of the top
-top registers, mean arrival             520 ps          379 ps    run 06 of the top
-latest partition sink                   at most 595 ps  554 ps    run 06 of the top
-insertion delay, flat over both levels  at most 595 ps  547 ps    flat check on the layout of run S3 of the top
-skew, flat over both levels             at most 100 ps  179 ps    flat check on the layout of run S3 of the top
-======================================  ==============  ========  ==========================================
+======================================  ==============  ========
+Figure                                  Plan            As built
+======================================  ==============  ========
+partition clock pins                    230 ps          181 ps
+partition registers, mean arrival       520 ps          381 ps
+top registers, mean arrival             520 ps          392 ps
+latest partition sink                   at most 595 ps  450 ps
+insertion delay, flat over both levels  at most 595 ps  455 ps
+skew, flat over both levels             at most 100 ps  81 ps
+======================================  ==============  ========
 
-The flat skew is over its budget because of the partition's own spread after
-its pin (bank clock buffers and gated branches), whatever the top does. This
-is open, and it is the partition's to close.
+The flat figures come from the project's flat clock report on the sign-off
+parasitics of both levels, with the derates on for insertion and off for
+skew. At the fast and typical corners both are lower.
 
 Power
 -----
@@ -1006,11 +1008,11 @@ specified 0.6 mW.
 =========  ========================  ====================================  ======  ======  =====
 Level      Run                       Load                                  VDD     VSS     Limit
 =========  ========================  ====================================  ======  ======  =====
-partition  partition run S6          9.97 mW                               0.37%   0.34%   0.5%
-top        run S3 of the top         48.1 mW, each partition at 9.97 mW    1.27%   1.25%   1.5%
+partition  partition run S8          9.87 mW                               0.33%   0.35%   0.5%
+top        run S5 of the top         47.7 mW, each partition at 9.87 mW    1.26%   1.24%   1.5%
 =========  ========================  ====================================  ======  ======  =====
 
-The two levels add up to 1.64% on VDD, inside the 2%. The top's margin is
+The two levels add up to 1.61% on VSS and 1.60% on VDD, inside the 2%. The top's margin is
 small, and a partition drawing more than about 12 mW would take the top over
 its 1.5%.
 
@@ -1130,7 +1132,10 @@ core                                118.26 x 78.84 um   set by the outline
 ==================================  ==================  ==================
 
 The partition's outline was set from this routed area at 48% utilization and
-1.5:1, and joins the limits as the outline of the specification.
+1.5:1, and joins the limits as the outline of the specification. Partition run
+08, with the banks' clock buffers moved (record core_filter_08), routes
+3,223.2 um² of cells, 47.2% of the same core, and the top's run 07 routes
+3,705.6 um². Neither changed the RTL.
 
 Scan
 ----
