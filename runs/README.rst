@@ -9,7 +9,15 @@ parasitics), or global routing's where the run stopped earlier. Sign-off rows
 global router's edges without a free track after its last pass, and DRC the
 detailed router's markers, or sign-off's judged DRC markers on an S row.
 Runs are numbered by record, on top of commit 5040837, and n/r marks a
-figure that the run did not reach or keep.
+figure that the run did not reach or keep. Partition runs 08 and S8 and top
+runs 07 and S5 are those of one ``make signoff`` from a clean checkout of
+commit 4865363.
+
+.. image:: core_filter_layout.png
+   :width: 600
+
+The routed partition of run 08, with the four banks along the north edge,
+M5 straps in red and M6 straps in blue.
 
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 Run  State                                   Stage reached       WNS ps  TNS ps  Hold WNS ps  Overflow     DRC  Cell area um²
@@ -32,12 +40,16 @@ S5   sign-off of 05                          FAIL (ir, mutants)  +66.4   0      
      south of it
 S6   sign-off of 06                          FAIL (mutants)      +50.4   0       +10.7        0            0    3,281.8
 S7   sign-off of 06, new bench cases         PASS                +50.4   0       +10.7        0            0    3,281.8
+08   bank clock buffers one level above      GDS                 +44.4   0       +12.7        0            0    3,223.2
+     the leaves, BUFx12f
+S8   sign-off of 08                          PASS                +52.9   0       +9.7         0            0    3,223.2
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
 core_filter_03 (bank clock), core_filter_04 (hold buffers and the drop over
-the bank row), core_filter_05 (clock trunks) and core_filter_06 (straps over
-the bank row, and the tree kept south of it). ``signoff.csv`` holds the
+the bank row), core_filter_05 (clock trunks), core_filter_06 (straps over
+the bank row, and the tree kept south of it), core_filter_07 (the partition
+signs off) and core_filter_08 (banks clocked with the flops). ``signoff.csv`` holds the
 figures of S6, written by ``signoff run --record``.
 
 Top level
@@ -46,8 +58,10 @@ Top level
 The top's runs, on the partition's views of the time. Their records are
 snoop_filter_01 (east ports in line with their corridors), snoop_filter_02
 (clock gate copies and a trunk for the partitions), snoop_filter_03 (the
-first sign-off runs) and snoop_filter_04 (static drop with the partitions'
-power). S4 is the sign-off run on the partition's passing run S7.
+first sign-off runs), snoop_filter_04 (static drop with the partitions'
+power), snoop_filter_05 (the top signs off) and snoop_filter_06 (one
+``make signoff`` from a clean checkout). S4 is the sign-off run on the
+partition's passing run S7, and S5 on its run S8.
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
@@ -63,4 +77,6 @@ S2   sign-off of 04                             FAIL            +60.2   0       
 06   second M7 set outside the corridors        GDS             +49.7   0       +11.2        0         0    3,677.1
 S3   sign-off of 06                             FAIL            +24.6   0       +10.9        n/r       0    3,677.1
 S4   sign-off of 06, partition run S7           PASS            +24.6   0       +10.9        n/r       0    3,677.1
+07   partition run 08 views                     GDS             +32.4   0       +11.1        0         0    3,705.6
+S5   sign-off of 07, partition run S8           PASS            +24.1   0       +11.0        n/r       0    3,705.6
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============

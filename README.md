@@ -17,46 +17,58 @@ and the two payload macros in the west strip and the east port strip.
 
 ## Status
 
-Both levels pass the machine's sign-off command: the partition in its run S7
-and the top in its run S4 (tables in [runs/README.rst](runs/README.rst)),
-each `SIGNOFF PASS`, on the RTL and layout of commit 5743228. The design is
-not yet signed off as a whole, for two reasons:
-
-- the project's flat clock report over both levels reads 179 ps of
-  `clk_mesh` skew against 100 ps, because the partition's tree reaches its
-  sinks 200 to 361 ps after its pin; it stands in
-  [signoff/pending](signoff/pending);
-- `make signoff` has not yet been run as one job from a clean checkout; the
-  passing runs were made stage by stage on the same sources and scripts.
+The design is signed off. One `make signoff` from a clean checkout of commit
+4865363 built both levels from the RTL to GDS, and the machine's sign-off
+command gave `SIGNOFF PASS` at both: the partition in its run S8 and the top
+in its run S5 (tables in [runs/README.rst](runs/README.rst)). The project's
+own checks in the same job pass: the manufacturability rules at both levels,
+flat timing and clocks over both levels in both modes at SS, TT and FF, the
+targets that sign-off does not measure, the four-state check, the scan flush
+through all 21 chains, and the equivalence of both placed netlists with the
+RTL. The same job builds the hand-off views of both levels. No item is
+pending.
 
 The RTL is frozen at commit 7890b0b (specification, section RTL freeze).
-The flat report was run in the functional mode at the slow corner only.
 Figures that rest on the register files' typical-only Liberty (their timing
-and power) are estimates.
+and power) are estimates. With its four partitions the block has 110,853
+placed cells and 18 macros.
 
-| Target | Limit | Partition (run S7) | Top (run S4) |
+Two weaknesses are known. Mutants survive the bench: in the partition three
+of 30 and one of the 20 in control logic, at the top one of the 20 in
+control logic. Record snoop_filter_06 argues for each that its effect is
+either unreachable or allowed by the interface, but none of this is proved.
+The broadcast hold costs miss throughput when three ports stream broadcasts
+and the fourth misses, about 750 misses per 1,000 cycles (interface, section
+Misses and requests).
+
+| Target | Limit | Partition (run S8) | Top (run S5) |
 |---|---|---|---|
-| `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +50.4 ps, hold +10.7 ps | setup +24.6 ps, hold +10.9 ps |
+| `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +52.9 ps, hold +9.7 ps | setup +24.1 ps, hold +11.0 ps |
 | `clk_ring` | 100 MHz, asynchronous, 300 ps uncertainty | | met |
 | Modes | `func`, and `shift` at 100 MHz | both met at SS, TT, FF | both met at SS, TT, FF |
+| Flat timing over both levels | setup at SS, hold at FF | | setup +29.6 ps at SS, hold +8.6 ps at FF |
 | Snoop throughput | 1,000 per 1,000 cycles | | 1,000 (bench `workload`) |
 | Miss throughput | 1,000 per 1,000 cycles | | 1,000 (bench `workload`) |
 | Update throughput | 1,000 per 1,000 cycles, each core | | 1,000 (bench `workload`) |
 | Snoop latency | at most 7 cycles | | 6 |
 | Miss latency | at most 6 cycles | | 5 |
-| Clock skew | 100 ps | 29 ps | 29 ps (own registers); 179 ps flat over both levels, open |
-| Insertion delay | at most 595 ps | 219 ps | 376 ps (own registers); 547 ps flat |
-| SLVT | at most 25% of cells | 0.4% (routed) | 0.5% (routed) |
-| Utilization | 48% | 47.9% | 71.4% (west strip and channels) |
+| Clock skew | 100 ps | 30 ps | 27 ps (own registers); 81 ps flat over both levels |
+| Insertion delay | at most 595 ps | 219 ps | 392 ps (own registers); 455 ps flat |
+| SLVT | at most 25% of cells | 2.5% (routed) | 1.2% (routed) |
+| Utilization | 48% | 47.2% | 71.4% (west strip and channels) |
 | Outline | partition 1.5:1, top 2:1 | 120.432 x 80.928 um | 347.712 x 173.856 um |
 | Channels between partitions | at most 12 um | | 12.0 and 11.5 um |
-| Static IR drop | 0.5% partition, 1.5% top | 0.37% | 1.27%, each partition loaded with its 9.97 mW |
+| Static IR drop | 0.5% partition, 1.5% top | 0.35% | 1.26%, each partition loaded with its 9.87 mW |
 | Manufacturability rules | no violation | none | none |
-| Cells | about 22,000 and 16,000 | 16,519 synthesized, 21,295 placed | 16,216 synthesized, 26,766 placed |
+| Cells | about 22,000 and 16,000 | 16,523 synthesized, 20,925 placed | 16,292 synthesized, 27,153 placed |
 | Macros | 4 and 2, 18 in all | 4 | 2, and the four partitions |
 | Router DRC, DRC, LVS | clean | clean | clean |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | 100% | 100% |
+
+Skew and insertion of each level are the sign-off command's, which counts the
+level's own registers. The flat figures are the project's clock report over
+every sink of both levels, at SS.
 
 ## Documents
 
