@@ -112,10 +112,11 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the
-partition through global placement and holds it to its floorplan and scan
-targets, proves that netlist equal to the RTL, and runs `signoff run --early`
-on both levels.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, tests the project's own checks on faulty inputs, runs the four-state
+check, takes the partition through global placement and holds it to its
+floorplan and scan targets, proves that netlist equal to the RTL, and runs
+`signoff run --early` on both levels.
 
 Other targets:
 
@@ -125,7 +126,9 @@ Other targets:
 | `make STAGE-LEVEL` | layout up to `floorplan`, `place`, `cts`, `grt`, `route` or `final`; a stage is redone when the content of its inputs changes |
 | `make gds-LEVEL` | the level's GDS |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level and the project's own checks |
+| `make checks` | the project's own checks on the last layouts: rules, flat clocks and timing, targets |
+| `make picture-LEVEL` | the level's layout picture in `runs/` |
 | `make model` | the protocol models (outside CI) |
 
 `build/` is made by the flow and never committed.
