@@ -49,8 +49,10 @@ The records are core_filter_01 (outline), core_filter_02 (first sign-off),
 core_filter_03 (bank clock), core_filter_04 (hold buffers and the drop over
 the bank row), core_filter_05 (clock trunks), core_filter_06 (straps over
 the bank row, and the tree kept south of it), core_filter_07 (the partition
-signs off) and core_filter_08 (banks clocked with the flops). ``signoff.csv`` holds the
-figures of S6, written by ``signoff run --record``.
+signs off) and core_filter_08 (banks clocked with the flops).
+``signoff.csv`` is written by ``signoff run --record``, and holds the figures
+of partition run S8 and top run S5, from whole runs at both levels on the
+same layouts in the working checkout, which passed as well.
 
 Top level
 ---------
