@@ -4,10 +4,12 @@ Region snoop filter: design review
 The plan was reviewed before any design work by working concrete cases through
 it. Findings R1 to R12 come from the review of the first architecture, S1 to
 S4 from a second review of the plan, and S5 was found while the specification
-was written. Each row gives the failing case, its severity, the fix now in
+was written. T1 to T11 come from a review of the miss path change after RTL
+freeze (the region table's invalidation port), made from the requirements and
+the specification alone before the change's RTL. Each row gives the failing case, its severity, the fix now in
 Region snoop filter: specification, and what covers it.
 
-The logic rows are covered by the testbench's eleven runs in Verilator, the
+The logic rows are covered by the testbench's twelve runs in Verilator, the
 runs of the sign-off bench check (Testbench of snoop_filter, section Runs), and
 by the two protocol models (Protocol models, section Results). Every one of
 those runs passes, and each model run with a fix removed finds the fault named
@@ -194,13 +196,100 @@ run records under ``runs/``.
        partition *p*'s port in every cycle, so a miss of core *p* whose input
        buffer at the top is empty is never searched until the streams stop.
      - serious
-     - *p* raises ``hub_miss_waiting`` after its head miss lost the port to
-       the lane, and while that bit is registered and *p*'s input buffer is
-       empty, the arbiter grants only heads that leave direct. This costs
-       throughput. With three cores streaming broadcasts and the fourth
-       missing every 16 cycles, about 750 misses per 1,000 cycles leave.
-     - ``test=workload`` has three ports streaming broadcasts while the
-       fourth misses every 16 cycles, for each port in turn. Every miss of
-       the slow port leaves within 64 cycles, and the run passes. With the
-       hold removed from a copy of the RTL, none of them leaves. The
-       pipeline model leaves the hold out.
+     - First fixed by a broadcast hold, which cost throughput (748 misses
+       per 1,000 cycles on the worst mix). Since the change after RTL freeze
+       the invalidation lane has a search port of its own in each partition,
+       so no miss waits for it, and the hold is gone (see T1 to T11).
+     - ``test=workload``: three ports streaming beside a slow fourth, for
+       each port in turn and each kind of traffic. Every slow-port miss
+       leaves within 8 cycles of acceptance, and no phase falls below 1,000
+       misses per 1,000 cycles. On the RTL before the change the run failed
+       (748, and waits of 11 cycles).
+   * - T1
+     - The invalidation port adds about 2,500 cells. On the frozen outline
+       the partition's 47.2% grows past 50%, against the 48% target.
+     - fault
+     - The outline was set again from the routed area (Region snoop filter:
+       specification, section RTL freeze): 124.416 × 82.464 um for the
+       partition and 353.856 × 176.928 um for the top. Both are larger than
+       the outline goals of the freeze.
+     - Partition run 09 routed at 50.9% on the frozen outline, run 10 at
+       48.1% on the new one. The two outline goals stand in
+       ``signoff/pending``.
+   * - T2
+     - A snoop holds a fill for one cycle and a dropped update arrives in the
+       next, so two update credits fall due in one cycle. If one is lost, the
+       L2 runs out of update credits after four such cases.
+     - fault in the text
+     - The count table already keeps a backlog of owed credits and sends at
+       most one a cycle. The specification's Update section now says so.
+     - ``test=update_order`` checks every ``l2_N_update_credit`` pulse
+       against the model's replay of the queue, with dropped updates mixed
+       in, and passes.
+   * - T3
+     - The interface said a broadcast table entry is live two or more cycles
+       before its request crosses; it is one. A snoop at *m* + 3 for a miss of
+       *m* then finds no live entry, where a bench written from the text
+       expects a mark.
+     - text
+     - The interface now says one or more cycles. The design's behaviour is
+       safe, because that snoop crossed first.
+     - ``test=hints``, snoops at *m* + 3 and *m* + 4.
+   * - T4
+     - The specification's Update section promised that every evict of
+       *s* − 2 is seen by snoop *s*, which an older update to the same bank
+       can break.
+     - text
+     - The section now states the interface's exact issue rule.
+     - ``test=update_order`` checks the rule at the ports.
+   * - T5
+     - A fill held by a snoop can then wait without bound behind newer evicts
+       to other banks that arrive every cycle, with no snoop on its bank.
+     - weakness
+     - Kept. The queue still takes one update a cycle, the fill counts as
+       non-zero from its acceptance, and a new evict's priority is what lets a
+       snoop see every evict of *s* − 2 that no snoop or older update holds.
+       The interface states the unbounded wait.
+     - Stated in Region snoop filter: interface, section Counts.
+   * - T6
+     - One port streaming alone has no slack in its hub credit loop, and one
+       more register on the credit path gives four misses in five cycles.
+     - weakness, found real
+     - The bench showed 800 misses per 1,000 cycles for one port alone: the
+       credit left two cycles after the pop. The top now sends it in the
+       cycle after the pop, which closes the loop in four cycles.
+     - ``test=workload``, each port alone in every kind of traffic, reads
+       1,000.
+   * - T7
+     - An own miss and an invalidation of one region can now be searched in
+       the same cycle, which the models and the bench never tried.
+     - weakness
+     - The pipeline model's partitions search both in the same cycle. It
+       passes, and each removal of a compare or bypass still gives a
+       counterexample (Protocol models, section Results).
+     - ``make model``; ``test=ordering``, local broadcasts granted from
+       σ − 3 to σ + 1 around another core's direct miss.
+   * - T8
+     - The Sizing section still counted two comparators an entry.
+     - text
+     - About 240 cells an entry with four compares, and a range of about
+       3,800 cells.
+     - Synthesis: 18,466 cells against 16,523 before the change.
+   * - T9
+     - The hub bus still counted the removed output, 236 wires.
+     - text
+     - 235 wires, 336 free tracks needed at 70%.
+     - Track budget table.
+   * - T10
+     - "A demotion in the grant register by a granted broadcast is an extra
+       one" is not the case that occurs: such a miss meets only its
+       predecessor's lane entry.
+     - text
+     - The argument now traces every grant-register demotion to a snoop.
+     - The pipeline model's run without the demotion's lane passes.
+   * - T11
+     - The corridor was drawn as 30 um in the sketch and one table row, and
+       34.6 um in the text.
+     - text
+     - 34.6 um throughout.
+     - Floorplan section.

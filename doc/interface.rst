@@ -299,20 +299,35 @@ A snoop accepted at the west port in cycle *s* sees every fill accepted at the
 core's update port in cycle *s* + 1 or earlier: a fill counts as a non-zero
 count from the cycle in which it is accepted until it has been written, and
 through the written count after that. Whether a fill accepted in cycle *s* + 2
-or *s* + 3 is seen is free, and a fill accepted later is not seen. A snoop sees
-an evict accepted in cycle *s* − 2 or earlier, unless snoops held it or an
-older update of its core back. Whether it sees any other evict is free. An unseen evict leaves the
+or *s* + 3 is seen is free, and a fill accepted later is not seen. An update
+is written at the end of the second cycle after it reads its bank, and a snoop
+accepted in cycle *s* reads its bank in *s* + 2, so the snoop sees exactly the
+evicts that read their bank in *s* − 1 or earlier. An unseen evict leaves the
 higher count, which can only forward the snoop to a core that no longer needs
 it.
 
-Updates of one core to one index are applied in the order in which they were
-accepted. An update reads its bank in the cycle after it is accepted, unless a
-snoop reads that bank in that cycle; snoops always have the bank's read port
-first. The count table has one read-modify-write pipeline per core, so an
-update can also wait behind older updates that snoops held back, to any bank,
-and behind a newer evict. An evict held back in either way is seen once it has
-been written, with no bound. At one update per cycle per core with snoops to other
-banks, every update is accepted without a stall.
+Each core's updates wait in a queue of four, oldest first, and at most one of
+them reads its bank in each cycle. Bank *b* holds the indices whose bits [1:0]
+are *b*. In cycle *t* a queued update may read its bank unless
+
+* the snoop accepted at the west port in cycle *t* − 2 reads the same bank
+  (snoops always have a bank's read port first), or
+* an older queued update of its core is for the same bank.
+
+Of the updates that may read in cycle *t*, an evict accepted in *t* − 1 reads
+first, and otherwise the oldest. An update with operation 00 or 11 never
+enters the queue. So updates of one core to one bank, and so to one index, are
+applied in the order in which they were accepted, and an update to a free bank
+goes ahead of older ones that wait for a snooped bank. An evict accepted in
+cycle *u* reads its bank in *u* + 1 unless the snoop of *u* − 1 reads that bank
+or an older update of its core waits for it. A fill accepted in *u* reads its
+bank in *u* + 1 under the same conditions, when in addition no older update of
+its core may read in *u* + 1. At one update per cycle per core with snoops to
+other banks, every update reads its bank in the cycle after it is accepted and
+is accepted without a stall. An update held back has no bound on its wait
+while snoops keep reading its bank, or while newer evicts to other banks keep
+coming every cycle, but the queue still takes one update a cycle and a held
+fill counts as non-zero throughout.
 
 Misses and requests
 -------------------
@@ -320,11 +335,11 @@ Misses and requests
 The partition searches a core's miss in its region table. A miss that hits an
 entry is sent as a direct request (broadcast 0, tracked 0), which the home
 serves from memory. Any other miss is sent as a broadcast. The four cores' misses
-are arbitrated round robin, one per cycle. While one core's miss is held off
-its region table search by the invalidations of other cores' broadcasts, the
-other cores' broadcasts wait until it reaches the top, so that no core is
-starved. This costs throughput: with three ports streaming broadcasts and the
-fourth missing every 16 cycles, about 750 misses per 1,000 cycles leave.
+are arbitrated round robin, one per cycle. The block takes one miss per cycle
+from the four ports together under every mix of ports and of direct and
+broadcast misses. With ``mesh_request`` credits in hand, a miss accepted in
+cycle *m* on a port with no older miss waiting is valid at ``mesh_request`` by
+*m* + 8, whatever the other ports send.
 
 Without contention, a miss accepted at ``l2_c_miss`` in cycle *m* is valid at
 ``mesh_request`` in cycle *m* + 5.
@@ -376,7 +391,7 @@ to an entry freed in the same cycle finds it not live and is dropped.
 ``HINT_LATENCY_MAX`` takes the hint's cycle at the port minus its request's
 cycle at the port, for every live hint whose echo fields match.
 
-An entry is live from the cycle after its broadcast is granted, which is two
+An entry is live from the cycle after its broadcast is granted, which is one
 or more cycles before the request crosses the west edge, until its hint is
 processed. An entry is marked when, while it is live, a snoop to its region from a core
 other than the entry's core crosses the west edge, or a broadcast to its region

@@ -139,12 +139,6 @@ override. Instance *p* serves local core *p*. Its own ports are these.
      - out
      - west
      - searched miss and its table hit
-   * - ``hub_miss_waiting``
-     - 1
-     - out
-     - west
-     - the invalidation lane kept a ready miss off the miss port in the
-       previous cycle
    * - ``hub_region_present``
      - 1
      - out
@@ -186,8 +180,8 @@ The top's units are these.
 
 ``miss_arbiter``
    Four miss input buffers (four entries each) fed by ``hub_miss``, the
-   demotion history and compares, round-robin arbitration with the broadcast
-   hold, the grant register and the invalidation lane register. Round robin
+   demotion history and compares, round-robin arbitration, the grant register
+   and the invalidation lane register. Round robin
    starts at port 0 after reset.
 
 ``broadcast_table``
@@ -220,10 +214,10 @@ The partition's units are these.
    zeroing sweep.
 
 ``region_table``
-   ``REGION_TABLE_ENTRIES`` tags in flops with two search ports. The snoop port
-   serves the snoop lane. The miss port serves the invalidation lane first and
-   the core's own misses otherwise. The unit also applies invalidations and
-   allocations and picks round-robin victims.
+   ``REGION_TABLE_ENTRIES`` tags in flops with three search ports. The snoop
+   port serves the snoop lane, the invalidation port the invalidation lane and
+   the miss port the core's own misses, all three in every cycle. The unit also
+   applies invalidations and allocations and picks round-robin victims.
 
 ``snoop_path``
    The hub input register (snoop, invalidation and allocation lanes captured at
@@ -231,8 +225,8 @@ The partition's units are these.
    (sixteen entries) and ``hub_snoop_free``.
 
 ``miss_path``
-   The east miss queue (four entries), the hub credit counter, the
-   ``hub_miss`` output register and ``hub_miss_waiting``.
+   The east miss queue (four entries), the hub credit counter and the
+   ``hub_miss`` output register.
 
 Memories, clock gates and synchronizers sit behind wrappers (``ram_128x64``,
 ``ram_32x46``, and one wrapper each for the ICG and the two-flop synchronizer).
@@ -309,12 +303,15 @@ m+4    broadcast table allocation in the grant register, request register
 m+5    ``mesh_request_valid``
 =====  =========================================================================
 
-The partition searches a miss only in a cycle in which it holds a hub credit
-and no invalidation is being searched. The credit makes sure that a searched
+The partition searches a miss in every cycle in which it holds a hub credit.
+The credit makes sure that a searched
 miss always reaches the top exactly two cycles later. The partition starts with
 no hub credits, and the top returns four after reset and then one for each
-buffer entry it pops. A ``hub_miss_credit`` pulse in cycle *t* allows a
-``hub_miss_valid`` in *t* + 2, and the partition's counter holds up to 7.
+buffer entry it pops, in the cycle after the pop. A ``hub_miss_credit`` pulse
+in cycle *t* allows a ``hub_miss_valid`` in *t* + 2, and the partition's counter
+holds up to 7. A credit therefore comes back four cycles after the search that
+spent it (search in σ, pop in σ + 2, pulse in σ + 3, next search in σ + 4), and
+the four credits carry one miss a cycle from one port alone.
 The grant register waits for a ``mesh_request`` credit, and the arbiter stalls
 behind it. The request register is loaded only as a request leaves. A credit
 pulse on ``mesh_request_credit`` in cycle *c* allows a request in *c* + 3 at
@@ -330,27 +327,33 @@ carries the broadcast's region in *g* + 1. Tags and live are written even
 while the request waits for a credit, and the payload is written as the
 request is loaded.
 
-Broadcast hold
-~~~~~~~~~~~~~~
+Miss throughput
+~~~~~~~~~~~~~~~
 
-The invalidation lane has priority on a partition's miss port. If the other
-three cores broadcast back to back, the lane takes partition *p*'s port in
-every cycle, and *p*'s misses would never be searched. To avoid this, *p*
-raises ``hub_miss_waiting`` in the cycle after one in which its head miss held
-a hub credit but lost the port to the lane. The top registers the bit. While
-*p*'s registered bit is 1 and *p*'s input buffer is empty, the arbiter grants
-only heads that leave direct. Broadcasts of the other cores wait in their
-buffers, and so does a direct head that a demotion compare catches in that
-cycle, since it would leave as a broadcast. Misses of *p* itself may still be
-granted.
+Every broadcast of core *q* is searched in the three other partitions, and
+every miss of core *p* in partition *p*. If both shared one port, a partition
+would have to search its own misses and all the other cores' broadcasts, close
+to two searches a cycle when three cores broadcast back to back, and its own
+core would starve. The region table therefore has an invalidation port beside
+the miss port, fed from the hub input register like the snoop port, and each
+port searches in every cycle. A partition takes its own miss in every cycle in
+which it holds a hub credit, so the ports never stall each other and the top
+grants one miss a cycle under any mix of ports and of direct and broadcast
+misses.
 
-No new event reaches *p*'s lane from the first held grant on, so *p*'s miss is
-searched two cycles after the hold starts. The miss reaches *p*'s input buffer
-in the cycle in which *p*'s registered bit falls, so the hold ends without a
-gap, and the miss then takes its turn in the round robin. Only a miss demoted
-in the grant register can still use the lane during a hold, and each such
-demotion needs a snoop to its region in that very cycle. The hold only delays
-grants, so the demotion windows below are unchanged.
+The extra port is one more 38-bit comparator on each of the 48 entries and
+one more 48-bit match register, about 2,500 cells (see `Sizing`_). It adds no
+hub pin, because the lane's 39 wires to each partition were already there, and
+the partition loses the output that the shared port needed. The lane's region
+bits fan out to 48 comparators, as the snoop lane's do, from flops of the hub
+input register. The miss port's compare is shorter than before, because the
+head miss no longer passes a multiplexer with the lane. Latency is unchanged.
+
+With round robin over the four buffer heads and mesh credits in hand, a head
+miss is granted within three cycles of reaching its buffer's head. A miss
+accepted in cycle *m* on a port with no older miss waiting is searched in
+*m* + 1, reaches its buffer in *m* + 2 and is granted by *m* + 6, so it is
+valid at ``mesh_request`` by *m* + 8.
 
 Update
 ~~~~~~
@@ -376,11 +379,18 @@ therefore issue in order, while an update to a free bank goes ahead of older
 ones that wait for theirs. The queue keeps its entries oldest first and closes
 the gap when an entry from the middle issues. When several updates may issue,
 an evict captured at the last edge goes first, and otherwise the oldest. So an
-evict that no snoop to its bank holds back reads its bank in the cycle after it
-is accepted, and an evict of *s* − 2 is written by the end of *s* + 1, as Region
-snoop filter: interface, section Counts, asks. An evict that a snoop did hold
-back may then also wait for newer evicts. Fills need no such care, because a
-fill counts as pending until it is written, however long it waits.
+evict reads its bank in the cycle after it is accepted unless the snoop reads
+that bank in that cycle or an older update waits for it, exactly as Region
+snoop filter: interface, section Counts, states. An update that waits may then
+also wait for newer evicts to other banks, without bound while evicts keep
+coming every cycle. Fills need no such care, because a fill counts as pending
+until it is written, however long it waits, and the queue still takes one
+update a cycle.
+
+Credits go back to the L2 at most one a cycle. A credit that falls due in a
+cycle in which another one goes out, such as a dropped update's beside an
+issued one's, waits in a small backlog counter and goes out in a later cycle,
+as for ``hub_snoop_free``.
 
 A fill counts as a non-zero count for a snoop with the same index from the
 cycle after it is accepted until one cycle after its write cycle. The extra
@@ -451,8 +461,8 @@ g+1    the invalidation lane carries the region to the three other partitions
        from its own register (38 region bits and one valid flop a partition),
        the top marks live entries of other cores with that region, and the
        broadcast takes its table entry
-g+2    each partition searches the region on its miss port, ahead of its own
-       miss
+g+2    each partition searches the region on its invalidation port, beside
+       any search of its own miss
 g+3    the invalidation is applied at the end of g+3
 =====  =========================================================================
 
@@ -460,13 +470,15 @@ A broadcast that is demoted later, in the grant register, is also put on the
 invalidation lane in the cycle after its demotion. The lane carries one region
 a cycle. When a grant's invalidation and a later demotion's fall in the same
 cycle, the grant's takes the lane, because the later one is never needed. A
-miss demoted in the grant register by a granted broadcast crosses the west edge
-ahead of that broadcast, so that demotion is an extra one. A miss demoted there
-by a snoop from another cluster needs nothing more, because that snoop
-invalidates the region in all four partitions in the same cycle as the lane
-would, and marks the entries of all local cores. A snoop from a local core is
-the echo of a broadcast that crossed earlier, and that broadcast has already
-demoted every direct miss that it could have overtaken.
+demotion in the grant register always comes from a snoop. A miss there never
+meets another core's grant on the lane, since the arbiter grants nothing
+behind it until it leaves, and the only other event it can meet is the lane
+entry of the miss before it, which crossed first. A snoop from another
+cluster invalidates the region in all four partitions in the same cycle as the
+lane would, and marks the entries of all local cores, so its demotion needs
+nothing more. A snoop from a local core is the echo of a broadcast that
+crossed earlier, and that broadcast has already demoted every direct miss
+that it could have overtaken.
 
 Registers
 ~~~~~~~~~
@@ -514,11 +526,9 @@ way the design keeps it.
    core to the region (end of *s* + 1). A marked entry's hint is dropped.
 
 7. A broadcast of core *q* acts on the other three cores from its grant, ahead
-   of its crossing. It goes on the invalidation lane, which uses the
-   partition's miss port because the snoop port is taken by the snoop lane
-   every cycle. The miss port has room, since all four cores together send at
-   most one request a cycle, and the broadcast hold gives a partition's own
-   misses their turn when the lane is busy. The broadcast also marks the other
+   of its crossing. It goes on the invalidation lane, which each partition
+   searches on a port of its own, so that neither the snoops nor the core's
+   own misses ever wait for it. The broadcast also marks the other
    cores' live broadcasts and enters the demotion history. Its echo from the
    mesh acts once more later, which is harmless.
 
@@ -569,7 +579,8 @@ snoop valid in cycle *x* crosses the edge before a request loaded into the
 request register at the end of *x*.
 
 A local broadcast granted in *g* is on the invalidation lane in *g* + 1 and
-searched on the miss port in *g* + 2, the same offset as a snoop's search. The
+searched on the invalidation port in *g* + 2, the same offset as a snoop's
+search. The
 lane register plays the part of the west input register. A miss is compared
 with it in every cycle in the buffer and in the grant register, and on arrival
 also with a three-cycle history of the lane, which covers *g* ≥ σ − 2.
@@ -729,16 +740,18 @@ margin of 1.08 um on the west and south edges. The die height is 0.032 um over
 a multiple of four M6 pitches and 0.288 um over a multiple of 0.768 um, so
 that the reserved M6 tracks and the M4 pins of a mirrored copy fall on the
 top's grids (see Top), and the die width is a multiple of the M5 pitch. This
-core routes at 47.8%. The outline is set again from the measured routed area
-when the RTL is frozen.
+core routed at 47.8%. The outline was set again from the measured routed area
+when the RTL was frozen, and once more after the invalidation port (see `RTL
+freeze`_), which gives today's core of 2,264 sites by 298 rows, 122.256 ×
+80.46 um, inside a die of 124.416 × 82.464 um.
 
 ::
 
-     x = 0                                                       x = 120
-  y=81 +------+---------------------------------------------+------+
+     x = 0                                                       x = 124
+  y=82 +------+---------------------------------------------+------+
        | hub  | bank 0 >ch< bank 1       bank 2 >ch< bank 3 | l2   |  corridor
-       | pins |  (MY)       (R0)          (MY)       (R0)   | pins |  (north 30 um)
-  y=51 +------+                                             +------+
+       | pins |  (MY)       (R0)          (MY)       (R0)   | pins |  (north 34.6 um)
+  y=48 +------+                                             +------+
        |    snoop path        region table      miss and update    |
        |    and hash          (centre)          paths              |
        |                                                           |
@@ -771,16 +784,16 @@ The top is 2:1 east-west and routes M1 to M7. The partitions form a 2 × 2 grid,
 cores 2 and 0 in the north row at R0 and cores 3 and 1 in the south row at MX,
 so that every partition's south edge faces the central east-west channel. The
 height is two partition dies, the channel and the south row's offset,
-2 × 80.928 + 11.488 + 0.512 = 173.856 um (the channel and the offset are set by
-the track alignment below), and the width is then 347.712 um. The partitions
-and the channel between the columns take 2 × 120.432 + 12 = 252.864 um of it,
-the east port strip 10 um, and the top logic strip on the west the remaining
-84.8 um.
+2 × 82.464 + 11.488 + 0.512 = 176.928 um (the channel and the offset are set by
+the track alignment below), and the width is then 353.856 um. The partitions
+and the channel between the columns take 2 × 124.416 + 12 = 260.832 um of it,
+the east port strip 10.032 um, and the top logic strip on the west the
+remaining 82.992 um.
 
 ::
 
-    x = 0          85           205  217          338  348
-   y=174 +----------+-------------+----+------------+----+
+    x = 0          83           207  219          344  354
+   y=177 +----------+-------------+----+------------+----+
          | ring     | corridor    |    | corridor   |    |
          | node     | core 2 (R0) |    | core 0 (R0)|  e |
          |          +-------------+    +------------+  a |
@@ -820,7 +833,7 @@ global route overflowed on 41 edges at the corridors' east ends.
 
 Wiring that crosses a column of partitions runs in the corridors. The L2 buses
 of cores 2 and 3 (206 wires each) cross cores 0 and 1, and the hub buses of
-cores 0 and 1 cross cores 2 and 3. A hub bus is 162 inputs and 74 outputs, 236
+cores 0 and 1 cross cores 2 and 3. A hub bus is 162 inputs and 73 outputs, 235
 wires. The longest corridor wire, about 175 um of M6, has a distributed RC
 delay of about 32 ps, so the corridors need no repeaters.
 
@@ -833,7 +846,7 @@ therefore start their M4 tracks at 0.016 um, and the partition's banks shift
 by 4 nm to keep their pins on track. A north-row partition is then placed
 at a y that is a multiple of 0.768 um, and a south-row partition at 0.512 um
 over such a multiple. The south row at y = 0.512 um and the north row at
-y = 92.928 um meet this, with the channel of 11.488 um. Both columns sit at an
+y = 94.464 um meet this, with the channel of 11.488 um. Both columns sit at an
 x that is a multiple of 0.048 um, so that the south pins are on the top's M5
 tracks.
 
@@ -854,17 +867,17 @@ Where                                    Layers  Free tracks  Planned  Run 06   
 =======================================  ======  ===========  =======  ============  ============
 corridor over core 0 (34.6 um)           M6      405          206      206           51%
 corridor over core 1                     M6      405          206      206           51%
-corridor over core 2                     M6      405          236      162           40%
-corridor over core 3                     M6      405          236      199           49%
-channel between columns, north           M4, M6  1,262        442      296           23%
-corridors (crossed, 30 um)
-channel between columns, south           M4, M6  1,262        442      306           24%
+corridor over core 2                     M6      405          235      162           40%
+corridor over core 3                     M6      405          235      199           49%
+channel between columns, north           M4, M6  1,262        441      296           23%
+corridors (crossed, 34.6 um)
+channel between columns, south           M4, M6  1,262        441      306           24%
 corridors
 central channel, west column (along)     M4, M6  418          37       52            12%
 central channel, east column (along)     M4, M6  418          37       10            2%
 east strip at core 0's corridor (along)  M5, M7  326          0        0             0%
 east strip at core 1's corridor (along)  M5, M7  326          0        0             0%
-partition west edge, hub pins (27 um)    M4      562          236      not counted   42% planned
+partition west edge, hub pins (27 um)    M4      562          235      not counted   42% planned
 partition east edge, L2 pins (27 um)     M4      562          206      not counted   37% planned
 =======================================  ======  ===========  =======  ============  ============
 
@@ -872,7 +885,7 @@ The corridor over the bank row holds 541 M6 tracks. Of these 136 are reserved
 and 6 carry the partition's three strap pairs (see Power), which leaves 399.
 The script reads 405, because the partition's abstract shows the strap pairs
 as supply pins and not as obstructions, so the busiest corridor is at 52% of
-its real free tracks. A hub bus of 236 wires needs 337 of them at 70%. The
+its real free tracks. A hub bus of 235 wires needs 336 of them at 70%. The
 channel between the columns is crossed, not run along, by a hub bus and an L2
 bus at each corridor, which change there between the partition's M4 pins and
 the M6 corridor. The partition's pins use the corridor's height less a margin
@@ -1105,9 +1118,10 @@ Sizing
 ------
 
 ``REGION_TABLE_ENTRIES`` in ``core_filter_pkg`` sets the region table's size.
-It is 48 by default and 32 to 48 are accepted. Each entry costs about 200 cells
-(39 flops, two 38-bit comparators and its write path), so the range moves the
-partition by about 3,200 cells, more than any other choice. It is set once,
+It is 48 by default and 32 to 48 are accepted. Each entry costs about 240 cells
+(39 flops, the snoop, invalidation and miss ports' 38-bit comparators, the
+allocation's duplicate compare and its write path), so the range moves the
+partition by about 3,800 cells, more than any other choice. It is set once,
 after the first synthesis, to the value whose cell count comes nearest 22,000,
 and never overridden per instance.
 
@@ -1136,6 +1150,21 @@ The partition's outline was set from this routed area at 48% utilization and
 08, with the banks' clock buffers moved (record core_filter_08), routes
 3,223.2 um² of cells, 47.2% of the same core, and the top's run 07 routes
 3,705.6 um². Neither changed the RTL.
+
+The RTL changed after the freeze for one reason, the workload run's miss
+throughput (748 misses per 1,000 cycles on the worst mix, where 1,000 are
+required). The region table gained its invalidation port (see `Miss
+throughput`_), and the top now returns a hub credit in the cycle after the
+pop. Synthesis went from 16,523 to 18,466 cells. On the frozen core the
+partition routed at 50.9% (run 09), about 4,746 um² of cells, taps and banks.
+At 48% that asks for 9,890 um² of core. The die height moves only in steps of
+1.536 um, so the core is 298 rows high (80.46 um) and 2,264 sites wide
+(122.256 um), 9,837 um² at 1.52:1, and the die is 124.416 × 82.464 um,
+10,260 um². The east edge of the rows falls between two pairs of M5 straps.
+Run 10 routes 3,553.6 um² of cells on it, 48.1% of the core. The top follows
+from the partition's outline at 353.856 × 176.928 um, 62,607 um². Both
+outlines are larger than the outline goals of the freeze (9,750 and
+60,460 um²), and the two goals stand in the pending list.
 
 Scan
 ----
@@ -1175,25 +1204,23 @@ has these runs, under 40 seconds together.
    * - Run
      - Cases
    * - ``test=workload``
-     - A snoop, a miss on every port and an update on every core are offered every cycle with every receiver ready. The run prints the figures and gives the activity for power.
+     - A snoop and an update on every core offered every cycle with every receiver ready, and misses in 57 phases: every set of ports, each port alone, and three ports streaming beside a fourth that misses every 16 cycles, each in direct, broadcast and mixed traffic. The slow port's misses must meet the wait bound of Region snoop filter: interface, section Misses and requests. The run prints the figures and gives the activity for power.
    * - ``test=ordering``
-     - Snoops from three cycles before to six after a direct miss to the same region, two local cores missing one region on adjacent cycles, a local broadcast while snoops to other regions arrive every cycle, and one core's misses resuming while the other three broadcast back to back.
+     - Snoops from three cycles before to six after a direct miss to the same region, local broadcasts to the region of another core's direct miss on either side of its search, two local cores missing one region on adjacent cycles, every region table entry filled and removed by snoops and by local broadcasts, and direct misses held in every buffer entry.
    * - ``test=hints``
-     - A streaming core, a hint and a snoop to its region at every offset, a full table, allocation switched off, and hints with a wrong echo.
+     - The hint lifetime after reset, hints dropped for a mark by a snoop or a local broadcast, wrong echoes, not shared 0, the enables, and mesh resets with tracked broadcasts in flight.
    * - ``test=mesh_reset``
-     - A mesh reset in every cycle of a snoop's pipeline, broadcasts in flight across a reset with their hints after it, a second reset during the sweep, the minimum reset length, and an access in the first cycle that the credits allow.
-   * - ``test=ring_reset``
-     - A ring reset alone in mid-traffic, the far end released late by every skew up to the bound, the mesh reset released in each ring cycle of a register access, and all ring nodes reset together.
-   * - ``test=cluster +cluster=7``
-     - Another strap value, with snoops from the same core number in another cluster.
-   * - ``test=updates``
-     - Bank conflicts with snoops, saturation at 0 and 65,535, forwarding, dropped operations and pending fills.
-   * - ``test=registers``
-     - Every control bit, the counters, hop counts and error responses.
-   * - ``test=credits``
-     - Random credit stalls on every output.
-   * - ``test=random +seed=1``, ``test=random +seed=2``
-     - Random traffic from a random start state.
+     - A mesh reset in every cycle of a snoop's pipeline, resets in mid-traffic with a transfer on the first credit, and both resets together at the minimum length.
+   * - ``test=ring``
+     - The register map, accesses back to back, forwarding at every hop count, error responses during a mesh reset, the mesh reset released in each ring cycle of a write, and ring resets in mid-traffic.
+   * - ``test=cluster +cluster=4``, ``test=cluster +cluster=22``
+     - Other strap values, snoops from the same core number in other clusters, and fills and evicts at every offset around a snoop.
+   * - ``test=resets``
+     - Count saturation at 0 and 65,535, counter saturation, and each reset released with the far end late by every skew up to the bound.
+   * - ``test=update_order``
+     - The update issue order of Region snoop filter: interface, section Counts, with snoops to one bank every cycle while every core updates all four banks, and new evicts in every queue slot.
+   * - ``test=random``, seeds 1, 2 and 3
+     - Random traffic with index aliases, stalled receivers, register traffic and a reset in mid-traffic.
 
 The workload run prints these lines, which sign-off reads as figures with the
 prefix ``bench_``.
@@ -1202,8 +1229,8 @@ prefix ``bench_``.
 FIGURE line               Meaning                                             Bound
 ========================  ==================================================  =================
 ``snoop_per_kcycle``      snoops accepted per 1,000 cycles                    at least 1000
-``miss_per_kcycle``       misses accepted from all four ports together per    at least 1000
-                          1,000 cycles
+``miss_per_kcycle``       misses accepted per 1,000 cycles, the lowest over   at least 1000
+                          the workload run's phases
 ``update_per_kcycle``     updates accepted per 1,000 cycles on the lowest     at least 1000
                           core, with snoops on other banks
 ``snoop_latency_cycles``  longest uncontended snoop to east snoop or          at most 7
@@ -1224,7 +1251,7 @@ not expect is an error. The pipeline model follows one cluster cycle by cycle
 with its region and broadcast tables at their smallest size, and only the
 stalls and bypasses that this page states. Both check ownership, data, order
 and deadlock. Both pass, and each run ends within the five-minute limit (the
-longest takes about two minutes).
+longest takes under three minutes).
 
 The models were run with each rule or compare removed in turn, and every
 removal gives a counterexample:
@@ -1247,8 +1274,9 @@ has no filter in the model, so that side is unchecked and the term stays.
 
 To fit the time limit, the pipeline model has two cores, one region, one
 entry in each table, one-entry queues, and hints that always say "not shared".
-It leaves out the broadcast hold, and in the count path how soon an evict is
-seen. The message model gives the other cluster no filter. The decisions taken
+In the count path it leaves out how soon an evict is seen. Its partitions
+search the invalidation lane and the core's own miss in the same cycle, on
+ports of their own, and it passes with that. The message model gives the other cluster no filter. The decisions taken
 in writing them (the home serves a direct read at once unless a transaction on
 the line has crossed this cluster's west edge, resets only when nothing is in
 flight, an owner writes at once) are listed with the models. The demotion

@@ -10,7 +10,7 @@
 -- east miss queues and input buffers of one entry with one hub credit, shared
 -- hints (a shared hint only frees its entry, as a hint to a marked entry
 -- does), echo mismatches and the reset epoch (the message model has them),
--- the broadcast hold, the response slot and the control registers. The count
+-- the response slot and the control registers. The count
 -- path is checked on its own with COUNT_PATH, with one bank, one count a
 -- core and a two-entry update queue, while misses and hints are idle. It
 -- checks that no counted fill is missed, not how soon an evict is seen.
@@ -716,11 +716,11 @@ begin
     credit_pulse[c] := popped[c];
   endfor;
 
-  -- partitions: lane search on the miss port, then the miss search with the
-  -- bypass of the invalidations about to be applied
+  -- partitions: lane search on the invalidation port, and in the same cycle
+  -- the miss search with the bypass of the invalidations about to be applied
   for c: Core do
     lane_search[c] := LOCAL_BROADCAST_ACTS & qualifies(old_lane_history[1], c);
-    searched[c] := miss_queue[c] & hub_credit[c] > 0 & !lane_search[c];
+    searched[c] := miss_queue[c] & hub_credit[c] > 0;
     if searched[c] then
       moved := true;
       hub_credit[c] := hub_credit[c] - 1;
