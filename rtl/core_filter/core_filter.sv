@@ -34,7 +34,6 @@ module core_filter
   output logic                    hub_miss_valid,
   output logic [67:0]             hub_miss_data,
   output logic                    hub_miss_hit,
-  output logic                    hub_miss_waiting,
   output logic                    hub_region_present,
   output logic                    hub_snoop_free,
   output logic                    hub_update_dropped
@@ -138,6 +137,7 @@ module core_filter
     .snoop_search_valid  (lookup_valid),
     .snoop_search_region (lookup_region),
     .inval_search_valid  (inval_valid),
+    .inval_search_region (inval_region),
     .miss_search_region  (miss_search_region),
     .miss_search_hit     (miss_search_hit),
     .allocate_valid      (allocate_valid),
@@ -151,15 +151,12 @@ module core_filter
     .l2_miss_data     (l2_miss_data[MISS_WIDTH-1:0]),
     .l2_miss_credit   (l2_miss_credit),
     .credit_start     (credit_start),
-    .inval_valid      (inval_valid),
-    .inval_region     (inval_region),
     .search_region    (miss_search_region),
     .search_hit       (miss_search_hit),
     .hub_miss_credit  (hub_miss_credit),
     .hub_miss_valid   (hub_miss_valid),
     .hub_miss_data    (hub_miss_data),
-    .hub_miss_hit     (hub_miss_hit),
-    .hub_miss_waiting (hub_miss_waiting)
+    .hub_miss_hit     (hub_miss_hit)
   );
 
 endmodule

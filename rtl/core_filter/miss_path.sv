@@ -1,9 +1,7 @@
 // Miss path of one core: the east miss queue and the miss port of the region table.
-// The head miss is searched in a cycle in which we hold a hub credit and the inval
-// lane leaves the port free, and the result goes to the hub from registers at the end
-// of that cycle. A miss held off by the inval lane raises hub_miss_waiting, so that
-// the top stops other cores' broadcasts until it gets through. The L2 gets its credit
-// back when the miss is searched.
+// The head miss is searched in every cycle in which we hold a hub credit, and the
+// result goes to the hub from registers at the end of that cycle. The L2 gets its
+// credit back when the miss is searched.
 
 module miss_path
   import core_filter_pkg::*;
@@ -16,16 +14,13 @@ module miss_path
   output logic                    l2_miss_credit,
   input  logic                    credit_start,
 
-  input  logic                    inval_valid,
-  input  logic [REGION_WIDTH-1:0] inval_region,
   output logic [REGION_WIDTH-1:0] search_region,
   input  logic                    search_hit,
 
   input  logic                    hub_miss_credit,
   output logic                    hub_miss_valid,
   output logic [MISS_WIDTH-1:0]   hub_miss_data,
-  output logic                    hub_miss_hit,
-  output logic                    hub_miss_waiting
+  output logic                    hub_miss_hit
 );
 
   localparam int unsigned POINTER_WIDTH = $clog2(MISS_QUEUE_DEPTH);
@@ -60,12 +55,12 @@ module miss_path
   assign queue_full = queue_write_pointer == {~queue_read_pointer[POINTER_WIDTH], queue_read_pointer[POINTER_WIDTH-1:0]};
   assign head_data = queue_entry[queue_read_pointer[POINTER_WIDTH-1:0]];
 
-  // Search, inval lane first
+  // Search
   // A credit counts from the cycle after its pulse is captured, one cycle before
   // the counter shows it, so that four credits carry one miss a cycle.
   assign credit_available = (|hub_credits) | hub_credit_return;
-  assign search = ~queue_empty & credit_available & ~inval_valid;
-  assign search_region = inval_valid ? inval_region : head_data[REGION_LOW +: REGION_WIDTH];
+  assign search = ~queue_empty & credit_available;
+  assign search_region = head_data[REGION_LOW +: REGION_WIDTH];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,13 +82,11 @@ module miss_path
     if (!rst_n) begin
       hub_miss_valid <= 1'b0;
       hub_miss_hit <= 1'b0;
-      hub_miss_waiting <= 1'b0;
       hub_credit_return <= 1'b0;
       hub_credits <= '0;
     end else begin
       hub_miss_valid <= search;
       hub_miss_hit <= search & search_hit;
-      hub_miss_waiting <= ~queue_empty & credit_available & inval_valid;
       hub_credit_return <= hub_miss_credit;
       hub_credits <= hub_credits + HUB_CREDIT_WIDTH'(hub_credit_return) - HUB_CREDIT_WIDTH'(search);
     end

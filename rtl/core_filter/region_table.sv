@@ -1,9 +1,9 @@
 // Region table: the regions that no other core caches, held as tags in flops.
-// Three comparators see every entry in parallel: the snoop port, the miss port
-// (which also takes the inval lane) and the allocation's duplicate check. A match on
-// the snoop port or the inval lane is registered and clears the entry one cycle
-// later, and searches in that cycle already mask it out. An allocation writes at the
-// end of its cycle into the first free entry, or else the round-robin victim.
+// Four comparators see every entry in parallel: the snoop port, the inval port, the
+// miss port and the allocation's duplicate check. A match on the snoop port or the
+// inval port is registered and clears the entry one cycle later, and searches in
+// that cycle already mask it out. An allocation writes at the end of its cycle into
+// the first free entry, or else the round-robin victim.
 
 module region_table
   import core_filter_pkg::*;
@@ -16,6 +16,8 @@ module region_table
   input  logic [REGION_WIDTH-1:0] snoop_search_region,
 
   input  logic                    inval_search_valid,
+  input  logic [REGION_WIDTH-1:0] inval_search_region,
+
   input  logic [REGION_WIDTH-1:0] miss_search_region,
   output logic                    miss_search_hit,
 
@@ -30,6 +32,7 @@ module region_table
 
   logic [ENTRIES-1:0]            entry_valid;
   logic [ENTRIES-1:0]            snoop_equal;
+  logic [ENTRIES-1:0]            inval_equal;
   logic [ENTRIES-1:0]            miss_equal;
   logic [ENTRIES-1:0]            allocate_equal;
   logic [ENTRIES-1:0]            snoop_invalidate;
@@ -67,6 +70,7 @@ module region_table
     end
 
     assign snoop_equal[i] = tag == snoop_search_region;
+    assign inval_equal[i] = tag == inval_search_region;
     assign miss_equal[i] = tag == miss_search_region;
     assign allocate_equal[i] = tag == allocate_region;
   end
@@ -81,7 +85,7 @@ module region_table
   // that crossed the west edge first, so it wins and the allocation is dropped.
   assign allocate_present = |(allocate_equal & surviving);
   assign snoop_same_region = snoop_search_valid & (allocate_region == snoop_search_region);
-  assign inval_same_region = inval_search_valid & (allocate_region == miss_search_region);
+  assign inval_same_region = inval_search_valid & (allocate_region == inval_search_region);
   assign allocate_write = allocate_valid & ~allocate_present & ~snoop_same_region & ~inval_same_region;
 
   // Replacement
@@ -135,7 +139,7 @@ module region_table
   // contents cannot clear the new region one cycle later.
   always_ff @(posedge clk) begin
     snoop_invalidate <= {ENTRIES{snoop_search_valid}} & snoop_equal & surviving & ~write_entry;
-    inval_invalidate <= {ENTRIES{inval_search_valid}} & miss_equal & surviving & ~write_entry;
+    inval_invalidate <= {ENTRIES{inval_search_valid}} & inval_equal & surviving & ~write_entry;
   end
 
 endmodule

@@ -23,7 +23,6 @@ module miss_arbiter
   input  logic [CORES-1:0]                           hub_miss_valid,
   input  logic [CORES-1:0][MISS_WIDTH-1:0]           hub_miss_data,
   input  logic [CORES-1:0]                           hub_miss_hit,
-  input  logic [CORES-1:0]                           hub_miss_waiting,
   output logic [CORES-1:0]                           hub_miss_credit,
 
   input  logic                                       raw_snoop_valid,
@@ -82,15 +81,10 @@ module miss_arbiter
   logic [CORES-1:0][MISS_WIDTH-1:0]                        head_data;
   logic [CORES-1:0]                                        head_direct;
   logic [CORES-1:0]                                        head_caught;
-  logic [CORES-1:0]                                        miss_waiting;
-  logic                                                    hold_broadcasts;
-  logic [CORES-1:0]                                        eligible;
   logic [CORE_WIDTH-1:0]                                   last_port;
   logic [CORES-1:0]                                        winner;
   logic [CORES-1:0]                                        pop;
   logic                                                    grant_ready;
-  logic                                                    grant_load;
-  logic                                                    grant_cancel;
   logic                                                    grant;
   logic [MISS_WIDTH-1:0]                                   winner_data;
   logic [CORE_WIDTH-1:0]                                   winner_core;
@@ -159,9 +153,13 @@ module miss_arbiter
   end
 
   // Hub credits, one per entry popped
+  // An entry's credit leaves in the cycle after its pop, so that four credits
+  // cover the partition's four-cycle loop and one port alone gets one miss a
+  // cycle. The owed count holds the start-up credits and any pop that meets
+  // one of them.
   always_comb begin
     for (int port = 0; port < CORES; port++) begin
-      credit_return[port] = credit_enable & (|credit_owed[port]);
+      credit_return[port] = credit_enable & ((|credit_owed[port]) | pop[port]);
     end
   end
 
@@ -242,28 +240,6 @@ module miss_arbiter
     end
   end
 
-  // Broadcast hold for a partition kept off its miss port
-  // While the inval lane takes a partition's miss port, its misses cannot be searched,
-  // so other cores' broadcasts back to back would starve it. When a partition says a
-  // miss was held off and its buffer here is empty, only heads that leave direct are
-  // granted. Its miss port is then free two cycles later, unless a miss demoted in the
-  // grant register takes the lane, which needs a matching snoop in that very cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      miss_waiting <= '0;
-    end else begin
-      miss_waiting <= hub_miss_waiting;
-    end
-  end
-
-  assign hold_broadcasts = |(miss_waiting & ~head_valid);
-
-  always_comb begin
-    for (int port = 0; port < CORES; port++) begin
-      eligible[port] = head_valid[port] & (~hold_broadcasts | (direct_enable & head_direct[port]));
-    end
-  end
-
   // Round robin
   assign grant_leaving = grant_valid & request_credit_available;
   assign grant_ready = ~grant_valid | grant_leaving;
@@ -273,18 +249,13 @@ module miss_arbiter
     winner = '0;
     for (int offset = 1; offset <= CORES; offset++) begin
       candidate = last_port + CORE_WIDTH'(offset);
-      if (eligible[candidate] && !(|winner)) begin
+      if (head_valid[candidate] && !(|winner)) begin
         winner[candidate] = 1'b1;
       end
     end
   end
 
-  // A direct head caught in this cycle would leave as a broadcast, so under the hold
-  // its grant is cancelled. The wide grant fields load without the late cancel, since
-  // the register is free whenever they load.
-  assign grant_load = grant_ready & (|eligible);
-  assign grant_cancel = hold_broadcasts & (|(winner & head_caught));
-  assign grant = grant_load & ~grant_cancel;
+  assign grant = grant_ready & (|head_valid);
   assign pop = grant ? winner : '0;
 
   always_comb begin
@@ -328,7 +299,7 @@ module miss_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (grant_load) begin
+    if (grant) begin
       grant_data <= winner_data;
       grant_core <= winner_core;
       grant_broadcast <= ~winner_direct;
@@ -376,9 +347,8 @@ module miss_arbiter
     end
   end
 
-  // Credit check and broadcast hold
+  // Credit check
   miss_buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(|(hub_miss_valid & ~pop & buffer_full)));
-  broadcast_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) hold_broadcasts |-> !winner_event);
 
   // Event register, also the inval lane
   // A broadcast granted in this cycle takes the lane ahead of a miss demoted in

@@ -103,7 +103,6 @@ module snoop_filter
   logic [CORES-1:0]                    hub_miss_valid;
   logic [CORES-1:0][MISS_WIDTH-1:0]    hub_miss_data;
   logic [CORES-1:0]                    hub_miss_hit;
-  logic [CORES-1:0]                    hub_miss_waiting;
   logic [CORES-1:0]                    hub_region_present;
   logic [CORES-1:0]                    hub_snoop_free;
   logic [CORES-1:0]                    hub_update_dropped;
@@ -196,7 +195,6 @@ module snoop_filter
     .hub_miss_valid       (hub_miss_valid[0]),
     .hub_miss_data        (hub_miss_data[0]),
     .hub_miss_hit         (hub_miss_hit[0]),
-    .hub_miss_waiting     (hub_miss_waiting[0]),
     .hub_region_present   (hub_region_present[0]),
     .hub_snoop_free       (hub_snoop_free[0]),
     .hub_update_dropped   (hub_update_dropped[0])
@@ -229,7 +227,6 @@ module snoop_filter
     .hub_miss_valid       (hub_miss_valid[1]),
     .hub_miss_data        (hub_miss_data[1]),
     .hub_miss_hit         (hub_miss_hit[1]),
-    .hub_miss_waiting     (hub_miss_waiting[1]),
     .hub_region_present   (hub_region_present[1]),
     .hub_snoop_free       (hub_snoop_free[1]),
     .hub_update_dropped   (hub_update_dropped[1])
@@ -262,7 +259,6 @@ module snoop_filter
     .hub_miss_valid       (hub_miss_valid[2]),
     .hub_miss_data        (hub_miss_data[2]),
     .hub_miss_hit         (hub_miss_hit[2]),
-    .hub_miss_waiting     (hub_miss_waiting[2]),
     .hub_region_present   (hub_region_present[2]),
     .hub_snoop_free       (hub_snoop_free[2]),
     .hub_update_dropped   (hub_update_dropped[2])
@@ -295,7 +291,6 @@ module snoop_filter
     .hub_miss_valid       (hub_miss_valid[3]),
     .hub_miss_data        (hub_miss_data[3]),
     .hub_miss_hit         (hub_miss_hit[3]),
-    .hub_miss_waiting     (hub_miss_waiting[3]),
     .hub_region_present   (hub_region_present[3]),
     .hub_snoop_free       (hub_snoop_free[3]),
     .hub_update_dropped   (hub_update_dropped[3])
@@ -353,7 +348,6 @@ module snoop_filter
     .hub_miss_valid           (hub_miss_valid),
     .hub_miss_data            (hub_miss_data),
     .hub_miss_hit             (hub_miss_hit),
-    .hub_miss_waiting         (hub_miss_waiting),
     .hub_miss_credit          (hub_miss_credit),
     .raw_snoop_valid          (mesh_snoop_valid),
     .raw_snoop_region         (mesh_snoop_data[SNOOP_REGION_LOW +: REGION_WIDTH]),
