@@ -29,8 +29,12 @@ if {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)} {
 }
 set_load 4 [all_outputs]
 
-# The hub and L2 outputs drive about 150 um of top-level wire through the channels
-set_load 30 [get_ports -filter "direction == output" {hub_* l2_*}]
+# The hub and L2 outputs drive about 150 um of top-level wire through the
+# channels. The L2 outputs of the west column's partitions also cross the east
+# column's corridor to the east strip, up to 38 fF in the top's extraction of
+# its run 08.
+set_load 30 [get_ports -filter "direction == output" hub_*]
+set_load 40 [get_ports -filter "direction == output" l2_*]
 
 # Port budgets, from the mean clock arrival at the partition's registers.
 # Hub: a top register in the west strip, a BUFx6f and up to 160 um of M6 over

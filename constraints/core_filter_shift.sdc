@@ -26,7 +26,8 @@ if {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)} {
   set_driving_cell -lib_cell $port_driver [all_inputs]
 }
 set_load 4 [all_outputs]
-set_load 30 [get_ports -filter "direction == output" {hub_* l2_*}]
+set_load 30 [get_ports -filter "direction == output" hub_*]
+set_load 40 [get_ports -filter "direction == output" l2_*]
 
 # Port budgets: the top's 4 ns at its own ports plus at most 250 ps of top
 # buffering and wire to any partition port

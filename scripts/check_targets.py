@@ -16,13 +16,13 @@ import sys
 # the aspect.
 TARGETS = {
     "core_filter": {
-        "die_um": (120.432, 80.928),
-        "core_um": (1.08, 1.08, 119.34, 79.92),
+        "die_um": (124.416, 82.464),
+        "core_um": (1.08, 1.08, 123.336, 81.54),
         "aspect": 1.5,
         "utilization_pct": (46.0, 50.0),
     },
     "snoop_filter": {
-        "die_um": (347.712, 173.856),
+        "die_um": (353.856, 176.928),
         "aspect": 2.0,
         "partitions": 4,
         "channel_max_um": 12.0,

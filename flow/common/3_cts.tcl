@@ -17,6 +17,13 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup
+
+# A level may put hold delay where many endpoints share it, ahead of the
+# repair at each endpoint
+if {[file exists $::env(FLOW_DIR)/hold_launch.tcl]} {
+  source $::env(FLOW_DIR)/hold_launch.tcl
+  estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

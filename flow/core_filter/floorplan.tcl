@@ -1,18 +1,21 @@
 # core_filter floorplan
 
 # Outline
-# The core is 2190 sites by 292 rows, 118.26 by 78.84 um, sized for 48% of
-# the routed cells, taps and macros at 1.5:1. The die height is 0.032 um over
-# a multiple of four M6 pitches and 0.288 um over a multiple of 0.768 um (four
-# M6 and sixteen M4 pitches), so the reserved M6 tracks and the M4 pins of the
-# mirrored south row land on the top's grids. The die width is on the M5
-# pitch, which keeps the top's columns on its M5 tracks.
-set core_width [expr {2190 * 0.054}]
-set core_height [expr {292 * 0.27}]
+# The core is 2264 sites by 298 rows, 122.256 by 80.46 um, sized for 48% of
+# the routed cells, taps and macros at close to 1.5:1. The die height is
+# 0.032 um over a multiple of four M6 pitches and 0.288 um over a multiple of
+# 0.768 um (four M6 and sixteen M4 pitches), so the reserved M6 tracks and the
+# M4 pins of the mirrored south row land on the top's grids. That allows a
+# height in steps of 1.536 um only, and the width makes up the area. The east
+# edge of the rows falls between two pairs of M5 straps, since a strap on the
+# edge would put its M6 via pads outside the strap pins. The die width is on
+# the M5 pitch, which keeps the top's columns on its M5 tracks.
+set core_width [expr {2264 * 0.054}]
+set core_height [expr {298 * 0.27}]
 set core_x 1.08
 set core_y 1.08
-set die_width 120.432
-set die_height 80.928
+set die_width 124.416
+set die_height 82.464
 set core_top [expr {$core_y + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -32,9 +35,9 @@ make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.016 -y_pitch 0.048
 # In each pair the west bank is flipped (MY), so both banks' pins face the
 # channel between them. The channel takes the banks' input registers, the read
 # data select and about five hold buffers per bank input. A bank's pins lie
-# 0.012 um over a multiple of the M4 pitch from its bottom edge, and the rows
-# end on a multiple of it, so the banks stand 4 nm above the rows to put every
-# pin on an M4 track. The core's north edge is raised with them. In x, each
+# 0.012 um over a multiple of the M4 pitch from its bottom edge, so the banks
+# stand a few nm above the rows (16 nm here), the least that puts every pin on
+# an M4 track. The core's north edge is raised with them. In x, each
 # pin sits midway between two M5 tracks: a pin centred on an M5 track is
 # reached by a via, whose minimum-area patch runs into the bank's own M4
 # supply bars. No M4 track across the wires' direction may pass through the
@@ -43,7 +46,7 @@ make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.016 -y_pitch 0.048
 set bank_width 8.36
 set bank_height 33.6
 set bank_channel 15.0
-set bank_lift 0.004
+set bank_lift [expr {((4 - round(($core_top - $bank_height) * 1000)) % 48 + 48) % 48 / 1000.0}]
 set bank_y [expr {$core_top + $bank_lift - $bank_height}]
 set dbu [$tech getDbUnitsPerMicron]
 set core_area [[flow_block] getCoreArea]

@@ -18,6 +18,6 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   detailed_placement
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer $::env(TOP_ROUTING_LAYER) \
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(TOP_ROUTING_LAYER) \
     -output_drc [report_file 6_final drc] -droute_end_iter 64 -verbose 1
 }

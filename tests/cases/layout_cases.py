@@ -23,7 +23,7 @@ ROW = 270
 FLOP = ("DFFHQNx1_ASAP7_75t_", 1080)
 BUFFER = ("BUFx4_ASAP7_75t_", 378)
 BANK = ("fakeregfile_128x64", 8360, 33600)
-PARTITION = ("core_filter", 120432, 80928)
+PARTITION = ("core_filter", 124416, 82464)
 STACK_DOWN_FROM_M6 = ["VIA56", "VIA45", "VIA34", "VIA23", "VIA12"]
 
 
@@ -95,9 +95,9 @@ class Layout:
 
 def partition(bad):
     layout = Layout("core_filter", *PARTITION[1:])
-    core_x, core_y, sites, rows = 1080, 1080, 2190, 292
+    core_x, core_y, sites, rows = 1080, 1080, 2264, 298
     orients = [layout.row(core_x, core_y + ROW * i, sites, i) for i in range(rows)]
-    layout.tracks = ["TRACKS Y 16 DO 1301 STEP 64 LAYER M6 ;", "TRACKS X 12 DO 2565 STEP 48 LAYER M5 ;"]
+    layout.tracks = ["TRACKS Y 16 DO 1301 STEP 64 LAYER M6 ;", "TRACKS X 12 DO 2592 STEP 48 LAYER M5 ;"]
 
     # Banks in mirrored pairs under the north edge
     bank_y = core_y + ROW * rows - BANK[2]
@@ -187,25 +187,28 @@ def partition(bad):
 
 
 def top(bad):
-    width = 357712 if bad else 347712
-    layout = Layout("snoop_filter", width, 173856)
-    layout.tracks = ["TRACKS Y 16 DO 2717 STEP 64 LAYER M6 ;", f"TRACKS X 16 DO {(width - 16) // 64 + 1} STEP 64 LAYER M7 ;"]
+    width = 363856 if bad else 353856
+    height = 176928
+    layout = Layout("snoop_filter", width, height)
+    layout.tracks = ["TRACKS Y 16 DO 2765 STEP 64 LAYER M6 ;", f"TRACKS X 16 DO {(width - 16) // 64 + 1} STEP 64 LAYER M7 ;"]
 
     # Partitions: north row at R0, south row mirrored, 12 um between the columns
-    east = 218248 if bad else 217248
+    east = 220408 if bad else 219408
+    west = 82992
+    north = 94464
     south = 576 if bad else 512
     blocks = []
-    for name, x, y, orient in (("u_core_filter0", east, 92928, "N"), ("u_core_filter1", east, south, "FS"),
-                               ("u_core_filter2", 84816, 92928, "N"), ("u_core_filter3", 84816, 512, "FS")):
+    for name, x, y, orient in (("u_core_filter0", east, north, "N"), ("u_core_filter1", east, south, "FS"),
+                               ("u_core_filter2", west, north, "N"), ("u_core_filter3", west, 512, "FS")):
         layout.place(name, PARTITION[0], x, y, orient, "FIXED")
         tap = "clk_tap_east" if x == east else "clk_tap_west"
         blocks.append((name, PARTITION[0], {"clk_mesh": tap}))
 
     # Rows in the west strip and along the central channel
     for i in range(20):
-        layout.row(1080, 86400 + ROW * i, 1600, i)
+        layout.row(1080, 86400 + ROW * i, 1480, i)
     for i in range(39):
-        layout.row(88776, 82080 + ROW * i, 4781, i)
+        layout.row(86952, 83160 + ROW * i, 4781, i)
     tree_y = 86400 + ROW * 9
 
     # clk_mesh: west pin on M6, root, trunk on M6 with a jog on M7, two taps
@@ -216,7 +219,7 @@ def top(bad):
         vt = {name: "SL" for name in vt}
     layout.cell("u_clk_root", BUFFER[0] + vt["u_clk_root"], 60048, tree_y, "FS", {"A": "clk_mesh", "Y": "clk_trunk"})
     layout.cell("u_clk_leaf", BUFFER[0] + vt["u_clk_leaf"], 30024, tree_y, "FS", {"A": "clk_trunk", "Y": "clk_leaf"})
-    channel_y = 84240 + ROW * 17
+    channel_y = 83160 + ROW * 21
     layout.cell("u_clk_tap_west", BUFFER[0] + vt["u_clk_tap_west"], 150012, channel_y, "FS",
                 {"A": "clk_trunk", "Y": "clk_tap_west"})
     layout.cell("u_clk_tap_east", BUFFER[0] + vt["u_clk_tap_east"], 285066, channel_y, "FS",
@@ -254,8 +257,8 @@ def top(bad):
     layout.cell("u_ring_root", BUFFER[0] + vt["u_ring_root"], 20088, ring_y, "FS", {"A": "clk_ring", "Y": "clk_ring_leaf"})
     layout.cell("u_ring_flop", FLOP[0] + "R", 1620, ring_y, "FS", {"CLK": "clk_ring_leaf", "D": "ring_d", "QN": "ring_d"})
     layout.pins.append("- clk_ring + NET clk_ring + DIRECTION INPUT + USE CLOCK\n"
-                       f"  + LAYER M7 ( -16 -200 ) ( 16 0 ) + PLACED ( 20112 173856 ) N ;")
-    ring = ["M7 ( 20112 173856 ) ( 20112 91600 )", "NEW M7 ( 20112 91600 ) VIA67"]
+                       f"  + LAYER M7 ( -16 -200 ) ( 16 0 ) + PLACED ( 20112 {height} ) N ;")
+    ring = [f"M7 ( 20112 {height} ) ( 20112 91600 )", "NEW M7 ( 20112 91600 ) VIA67"]
     ring += via_stack(20112, 91600, STACK_DOWN_FROM_M6)
     if bad:
         ring.append("NEW M5 ( 20112 100000 ) ( 20112 120000 )")
