@@ -15,6 +15,9 @@ include scripts/checks.mk
 # Protocol models, run outside CI: make model
 include model/model.mk
 
+# Formal proofs on the RTL: make proofs
+include formal/formal.mk
+
 OPENROAD_EXE ?= openroad
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 export BUILD THREADS OPENROAD_EXE PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
@@ -97,16 +100,17 @@ early-core_filter: place-core_filter power_views-core_filter
 early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v power_views-snoop_filter
 	signoff run signoff/snoop_filter.toml --early $<
 
-# Continuous integration: sources, bench, coverage and mutants of both levels, the
-# project's checks on bad inputs, the four-state check, the partition through
-# global placement with its floorplan check and proof, and every level's
-# constraints
+# Continuous integration: sources, bench, coverage and mutants of both levels,
+# the project's checks on bad inputs, the four-state check, the formal proofs,
+# the partition through global placement with its floorplan check and proof,
+# and every level's constraints
 .PHONY: ci
 ci:
 	signoff run signoff/core_filter.toml --only lock,design,bench,coverage,mutants -j 8
 	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) checks-selftest
 	$(MAKE) xcheck
+	$(MAKE) proofs
 	$(MAKE) place-core_filter
 	$(MAKE) check-floorplan-core_filter
 	$(MAKE) equiv-layout-core_filter
@@ -121,16 +125,22 @@ views: views-core_filter views-snoop_filter
 # level (partition first, since the top reads its run), then the project's
 # own checks. Every step runs even when an earlier one fails, and the target
 # fails if any did.
+# The release run adds the sign-off command's release bars:
+# make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) gds-core_filter views-core_filter || status=1; \
 	$(MAKE) gds-snoop_filter views-snoop_filter || status=1; \
 	$(MAKE) power_views-core_filter power_views-snoop_filter || status=1; \
-	signoff run signoff/core_filter.toml -j 4 || status=1; \
-	signoff run signoff/snoop_filter.toml -j 4 || status=1; \
+	signoff run signoff/core_filter.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/snoop_filter.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) check-views || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) proofs || status=1; \
 	$(MAKE) scan-flush-core_filter scan-flush-snoop_filter || status=1; \
 	$(MAKE) equiv-layout-core_filter equiv-layout-snoop_filter || status=1; \
 	exit $$status
