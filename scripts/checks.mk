@@ -56,7 +56,56 @@ check-targets:
 	$(call targets,snoop_filter,$(ROUTED_DEF_snoop_filter),$(FINAL_NETLIST_snoop_filter),$(PARTITION_LEF)) || status=1; \
 	exit $$status
 
-checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets
+# Placed cells of each level by class, against synthesis and the plan
+.PHONY: check-cells
+check-cells:
+	@status=0; for level in core_filter snoop_filter; do mkdir -p $(CHECKS_DIR)/$$level; \
+	  CELL_DB=$(BUILD)/flow/$$level/6_final.odb CELL_SYNTH_COUNTS=$(BUILD)/synth/$$level/cell_counts.txt \
+	    CELL_REPORT=$(CHECKS_DIR)/$$level/cells.rpt $(OPENROAD_EXE) -exit scripts/cell_classes.tcl \
+	    > $(CHECKS_DIR)/$$level/cells.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/$$level/cells.log || { tail -5 $(CHECKS_DIR)/$$level/cells.log; status=1; }; \
+	done; exit $$status
+
+checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets check-cells
+
+# Hand-off timing views against the layouts: each level's Liberty view in an
+# empty wrapper, and the level's routed netlist with its parasitics, at every
+# corner, with the partition's pins also timed flat. The corners run side by
+# side, each session with THREADS threads, and the comparison fails once all
+# have run.
+VIEW_CHECK_DIR ?= $(CHECKS_DIR)/views
+VIEW_CHECK_VIEWS ?= $(BUILD)/views
+VIEW_CHECK_CORNERS ?= slow typical fast
+VIEW_CHECK_NETLIST_core_filter ?= $(VIEW_CHECK_VIEWS)/core_filter.v
+VIEW_CHECK_NETLIST_snoop_filter ?= $(VIEW_CHECK_VIEWS)/snoop_filter.v
+VIEW_CHECK_SPEF_core_filter ?= $(VIEW_CHECK_VIEWS)/core_filter.spef
+VIEW_CHECK_SPEF_snoop_filter ?= $(VIEW_CHECK_VIEWS)/snoop_filter.spef
+VIEW_CHECK_TIMER ?= $(OPENROAD_EXE)
+
+# $(call view_session,STEP,LEVEL,CORNER,NAME) runs one session into NAME.tsv and NAME.log
+view_session = VIEW_CHECK_STEP=$(1) VIEW_CHECK_LEVEL=$(2) VIEW_CHECK_CORNER=$(3) \
+  VIEW_CHECK_RESULT=$(VIEW_CHECK_DIR)/$(4).tsv VIEW_CHECK_SDC=constraints/$(2)_func.sdc \
+  VIEW_CHECK_LIBERTY=$(VIEW_CHECK_VIEWS)/$(2)_$(3).lib VIEW_CHECK_CLOCKS=$(VIEW_CHECK_VIEWS)/$(2)_$(3).clock \
+  VIEW_CHECK_LEF=$(VIEW_CHECK_VIEWS)/$(2).lef VIEW_CHECK_NETLIST=$(VIEW_CHECK_NETLIST_$(2)) \
+  VIEW_CHECK_SPEF=$(VIEW_CHECK_SPEF_$(2)) VIEW_CHECK_REFERENCE=$(VIEW_CHECK_DIR)/$(3)_$(2)_layout.tsv \
+  VIEW_CHECK_PARTITION_LEF=$(VIEW_CHECK_VIEWS)/core_filter.lef \
+  VIEW_CHECK_PARTITION_LIBERTY=$(VIEW_CHECK_VIEWS)/core_filter_$(3).lib \
+  VIEW_CHECK_PARTITION_NETLIST=$(VIEW_CHECK_NETLIST_core_filter) VIEW_CHECK_PARTITION_SPEF=$(VIEW_CHECK_SPEF_core_filter) \
+  $(VIEW_CHECK_TIMER) -exit scripts/view_check.tcl > $(VIEW_CHECK_DIR)/$(4).log 2>&1 \
+  || { tail -5 $(VIEW_CHECK_DIR)/$(4).log; echo "FAIL views: $(1) $(2) $(3), log in $(VIEW_CHECK_DIR)/$(4).log"; }
+
+.PHONY: check-views
+check-views:
+	@rm -rf $(VIEW_CHECK_DIR) && mkdir -p $(VIEW_CHECK_DIR)
+	@for corner in $(VIEW_CHECK_CORNERS); do \
+	  { $(call view_session,layout,core_filter,$${corner},$${corner}_core_filter_layout); \
+	    $(call view_session,model,core_filter,$${corner},$${corner}_core_filter_model); \
+	    $(call view_session,layout,snoop_filter,$${corner},$${corner}_snoop_filter_layout); \
+	    $(call view_session,model,snoop_filter,$${corner},$${corner}_snoop_filter_model); \
+	    $(call view_session,flat,snoop_filter,$${corner},$${corner}_flat); } & \
+	done; wait
+	@VIEW_CHECK_STEP=compare VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) VIEW_CHECK_CORNERS="$(VIEW_CHECK_CORNERS)" \
+	  tclsh scripts/view_check.tcl
 
 # Self-test
 # Each script runs on the clean and the faulty cases that tests/cases writes,
