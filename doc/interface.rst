@@ -395,8 +395,13 @@ An entry is live from the cycle after its broadcast is granted, which is one
 or more cycles before the request crosses the west edge, until its hint is
 processed. An entry is marked when, while it is live, a snoop to its region from a core
 other than the entry's core crosses the west edge, or a broadcast to its region
-of another local core is granted (which is before it crosses). So a hint is
-dropped if such a snoop or broadcast passed between its broadcast and the hint.
+of another local core is granted (which is before it crosses). The hint of
+cycle *h* reads the mark as it stands at the start of *h* + 3, which takes
+snoops up to cycle *h* + 1 and broadcasts granted up to *h* + 1. So a hint is
+dropped if such a snoop or broadcast passed between its broadcast and the
+hint. A snoop that crosses in *h* + 2, or a broadcast granted then, reaches
+the partition together with the allocation and drops it there, uncounted, as
+below, and a later one removes the new entry.
 
 Every snoop invalidates the entries for its region in all four region tables,
 and every broadcast of core *c* invalidates them in the other three. A
