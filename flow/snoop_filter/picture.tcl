@@ -1,5 +1,5 @@
-# Picture of the top's DEF, with the partitions' abstracts and the signal
-# wires of M4 to M7, where the channels and corridors are:
+# Picture of the top's DEF, with the partitions' abstracts, the cells and
+# macros of the west strip and the clock trunk:
 #   PICTURE_DEF=... PICTURE_PNG=... [PICTURE_WIDTH=1600] QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/snoop_filter/picture.tcl
 
 read_lef $::env(TECH_LEF)
@@ -8,14 +8,15 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(PARTITION_LEF)] 
 }
 read_def $::env(PICTURE_DEF)
 
-# Signal and clock wires on M4 to M7, cells and macros; supplies, fill and
-# blockages hidden
+# Cells, macros and the partitions' abstracts, with the clock wires of M4 to
+# M7, where the trunk runs along the channels; signal wires, supplies, fill
+# and blockages hidden
 gui::set_display_controls "Layers/*" visible false
 foreach layer {M4 M5 M6 M7} {
   gui::set_display_controls "Layers/$layer" visible true
 }
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible false
