@@ -11,12 +11,15 @@ detailed router's markers, or sign-off's judged DRC markers on an S row.
 Runs are numbered by record, on top of commit 5040837, and n/r marks a
 figure that the run did not reach or keep. Partition runs 08 and S8 and top
 runs 07 and S5 are those of one ``make signoff`` from a clean checkout of
-commit 4865363.
+commit 4865363. Partition runs 09 and 10 and top run 08 follow the RTL
+change of the invalidation port; S9 and S6 are their sign-off runs in the
+working checkout, and the release run of record release_1_0 rebuilds them
+from a clean checkout.
 
 .. image:: core_filter_layout.png
    :width: 600
 
-The routed partition of run 08, with the four banks along the north edge,
+The routed partition of run 10, with the four banks along the north edge,
 M5 straps in red and M6 straps in blue.
 
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
@@ -43,16 +46,21 @@ S7   sign-off of 06, new bench cases         PASS                +50.4   0      
 08   bank clock buffers one level above      GDS                 +44.4   0       +12.7        0            0    3,223.2
      the leaves, BUFx12f
 S8   sign-off of 08                          PASS                +52.9   0       +9.7         0            0    3,223.2
+09   invalidation port, frozen outline       GDS                 +52.4   0       +11.9        0            0    n/r
+10a  outline of 2,280 sites by 298 rows      route, failed       +51.6   0       +10.9        0            n/r  n/r
+10   2,264 sites, bank lift, wires from M2,  GDS                 +49.9   0       +13.3        0            0    3,506.9
+     ECO slew round, L2 outputs at 40 fF
+S9   sign-off of 10                          OPEN (goals)        +76.2   0       +12.8        0            0    3,506.9
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
 core_filter_03 (bank clock), core_filter_04 (hold buffers and the drop over
 the bank row), core_filter_05 (clock trunks), core_filter_06 (straps over
 the bank row, and the tree kept south of it), core_filter_07 (the partition
-signs off) and core_filter_08 (banks clocked with the flops).
+signs off), core_filter_08 (banks clocked with the flops) and core_filter_09
+(the invalidation port and the new outline).
 ``signoff.csv`` is written by ``signoff run --record``, and holds the figures
-of partition run S8 and top run S5, from whole runs at both levels on the
-same layouts in the working checkout, which passed as well.
+of partition run S9 and top run S6.
 
 Top level
 ---------
@@ -61,9 +69,11 @@ The top's runs, on the partition's views of the time. Their records are
 snoop_filter_01 (east ports in line with their corridors), snoop_filter_02
 (clock gate copies and a trunk for the partitions), snoop_filter_03 (the
 first sign-off runs), snoop_filter_04 (static drop with the partitions'
-power), snoop_filter_05 (the top signs off) and snoop_filter_06 (one
-``make signoff`` from a clean checkout). S4 is the sign-off run on the
-partition's passing run S7, and S5 on its run S8.
+power), snoop_filter_05 (the top signs off), snoop_filter_06 (one
+``make signoff`` from a clean checkout), snoop_filter_hold_trial (cells by
+class, and a trial of ring hold delay at the launch side) and snoop_filter_07
+(the top on the larger partition). S4 is the sign-off run on the partition's
+passing run S7, S5 on its run S8 and S6 on its run S9.
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
@@ -81,4 +91,10 @@ S3   sign-off of 06                             FAIL            +24.6   0       
 S4   sign-off of 06, partition run S7           PASS            +24.6   0       +10.9        n/r       0    3,677.1
 07   partition run 08 views                     GDS             +32.4   0       +11.1        0         0    3,705.6
 S5   sign-off of 07, partition run S8           PASS            +24.1   0       +11.0        n/r       0    3,705.6
+T    hold delay at the clk_ring launches, on    grt             +40.7   0       +11.0        0         n/r  3,552.5
+     copies of run 07 (trial)
+08   partition run 10 views, launch-side ring   GDS             +38.8   0       +10.6        0         0    3,551.8
+     hold delay, wires from M2
+S6   sign-off of 08, partition run S9           FAIL (bench     +55.3   0       +10.4        n/r       0    3,551.8
+                                                edited in run)
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
