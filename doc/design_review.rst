@@ -98,8 +98,8 @@ run records under ``runs/``.
      - Power and drop runs use a Liberty view written at run time without the
        macros' internal energy.
      - The partition's sign-off power counts its four banks at 4.80 mW, 1.2 mW
-       each, and the top's each payload macro at 0.6 mW (partition run S8,
-       top run S5).
+       each, and the top's each payload macro at 0.6 mW (partition run S9,
+       top run S6).
    * - R8
      - The cluster number was a register cleared by a mesh reset, and credits
        return before a ring write restores it, so another cluster's core 1 is
@@ -134,16 +134,17 @@ run records under ``runs/``.
      - minor
      - The core is sized from routed area (121 × 81 um) and set again from the
        measured routed area at RTL freeze.
-     - The routed partition reads 47.2% utilization on a 118.26 × 78.84 um
-       core (partition run S8, record core_filter_08).
+     - The routed partition reads 47.7% utilization on a 122.256 × 80.46 um
+       core, set again after the invalidation port (partition run S9, record
+       core_filter_09).
    * - R12
      - An insertion split of 250 ps and 300 ps reaches about 603 ps with the
        5% derate and the port driver, over 595 ps.
      - minor
      - 230 ps at the top and 290 ps in the partition.
-     - Flat insertion over both levels is 455 ps at SS, under 595 ps, and
-       the flat skew 81 ps, under 100 ps (scripts/clock_report.tcl on top
-       run S5, every mode at SS, TT and FF).
+     - Flat insertion over both levels is 473 ps at SS, under 595 ps, and
+       the flat skew 78 ps, under 100 ps (scripts/clock_report.tcl on top
+       run S6, every mode at SS, TT and FF).
    * - S1
      - Snoops to other regions every cycle keep each partition's snoop port
        busy. Core 1's broadcast to R must remove core 0's entry for R, but
@@ -187,9 +188,9 @@ run records under ``runs/``.
      - serious
      - The top's drop run loads each partition with its measured power, banks
        included, and the flow's own run stops when that figure is missing.
-     - Each partition draws its 9.87 mW in the top's drop run, which reads
-       1.26% on VDD and 1.24% on VSS against 1.5% (top run S5, record
-       snoop_filter_06).
+     - Each partition draws its 10.44 mW in the top's drop run, which reads
+       1.30% on VDD and 1.14% on VSS against 1.5% (top run S6, record
+       snoop_filter_07).
    * - S5
      - The invalidation lane has priority on a partition's miss port. When the
        other three cores broadcast back to back, their invalidations take

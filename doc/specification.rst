@@ -941,18 +941,18 @@ pins are reached earlier, and the partition's registers follow their pin by
 200 ps on average. Skew is shared as 50 ps inside the partition and 50 ps at
 the top (spread of the four partition pins and of the top's registers against
 them), 100 ps flat across the hierarchy. The figures at the slow corner are
-these, from partition run 08 and top run 07, built by one ``make signoff``.
+these, from partition run 10 and top run 08 with their sign-off runs S9 and
+S6.
 
-======================================  ==============  ========
-Figure                                  Plan            As built
-======================================  ==============  ========
-partition clock pins                    230 ps          181 ps
-partition registers, mean arrival       520 ps          381 ps
-top registers, mean arrival             520 ps          392 ps
-latest partition sink                   at most 595 ps  450 ps
-insertion delay, flat over both levels  at most 595 ps  455 ps
-skew, flat over both levels             at most 100 ps  81 ps
-======================================  ==============  ========
+===============================================  ==============  ========
+Figure                                           Plan            As built
+===============================================  ==============  ========
+partition registers, mean arrival after the pin  290 ps          222 ps
+latest partition sink after the pin              290 ps          283 ps
+top registers, mean arrival                      520 ps          404 ps
+insertion delay, flat over both levels           at most 595 ps  473 ps
+skew, flat over both levels                      at most 100 ps  78 ps
+===============================================  ==============  ========
 
 The flat figures come from the project's flat clock report on the sign-off
 parasitics of both levels, with the derates on for insertion and off for
@@ -1021,11 +1021,11 @@ specified 0.6 mW.
 =========  ========================  ====================================  ======  ======  =====
 Level      Run                       Load                                  VDD     VSS     Limit
 =========  ========================  ====================================  ======  ======  =====
-partition  partition run S8          9.87 mW                               0.33%   0.35%   0.5%
-top        run S5 of the top         47.7 mW, each partition at 9.87 mW    1.26%   1.24%   1.5%
+partition  partition run S9          10.44 mW                              0.33%   0.33%   0.5%
+top        run S6 of the top         51.2 mW, each partition at 10.44 mW   1.30%   1.14%   1.5%
 =========  ========================  ====================================  ======  ======  =====
 
-The two levels add up to 1.61% on VSS and 1.60% on VDD, inside the 2%. The top's margin is
+The two levels add up to 1.63% on VDD and 1.47% on VSS, inside the 2%. The top's margin is
 small, and a partition drawing more than about 12 mW would take the top over
 its 1.5%.
 
@@ -1128,6 +1128,46 @@ and never overridden per instance.
 The first synthesis gave 16,752 cells at 48 entries, below 22,000 even at the
 largest accepted size, so the parameter stays at 48.
 
+Placed cells
+~~~~~~~~~~~~
+
+The estimates of the requirements, about 22,000 cells in the partition and
+16,000 in the top, count logic. Layout adds scan, the clock trees, hold and
+port buffers and repeaters. The table counts the placed cells of partition
+run 10 and top run 08 by class (``make check-cells``), with taps and fill
+apart.
+
+==============================  =========  =======  ==============================================
+Class                           Partition  Top      What sets it
+==============================  =========  =======  ==============================================
+logic from synthesis            14,064     12,048   the RTL (tie cells at the top: 96)
+clock gates                     64         49       one per register group with its own enable
+registers (scan flops)          4,199      3,876    the RTL, each flop swapped for its scan twin
+scan-only buffers               220        182      chain links between distant flops
+clock tree                      734        821      the trees and the partitions' trunk
+hold delay cells                1,995      4,255    see below
+port buffers                    435        1,138    one per port, with the 824 east port buffers
+                                                    in line with the corridors at the top
+repeaters and setup repair      1,713      2,698    long hub, scan and corridor wires
+placed cells                    23,424     25,163
+synthesized cells               18,400     16,336
+planned                         22,000     16,000
+==============================  =========  =======  ==============================================
+
+Hold sets the largest physical class. In the partition 1,415 of the 1,995
+hold cells sit on scan inputs, where a chain link is a bare wire from one
+flop to the next and the capture clock can come later than the launch, and
+108 on the banks' inputs, whose hold is 50 ps. At the top 3,021 serve
+``clk_ring`` paths, which carry 300 ps of hold uncertainty in both modes, and
+the rest serve ``clk_mesh`` (589 on scan inputs, 201 on the payload macros'
+inputs, 175 on partition pins). The top's clock stage first puts one delay
+chain after each ``clk_ring`` register or buffered ring input, sized for the
+worst of its late loads, so the delay is paid once per launch and not once per
+endpoint. On the layouts of commit 4865363 that took the top from 6,159 hold
+cells and 27,153 placed cells to 4,263 and 25,259 at global routing (record
+snoop_filter_hold_trial). The block places 4 × 23,424 + 25,163 = 118,859
+cells.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -1155,13 +1195,14 @@ The RTL changed after the freeze for one reason, the workload run's miss
 throughput (748 misses per 1,000 cycles on the worst mix, where 1,000 are
 required). The region table gained its invalidation port (see `Miss
 throughput`_), and the top now returns a hub credit in the cycle after the
-pop. Synthesis went from 16,523 to 18,466 cells. On the frozen core the
+pop. Synthesis went from 16,523 to 18,466 cells, and to 18,400 once the L2
+outputs were sized for the 40 fF that they drive at the top. On the frozen core the
 partition routed at 50.9% (run 09), about 4,746 um² of cells, taps and banks.
 At 48% that asks for 9,890 um² of core. The die height moves only in steps of
 1.536 um, so the core is 298 rows high (80.46 um) and 2,264 sites wide
 (122.256 um), 9,837 um² at 1.52:1, and the die is 124.416 × 82.464 um,
 10,260 um². The east edge of the rows falls between two pairs of M5 straps.
-Run 10 routes 3,553.6 um² of cells on it, 48.1% of the core. The top follows
+Run 10 routes 3,506.9 um² of cells on it, 47.7% of the core. The top follows
 from the partition's outline at 353.856 × 176.928 um, 62,607 um². Both
 outlines are larger than the outline goals of the freeze (9,750 and
 60,460 um²), and the two goals stand in the pending list.

@@ -12,63 +12,82 @@ hardened once and placed four times under the `snoop_filter` top, on ASAP7 at
 
 ![Routed top level](runs/snoop_filter_layout.png)
 
-The layout of the top, with the four partitions in a 2 x 2 grid, the top logic
-and the two payload macros in the west strip and the east port strip.
+The top: the four partitions in a 2 x 2 grid with their M6 corridors (pink),
+the top logic and the two payload macros (green) in the west strip, the
+clock trunk along the central channel, and the east port strip.
 
 ## Status
 
-The design is signed off. One `make signoff` from a clean checkout of commit
-4865363 built both levels from the RTL to GDS, and the machine's sign-off
-command gave `SIGNOFF PASS` at both: the partition in its run S8 and the top
-in its run S5 (tables in [runs/README.rst](runs/README.rst)). The project's
-own checks in the same job pass: the manufacturability rules at both levels,
+Both levels are laid out to GDS with their hand-off views, and every check of
+the sign-off command passes at both levels but one: the outline goals that
+joined the limits at RTL freeze. The verdict is `SIGNOFF OPEN` at both
+levels, so the block is not signed off. The RTL changed after the freeze to
+meet the miss throughput (one miss a cycle under every mix of ports and
+traffic, where the broadcast hold gave 748 per 1,000 cycles): the region
+table gained an invalidation port. That grew the partition by about 1,900
+cells, the frozen outline then routed at 50.9% against the 48% target, and
+the outline was set again at 48%. The open items, in `signoff/pending`:
+
+| Item | Figure | Goal |
+|---|---|---|
+| partition die area | 10,260 um² (124.416 x 82.464 um) | at most 9,750 um² |
+| top die area | 62,607 um² (353.856 x 176.928 um) | at most 60,460 um² |
+
+The project's own checks pass: the manufacturability rules at both levels,
 flat timing and clocks over both levels in both modes at SS, TT and FF, the
-targets that sign-off does not measure, the four-state check, the scan flush
-through all 21 chains, and the equivalence of both placed netlists with the
-RTL. The same job builds the hand-off views of both levels. No item is
-pending.
+targets that sign-off does not measure, the timing views against the
+layouts, the four-state check, the scan flush through all 21 chains, the
+formal proofs and the equivalence of both placed netlists with the RTL.
 
-The RTL is frozen at commit 7890b0b (specification, section RTL freeze).
+The figures below are from partition run S9 and top run S6 in the working
+checkout (tables and records in [runs/README.rst](runs/README.rst)).
 Figures that rest on the register files' typical-only Liberty (their timing
-and power) are estimates. With its four partitions the block has 110,853
-placed cells and 18 macros.
+and power) are estimates. With its four partitions the block places 118,859
+cells and 18 macros.
 
-Two weaknesses are known. Mutants survive the bench: in the partition three
-of 30 and one of the 20 in control logic, at the top one of the 20 in
-control logic. Record snoop_filter_06 argues for each that its effect is
-either unreachable or allowed by the interface, but none of this is proved.
-The broadcast hold costs miss throughput when three ports stream broadcasts
-and the fourth misses, about 750 misses per 1,000 cycles (interface, section
-Misses and requests).
-
-| Target | Limit | Partition (run S8) | Top (run S5) |
+| Target | Limit | Partition (run S9) | Top (run S6) |
 |---|---|---|---|
-| `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +52.9 ps, hold +9.7 ps | setup +24.1 ps, hold +11.0 ps |
+| `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +76.2 ps, hold +12.8 ps | setup +55.3 ps, hold +10.4 ps |
 | `clk_ring` | 100 MHz, asynchronous, 300 ps uncertainty | | met |
 | Modes | `func`, and `shift` at 100 MHz | both met at SS, TT, FF | both met at SS, TT, FF |
-| Flat timing over both levels | setup at SS, hold at FF | | setup +29.6 ps at SS, hold +8.6 ps at FF |
+| Flat timing over both levels | setup at SS, hold at FF | | setup +54.8 ps at SS, hold +6.5 ps at FF |
 | Snoop throughput | 1,000 per 1,000 cycles | | 1,000 (bench `workload`) |
-| Miss throughput | 1,000 per 1,000 cycles | | 1,000 (bench `workload`) |
+| Miss throughput | 1,000 per 1,000 cycles, every mix | | 1,000, lowest of 57 phases (bench `workload`) |
 | Update throughput | 1,000 per 1,000 cycles, each core | | 1,000 (bench `workload`) |
 | Snoop latency | at most 7 cycles | | 6 |
 | Miss latency | at most 6 cycles | | 5 |
-| Clock skew | 100 ps | 30 ps | 27 ps (own registers); 81 ps flat over both levels |
-| Insertion delay | at most 595 ps | 219 ps | 392 ps (own registers); 455 ps flat |
-| SLVT | at most 25% of cells | 2.5% (routed) | 1.2% (routed) |
-| Utilization | 48% | 47.2% | 71.4% (west strip and channels) |
-| Outline | partition 1.5:1, top 2:1 | 120.432 x 80.928 um | 347.712 x 173.856 um |
+| Clock skew | 100 ps | 29 ps | 28 ps (own registers); 78 ps flat over both levels |
+| Insertion delay | at most 595 ps | 236 ps mean | 404 ps mean (own registers); 473 ps latest sink, flat |
+| SLVT | at most 25% of cells | 2.2% | 0.2% |
+| Utilization | 48% | 47.7% | 71.9% (west strip and channels) |
+| Outline | partition 1.5:1, top 2:1; goals 9,750 and 60,460 um² | 124.416 x 82.464 um, 1.51:1, **10,260 um², open** | 353.856 x 176.928 um, 2:1, **62,607 um², open** |
 | Channels between partitions | at most 12 um | | 12.0 and 11.5 um |
-| Static IR drop | 0.5% partition, 1.5% top | 0.35% | 1.26%, each partition loaded with its 9.87 mW |
+| Static IR drop | 0.5% partition, 1.5% top | 0.33% | 1.30%, each partition loaded with its 10.44 mW |
 | Manufacturability rules | no violation | none | none |
-| Cells | about 22,000 and 16,000 | 16,523 synthesized, 20,925 placed | 16,292 synthesized, 27,153 placed |
+| Cells | about 22,000 and 16,000 | 18,400 synthesized, 23,424 placed | 16,336 synthesized, 25,163 placed |
 | Macros | 4 and 2, 18 in all | 4 | 2, and the four partitions |
 | Router DRC, DRC, LVS | clean | clean | clean |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | 100% | 100% |
 
-Skew and insertion of each level are the sign-off command's, which counts the
-level's own registers. The flat figures are the project's clock report over
-every sink of both levels, at SS.
+Skew and insertion of each level are the sign-off command's, over the level's
+own registers. The flat figures are the project's clock report over every
+sink of both levels, at SS.
+
+Known weaknesses:
+
+* Three mutants survive the bench. Two in the partition are covered by proofs
+  on the RTL (`make proofs`): the snoop-free backlog never passes 15 under
+  the top's 16-slot rule, and a count table whose `done_valid` resets to 1
+  gives the same outputs. The top's survivor (the register bridge skipping
+  its release state) makes the next register access one ring cycle faster,
+  which the interface allows; that argument is not proved.
+* Hold is thin: flat hold over both levels is +6.5 ps at FF, under the flow's
+  10 ps margin though met.
+* A held update can wait without bound while newer evicts to other banks
+  arrive every cycle (interface, section Counts); acceptance stays one a
+  cycle.
+* The chip's bump map for the drop runs is assumed (integration notes).
 
 ## Documents
 
@@ -89,6 +108,7 @@ every sink of both levels, at SS.
 | `models/` | the project's own models of the two register files and of the clock gate cell |
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `tests/` | the four-state check, the scan flush and the generated inputs of the project's checks |
+| `formal/` | proofs on the RTL of what two surviving mutants change |
 | `model/` | the two protocol models, run by `make model` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the layout scripts: shared stages in `flow/common`, setup, floorplan, power grid, clock and ECO per level |
@@ -114,9 +134,9 @@ make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, tests the project's own checks on faulty inputs, runs the four-state
-check, takes the partition through global placement and holds it to its
-floorplan and scan targets, proves that netlist equal to the RTL, and runs
-`signoff run --early` on both levels.
+check and the formal proofs, takes the partition through global placement
+and holds it to its floorplan and scan targets, proves that netlist equal to
+the RTL, and runs `signoff run --early` on both levels.
 
 Other targets:
 
@@ -126,8 +146,10 @@ Other targets:
 | `make STAGE-LEVEL` | layout up to `floorplan`, `place`, `cts`, `grt`, `route` or `final`; a stage is redone when the content of its inputs changes |
 | `make gds-LEVEL` | the level's GDS |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level and the project's own checks |
-| `make checks` | the project's own checks on the last layouts: rules, flat clocks and timing, targets |
+| `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make checks` | the project's own checks on the last layouts: rules, flat clocks and timing, targets, cells by class |
+| `make check-views` | the timing views of both levels against their layouts, port group by port group |
+| `make proofs` | the formal proofs on the RTL |
 | `make picture-LEVEL` | the level's layout picture in `runs/` |
 | `make model` | the protocol models (outside CI) |
 
