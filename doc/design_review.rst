@@ -294,3 +294,27 @@ run records under ``runs/``.
      - text
      - 34.6 um throughout.
      - Floorplan section.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant runs of partition run S9 and top run S6 leave
+three mutants that the bench does not catch. None of them led to a change of
+the RTL.
+
+==========  ============================================  ==================================================
+Mutant      Change                                        Status
+==========  ============================================  ==================================================
+partition   bit 4 of the snoop-free backlog stuck at 0    proved harmless: the backlog never passes 15 while
+19                                                        the top keeps to its 16 slots (``make proofs``,
+                                                          k-induction on smtbmc with z3)
+partition   ``done_valid`` resets to 1                    proved harmless: from any state after a reset the
+93                                                        count table's outputs equal the design's
+                                                          (``make proofs``)
+top 91      the register bridge goes from waiting to      listed: the next register access starts one
+            idle, skipping its release state              ``clk_ring`` cycle earlier, which shows at the ring
+                                                          ports only as a sooner response; the interface
+                                                          gives no access latency. The argument comes from
+                                                          the RTL and is not proved.
+==========  ============================================  ==================================================
+
