@@ -278,8 +278,13 @@ Liberty    slow, typical and fast timing views, each written in a session of
            partition's view of the same corner)
 clock      mean register arrival and latest sink of each clock, per corner
 netlist    Verilog with scan stitched
-SPEF       extracted parasitics
-SDC        constraints for the func mode, without drivers
+SPEF       extracted parasitics, one file for every corner, because the kit
+           gives one set of extraction rules for all of them
+SDC        the constraints of the func and shift modes as the timer reads them
+           on the routed level (``LEVEL_func.sdc``, ``LEVEL_shift.sdc``), with
+           the port budgets as delays from a named reference register and
+           nothing sourced; and the func constraints without drivers from
+           which the Liberty views were written (``LEVEL_views.sdc``)
 =========  ======================================================================
 
 Each level's rule report on its routed database is written by ``make checks``

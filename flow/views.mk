@@ -20,7 +20,8 @@ VIEW_LIBS_fast = $(FAST_LIBS)
 PARTITION_LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/core_filter,.lef .v .spef .def _views.sdc)
 PARTITION_TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/core_filter_$(corner).lib \
   $(VIEWS_DIR)/core_filter_$(corner).clock)
-PARTITION_VIEWS = $(PARTITION_LAYOUT_VIEWS) $(PARTITION_TIMING_VIEWS) $(VIEWS_DIR)/core_filter.gds
+PARTITION_MODE_SDCS = $(foreach mode,func shift,$(VIEWS_DIR)/core_filter_$(mode).sdc)
+PARTITION_VIEWS = $(PARTITION_LAYOUT_VIEWS) $(PARTITION_TIMING_VIEWS) $(PARTITION_MODE_SDCS) $(VIEWS_DIR)/core_filter.gds
 
 view_env = VIEW_DESIGN=core_filter VIEW_ABSTRACT=partition VIEW_DB=$(PARTITION_DB) VIEWS_DIR=$(VIEWS_DIR) \
   VIEW_SDC=constraints/core_filter_func.sdc THREADS=$(THREADS)
@@ -57,7 +58,8 @@ TOP_DB = $(TOP_RESULTS)/6_final.odb
 TOP_LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/snoop_filter,.lef .v .spef .def _views.sdc)
 TOP_TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snoop_filter_$(corner).lib \
   $(VIEWS_DIR)/snoop_filter_$(corner).clock)
-TOP_VIEWS = $(TOP_LAYOUT_VIEWS) $(TOP_TIMING_VIEWS) $(VIEWS_DIR)/snoop_filter.gds
+TOP_MODE_SDCS = $(foreach mode,func shift,$(VIEWS_DIR)/snoop_filter_$(mode).sdc)
+TOP_VIEWS = $(TOP_LAYOUT_VIEWS) $(TOP_TIMING_VIEWS) $(TOP_MODE_SDCS) $(VIEWS_DIR)/snoop_filter.gds
 
 top_view_env = VIEW_DESIGN=snoop_filter VIEW_ABSTRACT=top VIEW_DB=$(TOP_DB) VIEWS_DIR=$(VIEWS_DIR) \
   VIEW_SDC=constraints/snoop_filter_func.sdc THREADS=$(THREADS)
@@ -84,3 +86,20 @@ views-snoop_filter: $(TOP_VIEWS)
 
 # The top is synthesized and timed through the partition's slow model once it exists
 SYNTH_EXTRA_LIBS_snoop_filter := $(wildcard $(VIEWS_DIR)/core_filter_slow.lib)
+
+# Each level's constraints of each mode as the timer reads them on the routed
+# level, at the slow corner
+$(PARTITION_MODE_SDCS): $(VIEWS_DIR)/core_filter_%.sdc: $(VIEWS_DIR)/core_filter.spef constraints/core_filter_%.sdc \
+    flow/common/views.tcl
+	$(view_env) VIEW_STEP=sdc VIEW_MODE=$* VIEW_SDC=constraints/core_filter_$*.sdc VIEW_LIBS="$(VIEW_LIBS_slow)" \
+	  $(OPENROAD_EXE) -exit flow/common/views.tcl > $(VIEWS_DIR)/logs/sdc_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/logs/sdc_$*.log; false)
+	@grep "^views:" $(VIEWS_DIR)/logs/sdc_$*.log
+
+$(TOP_MODE_SDCS): $(VIEWS_DIR)/snoop_filter_%.sdc: $(VIEWS_DIR)/snoop_filter.spef constraints/snoop_filter_%.sdc \
+    $(VIEWS_DIR)/core_filter_slow.lib flow/common/views.tcl
+	$(top_view_env) VIEW_STEP=sdc VIEW_MODE=$* VIEW_SDC=constraints/snoop_filter_$*.sdc \
+	  VIEW_LIBS="$(VIEW_LIBS_slow) $(VIEWS_DIR)/core_filter_slow.lib" \
+	  $(OPENROAD_EXE) -exit flow/common/views.tcl > $(VIEWS_DIR)/logs/top_sdc_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/logs/top_sdc_$*.log; false)
+	@grep "^views:" $(VIEWS_DIR)/logs/top_sdc_$*.log

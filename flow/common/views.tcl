@@ -1,7 +1,8 @@
 # Hand-off views of a level, from its routed database.
-# VIEW_ABSTRACT is "partition" or "top", and VIEW_STEP is "layout" (abstract, netlist, parasitics, DEF and the views' SDC)
-# or "timing" (the Liberty model of VIEW_CORNER, one corner a session, and
-# the mean clock arrival at its registers).
+# VIEW_ABSTRACT is "partition" or "top", and VIEW_STEP is "layout" (abstract, netlist, parasitics, DEF and the views' SDC),
+# "timing" (the Liberty model of VIEW_CORNER, one corner a session, and
+# the mean clock arrival at its registers) or "sdc" (the constraints of
+# VIEW_MODE, written out by the timer).
 
 proc view_setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -361,6 +362,23 @@ if {$step eq "layout"} {
   }
   close $channel
   puts "views: $clock_file, register clock arrivals"
+
+} elseif {$step eq "sdc"} {
+  # The constraints of one mode, written out by the timer once the tree is
+  # built, so that the port budgets stand as plain delays from the mean
+  # register arrival and the chip needs nothing beyond the file
+  set mode [view_setting VIEW_MODE]
+  foreach lib [concat [view_setting VIEW_LIBS] [view_setting MACRO_LIBS]] {
+    read_liberty $lib
+  }
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc [view_setting VIEW_SDC]
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  set mode_sdc [file join $out ${design}_$mode.sdc]
+  write_sdc -no_timestamp $mode_sdc
+  puts "views: $mode_sdc, constraints of the $mode mode at the slow corner"
 
 } else {
   error "views: unknown step $step"
