@@ -16,36 +16,15 @@ The top: the four partitions in a 2 x 2 grid with their M6 corridors (pink),
 the top logic and the two payload macros (green) in the west strip, the
 clock trunk along the central channel, and the east port strip.
 
-## Status
+## Release 1.0
 
-Both levels are laid out to GDS with their hand-off views, and every check of
-the sign-off command passes at both levels but one: the outline goals that
-joined the limits at RTL freeze. The verdict is `SIGNOFF OPEN` at both
-levels, so the block is not signed off. The RTL changed after the freeze to
-meet the miss throughput (one miss a cycle under every mix of ports and
-traffic, where the broadcast hold gave 748 per 1,000 cycles): the region
-table gained an invalidation port. That grew the partition by about 1,900
-cells, the frozen outline then routed at 50.9% against the 48% target, and
-the outline was set again at 48%. The open items, in `signoff/pending`:
+Release 1.0 is commit 169827b. Its release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout on four threads in 49
+minutes, gave the figures below (record
+[runs/release_1_0.rst](runs/release_1_0.rst)). The commits after it add the
+release record and change documentation only.
 
-| Item | Figure | Goal |
-|---|---|---|
-| partition die area | 10,260 um² (124.416 x 82.464 um) | at most 9,750 um² |
-| top die area | 62,607 um² (353.856 x 176.928 um) | at most 60,460 um² |
-
-The project's own checks pass: the manufacturability rules at both levels,
-flat timing and clocks over both levels in both modes at SS, TT and FF, the
-targets that sign-off does not measure, the timing views against the
-layouts, the four-state check, the scan flush through all 21 chains, the
-formal proofs and the equivalence of both placed netlists with the RTL.
-
-The figures below are from partition run S9 and top run S6 in the working
-checkout (tables and records in [runs/README.rst](runs/README.rst)).
-Figures that rest on the register files' typical-only Liberty (their timing
-and power) are estimates. With its four partitions the block places 118,859
-cells and 18 macros.
-
-| Target | Limit | Partition (run S9) | Top (run S6) |
+| Target | Limit | Partition (release run S10) | Top (release run S7) |
 |---|---|---|---|
 | `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +76.2 ps, hold +12.8 ps | setup +55.3 ps, hold +10.4 ps |
 | `clk_ring` | 100 MHz, asynchronous, 300 ps uncertainty | | met |
@@ -73,6 +52,35 @@ cells and 18 macros.
 Skew and insertion of each level are the sign-off command's, over the level's
 own registers. The flat figures are the project's clock report over every
 sink of both levels, at SS.
+
+## Status
+
+Closed: both levels are laid out to GDS with their hand-off views, and every
+check of the sign-off command passes at both levels but one, the outline
+goals that joined the limits at RTL freeze. The project's own checks pass in
+the same run: the manufacturability rules at both levels, flat timing and
+clocks over both levels in both modes at SS, TT and FF, the targets that
+sign-off does not measure, the timing views against the layouts, the
+four-state check, the scan flush through all 21 chains, the formal proofs and
+the equivalence of both placed netlists with the RTL.
+
+Open: the block is not signed off. The RTL changed after the freeze to meet
+the miss throughput (one miss a cycle under every mix of ports and traffic,
+where the broadcast hold gave 748 per 1,000 cycles): the region table gained
+an invalidation port. That grew the partition by about 1,900 cells, the
+frozen outline then routed at 50.9% against the 48% target, and the outline
+was set again at 48%. Both levels miss their outline goals, which stand in
+`signoff/pending`, so the sign-off command gives `SIGNOFF OPEN` at both, and
+`FAIL` under the release bars.
+
+| Item | Figure | Goal |
+|---|---|---|
+| partition die area | 10,260 um² (124.416 x 82.464 um) | at most 9,750 um² |
+| top die area | 62,607 um² (353.856 x 176.928 um) | at most 60,460 um² |
+
+Figures that rest on the register files' typical-only Liberty (their timing
+and power) are estimates. With its four partitions the block places 118,859
+cells and 18 macros.
 
 Known weaknesses:
 
@@ -123,8 +131,9 @@ The project needs the machine's `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` signs a level off. Synthesis, the router, the simulator and the
 equivalence checker are named, with their versions and the step each runs, in
 [tools/README.rst](tools/README.rst). OpenROAD draws the pictures, KLayout
-merges the GDS, Verilator runs the bench for sign-off, and Rumur (Debian
-package `rumur`) runs the protocol models.
+merges the GDS, Verilator runs the bench for sign-off, Rumur (Debian
+package `rumur`) runs the protocol models, and SymbiYosys with Yosys and Z3
+runs the proofs.
 
 The test command, which CI runs through `.ci/run`:
 
