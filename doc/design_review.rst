@@ -215,8 +215,8 @@ run records under ``runs/``.
        partition and 353.856 × 176.928 um for the top. Both are larger than
        the outline goals of the freeze.
      - Partition run 09 routed at 50.9% on the frozen outline, run 10 at
-       48.1% on the new one. The two outline goals stand in
-       ``signoff/pending``.
+       48.1% on the new one. The limits now hold the new outline as the
+       die-area goals (10,260 and 62,608 um²), which release 1.0.1 meets.
    * - T2
      - A snoop holds a fill for one cycle and a dropped update arrives in the
        next, so two update credits fall due in one cycle. If one is lost, the

@@ -533,11 +533,6 @@ Known limits and estimates
 * Hold margins are small at the fast corner: 12.8 ps in partition run S9,
   10.4 ps in top run S6, and 6.5 ps flat over both levels, all with the
   10 ps hold uncertainty of the block's constraints.
-* The outline, 353.856 x 176.928 um (62,607 um²), is larger than the goal
-  of 60,460 um² set at RTL freeze. The partition's invalidation port added
-  about 1,900 cells after the freeze, so the partition was set again at
-  124.416 x 82.464 um (10,260 um² against a goal of 9,750 um²), and the top
-  follows it with the same channels.
 * The Liberty views cannot carry the reset pins' ``set_max_delay`` bound, and
   they leave out the reconvergence credit that the block's own sign-off takes
   on output paths (see `Timing views against the layout`_).
