@@ -14,7 +14,9 @@ runs 07 and S5 are those of one ``make signoff`` from a clean checkout of
 commit 4865363. Partition runs 09 and 10 and top run 08 follow the RTL
 change of the invalidation port; S9 and S6 are their sign-off runs in the
 working checkout, and the release run of record release_1_0 rebuilds them
-from a clean checkout as S10 and S7.
+from a clean checkout as S10 and S7. The release run of record release_1_0_1
+rebuilds them once more, under the outline goals of the final RTL, as S11
+and S8.
 
 .. image:: core_filter_layout.png
    :width: 600
@@ -53,6 +55,8 @@ S8   sign-off of 08                          PASS                +52.9   0      
 S9   sign-off of 10                          OPEN (goals)        +76.2   0       +12.8        0            0    3,506.9
 S10  release run of commit 169827b           FAIL (goals, under  +76.2   0       +12.8        0            0    3,506.9
                                              --release)
+S11  release run of commit 1f47c1b           PASS (under         +76.2   0       +12.8        0            0    3,506.9
+     (release 1.0.1)                         --release)
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -102,4 +106,6 @@ S6   sign-off of 08, partition run S9           FAIL (bench     +55.3   0       
 S7   release run of commit 169827b              FAIL (levels,   +55.3   0       +10.4        n/r       0    3,551.8
                                                 goals, under
                                                 --release)
+S8   release run of commit 1f47c1b              PASS (under     +55.3   0       +10.4        n/r       0    3,551.8
+     (release 1.0.1)                            --release)
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
