@@ -6,7 +6,10 @@ it. Findings R1 to R12 come from the review of the first architecture, S1 to
 S4 from a second review of the plan, and S5 was found while the specification
 was written. T1 to T11 come from a review of the miss path change after RTL
 freeze (the region table's invalidation port), made from the requirements and
-the specification alone before the change's RTL. Each row gives the failing case, its severity, the fix now in
+the specification alone before the change's RTL. U1 to U14 come from a
+review of the count table's update issue change after release 1.0.1 (each
+bank takes its oldest waiting update), made the same way from the
+requirements and the specification alone before its RTL. Each row gives the failing case, its severity, the fix now in
 Region snoop filter: specification, and what covers it.
 
 The logic rows are covered by the testbench's twelve runs in Verilator, the
@@ -246,12 +249,12 @@ run records under ``runs/``.
    * - T5
      - A fill held by a snoop can then wait without bound behind newer evicts
        to other banks that arrive every cycle, with no snoop on its bank.
-     - weakness
-     - Kept. The queue still takes one update a cycle, the fill counts as
-       non-zero from its acceptance, and a new evict's priority is what lets a
-       snoop see every evict of *s* − 2 that no snoop or older update holds.
-       The interface states the unbounded wait.
-     - Stated in Region snoop filter: interface, section Counts.
+     - weakness, found a miss of requirement 3
+     - Kept in releases 1.0 and 1.0.1. Since release 1.1 each bank takes its
+       oldest waiting update in every cycle that the snoop leaves it, so an
+       update waits only for a bank conflict (U1 to U14).
+     - ``test=update_order``, held-update phases: extra wait 8 cycles on the
+       RTL of release 1.0.1, 0 since.
    * - T6
      - One port streaming alone has no slack in its hub credit loop, and one
        more register on the credit path gives four misses in five cycles.
@@ -294,6 +297,122 @@ run records under ``runs/``.
      - text
      - 34.6 um throughout.
      - Floorplan section.
+   * - U1
+     - The same-bank rule read "an older update waits for the same bank" in
+       one place and "is in the queue" in another. In the cycle in which the
+       older one reads it no longer waits, so the first wording let a newer
+       update to the same bank read beside it.
+     - text
+     - Every statement now reads "an older update of its core for the same
+       bank is still in the queue", which depends on the queue alone.
+     - ``test=update_order``, banks pattern: the evict behind the older fill
+       reads in the cycle after it.
+   * - U2
+     - Forwarding did not say which stage wins when both hold the index.
+       Three fills to one index in three cycles need the nearer one.
+     - text
+     - The Update table says the nearer stage is used.
+     - ``test=update_order`` and ``test=resets`` (saturation with updates
+       back to back).
+   * - U3
+     - The pending-fill check against the snoop's bank's modify stage can
+       never be true, since the snoop itself read that bank in the cycle
+       before. The compare would be dead logic and a mutant that no test
+       can kill.
+     - fault
+     - The check covers the queue and the write and after-write stages only,
+       and the specification says why the modify stage is empty.
+     - The sign-off mutant runs of the changed RTL.
+   * - U4
+     - The interface never said that every accepted snoop reads its bank,
+       with filtering off and from the core itself too, while update timing
+       depends on it.
+     - text
+     - Region snoop filter: interface, section Counts, now says so.
+     - ``test=update_order`` and ``test=cluster`` check credits with
+       filtering off and own-core snoops.
+   * - U5
+     - Evict visibility is exact in the interface, and a read and a write of
+       one row at the same edge are assumed to return the old row.
+     - question
+     - Kept exact, since the bench checks it and the project's macro model
+       returns the old row. The Memories section states the assumption as
+       one that a characterized view must confirm.
+     - The bench's exact evict check in every run.
+   * - U6
+     - An update holds its credit until it reads, so a held update took one
+       of the core's four credits, and with an L2 that sends two cycles
+       after a pulse the updates to other banks then stalled at the port
+       (852 per 1,000 cycles with snoops to random banks, in the reviewer's
+       model of the rule).
+     - serious
+     - The queue and the ``l2_N_update`` credits go from four to six, so two
+       updates can be held while the others flow. The specification derives
+       the count and states where the port still stalls.
+     - ``test=update_order`` and ``test=workload`` with six credits; the
+       formal job ``count_table_credits`` proves the credit sum.
+   * - U7
+     - With four entries at most three updates could read in one cycle, so
+       "up to four" could not be tested, and the backlog bound's reason left
+       out dropped updates and the credit start.
+     - text
+     - With six entries four reads in one cycle can happen. The bound is
+       argued from the sum of the L2's credits, the queue, the credits due
+       and the backlog.
+     - ``count_table_credits`` (backlog never above six).
+   * - U8
+     - Credit timing was worded loosely ("at once", "in the order of
+       Counts", the credit start's cycle), which can put a bench one cycle
+       off.
+     - text
+     - Credits fall due and pulse as Counts states; the six start credits
+       fall due in cycle 143 and pulse in 144 to 149.
+     - The bench's exact credit check from the first pulse after each reset.
+   * - U9
+     - The text did not say where the read address selects sit or that they
+       are not registered, and the snoop's bank must not reach the issue
+       logic through the entries' decisions.
+     - question
+     - Each bank's candidate comes from the queue alone and the snoop's bank
+       gates it in the last gate. The Floorplan section places the selects
+       in the bank channels, unregistered.
+     - Partition run 11: the issue paths have over 50 ps in hand at SS.
+   * - U10
+     - Three more read-modify-write pipelines add about 1,000 cells to a
+       partition with about 200 cells of room at 48%.
+     - serious for the outline
+     - Synthesized and placed before landing. The partition routed at 50.2%
+       on the outline of release 1.0.1, so the outline was set again at 48%
+       (record core_filter_11), and the two die-area goals stand in
+       ``signoff/pending``.
+     - Partition run 11 at 47.7%.
+   * - U11
+     - The pipeline model's count path has one bank, so it cannot see two
+       updates reading in one cycle.
+     - text
+     - The count path now has two banks with the new issue rule, each with
+       its own stages.
+     - ``make model`` (Protocol models, section Results).
+   * - U12
+     - Under a long snoop stream on one bank no finite queue keeps the other
+       banks moving at the port.
+     - question
+     - Requirement 3 is read as allowing the stall once every queued update
+       waits for a snooped bank, since each is then deferred by that
+       conflict. The specification and the interface state it.
+     - Stated in Region snoop filter: interface, section Counts.
+   * - U13
+     - The bench's update cases described the old rule.
+     - text
+     - ``test=update_order`` holds updates by snoop bursts and by older
+       updates, reads three and four updates in one cycle, and prints
+       ``update_extra_wait_cycles``.
+     - ``test=update_order``.
+   * - U14
+     - Rule 3 of Ordering still said "before it" and "the update pipeline".
+     - text
+     - It now says *s* + 1 and names the stages that the check reads.
+     - Ordering section.
 
 Surviving mutants
 -----------------

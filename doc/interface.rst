@@ -238,8 +238,10 @@ Channel                  Credits   Notes
                                    with a snoop (withheld, or sent east)
 ``mesh_hint``            4         returned as the hint is processed
 ``l2_N_miss``            4         returned when the miss is searched
-``l2_N_update``          4         returned when the update reads its bank,
-                                   or at once for a dropped update
+``l2_N_update``          6         one falls due when the update reads its
+                                   bank, or in the cycle after a dropped
+                                   update is accepted, and pulses go out as
+                                   `Counts`_ states
 ``ring_in``              2         returned as a packet leaves the buffer
 =======================  ========  ===========================================
 
@@ -306,28 +308,39 @@ evicts that read their bank in *s* − 1 or earlier. An unseen evict leaves the
 higher count, which can only forward the snoop to a core that no longer needs
 it.
 
-Each core's updates wait in a queue of four, oldest first, and at most one of
-them reads its bank in each cycle. Bank *b* holds the indices whose bits [1:0]
-are *b*. In cycle *t* a queued update may read its bank unless
+Every snoop accepted at the west port in cycle *s* reads its bank in all four
+partitions in *s* + 2, whether filtering is on or off and whatever its source.
+
+Each core's updates wait in a queue of six, oldest first. Bank *b* holds the
+indices whose bits [1:0] are *b*, and each bank takes at most one update of
+the core in each cycle. In cycle *t* a queued update reads its bank unless
 
 * the snoop accepted at the west port in cycle *t* − 2 reads the same bank
   (snoops always have a bank's read port first), or
-* an older queued update of its core is for the same bank.
+* an older update of its core for the same bank is still in the queue.
 
-Of the updates that may read in cycle *t*, an evict accepted in *t* − 1 reads
-first, and otherwise the oldest. An update with operation 00 or 11 never
-enters the queue. So updates of one core to one bank, and so to one index, are
-applied in the order in which they were accepted, and an update to a free bank
-goes ahead of older ones that wait for a snooped bank. An evict accepted in
-cycle *u* reads its bank in *u* + 1 unless the snoop of *u* − 1 reads that bank
-or an older update of its core waits for it. A fill accepted in *u* reads its
-bank in *u* + 1 under the same conditions, when in addition no older update of
-its core may read in *u* + 1. At one update per cycle per core with snoops to
-other banks, every update reads its bank in the cycle after it is accepted and
-is accepted without a stall. An update held back has no bound on its wait
-while snoops keep reading its bank, or while newer evicts to other banks keep
-coming every cycle, but the queue still takes one update a cycle and a held
-fill counts as non-zero throughout.
+So in each cycle every bank that the snoop does not read takes the oldest
+queued update for it, and up to four updates of a core read in one cycle. An
+update accepted in cycle *u* reads its bank in *u* + 1 unless the snoop of
+*u* − 1 reads that bank or an older update of its core for that bank is still
+queued, and an update that waits reads in the first cycle in which neither
+holds. An update with operation 00 or 11 never enters the queue. Updates of
+one core to one bank, and so to one index, are applied in the order in which
+they were accepted, and in the queue an update never waits for an update to
+another bank. At one update per cycle per core with snoops to other banks,
+every update reads its bank in the cycle after it is accepted and is accepted
+without a stall, and so it is with up to two updates held by snoops to their
+banks, for an L2 that sends at most two cycles after a credit pulse. A held
+fill counts as non-zero throughout. The L2's updates stall only once the
+queue's six all wait for snooped banks.
+
+Update credits go back at most one a cycle. In each cycle one credit falls
+due for each update of the core that reads its bank and one for an update
+with operation 00 or 11 accepted in the cycle before. ``l2_N_update_credit``
+pulses in the next cycle whenever credits are due in that cycle or owed from
+earlier ones, and the others wait. After a mesh reset the queue's six credits
+fall due in cycle 143 and pulse in cycles 144 to 149, cycle 0 being the first
+cycle in which the partitions' synchronized reset is high.
 
 Misses and requests
 -------------------

@@ -209,9 +209,9 @@ The partition's units are these.
    Bits [1:0] pick the bank, [8:2] the row and [10:9] the 16-bit lane.
 
 ``count_table``
-   Four ``ram_128x64`` banks, the update queue (four entries), the
-   read-modify-write pipeline with forwarding, the pending-fill tracking and the
-   zeroing sweep.
+   Four ``ram_128x64`` banks, the update queue (six entries), a
+   read-modify-write pipeline with forwarding for each bank, the pending-fill
+   tracking, the credit backlog and the zeroing sweep.
 
 ``region_table``
    ``REGION_TABLE_ENTRIES`` tags in flops with three search ports. The snoop
@@ -363,41 +363,76 @@ Cycle  Action
 =====  =========================================================================
 u      update queue captures the update and its hashed index. An update with
        operation 00 or 11 never enters the queue, and ``hub_update_dropped``
-       pulses in u+1 and its credit in u+2.
-u+1    issue with bank read address into the macro, unless the snoop reads
-       that bank in this cycle and the update waits. The credit pulses in the
-       cycle after the read.
+       pulses in u+1. Its credit falls due in u+1, so a credit pulse comes in
+       u+2.
+u+1    read of the update's bank, unless the snoop reads that bank in this
+       cycle or an older update of the core for the same bank is still in the
+       queue. The credit falls due in the cycle of the read.
 u+2    read data, lane select, saturating add or subtract, forwarding from the
-       update one or two stages ahead when the index is the same
+       update one or two stages ahead in the same bank when the index is the
+       same, the nearer one when both are
 u+3    masked write of the one 16-bit lane
 =====  =========================================================================
 
-An update may issue when the snoop does not read its bank and no older update
-in the queue waits for the same bank. Updates to one bank never pass each
-other. Updates to one bank, and so to one index,
-therefore issue in order, while an update to a free bank goes ahead of older
-ones that wait for theirs. The queue keeps its entries oldest first and closes
-the gap when an entry from the middle issues. When several updates may issue,
-an evict captured at the last edge goes first, and otherwise the oldest. So an
-evict reads its bank in the cycle after it is accepted unless the snoop reads
-that bank in that cycle or an older update waits for it, exactly as Region
-snoop filter: interface, section Counts, states. An update that waits may then
-also wait for newer evicts to other banks, without bound while evicts keep
-coming every cycle. Fills need no such care, because a fill counts as pending
-until it is written, however long it waits, and the queue still takes one
-update a cycle.
+Each bank takes, in every cycle in which the snoop does not read it, the oldest
+queued update of the core for that bank. Several updates of a core can
+therefore read in one cycle, one a bank and up to four, and each bank has its
+own read-modify-write pipeline with its own forwarding and its own write port.
+In the queue an update waits only for a bank conflict: while the snoop reads
+its bank, or while an older update of its core for that same bank is still in
+the queue. Both tests depend on the queue's registers and the snoop's bank
+alone, never on another entry's decision, so the snoop's bank enters the issue
+logic only in its last gate. An update that waits reads in the first cycle in
+which neither holds. Updates to one bank never pass each other, so updates of
+one core to one index are applied in the order in which they were accepted,
+and in the queue an update never waits for an update to another bank.
 
-Credits go back to the L2 at most one a cycle. A credit that falls due in a
-cycle in which another one goes out, such as a dropped update's beside an
-issued one's, waits in a small backlog counter and goes out in a later cycle,
-as for ``hub_snoop_free``.
+For example, a fill to bank 0 is accepted in cycle 10 while snoops read bank 0
+in cycles 11 to 14, and the core sends an evict to bank 1, 2 or 3 in every
+cycle. Each evict reads its bank in the cycle after it is accepted, and the
+fill reads bank 0 in cycle 15, the first cycle that the snoop leaves it. An
+evict to the fill's index accepted in cycle 12 is held behind the fill and
+reads in cycle 16, taking the fill's new count from the forwarding.
+
+The queue has six entries, oldest first, and the core holds six update
+credits. In each cycle the entries that read leave it together, the others
+close up in order, and the update accepted in that cycle joins behind them.
+The queue still takes one update a cycle, and a fill counts as pending until
+it is written, however long it waits.
+
+Six credits are what keep the port at one update a cycle while updates are
+held. An update holds its credit until it reads, and a credit comes back to
+the L2 at the earliest two cycles after its update was accepted, so with one
+update a cycle three credits are always in the loop between the L2 and the
+reads, and one more for an L2 that sends two cycles after a pulse. Four
+credits left nothing for a held update, so a fill held by snoops stopped the
+L2's updates to the other banks too. With six, two updates may be held
+while the others flow. Beyond that the port stalls: once the queue holds
+six updates that all wait for the snooped bank, the L2 has no credit for an
+update to another bank. A snoop stream that long is up to 256 snoops to one
+16 KB region, back to back, and requirement 3 is read as allowing that stall,
+since every update in the queue is then deferred by the snoop's bank
+conflict.
+
+Credits go back to the L2 at most one a cycle, through a backlog counter.
+In each cycle one credit falls due for each update that reads its bank, one
+for an update with operation 00 or 11 accepted in the cycle before, and the
+queue's six at the credit start. A credit pulses in the next cycle whenever
+the backlog plus the credits due is non-zero, and the rest stays in the
+backlog. So when three updates read in one cycle and nothing else falls due,
+their credits pulse in the three cycles that follow. The backlog never holds
+more than six credits, because the L2's credits, the queued updates, the
+credits due and the backlog always add up to six.
 
 A fill counts as a non-zero count for a snoop with the same index from the
 cycle after it is accepted until one cycle after its write cycle. The extra
 cycle covers a snoop whose read address is captured at the same edge as the
 write, which reads the old row. The pending-fill check is made at *s* + 3
-against the queue, the modify and write stages and the stage after the write.
-So every fill accepted by *s* + 1 is seen, as the same section promises, and a
+against the queue and against the write stage and the stage after the write
+of the snoop's bank, the only pipeline that can hold its index. That bank's
+modify stage is always empty then, because the snoop itself read the bank in
+*s* + 2. So
+every fill accepted by *s* + 1 is seen, as the same section promises, and a
 fill accepted in *s* + 2 is seen as well. Evicts are not tracked, so a snoop
 sees an evict only after its write. Missing an evict can only forward a snoop
 that was not needed.
@@ -511,8 +546,9 @@ way the design keeps it.
    evict update only once the line is gone and its writeback is complete. This
    is an obligation of the L2 (Region snoop filter: integration notes).
 
-3. A snoop sees every fill accepted before it, through the pending-fill window
-   of the update pipeline.
+3. A snoop sees every fill accepted by *s* + 1, through the pending-fill check
+   on the update queue and on the write and after-write stages of its bank's
+   pipeline.
 
 4. A snoop is withheld from core *c* only on a zero count, and never sent to
    its own source, through ``hub_snoop_deliver``.
@@ -630,7 +666,11 @@ ports, so the project models the macros from their LEF pins.
 A bank's read address is captured at the end of *s* + 2 and the data is
 registered at the end of *s* + 3, which leaves most of a cycle for the lane
 select and the pending-fill OR. Snoops have the read port first. The write port
-is used only by the update pipeline and the sweep. The payload is written when
+is used only by the bank's own update pipeline and the sweep. A read and a
+write of one row at the same edge return the old row, as the project's model
+of the macro does. The count table relies on that only for the cycle in which
+a snoop sees an evict, since forwarding covers the updates themselves, and it
+is an assumption about the macro that a characterized view must confirm. The payload is written when
 a tracked broadcast enters the request register and read at *h* + 1. The hold
 time means that every macro input needs hold buffers, so the floorplan leaves
 room for them beside the pins.
@@ -693,7 +733,8 @@ Event                                                Cycle
 epoch toggles                                        first cycle of the reset
 sweep writes row *r*                                 *r*, from 0 to 127
 first credit pulse of every ``clk_mesh`` receiver    144
-four credit pulses of ``l2_miss`` and ``l2_update``  144 to 147
+four credit pulses of ``l2_miss``                    144 to 147
+six credit pulses of ``l2_update``                   144 to 149
 broadcasts may be tracked                            allocation in cycle 1168 or later
                                                      (144 + ``HINT_LIFETIME``)
 ===================================================  ==================================
@@ -760,8 +801,10 @@ freeze`_), which gives today's core of 2,264 sites by 298 rows, 122.256 ×
 The banks sit under the north edge in two mirrored pairs, centred on the
 core's quarter lines. In each pair the west bank is mirrored (MY) so that its
 pins face those of its partner across a 15 um channel (the arrows in the sketch
-mark the pin edges). The channel holds the banks' input registers, the read
-data select and about five hold buffers for each bank input. The banks stand
+mark the pin edges). The channel holds the banks' read address selects (not
+registered, since the snoop's read address must reach the bank in *s* + 2),
+the write registers of each bank's pipeline, the read data select and about
+five hold buffers for each bank input. The banks stand
 4 nm above the rows, which puts every bank pin on an M4 track, and no M4 track
 of the cross direction passes through a pin. The region table takes the
 centre, fed by the snoop path from the west and the miss path from the east.
@@ -1264,7 +1307,7 @@ has these runs, under 40 seconds together.
    * - ``test=resets``
      - Count saturation at 0 and 65,535, counter saturation, and each reset released with the far end late by every skew up to the bound.
    * - ``test=update_order``
-     - The update issue order of Region snoop filter: interface, section Counts, with snoops to one bank every cycle while every core updates all four banks, and new evicts in every queue slot.
+     - The update issue rule of Region snoop filter: interface, section Counts: an update held by a burst of snoops to its bank while the core sends an evict to another bank every cycle, updates held by snoops and by older updates that must read together in three banks, and snoops to one bank every cycle while every core updates all four banks. A probe snoop after each held evict gives its extra wait from the ports.
    * - ``test=random``, seeds 1, 2 and 3
      - Random traffic with index aliases, stalled receivers, register traffic and a reset in mid-traffic.
 
@@ -1283,6 +1326,10 @@ FIGURE line               Meaning                                             Bo
                           response
 ``miss_latency_cycles``   longest uncontended miss to request                 at most 6
 ========================  ==================================================  =================
+
+``test=update_order`` prints ``update_extra_wait_cycles``, the longest wait of
+a held update beyond the rule of Region snoop filter: interface, section
+Counts, and fails above 0.
 
 Each path has one cycle in hand against its bound, for a stage that placement
 may ask for.
