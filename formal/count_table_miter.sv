@@ -1,4 +1,4 @@
-// Count table against its copy with done_valid reset to 1, from one start state
+// Count table against its copy with done_valid reset to all ones, from one start state
 
 module count_table_miter
   import core_filter_pkg::*;
@@ -66,7 +66,6 @@ module count_table_miter
 
   always_comb begin
     same_start = u_original.queue_valid == u_mutant.queue_valid
-               && u_original.queue_new == u_mutant.queue_new
                && u_original.queue_fill == u_mutant.queue_fill
                && u_original.sweep_active == u_mutant.sweep_active
                && u_original.sweep_row == u_mutant.sweep_row
@@ -74,20 +73,25 @@ module count_table_miter
                && u_original.check_index == u_mutant.check_index
                && u_original.count_nonzero == u_mutant.count_nonzero
                && u_original.modify_valid == u_mutant.modify_valid
-               && u_original.modify_index == u_mutant.modify_index
                && u_original.modify_fill == u_mutant.modify_fill
+               && u_original.modify_from_write == u_mutant.modify_from_write
+               && u_original.modify_from_done == u_mutant.modify_from_done
                && u_original.write_valid == u_mutant.write_valid
-               && u_original.write_index == u_mutant.write_index
                && u_original.write_fill == u_mutant.write_fill
-               && u_original.write_count == u_mutant.write_count
                && u_original.done_valid == u_mutant.done_valid
-               && u_original.done_index == u_mutant.done_index
                && u_original.done_fill == u_mutant.done_fill
-               && u_original.done_count == u_mutant.done_count
                && u_original.update_credit == u_mutant.update_credit
                && u_original.credit_owed == u_mutant.credit_owed;
     for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
       same_start = same_start && u_original.queue_index[i] == u_mutant.queue_index[i];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      same_start = same_start
+                 && u_original.modify_word[b] == u_mutant.modify_word[b]
+                 && u_original.write_word[b] == u_mutant.write_word[b]
+                 && u_original.write_count[b] == u_mutant.write_count[b]
+                 && u_original.done_word[b] == u_mutant.done_word[b]
+                 && u_original.done_count[b] == u_mutant.done_count[b];
     end
   end
 
@@ -112,9 +116,9 @@ module count_table_miter
       same_write_ports = same_write_ports
                        && u_original.bank_write_enable[b] == u_mutant.bank_write_enable[b]
                        && (!u_original.bank_write_enable[b]
-                           || (u_original.bank_write_address == u_mutant.bank_write_address
-                               && u_original.bank_write_data == u_mutant.bank_write_data
-                               && u_original.bank_write_mask == u_mutant.bank_write_mask));
+                           || (u_original.bank_write_address[b] == u_mutant.bank_write_address[b]
+                               && u_original.bank_write_data[b] == u_mutant.bank_write_data[b]
+                               && u_original.bank_write_mask[b] == u_mutant.bank_write_mask[b]));
     end
   end
 
@@ -124,31 +128,38 @@ module count_table_miter
 `ifndef OUTPUTS_ONLY
   // Induction strengthening
   // The copies hold the same state, except that after a reset edge the mutant's
-  // done_valid is 1 while no snoop word is checked and no update is in flight.
-  // A count register only has to match while its stage is valid.
+  // done_valid is all ones while no snoop word is checked and no update is in
+  // flight in any bank. A count register only has to match while its stage is
+  // valid, and the registered forwarding choice of a valid modify stage only
+  // ever points at a valid stage.
   logic same_control;
   logic same_queue;
   logic same_counts;
+  logic forward_sources_valid;
   logic done_apart_safe;
 
   always_comb begin
     same_control = u_original.queue_valid == u_mutant.queue_valid
-                 && u_original.queue_new == u_mutant.queue_new
                  && u_original.sweep_active == u_mutant.sweep_active
                  && u_original.sweep_row == u_mutant.sweep_row
                  && u_original.check_valid == u_mutant.check_valid
                  && u_original.check_index == u_mutant.check_index
                  && u_original.count_nonzero == u_mutant.count_nonzero
                  && u_original.modify_valid == u_mutant.modify_valid
-                 && u_original.modify_index == u_mutant.modify_index
                  && u_original.modify_fill == u_mutant.modify_fill
+                 && u_original.modify_from_write == u_mutant.modify_from_write
+                 && u_original.modify_from_done == u_mutant.modify_from_done
                  && u_original.write_valid == u_mutant.write_valid
-                 && u_original.write_index == u_mutant.write_index
                  && u_original.write_fill == u_mutant.write_fill
-                 && u_original.done_index == u_mutant.done_index
                  && u_original.done_fill == u_mutant.done_fill
                  && u_original.update_credit == u_mutant.update_credit
                  && u_original.credit_owed == u_mutant.credit_owed;
+    for (int b = 0; b < BANKS; b++) begin
+      same_control = same_control
+                   && u_original.modify_word[b] == u_mutant.modify_word[b]
+                   && u_original.write_word[b] == u_mutant.write_word[b]
+                   && u_original.done_word[b] == u_mutant.done_word[b];
+    end
     same_queue = 1'b1;
     for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
       same_queue = same_queue
@@ -156,16 +167,27 @@ module count_table_miter
                      || (u_original.queue_index[i] == u_mutant.queue_index[i]
                          && u_original.queue_fill[i] == u_mutant.queue_fill[i]));
     end
-    same_counts = (!u_original.write_valid || u_original.write_count == u_mutant.write_count)
-                && (!u_original.done_valid || u_original.done_count == u_mutant.done_count);
+    same_counts = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      same_counts = same_counts
+                  && (!u_original.write_valid[b] || u_original.write_count[b] == u_mutant.write_count[b])
+                  && (!u_original.done_valid[b] || u_original.done_count[b] == u_mutant.done_count[b]);
+    end
+    forward_sources_valid = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      forward_sources_valid = forward_sources_valid
+                            && (!u_original.modify_valid[b] || !u_original.modify_from_write[b] || u_original.write_valid[b])
+                            && (!u_original.modify_valid[b] || !u_original.modify_from_done[b] || u_original.done_valid[b]);
+    end
     done_apart_safe = u_original.done_valid == u_mutant.done_valid
-                    || (!u_original.done_valid && !u_original.check_valid
-                        && !u_original.modify_valid && !u_original.write_valid);
+                    || (u_original.done_valid == '0 && !u_original.check_valid
+                        && u_original.modify_valid == '0 && u_original.write_valid == '0);
   end
 
   proof_assert u_same_control (.condition (!started || same_control));
   proof_assert u_same_queue (.condition (!started || same_queue));
   proof_assert u_same_counts (.condition (!started || same_counts));
+  proof_assert u_forward_sources_valid (.condition (!started || forward_sources_valid));
   proof_assert u_done_apart_safe (.condition (!started || done_apart_safe));
 `endif
 

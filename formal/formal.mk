@@ -3,7 +3,7 @@
 # every task ends as expected, so an undecided proof or a time-out fails here.
 
 FORMAL_BUILD ?= $(or $(BUILD),build)/formal
-FORMAL_JOBS := snoop_free_backlog count_table_reset
+FORMAL_JOBS := snoop_free_backlog count_table_reset count_table_credits
 
 .PHONY: proofs $(addprefix proof-,$(FORMAL_JOBS))
 proofs: $(addprefix proof-,$(FORMAL_JOBS))
@@ -22,6 +22,7 @@ proof-count_table_reset: $(MUTANT_COPIES)
 $(FORMAL_BUILD)/mutants/%/count_table_mutant.sv: rtl/core_filter/count_table.sv
 	@mkdir -p $(@D)
 	sed -e 's/^module count_table$$/module count_table_mutant/' \
-	    -e "s/$* <= 1'b0;/$* <= 1'b1;/" $< > $@.new
+	    -e "s/^\([[:space:]]*$* <= \)1'b0;/\11'b1;/" \
+	    -e "s/^\([[:space:]]*$* <= \)'0;/\1'1;/" $< > $@.new
 	test "$$(diff $< $@.new | grep -c '^>')" = 2
 	mv $@.new $@

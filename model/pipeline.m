@@ -11,9 +11,10 @@
 -- hints (a shared hint only frees its entry, as a hint to a marked entry
 -- does), echo mismatches and the reset epoch (the message model has them),
 -- the response slot and the control registers. The count
--- path is checked on its own with COUNT_PATH, with one bank, one count a
--- core and a two-entry update queue, while misses and hints are idle. It
--- checks that no counted fill is missed, not how soon an evict is seen.
+-- path is checked on its own with COUNT_PATH, with updates to one core, two
+-- banks of one count each and a two-entry update queue, while misses and
+-- hints are idle. It checks that no counted fill is missed, not how soon an
+-- evict is seen.
 
 const
   TABLE_ENTRIES: 1;
@@ -53,6 +54,8 @@ type
   Cycle: 0..31;
   Update: enum { NoUpdate, Fill, Evict };
   Count: 0..2;
+  -- each bank of the count path holds one count
+  Bank: 0..1;
 
   -- a snoop, whose core is the requesting local core unless it comes from
   -- another cluster, or a local broadcast on the invalidation lane
@@ -60,6 +63,7 @@ type
     valid: boolean;
     remote: boolean;
     core: Core;
+    bank: Bank;
   end;
 
   -- The ghost flag is the model's own. It is true while no snoop or local
@@ -121,6 +125,7 @@ type
   UpdateQueue: record
     count: 0..2;
     fill: array [0..1] of boolean;
+    bank: array [0..1] of Bank;
   end;
 
   -- An update in the modify, write or after-write stage. Its value is the
@@ -158,16 +163,18 @@ var
   hint_payload: HintStage;
   decision: Decision;
 
-  -- count path of each partition: one bank, one count
+  -- count path of each partition: two banks of one count, each with its
+  -- own read-modify-write stages
   update_queue: array [Core] of UpdateQueue;
-  modify_stage: array [Core] of UpdateStage;
-  write_stage: array [Core] of UpdateStage;
-  after_write: array [Core] of UpdateStage;
-  count_ram: array [Core] of Count;
+  modify_stage: array [Core] of array [Bank] of UpdateStage;
+  write_stage: array [Core] of array [Bank] of UpdateStage;
+  after_write: array [Core] of array [Bank] of UpdateStage;
+  count_ram: array [Core] of array [Bank] of Count;
   snoop_read: array [Core] of Count;
-  -- the model's own count of fills less evicts accepted, and whether it
-  -- was zero at some edge from s + 1 on, for the snoops in s + 2 and s + 3
-  held: array [Core] of Count;
+  -- the model's own count of fills less evicts accepted, and whether the
+  -- snoop's count was zero at some edge from s + 1 on, for the snoops in
+  -- s + 2 and s + 3
+  held: array [Core] of array [Bank] of Count;
   zero_seen: array [Core] of boolean;
   zero_seen_late: array [Core] of boolean;
 
@@ -303,30 +310,71 @@ begin
   endif;
 end;
 
--- The L2 sends an evict only for a line it counted, and the queue takes an
--- update while it has room after this cycle's issue.
-function update_allowed(u: Update; c: Core): boolean;
+-- Whether the snoop in s + 2 reads bank b in this cycle
+function snoop_reads(b: Bank): boolean;
 begin
-  if u = NoUpdate then
-    return true;
-  endif;
-  if u = Fill & held[c] = 2 then
+  if !snoop_history[1].valid then
     return false;
   endif;
-  if u = Evict & held[c] = 0 then
+  return snoop_history[1].bank = b;
+end;
+
+-- Queue entry i of core c reads its bank in this cycle unless the snoop
+-- reads that bank or an older entry waits for the same bank.
+function entry_issues(c: Core; i: 0..1): boolean;
+begin
+  if i >= update_queue[c].count then
+    return false;
+  endif;
+  if snoop_reads(update_queue[c].bank[i]) then
+    return false;
+  endif;
+  if i = 1 then
+    return update_queue[c].bank[0] != update_queue[c].bank[1];
+  endif;
+  return true;
+end;
+
+-- The L2 sends an evict only for a line it counted, and the queue takes an
+-- update while it has room after this cycle's issue. A cycle without an
+-- update fires once, with bank 0.
+function update_allowed(u: Update; b: Bank; c: Core): boolean;
+begin
+  if u = NoUpdate then
+    return b = 0;
+  endif;
+  if u = Fill & held[c][b] = 2 then
+    return false;
+  endif;
+  if u = Evict & held[c][b] = 0 then
     return false;
   endif;
   return update_queue[c].count < 2
-         | !snoop_history[1].valid;
+         | entry_issues(c, 0) | entry_issues(c, 1);
 end;
 
-function fill_pending(c: Core): boolean;
+function queued_update(c: Core; b: Bank): boolean;
 begin
-  return (update_queue[c].count >= 1 & update_queue[c].fill[0])
-         | (update_queue[c].count = 2 & update_queue[c].fill[1])
-         | (modify_stage[c].valid & modify_stage[c].fill)
-         | (write_stage[c].valid & write_stage[c].fill)
-         | (PENDING_AFTER_WRITE & after_write[c].valid & after_write[c].fill);
+  return exists i: 0..1 do
+    i < update_queue[c].count & update_queue[c].bank[i] = b
+  end;
+end;
+
+function queued_fill(c: Core; i: 0..1; b: Bank): boolean;
+begin
+  if i >= update_queue[c].count then
+    return false;
+  endif;
+  return update_queue[c].bank[i] = b & update_queue[c].fill[i];
+end;
+
+-- The check leaves out the modify stage of the snoop's bank, which is empty
+-- in s + 3 because the snoop read the bank in s + 2.
+function fill_pending(c: Core; b: Bank): boolean;
+begin
+  return queued_fill(c, 0, b) | queued_fill(c, 1, b)
+         | (write_stage[c][b].valid & write_stage[c][b].fill)
+         | (PENDING_AFTER_WRITE & after_write[c][b].valid & after_write[c][b].fill);
 end;
 
 procedure clear_stage(var u: UpdateStage);
@@ -376,104 +424,130 @@ begin
 end;
 
 -- Count path of each partition in one cycle, from the registers as they
--- stand at its start. The snoop in s + 2 reads the bank, which holds off the
--- update queue, and the snoop in s + 3 makes the zero test.
-procedure count_cycle(var updates: array [Core] of Update);
+-- stand at its start. The snoop in s + 2 reads its bank, which holds off the
+-- update queue's entries for that bank, and the snoop in s + 3 makes the
+-- zero test. Each bank takes its oldest queued entry, so both entries can
+-- leave in one cycle.
+procedure count_cycle(var updates: array [Core] of Update;
+                      var update_banks: array [Core] of Bank);
 var base: Count;
     zero: boolean;
-    old_ram: Count;
-    old_modify: UpdateStage;
-    old_write: UpdateStage;
-    old_after: UpdateStage;
+    old_ram: array [Bank] of Count;
+    old_modify: array [Bank] of UpdateStage;
+    old_write: array [Bank] of UpdateStage;
+    old_after: array [Bank] of UpdateStage;
+    old_queue: UpdateQueue;
+    issued: array [0..1] of boolean;
+    kept: 0..2;
 begin
   for c: Core do
     old_ram := count_ram[c];
     old_modify := modify_stage[c];
     old_write := write_stage[c];
     old_after := after_write[c];
+    old_queue := update_queue[c];
+    issued[0] := entry_issues(c, 0);
+    issued[1] := entry_issues(c, 1);
 
     if updates[c] = Fill then
-      held[c] := held[c] + 1;
+      held[c][update_banks[c]] := held[c][update_banks[c]] + 1;
     elsif updates[c] = Evict then
-      held[c] := held[c] - 1;
+      held[c][update_banks[c]] := held[c][update_banks[c]] - 1;
     endif;
 
     -- zero test in s + 3. Updates accepted from s + 2 on may be seen or not,
     -- so the test may find zero if the count was zero at any edge from s + 1.
     if snoop_history[2].valid then
-      zero := snoop_read[c] = 0 & !(PENDING_FILL_CHECK & fill_pending(c));
-      assert !zero | zero_seen_late[c] | held[c] = 0 "count: snoop withheld while a counted fill was pending";
+      zero := snoop_read[c] = 0
+              & !(PENDING_FILL_CHECK & fill_pending(c, snoop_history[2].bank));
+      assert !zero | zero_seen_late[c] | held[c][snoop_history[2].bank] = 0 "count: snoop withheld while a counted fill was pending";
     endif;
     if snoop_history[1].valid then
-      zero_seen_late[c] := zero_seen[c] | held[c] = 0;
-      snoop_read[c] := old_ram;
+      zero_seen_late[c] := zero_seen[c] | held[c][snoop_history[1].bank] = 0;
+      snoop_read[c] := old_ram[snoop_history[1].bank];
     else
       zero_seen_late[c] := false;
       snoop_read[c] := 0;
     endif;
-    zero_seen[c] := west.valid & held[c] = 0;
-
-    -- write stage, and the after-write stage behind it
-    if old_write.valid then
-      count_ram[c] := old_write.value;
+    if west.valid then
+      zero_seen[c] := held[c][west.bank] = 0;
+    else
+      zero_seen[c] := false;
     endif;
-    after_write[c] := old_write;
 
-    -- modify stage, with forwarding from one and two stages ahead
-    if old_modify.valid then
-      base := old_modify.value;
-      if UPDATE_FORWARDING then
-        if old_write.valid then
-          base := old_write.value;
-        elsif old_after.valid then
-          base := old_after.value;
-        endif;
+    for b: Bank do
+      -- write stage, and the after-write stage behind it
+      if old_write[b].valid then
+        count_ram[c][b] := old_write[b].value;
       endif;
-      write_stage[c].valid := true;
-      write_stage[c].fill := old_modify.fill;
-      if old_modify.fill then
-        if base < 2 then
-          write_stage[c].value := base + 1;
+      after_write[c][b] := old_write[b];
+
+      -- modify stage, with forwarding from one and two stages ahead in the
+      -- same bank
+      if old_modify[b].valid then
+        base := old_modify[b].value;
+        if UPDATE_FORWARDING then
+          if old_write[b].valid then
+            base := old_write[b].value;
+          elsif old_after[b].valid then
+            base := old_after[b].value;
+          endif;
+        endif;
+        write_stage[c][b].valid := true;
+        write_stage[c][b].fill := old_modify[b].fill;
+        if old_modify[b].fill then
+          if base < 2 then
+            write_stage[c][b].value := base + 1;
+          else
+            write_stage[c][b].value := 2;
+          endif;
+        elsif base > 0 then
+          write_stage[c][b].value := base - 1;
         else
-          write_stage[c].value := 2;
+          write_stage[c][b].value := 0;
         endif;
-      elsif base > 0 then
-        write_stage[c].value := base - 1;
       else
-        write_stage[c].value := 0;
+        clear_stage(write_stage[c][b]);
       endif;
-    else
-      clear_stage(write_stage[c]);
-    endif;
 
-    -- issue from the queue unless the snoop reads the bank
-    if update_queue[c].count > 0 & !snoop_history[1].valid then
-      modify_stage[c].valid := true;
-      modify_stage[c].fill := update_queue[c].fill[0];
-      modify_stage[c].value := old_ram;
-      if update_queue[c].count = 2 then
-        update_queue[c].fill[0] := update_queue[c].fill[1];
+      clear_stage(modify_stage[c][b]);
+    endfor;
+
+    -- issue: the entries that read their banks leave together, and the one
+    -- left closes up to entry 0
+    undefine update_queue[c];
+    kept := 0;
+    for i: 0..1 do
+      if i < old_queue.count then
+        if issued[i] then
+          modify_stage[c][old_queue.bank[i]].valid := true;
+          modify_stage[c][old_queue.bank[i]].fill := old_queue.fill[i];
+          modify_stage[c][old_queue.bank[i]].value := old_ram[old_queue.bank[i]];
+        else
+          update_queue[c].fill[kept] := old_queue.fill[i];
+          update_queue[c].bank[kept] := old_queue.bank[i];
+          kept := kept + 1;
+        endif;
       endif;
-      update_queue[c].count := update_queue[c].count - 1;
-      undefine update_queue[c].fill[update_queue[c].count];
-    else
-      clear_stage(modify_stage[c]);
-    endif;
+    endfor;
+    update_queue[c].count := kept;
 
     -- accept this cycle's update
     if updates[c] != NoUpdate then
-      update_queue[c].fill[update_queue[c].count] := updates[c] = Fill;
-      update_queue[c].count := update_queue[c].count + 1;
+      update_queue[c].fill[kept] := updates[c] = Fill;
+      update_queue[c].bank[kept] := update_banks[c];
+      update_queue[c].count := kept + 1;
     endif;
   endfor;
 end;
 
 -- One clk_mesh cycle
 
-procedure cycle_step(snoop: SnoopInput;
+procedure cycle_step(snoop: SnoopInput; snoop_bank: Bank;
                      arrive_first: boolean; arrive_second: boolean;
                      credit: boolean; hint: HintInput;
-                     update_first: Update; update_second: Update);
+                     update_first: Update; bank_first: Bank;
+                     update_second: Update; bank_second: Bank);
 var
   raw: Event;
   crossing: Event;
@@ -490,6 +564,7 @@ var
   caught: boolean;
   moved: boolean;
   updates: array [Core] of Update;
+  update_banks: array [Core] of Bank;
   marked_now: boolean;
   old_west: Event;
   old_history: array [1..3] of Event;
@@ -530,6 +605,8 @@ begin
   arrive[other(round_robin)] := arrive_second;
   updates[round_robin] := update_first;
   updates[other(round_robin)] := update_second;
+  update_banks[round_robin] := bank_first;
+  update_banks[other(round_robin)] := bank_second;
   moved := false;
 
   undefine raw;
@@ -542,6 +619,9 @@ begin
       else
         raw.core := other(round_robin);
       endif;
+    endif;
+    if COUNT_PATH then
+      raw.bank := snoop_bank;
     endif;
   endif;
 
@@ -691,11 +771,16 @@ begin
   endfor;
 
   if COUNT_PATH then
-    count_cycle(updates);
+    count_cycle(updates, update_banks);
   endif;
 
-  -- snoop lane and history
-  snoop_history[3] := old_history[2];
+  -- snoop lane and history. The count path reads the history only up to
+  -- s + 3, so it keeps no older snoop.
+  if COUNT_PATH then
+    clear_event(snoop_history[3]);
+  else
+    snoop_history[3] := old_history[2];
+  endif;
   snoop_history[2] := old_history[1];
   snoop_history[1] := old_west;
   west := raw;
@@ -852,16 +937,19 @@ rule "cycle"
          credit, hint))
 ==>
 begin
-  cycle_step(snoop, arrive_first, arrive_second, credit, hint,
-             NoUpdate, NoUpdate);
+  cycle_step(snoop, 0, arrive_first, arrive_second, credit, hint,
+             NoUpdate, 0, NoUpdate, 0);
 end;
 end;
 
-ruleset remote_snoop: boolean; update_first: Update; update_second: Update do
+-- The count path sends updates to one core only. The cores' count tables
+-- share nothing but the snoop, which is free, so the other core would only
+-- multiply the states.
+ruleset remote_snoop: boolean; snoop_bank: Bank; update: Update; update_bank: Bank do
 rule "count path cycle"
   COUNT_PATH
-  & update_allowed(update_first, round_robin)
-  & update_allowed(update_second, other(round_robin))
+  & (remote_snoop | snoop_bank = 0)
+  & update_allowed(update, update_bank, round_robin)
 ==>
 var snoop: SnoopInput;
 begin
@@ -870,7 +958,8 @@ begin
   else
     snoop := NoSnoop;
   endif;
-  cycle_step(snoop, false, false, true, 0, update_first, update_second);
+  cycle_step(snoop, snoop_bank, false, false, true, 0,
+             update, update_bank, NoUpdate, 0);
 end;
 end;
 
@@ -906,12 +995,14 @@ begin
   for c: Core do
     undefine update_queue[c];
     update_queue[c].count := 0;
-    clear_stage(modify_stage[c]);
-    clear_stage(write_stage[c]);
-    clear_stage(after_write[c]);
-    count_ram[c] := 0;
+    for b: Bank do
+      clear_stage(modify_stage[c][b]);
+      clear_stage(write_stage[c][b]);
+      clear_stage(after_write[c][b]);
+      count_ram[c][b] := 0;
+      held[c][b] := 0;
+    endfor;
     snoop_read[c] := 0;
-    held[c] := 0;
     zero_seen[c] := false;
     zero_seen_late[c] := false;
   endfor;
@@ -932,8 +1023,10 @@ end;
 
 invariant "count: an idle count path holds every update"
   forall c: Core do
-    (update_queue[c].count = 0 & !modify_stage[c].valid & !write_stage[c].valid)
-    -> count_ram[c] = held[c]
+    forall b: Bank do
+      (!queued_update(c, b) & !modify_stage[c][b].valid & !write_stage[c][b].valid)
+      -> count_ram[c][b] = held[c][b]
+    end
   end;
 
 -- Directed runs: the request of the target core's miss for each offset of

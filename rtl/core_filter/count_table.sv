@@ -1,10 +1,10 @@
 // Count table: 2,048 16-bit counts of lines cached per region index, in four banks
-// of 128 rows of four lanes. Snoops have the first claim on a bank's read port.
-// Updates issue from their queue in order within a bank, and one whose bank is free
-// may go ahead of older ones that wait for theirs. An issued update adds or subtracts
-// one with saturation and writes its lane two cycles after the read. A fill that is
-// queued or not yet written counts as non-zero for a snoop of its index. After reset
-// a sweep writes zero to row r of every bank in cycle r.
+// of 128 rows of four lanes. Snoops have the first claim on a bank's read port. In
+// every cycle each bank that the snoop leaves free takes the oldest queued update
+// for it, so several updates issue together, and each bank adds or subtracts one
+// with saturation in its own pipeline and writes the lane two cycles after the read.
+// A fill that is queued or not yet written counts as non-zero for a snoop of its
+// index. After reset a sweep writes zero to row r of every bank in cycle r.
 
 module count_table
   import core_filter_pkg::*;
@@ -27,64 +27,68 @@ module count_table
 );
 
   localparam int unsigned CREDIT_WIDTH = $clog2(UPDATE_QUEUE_DEPTH) + 1;
+  localparam int unsigned WORD_WIDTH = INDEX_WIDTH - 2;
+  localparam int unsigned SHIFT_WIDTH = $clog2(UPDATE_QUEUE_DEPTH) + 1;
 
   logic [INDEX_WIDTH-1:0]        update_index;
   logic [INDEX_WIDTH-1:0]        queue_index [UPDATE_QUEUE_DEPTH];
   logic [UPDATE_QUEUE_DEPTH-1:0] queue_fill;
   logic [UPDATE_QUEUE_DEPTH-1:0] queue_valid;
-  logic [UPDATE_QUEUE_DEPTH-1:0] queue_new;
   logic [UPDATE_QUEUE_DEPTH-1:0] queue_pending_fill;
   logic [UPDATE_QUEUE_DEPTH-1:0] queue_older_same_bank;
-  logic [UPDATE_QUEUE_DEPTH-1:0] queue_ready;
-  logic [UPDATE_QUEUE_DEPTH-1:0] queue_new_evict;
-  logic [UPDATE_QUEUE_DEPTH-1:0] queue_pick;
-  logic [UPDATE_QUEUE_DEPTH-1:0] queue_shift;
+  logic [UPDATE_QUEUE_DEPTH-1:0] queue_oldest;
+  logic [UPDATE_QUEUE_DEPTH-1:0] queue_issue;
+  logic [UPDATE_QUEUE_DEPTH-1:0] queue_stay;
+  logic [SHIFT_WIDTH-1:0]        issued_below [UPDATE_QUEUE_DEPTH];
   logic [UPDATE_QUEUE_DEPTH-1:0] kept_valid;
   logic [INDEX_WIDTH-1:0]        kept_index [UPDATE_QUEUE_DEPTH];
   logic [UPDATE_QUEUE_DEPTH-1:0] kept_fill;
   logic [UPDATE_QUEUE_DEPTH-1:0] free_slot;
   logic [UPDATE_QUEUE_DEPTH-1:0] append;
-  logic [INDEX_WIDTH-1:0]        head_index;
-  logic                          head_fill;
-  logic                          issue;
+  logic [SHIFT_WIDTH-1:0]        issue_count;
 
   logic [BANKS-1:0]              snoop_reads_bank;
-  logic [BANKS-1:0]              update_reads_bank;
+  logic [BANKS-1:0]              bank_candidate;
+  logic [BANKS-1:0]              bank_issue;
+  logic [WORD_WIDTH-1:0]         bank_issue_word [BANKS];
+  logic [BANKS-1:0]              bank_issue_fill;
   logic [BANKS-1:0]              bank_read_enable;
   logic [ROW_ADDRESS_WIDTH-1:0]  bank_read_address [BANKS];
   logic [ROW_WIDTH-1:0]          bank_read_data [BANKS];
   logic [BANKS-1:0]              bank_write_enable;
-  logic [ROW_ADDRESS_WIDTH-1:0]  bank_write_address;
-  logic [ROW_WIDTH-1:0]          bank_write_data;
-  logic [ROW_WIDTH-1:0]          bank_write_mask;
+  logic [ROW_ADDRESS_WIDTH-1:0]  bank_write_address [BANKS];
+  logic [ROW_WIDTH-1:0]          bank_write_data [BANKS];
+  logic [ROW_WIDTH-1:0]          bank_write_mask [BANKS];
 
   logic                          check_valid;
   logic [INDEX_WIDTH-1:0]        check_index;
   logic [ROW_WIDTH-1:0]          check_row;
   logic [COUNT_WIDTH-1:0]        check_count;
-  logic                          modify_pending_fill;
-  logic                          write_pending_fill;
-  logic                          done_pending_fill;
+  logic [BANKS-1:0]              bank_pending_fill;
   logic                          pending_fill;
 
-  logic                          modify_valid;
-  logic [INDEX_WIDTH-1:0]        modify_index;
-  logic                          modify_fill;
-  logic [ROW_WIDTH-1:0]          modify_row;
-  logic [COUNT_WIDTH-1:0]        modify_old_count;
-  logic [COUNT_WIDTH-1:0]        modify_step;
-  logic                          modify_saturated;
-  logic [COUNT_WIDTH-1:0]        modify_new_count;
+  // Read-modify-write pipeline of each bank. A word is the index without its bank
+  // bits: row [6:0] and lane [8:7].
+  logic [BANKS-1:0]              modify_valid;
+  logic [WORD_WIDTH-1:0]         modify_word [BANKS];
+  logic [BANKS-1:0]              modify_fill;
+  logic [BANKS-1:0]              modify_from_write;
+  logic [BANKS-1:0]              modify_from_done;
+  logic [COUNT_WIDTH-1:0]        modify_old_count [BANKS];
+  logic [COUNT_WIDTH-1:0]        modify_toggle [BANKS];
+  logic [BANKS-1:0]              modify_saturated;
+  logic [COUNT_WIDTH-1:0]        modify_new_count [BANKS];
+  logic [COUNT_WIDTH-1:0]        low_mask;
 
-  logic                          write_valid;
-  logic [INDEX_WIDTH-1:0]        write_index;
-  logic                          write_fill;
-  logic [COUNT_WIDTH-1:0]        write_count;
+  logic [BANKS-1:0]              write_valid;
+  logic [WORD_WIDTH-1:0]         write_word [BANKS];
+  logic [BANKS-1:0]              write_fill;
+  logic [COUNT_WIDTH-1:0]        write_count [BANKS];
 
-  logic                          done_valid;
-  logic [INDEX_WIDTH-1:0]        done_index;
-  logic                          done_fill;
-  logic [COUNT_WIDTH-1:0]        done_count;
+  logic [BANKS-1:0]              done_valid;
+  logic [WORD_WIDTH-1:0]         done_word [BANKS];
+  logic [BANKS-1:0]              done_fill;
+  logic [COUNT_WIDTH-1:0]        done_count [BANKS];
 
   logic [ROW_ADDRESS_WIDTH-1:0]  sweep_row;
   logic [CREDIT_WIDTH-1:0]       credit_owed;
@@ -97,49 +101,66 @@ module count_table
   );
 
   // Issue choice
-  // An entry may issue unless the snoop reads its bank or an older entry waits for
-  // the same bank, so the updates of one index stay in order. An evict captured at
-  // the last edge goes first, then the oldest entry, so an evict that no snoop to
-  // its bank holds back always reads its bank in the cycle after it is accepted.
-  // A fill may wait, because it counts as pending until it is written.
+  // Each bank's candidate is its oldest entry, found from the queue alone, and it
+  // issues unless the snoop reads the bank. So updates of one index stay in order,
+  // and the snoop's bank enters only in the last gate.
   always_comb begin
     for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
       queue_older_same_bank[i] = 1'b0;
       for (int j = 0; j < i; j++) begin
         queue_older_same_bank[i] = queue_older_same_bank[i] | (queue_valid[j] & (queue_index[j][1:0] == queue_index[i][1:0]));
       end
-      queue_ready[i] = queue_valid[i] & ~queue_older_same_bank[i] & ~(lookup_valid & (lookup_index[1:0] == queue_index[i][1:0]));
+      queue_oldest[i] = queue_valid[i] & ~queue_older_same_bank[i];
     end
   end
 
-  assign queue_new_evict = queue_ready & queue_new & ~queue_fill;
-  assign queue_pick = (|queue_new_evict) ? queue_new_evict : (queue_ready & -queue_ready);
-  assign issue = |queue_ready;
-
   always_comb begin
-    head_index = '0;
-    head_fill = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      snoop_reads_bank[b] = lookup_valid & (lookup_index[1:0] == 2'(b));
+      bank_candidate[b] = 1'b0;
+      bank_issue_word[b] = '0;
+      bank_issue_fill[b] = 1'b0;
+      for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
+        if (queue_oldest[i] && queue_index[i][1:0] == 2'(b)) begin
+          bank_candidate[b] = 1'b1;
+          bank_issue_word[b] = bank_issue_word[b] | queue_index[i][INDEX_WIDTH-1:2];
+          bank_issue_fill[b] = bank_issue_fill[b] | queue_fill[i];
+        end
+      end
+      bank_issue[b] = bank_candidate[b] & ~snoop_reads_bank[b];
+    end
     for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
-      head_index = head_index | (queue_pick[i] ? queue_index[i] : '0);
-      head_fill = head_fill | (queue_pick[i] & queue_fill[i]);
+      queue_issue[i] = queue_oldest[i] & ~snoop_reads_bank[queue_index[i][1:0]];
     end
   end
 
   // Update queue, oldest entry first
-  // Entries above the issued one move down by one, and the lowest free entry after
-  // that takes the port in every cycle, so the valid only sets its valid bit and
-  // stays off the wide enables.
-  assign queue_shift = ~(queue_pick - 1'b1);
+  // The entries that issue leave together and the others close up in order. The
+  // lowest free entry after that takes the port in every cycle, so the valid only
+  // sets its valid bit and stays off the wide enables.
+  assign queue_stay = queue_valid & ~queue_issue;
 
   always_comb begin
-    for (int i = 0; i < UPDATE_QUEUE_DEPTH - 1; i++) begin
-      kept_valid[i] = queue_shift[i] ? queue_valid[i + 1] : queue_valid[i];
-      kept_index[i] = queue_shift[i] ? queue_index[i + 1] : queue_index[i];
-      kept_fill[i] = queue_shift[i] ? queue_fill[i + 1] : queue_fill[i];
+    issued_below[0] = '0;
+    for (int j = 1; j < UPDATE_QUEUE_DEPTH; j++) begin
+      issued_below[j] = issued_below[j - 1] + SHIFT_WIDTH'(queue_issue[j - 1]);
     end
-    kept_valid[UPDATE_QUEUE_DEPTH - 1] = queue_valid[UPDATE_QUEUE_DEPTH - 1] & ~queue_shift[UPDATE_QUEUE_DEPTH - 1];
-    kept_index[UPDATE_QUEUE_DEPTH - 1] = queue_index[UPDATE_QUEUE_DEPTH - 1];
-    kept_fill[UPDATE_QUEUE_DEPTH - 1] = queue_fill[UPDATE_QUEUE_DEPTH - 1];
+    issue_count = issued_below[UPDATE_QUEUE_DEPTH - 1] + SHIFT_WIDTH'(queue_issue[UPDATE_QUEUE_DEPTH - 1]);
+  end
+
+  always_comb begin
+    for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
+      kept_valid[i] = 1'b0;
+      kept_index[i] = '0;
+      kept_fill[i] = 1'b0;
+      for (int j = i; j < UPDATE_QUEUE_DEPTH; j++) begin
+        if (queue_stay[j] && issued_below[j] == SHIFT_WIDTH'(j - i)) begin
+          kept_valid[i] = 1'b1;
+          kept_index[i] = kept_index[i] | queue_index[j];
+          kept_fill[i] = kept_fill[i] | queue_fill[j];
+        end
+      end
+    end
     free_slot[0] = ~kept_valid[0];
     for (int i = 1; i < UPDATE_QUEUE_DEPTH; i++) begin
       free_slot[i] = ~kept_valid[i] & kept_valid[i - 1];
@@ -151,10 +172,8 @@ module count_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
-      queue_new <= '0;
     end else begin
       queue_valid <= kept_valid | append;
-      queue_new <= append;
     end
   end
 
@@ -168,26 +187,24 @@ module count_table
   // Bank read ports, snoop first
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      snoop_reads_bank[b] = lookup_valid & (lookup_index[1:0] == 2'(b));
-      update_reads_bank[b] = issue & (head_index[1:0] == 2'(b));
-      bank_read_enable[b] = snoop_reads_bank[b] | update_reads_bank[b];
-      bank_read_address[b] = snoop_reads_bank[b] ? lookup_index[8:2] : head_index[8:2];
+      bank_read_enable[b] = snoop_reads_bank[b] | bank_issue[b];
+      bank_read_address[b] = snoop_reads_bank[b] ? lookup_index[8:2] : bank_issue_word[b][6:0];
     end
   end
 
-  // Bank write ports, sweep or one update lane
+  // Bank write ports, sweep or the bank's own update pipeline
+  // The mask is decoded lane by lane with constant part-selects. Yosys turns a
+  // part-select write at a variable offset into a part-select with a negative
+  // start, which Verilator reads as lane 0, so a simulation of the Yosys netlist
+  // would lose every write to lanes 1 to 3.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_write_enable[b] = sweep_active | (write_valid & (write_index[1:0] == 2'(b)));
-    end
-    bank_write_address = sweep_active ? sweep_row : write_index[8:2];
-    bank_write_data = sweep_active ? '0 : {LANES{write_count}};
-    // The mask is decoded lane by lane with constant part-selects. Yosys turns a
-    // part-select write at a variable offset into a part-select with a negative
-    // start, which Verilator reads as lane 0, so a simulation of the Yosys netlist
-    // would lose every write to lanes 1 to 3.
-    for (int lane = 0; lane < LANES; lane++) begin
-      bank_write_mask[lane * COUNT_WIDTH +: COUNT_WIDTH] = {COUNT_WIDTH{sweep_active | (write_index[10:9] == 2'(lane))}};
+      bank_write_enable[b] = sweep_active | write_valid[b];
+      bank_write_address[b] = sweep_active ? sweep_row : write_word[b][6:0];
+      bank_write_data[b] = sweep_active ? '0 : {LANES{write_count[b]}};
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_write_mask[b][lane * COUNT_WIDTH +: COUNT_WIDTH] = {COUNT_WIDTH{sweep_active | (write_word[b][8:7] == 2'(lane))}};
+      end
     end
   end
 
@@ -198,9 +215,9 @@ module count_table
       .read_address  (bank_read_address[b]),
       .read_data     (bank_read_data[b]),
       .write_enable  (bank_write_enable[b]),
-      .write_address (bank_write_address),
-      .write_data    (bank_write_data),
-      .write_mask    (bank_write_mask)
+      .write_address (bank_write_address[b]),
+      .write_data    (bank_write_data[b]),
+      .write_mask    (bank_write_mask[b])
     );
   end
 
@@ -235,67 +252,83 @@ module count_table
 
   // Pending fills
   // Every stage up to one cycle past the write counts, since a snoop read captured
-  // at the same edge as the write returns the old row.
+  // at the same edge as the write returns the old row. Only the snoop's own bank
+  // can hold its index, and that bank's modify stage is always empty here, because
+  // the snoop itself read the bank in the cycle before.
   always_comb begin
     for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
       queue_pending_fill[i] = queue_valid[i] & queue_fill[i] & (queue_index[i] == check_index);
     end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_pending_fill[b] = (check_index[1:0] == 2'(b))
+                           & ((write_valid[b] & write_fill[b] & (write_word[b] == check_index[INDEX_WIDTH-1:2]))
+                            | (done_valid[b] & done_fill[b] & (done_word[b] == check_index[INDEX_WIDTH-1:2])));
+    end
   end
 
-  assign modify_pending_fill = modify_valid & modify_fill & (modify_index == check_index);
-  assign write_pending_fill = write_valid & write_fill & (write_index == check_index);
-  assign done_pending_fill = done_valid & done_fill & (done_index == check_index);
-  assign pending_fill = (|queue_pending_fill) | modify_pending_fill | write_pending_fill | done_pending_fill;
+  assign pending_fill = (|queue_pending_fill) | (|bank_pending_fill);
 
   always_ff @(posedge clk) begin
     count_nonzero <= check_valid & ((|check_count) | pending_fill);
   end
 
-  // Read-modify-write
+  // Read-modify-write of each bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      modify_valid <= 1'b0;
-      write_valid <= 1'b0;
-      done_valid <= 1'b0;
+      modify_valid <= '0;
+      write_valid <= '0;
+      done_valid <= '0;
     end else begin
-      modify_valid <= issue;
+      modify_valid <= bank_issue;
       write_valid <= modify_valid;
       done_valid <= write_valid;
     end
   end
 
+  // The forwarding choice is made from the bank's candidate, against the updates
+  // that will be one and two stages ahead of it, so the compare stays off the
+  // adder's path and off the snoop's
   always_ff @(posedge clk) begin
-    modify_index <= head_index;
-    modify_fill <= head_fill;
-    write_index <= modify_index;
-    write_fill <= modify_fill;
-    write_count <= modify_new_count;
-    done_index <= write_index;
-    done_fill <= write_fill;
-    done_count <= write_count;
-  end
-
-  // Forwarding from the updates one and two stages ahead, the nearer one first
-  assign modify_row = bank_read_data[modify_index[1:0]];
-
-  always_comb begin
-    if (write_valid && write_index == modify_index) begin
-      modify_old_count = write_count;
-    end else if (done_valid && done_index == modify_index) begin
-      modify_old_count = done_count;
-    end else begin
-      modify_old_count = modify_row[modify_index[10:9] * COUNT_WIDTH +: COUNT_WIDTH];
+    for (int b = 0; b < BANKS; b++) begin
+      modify_word[b] <= bank_issue_word[b];
+      modify_fill[b] <= bank_issue_fill[b];
+      modify_from_write[b] <= modify_valid[b] & (modify_word[b] == bank_issue_word[b]);
+      modify_from_done[b] <= write_valid[b] & (write_word[b] == bank_issue_word[b]);
+      write_word[b] <= modify_word[b];
+      write_fill[b] <= modify_fill[b];
+      write_count[b] <= modify_new_count[b];
+      done_word[b] <= write_word[b];
+      done_fill[b] <= write_fill[b];
+      done_count[b] <= write_count[b];
     end
   end
 
-  // Saturating increment or decrement, one adder for both
-  assign modify_step = modify_fill ? COUNT_WIDTH'(1) : '1;
-  assign modify_saturated = modify_fill ? &modify_old_count : ~|modify_old_count;
-  assign modify_new_count = modify_saturated ? modify_old_count : modify_old_count + modify_step;
+  // Forwarding from the updates one and two stages ahead in the same bank, the
+  // nearer one first, and a saturating increment or decrement. Bit k turns over
+  // when every bit below it is 1 (fill) or 0 (evict).
+  always_comb begin
+    low_mask = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (modify_from_write[b]) begin
+        modify_old_count[b] = write_count[b];
+      end else if (modify_from_done[b]) begin
+        modify_old_count[b] = done_count[b];
+      end else begin
+        modify_old_count[b] = bank_read_data[b][modify_word[b][8:7] * COUNT_WIDTH +: COUNT_WIDTH];
+      end
+
+      for (int k = 0; k < COUNT_WIDTH; k++) begin
+        low_mask = (COUNT_WIDTH'(1) << k) - COUNT_WIDTH'(1);
+        modify_toggle[b][k] = modify_fill[b] ? &(modify_old_count[b] | ~low_mask) : ~|(modify_old_count[b] & low_mask);
+      end
+      modify_saturated[b] = modify_fill[b] ? &modify_old_count[b] : ~|modify_old_count[b];
+      modify_new_count[b] = modify_saturated[b] ? modify_old_count[b] : modify_old_count[b] ^ modify_toggle[b];
+    end
+  end
 
   // Update credits
-  // An issue takes the pulse of this cycle directly, so the late issue decision
-  // only selects and never passes through the adder.
+  // Each issue and each dropped update owes one credit, and at most one goes out a
+  // cycle, so several issues in one cycle leave the rest in the backlog.
   assign credit_total = credit_owed + (credit_start ? CREDIT_WIDTH'(UPDATE_QUEUE_DEPTH) : '0) + CREDIT_WIDTH'(update_dropped);
 
   always_ff @(posedge clk) begin
@@ -303,8 +336,8 @@ module count_table
       update_credit <= 1'b0;
       credit_owed <= '0;
     end else begin
-      update_credit <= issue | (|credit_total);
-      credit_owed <= issue ? credit_total : credit_total - CREDIT_WIDTH'(|credit_total);
+      update_credit <= (|queue_issue) | (|credit_total);
+      credit_owed <= credit_total + CREDIT_WIDTH'(issue_count) - CREDIT_WIDTH'((|queue_issue) | (|credit_total));
     end
   end
 
@@ -317,7 +350,8 @@ module count_table
     end
   end
 
-  // Credit check
+  // Credit checks
   update_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) update_valid |-> !(&kept_valid));
+  update_credit_backlog: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) credit_owed <= CREDIT_WIDTH'(UPDATE_QUEUE_DEPTH));
 
 endmodule
