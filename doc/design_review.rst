@@ -356,10 +356,12 @@ run records under ``runs/``.
        "up to four" could not be tested, and the backlog bound's reason left
        out dropped updates and the credit start.
      - text
-     - With six entries four reads in one cycle can happen. The bound is
-       argued from the sum of the L2's credits, the queue, the credits due
-       and the backlog.
-     - ``count_table_credits`` (backlog never above six).
+     - The text says several updates read together, and at most three, which
+       a formal proof shows for six credits. The backlog bound is argued from
+       the sum of the L2's credits, the queue, the credits in flight and the
+       backlog.
+     - ``count_table_credits``: the sum is six, the backlog never passes
+       five, and at most three updates issue in one cycle.
    * - U8
      - Credit timing was worded loosely ("at once", "in the order of
        Counts", the credit start's cycle), which can put a bench one cycle
@@ -385,7 +387,7 @@ run records under ``runs/``.
        on the outline of release 1.0.1, so the outline was set again at 48%
        (record core_filter_11), and the two die-area goals stand in
        ``signoff/pending``.
-     - Partition run 11 at 47.7%.
+     - Partition run 11 at 48.1%.
    * - U11
      - The pipeline model's count path has one bank, so it cannot see two
        updates reading in one cycle.

@@ -320,7 +320,7 @@ the core in each cycle. In cycle *t* a queued update reads its bank unless
 * an older update of its core for the same bank is still in the queue.
 
 So in each cycle every bank that the snoop does not read takes the oldest
-queued update for it, and up to four updates of a core read in one cycle. An
+queued update for it, and up to three updates of a core read in one cycle. An
 update accepted in cycle *u* reads its bank in *u* + 1 unless the snoop of
 *u* − 1 reads that bank or an older update of its core for that bank is still
 queued, and an update that waits reads in the first cycle in which neither

@@ -376,8 +376,11 @@ u+3    masked write of the one 16-bit lane
 
 Each bank takes, in every cycle in which the snoop does not read it, the oldest
 queued update of the core for that bank. Several updates of a core can
-therefore read in one cycle, one a bank and up to four, and each bank has its
-own read-modify-write pipeline with its own forwarding and its own write port.
+therefore read in one cycle, one a bank. With one snooped bank a cycle, one
+update accepted a cycle and six credits, at most three read together (a
+formal proof, ``count_table_credits``), but any three banks can, so each bank
+has its own read-modify-write pipeline with its own forwarding and its own
+write port.
 In the queue an update waits only for a bank conflict: while the snoop reads
 its bank, or while an older update of its core for that same bank is still in
 the queue. Both tests depend on the queue's registers and the snoop's bank
@@ -420,9 +423,11 @@ for an update with operation 00 or 11 accepted in the cycle before, and the
 queue's six at the credit start. A credit pulses in the next cycle whenever
 the backlog plus the credits due is non-zero, and the rest stays in the
 backlog. So when three updates read in one cycle and nothing else falls due,
-their credits pulse in the three cycles that follow. The backlog never holds
-more than six credits, because the L2's credits, the queued updates, the
-credits due and the backlog always add up to six.
+their credits pulse in the three cycles that follow. The L2's credits, the
+queued updates, a dropped update's credit on its way, the backlog and the
+credit pulse always add up to six, so the backlog can never pass six. The
+formal proof ``count_table_credits`` shows that sum and a tighter bound of
+five, and its counter has four bits.
 
 A fill counts as a non-zero count for a snoop with the same index from the
 cycle after it is accepted until one cycle after its write cycle. The extra
@@ -1254,6 +1259,25 @@ limits hold it as the die-area goals, at most 10,260 and 62,608 um², in place
 of the outline goals of the freeze (9,750 and 60,460 um²), which no longer
 follow from the requirements once the miss throughput required the
 invalidation port.
+
+After release 1.0.1 the count table changed for requirement 3, so that an
+update waits only for a bank conflict with a snoop (see `Update`_): each bank
+got its own read-modify-write pipeline, and the queue and the update credits
+went from four to six. Synthesis went from 18,400 to 19,685 cells. On the
+outline of release 1.0.1 the partition routed at 50.2% (run 11a), 4,938 um² of
+cells, taps and banks, over the 48.5% that still rounds to 48%. At 48% that
+asks for 10,288 um² of core. The die height moves in steps of 1.536 um, so it
+is one step taller at 84.000 um with a core of 303 rows (81.81 um). The width
+comes in whole groups of eight sites, which keeps the die width on the M5
+pitch, and the core's aspect may not pass 1.53:1. That gives 2,312 sites
+(124.848 um), 10,214 um² at 1.526:1, and a die of 127.008 × 84.000 um
+(10,669 um²). The east edge of the rows falls between two pairs of M5
+straps. Run 11 routes 3,728.8 um² of cells on it, 48.1% of the core. A
+first try at 2,336 sites (run 11b) routed at 47.7% but put the core at
+1.542:1. The top follows at 360.000 × 180.000 um, 64,800 um², whose
+west strip is 2.6 um wider than at 2,336 sites. Both outlines are larger than
+the die-area goals of the limits (10,260 and 62,608 um²), and the two goals
+stand in the pending list.
 
 Scan
 ----

@@ -16,13 +16,13 @@ import sys
 # the aspect.
 TARGETS = {
     "core_filter": {
-        "die_um": (124.416, 82.464),
-        "core_um": (1.08, 1.08, 123.336, 81.54),
+        "die_um": (127.008, 84.000),
+        "core_um": (1.08, 1.08, 125.928, 82.89),
         "aspect": 1.5,
         "utilization_pct": (46.0, 50.0),
     },
     "snoop_filter": {
-        "die_um": (353.856, 176.928),
+        "die_um": (360.000, 180.000),
         "aspect": 2.0,
         "partitions": 4,
         "channel_max_um": 12.0,
