@@ -15,9 +15,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# Every scan flop takes its scan input and every clock gate is open while scan_en is high
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set port_driver BUFx4_ASAP7_75t_R
 if {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)} {
@@ -35,6 +32,9 @@ source /opt/signoff/sdc.tcl
 set mesh [at_mean_arrival clk_mesh]
 
 # Every port
+# scan_en is left free and has the same budget as the other ports, so that
+# its own switching at the start and end of a shift is timed into every scan
+# flop and clock gate.
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay {*}$mesh -max 4250 $inputs

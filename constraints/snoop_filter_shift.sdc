@@ -32,9 +32,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 
-# Every scan flop takes its scan input and every clock gate is open while scan_en is high
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set port_driver BUFx4_ASAP7_75t_R
 if {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)} {
@@ -74,6 +71,24 @@ set_input_delay {*}$mesh -max 4000 $mesh_inputs
 set_input_delay {*}$mesh -min 0 $mesh_inputs
 set_output_delay {*}$mesh -max 4000 $mesh_outputs
 set_output_delay {*}$mesh -min 0 $mesh_outputs
+
+# Scan enable
+# scan_en is left free, so that its switching at the start and end of a shift
+# is timed into every scan flop and clock gate. The mesh side above gives it
+# the 4 ns budget against clk_mesh, for the partitions and chains 16 to 19,
+# and chain 20's flops take its earliest change against their own clock for
+# their hold.
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+# Into chain 20 its latest change is bounded to one shift period with the
+# pin's 4 ns included, as the resets are. A budget against clk_mesh gives no
+# setup time against the asynchronous clk_ring, and the crossing bound above
+# would hold the pin to one functional clk_mesh period. scan_en reaches
+# chain 20 only once the layout flow has swapped in the scan flops, so a
+# netlist from synthesis gets no bound, which would match no path there.
+set chain_20_enables [get_pins -quiet -of_objects [all_registers -clock clk_ring -cells] -filter "lib_pin_name == SE"]
+if {[llength $chain_20_enables]} {
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
+}
 
 # Asynchronous resets
 # Each reset enters only the first stage of its synchronizer, which takes either

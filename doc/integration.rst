@@ -232,8 +232,24 @@ Chains                 Clock       Flops each    Contents
 
 That is 20,672 scan flops in all. Chain order is as stitched in the delivered
 netlist, and a chain may invert its data because ASAP7's scan flop has only an
-inverted output. ``scan_en`` is held at 0 in the functional constraints and at
-1 in the shift constraints, so its own switching is timed in neither mode.
+inverted output.
+
+``scan_en`` is held at 0 in the functional constraints. The shift constraints
+leave it free, so that its rise before a shift and its fall after one are
+timed at the 10 ns shift period into every scan flop and clock gate. Like
+every other pin in that mode it has a 4 ns budget, counted from the mean
+clock arrival at the block's registers, so the tester must switch it between
+0 and 4 ns after a rising edge of ``clk_mesh``. That budget times the pin into
+the partitions and chains 16 to 19. Chain 20's flops take its earliest change
+against ``clk_ring`` for their hold, so the tester must also switch it no
+earlier than a rising edge of ``clk_ring``. Its latest change reaches them
+within a 10 ns bound that includes the 4 ns, as for the resets, because the
+two clocks are asynchronous.
+
+The tree's branch to chain 20 carries one chain of delay cells after the port
+buffer, which the top's flow puts there for that hold, as it does for the
+ring inputs. The sign-off command times every path from ``scan_en`` in the
+shift mode at both levels, and the release record gives the worst slacks.
 
 Control registers
 -----------------
@@ -468,7 +484,8 @@ setup arcs hold the capture clock's latency inside the block, which that
 bound is meant to ignore, so the view is optimistic by about that latency
 (371 ps on ``rst_mesh_n`` at the slow corner). This is why the chip must
 bound the reset inputs itself. ``scan_en`` is static in the functional mode,
-so its row needs no chip constraint.
+so its row needs no chip constraint there, and the shift mode times its
+switching (see `Scan`_).
 
 Through the top, the partition's view matches the flat run within 0.6 ps on
 every path between the top's registers and the partitions' registers
@@ -498,7 +515,8 @@ reference register, which the view cannot. At the slow corner that credit is
 adds to that credit or takes from it. The negative ``scan_in`` setup figures
 at the slow and typical corners are ``scan_en`` from the top's port to the
 partitions, timed here at the ``clk_mesh`` period only because the check
-leaves ``scan_en`` free. The shift mode times the same wires at 10 ns.
+leaves ``scan_en`` free. The shift mode times the same wires at 10 ns, with
+4.8 ns of setup slack at the slow corner (see `Scan`_).
 
 Clock views, mean register arrival:
 

@@ -757,6 +757,9 @@ register bridge request and acknowledge    four-phase handshake, two-flop   ``se
 register bridge address and data           held stable by the handshake     as above
 mesh reset state into ``clk_ring``         two-flop synchronizer            as above
 ``rst_mesh_n``, ``rst_ring_n``             two-flop reset synchronizer      none beyond the synchronizer
+``scan_en`` into chain 20 (shift mode)     switched between shifts, hold    ``set_max_delay`` of one shift period
+                                           timed against ``clk_ring``       with ``-ignore_clock_latency``, the
+                                                                            pin's 4 ns included
 =========================================  ===============================  =======================================
 
 After its own reset the mesh side of the bridge acts only on a request that it
@@ -765,9 +768,20 @@ has first seen low.
 =======  ============  ===============================================================
 Mode     ``scan_en``   Clocks
 =======  ============  ===============================================================
-func     0             ``clk_mesh`` 1.25 ns, ``clk_ring`` 10 ns, asynchronous
-shift    1             both at 10 ns
+func     held at 0     ``clk_mesh`` 1.25 ns, ``clk_ring`` 10 ns, asynchronous
+shift    timed         both at 10 ns, asynchronous
 =======  ============  ===============================================================
+
+In the shift mode ``scan_en`` is 1 while the chains shift. Its constraints
+leave it free, so that its rise before a shift and its fall after one are
+timed into every scan flop and clock gate, with the mode's 4 ns budget
+against ``clk_mesh``. Chain 20 is clocked by ``clk_ring``, so its flops take
+the pin's earliest change against their own clock for hold, and its latest
+change is bounded as the crossing table above gives. A change that leaves the
+pin at a ``clk_ring`` edge must therefore reach chain 20's SE pins later than
+that edge reaches their clock pins by the 300 ps hold uncertainty of
+``clk_ring`` and the flop's hold time (about 6 ps at the fast corner), and the
+``scan_en`` tree must supply that delay.
 
 Floorplan
 ---------
@@ -1288,7 +1302,8 @@ partition's pins with no top flop. Chains 16 to 19 hold the top's ``clk_mesh``
 flops and chain 20 its ``clk_ring`` flops. Chains never mix the two clocks and
 never end on a synchronizer's first stage. Every flop is a scan flop and every
 clock gate is an ICG whose test enable is ``scan_en``. ``scan_en`` gets a
-buffer tree at each level.
+buffer tree at each level, and at the top its branch to chain 20 must meet
+hold against ``clk_ring`` (see `Clocks, resets and modes`_).
 
 Scan flops are swapped in after the floorplan, and the chains are stitched by
 location after a first global placement, balanced by flop count within each

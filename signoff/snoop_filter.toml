@@ -73,12 +73,13 @@ from = ["u_reset_sync_mesh.u_sync.synchronized"]
 reason = "the mesh side's reset state reaches the ring node through its own two-flop synchronizer, so that the ring node answers an access with an error while the mesh side is in reset"
 
 # Asynchronous resets, each taken in by a two-flop synchronizer of its own
-# domain; the shift mode only shifts the chains
+# domain. The shift mode leaves scan_en free, so its capture paths reach the
+# synchronizers' first stages too.
 [[crossing]]
 scheme = "reset"
 from = ["rst_mesh_n", "rst_ring_n"]
-modes = ["func"]
-reason = "asynchronous active-low resets, synchronized in their own domain and then used synchronously"
+modes = ["func", "shift"]
+reason = "asynchronous active-low resets, synchronized in their own domain and then used synchronously; in the shift mode, with scan_en free, the same synchronizers take them between shifts"
 
 # Scan flops are swapped in after the floorplan and stitched after placement,
 # so the functional netlist is compared with scan_en held low

@@ -112,6 +112,9 @@ proc read_constraints {} {
 
   # scan_en is left free in the flow, so that shift paths get hold repair
   unset_case_analysis [get_ports scan_en]
+  if {[info procs level_constraints] ne ""} {
+    level_constraints
+  }
 }
 
 proc stage_path {stage extension} {

@@ -208,6 +208,18 @@ proc replace_obstruction {text layer_name rects} {
   return [string replace $text [expr {$first + 1}] [expr {$last - 1}] $lines]
 }
 
+# Worst slack in ps of the paths from one input port, or "none"
+proc worst_from_port {port side} {
+  set worst ""
+  foreach path_end [find_timing_paths -from [get_ports $port] -path_delay $side] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
 if {$step eq "layout"} {
   read_db $database
   set block [ord::get_db_block]
@@ -340,7 +352,19 @@ if {$step eq "layout"} {
   if {[regexp {internal_power|leakage_power\s*\(} $text]} {
     error "views: $lib carries power tables"
   }
-  puts [format "views: %s, setup WNS %.1f ps, hold WNS %.1f ps, scan_en free" $lib [worst_slack -max] [worst_slack -min]]
+
+  # The model is written with scan_en free so that it carries the scan arcs,
+  # but no mode signs off scan_en's paths at the functional clock. The log
+  # therefore gives the functional slack with scan_en at 0, and the worst
+  # path from scan_en apart.
+  set scan_setup [worst_from_port scan_en max]
+  set scan_hold [worst_from_port scan_en min]
+  set_case_analysis 0 [get_ports scan_en]
+  set setup_wns [worst_slack -max]
+  set hold_wns [worst_slack -min]
+  unset_case_analysis [get_ports scan_en]
+  puts [format "views: %s, setup WNS %.1f ps, hold WNS %.1f ps with scan_en at 0; paths from scan_en at the functional clock (signed off in the shift mode) setup %s ps, hold %s ps" \
+    $lib $setup_wns $hold_wns $scan_setup $scan_hold]
 
   # Mean clock arrival at the registers, which the top balances its own
   # registers against, and the latest at any sink, which bounds the delay

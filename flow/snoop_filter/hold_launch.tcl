@@ -4,8 +4,9 @@
 # the clock. Repair at the endpoints pays it once per D pin, once per SI pin
 # and once per output port, although most ring registers reach two or three
 # such endpoints. Here each clk_ring register output, and each buffered ring
-# input port, gets one chain of delay cells in front of the loads that miss
-# hold, sized for the worst of them, and the usual repair finishes the rest.
+# input port (scan_en too, for chain 20's hold), gets one chain of delay cells
+# in front of the loads that miss hold, sized for the worst of them, and the
+# usual repair finishes the rest.
 # A load stays off the chain where its setup slack at the slow corner could
 # not take four times the chain's fast-corner delay (about twice its delay
 # at the slow corner), which keeps the clk_ring to clk_mesh crossings
@@ -17,7 +18,7 @@ set setup_factor 4.0
 set setup_guard 100.0
 
 set launch_pins [all_registers -clock clk_ring -output_pins]
-foreach port [get_ports -filter "direction == input" {ring_* scan_in[20]}] {
+foreach port [get_ports -filter "direction == input" {ring_* scan_in[20] scan_en}] {
   set net [get_nets -of_objects $port]
   set loads [get_pins -of_objects $net -filter "direction == input"]
   set buffer [get_cells -of_objects $loads]

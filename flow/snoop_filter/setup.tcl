@@ -53,6 +53,22 @@ proc clock_trunk_nets {} {
 }
 
 # Settings that need the design, applied by every stage once it is loaded
+# Constraints of the flow's own, after the SDC
+# scan_en is held low in the functional mode and switches only in the shift
+# mode, at eight times the period. The flow leaves it free so that the shift
+# paths get hold repair, and times its setup at the shift period. The shift
+# mode also times its earliest change into chain 20's clk_ring flops, with
+# clk_ring's 300 ps of hold uncertainty, so the flow gives the pin the same
+# earliest arrival against clk_ring and its hold repair covers that branch,
+# and bounds its latest change into chain 20 by one shift period, as the
+# shift constraints do.
+proc level_constraints {} {
+  set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk_mesh]
+  set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks clk_mesh]
+  set_input_delay -clock clk_ring -min 0 -add_delay [get_ports scan_en]
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
+}
+
 proc design_settings {} {
   # Wire values. Most of the top's signal wire runs in the channels and
   # corridors on M4 to M6, whose resistance is half the platform's average,
@@ -82,12 +98,6 @@ proc design_settings {} {
   # corner spacing to that stub.
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
   set_placement_padding -masters [lmap master [find_masters HB*xp67_ASAP7_75t_*] {$master getName}] -left 2 -right 2
-
-  # scan_en is held low in the functional mode and switches only in the
-  # shift mode, at eight times the period. The flow leaves it free so that
-  # the shift paths get hold repair, and times its setup at the shift period.
-  set_multicycle_path -setup 8 -from [get_ports scan_en]
-  set_multicycle_path -hold 7 -from [get_ports scan_en]
 
   # Settings of the router's own, kept with the tools
   if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
