@@ -399,10 +399,13 @@ run records under ``runs/``.
      - Under a long snoop stream on one bank no finite queue keeps the other
        banks moving at the port.
      - question
-     - Requirement 3 is read as allowing the stall once every queued update
-       waits for a snooped bank, since each is then deferred by that
-       conflict. The specification and the interface state it.
-     - Stated in Region snoop filter: interface, section Counts.
+     - Requirement 3 is read as allowing a stall at the port that comes from
+       updates deferred by a bank conflict with a snoop, through the queue or
+       through credits that they hold. The specification and the interface
+       state it, with the bench's random-bank rate.
+     - Stated in Region snoop filter: interface, section Counts;
+       ``test=workload``, random-bank phase: 999 updates per 1,000 cycles
+       on the lowest core.
    * - U13
      - The bench's update cases described the old rule.
      - text

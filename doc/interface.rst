@@ -331,8 +331,12 @@ another bank. At one update per cycle per core with snoops to other banks,
 every update reads its bank in the cycle after it is accepted and is accepted
 without a stall, and so it is with up to two updates held by snoops to their
 banks, for an L2 that sends at most two cycles after a credit pulse. A held
-fill counts as non-zero throughout. The L2's updates stall only once the
-queue's six all wait for snooped banks.
+fill counts as non-zero throughout. A credit comes back only after its
+update reads, so while more updates are held, or the backlog holds credits
+back, the L2 can run short of credits and its updates to other banks wait at
+the port. With snoops and updates to random banks the bench measures 999
+updates per 1,000 cycles on the lowest core, for an L2 that sends one cycle
+after a pulse.
 
 Update credits go back at most one a cycle. In each cycle one credit falls
 due for each update of the core that reads its bank and one for an update

@@ -410,12 +410,16 @@ update a cycle three credits are always in the loop between the L2 and the
 reads, and one more for an L2 that sends two cycles after a pulse. Four
 credits left nothing for a held update, so a fill held by snoops stopped the
 L2's updates to the other banks too. With six, two updates may be held
-while the others flow. Beyond that the port stalls: once the queue holds
-six updates that all wait for the snooped bank, the L2 has no credit for an
-update to another bank. A snoop stream that long is up to 256 snoops to one
-16 KB region, back to back, and requirement 3 is read as allowing that stall,
-since every update in the queue is then deferred by the snoop's bank
-conflict.
+while the others flow. With more held, or with credits waiting in the backlog
+after several reads in one cycle, the L2 can run short of credits and wait
+at the port although no snoop reads the bank of its next update. Under a
+long snoop stream on one bank the queue fills with updates for that bank,
+and the port then stalls until the stream ends. Such a stream is up to 256
+snoops to one 16 KB region, back to back. Requirement 3 is read as allowing
+these stalls, since each comes from updates deferred by a bank conflict with
+a snoop. With snoops and updates to random banks the lowest core still gets
+999 updates per 1,000 cycles in the bench, for an L2 that sends one cycle
+after a pulse.
 
 Credits go back to the L2 at most one a cycle, through a backlog counter.
 In each cycle one credit falls due for each update that reads its bank, one
@@ -1346,7 +1350,7 @@ has these runs, under 40 seconds together.
    * - ``test=resets``
      - Count saturation at 0 and 65,535, counter saturation, and each reset released with the far end late by every skew up to the bound.
    * - ``test=update_order``
-     - The update issue rule of Region snoop filter: interface, section Counts: an update held by a burst of snoops to its bank while the core sends an evict to another bank every cycle, updates held by snoops and by older updates that must read together in three banks, and snoops to one bank every cycle while every core updates all four banks. A probe snoop after each held evict gives its extra wait from the ports.
+     - The update issue rule of Region snoop filter: interface, section Counts: an update held by a burst of snoops to its bank while the core sends an evict to another bank every cycle, updates held by snoops and by older updates that must read together in three banks, younger updates of a held update's index one and two cycles behind it, three reads in one cycle with an update joining, dropped updates while credits are owed, the example of `Update`_, and snoops to one bank every cycle while every core updates all four banks. A probe snoop after each held evict gives its extra wait from the ports. The workload run ends with a phase of snoops and updates to random banks, which prints a note of the lowest core's updates per 1,000 cycles.
    * - ``test=random``, seeds 1, 2 and 3
      - Random traffic with index aliases, stalled receivers, register traffic and a reset in mid-traffic.
 
