@@ -322,6 +322,13 @@ set insertion_limit 595.0
 set delay_cell BUFx4_ASAP7_75t_R
 set delay_step 15.0
 
+# The placement estimate of the trunk's wires read the partition pins 48 ps
+# early against the routed extraction of the 360 um top, and the view's ideal
+# edge at the pin leaves out 15 ps that the trunk's real slew adds inside the
+# partition (flat timing of both levels, record snoop_filter_09). The
+# partition side of the balance carries that allowance.
+set routed_allowance 55.0
+
 proc pin_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
   if {![regexp {\(clk_mesh \^\) r ([\d.]+):([\d.]+)} $text -> early late]} {
@@ -347,14 +354,14 @@ estimate_parasitics -placement
 lassign [partition_arrivals] pin_mean pin_latest
 set top_mean [mean_clock_arrival clk_mesh slow]
 puts [format "clock: partition pins at %.1f ps (late %.1f), top registers at %.1f ps, partition registers at %.1f ps" \
-  $pin_mean $pin_latest $top_mean [expr {$pin_mean + $partition_mean}]]
+  $pin_mean $pin_latest $top_mean [expr {$pin_mean + $partition_mean + $routed_allowance}]]
 
 # The side that is early takes the delay, until the gap is under half a
 # buffer or the partition's latest sink would pass the limit
-set registers_early [expr {$pin_mean + $partition_mean > $top_mean}]
+set registers_early [expr {$pin_mean + $partition_mean + $routed_allowance > $top_mean}]
 set added 0
 while {$added < 16} {
-  set gap [expr {abs($pin_mean + $partition_mean - $top_mean)}]
+  set gap [expr {abs($pin_mean + $partition_mean + $routed_allowance - $top_mean)}]
   if {$gap < $delay_step / 2} {
     break
   }
@@ -364,7 +371,7 @@ while {$added < 16} {
     insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [list 2.0 [expr {double($channel_y) / $dbu}]] \
       -buffer_name register_clock_delay -net_name register_clock_delay
   } else {
-    if {$insertion_limit - 10 - $partition_latest - $pin_latest < $delay_step} {
+    if {$insertion_limit - 10 - $partition_latest - $pin_latest - $routed_allowance < $delay_step} {
       break
     }
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clock_trunk_root/A] \
@@ -380,7 +387,7 @@ while {$added < 16} {
   estimate_parasitics -placement
   lassign [partition_arrivals] pin_mean pin_latest
   set top_mean [mean_clock_arrival clk_mesh slow]
-  if {($pin_mean + $partition_mean > $top_mean) != $registers_early} {
+  if {($pin_mean + $partition_mean + $routed_allowance > $top_mean) != $registers_early} {
     break
   }
 }
@@ -392,4 +399,4 @@ set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
 puts [format "clock: %d delay buffers; partition pins at %.1f ps (late %.1f, latest sink %.1f), top registers at %.1f ps,\
   partition registers at %.1f ps" $added $pin_mean $pin_latest [expr {$pin_latest + $partition_latest}] $top_mean \
-  [expr {$pin_mean + $partition_mean}]]
+  [expr {$pin_mean + $partition_mean + $routed_allowance}]]
