@@ -326,7 +326,8 @@ set delay_step 15.0
 # early against the routed extraction of the 360 um top, and the view's ideal
 # edge at the pin leaves out 15 ps that the trunk's real slew adds inside the
 # partition (flat timing of both levels, record snoop_filter_09). The
-# partition side of the balance carries that allowance.
+# partition side of the balance carries 55 ps of those 63: the balance moves
+# in 15 ps steps, and 55 and 63 ps give the same seven delay buffers.
 set routed_allowance 55.0
 
 proc pin_arrival {pin corner} {

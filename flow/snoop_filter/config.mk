@@ -21,7 +21,10 @@ EXTRA_INPUTS_3_cts = $(PARTITION_CLOCK_SLOW)
 PLACE_DENSITY = 0.55
 
 # Clock tree and repair
-HOLD_MARGIN = 10
+# Routing takes up to 9 ps of hold from the L2 inputs into the partition
+# pins (10.0 ps after the tree, 1.3 ps routed, record snoop_filter_09), and a
+# hold repair after routing crowds the corridor wires, so the margin covers it
+HOLD_MARGIN = 18
 TRUNK_LAYERS = M6-M7
 export TRUNK_LAYERS
 

@@ -1,27 +1,52 @@
 # snoop_filter ECO round on the routed database
 
-# Repair works on extracted wires and only on the side that fails, so a
-# layout that meets setup and hold passes through unchanged. Hold counts as
-# failing under the flow's own margin: on the 360 um top, sign-off read the
-# partition pins' hold 6 ps below the router's extraction (1.3 against
-# -4.9 ps at FF, record snoop_filter_09).
+# Repair works on extracted wires and only on the side that needs it, so a
+# layout that meets setup, hold with 8 ps in hand, and slew and load passes
+# through unchanged. On the 360 um top, sign-off read the partition pins'
+# hold 6 ps below the router's extraction (1.3 against -4.9 ps at FF, record
+# snoop_filter_09), so hold under 8 ps is repaired, to the flow's margin.
 
-read_extracted_parasitics 5_route
-set setup_slack [worst_slack -corner slow -max]
-set hold_slack [worst_slack -corner fast -min]
-puts "eco: setup WNS [format %.1f $setup_slack] ps, hold WNS [format %.1f $hold_slack] ps before"
+# Slew is held 10% inside the cells' 320 ps limit here, because sign-off's
+# extraction read an L2 output of a partition at 348 ps where the router's
+# read it under the limit.
+set_max_transition 288 [current_design]
 
-set hold_floor $::env(HOLD_MARGIN)
-if {$setup_slack < 0 || $hold_slack < $hold_floor} {
-  global_route -start_incremental
-  if {$setup_slack < 0} {
-    repair_timing -setup
+# A second round runs on the first round's wires, because a hold buffer
+# added on estimated wires can meet a longer wire once routed, and its wires
+# can push a long top net past the slew limit.
+foreach parasitics {5_route 6_eco} {
+  read_extracted_parasitics $parasitics
+  set setup_slack [worst_slack -corner slow -max]
+  set hold_slack [worst_slack -corner fast -min]
+  puts "eco: setup WNS [format %.1f $setup_slack] ps, hold WNS [format %.1f $hold_slack] ps before"
+
+  with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+  set electrical_misses [regexp -all {VIOLATED} $electrical]
+  puts "eco: $electrical_misses slew or load misses before"
+
+  set hold_short [expr {$hold_slack < 8.0}]
+  if {$setup_slack < 0 || $hold_short || $electrical_misses} {
+    global_route -start_incremental
+    if {$electrical_misses} {
+      repair_design
+    }
+    if {$setup_slack < 0} {
+      repair_timing -setup
+    }
+    if {$hold_short} {
+      repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    }
+
+    # New buffers have no extracted wires: slew and load are repaired on
+    # estimated wires for the buffers of the hold repair
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(TOP_ROUTING_LAYER) \
+      -output_drc [report_file 6_final drc] -droute_end_iter 64 -verbose 1
   }
-  if {$hold_slack < $hold_floor} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  if {!($setup_slack < 0 || $hold_short || $electrical_misses)} {
+    break
   }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(TOP_ROUTING_LAYER) \
-    -output_drc [report_file 6_final drc] -droute_end_iter 64 -verbose 1
 }

@@ -67,6 +67,12 @@ proc level_constraints {} {
   set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks clk_mesh]
   set_input_delay -clock clk_ring -min 0 -add_delay [get_ports scan_en]
   set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
+
+  # The west outputs' hold counts from the mean register arrival, which flat
+  # timing of both levels takes over the partitions' registers too. At the
+  # fast corner those are about 25 ps later than the top's, which the balance
+  # at the slow corner leaves, so the flow holds the west outputs 25 ps later.
+  set_output_delay {*}[at_mean_arrival clk_mesh] -min -25 [get_ports -filter "direction == output" mesh_*]
 }
 
 proc design_settings {} {
