@@ -1200,38 +1200,43 @@ Placed cells
 The estimates of the requirements, about 22,000 cells in the partition and
 16,000 in the top, count logic. Layout adds scan, the clock trees, hold and
 port buffers and repeaters. The table counts the placed cells of partition
-run 10 and top run 08 by class (``make check-cells``), with taps and fill
-apart.
+run 11 and top run 09 by class (``make check-cells``), with taps and fill
+apart, and those of release 1.0.1 (partition run 10, top run 08) beside them.
 
-==============================  =========  =======  ==============================================
-Class                           Partition  Top      What sets it
-==============================  =========  =======  ==============================================
-logic from synthesis            14,064     12,048   the RTL (tie cells at the top: 96)
-clock gates                     64         49       one per register group with its own enable
-registers (scan flops)          4,199      3,876    the RTL, each flop swapped for its scan twin
-scan-only buffers               220        182      chain links between distant flops
-clock tree                      734        821      the trees and the partitions' trunk
-hold delay cells                1,995      4,255    see below
-port buffers                    435        1,138    one per port, with the 824 east port buffers
-                                                    in line with the corridors at the top
-repeaters and setup repair      1,713      2,698    long hub, scan and corridor wires
-placed cells                    23,424     25,163
-synthesized cells               18,400     16,336
-planned                         22,000     16,000
-==============================  =========  =======  ==============================================
+==============================  ===============  ===============  ==============================================
+Class                           Partition        Top              What sets it
+                                (1.0.1, now)     (1.0.1, now)
+==============================  ===============  ===============  ==============================================
+logic from synthesis            14,064, 14,959   12,048, 12,159   the RTL (tie cells at the top: 96)
+clock gates                     64, 64           49, 49           one per register group with its own enable
+registers (scan flops)          4,199, 4,419     3,876, 3,876     the RTL, each flop swapped for its scan twin
+scan-only buffers               220, 220         182, 179         chain links between distant flops
+clock tree                      734, 753         821, 836         the trees and the partitions' trunk
+hold delay cells                1,995, 2,250     4,255, 6,332     see below
+port buffers                    435, 437         1,138, 1,137     one per port, with the 824 east port buffers
+                                                                  in line with the corridors at the top
+repeaters and setup repair      1,713, 1,899     2,698, 2,643     long hub, scan and corridor wires
+placed cells                    23,424, 25,001   25,163, 27,307
+synthesized cells               18,400, 19,685   16,336, 16,301
+planned                         22,000           16,000
+==============================  ===============  ===============  ==============================================
 
-Hold sets the largest physical class. In the partition 1,415 of the 1,995
-hold cells sit on scan inputs, where a chain link is a bare wire from one
-flop to the next and the capture clock can come later than the launch, and
-108 on the banks' inputs, whose hold is 50 ps. At the top 3,021 serve
-``clk_ring`` paths, which carry 300 ps of hold uncertainty in both modes, and
-the rest serve ``clk_mesh`` (589 on scan inputs, 201 on the payload macros'
-inputs, 175 on partition pins). The top's clock stage first puts one delay
-chain after each ``clk_ring`` register or buffered ring input, sized for the
-worst of its late loads, so the delay is paid once per launch and not once per
-endpoint. On the layouts of commit 4865363 that took the top from 6,159 hold
-cells and 27,153 placed cells to 4,263 and 25,259 at global routing (record
-snoop_filter_hold_trial). The block places 4 × 23,424 + 25,163 = 118,859
+Hold sets the largest physical class. In the partition most hold cells sit on
+scan inputs, where a chain link is a bare wire from one flop to the next and
+the capture clock can come later than the launch, and on the banks' inputs,
+whose hold is 50 ps. At the top 3,027 serve ``clk_ring`` paths, which carry
+300 ps of hold uncertainty in both modes, and the rest serve ``clk_mesh``
+(2,142 on scan inputs, 249 on the payload macros' inputs, 312 on partition
+pins). The top's clock stage first puts one delay chain after each
+``clk_ring`` register or buffered ring input, sized for the worst of its late
+loads, so the delay is paid once per launch and not once per endpoint. On the
+layouts of commit 4865363 that took the top from 6,159 hold cells and 27,153
+placed cells to 4,263 and 25,259 at global routing (record
+snoop_filter_hold_trial). Since the per-bank count table the top's register
+tree takes two more delay buffers (seven), to meet the partitions' registers
+in flat timing, and the tree stage repairs hold to 18 ps, since routing takes
+up to 13 ps of it (record snoop_filter_09). That took the scan links of the top's own chains
+from 589 to 2,142 hold cells. The block places 4 × 25,001 + 27,307 = 127,311
 cells.
 
 RTL freeze

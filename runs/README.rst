@@ -57,16 +57,23 @@ S10  release run of commit 169827b           FAIL (goals, under  +76.2   0      
                                              --release)
 S11  release run of commit 1f47c1b           PASS (under         +76.2   0       +12.8        0            0    3,506.9
      (release 1.0.1)                         --release)
+11a  per-bank count table, six credits, on    GDS                 +81.4   0       +13.2        0            0    3,756.3
+     the outline of 1.0.1
+11b  2,336 sites by 303 rows                 GDS                 +39.7   0       +13.8        0            0    n/r
+11   2,312 sites by 303 rows, candidate      GDS                 +60.1   0       +12.3        0            0    3,728.8
+     from the queue alone
+S12  sign-off of 11, clean clone of affeefb  OPEN (goals)        +87.9   0       +10.5        0            0    3,728.8
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
 core_filter_03 (bank clock), core_filter_04 (hold buffers and the drop over
 the bank row), core_filter_05 (clock trunks), core_filter_06 (straps over
 the bank row, and the tree kept south of it), core_filter_07 (the partition
-signs off), core_filter_08 (banks clocked with the flops) and core_filter_09
-(the invalidation port and the new outline).
+signs off), core_filter_08 (banks clocked with the flops), core_filter_09
+(the invalidation port and the new outline) and core_filter_11 (the per-bank
+count table and the outline set again).
 ``signoff.csv`` is written by ``signoff run --record``, and holds the figures
-of partition run S9 and top run S6.
+of partition run S12 and top run S9.
 
 Top level
 ---------
@@ -77,9 +84,11 @@ snoop_filter_01 (east ports in line with their corridors), snoop_filter_02
 first sign-off runs), snoop_filter_04 (static drop with the partitions'
 power), snoop_filter_05 (the top signs off), snoop_filter_06 (one
 ``make signoff`` from a clean checkout), snoop_filter_hold_trial (cells by
-class, and a trial of ring hold delay at the launch side) and snoop_filter_07
-(the top on the larger partition). S4 is the sign-off run on the partition's
-passing run S7, S5 on its run S8 and S6 on its run S9.
+class, and a trial of ring hold delay at the launch side), snoop_filter_07
+(the top on the larger partition), snoop_filter_scan_enable (``scan_en``
+timed in the shift mode) and snoop_filter_09 (the top on the partition of
+the per-bank count table). S4 is the sign-off run on the partition's passing
+run S7, S5 on its run S8, S6 on its run S9 and S9 on its run S12.
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²

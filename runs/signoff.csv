@@ -3,34 +3,36 @@ core_filter,bench_miss_latency_cycles,5
 core_filter,bench_miss_per_kcycle,1000
 core_filter,bench_snoop_latency_cycles,6
 core_filter,bench_snoop_per_kcycle,1000
+core_filter,bench_update_extra_wait_cycles,0
 core_filter,bench_update_per_kcycle,1000
-core_filter,cell_area_um2,3506.85
-core_filter,core_area_um2,9836.72
-core_filter,die_area_um2,10259.8
+core_filter,cell_area_um2,3728.78
+core_filter,core_area_um2,10213.8
+core_filter,die_area_um2,10668.7
 core_filter,excepted_endpoints,0
-core_filter,exceptions,2
-core_filter,hold_slack_ns,0.012827
+core_filter,exceptions,1
+core_filter,hold_slack_ns,0.010471
 core_filter,period_ns,1.25
-core_filter,power_mw,10.4433
-core_filter,setup_slack_ns,0.076166
-core_filter,synth_cells,18400
-core_filter,timed_endpoints,18396
-core_filter,wire_length_um,207197
+core_filter,power_mw,10.8269
+core_filter,setup_slack_ns,0.087906
+core_filter,synth_cells,19685
+core_filter,timed_endpoints,23759
+core_filter,wire_length_um,212653
 snoop_filter,bench_miss_latency_cycles,5
 snoop_filter,bench_miss_per_kcycle,1000
 snoop_filter,bench_snoop_latency_cycles,6
 snoop_filter,bench_snoop_per_kcycle,1000
+snoop_filter,bench_update_extra_wait_cycles,0
 snoop_filter,bench_update_per_kcycle,1000
-snoop_filter,cell_area_um2,3551.8
-snoop_filter,core_area_um2,62475.4
-snoop_filter,die_area_um2,62607
-snoop_filter,excepted_endpoints,1176
+snoop_filter,cell_area_um2,3664.04
+snoop_filter,core_area_um2,64631.5
+snoop_filter,die_area_um2,64800
+snoop_filter,excepted_endpoints,9611
 snoop_filter,exceptions,16
-snoop_filter,hold_slack_ns,0.010365
+snoop_filter,hold_slack_ns,0.019574
 snoop_filter,max_delays_ns,11.25
 snoop_filter,period_ns,1.25
-snoop_filter,power_mw,51.1501
-snoop_filter,setup_slack_ns,0.055274
-snoop_filter,synth_cells,16336
-snoop_filter,timed_endpoints,19364
-snoop_filter,wire_length_um,339508
+snoop_filter,power_mw,52.8223
+snoop_filter,setup_slack_ns,0.044408
+snoop_filter,synth_cells,16301
+snoop_filter,timed_endpoints,23501
+snoop_filter,wire_length_um,347544
