@@ -11,9 +11,10 @@ Region snoop filter: specification. These notes list what the block needs
 from the chip and what the chip gets.
 
 Every figure below names the layout it was taken from. Unless a figure says
-otherwise, that is partition run 10 (sign-off S9) and top run 08 (sign-off
-S6). Both were made in a working checkout, and the release build makes them
-again from a clean checkout.
+otherwise, that is partition run 11 (sign-off S12) and top run 09 (sign-off
+S9) of release 1.1. Some tables still come from release 1.0.1 (partition run
+10, top run 08), and each says so. The release build makes every layout again
+from a clean checkout.
 
 Mesh stop
 ---------
@@ -145,9 +146,9 @@ all other ports         500 ps              func
 Pins
 ----
 
-The block is 353.856 x 176.928 um, 2:1 east-west. Its signal wires use M2 to
+The block is 360.000 x 180.000 um, 2:1 east-west. Its signal wires use M2 to
 M7, since detailed routing starts on M2 and M1 is left to the cells, and M8
-and M9 carry power. The four partitions, each 124.416 x 82.464 um, stand in
+and M9 carry power. The four partitions, each 127.008 x 84.000 um, stand in
 two columns with a 12 um channel between them. Cores 2 and 0 are the north
 row, west and east, and cores 3 and 1 the south row, which is mirrored north
 to south.
@@ -159,14 +160,14 @@ whose partitions stand in the east column, are on M4 exactly in line with
 their partitions' own L2 pins. Those of cores 2 and 3 are on M6, spread over
 the corridor that carries their bus past the east column. In each half the
 west column's core therefore reaches both further north and further south
-than the east column's core. Core 2 takes y = 142.9 to 176.3 um around core
-0's 143.5 to 163.2 um, and core 3 takes 1.1 to 34.5 um around core 1's 14.3
-to 34.0 um. Within every core the update ports lie nearest the block's outer
+than the east column's core. Core 2 takes y = 145.9 to 179.4 um around core
+0's 146.1 to 166.4 um, and core 3 takes 1.1 to 34.6 um around core 1's 14.1
+to 34.4 um. Within every core the update ports lie nearest the block's outer
 edge and the miss ports nearest its middle, with the snoop ports between
 them.
 
 The ring ports with ``clk_ring`` and ``rst_ring_n`` are on M5 at the west end
-of the north edge (x = 22.5 to 40.6 um), and the scan ports on M5 at the west
+of the north edge (x = 27.8 to 45.5 um), and the scan ports on M5 at the west
 end of the south edge (x = 2.1 to 81.0 um), both west of the partitions.
 
 The partition's own pins are listed too, for a chip team that wants to check
@@ -183,14 +184,14 @@ Power
 The block's supply pins are its M9 straps, 1.4 um wide and 5 um apart, which
 run north to south over the whole die. VDD lies at x = 7.5 + 5 *k* um and VSS
 at x = 5 + 5 *k* um in the block's coordinates. Under them an M8 mesh and M7
-straps feed the partitions' M6 supply pins. Top sign-off run S6 puts the
-block's power at 51.2 mW, with each partition at the 10.44 mW of partition
-run S9. In these figures each count table bank is taken at its specified
+straps feed the partitions' M6 supply pins. Top sign-off run S9 puts the
+block's power at 52.8 mW, with each partition at the 10.83 mW of partition
+run S12. In these figures each count table bank is taken at its specified
 1.2 mW and each payload macro at 0.6 mW.
 
 The static drop is shared as 0.5% in each partition and 1.5% at the top. The
-sign-off runs measured 0.33% in the partition (run S9) and 1.30% at the top
-(run S6), so 1.63% in all against the 2% limit. A partition that drew more
+sign-off runs measured 0.46% in the partition (run S12) and 1.30% at the top
+(run S9), so 1.76% in all against the 2% limit. A partition that drew more
 than about 12 mW would take the top over its share.
 
 The chip's bump map was not defined when these runs were made. The drop runs
@@ -217,20 +218,20 @@ Scan
 
 ``scan_in``, ``scan_out`` and ``scan_en`` are on the south edge. In shift mode
 ``scan_en`` is high and both clocks run at 100 MHz. Chain lengths are those
-stitched in partition run 10 and top run 08.
+stitched in partition run 11 and top run 09.
 
 =====================  ==========  ============  ==========================================
 Chains                 Clock       Flops each    Contents
 =====================  ==========  ============  ==========================================
-``[4p+2:4p]``          clk_mesh    1,050         partition *p*'s first three chains, *p* = 0
+``[4p+2:4p]``          clk_mesh    1,105         partition *p*'s first three chains, *p* = 0
                                                  to 3
-``[4p+3]``             clk_mesh    1,049         partition *p*'s fourth chain
+``[4p+3]``             clk_mesh    1,104         partition *p*'s fourth chain
 ``[18:16]``            clk_mesh    918           the top's ``clk_mesh`` flops
 ``[19]``               clk_mesh    917           the top's ``clk_mesh`` flops
 ``[20]``               clk_ring    205           the top's ``clk_ring`` flops
 =====================  ==========  ============  ==========================================
 
-That is 20,672 scan flops in all. Chain order is as stitched in the delivered
+That is 21,552 scan flops in all. Chain order is as stitched in the delivered
 netlist, and a chain may invert its data because ASAP7's scan flop has only an
 inverted output.
 
@@ -337,8 +338,9 @@ than 10 ps optimistic, up to 251 ps), the top's fast clock file removed, and
 the fast partition view with the timing arcs of ``rst_n`` deleted (the group
 has paths in the layout only).
 
-The tables below are from partition run 10 and top run 08 with their views,
-in ps. The model columns are the view in its wrapper. A positive difference
+The tables below are from partition run 10 and top run 08 of release 1.0.1
+with their views, in ps. The same check on the layouts of release 1.1 passed in
+its release run (record release_1_1). The model columns are the view in its wrapper. A positive difference
 means the view is optimistic. A row marked x has its worst path bound by
 ``set_max_delay`` and is not judged.
 
@@ -548,9 +550,10 @@ Known limits and estimates
   taken at its specified 1.2 mW (bank) and 0.6 mW (payload macro), not from a
   characterized view, so the power and drop figures are estimates too.
 * The bump map of the drop runs is assumed (see `Power`_).
-* Hold margins are small at the fast corner: 12.8 ps in partition run S9,
-  10.4 ps in top run S6, and 6.5 ps flat over both levels, all with the
+* Hold margins are small at the fast corner: 10.5 ps in partition run S12,
+  19.6 ps in top run S9, and 7.3 ps flat over both levels, all with the
   10 ps hold uncertainty of the block's constraints.
+* The partition's static drop, 0.46%, is close to its 0.5% share.
 * The Liberty views cannot carry the reset pins' ``set_max_delay`` bound, and
   they leave out the reconvergence credit that the block's own sign-off takes
   on output paths (see `Timing views against the layout`_).

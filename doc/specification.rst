@@ -1013,11 +1013,11 @@ S6.
 ===============================================  ==============  ========
 Figure                                           Plan            As built
 ===============================================  ==============  ========
-partition registers, mean arrival after the pin  290 ps          222 ps
-latest partition sink after the pin              290 ps          283 ps
-top registers, mean arrival                      520 ps          404 ps
-insertion delay, flat over both levels           at most 595 ps  473 ps
-skew, flat over both levels                      at most 100 ps  78 ps
+partition registers, mean arrival after the pin  290 ps          214 ps
+latest partition sink after the pin              290 ps          267 ps
+top registers, mean arrival                      520 ps          458 ps
+insertion delay, flat over both levels           at most 595 ps  531 ps
+skew, flat over both levels                      at most 100 ps  79 ps
 ===============================================  ==============  ========
 
 The flat figures come from the project's flat clock report on the sign-off
@@ -1087,11 +1087,11 @@ specified 0.6 mW.
 =========  ========================  ====================================  ======  ======  =====
 Level      Run                       Load                                  VDD     VSS     Limit
 =========  ========================  ====================================  ======  ======  =====
-partition  partition run S9          10.44 mW                              0.33%   0.33%   0.5%
-top        run S6 of the top         51.2 mW, each partition at 10.44 mW   1.30%   1.14%   1.5%
+partition  partition run S12         10.83 mW                              0.46%   0.45%   0.5%
+top        run S9 of the top         52.8 mW, each partition at 10.83 mW   1.30%   1.29%   1.5%
 =========  ========================  ====================================  ======  ======  =====
 
-The two levels add up to 1.63% on VDD and 1.47% on VSS, inside the 2%. The top's margin is
+The two levels add up to 1.76% on VDD and 1.74% on VSS, inside the 2%. The top's margin is
 small, and a partition drawing more than about 12 mW would take the top over
 its 1.5%.
 

@@ -117,4 +117,10 @@ S7   release run of commit 169827b              FAIL (levels,   +55.3   0       
                                                 --release)
 S8   release run of commit 1f47c1b              PASS (under     +55.3   0       +10.4        n/r       0    3,551.8
      (release 1.0.1)                            --release)
+09a  partition run 11 views, 360 x 180 um,      GDS             +53.0   0       +11.8        0         0    n/r
+     scan_en hold into chain 20
+09   routed-trunk allowance in the balance,     GDS             +28.5   0       +19.8        0         0    3,664.0
+     hold margin 18 ps, ECO at 8 ps and 288 ps
+S9   sign-off of 09, partition run S12          PARTIAL (open   +44.4   0       +19.6        n/r       n/r  3,664.0
+     (mutants and drc left out)                 levels, goals)
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
