@@ -23,7 +23,7 @@ ROW = 270
 FLOP = ("DFFHQNx1_ASAP7_75t_", 1080)
 BUFFER = ("BUFx4_ASAP7_75t_", 378)
 BANK = ("fakeregfile_128x64", 8360, 33600)
-PARTITION = ("core_filter", 124416, 82464)
+PARTITION = ("core_filter", 127008, 84000)
 STACK_DOWN_FROM_M6 = ["VIA56", "VIA45", "VIA34", "VIA23", "VIA12"]
 
 
@@ -95,9 +95,9 @@ class Layout:
 
 def partition(bad):
     layout = Layout("core_filter", *PARTITION[1:])
-    core_x, core_y, sites, rows = 1080, 1080, 2264, 298
+    core_x, core_y, sites, rows = 1080, 1080, 2312, 303
     orients = [layout.row(core_x, core_y + ROW * i, sites, i) for i in range(rows)]
-    layout.tracks = ["TRACKS Y 16 DO 1301 STEP 64 LAYER M6 ;", "TRACKS X 12 DO 2592 STEP 48 LAYER M5 ;"]
+    layout.tracks = ["TRACKS Y 16 DO 1313 STEP 64 LAYER M6 ;", "TRACKS X 12 DO 2646 STEP 48 LAYER M5 ;"]
 
     # Banks in mirrored pairs under the north edge
     bank_y = core_y + ROW * rows - BANK[2]
@@ -187,15 +187,15 @@ def partition(bad):
 
 
 def top(bad):
-    width = 363856 if bad else 353856
-    height = 176928
+    width = 370000 if bad else 360000
+    height = 180000
     layout = Layout("snoop_filter", width, height)
-    layout.tracks = ["TRACKS Y 16 DO 2765 STEP 64 LAYER M6 ;", f"TRACKS X 16 DO {(width - 16) // 64 + 1} STEP 64 LAYER M7 ;"]
+    layout.tracks = ["TRACKS Y 16 DO 2813 STEP 64 LAYER M6 ;", f"TRACKS X 16 DO {(width - 16) // 64 + 1} STEP 64 LAYER M7 ;"]
 
     # Partitions: north row at R0, south row mirrored, 12 um between the columns
-    east = 220408 if bad else 219408
-    west = 82992
-    north = 94464
+    east = 223960 if bad else 222960
+    west = 83952
+    north = 96000
     south = 576 if bad else 512
     blocks = []
     for name, x, y, orient in (("u_core_filter0", east, north, "N"), ("u_core_filter1", east, south, "FS"),
@@ -208,7 +208,7 @@ def top(bad):
     for i in range(20):
         layout.row(1080, 86400 + ROW * i, 1480, i)
     for i in range(39):
-        layout.row(86952, 83160 + ROW * i, 4781, i)
+        layout.row(86952, 84780 + ROW * i, 4781, i)
     tree_y = 86400 + ROW * 9
 
     # clk_mesh: west pin on M6, root, trunk on M6 with a jog on M7, two taps
@@ -219,7 +219,7 @@ def top(bad):
         vt = {name: "SL" for name in vt}
     layout.cell("u_clk_root", BUFFER[0] + vt["u_clk_root"], 60048, tree_y, "FS", {"A": "clk_mesh", "Y": "clk_trunk"})
     layout.cell("u_clk_leaf", BUFFER[0] + vt["u_clk_leaf"], 30024, tree_y, "FS", {"A": "clk_trunk", "Y": "clk_leaf"})
-    channel_y = 83160 + ROW * 21
+    channel_y = 84780 + ROW * 15
     layout.cell("u_clk_tap_west", BUFFER[0] + vt["u_clk_tap_west"], 150012, channel_y, "FS",
                 {"A": "clk_trunk", "Y": "clk_tap_west"})
     layout.cell("u_clk_tap_east", BUFFER[0] + vt["u_clk_tap_east"], 285066, channel_y, "FS",
