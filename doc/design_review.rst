@@ -422,9 +422,11 @@ run records under ``runs/``.
 Surviving mutants
 -----------------
 
-The sign-off command's mutant runs of partition run S9 and top run S6 leave
-three mutants that the bench does not catch. None of them led to a change of
-the RTL.
+The sign-off command's mutant runs of the release 1.1 run (partition S13, top
+S10) leave three mutants that the bench does not catch. None of them led to a
+change of the RTL. Survivors 11 and 21 of the partition's first run of the
+per-bank count table, and the earlier survivors 13, 20 and 93, are caught or
+gone.
 
 ==========  ============================================  ==================================================
 Mutant      Change                                        Status
@@ -432,13 +434,15 @@ Mutant      Change                                        Status
 partition   bit 4 of the snoop-free backlog stuck at 0    proved harmless: the backlog never passes 15 while
 19                                                        the top keeps to its 16 slots (``make proofs``,
                                                           k-induction on smtbmc with z3)
-partition   ``done_valid`` resets to 1                    proved harmless: from any state after a reset the
-93                                                        count table's outputs equal the design's
-                                                          (``make proofs``)
-top 91      the register bridge goes from waiting to      listed: the next register access starts one
+top 92      the register bridge goes from waiting to      listed: the next register access starts one
             idle, skipping its release state              ``clk_ring`` cycle earlier, which shows at the ring
                                                           ports only as a sooner response; the interface
                                                           gives no access latency. The argument comes from
                                                           the RTL and is not proved.
+top 98      in partition 3, queue entry *i* ignores one   listed: the bench builds the 7 slot pairs (*j*, *i*)
+            older entry *j* of its bank                   that traffic within six credits can reach and
+                                                          catches each; the other 8 (*i* = 5, and *i* = 4
+                                                          behind *j* < 3) need more than six credits. The
+                                                          draw does not name its pair, and the argument
+                                                          is not proved.
 ==========  ============================================  ==================================================
-

@@ -16,40 +16,39 @@ The top: the four partitions in a 2 x 2 grid with their M6 corridors (pink),
 the top logic and the two payload macros (green) in the west strip, the
 clock trunk along the central channel, and the east port strip.
 
-## Release 1.0.1
+## Release 1.1
 
-The block is signed off at release 1.0.1, commit 1f47c1b. Its release run,
-one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout on four
-threads in 45 minutes, gave `SIGNOFF PASS` at both levels with every project
-check passing, and the figures below (record
-[runs/release_1_0_1.rst](runs/release_1_0_1.rst)). Release 1.0.1 changes no
-design file from release 1.0 (commit 169827b), whose figures it repeats
-exactly: the limits now hold the outline of the final RTL as the die-area
-goals.
+Release 1.1 is commit 69bf153. It changes the partition's count table so
+that an update waits only for a bank conflict with a snoop (requirement 3):
+each bank takes its oldest waiting update in every cycle that the snoop leaves
+it, with its own read-modify-write pipeline, and the queue and the update
+credits go from four to six. It also times `scan_en`'s switching in the shift
+mode at both levels. Its release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout on four threads in 53
+minutes, gave the figures below (record [runs/release_1_1.rst](runs/release_1_1.rst)).
 
-| Target | Limit | Partition (release run S11) | Top (release run S8) |
+| Target | Limit | Partition (release run S13) | Top (release run S10) |
 |---|---|---|---|
-| `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +76.2 ps, hold +12.8 ps | setup +55.3 ps, hold +10.4 ps |
+| `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +87.9 ps, hold +10.5 ps | setup +44.4 ps, hold +19.6 ps |
 | `clk_ring` | 100 MHz, asynchronous, 300 ps uncertainty | | met |
-| Modes | `func`, and `shift` at 100 MHz | both met at SS, TT, FF | both met at SS, TT, FF |
-| Flat timing over both levels | setup at SS, hold at FF | | setup +54.8 ps at SS, hold +6.5 ps at FF |
+| Modes | `func`, and `shift` at 100 MHz with `scan_en` switching | both met at SS, TT, FF | both met at SS, TT, FF |
+| Flat timing over both levels | setup at SS, hold at FF | | setup +44.4 ps at SS, hold +7.3 ps at FF |
 | Snoop throughput | 1,000 per 1,000 cycles | | 1,000 (bench `workload`) |
 | Miss throughput | 1,000 per 1,000 cycles, every mix | | 1,000, lowest of 57 phases (bench `workload`) |
-| Update throughput | 1,000 per 1,000 cycles, each core | | 1,000 (bench `workload`) |
+| Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | 1,000 (bench `workload`); extra wait of held updates 0 cycles (bench `update_order`) |
 | Snoop latency | at most 7 cycles | | 6 |
 | Miss latency | at most 6 cycles | | 5 |
-| Clock skew | 100 ps | 29 ps | 28 ps (own registers); 78 ps flat over both levels |
-| Insertion delay | at most 595 ps | 236 ps mean | 404 ps mean (own registers); 473 ps latest sink, flat |
-| SLVT | at most 25% of cells | 2.2% | 0.2% |
-| Utilization | 48% | 47.7% | 71.9% (west strip and channels) |
-| Outline | partition 1.5:1, top 2:1; die area at most 10,260 and 62,608 um² | 124.416 x 82.464 um, 1.51:1, 10,260 um² | 353.856 x 176.928 um, 2:1, 62,607 um² |
+| Clock skew | 100 ps | 33 ps | 30 ps (own registers); 79 ps flat over both levels |
+| Insertion delay | at most 595 ps | 214 ps mean | 458 ps mean (own registers); 531 ps latest sink, flat |
+| Utilization | 48% | 48.1% | 72.2% (west strip and channels) |
+| Outline | partition 1.5:1, top 2:1; die area at most 10,260 and 62,608 um² | 127.008 x 84.000 um, 1.51:1, **10,669 um², open** | 360.000 x 180.000 um, 2:1, **64,800 um², open** |
 | Channels between partitions | at most 12 um | | 12.0 and 11.5 um |
-| Static IR drop | 0.5% partition, 1.5% top | 0.33% | 1.30%, each partition loaded with its 10.44 mW |
+| Static IR drop | 0.5% partition, 1.5% top | 0.46% | 1.30%, each partition loaded with its 10.83 mW |
 | Manufacturability rules | no violation | none | none |
-| Cells | about 22,000 and 16,000 | 18,400 synthesized, 23,424 placed | 16,336 synthesized, 25,163 placed |
+| Cells | about 22,000 and 16,000 | 19,685 synthesized, 25,001 placed | 16,301 synthesized, 27,307 placed |
 | Macros | 4 and 2, 18 in all | 4 | 2, and the four partitions |
 | Router DRC, DRC, LVS | clean | clean | clean |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 30 of 30, 18 of 20 |
 | Coverage | 90% of lines and branches | 100% | 100% |
 
 Skew and insertion of each level are the sign-off command's, over the level's
@@ -58,43 +57,66 @@ sink of both levels, at SS.
 
 ## Status
 
-Closed: release 1.0.1 is signed off at both levels. Every check of the
-sign-off command passes under its release bars, and the project's own checks
-pass in the same run: the manufacturability rules at both levels, flat timing
-and clocks over both levels in both modes at SS, TT and FF, the targets that
-sign-off does not measure, the timing views against the layouts, the
-four-state check, the scan flush through all 21 chains, the formal proofs and
-the equivalence of both placed netlists with the RTL.
+Closed: the update issue of requirement 3. Each bank takes its oldest waiting
+update in every cycle that the snoop leaves it, and the bench's held-update
+phases read 0 cycles of extra wait (8 on release 1.0.1). The change was
+specified and reviewed from the requirements and the specification alone
+before its RTL (Region snoop filter: design review, U1 to U14); the formal
+proofs, the pipeline model, the mutant runs, coverage, gate-level runs,
+equivalence and the four-state check follow it. `scan_en`'s switching is now
+timed in the shift mode at both levels. In the release run every check of the
+sign-off command passes at both levels but one, and every project check
+passes: the manufacturability rules, flat timing and clocks over both levels
+in both modes at SS, TT and FF, the targets, cells by class, the timing views
+against the layouts, the four-state check, the formal proofs, the scan flush
+through all 21 chains and the equivalence of both placed netlists.
 
-Open, after release 1.0.1: requirement 3 defers an update only for a bank
-conflict with a snoop, and the released count table reads at most one queued
-update of a core a cycle, with a new evict first, so a held update also waits
-for updates to other banks. The testbench now checks the rule of requirement
-3 and fails on the released RTL (a held update waits 8 cycles too long,
-record [runs/bench_update_issue.rst](runs/bench_update_issue.rst)); the two
-bench rows stand in `signoff/pending` until the count table changes. The
-commits after 1f47c1b change the testbench and the records, not the design.
+Open: release 1.1 is not signed off. The per-bank pipelines added about 1,300
+cells to the partition, which then routed at 50.2% on the outline of release
+1.0.1, so the outline was set again at 48%: 127.008 x 84.000 um for the
+partition and 360 x 180 um for the top. Both are larger than the die-area
+goals of the limits, and the two goals stand in `signoff/pending`, so the
+sign-off command reads `SIGNOFF OPEN` at both levels in a working run and
+`FAIL` under the release bars.
+
+| Item | Figure | Goal |
+|---|---|---|
+| partition die area | 10,669 um² (127.008 x 84.000 um) | at most 10,260 um² |
+| top die area | 64,800 um² (360.000 x 180.000 um) | at most 62,608 um² |
+
+Release 1.0.1 (commit 1f47c1b, record
+[runs/release_1_0_1.rst](runs/release_1_0_1.rst)) is signed off at both
+levels, on the outline that the limits hold; it defers a held update also
+for updates to other banks, which requirement 3 does not allow.
 
 Figures that rest on the register files' typical-only Liberty (their timing
-and power) are estimates. With its four partitions the block places 118,859
-cells and 18 macros.
+and power) are estimates. With its four partitions the block of release 1.1
+places 127,311 cells and 18 macros.
 
 Known weaknesses:
 
-* Three mutants survive the bench. Two in the partition are covered by proofs
-  on the RTL (`make proofs`): the snoop-free backlog never passes 15 under
-  the top's 16-slot rule, and a count table whose `done_valid` resets to 1
-  gives the same outputs. The top's survivor (the register bridge skipping
-  its release state) makes the next register access one ring cycle faster,
-  which the interface allows; that argument is not proved.
-* Hold is thin: flat hold over both levels is +6.5 ps at FF, under the flow's
-  10 ps margin though met.
-* In release 1.0.1 a held update can wait without bound while newer evicts
-  to other banks arrive every cycle (interface, section Counts); acceptance
-  stays one a cycle. This is the open item above.
-* `scan_en`'s own switching is timed in neither mode: the functional
-  constraints hold it at 0 and the shift constraints at 1.
-* The chip's bump map for the drop runs is assumed (integration notes).
+* Mutants that survive the bench: partition 19 (bit 4 of the snoop-free
+  backlog), proved harmless by `make proofs`; top 92 (the register bridge
+  skipping its release state), argued from the RTL and not proved; and top
+  98, in partition 3, an update queue entry that ignores one older entry of
+  its bank. For 8 of the 15 slot pairs that mutant can take, no traffic within
+  six credits builds the queue that would show it; the bench catches the
+  other 7 (testbench notes, section Queue slots and wide counts). Which pair
+  the sign-off draw took is not reported, and the argument is not proved.
+* Hold is thin: partition hold is +10.5 ps at FF and flat hold over both
+  levels +7.3 ps, with the 10 ps hold uncertainty of the constraints. The
+  top's hold cells grew from 4,255 to 6,332 with the later register clock and
+  the 18 ps margin of its tree stage.
+* The partition's static drop, 0.46%, is close to its 0.5% share.
+* Under a long snoop stream to one bank, or with more than two updates held,
+  the L2 can wait at the update port for credits; with snoops and updates to
+  random banks the bench measures 999 updates per 1,000 cycles on the lowest
+  core (Region snoop filter: specification, section Update).
+* Four updates of a core never read in one cycle with six credits, so the
+  fourth bank's issue in the same cycle is untested (a formal proof shows at
+  most three).
+* The chip's bump map for the drop runs is assumed, and the register files'
+  timing and power are typical-only estimates (integration notes).
 
 ## Documents
 
