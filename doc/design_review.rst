@@ -439,10 +439,11 @@ top 92      the register bridge goes from waiting to      listed: the next regis
                                                           ports only as a sooner response; the interface
                                                           gives no access latency. The argument comes from
                                                           the RTL and is not proved.
-top 98      in partition 3, queue entry *i* ignores one   listed: the bench builds the 7 slot pairs (*j*, *i*)
-            older entry *j* of its bank                   that traffic within six credits can reach and
-                                                          catches each; the other 8 (*i* = 5, and *i* = 4
-                                                          behind *j* < 3) need more than six credits. The
-                                                          draw does not name its pair, and the argument
-                                                          is not proved.
+top 98      in partition 3, queue entry *i* ignores one   proved harmless: the bench builds the 7 slot pairs
+            older entry *j* of its bank                   (*j*, *i*) in which *j* can be the one older entry
+                                                          of *i*'s bank and catches each; for the other 8
+                                                          (*i* = 5, and *i* = 4 behind *j* < 3) that state
+                                                          is unreachable within six credits (``make
+                                                          proofs``, k-induction on smtbmc with z3). The
+                                                          draw does not name its pair.
 ==========  ============================================  ==================================================

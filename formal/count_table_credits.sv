@@ -3,7 +3,8 @@
 module count_table_credits
   import core_filter_pkg::*;
 #(
-  parameter int unsigned EXTRA_CREDITS = 0
+  parameter int unsigned EXTRA_CREDITS = 0,
+  parameter bit          REACHABLE_PAIR = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -113,6 +114,49 @@ module count_table_credits
   // others are, so at most three updates issue together.
   proof_assert u_backlog_below_depth (.condition (!started || 6'(u_count_table.credit_owed) < 6'(UPDATE_QUEUE_DEPTH)));
   proof_assert u_three_issues_at_most (.condition (!started || u_count_table.issue_count <= 3));
+`endif
+
+`ifdef QUEUE_PAIRS
+  // Same-bank entry pairs
+  // Entry i waits on exactly one older entry j of its bank only for the seven
+  // pairs with i below 4, or i = 4 on j = 3. For the other eight pairs that
+  // would take more than six credits. REACHABLE_PAIR states the same for the
+  // pair (3, 4) alone, which traffic does reach.
+  logic [UPDATE_QUEUE_DEPTH-1:0] same_bank [UPDATE_QUEUE_DEPTH];
+  logic [UPDATE_QUEUE_DEPTH-1:0] only_older [UPDATE_QUEUE_DEPTH];
+  logic                          unreachable_pair_held;
+
+  always_comb begin
+    for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
+      for (int j = 0; j < UPDATE_QUEUE_DEPTH; j++) begin
+        same_bank[i][j] = u_count_table.queue_valid[i] && u_count_table.queue_valid[j]
+                          && u_count_table.queue_index[i][1:0] == u_count_table.queue_index[j][1:0];
+      end
+    end
+    for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
+      for (int j = 0; j < UPDATE_QUEUE_DEPTH; j++) begin
+        only_older[i][j] = j < i && same_bank[i][j];
+        for (int k = 0; k < i; k++) begin
+          if (k != j && same_bank[i][k]) begin
+            only_older[i][j] = 1'b0;
+          end
+        end
+      end
+    end
+    unreachable_pair_held = 1'b0;
+    if (REACHABLE_PAIR) begin
+      unreachable_pair_held = only_older[4][3];
+    end else begin
+      for (int j = 0; j < 5; j++) begin
+        unreachable_pair_held = unreachable_pair_held || only_older[5][j];
+      end
+      for (int j = 0; j < 3; j++) begin
+        unreachable_pair_held = unreachable_pair_held || only_older[4][j];
+      end
+    end
+  end
+
+  proof_assert u_no_unreachable_pair (.condition (!started || !unreachable_pair_held));
 `endif
 
   // Backlog bound and queue overflow

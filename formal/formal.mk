@@ -3,7 +3,7 @@
 # every task ends as expected, so an undecided proof or a time-out fails here.
 
 FORMAL_BUILD ?= $(or $(BUILD),build)/formal
-FORMAL_JOBS := snoop_free_backlog count_table_reset count_table_credits
+FORMAL_JOBS := snoop_free_backlog count_table_reset count_table_credits count_table_queue_pairs
 
 .PHONY: proofs $(addprefix proof-,$(FORMAL_JOBS))
 proofs: $(addprefix proof-,$(FORMAL_JOBS))
