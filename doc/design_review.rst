@@ -385,8 +385,8 @@ run records under ``runs/``.
      - serious for the outline
      - Synthesized and placed before landing. The partition routed at 50.2%
        on the outline of release 1.0.1, so the outline was set again at 48%
-       (record core_filter_11), and the two die-area goals stand in
-       ``signoff/pending``.
+       (record core_filter_11). The two die-area goals stood in the open
+       list until the limits took the new outline at release 1.1.1.
      - Partition run 11 at 48.1%.
    * - U11
      - The pipeline model's count path has one bank, so it cannot see two
