@@ -418,13 +418,30 @@ run records under ``runs/``.
      - text
      - It now says *s* + 1 and names the stages that the check reads.
      - Ordering section.
+   * - V1
+     - Access A finishes while access B waits at the head of the ring input
+       buffer. Without the register bridge's release state (top mutant 92),
+       B starts one ``clk_ring`` cycle sooner, and the packet behind B and
+       B's ``ring_in_credit`` leave one cycle sooner. The bench does not see
+       the difference.
+     - bench gap
+     - None in the RTL: the interface gives no register access latency, and
+       the mutant still keeps the handshake (proved). The bench of release
+       1.1 is locked, so the gap stays open until the bench may change
+       again. A case that checks the cycle of the response behind a second
+       register access would catch it.
+     - ``make proofs``, job ``register_bridge_release``: task
+       ``ring_ports_differ`` keeps the trace (A done in ring cycle 0,
+       synchronized acknowledge low from cycle 5, ``ring_out_valid`` and
+       ``ring_in_credit`` in cycle 7 against 8); task ``mutant_handshake``
+       proves the handshake.
 
 Surviving mutants
 -----------------
 
 The sign-off command's mutant runs of the release 1.1 run (partition S13, top
 S10) leave three mutants that the bench does not catch. None of them led to a
-change of the RTL. Survivors 11 and 21 of the partition's first run of the
+change of the RTL. Two are proved harmless, and one shows a gap of the bench. Survivors 11 and 21 of the partition's first run of the
 per-bank count table, and the earlier survivors 13, 20 and 93, are caught or
 gone.
 
@@ -434,11 +451,13 @@ Mutant      Change                                        Status
 partition   bit 4 of the snoop-free backlog stuck at 0    proved harmless: the backlog never passes 15 while
 19                                                        the top keeps to its 16 slots (``make proofs``,
                                                           k-induction on smtbmc with z3)
-top 92      the register bridge goes from waiting to      listed: the next register access starts one
-            idle, skipping its release state              ``clk_ring`` cycle earlier, which shows at the ring
-                                                          ports only as a sooner response; the interface
-                                                          gives no access latency. The argument comes from
-                                                          the RTL and is not proved.
+top 92      the register bridge goes from waiting to      a gap of the bench (finding V1): the next access
+            idle, skipping its release state              starts one ``clk_ring`` cycle sooner, and the ring
+                                                          ports show it (``make proofs``, task
+                                                          ``ring_ports_differ`` fails as expected with the
+                                                          trace). The mutant still keeps the handshake
+                                                          (task ``mutant_handshake``, abc pdr). The
+                                                          interface gives no access latency.
 top 98      in partition 3, queue entry *i* ignores one   proved harmless: the bench builds the 7 slot pairs
             older entry *j* of its bank                   (*j*, *i*) in which *j* can be the one older entry
                                                           of *i*'s bank and catches each; for the other 8

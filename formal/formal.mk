@@ -3,7 +3,7 @@
 # every task ends as expected, so an undecided proof or a time-out fails here.
 
 FORMAL_BUILD ?= $(or $(BUILD),build)/formal
-FORMAL_JOBS := snoop_free_backlog count_table_reset count_table_credits count_table_queue_pairs
+FORMAL_JOBS := snoop_free_backlog count_table_reset count_table_credits register_bridge_release count_table_queue_pairs
 
 .PHONY: proofs $(addprefix proof-,$(FORMAL_JOBS))
 proofs: $(addprefix proof-,$(FORMAL_JOBS))
@@ -25,4 +25,25 @@ $(FORMAL_BUILD)/mutants/%/count_table_mutant.sv: rtl/core_filter/count_table.sv
 	    -e "s/^\([[:space:]]*$* <= \)1'b0;/\11'b1;/" \
 	    -e "s/^\([[:space:]]*$* <= \)'0;/\1'1;/" $< > $@.new
 	test "$$(diff $< $@.new | grep -c '^>')" = 2
+	mv $@.new $@
+
+# Copies of the register bridge that go from waiting straight to idle, as
+# sign-off's mutant 92 does. The copies other than release also carry one
+# fault each, for the cases that must fail.
+BRIDGE_COPIES := release busy_without_acknowledge held_reloaded access_unmasked done_unqualified
+BRIDGE_MUTANTS := $(foreach copy,$(BRIDGE_COPIES),$(FORMAL_BUILD)/mutants/$(copy)/register_bridge_mutant.sv)
+
+BRIDGE_FAULT_busy_without_acknowledge := -e 's/^\([[:space:]]*assign busy = (ring_state != IDLE)\) | acknowledge_ring;/\1;/'
+BRIDGE_FAULT_held_reloaded := -e '/Held stable/,/^  end/s/if (start && !busy) begin/if (start) begin/'
+BRIDGE_FAULT_access_unmasked := -e 's/^\([[:space:]]*assign access_valid = armed & request_mesh\) & ~acknowledge;/\1;/'
+BRIDGE_FAULT_done_unqualified := -e 's/^\([[:space:]]*assign done = \)(ring_state == WAITING) & \(.*\);/\1\2;/'
+
+proof-register_bridge_release: $(BRIDGE_MUTANTS)
+
+$(FORMAL_BUILD)/mutants/%/register_bridge_mutant.sv: rtl/snoop_filter/register_bridge.sv
+	@mkdir -p $(@D)
+	sed -e 's/^module register_bridge$$/module register_bridge_mutant/' \
+	    -e 's/^\([[:space:]]*ring_state <= \)RELEASING;/\1IDLE;/' \
+	    $(BRIDGE_FAULT_$*) $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" = $(if $(BRIDGE_FAULT_$*),3,2)
 	mv $@.new $@
