@@ -13,3 +13,8 @@ if {[info procs clock_trunk_nets] ne "" && [info exists ::env(TRUNK_LAYERS)]} {
     puts "router settings: [llength $trunks] trunk nets on $::env(TRUNK_LAYERS)"
   }
 }
+
+# Hold repair keeps nothing in hand at ends that already meet the margin.
+# By default the router also pads ends that meet it narrowly: at the top's
+# routed ECO round that took 700 cells where 33 ends missed the margin.
+set ::hold_repair_options {-hold_missed_only}

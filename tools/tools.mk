@@ -119,9 +119,10 @@ $(BUILD)/cell_models/asap7_LVT.v $(BUILD)/cell_models/asap7_SLVT.v: $(BUILD)/cel
 
 # Scan flush of a stitched level. SCAN_NETLISTS_<level> lists its netlists
 # (the top's with the partition's), SCAN_CHAINS_<level> the chain reports
-# as tests/scan/scan_flush.tcl takes them.
-SCAN_NETLISTS_core_filter ?= $(LAYOUT_NETLIST_core_filter)
-SCAN_NETLISTS_snoop_filter ?= $(LAYOUT_NETLIST_snoop_filter) $(LAYOUT_NETLIST_core_filter)
+# as tests/scan/scan_flush.tcl takes them. The chains take their final order
+# once the clock tree is built, so the flush runs on the final netlists.
+SCAN_NETLISTS_core_filter ?= $(BUILD)/flow/core_filter/6_final.v
+SCAN_NETLISTS_snoop_filter ?= $(BUILD)/flow/snoop_filter/6_final.v $(BUILD)/flow/core_filter/6_final.v
 SCAN_CHAINS_core_filter ?= $(BUILD)/flow/core_filter/scan_chains.txt
 SCAN_CHAINS_snoop_filter ?= $(BUILD)/flow/snoop_filter/scan_chains.txt $(BUILD)/flow/core_filter/scan_chains.txt@0,4,8,12
 
