@@ -290,10 +290,57 @@ proc cell_class {inst} {
   return unmatched
 }
 
+# Cause of a hold cell, from the clock and pins of its endpoints and its
+# launch points: clk_ring paths first, then scan links (every endpoint a
+# scan input or enable), macro inputs, partition pins and ports (an endpoint
+# or a launch point there), and the other clk_mesh paths
+set hold_causes {
+  clk_ring   "clk_ring paths"
+  scan       "scan links"
+  macro      "macro inputs"
+  pins       "partition pins and ports"
+  clk_mesh   "other clk_mesh paths"
+  none       "no endpoint found"
+}
+
+proc hold_cause {inst ends} {
+  set clocks [lmap end $ends {lindex $end 0}]
+  set kinds [lsort -unique [lmap end $ends {lindex $end 1}]]
+  if {![llength $ends]} {
+    return none
+  }
+  if {"clk_ring" in $clocks} {
+    return clk_ring
+  }
+  if {[llength [lsearch -all -inline -not -regexp $kinds {^(SI|SE)$}]] == 0} {
+    return scan
+  }
+  if {"macro" in $kinds} {
+    return macro
+  }
+  if {"partition" in $kinds || "port" in $kinds} {
+    return pins
+  }
+  set input [$inst findITerm A]
+  if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    foreach launch [launch_clocks [$input getNet]] {
+      if {[string match "port *" $launch] || $launch eq ""} {
+        return pins
+      }
+    }
+  }
+  return clk_mesh
+}
+
 set counts [dict create]
 set delay_cells [dict create]
 set unmatched_names {}
 set hold_split [dict create]
+set hold_by_cause [dict create]
+foreach {cause label} $hold_causes {
+  dict set hold_by_cause $cause 0
+}
+set causeless {}
 foreach {class label} $classes {
   dict set counts $class 0
   dict set delay_cells $class 0
@@ -329,6 +376,11 @@ foreach inst [$block getInsts] {
       set kind mixed
     }
     dict incr hold_split "$clock $kind"
+    set cause [hold_cause $inst $ends]
+    dict incr hold_by_cause $cause
+    if {$cause eq "none" && [llength $causeless] < 10} {
+      lappend causeless [$inst getName]
+    }
   }
 }
 
@@ -401,6 +453,13 @@ if {[dict get $counts hold]} {
   }
 }
 
+if {[dict get $counts hold]} {
+  lappend lines "" "hold delay cells by cause:"
+  foreach {cause label} $hold_causes {
+    lappend lines [format "  %-26s %6d" $label [dict get $hold_by_cause $cause]]
+  }
+}
+
 set text [join $lines \n]
 puts $text
 if {[info exists ::env(CELL_REPORT)] && $::env(CELL_REPORT) ne ""} {
@@ -418,6 +477,12 @@ if {$unmatched > $unmatched_limit} {
     puts "  $item"
   }
   puts "FAIL cell classes $design: $unmatched cells in no class, over the limit of $unmatched_limit"
+  exit 1
+}
+set causeless_count [dict get $hold_by_cause none]
+if {$causeless_count} {
+  puts "hold cells without an endpoint, first [llength $causeless]: [join $causeless {, }]"
+  puts "FAIL cell classes $design: $causeless_count hold cells reach no endpoint, so they have no cause"
   exit 1
 }
 puts "PASS cell classes $design: $placed placed cells, $unmatched in no class"
