@@ -9,6 +9,9 @@ apply_padding
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock.tcl
 
+# Chains again, now along the tree
+source flow/scan/scan_order.tcl
+
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints can name only once the tree is built
 set ::clock_tree_built 1
@@ -24,7 +27,7 @@ if {[file exists $::env(FLOW_DIR)/hold_launch.tcl]} {
   source $::env(FLOW_DIR)/hold_launch.tcl
   estimate_parasitics -placement
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 

@@ -7,7 +7,7 @@ include flow/$(LEVEL)/config.mk
 RESULTS_DIR = $(BUILD)/flow/$(LEVEL)
 FLOW_DIR = flow/$(LEVEL)
 STAMP_DIR = $(RESULTS_DIR)/stamps
-export DESIGN_NAME NETLIST SDC_FILE PLACE_DENSITY HOLD_MARGIN ROUTING_ADJUSTMENT TOP_ROUTING_LAYER RESULTS_DIR FLOW_DIR
+export DESIGN_NAME NETLIST SDC_FILE PLACE_DENSITY HOLD_MARGIN SETUP_MARGIN ROUTING_ADJUSTMENT TOP_ROUTING_LAYER RESULTS_DIR FLOW_DIR
 
 # A failed stage leaves no database that a later make would take as current
 .DELETE_ON_ERROR:
@@ -18,7 +18,7 @@ export DESIGN_NAME NETLIST SDC_FILE PLACE_DENSITY HOLD_MARGIN ROUTING_ADJUSTMENT
 # views, say) as LEVEL_INPUTS.
 SETTINGS = flow/common/procs.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/config.mk $(SDC_FILE) $(ROUTER_SETTINGS) \
   $(LEVEL_INPUTS)
-ENVIRONMENT = $(foreach name,DESIGN_NAME NETLIST SDC_FILE PLACE_DENSITY HOLD_MARGIN ROUTING_ADJUSTMENT \
+ENVIRONMENT = $(foreach name,DESIGN_NAME NETLIST SDC_FILE PLACE_DENSITY HOLD_MARGIN SETUP_MARGIN ROUTING_ADJUSTMENT \
   TOP_ROUTING_LAYER TRUNK_LAYERS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS,$(name)=$($(name)))
 
 # Inputs of each stage. A level's config.mk may add files of its own as
@@ -27,7 +27,7 @@ INPUTS_1_floorplan = flow/common/1_floorplan.tcl $(SETTINGS) $(NETLIST) $(FLOW_D
   $(FLOW_DIR)/pdn.tcl flow/scan/scan_swap.tcl
 INPUTS_2_place = flow/common/2_place.tcl $(SETTINGS) $(RESULTS_DIR)/1_floorplan.odb flow/scan/scan_stitch.tcl
 INPUTS_3_cts = flow/common/3_cts.tcl $(SETTINGS) $(RESULTS_DIR)/2_place.odb $(FLOW_DIR)/clock.tcl \
-  $(wildcard $(FLOW_DIR)/hold_launch.tcl)
+  flow/scan/scan_order.tcl $(wildcard $(FLOW_DIR)/hold_launch.tcl)
 INPUTS_4_grt = flow/common/4_grt.tcl $(SETTINGS) $(RESULTS_DIR)/3_cts.odb
 INPUTS_5_route = flow/common/5_route.tcl $(SETTINGS) $(RESULTS_DIR)/4_grt.odb
 INPUTS_6_final = flow/common/6_final.tcl $(SETTINGS) $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/eco.tcl
