@@ -14,8 +14,8 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -117,6 +117,13 @@ proc read_constraints {} {
   }
 }
 
+# Hold repair to the given margin. The router settings may add options of
+# the router's own to it.
+proc repair_hold {margin} {
+  set options [expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
+  repair_timing -hold -hold_margin $margin {*}$options
+}
+
 proc stage_path {stage extension} {
   return [file join $::env(RESULTS_DIR) $stage.$extension]
 }

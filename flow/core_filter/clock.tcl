@@ -51,14 +51,17 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -sink_clustering_enable -sink_clustering_max_diameter 15 -sink_clustering_size 20
 
 # Each bank's clock pins get a buffer of their own, placed beside the tree
-# leaf nearest to them and fed from the net that feeds that leaf. The pins sit
-# at the banks' north end, 32 um up the bank channel, and a leaf's flops
-# would see that wire. Fed from one level above the leaves, a BUFx12f brings
-# the bank clock to the pins about when the leaves reach their flops. Fed
-# from the leaf itself, a BUFx4 clocked the banks 130 ps after the flops,
-# which broke the flat skew limit. Only leaves whose buffers lead back to the
-# banks' own clock net without a clock gate qualify: a leaf behind a gate
-# would stop the bank whenever its flops idle.
+# leaf nearest to them and fed from the net two levels above that leaf. The
+# pins sit at the banks' north end, 32 um up the bank channel, and a leaf's
+# flops would see that wire. The banks' inputs need 50 ps of hold. Fed from
+# one level above the leaves, a BUFx12f clocked the banks about 50 ps after
+# their input registers in the fast corner's hold check, and 459 delay cells
+# on the bank inputs made up for it. From two levels above, the banks' clock
+# pins see the clock when the registers do (113 ps at the fast corner), and
+# about 170 serve. Fed from the leaf itself, a BUFx4 clocked the
+# banks 130 ps after the flops, which broke the flat skew limit. Only leaves
+# whose buffers lead back to the banks' own clock net without a clock gate
+# qualify: a leaf behind a gate would stop the bank whenever its flops idle.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -88,7 +91,12 @@ foreach inst [[flow_block] getInsts] {
   }
   foreach load [$net getITerms] {
     if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-      lappend leaves [list [$inst getLocation] [[$inst findITerm A] getNet]]
+      set feed [[$inst findITerm A] getNet]
+      set feed_driver [[$feed getFirstOutput] getInst]
+      if {[string match clkbuf* [$feed_driver getName]]} {
+        set feed [[$feed_driver findITerm A] getNet]
+      }
+      lappend leaves [list [$inst getLocation] $feed]
       break
     }
   }

@@ -13,6 +13,13 @@ PLACE_DENSITY = 0.60
 # Hold is repaired with 10 ps in hand (ps, as in the Liberty), because flat
 # timing at the top reads hold inside a block a few ps worse.
 HOLD_MARGIN = 10
+
+# Setup is repaired on the global routes to 70 ps in hand. Several path
+# families (the L2 update input through the region hash, the miss queue's
+# hit, the count table's write count) each land anywhere from 30 to 80 ps in
+# the flow's own report from one placement detail to the next, and sign-off
+# reads 20 to 28 ps more than the flow.
+SETUP_MARGIN = 70
 TRUNK_LAYERS = M5-M6
 export TRUNK_LAYERS
 

@@ -30,7 +30,7 @@ foreach parasitics {5_route 6_eco} {
       repair_timing -setup
     }
     if {$hold_short} {
-      repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+      repair_hold $::env(HOLD_MARGIN)
     }
 
     # New buffers have no extracted wires, and a weak hold buffer can end up
@@ -39,7 +39,7 @@ foreach parasitics {5_route 6_eco} {
     # load again for the buffers of that last hold repair.
     estimate_parasitics -placement
     repair_design
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_hold $::env(HOLD_MARGIN)
     repair_design
     detailed_placement
     global_route -end_incremental

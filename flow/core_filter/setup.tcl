@@ -23,6 +23,17 @@ foreach lib $::env(MACRO_LIBS) {
   read_liberty -corner fast $lib
 }
 
+# Constraints of the flow's own, after the SDC
+# The port budgets count from the register at the mean clock arrival. With
+# both corners loaded the flow takes one register for both, and at the fast
+# corner it clocks 5 to 7 ps later than the one that sign-off takes with
+# that corner alone (inputs read 10.2 ps of hold in the flow and 4.3 ps in
+# sign-off, and 16.3 against 7.7 ps in another run). The inputs' hold is
+# therefore repaired 8 ps ahead.
+proc level_constraints {} {
+  set_input_delay {*}[at_mean_arrival clk_mesh] -min -8 [all_inputs -no_clocks]
+}
+
 # Settings that need the design, applied by every stage once it is loaded
 proc design_settings {} {
   # Wire values; the clock tree is estimated on M5, where it is routed

@@ -21,10 +21,11 @@ EXTRA_INPUTS_3_cts = $(PARTITION_CLOCK_SLOW)
 PLACE_DENSITY = 0.55
 
 # Clock tree and repair
-# Routing takes up to 9 ps of hold from the L2 inputs into the partition
-# pins (10.0 ps after the tree, 1.3 ps routed, record snoop_filter_09), and a
-# hold repair after routing crowds the corridor wires, so the margin covers it
-HOLD_MARGIN = 18
+# Hold is repaired with the partition's 10 ps in hand. The L2 inputs' paths
+# into the partition pins, from which routing takes up to 9 ps, get 8 ps more
+# from the flow's own constraints (setup.tcl).
+HOLD_MARGIN = 10
+SETUP_MARGIN = 0
 TRUNK_LAYERS = M6-M7
 export TRUNK_LAYERS
 

@@ -11,6 +11,9 @@
 # read it under the limit.
 set_max_transition 288 [current_design]
 
+# The L2 inputs' allowance for routing (setup.tcl) is spent once routed
+set_input_delay {*}[at_mean_arrival clk_mesh] -min 0 [get_ports -filter "direction == input" l2_*]
+
 # A second round runs on the first round's wires, because a hold buffer
 # added on estimated wires can meet a longer wire once routed, and its wires
 # can push a long top net past the slew limit.
@@ -34,7 +37,7 @@ foreach parasitics {5_route 6_eco} {
       repair_timing -setup
     }
     if {$hold_short} {
-      repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+      repair_hold $::env(HOLD_MARGIN)
     }
 
     # New buffers have no extracted wires: slew and load are repaired on

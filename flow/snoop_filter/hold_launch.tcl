@@ -5,8 +5,8 @@
 # and once per output port, although most ring registers reach two or three
 # such endpoints. Here each clk_ring register output, and each buffered ring
 # input port (scan_en too, for chain 20's hold), gets one chain of delay cells
-# in front of the loads that miss hold, sized for the worst of them, and the
-# usual repair finishes the rest.
+# in front of the loads that miss hold, sized for the worst of them, and
+# the usual repair finishes the rest.
 # A load stays off the chain where its setup slack at the slow corner could
 # not take four times the chain's fast-corner delay (about twice its delay
 # at the slow corner), which keeps the clk_ring to clk_mesh crossings
@@ -27,6 +27,20 @@ foreach port [get_ports -filter "direction == input" {ring_* scan_in[20] scan_en
   }
 }
 
+# Delay cells in front of the given loads, each new one nearest the driver;
+# gives the input pin of the chain's head
+proc extend_chain {loads count location} {
+  global delay_cell chain_cells
+  for {set i 0} {$i < $count} {incr i} {
+    set inst [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location $location \
+      -buffer_name hold_launch -net_name hold_launch]
+    set loads [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    incr chain_cells
+  }
+  return $loads
+}
+
+set built {}
 set chains 0
 set chain_cells 0
 set skipped_loads 0
@@ -67,14 +81,31 @@ foreach pin $launch_pins {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  for {set i 0} {$i < $count} {incr i} {
-    set inst [insert_buffer -buffer_cell $delay_cell -load_pins $loads -location $location \
-      -buffer_name hold_launch -net_name hold_launch]
-    set loads [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-    incr chain_cells
-  }
+  set head [extend_chain $loads $count $location]
+  lappend built [list $head $loads $location]
   incr chains
 }
+
+# The chains are sized on the cell's nominal delay, and a cell that drives
+# the next one gives a few ps less. The rest is added at each chain's head
+# once its delay is estimated, since the repair at the endpoints would pay
+# it once a load.
+estimate_parasitics -placement
+set extended 0
+foreach chain $built {
+  lassign $chain head loads location
+  set need 0.0
+  foreach load $loads {
+    foreach path [find_timing_paths -path_delay min -through $head -through $load] {
+      set need [expr {max($need, $hold_margin - [get_property $path slack])}]
+    }
+  }
+  set count [expr {int(ceil($need / $cell_delay))}]
+  if {$count > 0} {
+    extend_chain $head $count $location
+    incr extended
+  }
+}
 detailed_placement
-puts "hold launch: $chains launch chains of $chain_cells $delay_cell, $skipped_loads late loads left to repair for setup"
+puts "hold launch: $chains launch chains of $chain_cells $delay_cell, $extended of them extended after estimation, $skipped_loads late loads left to repair for setup"
 

@@ -73,6 +73,12 @@ proc level_constraints {} {
   # fast corner those are about 25 ps later than the top's, which the balance
   # at the slow corner leaves, so the flow holds the west outputs 25 ps later.
   set_output_delay {*}[at_mean_arrival clk_mesh] -min -25 [get_ports -filter "direction == output" mesh_*]
+
+  # Routing takes up to 9 ps of hold from the L2 inputs' paths into the
+  # partition pins (10.0 ps after the tree, 1.3 ps routed, record
+  # snoop_filter_09), and a repair after routing crowds the corridor wires,
+  # so those paths are repaired 8 ps ahead of the rest
+  set_input_delay {*}[at_mean_arrival clk_mesh] -min -8 [get_ports -filter "direction == input" l2_*]
 }
 
 proc design_settings {} {
