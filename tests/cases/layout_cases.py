@@ -23,7 +23,7 @@ ROW = 270
 FLOP = ("DFFHQNx1_ASAP7_75t_", 1080)
 BUFFER = ("BUFx4_ASAP7_75t_", 378)
 BANK = ("fakeregfile_128x64", 8360, 33600)
-PARTITION = ("core_filter", 127008, 84000)
+PARTITION = ("core_filter", 124416, 84000)
 STACK_DOWN_FROM_M6 = ["VIA56", "VIA45", "VIA34", "VIA23", "VIA12"]
 
 
@@ -95,9 +95,9 @@ class Layout:
 
 def partition(bad):
     layout = Layout("core_filter", *PARTITION[1:])
-    core_x, core_y, sites, rows = 1080, 1080, 2312, 303
+    core_x, core_y, sites, rows = 1080, 1080, 2264, 303
     orients = [layout.row(core_x, core_y + ROW * i, sites, i) for i in range(rows)]
-    layout.tracks = ["TRACKS Y 16 DO 1313 STEP 64 LAYER M6 ;", "TRACKS X 12 DO 2646 STEP 48 LAYER M5 ;"]
+    layout.tracks = ["TRACKS Y 16 DO 1313 STEP 64 LAYER M6 ;", "TRACKS X 12 DO 2592 STEP 48 LAYER M5 ;"]
 
     # Banks in mirrored pairs under the north edge
     bank_y = core_y + ROW * rows - BANK[2]
@@ -193,8 +193,8 @@ def top(bad):
     layout.tracks = ["TRACKS Y 16 DO 2813 STEP 64 LAYER M6 ;", f"TRACKS X 16 DO {(width - 16) // 64 + 1} STEP 64 LAYER M7 ;"]
 
     # Partitions: north row at R0, south row mirrored, 12 um between the columns
-    east = 223960 if bad else 222960
-    west = 83952
+    east = 226552 if bad else 225552
+    west = 89136
     north = 96000
     south = 576 if bad else 512
     blocks = []
