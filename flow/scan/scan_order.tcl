@@ -207,7 +207,10 @@ set report [open $chain_file.new w]
 puts $report "# $design scan chains: chain, scan input, scan output, clock, length, then its flops from scan input to scan output"
 set freed_nets {}
 dict for {clock bits} $bits_by_clock {
-  set flops [dict get $flops_by_clock $clock]
+  # By name, so that the order does not depend on the order read, which is
+  # this stage's own output when the stage runs again
+  set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [dict get $flops_by_clock $clock]]
 
   # Synchronizer stages as units
   set partners [dict create]
