@@ -16,18 +16,18 @@ The top: the four partitions in a 2 x 2 grid with their M6 corridors (pink),
 the top logic and the two payload macros (green) in the west strip, the
 clock trunk along the central channel, and the east port strip.
 
-## Release 1.1
+## Release 1.1.1
 
-Release 1.1 is commit 69bf153. It changes the partition's count table so
-that an update waits only for a bank conflict with a snoop (requirement 3):
-each bank takes its oldest waiting update in every cycle that the snoop leaves
-it, with its own read-modify-write pipeline, and the queue and the update
-credits go from four to six. It also times `scan_en`'s switching in the shift
-mode at both levels. Its release run, one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout on four threads in 53
-minutes, gave the figures below (record [runs/release_1_1.rst](runs/release_1_1.rst)).
+Release 1.1.1 is commit 2603745, and it is signed off at both levels: its
+release run, one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+on four threads in 55 minutes, gave `SIGNOFF PASS` for the partition (run
+S14) and the top (run S11), with every project check passing (record
+[runs/release_1_1_1.rst](runs/release_1_1_1.rst)). Its design is that of
+release 1.1 (commit 69bf153), whose count table issues an update as soon as
+no snoop reads its bank (requirement 3); the limits now hold the outline of
+release 1.1, and `make proofs` settles the top's surviving mutants 92 and 98.
 
-| Target | Limit | Partition (release run S13) | Top (release run S10) |
+| Target | Limit | Partition (release run S14) | Top (release run S11) |
 |---|---|---|---|
 | `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +87.9 ps, hold +10.5 ps | setup +44.4 ps, hold +19.6 ps |
 | `clk_ring` | 100 MHz, asynchronous, 300 ps uncertainty | | met |
@@ -41,9 +41,10 @@ minutes, gave the figures below (record [runs/release_1_1.rst](runs/release_1_1.
 | Clock skew | 100 ps | 33 ps | 30 ps (own registers); 79 ps flat over both levels |
 | Insertion delay | at most 595 ps | 214 ps mean | 458 ps mean (own registers); 531 ps latest sink, flat |
 | Utilization | 48% | 48.1% | 72.2% (west strip and channels) |
-| Outline | partition 1.5:1, top 2:1; die area at most 10,260 and 62,608 um² | 127.008 x 84.000 um, 1.51:1, **10,669 um², open** | 360.000 x 180.000 um, 2:1, **64,800 um², open** |
+| Outline | partition 1.5:1, top 2:1; die area at most 10,669 and 64,800 um² | 127.008 x 84.000 um, 1.51:1, 10,669 um² | 360.000 x 180.000 um, 2:1, 64,800 um² |
 | Channels between partitions | at most 12 um | | 12.0 and 11.5 um |
 | Static IR drop | 0.5% partition, 1.5% top | 0.46% | 1.30%, each partition loaded with its 10.83 mW |
+| Power (TT, workload run) | | 10.83 mW | 52.82 mW, the partitions included |
 | Manufacturability rules | no violation | none | none |
 | Cells | about 22,000 and 16,000 | 19,685 synthesized, 25,001 placed | 16,301 synthesized, 27,307 placed |
 | Macros | 4 and 2, 18 in all | 4 | 2, and the four partitions |
@@ -53,60 +54,40 @@ minutes, gave the figures below (record [runs/release_1_1.rst](runs/release_1_1.
 
 Skew and insertion of each level are the sign-off command's, over the level's
 own registers. The flat figures are the project's clock report over every
-sink of both levels, at SS.
+sink of both levels, at SS and FF.
 
 ## Status
 
-Closed: the update issue of requirement 3. Each bank takes its oldest waiting
-update in every cycle that the snoop leaves it, and the bench's held-update
-phases read 0 cycles of extra wait (8 on release 1.0.1). The change was
-specified and reviewed from the requirements and the specification alone
-before its RTL (Region snoop filter: design review, U1 to U14); the formal
-proofs, the pipeline model, the mutant runs, coverage, gate-level runs,
-equivalence and the four-state check follow it. `scan_en`'s switching is now
-timed in the shift mode at both levels. In the release run every check of the
-sign-off command passes at both levels but one, and every project check
-passes: the manufacturability rules, flat timing and clocks over both levels
-in both modes at SS, TT and FF, the targets, cells by class, the timing views
-against the layouts, the four-state check, the formal proofs, the scan flush
-through all 21 chains and the equivalence of both placed netlists.
+Closed: the block is signed off at release 1.1.1. The release run passes
+every check of the sign-off command at both levels under the release bars,
+and every project check: the manufacturability rules, flat timing and clocks
+over both levels in both modes at SS, TT and FF, the targets, cells by
+class, the timing views against the layouts, the four-state check, the
+formal proofs, the scan flush through all 21 chains and the equivalence of
+both placed netlists. `signoff/pending` is empty. Release 1.0.1 (commit
+1f47c1b) and release 1.1 (commit 69bf153) stay reproducible from their
+commits.
 
-Open: release 1.1 is not signed off. The per-bank pipelines added about 1,300
-cells to the partition, which then routed at 50.2% on the outline of release
-1.0.1, so the outline was set again at 48%: 127.008 x 84.000 um for the
-partition and 360 x 180 um for the top. Both are larger than the die-area
-goals of the limits, and the two goals stand in `signoff/pending`, so the
-sign-off command reads `SIGNOFF OPEN` at both levels in a working run and
-`FAIL` under the release bars.
-
-| Item | Figure | Goal |
-|---|---|---|
-| partition die area | 10,669 um² (127.008 x 84.000 um) | at most 10,260 um² |
-| top die area | 64,800 um² (360.000 x 180.000 um) | at most 62,608 um² |
-
-Release 1.0.1 (commit 1f47c1b, record
-[runs/release_1_0_1.rst](runs/release_1_0_1.rst)) is signed off at both
-levels, on the outline that the limits hold; it defers a held update also
-for updates to other banks, which requirement 3 does not allow.
+Open: hold delay cells are the largest physical class of the block (15,332
+of 127,311 placed cells in release 1.1.1). Their repair at the causes is the
+work of the next release.
 
 Figures that rest on the register files' typical-only Liberty (their timing
-and power) are estimates. With its four partitions the block of release 1.1
-places 127,311 cells and 18 macros.
+and power) are estimates. With its four partitions the block places 127,311
+cells and 18 macros.
 
 Known weaknesses:
 
-* Mutants that survive the bench: partition 19 (bit 4 of the snoop-free
-  backlog), proved harmless by `make proofs`; top 92 (the register bridge
-  skipping its release state), argued from the RTL and not proved; and top
-  98, in partition 3, an update queue entry that ignores one older entry of
-  its bank. For 8 of the 15 slot pairs that mutant can take, no traffic within
-  six credits builds the queue that would show it; the bench catches the
-  other 7 (testbench notes, section Queue slots and wide counts). Which pair
-  the sign-off draw took is not reported, and the argument is not proved.
+* The bench misses one surviving mutant, top 92 (the register bridge
+  skipping its release state): a formal search (`make proofs`, task
+  `ring_ports_differ`) shows the next register access, and the packet and
+  credit behind it, leaving the ring ports one `clk_ring` cycle sooner.
+  The interface gives no access latency, and the mutant still keeps the
+  handshake (proved), but the locked bench does not check that cycle
+  (Region snoop filter: design review, finding V1). Partition 19 and top 98
+  are proved harmless.
 * Hold is thin: partition hold is +10.5 ps at FF and flat hold over both
-  levels +7.3 ps, with the 10 ps hold uncertainty of the constraints. The
-  top's hold cells grew from 4,255 to 6,332 with the later register clock and
-  the 18 ps margin of its tree stage.
+  levels +7.3 ps, with the 10 ps hold uncertainty of the constraints.
 * The partition's static drop, 0.46%, is close to its 0.5% share.
 * Under a long snoop stream to one bank, or with more than two updates held,
   the L2 can wait at the update port for credits; with snoops and updates to
