@@ -17,7 +17,8 @@ working checkout, and the release run of record release_1_0 rebuilds them
 from a clean checkout as S10 and S7. The release run of record release_1_0_1
 rebuilds them once more, under the outline goals of the final RTL, as S11
 and S8. Partition run 11 and top run 09 carry the per-bank count table; the
-release run of record release_1_1 rebuilds them as S13 and S10.
+release run of record release_1_1 rebuilds them as S13 and S10, and that of
+record release_1_1_1, on the limits of that outline, as S14 and S11.
 
 .. image:: core_filter_layout.png
    :width: 600
@@ -66,6 +67,8 @@ S11  release run of commit 1f47c1b           PASS (under         +76.2   0      
 S12  sign-off of 11, clean clone of affeefb  OPEN (goals)        +87.9   0       +10.5        0            0    3,728.8
 S13  release run of commit 69bf153           FAIL (goals, under  +87.9   0       +10.5        0            0    3,728.8
      (release 1.1)                           --release)
+S14  release run of commit 2603745           PASS (under         +87.9   0       +10.5        0            0    3,728.8
+     (release 1.1.1)                         --release)
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -129,4 +132,6 @@ S9   sign-off of 09, partition run S12          PARTIAL (open   +44.4   0       
 S10  release run of commit 69bf153              FAIL (levels,   +44.4   0       +19.6        n/r       0    3,664.0
      (release 1.1)                              goals, under
                                                 --release)
+S11  release run of commit 2603745              PASS (under     +44.4   0       +19.6        n/r       0    3,664.0
+     (release 1.1.1)                            --release)
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
