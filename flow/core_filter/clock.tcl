@@ -105,6 +105,50 @@ if {![llength $leaves]} {
   error "clock: no leaf of $bank_clock_net drives flops"
 }
 set bank_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+# Centres of the VDD straps on M5
+set vdd_straps {}
+foreach swire [[[flow_block] findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+      lappend vdd_straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set vdd_straps [lsort -integer -unique $vdd_straps]
+
+# A bank clock buffer drives the banks' clock wire at full clock activity.
+# Beside its leaf it can land at the end of a short row under the banks,
+# whose rail reaches the nearest strap only from one side, and the static
+# drop there read 0.59% (partition run 12e). It stands on a VDD strap of its
+# row instead, at least one site from the row's ends.
+proc on_strap {location} {
+  global vdd_straps bank_clock_buffer
+  lassign $location x y
+  set width [$bank_clock_buffer getWidth]
+  foreach row [[flow_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] != $y || $x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set best ""
+    foreach strap $vdd_straps {
+      set left [expr {$strap - $width / 2}]
+      set left [expr {[$box xMin] + ($left - [$box xMin]) / $site * $site}]
+      if {$left < [$box xMin] + $site || $left + $width > [$box xMax] - $site} {
+        continue
+      }
+      if {$best eq "" || abs($left - $x) < abs($best - $x)} {
+        set best $left
+      }
+    }
+    if {$best ne ""} {
+      return [list $best $y]
+    }
+  }
+  return $location
+}
 set bank_index 0
 foreach {rclk wclk} $bank_clock_pins {
   lassign [$rclk getAvgXY] found x y
@@ -119,6 +163,7 @@ foreach {rclk wclk} $bank_clock_pins {
     }
   }
   lassign $nearest location feed_net
+  set location [on_strap $location]
   set buffer [odb::dbInst_create [flow_block] $bank_clock_buffer bank_clock_buffer_$bank_index]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
