@@ -70,15 +70,24 @@ proc level_constraints {} {
 
   # The west outputs' hold counts from the mean register arrival, which flat
   # timing of both levels takes over the partitions' registers too. At the
-  # fast corner those are about 25 ps later than the top's, which the balance
-  # at the slow corner leaves, so the flow holds the west outputs 25 ps later.
-  set_output_delay {*}[at_mean_arrival clk_mesh] -min -25 [get_ports -filter "direction == output" mesh_*]
+  # fast corner those are 25 to 42 ps later than the top's, which the balance
+  # at the slow corner leaves (42 ps in top run 10i, where one output then
+  # read -0.7 ps of flat hold with 25 ps here), so the flow holds the west
+  # outputs 35 ps later.
+  set_output_delay {*}[at_mean_arrival clk_mesh] -min -35 [get_ports -filter "direction == output" mesh_*]
 
   # Routing takes up to 9 ps of hold from the L2 inputs' paths into the
   # partition pins (10.0 ps after the tree, 1.3 ps routed, record
   # snoop_filter_09), and a repair after routing crowds the corridor wires,
   # so those paths are repaired 8 ps ahead of the rest
   set_input_delay {*}[at_mean_arrival clk_mesh] -min -8 [get_ports -filter "direction == input" l2_*]
+
+  # Flat timing of both levels counts the west inputs' budgets from the mean
+  # arrival over the partitions' registers too, which at the slow corner is
+  # about 70 ps before the top's port registers, and the flow repairs hold at
+  # the fast corner only. Repaired to the top's own reference, one input read
+  # -8.3 ps in the flat report at SS (top run 10h), so these get 8 ps more.
+  set_input_delay {*}[at_mean_arrival clk_mesh] -min -8 [get_ports -filter "direction == input" mesh_*]
 }
 
 proc design_settings {} {
