@@ -13,8 +13,12 @@ from the chip and what the chip gets.
 Every figure below names the layout it was taken from. Unless a figure says
 otherwise, that is partition run 11 (sign-off S12) and top run 09 (sign-off
 S9) of release 1.1. Some tables still come from release 1.0.1 (partition run
-10, top run 08), and each says so. The release build makes every layout again
-from a clean checkout.
+10, top run 08), and each says so. Release 1.2 changed the partition's
+outline to 124.416 x 84.000 um, the pin positions and the scan chain order:
+the pin tables, the scan table and the port positions below are those of
+its partition run 12 and top run 10, and its timing and power figures are in
+its release record (record release_1_2). The release build makes every
+layout again from a clean checkout.
 
 Mesh stop
 ---------
@@ -148,7 +152,7 @@ Pins
 
 The block is 360.000 x 180.000 um, 2:1 east-west. Its signal wires use M2 to
 M7, since detailed routing starts on M2 and M1 is left to the cells, and M8
-and M9 carry power. The four partitions, each 127.008 x 84.000 um, stand in
+and M9 carry power. The four partitions, each 124.416 x 84.000 um, stand in
 two columns with a 12 um channel between them. Cores 2 and 0 are the north
 row, west and east, and cores 3 and 1 the south row, which is mirrored north
 to south.
@@ -161,14 +165,14 @@ their partitions' own L2 pins. Those of cores 2 and 3 are on M6, spread over
 the corridor that carries their bus past the east column. In each half the
 west column's core therefore reaches both further north and further south
 than the east column's core. Core 2 takes y = 145.9 to 179.4 um around core
-0's 146.1 to 166.4 um, and core 3 takes 1.1 to 34.6 um around core 1's 14.1
+0's 146.1 to 166.8 um, and core 3 takes 1.1 to 34.6 um around core 1's 13.7
 to 34.4 um. Within every core the update ports lie nearest the block's outer
 edge and the miss ports nearest its middle, with the snoop ports between
 them.
 
 The ring ports with ``clk_ring`` and ``rst_ring_n`` are on M5 at the west end
-of the north edge (x = 27.8 to 45.5 um), and the scan ports on M5 at the west
-end of the south edge (x = 2.1 to 81.0 um), both west of the partitions.
+of the north edge (x = 29.3 to 47.3 um), and the scan ports on M5 at the west
+end of the south edge (x = 2.1 to 86.9 um), both west of the partitions.
 
 The partition's own pins are listed too, for a chip team that wants to check
 the top's wiring to them. The partition's constraints and views take 30 fF
@@ -218,7 +222,7 @@ Scan
 
 ``scan_in``, ``scan_out`` and ``scan_en`` are on the south edge. In shift mode
 ``scan_en`` is high and both clocks run at 100 MHz. Chain lengths are those
-stitched in partition run 11 and top run 09.
+of partition run 12 and top run 10.
 
 =====================  ==========  ============  ==========================================
 Chains                 Clock       Flops each    Contents
@@ -231,9 +235,10 @@ Chains                 Clock       Flops each    Contents
 ``[20]``               clk_ring    205           the top's ``clk_ring`` flops
 =====================  ==========  ============  ==========================================
 
-That is 21,552 scan flops in all. Chain order is as stitched in the delivered
-netlist, and a chain may invert its data because ASAP7's scan flop has only an
-inverted output.
+That is 21,552 scan flops in all. The chains are ordered along the clock tree
+once it is built, so their order is that of the delivered netlist, and a
+chain may invert its data because ASAP7's scan flop has only an inverted
+output.
 
 ``scan_en`` is held at 0 in the functional constraints. The shift constraints
 leave it free, so that its rise before a shift and its fall after one are

@@ -995,10 +995,14 @@ Inside the partition the trunk runs on M5 from the south pin to the centre and
 on M6 east and west, south of the corridor. Tree buffers and clock gates are
 placed south of the bank row, so that only leaf nets, which may use any layer,
 enter it. Each bank's two clock pins, at the bank's north end, get a
-``BUFx12f`` of their own beside the nearest ungated leaf, fed from the net one
-level above that leaf, so that the banks are clocked with the flops. A
-``BUFx4`` on the leaf itself clocked them 130 ps after the flops, and the
-flat skew was then 179 ps (record core_filter_08). ``clk_ring`` has a small
+``BUFx12f`` of their own beside the nearest ungated leaf, fed from the net two
+levels above that leaf, so that the banks' clock pins see the clock when the
+flops that feed them do, and their inputs meet the banks' 50 ps of hold with
+few delay cells. Fed from one level above, the banks were clocked about
+50 ps after their input registers in the fast corner's hold check, which
+took about 460 delay cells a partition (record hold_cells). A ``BUFx4`` on
+the leaf itself clocked them 130 ps after the flops, and the flat skew was
+then 179 ps (record core_filter_08). ``clk_ring`` has a small
 tree of its own at the north end of the west strip.
 
 The plan split the insertion delay as 230 ps at the top (port to partition
@@ -1200,44 +1204,48 @@ Placed cells
 The estimates of the requirements, about 22,000 cells in the partition and
 16,000 in the top, count logic. Layout adds scan, the clock trees, hold and
 port buffers and repeaters. The table counts the placed cells of partition
-run 11 and top run 09 by class (``make check-cells``), with taps and fill
-apart, and those of release 1.0.1 (partition run 10, top run 08) beside them.
+run 12 and top run 10 of release 1.2 by class (``make check-cells``), with
+taps and fill apart, and those of release 1.1 (partition run 11, top run 09)
+beside them.
 
 ==============================  ===============  ===============  ==============================================
 Class                           Partition        Top              What sets it
-                                (1.0.1, now)     (1.0.1, now)
+                                (1.1, 1.2)       (1.1, 1.2)
 ==============================  ===============  ===============  ==============================================
-logic from synthesis            14,064, 14,959   12,048, 12,159   the RTL (tie cells at the top: 96)
+logic from synthesis            14,959, 15,152   12,159, 12,112   the RTL, with the logic that setup repair
+                                                                  rebuilt (tie cells at the top: 96)
 clock gates                     64, 64           49, 49           one per register group with its own enable
-registers (scan flops)          4,199, 4,419     3,876, 3,876     the RTL, each flop swapped for its scan twin
-scan-only buffers               220, 220         182, 179         chain links between distant flops
-clock tree                      734, 753         821, 836         the trees and the partitions' trunk
-hold delay cells                1,995, 2,250     4,255, 6,332     see below
-port buffers                    435, 437         1,138, 1,137     one per port, with the 824 east port buffers
+registers (scan flops)          4,419, 4,419     3,876, 3,876     the RTL, each flop swapped for its scan twin
+scan-only buffers               220, 202         179, 180         chain links between distant flops
+clock tree                      753, 715         836, 800         the trees and the partitions' trunk
+hold delay cells                2,250, 685       6,332, 3,014     see below
+port buffers                    437, 437         1,137, 1,136     one per port, with the 824 east port buffers
                                                                   in line with the corridors at the top
-repeaters and setup repair      1,713, 1,899     2,698, 2,643     long hub, scan and corridor wires
-placed cells                    23,424, 25,001   25,163, 27,307
-synthesized cells               18,400, 19,685   16,336, 16,301
+repeaters and setup repair      1,899, 1,760     2,643, 2,621     long hub, scan and corridor wires
+placed cells                    25,001, 23,434   27,307, 23,884
+synthesized cells               19,685, 19,685   16,301, 16,236
 planned                         22,000           16,000
 ==============================  ===============  ===============  ==============================================
 
-Hold sets the largest physical class. In the partition most hold cells sit on
-scan inputs, where a chain link is a bare wire from one flop to the next and
-the capture clock can come later than the launch, and on the banks' inputs,
-whose hold is 50 ps. At the top 3,027 serve ``clk_ring`` paths, which carry
-300 ps of hold uncertainty in both modes, and the rest serve ``clk_mesh``
-(2,142 on scan inputs, 249 on the payload macros' inputs, 312 on partition
-pins). The top's clock stage first puts one delay chain after each
-``clk_ring`` register or buffered ring input, sized for the worst of its late
-loads, so the delay is paid once per launch and not once per endpoint. On the
-layouts of commit 4865363 that took the top from 6,159 hold cells and 27,153
-placed cells to 4,263 and 25,259 at global routing (record
-snoop_filter_hold_trial). Since the per-bank count table the top's register
-tree takes two more delay buffers (seven), to meet the partitions' registers
-in flat timing, and the tree stage repairs hold to 18 ps, since routing takes
-up to 13 ps of it (record snoop_filter_09). That took the scan links of the top's own chains
-from 589 to 2,142 hold cells. The block places 4 × 25,001 + 27,307 = 127,311
-cells.
+Hold sets the largest physical class, and release 1.2 repairs it at its
+causes (record hold_cells). Scan links now join flops of one clock leaf or of
+sibling leaves, since the chains are ordered along the tree once it is
+built, and need almost no delay (19 and 11 cells). The banks' clock buffers
+hang two levels above the tree's leaves, so that the banks' 50 ps of input
+hold takes 194 cells a partition. The partition's inputs are repaired 8 ps
+ahead, because the flow's reference register for the port budgets clocks 5
+to 7 ps later at the fast corner than sign-off's, and they take 472. At the
+top 2,667 cells serve ``clk_ring`` paths, which carry 300 ps of hold
+uncertainty in both modes. The top's clock stage puts one delay chain after
+each ``clk_ring`` register or buffered ring input, sized for the worst of its
+late loads and grown once its delay is estimated, so the delay is paid once
+per launch and not once per endpoint. The top repairs hold to 10 ps, with 8 ps
+more only on the L2 inputs' paths into the partition pins, from which routing
+takes up to 9 ps, and its west ports get 8 and 35 ps more for the flat
+report's reference over both levels. Every hold repair keeps nothing in hand
+at ends that already meet the margin. The block places 4 × 23,434 + 23,884 =
+117,620 cells, against 127,311 in release 1.1, and 4 × 685 + 3,014 = 5,754
+hold cells, against 15,332.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1307,6 +1315,16 @@ place of those of release 1.0.1 (10,260 and 62,608 um²), which no longer
 follow from the requirements once requirement 3 asked for the per-bank update
 issue.
 
+For release 1.2 the hold cells were repaired at their causes (record
+hold_cells), and the partition then routed at 47.1% on that outline, 4,813
+um² of cells, taps and banks. At 48% that asks for 10,027 um² of core. The
+height stays at 303 rows, and 2,264 sites (122.256 um) give a core of 10,002
+um² at 1.494:1, with the east edge of the rows between two pairs of M5
+straps. The die is 124.416 × 84.000 um (10,451 um²), and partition run 12
+routes at 47.9% on it. The top keeps 360.000 × 180.000 um, since the
+partition's height is unchanged, and its west strip grows to 89.136 um. Both
+lie inside the die-area goals of the limits.
+
 Scan
 ----
 
@@ -1321,8 +1339,13 @@ hold against ``clk_ring`` (see `Clocks, resets and modes`_).
 
 Scan flops are swapped in after the floorplan, and the chains are stitched by
 location after a first global placement, balanced by flop count within each
-level. ASAP7's scan flop has only an inverted output, so a chain may invert its
-data. Chain order and length are as stitched in each level's netlist. A scan
+level. Once the clock tree is built, each clock's flops are ordered again by
+a depth-first walk of the tree and cut into chains of the same lengths, so
+that a link joins two flops of one leaf or of sibling leaves. A link between
+distant branches pays their on-chip variation as hold, and before this order
+most of the partition's hold cells sat on such links (record hold_cells).
+ASAP7's scan flop has only an inverted output, so a chain may invert its
+data. Chain order and length are those of each level's final netlist. A scan
 shift simulation pushes a pattern through every chain of the routed netlist.
 
 Verification

@@ -19,11 +19,16 @@ rebuilds them once more, under the outline goals of the final RTL, as S11
 and S8. Partition run 11 and top run 09 carry the per-bank count table; the
 release run of record release_1_1 rebuilds them as S13 and S10, and that of
 record release_1_1_1, on the limits of that outline, as S14 and S11.
+Partition runs 12a to 12 and top runs 10a to 10 repair the hold delay cells
+at their causes (record hold_cells); they ran in the working checkout on the
+commits between 2603745 and the release commit of release 1.2, S15 and S12
+are their sign-off runs with ``--record``, and the release run of record
+release_1_2 rebuilds them as S16 and S13.
 
 .. image:: core_filter_layout.png
    :width: 600
 
-The routed partition of run 10, with the four banks along the north edge,
+The routed partition of run 12, with the four banks along the north edge,
 M5 straps in red and M6 straps in blue.
 
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
@@ -69,6 +74,18 @@ S13  release run of commit 69bf153           FAIL (goals, under  +87.9   0      
      (release 1.1)                           --release)
 S14  release run of commit 2603745           PASS (under         +87.9   0       +10.5        0            0    3,728.8
      (release 1.1.1)                         --release)
+12a  chains ordered along the tree           GDS                 +43.0   0       +10.2        n/r          n/r  3,617.7
+12b  12a, bank clock two levels up (trial)   GDS                 +64.9   0       +12.9        n/r          n/r  3,622.6
+12c  inputs repaired 6 ps ahead              GDS                 +65.8   0       +10.4        n/r          n/r  n/r
+12d  hold repair without padding             GDS                 +32.3   0       +10.3        n/r          n/r  n/r
+12e  setup to 70 ps on global routes,        GDS                 +96.0   0       +10.5        n/r          n/r  n/r
+     inputs 8 ps ahead
+12f  12e, bank clock two levels up           GDS                 +102.0  0       +10.3        n/r          n/r  3,619.6
+12g  outline of 2,264 sites by 303 rows      GDS                 +91.7   0       +10.1        n/r          n/r  3,607.9
+12h  scan_out port buffer moved alone        GDS                 +112.0  0       +10.6        n/r          n/r  3,598.8
+12i  flops sorted by name before the walk    GDS                 +88.2   0       +10.2        n/r          n/r  n/r
+12   bank clock buffers on VDD straps        GDS                 +90.6   0       +10.1        0            0    3,595.0
+S15  sign-off of 12, working checkout        PASS                +94.1   0       +9.4         0            0    3,595.0
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -93,8 +110,9 @@ power), snoop_filter_05 (the top signs off), snoop_filter_06 (one
 class, and a trial of ring hold delay at the launch side), snoop_filter_07
 (the top on the larger partition), snoop_filter_scan_enable (``scan_en``
 timed in the shift mode) and snoop_filter_09 (the top on the partition of
-the per-bank count table). S4 is the sign-off run on the partition's passing
-run S7, S5 on its run S8, S6 on its run S9 and S9 on its run S12.
+the per-bank count table), and hold_cells (hold delay cells by cause and their
+repair). S4 is the sign-off run on the partition's passing run S7, S5 on its
+run S8, S6 on its run S9, S9 on its run S12 and S12 on its run S15.
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
@@ -134,4 +152,18 @@ S10  release run of commit 69bf153              FAIL (levels,   +44.4   0       
                                                 --release)
 S11  release run of commit 2603745              PASS (under     +44.4   0       +19.6        n/r       0    3,664.0
      (release 1.1.1)                            --release)
+10a  chains along the tree, margin 10 ps,       GDS             +33.5   0       +10.1        n/r       n/r  n/r
+     L2 inputs 8 ps ahead, on partition 12c
+10b  ring launch chains grown after             GDS             +33.3   0       +9.6         n/r       n/r  n/r
+     estimation
+10c  no hold repair on global routes            GDS             +9.6    0       +13.4        n/r       n/r  n/r
+     (trial)
+10d  hold repair without padding, on 12d        GDS             +22.8   0       +10.7        n/r       n/r  n/r
+10e  on partition 12e                           GDS             +44.9   0       +10.1        n/r       n/r  n/r
+10f  on partition 12g                           GDS             +65.3   0       +10.1        n/r       n/r  3,481.8
+10g  on partition 12h                           GDS             +66.9   0       +10.1        n/r       n/r  3,468.5
+10h  on partition 12                            GDS             +64.6   0       +6.9         n/r       n/r  3,450.5
+10i  west inputs 8 ps ahead                     GDS             +33.3   0       +10.2        n/r       n/r  n/r
+10   west outputs 35 ps later                   GDS             +82.5   0       +10.3        0         0    3,453.9
+S12  sign-off of 10, partition run S15          PASS            +72.7   0       +8.1         n/r       0    3,453.9
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
