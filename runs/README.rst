@@ -86,6 +86,8 @@ S14  release run of commit 2603745           PASS (under         +87.9   0      
 12i  flops sorted by name before the walk    GDS                 +88.2   0       +10.2        n/r          n/r  n/r
 12   bank clock buffers on VDD straps        GDS                 +90.6   0       +10.1        0            0    3,595.0
 S15  sign-off of 12, working checkout        PASS                +94.1   0       +9.4         0            0    3,595.0
+S16  release run of commit 673367e           PASS (under         +94.1   0       +9.4         0            0    3,595.0
+     (release 1.2)                           --release)
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -166,4 +168,6 @@ S11  release run of commit 2603745              PASS (under     +44.4   0       
 10i  west inputs 8 ps ahead                     GDS             +33.3   0       +10.2        n/r       n/r  n/r
 10   west outputs 35 ps later                   GDS             +82.5   0       +10.3        0         0    3,453.9
 S12  sign-off of 10, partition run S15          PASS            +72.7   0       +8.1         n/r       0    3,453.9
+S13  release run of commit 673367e              PASS (under     +72.7   0       +8.1         n/r       0    3,453.9
+     (release 1.2)                              --release)
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============

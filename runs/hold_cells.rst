@@ -241,7 +241,7 @@ S10    release 1.1                                   6,332   +44.4, +19.6 ps
        L2 inputs 8 ps ahead, ring chains rounded up
        (on 12c)
 10b    ring chains grown after estimation            3,867   not run
-10c    no hold repair on global routes              n/c     not run
+10c    no hold repair on global routes               n/c     not run
 10d    repair without padding (on 12d)               3,080   −10.2, +8.6 ps
 10e    on 12e                                        3,049   +80.1, +5.2 ps
 10f    on 12g                                        2,927   +54.7, +5.0 ps
