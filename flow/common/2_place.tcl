@@ -6,8 +6,10 @@ design_settings
 read_constraints
 apply_padding
 
-# A first placement gives the stitcher the flops' locations
+# A first placement gives the spare groups their anchors and the stitcher
+# the flops' locations
 global_placement -density $::env(PLACE_DENSITY)
+source flow/common/spares.tcl
 set ::scan_chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 source flow/scan/scan_stitch.tcl
 
@@ -17,6 +19,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # Placement with the chains, driven by timing and congestion
 global_placement -density $::env(PLACE_DENSITY) \
   -timing_driven -routability_driven
+release_spares
 estimate_parasitics -placement
 repair_design
 detailed_placement
