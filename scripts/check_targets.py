@@ -16,8 +16,8 @@ import sys
 # the aspect.
 TARGETS = {
     "core_filter": {
-        "die_um": (124.416, 84.000),
-        "core_um": (1.08, 1.08, 123.336, 82.89),
+        "die_um": (125.712, 84.000),
+        "core_um": (1.08, 1.08, 124.632, 82.89),
         "aspect": 1.5,
         "utilization_pct": (46.0, 50.0),
     },

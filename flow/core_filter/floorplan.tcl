@@ -1,8 +1,8 @@
 # core_filter floorplan
 
 # Outline
-# The core is 2264 sites by 303 rows, 122.256 by 81.81 um, sized for 48% of
-# the routed cells, taps and macros at close to 1.5:1. The die height is
+# The core is 2288 sites by 303 rows, 123.552 by 81.81 um, sized for 48% of
+# the routed cells, spares, taps and macros at close to 1.5:1. The die height is
 # 0.032 um over a multiple of four M6 pitches and 0.288 um over a multiple of
 # 0.768 um (four M6 and sixteen M4 pitches), so the reserved M6 tracks and the
 # M4 pins of the mirrored south row land on the top's grids. That allows a
@@ -10,11 +10,11 @@
 # edge of the rows falls between two pairs of M5 straps, since a strap on the
 # edge would put its M6 via pads outside the strap pins. The die width is on
 # the M5 pitch, which keeps the top's columns on its M5 tracks.
-set core_width [expr {2264 * 0.054}]
+set core_width [expr {2288 * 0.054}]
 set core_height [expr {303 * 0.27}]
 set core_x 1.08
 set core_y 1.08
-set die_width 124.416
+set die_width 125.712
 set die_height 84.000
 set core_top [expr {$core_y + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
