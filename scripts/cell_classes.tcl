@@ -1,24 +1,46 @@
 # Placed cells of a routed database by class, against synthesis and the plan
 
 # Inputs
-# CELL_DB names the database. CELL_SYNTH_COUNTS may name the cell counts that
-# synthesis wrote beside its netlist, and CELL_REPORT a file for the table.
-# CELL_UNMATCHED_LIMIT is how many cells may fall in no class (default 10).
-if {![info exists ::env(CELL_DB)] || $::env(CELL_DB) eq ""} {
-  puts "FAIL cell classes: CELL_DB names no database"
-  exit 1
-}
-if {[catch {read_db $::env(CELL_DB)} message]} {
-  puts "FAIL cell classes: cannot read $::env(CELL_DB): $message"
+# CELL_DB names the database, or CELL_DEF a DEF that is read with the kit's
+# LEFs (TECH_LEF, CELL_LEFS, MACRO_LEFS). CELL_SYNTH_COUNTS may name the cell
+# counts that synthesis wrote beside its netlist, and CELL_REPORT a file for
+# the table. CELL_UNMATCHED_LIMIT is how many cells may fall in no class
+# (default 10). CELL_SPARES_EXPECTED=1 (the default) fails a level without
+# spare cells.
+if {[info exists ::env(CELL_DEF)] && $::env(CELL_DEF) ne ""} {
+  set layout $::env(CELL_DEF)
+  if {[catch {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+      read_lef $lef
+    }
+    read_def $layout
+  } message]} {
+    puts "FAIL cell classes: cannot read $layout: $message"
+    exit 1
+  }
+} elseif {[info exists ::env(CELL_DB)] && $::env(CELL_DB) ne ""} {
+  set layout $::env(CELL_DB)
+  if {[catch {read_db $layout} message]} {
+    puts "FAIL cell classes: cannot read $layout: $message"
+    exit 1
+  }
+} else {
+  puts "FAIL cell classes: CELL_DB names no database and CELL_DEF no DEF"
   exit 1
 }
 set block [ord::get_db_block]
 if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
-  puts "FAIL cell classes: $::env(CELL_DB) holds no placed design"
+  puts "FAIL cell classes: $layout holds no placed design"
   exit 1
 }
 set design [$block getName]
 set unmatched_limit [expr {[info exists ::env(CELL_UNMATCHED_LIMIT)] ? $::env(CELL_UNMATCHED_LIMIT) : 10}]
+set spares_expected [expr {[info exists ::env(CELL_SPARES_EXPECTED)] ? $::env(CELL_SPARES_EXPECTED) : 1}]
+if {$spares_expected ni {0 1}} {
+  puts "FAIL cell classes: CELL_SPARES_EXPECTED is $spares_expected, not 0 or 1"
+  exit 1
+}
 
 # Planned cells of each level, from the requirements
 set planned_cells [dict create core_filter 22000 snoop_filter 16000]
@@ -34,13 +56,14 @@ set classes {
   hold          "hold delay cells"
   ports         "port buffers"
   repair        "repeaters and setup repair"
+  spares        "spare cells"
   unmatched     "unmatched"
   taps          "taps and end caps"
   fill          "fill and decap"
   macros        "macros"
   partitions    "partitions"
 }
-set placed_classes {logic ties clock_gates registers scan clock_tree hold ports repair unmatched}
+set placed_classes {logic ties clock_gates registers scan clock_tree hold ports repair spares unmatched}
 
 # Masters and names
 proc is_register {master_name} {
@@ -159,7 +182,8 @@ proc launch_clocks {net} {
 }
 
 # Endpoints that a cell's output reaches through logic: a list of
-# {clock kind}, kind being a register pin name, port, partition or macro
+# {clock kind name}, kind being a register pin name, port, partition or
+# macro, and name the instance or port there
 proc endpoints {inst} {
   set found {}
   set queue {}
@@ -178,7 +202,7 @@ proc endpoints {inst} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
         foreach clock [launch_clocks $net] {
-          lappend found [list $clock port]
+          lappend found [list $clock port [$bterm getName]]
         }
       }
     }
@@ -190,9 +214,9 @@ proc endpoints {inst} {
       set master [$load getMaster]
       if {[$master isBlock]} {
         set kind [expr {[$master getName] eq "core_filter" ? "partition" : "macro"}]
-        lappend found [list [block_clock $load] $kind]
+        lappend found [list [block_clock $load] $kind [$load getName]]
       } elseif {[is_register [$master getName]]} {
-        lappend found [list [register_clock $load] [[$iterm getMTerm] getName]]
+        lappend found [list [register_clock $load] [[$iterm getMTerm] getName] [$load getName]]
       } else {
         foreach output [$load getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -244,8 +268,9 @@ proc scan_output_port {inst} {
 }
 
 # Classes
-# Order matters: fill, taps and blocks by master, then registers and gates,
-# the cells that the flow and its repairs name, and synthesis names last.
+# Order matters: fill, taps and blocks by master, then spare cells by name,
+# registers and gates, the cells that the flow and its repairs name, and
+# synthesis names last.
 proc cell_class {inst} {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -258,6 +283,9 @@ proc cell_class {inst} {
   }
   if {[$master isBlock]} {
     return [expr {$master_name eq "core_filter" ? "partitions" : "macros"}]
+  }
+  if {[string match spare_g* $name]} {
+    return spares
   }
   if {[is_register $master_name]} {
     return registers
@@ -291,10 +319,13 @@ proc cell_class {inst} {
 }
 
 # Cause of a hold cell, from the clock and pins of its endpoints and its
-# launch points: clk_ring paths first, then scan links (every endpoint a
-# scan input or enable), macro inputs, partition pins and ports (an endpoint
-# or a launch point there), and the other clk_mesh paths
+# launch points: the spare flops' own scan links first, so that the other
+# causes compare with a release without spares, then clk_ring paths, scan
+# links (every endpoint a scan input or enable), macro inputs, partition
+# pins and ports (an endpoint or a launch point there), and the other
+# clk_mesh paths
 set hold_causes {
+  spare      "spare flops' scan links"
   clk_ring   "clk_ring paths"
   scan       "scan links"
   macro      "macro inputs"
@@ -303,11 +334,45 @@ set hold_causes {
   none       "no endpoint found"
 }
 
+# A spare flop's scan link: launched by a spare flop's QN through buffers
+# and delay cells, or ending at spare flops' SI pins alone
+proc spare_link {inst ends} {
+  set input [$inst findITerm A]
+  set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  for {set step 0} {$net ne "NULL" && $step < 100} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[string match spare_g* [$source getName]] && [[$driver getMTerm] getName] eq "QN"} {
+      return 1
+    }
+    set input [$source findITerm A]
+    if {![is_buffer [[$source getMaster] getName]] || $input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {![llength $ends]} {
+    return 0
+  }
+  foreach end $ends {
+    if {[lindex $end 1] ne "SI" || ![string match spare_g* [lindex $end 2]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc hold_cause {inst ends} {
   set clocks [lmap end $ends {lindex $end 0}]
   set kinds [lsort -unique [lmap end $ends {lindex $end 1}]]
   if {![llength $ends]} {
     return none
+  }
+  if {[spare_link $inst $ends]} {
+    return spare
   }
   if {"clk_ring" in $clocks} {
     return clk_ring
@@ -345,9 +410,18 @@ foreach {class label} $classes {
   dict set counts $class 0
   dict set delay_cells $class 0
 }
+set spare_insts {}
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set class [cell_class $inst]
   dict incr counts $class
+  if {$class in $placed_classes} {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  if {$class eq "spares"} {
+    lappend spare_insts $inst
+  }
   if {[is_delay_cell [[$inst getMaster] getName]]} {
     dict incr delay_cells $class
   }
@@ -380,6 +454,136 @@ foreach inst [$block getInsts] {
     dict incr hold_by_cause $cause
     if {$cause eq "none" && [llength $causeless] < 10} {
       lappend causeless [$inst getName]
+    }
+  }
+}
+
+# Spare cells by kind and group
+# Names are spare_gNN_KIND, the four flops flop0 to flop3 and a gate used
+# twice with _0 and _1 after its kind.
+set spare_kinds {flops nand2 nor2 aoi22 oai22 xor2 xnor2 ao22 inv buf tie}
+set spare_counts [dict create]
+foreach kind $spare_kinds {
+  dict set spare_counts $kind 0
+}
+set spare_groups [dict create]
+set spare_area 0.0
+foreach inst $spare_insts {
+  set name [$inst getName]
+  set kind other
+  if {[regexp {^spare_(g[0-9]+)_(.+)$} $name -> group kind]} {
+    dict set spare_groups $group 1
+    if {[regexp {^flop[0-9]+$} $kind]} {
+      set kind flops
+    } else {
+      regsub {_[0-9]+$} $kind {} kind
+    }
+  }
+  dict incr spare_counts $kind
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set spare_area [expr {$spare_area / $dbu / $dbu}]
+set cell_area [expr {$cell_area / $dbu / $dbu}]
+
+# Spare connections
+# Every signal input of a spare gate, and D of a spare flop, must sit on a
+# net that a spare tie cell drives. SI, SE and CLK of a spare flop join the
+# scan chain and clock tree, but must not float. A tie may drive spare
+# inputs only, a gate's output nothing, and a flop's QN only SI pins and
+# scan_out ports, through buffers, inverters and hold delay cells.
+proc spare_tie_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match spare_g*_tie [$inst getName]] &&
+        [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc input_fault {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "[pin_name $iterm] (unconnected)"
+  }
+  return "[pin_name $iterm] (on [$net getName])"
+}
+
+# Loads of an output that are not allowed, for a tie, a gate or a flop
+proc output_faults {iterm kind} {
+  set faults {}
+  set queue [list [$iterm getNet]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {$kind ne "flops" || [$bterm getIoType] ne "OUTPUT" || ![string match scan_out* [$bterm getName]]} {
+        lappend faults "[pin_name $iterm] to port [$bterm getName]"
+      }
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master_name [[$inst getMaster] getName]
+      if {$kind eq "tie" && [string match spare_g* [$inst getName]]} {
+        continue
+      }
+      if {$kind eq "flops" && [is_register $master_name] && [[$load getMTerm] getName] eq "SI"} {
+        continue
+      }
+      if {$kind eq "flops" && [is_buffer $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+        continue
+      }
+      lappend faults "[pin_name $iterm] to [pin_name $load]"
+    }
+  }
+  return $faults
+}
+
+set untied {}
+set driving {}
+foreach inst $spare_insts {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master_name]} {
+    set kind tie
+  } elseif {[is_register $master_name]} {
+    set kind flops
+  } else {
+    set kind gate
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [[$iterm getMTerm] getName]
+      if {$kind eq "flops" && $pin in {SI SE CLK}} {
+        if {[$iterm getNet] eq "NULL"} {
+          lappend untied [input_fault $iterm]
+        }
+      } elseif {![spare_tie_net [$iterm getNet]]} {
+        lappend untied [input_fault $iterm]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      lappend driving {*}[output_faults $iterm $kind]
     }
   }
 }
@@ -426,7 +630,7 @@ foreach class $placed_classes {
 }
 set lines {}
 set rule "==============================  ========  ======  ==========  ============"
-lappend lines "$design: [file tail $::env(CELL_DB)]" "" $rule
+lappend lines "$design: [file tail $layout]" "" $rule
 lappend lines [format "%-30s  %8s  %6s  %10s  %12s" Class Cells Share Synthesis "Delay cells"]
 lappend lines $rule
 foreach {class label} $classes {
@@ -460,6 +664,15 @@ if {[dict get $counts hold]} {
   }
 }
 
+if {[llength $spare_insts]} {
+  lappend lines "" "spare cells by kind, in [dict size $spare_groups] groups:"
+  dict for {kind count} $spare_counts {
+    lappend lines [format "  %-26s %6d" $kind $count]
+  }
+  lappend lines [format "  %-26s %8.1f um2, %.2f%% of %.1f um2 of standard cells" "area" \
+    $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+}
+
 set text [join $lines \n]
 puts $text
 if {[info exists ::env(CELL_REPORT)] && $::env(CELL_REPORT) ne ""} {
@@ -470,19 +683,51 @@ if {[info exists ::env(CELL_REPORT)] && $::env(CELL_REPORT) ne ""} {
 }
 
 # Verdict
+# Every check runs, and the script fails once at the end.
+proc first {items} {
+  set shown [join [lrange $items 0 4] {, }]
+  return [expr {[llength $items] > 5 ? "$shown, ..." : $shown}]
+}
+
+proc counted {count singular plural} {
+  return "$count [expr {$count == 1 ? $singular : $plural}]"
+}
+
+set failures {}
 set unmatched [dict get $counts unmatched]
 if {$unmatched > $unmatched_limit} {
   puts "unmatched cells, first [llength $unmatched_names]:"
   foreach item $unmatched_names {
     puts "  $item"
   }
-  puts "FAIL cell classes $design: $unmatched cells in no class, over the limit of $unmatched_limit"
-  exit 1
+  lappend failures "$unmatched cells in no class, over the limit of $unmatched_limit"
 }
 set causeless_count [dict get $hold_by_cause none]
 if {$causeless_count} {
   puts "hold cells without an endpoint, first [llength $causeless]: [join $causeless {, }]"
-  puts "FAIL cell classes $design: $causeless_count hold cells reach no endpoint, so they have no cause"
+  lappend failures "$causeless_count hold cells reach no endpoint, so they have no cause"
+}
+if {$spares_expected && ![llength $spare_insts]} {
+  lappend failures "no spare cells, where CELL_SPARES_EXPECTED=1 asks for them"
+}
+if {[llength $untied]} {
+  puts "spare inputs not held by a spare tie cell, first [llength [lrange $untied 0 19]]:"
+  foreach item [lrange $untied 0 19] {
+    puts "  $item"
+  }
+  lappend failures "[counted [llength $untied] {spare input pin} {spare input pins}] not held by a spare tie cell, first [first $untied]"
+}
+if {[llength $driving]} {
+  puts "spare outputs with loads other than spare inputs or scan links, first [llength [lrange $driving 0 19]]:"
+  foreach item [lrange $driving 0 19] {
+    puts "  $item"
+  }
+  lappend failures "[counted [llength $driving] load loads] on spare outputs beyond spare inputs and scan links, first [first $driving]"
+}
+foreach failure $failures {
+  puts "FAIL cell classes $design: $failure"
+}
+if {[llength $failures]} {
   exit 1
 }
 puts "PASS cell classes $design: $placed placed cells, $unmatched in no class"

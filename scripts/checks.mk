@@ -56,17 +56,79 @@ check-targets:
 	$(call targets,snoop_filter,$(ROUTED_DEF_snoop_filter),$(FINAL_NETLIST_snoop_filter),$(PARTITION_LEF)) || status=1; \
 	exit $$status
 
-# Placed cells of each level by class, against synthesis and the plan
+# Placed cells of each level by class, against synthesis and the plan.
+# Every level holds spare cells from release 1.3 on, and
+# CELL_SPARES_EXPECTED=0 reads the databases of an earlier release.
+CELL_SPARES_EXPECTED ?= 1
+# $(call cells,LAYOUT_VARIABLE,LAYOUT,SPARES_EXPECTED) runs the script on
+# CELL_DB or CELL_DEF
+cells = $(1)=$(2) CELL_SPARES_EXPECTED=$(3) $(OPENROAD_EXE) -exit scripts/cell_classes.tcl
+
 .PHONY: check-cells
 check-cells:
 	@status=0; for level in core_filter snoop_filter; do mkdir -p $(CHECKS_DIR)/$$level; \
-	  CELL_DB=$(BUILD)/flow/$$level/6_final.odb CELL_SYNTH_COUNTS=$(BUILD)/synth/$$level/cell_counts.txt \
-	    CELL_REPORT=$(CHECKS_DIR)/$$level/cells.rpt $(OPENROAD_EXE) -exit scripts/cell_classes.tcl \
-	    > $(CHECKS_DIR)/$$level/cells.log 2>&1 || status=1; \
+	  CELL_SYNTH_COUNTS=$(BUILD)/synth/$$level/cell_counts.txt CELL_REPORT=$(CHECKS_DIR)/$$level/cells.rpt \
+	    $(call cells,CELL_DB,$(BUILD)/flow/$$level/6_final.odb,$(CELL_SPARES_EXPECTED)) > $(CHECKS_DIR)/$$level/cells.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/$$level/cells.log || { tail -5 $(CHECKS_DIR)/$$level/cells.log; status=1; }; \
 	done; exit $$status
 
-checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets check-cells
+# Placed spare cells of each level, kept in doc/ so that a spare that moves
+# is noticed. spare-tables writes the committed tables from the final
+# databases, and check-spare-tables writes them again into the build folder
+# and fails where they differ.
+SPARE_TABLE_DIR = $(CHECKS_DIR)/spares
+# $(call spare_table,LEVEL,CSV) writes one table, its log beside the build copy
+spare_table = mkdir -p $(SPARE_TABLE_DIR); \
+  SPARE_DB=$(BUILD)/flow/$(1)/6_final.odb SPARE_TABLE=$(2) $(OPENROAD_EXE) -exit scripts/spare_table.tcl \
+    > $(SPARE_TABLE_DIR)/$(1).log 2>&1 || status=1; \
+  grep -E '^(spare flop reach|PASS|FAIL) ' $(SPARE_TABLE_DIR)/$(1).log || { tail -5 $(SPARE_TABLE_DIR)/$(1).log; status=1; }
+
+.PHONY: spare-tables check-spare-tables
+spare-tables:
+	@status=0; for level in core_filter snoop_filter; do \
+	  $(call spare_table,$$level,doc/spares_$$level.csv); \
+	done; exit $$status
+
+check-spare-tables:
+	@status=0; for level in core_filter snoop_filter; do \
+	  built=$(SPARE_TABLE_DIR)/spares_$$level.csv; rm -f $$built; \
+	  $(call spare_table,$$level,$$built); \
+	  if [ ! -f doc/spares_$$level.csv ]; then \
+	    echo "FAIL spare table $$level: doc/spares_$$level.csv is missing (make spare-tables writes it)"; status=1; \
+	  elif diff -u doc/spares_$$level.csv $$built > $(SPARE_TABLE_DIR)/$$level.diff; then \
+	    echo "PASS spare table $$level: doc/spares_$$level.csv matches the final database"; \
+	  else \
+	    head -20 $(SPARE_TABLE_DIR)/$$level.diff; \
+	    echo "FAIL spare table $$level: doc/spares_$$level.csv differs from the final database, diff in $(SPARE_TABLE_DIR)/$$level.diff"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# Two routed layouts, item by item, since the next release's metal-only ECO
+# must start from a database that rebuilds exactly:
+#   make compare-layouts COMPARE_A=a.odb COMPARE_B=b.odb
+#   make compare-layouts-core_filter COMPARE_DIR_A=other_build [COMPARE_DIR_B=build]
+COMPARE_DIR_B ?= $(BUILD)
+COMPARE_OUT = $(CHECKS_DIR)/compare
+# $(call compare,A,B,NAME) writes NAME.rpt and NAME.log and shows the report
+compare = mkdir -p $(COMPARE_OUT); rm -f $(COMPARE_OUT)/$(3).rpt; \
+  COMPARE_A=$(1) COMPARE_B=$(2) COMPARE_REPORT=$(COMPARE_OUT)/$(3).rpt $(OPENROAD_EXE) -exit scripts/compare_layouts.tcl \
+    > $(COMPARE_OUT)/$(3).log 2>&1; status=$$?; \
+  if [ -f $(COMPARE_OUT)/$(3).rpt ]; then cat $(COMPARE_OUT)/$(3).rpt; \
+  else tail -5 $(COMPARE_OUT)/$(3).log; echo "FAIL compare layouts: no report, log in $(COMPARE_OUT)/$(3).log"; status=1; fi; \
+  exit $$status
+
+.PHONY: compare-layouts compare-layouts-core_filter compare-layouts-snoop_filter
+compare-layouts:
+	@if [ -z "$(COMPARE_A)" ] || [ -z "$(COMPARE_B)" ]; then \
+	  echo "FAIL compare layouts: COMPARE_A and COMPARE_B must name the two layouts"; exit 1; fi
+	@$(call compare,$(COMPARE_A),$(COMPARE_B),layouts)
+
+compare-layouts-core_filter compare-layouts-snoop_filter: compare-layouts-%:
+	@if [ -z "$(COMPARE_DIR_A)" ]; then \
+	  echo "FAIL compare layouts $*: COMPARE_DIR_A must name the other build folder"; exit 1; fi
+	@$(call compare,$(COMPARE_DIR_A)/flow/$*/6_final.odb,$(COMPARE_DIR_B)/flow/$*/6_final.odb,$*)
+
+checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets check-cells check-spare-tables
 
 # Hand-off timing views against the layouts: each level's Liberty view in an
 # empty wrapper, and the level's routed netlist with its parasitics, at every
@@ -107,6 +169,21 @@ check-views:
 	@VIEW_CHECK_STEP=compare VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) VIEW_CHECK_CORNERS="$(VIEW_CHECK_CORNERS)" \
 	  tclsh scripts/view_check.tcl
 
+# Measured tables and figures of the integration notes, read from the build
+# folder of a release run after make signoff. The release and its two
+# sign-off runs are named as in the runs table, for example
+# make integration-tables INTEGRATION_RELEASE=1.3 INTEGRATION_PARTITION_RUN=S17 INTEGRATION_TOP_RUN=S14
+INTEGRATION_BUILD ?= $(BUILD)
+INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_RELEASE ?=
+INTEGRATION_PARTITION_RUN ?=
+INTEGRATION_TOP_RUN ?=
+
+.PHONY: integration-tables
+integration-tables:
+	$(PYTHON) scripts/integration_tables.py --build $(INTEGRATION_BUILD) --out $(INTEGRATION_TABLES) \
+	  --release "$(INTEGRATION_RELEASE)" --partition-run "$(INTEGRATION_PARTITION_RUN)" --top-run "$(INTEGRATION_TOP_RUN)"
+
 # Self-test
 # Each script runs on the clean and the faulty cases that tests/cases writes,
 # and must pass the first and fail the second with the planted faults named.
@@ -114,6 +191,7 @@ check-views:
 # NAME.log, checks its exit status, and that each extended regular
 # expression is found in the log.
 SELFTEST_DIR = $(CHECKS_DIR)/selftest
+comma := ,
 LAYOUT_CASES = $(SELFTEST_DIR)/layout
 CLOCK_CASES = $(SELFTEST_DIR)/clocks
 expect = log=$(SELFTEST_DIR)/$(2).log; $(3) > $$log 2>&1; status=$$?; \
@@ -122,7 +200,7 @@ expect = log=$(SELFTEST_DIR)/$(2).log; $(3) > $$log 2>&1; status=$$?; \
   for pattern in $(4); do \
     grep -Eq "$$pattern" $$log || { tail -20 $$log; echo "SELFTEST FAIL: no '$$pattern' in $$log"; exit 1; }; \
   done; \
-  echo "selftest $(2): $(1)ed as expected, $$(grep -E '^(PASS|FAIL) ' $$log | tail -1)"
+  echo "selftest $(2): $(1)ed as expected, $$(grep -E '^(PASS|FAIL|SAME|DIFFERENT) ' $$log | tail -1)"
 
 .PHONY: checks-selftest
 checks-selftest:
@@ -148,4 +226,26 @@ checks-selftest:
 	  '^PASS flat func SS' '^PASS flat shift FF')
 	@$(call expect,fail,flat_bad,$(call flat,$(SELFTEST_DIR)/flat_bad,$(CLOCK_CASES)/snoop_filter_MODE.sdc,$(CLOCK_CASES)/snoop_filter_bad.v,$(CLOCK_CASES)/core_filter_bad.v,$(CLOCK_CASES)/snoop_filter_bad_CORNER.spef,$(CLOCK_CASES)/core_filter_bad_CORNER.spef,func,SS), \
 	  '^MISS\s+setup' '^MISS\s+hold' '^MISS\s+insertion\s+clk_mesh' '^MISS\s+skew\s+clk_mesh')
+
+	@$(call expect,pass,cells_spares,$(call cells,CELL_DEF,$(LAYOUT_CASES)/spares.def,1), \
+	  '^PASS cell classes' '^spare cells +34 ' '^  spare flops. scan links +3$$' '^  other clk_mesh paths +1$$' '^  flops +8$$')
+	@$(call expect,fail,cells_spares_bad_output,$(call cells,CELL_DEF,$(LAYOUT_CASES)/spares_bad_output.def,1), \
+	  '^FAIL cell classes core_filter: 1 load on spare outputs.*spare_g00_nand2_0/Y to u_flop2/D')
+	@$(call expect,fail,cells_spares_bad_input,$(call cells,CELL_DEF,$(LAYOUT_CASES)/spares_bad_input.def,1), \
+	  '^FAIL cell classes core_filter: 1 spare input pin .*spare_g01_nor2_1/B \(unconnected\)')
+	@$(call expect,fail,cells_no_spares,$(call cells,CELL_DEF,$(LAYOUT_CASES)/core_filter.def,1), \
+	  '^FAIL cell classes core_filter: no spare cells')
+
+	@$(call expect,pass,spare_table,{ SPARE_DEF=$(LAYOUT_CASES)/spares.def SPARE_TABLE=$(SELFTEST_DIR)/spares.csv \
+	  $(OPENROAD_EXE) -exit scripts/spare_table.tcl && cat $(SELFTEST_DIR)/spares.csv; }, \
+	  '^PASS spare table core_filter: 34 spare cells in 2 groups' '^spare flop reach: [0-9.]+ um Manhattan$(comma) from u_flop2' \
+	  '^g01$(comma)spare_g01_tie$(comma)TIELOx1_ASAP7_75t_L$(comma)[0-9.]+$(comma)[0-9.]+$(comma)(N|FS)$$')
+	@$(call expect,fail,spare_table_none,SPARE_DEF=$(LAYOUT_CASES)/core_filter.def SPARE_TABLE=$(SELFTEST_DIR)/none.csv \
+	  $(OPENROAD_EXE) -exit scripts/spare_table.tcl,'^FAIL spare table: .*no spare cell')
+
+	@$(call expect,pass,compare_same,COMPARE_A=$(LAYOUT_CASES)/spares.def COMPARE_B=$(LAYOUT_CASES)/spares.def \
+	  $(OPENROAD_EXE) -exit scripts/compare_layouts.tcl,'^SAME layouts')
+	@$(call expect,fail,compare_different,COMPARE_A=$(LAYOUT_CASES)/spares.def COMPARE_B=$(LAYOUT_CASES)/spares_bad_output.def \
+	  $(OPENROAD_EXE) -exit scripts/compare_layouts.tcl, \
+	  '^DIFFERENT layouts: 2 differences \(nets 2\)' '^  spare_g00_nand2_0_y: in B alone')
 	@echo "checks-selftest: every script passed its clean cases and failed its faulty ones"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes small layouts of both levels, as DEF and netlist, for the rule and
-target scripts:
+target scripts, and partition layouts with spare cells for the cell class,
+spare table and layout comparison scripts:
 
     python3 tests/cases/layout_cases.py OUTPUT_FOLDER
 
@@ -10,12 +11,19 @@ trunk wire on M3, a flop abutting a flop and another abutting a tap, an M6
 wire on a reserved track, 52% utilization and a third of the flops in SLVT.
 snoop_filter_bad plants a trunk wire on M5, two abutting flops, M6 and M7
 wires on reserved tracks, a partition 64 nm off the reserved-track grid, a
-die 10 um too wide, a 13 um channel and SLVT clock buffers. Sizes are the
-kit's LEF sizes in nm. The layouts are only read, never routed or checked
-for DRC.
+die 10 um too wide, a 13 um channel and SLVT clock buffers.
+
+spares holds two spare groups on the clock tree and scan chain of three
+functional flops, with hold delay cells on the scan links. spares_bad_output
+lets a spare NAND2 drive a functional flop's D, and spares_bad_input leaves
+one spare NOR2 input unconnected. These are written as DEF only.
+
+Sizes are the kit's LEF sizes in nm. The layouts are only read, never
+routed or checked for DRC.
 """
 
 import os
+import re
 import sys
 
 SITE = 54
@@ -23,7 +31,7 @@ ROW = 270
 FLOP = ("DFFHQNx1_ASAP7_75t_", 1080)
 BUFFER = ("BUFx4_ASAP7_75t_", 378)
 BANK = ("fakeregfile_128x64", 8360, 33600)
-PARTITION = ("core_filter", 124416, 84000)
+PARTITION = ("core_filter", 125712, 84000)
 STACK_DOWN_FROM_M6 = ["VIA56", "VIA45", "VIA34", "VIA23", "VIA12"]
 
 
@@ -95,9 +103,9 @@ class Layout:
 
 def partition(bad):
     layout = Layout("core_filter", *PARTITION[1:])
-    core_x, core_y, sites, rows = 1080, 1080, 2264, 303
+    core_x, core_y, sites, rows = 1080, 1080, 2288, 303
     orients = [layout.row(core_x, core_y + ROW * i, sites, i) for i in range(rows)]
-    layout.tracks = ["TRACKS Y 16 DO 1313 STEP 64 LAYER M6 ;", "TRACKS X 12 DO 2592 STEP 48 LAYER M5 ;"]
+    layout.tracks = ["TRACKS Y 16 DO 1313 STEP 64 LAYER M6 ;", "TRACKS X 12 DO 2619 STEP 48 LAYER M5 ;"]
 
     # Banks in mirrored pairs under the north edge
     bank_y = core_y + ROW * rows - BANK[2]
@@ -193,8 +201,8 @@ def top(bad):
     layout.tracks = ["TRACKS Y 16 DO 2813 STEP 64 LAYER M6 ;", f"TRACKS X 16 DO {(width - 16) // 64 + 1} STEP 64 LAYER M7 ;"]
 
     # Partitions: north row at R0, south row mirrored, 12 um between the columns
-    east = 226552 if bad else 225552
-    west = 89136
+    east = 225256 if bad else 224256
+    west = 86544
     north = 96000
     south = 576 if bad else 512
     blocks = []
@@ -275,6 +283,99 @@ def top(bad):
     return layout, [("clk_mesh", "input"), ("clk_ring", "input")], blocks
 
 
+SPARE_GROUP = [
+    ("flop0", "SDFHx1_ASAP7_75t_R", 1350), ("flop1", "SDFHx1_ASAP7_75t_R", 1350),
+    ("flop2", "SDFHx1_ASAP7_75t_R", 1350), ("flop3", "SDFHx1_ASAP7_75t_R", 1350),
+    ("nand2_0", "NAND2x1_ASAP7_75t_L", 324), ("nand2_1", "NAND2x1_ASAP7_75t_L", 324),
+    ("nor2_0", "NOR2x1_ASAP7_75t_L", 324), ("nor2_1", "NOR2x1_ASAP7_75t_L", 324),
+    ("aoi22", "AOI22x1_ASAP7_75t_L", 540), ("oai22", "OAI22x1_ASAP7_75t_L", 540),
+    ("xor2", "XOR2x1_ASAP7_75t_L", 648), ("xnor2", "XNOR2x1_ASAP7_75t_L", 648),
+    ("ao22", "AO22x1_ASAP7_75t_L", 486), ("inv_0", "INVx1_ASAP7_75t_L", 162),
+    ("inv_1", "INVx1_ASAP7_75t_L", 162), ("buf", "BUFx2_ASAP7_75t_L", 270),
+    ("tie", "TIELOx1_ASAP7_75t_L", 162),
+]
+SPARE_INPUTS = {"nand2": "A B", "nor2": "A B", "xor2": "A B", "xnor2": "A B", "aoi22": "A1 A2 B1 B2",
+                "oai22": "A1 A2 B1 B2", "ao22": "A1 A2 B1 B2", "inv": "A", "buf": "A", "flop": "D"}
+SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
+DELAY = "HB1xp67_ASAP7_75t_R"
+
+
+def spares(fault):
+    suffix = f"_bad_{fault}" if fault else ""
+    layout = Layout("core_filter", 34560, 8640)
+    core_x, core_y = 1080, 1080
+    orients = [layout.row(core_x, core_y + ROW * i, 600, i) for i in range(24)]
+
+    def at(row, x):
+        return x, core_y + ROW * row, orients[row]
+
+    # Two groups as the flow builds them: flops in one row, gates and the
+    # tie in the row above, two sites apart
+    ties = {}
+    for group, (row, left) in enumerate(((2, 2160), (14, 19440))):
+        prefix = f"spare_g{group:02d}"
+        ties[prefix] = [(f"{prefix}_tie", "L")]
+        x = {row: left, row + 1: left}
+        for kind, master, width in SPARE_GROUP:
+            cell_row = row if kind.startswith("flop") else row + 1
+            layout.place(f"{prefix}_{kind}", master, *at(cell_row, x[cell_row]))
+            x[cell_row] += width + 2 * SITE
+            gate = "flop" if kind.startswith("flop") else re.sub(r"_[0-9]+$", "", kind)
+            for pin in SPARE_INPUTS.get(gate, "").split():
+                if not (fault == "input" and f"{prefix}_{kind}" == "spare_g01_nor2_1" and pin == "B"):
+                    ties[prefix].append((f"{prefix}_{kind}", pin))
+    for name, connections in ties.items():
+        layout.net(f"{name}_low", connections)
+    layout.net("spare_g01_buf_y", [("spare_g01_buf", "Y")])
+
+    # Functional flops, their clock buffer, port buffers and hold cells
+    for index, x in enumerate((2160, 8640, 15120)):
+        layout.place(f"u_flop{index}", SCAN_FLOP, *at(8, x))
+    layout.place("clkbuf_0", BUFFER[0] + "R", *at(7, 8640))
+    layout.place("input1", "BUFx2_ASAP7_75t_R", *at(0, 2160))
+    layout.place("output3", "BUFx2_ASAP7_75t_R", *at(0, 30240))
+    for index, x in enumerate((4320, 6480, 17280, 21600), 1):
+        layout.place(f"hold{index}", DELAY, *at(10, x))
+    ports = (("clk_mesh", "INPUT", "CLOCK", 8640), ("scan_en", "INPUT", "SCAN", 10800),
+             ("scan_in[0]", "INPUT", "SCAN", 2160), ("scan_out[0]", "OUTPUT", "SCAN", 30240))
+    for name, direction, use, x in ports:
+        layout.pins.append(f"- {name} + NET {name} + DIRECTION {direction} + USE {use}\n"
+                           f"  + LAYER M4 ( -12 0 ) ( 12 200 ) + PLACED ( {x} 0 ) N ;")
+
+    # Clock and scan enable to every flop
+    flops = [f"u_flop{index}" for index in range(3)]
+    flops += [f"spare_g{group:02d}_flop{index}" for group in range(2) for index in range(4)]
+    layout.net("clk_mesh", [("PIN", "clk_mesh"), ("clkbuf_0", "A")], "CLOCK")
+    layout.net("clk_leaf", [("clkbuf_0", "Y")] + [(flop, "CLK") for flop in flops], "CLOCK")
+    layout.net("scan_en", [("PIN", "scan_en")] + [(flop, "SE") for flop in flops], "SCAN")
+
+    # Scan chain: scan_in, u_flop0, both groups' flops, u_flop1, u_flop2,
+    # scan_out. Hold cells sit on the link into the first spare flop, between
+    # two spare flops and out of the last one, and on u_flop0 to u_flop1's D.
+    # When bad, a spare NAND2 drives u_flop2's D in place of u_flop1's QN.
+    layout.net("scan_in[0]", [("PIN", "scan_in[0]"), ("input1", "A")])
+    layout.net("scan_head", [("input1", "Y"), ("u_flop0", "SI")])
+    layout.net("q0", [("u_flop0", "QN"), ("hold2", "A"), ("hold4", "A")])
+    layout.net("hold2_y", [("hold2", "Y"), ("u_flop1", "D")])
+    layout.net("hold4_y", [("hold4", "Y"), ("spare_g00_flop0", "SI")])
+    layout.net("spare_q0", [("spare_g00_flop0", "QN"), ("hold1", "A")])
+    layout.net("hold1_y", [("hold1", "Y"), ("spare_g00_flop1", "SI")])
+    chain = [f"spare_g{group:02d}_flop{index}" for group in range(2) for index in range(4)]
+    for index, (source, sink) in enumerate(zip(chain[1:-1], chain[2:]), 1):
+        layout.net(f"spare_q{index}", [(source, "QN"), (sink, "SI")])
+    layout.net("spare_q7", [("spare_g01_flop3", "QN"), ("hold3", "A")])
+    layout.net("hold3_y", [("hold3", "Y"), ("u_flop1", "SI")])
+    q1 = [("u_flop1", "QN"), ("u_flop2", "SI")]
+    if fault == "output":
+        layout.net("spare_g00_nand2_0_y", [("spare_g00_nand2_0", "Y"), ("u_flop2", "D")])
+    else:
+        q1.append(("u_flop2", "D"))
+    layout.net("q1", q1)
+    layout.net("q2", [("u_flop2", "QN"), ("output3", "A"), ("u_flop0", "D")])
+    layout.net("scan_out[0]", [("output3", "Y"), ("PIN", "scan_out[0]")])
+    return layout, suffix
+
+
 def partition_lef(path):
     width, height = PARTITION[1] / 1000, PARTITION[2] / 1000
     with open(path, "w") as file:
@@ -311,6 +412,11 @@ def main():
             layout.write_def(stem + ".def")
             layout.write_netlist(stem + ".v", ports, blocks)
             print(f"{stem}.def, {stem}.v: {len(layout.components)} components")
+    for fault in (None, "output", "input"):
+        layout, suffix = spares(fault)
+        path = os.path.join(folder, f"spares{suffix}.def")
+        layout.write_def(path)
+        print(f"{path}: {len(layout.components)} components")
 
 
 if __name__ == "__main__":
