@@ -58,21 +58,57 @@ set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 if {[llength $banks] != 4} {
   error "floorplan: expected four fakeregfile_128x64 banks, found [llength $banks]"
 }
+# M5 straps, in pairs of VSS and VDD (pdn.tcl)
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.88
+set m5_strap_offset 1.428
+
+# A strap that crosses a bank's pin edge meets the bank's M4 supply bars
+# there, and the via of the two lands 25 nm from the pins beside the bars,
+# under M4's 40 nm spacing (partition run 13, bank 2, found by the top's
+# sign-off DRC). A bank stands where every strap over it ends at least
+# 0.1 um inside its pins, or passes at least 40 nm outside the bank.
+proc straps_clear {pin_low pin_high inside} {
+  global core_x m5_strap_width m5_strap_spacing m5_strap_pitch m5_strap_offset
+  set first [expr {int(floor(($pin_low - 1.0 - $core_x - $m5_strap_offset) / $m5_strap_pitch))}]
+  for {set k $first} {$k <= $first + 2} {incr k} {
+    foreach shift [list 0 [expr {$m5_strap_width + $m5_strap_spacing}]] {
+      set centre [expr {$core_x + $m5_strap_offset + $k * $m5_strap_pitch + $shift}]
+      set low [expr {$centre - $m5_strap_width / 2}]
+      set high [expr {$centre + $m5_strap_width / 2}]
+      if {$inside eq "west"} {
+        set clear [expr {$high <= $pin_low - 0.1 || $low >= $pin_high + 0.04}]
+      } else {
+        set clear [expr {$low >= $pin_high + 0.1 || $high <= $pin_low - 0.04}]
+      }
+      if {!$clear} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Bank x for a pin centre pin_x from the bank's origin, in nm: the nearest
-# position whose pin centre is midway between M5 tracks (12 + 48 k) and whose
-# pin, 24 nm wide, holds no M4 cross track (9 + 36 k)
+# position whose pin centre is midway between M5 tracks (12 + 48 k), whose
+# pin, 24 nm wide, holds no M4 cross track (9 + 36 k), and whose pins no
+# strap crosses
 set pin_offset 0.012
 proc bank_x {x pin_x} {
   set centre [expr {round(($x + $pin_x) * 1000)}]
   set base [expr {round(($centre - 36) / 48.0)}]
-  foreach step {0 1 -1 2 -2 3 -3} {
+  set inside [expr {$pin_x > 1.0 ? "west" : "east"}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
     set candidate [expr {36 + 48 * ($base + $step)}]
     set next_track [expr {9 + 36 * int(ceil(($candidate - 12 - 9) / 36.0))}]
-    if {$next_track > $candidate + 12} {
+    set pin_low [expr {($candidate - 12) / 1000.0}]
+    set pin_high [expr {($candidate + 12) / 1000.0}]
+    if {$next_track > $candidate + 12 && [straps_clear $pin_low $pin_high $inside]} {
       return [expr {($candidate - round($pin_x * 1000)) / 1000.0}]
     }
   }
-  error "floorplan: no bank position near $x keeps its pins clear of the M4 cross tracks"
+  error "floorplan: no bank position near $x keeps its pins clear of the M4 cross tracks and the M5 straps"
 }
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set bank_x {}
