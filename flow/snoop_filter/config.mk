@@ -25,7 +25,13 @@ PLACE_DENSITY = 0.55
 # into the partition pins, from which routing takes up to 9 ps, get 8 ps more
 # from the flow's own constraints (setup.tcl).
 HOLD_MARGIN = 10
-SETUP_MARGIN = 0
+
+# Setup is repaired on the global routes to 70 ps in hand, as in the
+# partition. With no margin, the top's sign-off setup went from +77.2 ps
+# (run 11) to +56.6 ps (run 12) once synthesis took the new partition view,
+# with the payload macros' write paths worst; at 70 ps it read +67.1 ps on
+# the same netlist.
+SETUP_MARGIN = 70
 TRUNK_LAYERS = M6-M7
 export TRUNK_LAYERS
 
