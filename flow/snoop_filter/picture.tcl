@@ -21,6 +21,9 @@ gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible false
 
+# Spare cells in a highlight colour
+select -type Inst -name spare_g* -highlight 2
+
 # Without an area, a session that never showed a window has no size to draw at
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
