@@ -829,7 +829,10 @@ registered, since the snoop's read address must reach the bank in *s* + 2),
 the write registers of each bank's pipeline, the read data select and about
 five hold buffers for each bank input. The banks stand
 4 nm above the rows, which puts every bank pin on an M4 track, and no M4 track
-of the cross direction passes through a pin. The region table takes the
+of the cross direction passes through a pin. A bank also moves off its
+quarter line by whole M5 track pitches until no M5 strap crosses its pin
+edge, since the strap's via onto the bank's M4 supply bars would land 25 nm
+from the pins. The region table takes the
 centre, fed by the snoop path from the west and the miss path from the east.
 The ``hub_*`` pins are on the west edge and the ``l2_*`` pins on the east
 edge, all on M4 and all inside the corridor, with each L2 channel's bits
@@ -1203,49 +1206,51 @@ Placed cells
 
 The estimates of the requirements, about 22,000 cells in the partition and
 16,000 in the top, count logic. Layout adds scan, the clock trees, hold and
-port buffers and repeaters. The table counts the placed cells of partition
-run 12 and top run 10 of release 1.2 by class (``make check-cells``), with
-taps and fill apart, and those of release 1.1 (partition run 11, top run 09)
-beside them.
+port buffers, repeaters and spares. The table counts the placed cells of
+partition run 14 and top run 12 of release 1.3 by class (``make
+check-cells``), with taps and fill apart, and those of release 1.2
+(partition run 12, top run 10) beside them.
 
 ==============================  ===============  ===============  ==============================================
 Class                           Partition        Top              What sets it
-                                (1.1, 1.2)       (1.1, 1.2)
+                                (1.2, 1.3)       (1.2, 1.3)
 ==============================  ===============  ===============  ==============================================
-logic from synthesis            14,959, 15,152   12,159, 12,112   the RTL, with the logic that setup repair
+logic from synthesis            15,152, 14,914   12,112, 12,445   the RTL, with the logic that setup repair
                                                                   rebuilt (tie cells at the top: 96)
 clock gates                     64, 64           49, 49           one per register group with its own enable
 registers (scan flops)          4,419, 4,419     3,876, 3,876     the RTL, each flop swapped for its scan twin
-scan-only buffers               220, 202         179, 180         chain links between distant flops
-clock tree                      753, 715         836, 800         the trees and the partitions' trunk
-hold delay cells                2,250, 685       6,332, 3,014     see below
-port buffers                    437, 437         1,137, 1,136     one per port, with the 824 east port buffers
+scan-only buffers               202, 209         180, 141         chain links between distant flops
+clock tree                      715, 775         800, 917         the trees and the partitions' trunk
+hold delay cells                685, 678         3,014, 3,036     see below
+port buffers                    437, 430         1,136, 1,135     one per port, with the 824 east port buffers
                                                                   in line with the corridors at the top
-repeaters and setup repair      1,899, 1,760     2,643, 2,621     long hub, scan and corridor wires
-placed cells                    25,001, 23,434   27,307, 23,884
-synthesized cells               19,685, 19,685   16,301, 16,236
+repeaters and setup repair      1,760, 1,886     2,621, 2,820     long hub, scan and corridor wires
+spare cells                     0, 442           0, 425           26 and 25 groups (see `Spare cells`_)
+placed cells                    23,434, 23,817   23,884, 24,940
+synthesized cells               19,685, 19,685   16,236, 16,428
 planned                         22,000           16,000
 ==============================  ===============  ===============  ==============================================
 
-Hold sets the largest physical class, and release 1.2 repairs it at its
-causes (record hold_cells). Scan links now join flops of one clock leaf or of
+Hold sets the largest physical class, and release 1.2 repaired it at its
+causes (record hold_cells). Scan links join flops of one clock leaf or of
 sibling leaves, since the chains are ordered along the tree once it is
-built, and need almost no delay (19 and 11 cells). The banks' clock buffers
-hang two levels above the tree's leaves, so that the banks' 50 ps of input
-hold takes 194 cells a partition. The partition's inputs are repaired 8 ps
-ahead, because the flow's reference register for the port budgets clocks 5
-to 7 ps later at the fast corner than sign-off's, and they take 472. At the
-top 2,667 cells serve ``clk_ring`` paths, which carry 300 ps of hold
-uncertainty in both modes. The top's clock stage puts one delay chain after
-each ``clk_ring`` register or buffered ring input, sized for the worst of its
-late loads and grown once its delay is estimated, so the delay is paid once
-per launch and not once per endpoint. The top repairs hold to 10 ps, with 8 ps
-more only on the L2 inputs' paths into the partition pins, from which routing
-takes up to 9 ps, and its west ports get 8 and 35 ps more for the flat
-report's reference over both levels. Every hold repair keeps nothing in hand
-at ends that already meet the margin. The block places 4 × 23,434 + 23,884 =
-117,620 cells, against 127,311 in release 1.1, and 4 × 685 + 3,014 = 5,754
-hold cells, against 15,332.
+built, and need almost no delay (21 and 17 cells in release 1.3). The banks'
+clock buffers hang two levels above the tree's leaves, so that the banks'
+50 ps of input hold takes 228 cells a partition. The partition's inputs are
+repaired 8 ps ahead, because the flow's reference register for the port
+budgets clocks 5 to 7 ps later at the fast corner than sign-off's, and they
+take 426. At the top 2,677 cells serve ``clk_ring`` paths, which carry 300
+ps of hold uncertainty in both modes. The top's clock stage puts one delay
+chain after each ``clk_ring`` register or buffered ring input, sized for the
+worst of its late loads and grown once its delay is estimated, so the delay
+is paid once per launch and not once per endpoint. The top repairs hold to
+10 ps, with 8 ps more only on the L2 inputs' paths into the partition pins,
+from which routing takes up to 9 ps, and its west ports get 8 and 35 ps more
+for the flat report's reference over both levels. Every hold repair keeps
+nothing in hand at ends that already meet the margin. The spare flops' own
+scan links take 3 cells in the partition and 5 at the top. The block places
+4 × 23,817 + 24,940 = 120,208 cells, against 117,620 in release 1.2, and 4 ×
+678 + 3,036 = 5,748 hold cells, against 5,754.
 
 RTL freeze
 ~~~~~~~~~~
@@ -1325,6 +1330,19 @@ routes at 47.9% on it. The top keeps 360.000 × 180.000 um, since the
 partition's height is unchanged, and its west strip grows to 89.136 um. Both
 lie inside the die-area goals of the limits.
 
+Release 1.3 adds spare cells (see `Spare cells`_), 72.4 um² in the partition.
+On the outline of release 1.2 the partition then routed at 48.6% (run 13a),
+over the 48.5% that still rounds to 48%, about 4,862 um² of cells, spares,
+taps and banks. At 48% that asks for 10,129 um² of core. The height stays at
+303 rows, and 2,288 sites (123.552 um) give a core of 10,108 um² at 1.510:1,
+with the east edge of the rows between two pairs of M5 straps. The die is
+125.712 × 84.000 um (10,560 um²), and partition runs 13 and 14 route at
+48.2% on it. Bank 2 then stands 0.288 um further east than the quarter line
+asks, so that no M5 strap crosses its pins (record spare_cells). The top
+keeps 360.000 × 180.000 um, and its west strip narrows to 86.544 um. Both
+lie inside the die-area goals of the limits, which can follow: at most
+10,560 um² for the partition and 64,800 um² for the top.
+
 Scan
 ----
 
@@ -1347,6 +1365,225 @@ most of the partition's hold cells sat on such links (record hold_cells).
 ASAP7's scan flop has only an inverted output, so a chain may invert its
 data. Chain order and length are those of each level's final netlist. A scan
 shift simulation pushes a pattern through every chain of the routed netlist.
+
+Spare cells
+-----------
+
+Once the base layers of a release are made, a change of function must be
+possible in metal alone. Each level therefore carries groups of spare cells
+that an ECO can wire up. The groups are placed by ``flow/common/spares.tcl``
+after the first global placement, from the plan in each level's
+``spares.tcl``, and the committed tables ``doc/spares_core_filter.csv`` and
+``doc/spares_snoop_filter.csv`` list every spare as the release places it
+(instance, cell, place and group), written by ``scripts/spare_table.tcl``.
+
+A likely ECO on this block is a few bits of state with a dozen gates of
+next-state and output logic, such as a corrected credit count or one more
+condition on an allocation. One group holds that much.
+
+=====================  ====================  =====  ===================================
+Cell                   Master                Count  Use
+=====================  ====================  =====  ===================================
+scan flop              ``SDFHx1`` (RVT)      4      state, like the level's own flops
+NAND2, NOR2            ``NAND2x1``,          2, 2   general logic
+                       ``NOR2x1`` (LVT)
+AOI22, OAI22           ``AOI22x1``,          1, 1   and-or logic, compares
+                       ``OAI22x1`` (LVT)
+XOR2, XNOR2            ``XOR2x1``,           1, 1   parity, compares, counters
+                       ``XNOR2x1`` (LVT)
+AO22                   ``AO22x1`` (LVT)      1      2:1 mux with a spare inverter,
+                                                    since the kit has no mux cell
+inverter               ``INVx1`` (LVT)       2      polarity, the flops' QN
+buffer                 ``BUFx2`` (LVT)       1      a long wire or a hold fix
+tie                    ``TIELOx1`` (LVT)     1      holds every spare input low
+=====================  ====================  =====  ===================================
+
+The gates are LVT because an ECO adds logic to paths that were closed
+without it, and LVT gives that logic speed to spare. They are of the sizes
+that synthesis uses, so a resynthesised cone maps onto them one for one. The
+flops are RVT like every flop of the level, so a spare flop times and holds
+like the register it stands for. A group is 191 sites (2.78 um²), laid out as
+the four flops in one row and the gates and tie in the row above, two sites
+apart so that the padding of either neighbour fits.
+
+Groups per level
+~~~~~~~~~~~~~~~~
+
+About 2% of each level's standard-cell area goes to spares. The groups stand
+on a regular grid over the level's logic area, so that every register has a
+group within about 30 um, with more at the control logic where a fix is most
+likely.
+
+==========  ====================================  ===================================================
+Level       Grid                                  More groups
+==========  ====================================  ===================================================
+partition   5 x 4 over the core (24.7 x 20.5 um   2 at the count table's control, 2 at its update
+            cells)                                queue, 2 at the region table's control
+top         3 x 6 over the west strip (28.6 x     2 at the miss arbitration, 2 at the broadcast
+            30 um cells)                          table's control, 1 each at the hint path, the
+                                                  register block and the response combiner
+==========  ====================================  ===================================================
+
+An extra group stands at the mean place of its unit's registers after the
+first placement, and the grid groups at the centres of the grid's cells. Each
+goes to the nearest free place of two rows, clear of taps, macros,
+partitions and blockages. The top's channels and east strip carry only wires,
+so its groups stay in the west strip, where all its logic is.
+
+==========  ======  =====  =====  ========  ==========  =========================
+Level       Groups  Cells  Flops  Area      Cell area   Farthest register
+==========  ======  =====  =====  ========  ==========  =========================
+partition   26      442    104    72.4 um²  1.96%       22.2 um (16.0 um straight)
+top         25      425    100    69.6 um²  1.94%       28.3 um (20.0 um straight)
+==========  ======  =====  =====  ========  ==========  =========================
+
+The share is of each level's placed standard-cell area, and the farthest
+register is the one whose nearest group centre lies furthest, counted along
+x and y (``make spare-tables``, partition run 14 and top run 12). The layout
+pictures in runs/ show the groups highlighted.
+
+The flow sets every spare gate and tie cell dont_touch, so that no repair
+resizes, buffers or removes them. Their outputs are left open. The flops are
+not dont_touch, because the tree builder must connect their clock pins. The
+groups are held in place during the second, timing-driven global placement
+and legalized with the rest afterwards, with the one-site padding of every
+flop and every cell of five or more pins.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+A spare flop hangs on the level's ``clk_mesh`` tree like any other register,
+so the tree balances it and an ECO flop needs no new clock wire. The clock
+stays ungated, because a gate would tie the flop to one unit's enable.
+The 104 spare flops are 2.3% of a partition's clock sinks and the 100 at
+the top 2.5% of its own. At TT on the workload run the partition's clock
+power went from 1.05 to 1.21 mW (sign-off runs S16 of release 1.2 and S19),
+and its power from 10.80 to 11.02 mW. The spare flops' own scan links take 3
+hold delay cells in the partition and 5 at the top. The partition's skew over
+its own registers went from 31.8 to 34.2 ps, and the flat ``clk_mesh`` skew
+over both levels from 90.0 to 93.7 ps, inside the limit of 100 ps; the flat
+figure moves mostly with the top's balance against the partitions (see
+`Clock tree`_).
+
+Spare flops are in the scan chains already, with D tied low, SE on
+``scan_en`` and SI and QN in the chain. An ECO that uses one rewires only D
+and the functional loads of QN, and the flop stays in its chain without a
+change to the chain's order or length, so the scan flush and the chain tables
+stay valid. The alternative, stitching a flop into a chain in metal, would
+change a chain's length, the shift pattern, and the hold of two links at once.
+The stitcher takes the spare flops with the others by location, and the chain
+order along the tree puts them between the flops of their leaf.
+
+=========  ======  =====  ======
+Level      Chain   Flops  Spares
+=========  ======  =====  ======
+partition  0       1,131  32
+partition  1       1,131  24
+partition  2       1,131  48
+partition  3       1,130  0
+top        16      943    34
+top        17      943    12
+top        18      943    21
+top        19      942    33
+top        20      205    0
+=========  ======  =====  ======
+
+Chain 20 holds the ``clk_ring`` flops and takes no spare, since the spares
+are ``clk_mesh`` flops. Each partition chain grew by 26 flops and each of the
+top's ``clk_mesh`` chains by 25, because the walk along the tree cuts every
+clock's flops into chains of equal length, wherever the spares fall.
+
+Checks
+~~~~~~
+
+``make check-cells`` counts the spares as a class of their own, with their
+area and their share of the level's cell area, and the hold cells on the spare
+flops' own scan links apart from the others. It fails when a spare has an
+input that is not on its group's tie net (SI, SE and CLK of a flop aside), or
+drives a load other than a scan link: a gate's or a tie's output with any load
+but spare inputs, or a flop's QN that reaches anything but scan inputs and
+scan outputs. ``make checks-selftest`` runs it on a small layout with two
+groups, where it passes, and on copies with one spare NAND2 driving a
+functional flop's D and with one spare input left open, where it fails and
+names the spare. ``make check-spare-tables`` writes the spare tables from the
+final databases and fails when they differ from the committed ones.
+
+Metal-only ECO
+--------------
+
+The next change of function on this block is made in metal on the base
+layers of release 1.3. This section gives the procedure that its script
+follows.
+
+Layers
+~~~~~~
+
+=========  ==============================================  ===============================
+Level      Unchanged (base)                                May change
+=========  ==============================================  ===============================
+partition  every layer of the cells (wells, fins, gates,   V1 to V5 and M2 to M6 signal
+           threshold implants, local interconnect, V0,     wiring, outside the corridor
+           M1), taps, fill and decap, the M1 and M2        and the reserved M6 tracks
+           rails and the M5 and M6 power straps
+top        as in the partition, and the M7 to M9 power     V1 to V6 and M2 to M7 signal
+           grid                                            wiring, outside the reserved
+                                                           M7 tracks
+=========  ==============================================  ===============================
+
+Every cell keeps its master, place and orientation, and no cell is added or
+removed, so the spares are the only new logic and the fill stays as it is. A
+partition ECO whose pins stay put leaves the top's base layers and its wiring
+alone. A change that moves a partition pin changes both levels.
+
+Procedure
+~~~~~~~~~
+
+1. Rebuild the base. Check out the release 1.3 commit and run ``make
+   gds-core_filter views-core_filter gds-snoop_filter`` with four threads
+   on the installed tool versions (``tools/README.rst``). Compare each level's ``6_final.odb``
+   with the release run's by ``make compare-layouts-LEVEL``: the databases
+   must be the same, and the release record shows that they are.
+2. Patch the RTL in ``eco/`` and apply it to a copy, so that ``rtl/`` stays
+   as released. Synthesise the patched copy with the release's script.
+3. Compute the patch. No tool computes it. For each register whose next
+   state or output changes, take its fan-in cone from the new netlist,
+   matching registers by name, since gate and net names differ between
+   runs. A new register takes a spare flop of the nearest group, and a gate
+   of the cone a spare of the same function (an AO22 with a spare inverter
+   for a mux, an inverter on QN where the logic needs Q). Gates of the old
+   cone that no longer drive anything are disconnected, their inputs tied to
+   the nearest spare tie net, and they count as spares from then on. Hold
+   fixes use spare buffers and inverter pairs only.
+4. Apply it on the routed database in a new flow variant: read
+   ``6_final.odb``, start an incremental global route, reconnect the spares'
+   pins, destroy the wiring of every net whose pins changed, end the
+   incremental route and run the detailed router on those nets. Fill stays,
+   because it is a base layer. Write the result as the variant's final
+   database and GDS, and the spares that the ECO took to
+   ``eco/used_spares.txt``, so that the spare checks apply to the rest.
+5. Sign off the variant with a configuration of its own: the same limits,
+   and a ``[frozen]`` table (the sign-off command's help on logic, section
+   frozen) whose start is the release's routed database, with ``keep =
+   ["base_layers", "placement", "clock_tree", "pins", "pin_order",
+   "outline", "ports"]`` and ``layers`` naming the metals that the ECO leaves
+   as they are (M1 at both levels, and M8 and M9 at the top). A moved,
+   added, removed or resized cell, a changed clock sink, pin or outline, or a
+   touched rail then fails it. The spare flops are sinks of the tree already,
+   so an ECO that uses them keeps the clock tree.
+
+Checks of a metal-only release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* SIGNOFF PASS at both levels under the release bars, with the ``[frozen]``
+  settings above.
+* Equivalence of each level's final netlist with the patched RTL, by
+  sign-off's equivalence check and by the project's equivalence run on the
+  patched netlist.
+* Scan flush through every chain of the patched netlists. The used spare
+  flops stay in their chains.
+* The manufacturability rules on both routed databases (``make checks``).
+* ``make check-cells`` with the used spares listed, and the spare tables
+  written again for the spares that are left.
 
 Verification
 ------------

@@ -23,13 +23,16 @@ Partition runs 12a to 12 and top runs 10a to 10 repair the hold delay cells
 at their causes (record hold_cells); they ran in the working checkout on the
 commits between 2603745 and the release commit of release 1.2, S15 and S12
 are their sign-off runs with ``--record``, and the release run of record
-release_1_2 rebuilds them as S16 and S13.
+release_1_2 rebuilds them as S16 and S13. Partition runs 13a to 14 and top
+runs 11 to 12 add the spare cells (record spare_cells) in the working
+checkout, and the release run of record release_1_3 rebuilds partition run
+14 and top run 12 as S20 and S17.
 
 .. image:: core_filter_layout.png
    :width: 600
 
-The routed partition of run 12, with the four banks along the north edge,
-M5 straps in red and M6 straps in blue.
+The routed partition of run 14, with the four banks along the north edge,
+M5 straps in red, M6 straps in blue and the spare cells in green.
 
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 Run  State                                   Stage reached       WNS ps  TNS ps  Hold WNS ps  Overflow     DRC  Cell area um²
@@ -88,6 +91,12 @@ S14  release run of commit 2603745           PASS (under         +87.9   0      
 S15  sign-off of 12, working checkout        PASS                +94.1   0       +9.4         0            0    3,595.0
 S16  release run of commit 673367e           PASS (under         +94.1   0       +9.4         0            0    3,595.0
      (release 1.2)                           --release)
+13a  spares, outline of 2,264 sites          GDS                 +94.2   0       +10.3        n/r          n/r  n/r
+13   2,288 sites by 303 rows                 GDS                 +97.1   0       +10.1        n/r          n/r  3,690.5
+S17  sign-off of 13, working checkout        FAIL (record)       +108.4  0       +9.5         0            0    3,690.5
+S18  S17 again with ``--record``             PASS                +108.4  0       +9.5         0            0    3,690.5
+14   banks clear of the M5 straps            GDS                 +89.2   0       +10.2        0            0    3,686.0
+S19  sign-off of 14, working checkout        PASS                +101.5  0       +9.8         0            0    3,686.0
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -96,25 +105,27 @@ the bank row), core_filter_05 (clock trunks), core_filter_06 (straps over
 the bank row, and the tree kept south of it), core_filter_07 (the partition
 signs off), core_filter_08 (banks clocked with the flops), core_filter_09
 (the invalidation port and the new outline) and core_filter_11 (the per-bank
-count table and the outline set again).
+count table and the outline set again); runs 12a to 12 are in record
+hold_cells and runs 13a to 14 in record spare_cells.
 ``signoff.csv`` is written by ``signoff run --record``, and holds the figures
-of partition run S12 and top run S9.
+of partition run S19 and top run S16.
 
 Top level
 ---------
 
 The top's runs, on the partition's views of the time. Their records are
 snoop_filter_01 (east ports in line with their corridors), snoop_filter_02
-(clock gate copies and a trunk for the partitions), snoop_filter_03 (the
-first sign-off runs), snoop_filter_04 (static drop with the partitions'
-power), snoop_filter_05 (the top signs off), snoop_filter_06 (one
-``make signoff`` from a clean checkout), snoop_filter_hold_trial (cells by
-class, and a trial of ring hold delay at the launch side), snoop_filter_07
-(the top on the larger partition), snoop_filter_scan_enable (``scan_en``
-timed in the shift mode) and snoop_filter_09 (the top on the partition of
-the per-bank count table), and hold_cells (hold delay cells by cause and their
-repair). S4 is the sign-off run on the partition's passing run S7, S5 on its
-run S8, S6 on its run S9, S9 on its run S12 and S12 on its run S15.
+(clock gate copies and a trunk for the partitions), snoop_filter_03 (the first
+sign-off runs), snoop_filter_04 (static drop with the partitions' power),
+snoop_filter_05 (the top signs off), snoop_filter_06 (one ``make signoff``
+from a clean checkout), snoop_filter_hold_trial (cells by class, and a trial
+of ring hold delay at the launch side), snoop_filter_07 (the top on the larger
+partition), snoop_filter_scan_enable (``scan_en`` timed in the shift mode),
+snoop_filter_09 (the top on the partition of the per-bank count table),
+hold_cells (hold delay cells by cause and their repair) and spare_cells (the
+spare cells). S4 is the sign-off run on the partition's passing run S7, S5 on
+its run S8, S6 on its run S9, S9 on its run S12, S12 on its run S15, S14 on
+its run S17 and S16 on its run S19.
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
@@ -170,4 +181,14 @@ S11  release run of commit 2603745              PASS (under     +44.4   0       
 S12  sign-off of 10, partition run S15          PASS            +72.7   0       +8.1         n/r       0    3,453.9
 S13  release run of commit 673367e              PASS (under     +72.7   0       +8.1         n/r       0    3,453.9
      (release 1.2)                              --release)
+11   spares, on partition 13                    GDS             +94.6   0       +10.2        n/r       n/r  3,532.6
+S14  sign-off of 11, partition run S17          FAIL (drc,      +77.2   0       +4.1         n/r       6    3,532.6
+                                                levels,
+                                                record)
+11b  setup repair of failing paths alone        GDS             +54.2   0       +10.3        n/r       n/r  n/r
+     on global routes (trial)
+12a  on partition 14, no setup margin           GDS             +45.0   0       +10.2        n/r       n/r  n/r
+S15  sign-off of 12a, stopped after timing      n/r             +56.6   n/r     n/r          n/r       n/r  n/r
+12   setup to 70 ps on global routes            GDS             +66.3   0       +10.2        0         0    3,592.0
+S16  sign-off of 12, partition run S19          PASS            +67.1   0       +8.9         n/r       0    3,592.0
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============

@@ -14,45 +14,49 @@ hardened once and placed four times under the `snoop_filter` top, on ASAP7 at
 
 The top: the four partitions in a 2 x 2 grid with their M6 corridors (pink),
 the top logic and the two payload macros (green) in the west strip, the
-clock trunk along the central channel, and the east port strip.
+clock trunk along the central channel, the east port strip, and the spare
+cells highlighted in light green.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 673367e. Its function, testbench and reference
-model are those of release 1.1.1; it repairs the hold delay cells at their
-causes (record [runs/hold_cells.rst](runs/hold_cells.rst)). The scan chains
-are ordered along the clock tree once it is built, hold repair keeps nothing
-in hand at ends that meet the margin and adds margin only where routing or a
-port reference takes it, the count table's banks are clocked with their
-input registers, the ring's launch-side delay chains are grown once
-estimated, and the partition's setup is repaired to 70 ps on global routes.
-The block's hold cells fell from 15,332 to 5,754, and the partition, which
-then routed under 47.5%, got a smaller outline at 48%. Its release run, one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout on four threads
-in 54 minutes, gave the figures below (record
-[runs/release_1_2.rst](runs/release_1_2.rst)).
+Release 1.3 adds spare cells for a later fix in metal only and changes no
+function (record [runs/spare_cells.rst](runs/spare_cells.rst)). Each
+partition carries 26 groups and the top 25, each of four scan flops, twelve
+gates and a tie cell, about 2% of each level's cell area, on a grid over the
+logic area and beside the control logic; every register lies within 28.3 um
+of a group. The spare flops hang on the `clk_mesh` tree and sit in the scan
+chains with D tied. The partition's outline was set again at 48% with the
+spares, its banks stand clear of the M5 straps' vias, and the top's setup
+is repaired to 70 ps on global routes. The procedure of the next, metal-only
+ECO is in Region snoop filter: specification, section Metal-only ECO.
 
-| Target | Limit | Partition (release run S16) | Top (release run S13) |
+The figures below are those of the working runs of the release candidate,
+partition sign-off S19 and top sign-off S16; the release run is still to
+come.
+
+| Target | Limit | Partition (S19) | Top (S16) |
 |---|---|---|---|
-| `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +94.1 ps, hold +9.4 ps | setup +72.7 ps, hold +8.1 ps |
+| `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +101.5 ps, hold +9.8 ps | setup +67.1 ps, hold +8.9 ps |
 | `clk_ring` | 100 MHz, asynchronous, 300 ps uncertainty | | met |
 | Modes | `func`, and `shift` at 100 MHz with `scan_en` switching | both met at SS, TT, FF | both met at SS, TT, FF |
-| Flat timing over both levels | setup at SS, hold at FF | | setup +83.1 ps at SS, hold +8.1 ps at FF |
+| Flat timing over both levels | setup at SS, hold at FF | | setup +85.7 ps at SS, hold +9.7 ps at FF |
 | Snoop throughput | 1,000 per 1,000 cycles | | 1,000 (bench `workload`) |
 | Miss throughput | 1,000 per 1,000 cycles, every mix | | 1,000, lowest of 57 phases (bench `workload`) |
 | Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | 1,000 (bench `workload`); extra wait of held updates 0 cycles (bench `update_order`) |
 | Snoop latency | at most 7 cycles | | 6 |
 | Miss latency | at most 6 cycles | | 5 |
-| Clock skew | 100 ps | 32 ps | 33 ps (own registers); 90 ps flat over both levels |
-| Insertion delay | at most 595 ps | 226 ps mean | 471 ps mean (own registers); 537 ps latest sink, flat |
-| Utilization | 48% | 47.8% | 70.6% (west strip and channels) |
-| Outline | partition 1.5:1, top 2:1; die area at most 10,669 and 64,800 um² | 124.416 x 84.000 um, 1.48:1, 10,451 um² | 360.000 x 180.000 um, 2:1, 64,800 um² |
+| Clock skew | 100 ps | 34 ps | 37 ps (own registers); 94 ps flat over both levels |
+| Insertion delay | at most 595 ps | 230 ps mean | 485 ps mean (own registers); 545 ps latest sink, flat |
+| Utilization | 48% | 48.2% | 71.5% (west strip and channels) |
+| Outline | partition 1.5:1, top 2:1; die area at most 10,669 and 64,800 um² | 125.712 x 84.000 um, 1.50:1, 10,560 um² | 360.000 x 180.000 um, 2:1, 64,800 um² |
 | Channels between partitions | at most 12 um | | 12.0 and 11.5 um |
-| Static IR drop | 0.5% partition, 1.5% top | 0.41% | 1.30%, each partition loaded with its 10.80 mW |
-| Power (TT, workload run) | | 10.80 mW | 52.59 mW, the partitions included |
+| SLVT share | at most 25% of cells | 0.2% | 2.2% |
+| Static IR drop | 0.5% partition, 1.5% top | 0.35% | 1.21%, each partition loaded with its 11.02 mW |
+| Power (TT, workload run) | | 11.02 mW | 53.85 mW, the partitions included |
 | Manufacturability rules | no violation | none | none |
-| Cells | about 22,000 and 16,000 | 19,685 synthesized, 23,434 placed | 16,236 synthesized, 23,884 placed |
-| Hold delay cells | at most 7,666 in the block, the partition's four times | 685 | 3,014; 5,754 in the block |
+| Cells | about 22,000 and 16,000 | 19,685 synthesized, 23,817 placed | 16,428 synthesized, 24,940 placed |
+| Spare cells | about 2% of cell area, within about 30 um of every register | 442 in 26 groups, 72.4 um² (1.96%), 22.2 um | 425 in 25 groups, 69.6 um² (1.94%), 28.3 um |
+| Hold delay cells | at most 7,666 in the block, the partition's four times | 678 (3 on spare links) | 3,036 (5 on spare links); 5,748 in the block |
 | Macros | 4 and 2, 18 in all | 4 | 2, and the four partitions |
 | Router DRC, DRC, LVS | clean | clean | clean |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 30 of 30, 18 of 20 |
@@ -60,46 +64,39 @@ in 54 minutes, gave the figures below (record
 
 Skew and insertion of each level are the sign-off command's, over the level's
 own registers. The flat figures are the project's clock report over every
-sink of both levels, at SS and FF.
+sink of both levels, at SS and FF. The spare distance is the largest, over
+the level's registers, to the nearest group's centre along x and y.
 
 ## Status
 
-Closed: the block is signed off at release 1.2 and at release 1.1.1. The
-release run of release 1.2 passes every check of the sign-off command at
-both levels under the release bars, and every project check: the
-manufacturability rules, flat timing and clocks over both levels in both
-modes at SS, TT and FF, the targets, cells by class, the timing views
-against the layouts, the four-state check, the formal proofs, the scan flush
-through all 21 chains and the equivalence of both placed netlists.
-`signoff/pending` is empty. Release 1.1.1 (commit 2603745, record
-[runs/release_1_1_1.rst](runs/release_1_1_1.rst)) signed off the design of
-release 1.1 on its own outline with every figure unchanged; releases 1.0.1
-(commit 1f47c1b), 1.1 (commit 69bf153) and 1.1.1 stay reproducible from
-their commits.
+Closed: the block is signed off at release 1.2 and at release 1.1.1, and
+the release 1.3 candidate passes the sign-off command at both levels in the
+working checkout (S19, S16) and the flat clock report. Release 1.2 is commit
+673367e (record [runs/release_1_2.rst](runs/release_1_2.rst)), release 1.1.1
+commit 2603745 (record [runs/release_1_1_1.rst](runs/release_1_1_1.rst));
+releases 1.0.1 (commit 1f47c1b), 1.1 (commit 69bf153), 1.1.1 and 1.2 stay
+reproducible from their commits. `signoff/pending` is empty.
 
-Hold delay cells, by cause (`make check-cells`; release 1.1.1, then 1.2):
+Open:
 
-| Cause | Partition | Top |
-|---|---|---|
-| `clk_ring` paths | 0, 0 | 3,039, 2,667 |
-| scan links | 1,471, 19 | 2,142, 11 |
-| macro inputs | 497, 194 | 261, 89 |
-| partition pins and ports | 262, 472 | 631, 243 |
-| other `clk_mesh` paths | 20, 0 | 259, 4 |
-| all | 2,250, 685 | 6,332, 3,014 |
-
-Open: `clk_ring` paths keep 2,667 hold cells at the top, the block's largest
-class: every ring register reaches its own input and the next scan flop, and
-each launch needs about 310 ps of delay for the clock's 300 ps of hold
-uncertainty. Three attempts are in record hold_cells; a launch on
-the other clock edge would change the RTL's cycle timing and leave the scan
-links of chain 20, and was not taken. The new partition outline (124.416 x
-84.000 um, 10,451 um²) lies inside the die-area goal of the limits, which
-still state the outline of release 1.1 (10,669 um²); the top keeps 360 x 180
-um.
+* The release run of release 1.3 (one `make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout) and the comparison of its databases with the
+  working checkout's.
+* The top has 3,031 hold delay cells without the spares' own links, 17 over
+  its 3,014 of release 1.2 (record spare_cells); the partition has 675, under
+  its 685.
+* `clk_ring` paths keep 2,677 hold cells at the top, the block's largest
+  class: every ring register reaches its own input and the next scan flop,
+  and each launch needs about 310 ps of delay for the clock's 300 ps of hold
+  uncertainty. Three attempts are in record hold_cells; a launch on the
+  other clock edge would change the RTL's cycle timing and leave the scan
+  links of chain 20, and was not taken.
+* The partition's new outline (125.712 x 84.000 um, 10,560 um²) lies inside
+  the die-area goal of the limits, which still state the outline of release
+  1.1 (10,669 um²); the top keeps 360 x 180 um.
 
 Figures that rest on the register files' typical-only Liberty (their timing
-and power) are estimates. With its four partitions the block places 117,620
+and power) are estimates. With its four partitions the block places 120,208
 cells and 18 macros.
 
 Known weaknesses:
@@ -112,21 +109,26 @@ Known weaknesses:
   handshake (proved), but the locked bench does not check that cycle
   (Region snoop filter: design review, finding V1). Partition 19 and top 98
   are proved harmless.
-* Hold is thin: partition hold is +9.4 ps at FF (+10.5 in release 1.1.1),
-  top hold +8.1 ps (+19.6), and flat hold over both levels +8.1 ps, with the 10 ps
-  hold uncertainty of the constraints.
+* Hold is thin: partition hold is +9.8 ps at FF, top hold +8.9 ps, and flat
+  hold over both levels +9.7 ps, with the 10 ps hold uncertainty of the
+  constraints.
 * The port budgets count from one register at the mean clock arrival, and
   the flow, with both corners loaded, picks one that clocks 5 to 7 ps later
   at FF than the one that sign-off picks. The partition's inputs are
   therefore repaired 8 ps ahead, which costs about 200 hold cells a
   partition, and the top's west ports carry allowances of 8 and 35 ps for
-  the flat report's reference over both levels.
-* The partition's setup moves by up to 40 ps from one placement detail to
-  the next (runs 12a to 12 read +47 to +118 ps in sign-off); the flow now
-  repairs it to 70 ps on global routes, which doubled the partition's
-  leakage at TT (4.3 to 9.1 uW, against 10.8 mW in all).
-* The flat clock skew of `clk_mesh` is 90 ps at SS against the limit of 100
-  ps (78.5 ps in release 1.1.1).
+  the flat report's reference over both levels. The 80 west outputs sit at
+  the edge of the hold margin and take from 0 to 68 hold cells from one top
+  run to the next.
+* Setup moves by up to 40 ps from one placement detail to the next at both
+  levels (partition runs 12a to 12 read +47 to +118 ps in sign-off; top runs
+  11 and 12a +77.2 and +56.6 ps); both levels now repair setup to 70 ps on
+  global routes.
+* The flat clock skew of `clk_mesh` is 93.7 ps at SS against the limit of 100
+  ps (90.0 ps in release 1.2).
+* The spares' function is not simulated and no ECO has used them yet; the
+  bench and the gate-level runs see only scan flops that load 0 and gates
+  with open outputs.
 * Under a long snoop stream to one bank, or with more than two updates held,
   the L2 can wait at the update port for credits; with snoops and updates to
   random banks the bench measures 999 updates per 1,000 cycles on the lowest
@@ -196,7 +198,10 @@ Other targets:
 | `make gds-LEVEL` | the level's GDS |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make checks` | the project's own checks on the last layouts: rules, flat clocks and timing, targets, cells by class |
+| `make checks` | the project's own checks on the last layouts: rules, flat clocks and timing, targets, cells by class with the spares, and the spare tables against the layouts |
+| `make spare-tables` | writes `doc/spares_core_filter.csv` and `doc/spares_snoop_filter.csv` from the final databases |
+| `make compare-layouts-LEVEL` | compares the level's routed database in two build folders (`COMPARE_DIR_A`, `COMPARE_DIR_B`) |
+| `make integration-tables` | writes the integration notes' measured tables from a release run's build folder |
 | `make check-views` | the timing views of both levels against their layouts, port group by port group |
 | `make proofs` | the formal proofs on the RTL |
 | `make picture-LEVEL` | the level's layout picture in `runs/` |
