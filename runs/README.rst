@@ -97,6 +97,8 @@ S17  sign-off of 13, working checkout        FAIL (record)       +108.4  0      
 S18  S17 again with ``--record``             PASS                +108.4  0       +9.5         0            0    3,690.5
 14   banks clear of the M5 straps            GDS                 +89.2   0       +10.2        0            0    3,686.0
 S19  sign-off of 14, working checkout        PASS                +101.5  0       +9.8         0            0    3,686.0
+S20  release run of commit 78ff959           PASS (under         +101.5  0       +9.8         0            0    3,686.0
+     (release 1.3)                           --release)
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -191,4 +193,6 @@ S14  sign-off of 11, partition run S17          FAIL (drc,      +77.2   0       
 S15  sign-off of 12a, stopped after timing      n/r             +56.6   n/r     n/r          n/r       n/r  n/r
 12   setup to 70 ps on global routes            GDS             +66.3   0       +10.2        0         0    3,592.0
 S16  sign-off of 12, partition run S19          PASS            +67.1   0       +8.9         n/r       0    3,592.0
+S17  release run of commit 78ff959              PASS (under     +67.1   0       +8.9         n/r       0    3,592.0
+     (release 1.3)                              --release)
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============

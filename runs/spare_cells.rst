@@ -151,6 +151,31 @@ that the flow adds for flat timing, and took 0, 68 and 26 cells in top runs
 10, 11 and 12, and the repair to 70 ps of setup speeds some short paths. The
 block has 5,748 hold cells, against 5,754.
 
+Checks seen to fail
+-------------------
+
+``make checks-selftest`` runs the spare checks of ``make check-cells`` on a
+small layout that ``tests/cases/layout_cases.py`` writes, with two groups,
+three functional flops and four hold cells, and on faulty copies::
+
+   PASS cell classes core_filter: 44 placed cells, 0 in no class
+   FAIL cell classes core_filter: 1 load on spare outputs beyond spare inputs
+        and scan links, first spare_g00_nand2_0/Y to u_flop2/D
+   FAIL cell classes core_filter: 1 spare input pin not held by a spare tie
+        cell, first spare_g01_nor2_1/B (unconnected)
+   FAIL cell classes core_filter: no spare cells, where CELL_SPARES_EXPECTED=1
+        asks for them
+
+The spare table writer fails on a layout without spares, and the layout
+comparison on a copy with one net changed. ``make check-spare-tables``
+failed on the committed partition table with one buffer's x edited to
+99.999 um::
+
+   -g03,spare_g03_buf,BUFx2_ASAP7_75t_L,99.999,11.340,N
+   +g03,spare_g03_buf,BUFx2_ASAP7_75t_L,90.126,11.340,N
+   FAIL spare table core_filter: doc/spares_core_filter.csv differs from the
+        final database, diff in build/checks/spares/core_filter.diff
+
 Not checked
 -----------
 

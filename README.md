@@ -30,11 +30,15 @@ spares, its banks stand clear of the M5 straps' vias, and the top's setup
 is repaired to 70 ps on global routes. The procedure of the next, metal-only
 ECO is in Region snoop filter: specification, section Metal-only ECO.
 
-The figures below are those of the working runs of the release candidate,
-partition sign-off S19 and top sign-off S16; the release run is still to
-come.
+Release 1.3 is commit 78ff959. Its release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout on four threads in 53
+minutes, gave the figures below (record
+[runs/release_1_3.rst](runs/release_1_3.rst)); they equal those of the
+working runs S19 and S16, and the release run's routed databases are the
+same as the working checkout's, cell for cell and wire for wire, so the
+next ECO's base rebuilds exactly from the committed files.
 
-| Target | Limit | Partition (S19) | Top (S16) |
+| Target | Limit | Partition (release run S20) | Top (release run S17) |
 |---|---|---|---|
 | `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +101.5 ps, hold +9.8 ps | setup +67.1 ps, hold +8.9 ps |
 | `clk_ring` | 100 MHz, asynchronous, 300 ps uncertainty | | met |
@@ -69,19 +73,22 @@ the level's registers, to the nearest group's centre along x and y.
 
 ## Status
 
-Closed: the block is signed off at release 1.2 and at release 1.1.1, and
-the release 1.3 candidate passes the sign-off command at both levels in the
-working checkout (S19, S16) and the flat clock report. Release 1.2 is commit
-673367e (record [runs/release_1_2.rst](runs/release_1_2.rst)), release 1.1.1
-commit 2603745 (record [runs/release_1_1_1.rst](runs/release_1_1_1.rst));
-releases 1.0.1 (commit 1f47c1b), 1.1 (commit 69bf153), 1.1.1 and 1.2 stay
-reproducible from their commits. `signoff/pending` is empty.
+Closed: the block is signed off at release 1.3, and at releases 1.2 and
+1.1.1. The release run of release 1.3 passes every check of the sign-off
+command at both levels under the release bars, and every project check: the
+manufacturability rules, flat timing and clocks over both levels in both
+modes at SS, TT and FF, the targets, cells by class with the spares, the
+spare tables against the layouts, the timing views against the layouts, the
+four-state check, the formal proofs, the scan flush through all 21 chains
+and the equivalence of both placed netlists. `signoff/pending` is empty.
+Release 1.2 (commit 673367e, record [runs/release_1_2.rst](runs/release_1_2.rst))
+and release 1.1.1 (commit 2603745, record
+[runs/release_1_1_1.rst](runs/release_1_1_1.rst)) stay reproducible from
+their commits, as do releases 1.0.1 (commit 1f47c1b) and 1.1 (commit
+69bf153).
 
 Open:
 
-* The release run of release 1.3 (one `make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout) and the comparison of its databases with the
-  working checkout's.
 * The top has 3,031 hold delay cells without the spares' own links, 17 over
   its 3,014 of release 1.2 (record spare_cells); the partition has 675, under
   its 685.
