@@ -151,6 +151,9 @@ that the flow adds for flat timing, and took 0, 68 and 26 cells in top runs
 10, 11 and 12, and the repair to 70 ps of setup speeds some short paths. The
 block has 5,748 hold cells, against 5,754.
 
+Placed cells by class, for both releases, are in Region snoop filter:
+specification, section Placed cells.
+
 Checks seen to fail
 -------------------
 
