@@ -169,6 +169,13 @@ three functional flops and four hold cells, and on faulty copies::
    FAIL cell classes core_filter: no spare cells, where CELL_SPARES_EXPECTED=1
         asks for them
 
+On a copy of the release run's partition database in which one spare NAND2
+had its dont_touch cleared and its output joined to the D net of a
+functional flop, ``scripts/cell_classes.tcl`` failed as it should (exit 1)::
+
+   FAIL cell classes core_filter: 1 load on spare outputs beyond spare inputs
+        and scan links, first spare_g07_nand2_0/Y to credits_started$_SDFFE_PP0P_/D
+
 The spare table writer fails on a layout without spares, and the layout
 comparison on a copy with one net changed. ``make check-spare-tables``
 failed on the committed partition table with one buffer's x edited to
