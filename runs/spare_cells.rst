@@ -144,11 +144,20 @@ all                            685, 678         3,014, 3,036
 
 Without the spares' own links the partition has 675 hold cells, under its
 685 of release 1.2, and the top 3,031, which is 17 over its 3,014. No one
-cause accounts for the top's 17. They spread over four classes, each within
-the spread that a new netlist and placement give: the 80 west outputs
-(``mesh_request_data``) sit at the edge of the hold margin with the 35 ps
-that the flow adds for flat timing, and took 0, 68 and 26 cells in top runs
-10, 11 and 12, and the repair to 70 ps of setup speeds some short paths. The
+cause accounts for the top's 17. They spread over four classes. The 80 west
+outputs (``mesh_request_data``) sit at the edge of the hold margin with the
+35 ps that the flow adds for flat timing, and took 0, 68 and 26 cells in top
+runs 10, 11 and 12. The 16 cells of other ``clk_mesh`` paths (4 in release
+1.2, none in run 11) all stand on the west partitions' ``hub_miss_data``
+outputs into the miss arbiter's registers, which clock later than the
+partitions' registers: the top's clock balance ended 18.4 ps late in run 12,
+13.3 ps late in release 1.2 and 2.5 ps early in run 11. The balance adds one
+``BUFx4`` at a time ahead of the register tree, and each moves the gap by
+about 36 ps (the top's registers 31 ps later, the partition pins 5 ps
+earlier, from the flow's logs), so it can end up to 18 ps off. Measuring the
+step would not have helped run 12, whose gap before the last buffer was
+about 17.6 ps early; a finer last step would. It was not tried in this
+release. The
 block has 5,748 hold cells, against 5,754.
 
 Placed cells by class, for both releases, are in Region snoop filter:

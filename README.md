@@ -132,7 +132,10 @@ Known weaknesses:
   11 and 12a +77.2 and +56.6 ps); both levels now repair setup to 70 ps on
   global routes.
 * The flat clock skew of `clk_mesh` is 93.7 ps at SS against the limit of 100
-  ps (90.0 ps in release 1.2).
+  ps (90.0 ps in release 1.2). The top's clock balance moves in steps of
+  about 36 ps, one buffer ahead of its register tree, and ended 18.4 ps late
+  in release 1.3; the partitions' `hub_miss_data` paths into the top then
+  take 16 hold cells. A finer last step was not tried.
 * The spares' function is not simulated and no ECO has used them yet; the
   bench and the gate-level runs see only scan flops that load 0 and gates
   with open outputs.
