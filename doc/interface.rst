@@ -405,6 +405,12 @@ that missed; with *not shared* 0 nothing is allocated. Either way the entry is
 freed. A hint whose echo fields match a live entry frees it even when the
 entry is marked. A hint with a wrong echo leaves the entry live. A second hint
 to an entry freed in the same cycle finds it not live and is dropped.
+A dropped hint sets ``ERRORS[1]``. One whose entry is not live, or whose
+transaction ID, core or epoch echo differs, is a protocol error of the mesh
+and also sets ``ERRORS[2]``; one dropped because its entry is marked does not.
+Both bits and ``HINTS_DROPPED`` change at the end of cycle *h* + 3, so a
+register access performed in cycle *h* + 4 or later reads them, and a clearing
+write performed in *h* + 3 leaves them set.
 ``HINT_LATENCY_MAX`` takes the hint's cycle at the port minus its request's
 cycle at the port, for every live hint whose echo fields match.
 
@@ -450,6 +456,15 @@ packets. An access that waits for the register bridge holds the packets behind
 it in the input buffer. A write cut by a ring reset may or may not take
 effect.
 
+Without contention (the input buffer empty, no access in progress, a
+``ring_out`` credit held and no packet being forwarded), a read or write packet
+at ``ring_in`` in ``clk_ring`` cycle *r* is answered at ``ring_out`` in cycle
+*r* + 6. The node takes its next access in *r* + 8 at the earliest, so a second
+access that waits behind the first is answered in *r* + 13, seven cycles after
+the first, and in general an access that arrives in cycle *a* is answered in
+the later of *a* + 6 and seven cycles after the previous answer. An access
+answered with an error while the mesh side is in reset leaves in *r* + 3.
+
 =======  ====================  ======  ======  ==================================
 Address  Name                  Bits    Reset   Meaning
 =======  ====================  ======  ======  ==================================
@@ -460,6 +475,7 @@ Address  Name                  Bits    Reset   Meaning
 1        ``CLUSTER``           [4:0]   strap   cluster number, read only
 2        ``ERRORS``            [0]     0       an update was dropped
 \        \                     [1]     0       a hint was dropped
+\        \                     [2]     0       a hint matched no live entry
                                                (write 1 to clear)
 3        ``UPDATES_DROPPED``   [15:0]  0       count of dropped updates
 4        ``HINTS_DROPPED``     [15:0]  0       count of dropped hints

@@ -462,7 +462,8 @@ h+2    echo fields compared (transaction ID with payload [59:50], core with the
        tag, epoch with payload [68]), live checked, decision registered
 h+3    allocation lane driven to the missing core's partition (mark as it
        stands at the start of h+3), entry freed as in the table below, hint
-       credit returned
+       credit returned; ``ERRORS`` and ``HINTS_DROPPED`` take the outcome at
+       the end of h+3, so an access performed from h+4 reads it
 h+4    the partition writes the entry at the end of h+4, unless a snoop or
        invalidation of the same region was captured at the same edge
 h+5    the new entry is visible to searches
@@ -472,14 +473,22 @@ The hint's outcome depends on its entry and echoes as follows. An entry freed
 at the edge that ends *h* + 2 counts as not live, so a second hint to it is
 dropped.
 
-==================  ======  ==========  =========  ===========  =================
-Live, echoes match  Marked  Not shared  Allocates  Entry freed  ``HINTS_DROPPED``
-==================  ======  ==========  =========  ===========  =================
-yes                 no      1           yes        yes          no
-yes                 no      0           no         yes          no
-yes                 yes     either      no         yes          counted
-no                  either  either      no         no           counted
-==================  ======  ==========  =========  ===========  =================
+==================  ======  ==========  =========  ===========  =================  ============
+Live, echoes match  Marked  Not shared  Allocates  Entry freed  ``HINTS_DROPPED``  ``ERRORS``
+==================  ======  ==========  =========  ===========  =================  ============
+yes                 no      1           yes        yes          no                 none
+yes                 no      0           no         yes          no                 none
+yes                 yes     either      no         yes          counted            [1]
+no                  either  either      no         no           counted            [1] and [2]
+==================  ======  ==========  =========  ===========  =================  ============
+
+A mark is ordinary traffic, while a hint that matches no live entry is a
+protocol error of the mesh, so only the last row sets ``ERRORS[2]``. The
+release stage already holds both facts: the dropped flag and the release flag
+(the registered match) are set together for a marked entry, and the dropped
+flag alone for a hint that matched nothing. ``ERRORS[2]`` is set from the
+dropped flag without the release flag, with no register of its own in the
+hint path.
 
 ``HINT_LATENCY_MAX`` takes every hint whose entry is live and whose echoes
 match. Its latency is the hint's cycle at the port less its request's cycle at
@@ -539,7 +548,19 @@ the response slot, so snoops from core *c* itself and slots cut by a reset are
 not counted. ``DIRECT_c`` and ``BROADCAST_c`` count requests as they leave the
 request register. ``UPDATES_DROPPED`` adds up to four a cycle. A clearing write
 beats an increment in the same cycle, and a new error beats a write-1-to-clear
-of its flag.
+of its flag. ``ERRORS[1]`` and ``ERRORS[2]`` are set at the same edge by a hint
+that matched nothing, so after a write of 6 to ``ERRORS`` the two bits read
+alike until a hint is dropped for a mark.
+
+An access waits two ``clk_ring`` cycles for the request to cross and be
+acknowledged, so without contention (input buffer empty, bridge idle, a
+``ring_out`` credit held and no packet being forwarded) a read or write at
+``ring_in`` in ``clk_ring`` cycle *r* is consumed in *r* + 1, raises the bridge
+request in *r* + 2, sees the acknowledge in *r* + 4 and leaves ``ring_out`` in
+*r* + 6. The bridge is busy until the acknowledge is seen low, which is in *r* +
+7, so the next access is consumed in *r* + 8 at the earliest and answered in *r*
++ 13. An access answered with an error while the mesh side is in reset leaves
+in *r* + 3.
 
 Ordering
 --------
