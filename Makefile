@@ -18,6 +18,9 @@ include model/model.mk
 # Formal proofs on the RTL: make proofs
 include formal/formal.mk
 
+# Metal-only ECO of the top on release 1.3
+include eco/eco.mk
+
 OPENROAD_EXE ?= openroad
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 export BUILD THREADS OPENROAD_EXE PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS

@@ -5,7 +5,13 @@
 # (.def) that is read with the kit's LEFs (TECH_LEF, CELL_LEFS, MACRO_LEFS).
 # COMPARE_REPORT may name a file for the summary. The router holds one
 # layout at a time, so A is recorded and cleared before B is read.
-foreach input {COMPARE_A COMPARE_B} {
+# With COMPARE_DIGEST, layout A is compared with a digest file instead of B:
+# one line per category with its item count and the SHA-256 of its sorted
+# items, as DIGEST_OUT writes them for a layout.
+set digest_mode [expr {[info exists ::env(COMPARE_DIGEST)] && $::env(COMPARE_DIGEST) ne ""}]
+set write_mode [expr {[info exists ::env(DIGEST_OUT)] && $::env(DIGEST_OUT) ne ""}]
+set inputs [expr {$digest_mode || $write_mode ? {COMPARE_A} : {COMPARE_A COMPARE_B}}]
+foreach input $inputs {
   if {![info exists ::env($input)] || $::env($input) eq ""} {
     puts "FAIL compare layouts: $input names no layout"
     exit 1
@@ -163,9 +169,30 @@ proc layout_record {} {
   return $record
 }
 
+# Digest of a record
+# Items are sorted by name and written as name, tab, text, one a line; the
+# category's digest is the SHA-256 of that text.
+proc record_digest {record} {
+  set digest {}
+  set scratch [file join [pwd] [format "layout_digest_%d.txt" [pid]]]
+  foreach {category label} $::categories {
+    set items [dict get $record $category]
+    set channel [open $scratch w]
+    fconfigure $channel -translation lf -encoding utf-8
+    foreach name [lsort [dict keys $items]] {
+      puts $channel "$name\t[dict get $items $name]"
+    }
+    close $channel
+    set sum [lindex [exec sha256sum $scratch] 0]
+    lappend digest [list $category [dict size $items] $sum]
+  }
+  file delete $scratch
+  return $digest
+}
+
 # Both layouts
 set records {}
-foreach input {COMPARE_A COMPARE_B} {
+foreach input $inputs {
   set path $::env($input)
   set start [clock milliseconds]
   if {[catch {read_layout $path} message] || [ord::get_db_block] eq "NULL"} {
@@ -184,6 +211,79 @@ foreach input {COMPARE_A COMPARE_B} {
   ord::clear
 }
 lassign $records record_a record_b
+
+# Digest written, or compared with a recorded one
+if {$write_mode || $digest_mode} {
+  if {[catch {record_digest $record_a} digest]} {
+    puts "FAIL compare layouts: cannot digest $::env(COMPARE_A): $digest"
+    exit 1
+  }
+}
+if {$write_mode} {
+  set channel [open $::env(DIGEST_OUT) w]
+  puts $channel "# category, items, SHA-256 of the sorted items, written by scripts/compare_layouts.tcl"
+  foreach entry $digest {
+    puts $channel [join $entry " "]
+  }
+  close $channel
+  puts "digest of $::env(COMPARE_A) written to $::env(DIGEST_OUT)"
+  exit 0
+}
+if {$digest_mode} {
+  if {[catch {open $::env(COMPARE_DIGEST)} channel]} {
+    puts "FAIL compare layouts: cannot read the digest $::env(COMPARE_DIGEST)"
+    exit 1
+  }
+  set recorded [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      puts "FAIL compare layouts: unreadable digest line '$line'"
+      exit 1
+    }
+    dict set recorded [lindex $line 0] [lrange $line 1 2]
+  }
+  close $channel
+  set lines [list "A: $::env(COMPARE_A)" "digest: $::env(COMPARE_DIGEST)" ""]
+  lappend lines [format "%-10s %10s %10s  %s" Category Items Recorded Digest]
+  set differing {}
+  foreach entry $digest {
+    lassign $entry category count sum
+    if {![dict exists $recorded $category]} {
+      lappend differing $category
+      lappend lines [format "%-10s %10d %10s  missing from the digest file" $category $count -]
+      continue
+    }
+    lassign [dict get $recorded $category] recorded_count recorded_sum
+    set verdict [expr {$sum eq $recorded_sum ? "same" : "differs"}]
+    if {$verdict ne "same"} {
+      lappend differing $category
+    }
+    lappend lines [format "%-10s %10d %10d  %s" $category $count $recorded_count $verdict]
+    dict unset recorded $category
+  }
+  foreach category [dict keys $recorded] {
+    lappend differing $category
+    lappend lines [format "%-10s %10s %10s  not in this layout" $category - -]
+  }
+  lappend lines ""
+  if {[llength $differing]} {
+    lappend lines "DIFFERENT from the digest: [join $differing {, }]"
+  } else {
+    lappend lines "SAME as the digest: every category matches"
+  }
+  set text [join $lines \n]
+  puts $text
+  if {[info exists ::env(COMPARE_REPORT)] && $::env(COMPARE_REPORT) ne ""} {
+    file mkdir [file dirname $::env(COMPARE_REPORT)]
+    set channel [open $::env(COMPARE_REPORT) w]
+    puts $channel $text
+    close $channel
+  }
+  exit [expr {[llength $differing] ? 1 : 0}]
+}
 
 # Comparison
 # A difference is an item found in one layout alone, or with other text in
