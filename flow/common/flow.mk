@@ -32,6 +32,15 @@ INPUTS_3_cts = flow/common/3_cts.tcl $(SETTINGS) $(RESULTS_DIR)/2_place.odb $(FL
 INPUTS_4_grt = flow/common/4_grt.tcl $(SETTINGS) $(RESULTS_DIR)/3_cts.odb
 INPUTS_5_route = flow/common/5_route.tcl $(SETTINGS) $(RESULTS_DIR)/4_grt.odb
 INPUTS_6_final = flow/common/6_final.tcl $(SETTINGS) $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/eco.tcl
+FINAL_SCRIPT = 6_final
+
+# A metal-only ECO variant takes a routed base (ECO_BASE) and a patch
+# (ECO_PATCH) in place of the earlier stages, in a results folder of its own
+ifdef ECO_PATCH
+INPUTS_6_final = flow/common/6_eco.tcl $(SETTINGS) $(ECO_BASE) $(ECO_PATCH)
+FINAL_SCRIPT = 6_eco
+export ECO_BASE ECO_PATCH
+endif
 
 # GDS: the final DEF with the kit's cell layouts. Macros without a layout
 # stay empty cells, and a level may add the GDS of its partitions.
@@ -85,7 +94,11 @@ $(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/5_route.sha256
 	$(call run_stage,5_route)
 
 $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def &: $(STAMP_DIR)/6_final.sha256
-	$(call run_stage,6_final)
+	$(call run_stage,$(FINAL_SCRIPT))
+
+ifdef ECO_PATCH
+$(RESULTS_DIR)/6_final.gds: private MACRO_LEFS += $(PARTITION_LEF)
+endif
 
 $(RESULTS_DIR)/6_final.gds: $(STAMP_DIR)/6_final_gds.sha256
 	mkdir -p $(RESULTS_DIR)/logs
