@@ -51,3 +51,17 @@ ECO_PATCH_FILE = eco/errors2_patch.txt
 .PHONY: eco-snoop_filter
 eco-snoop_filter: $(BASE_DIR)/base.pass
 	$(FLOW) LEVEL=snoop_filter RESULTS_DIR=$(ECO_RESULTS) ECO_BASE=$(BASE_TOP_DB) ECO_PATCH=$(ECO_PATCH_FILE) gds
+
+# The spares that the patch took, kept in eco/ for the cell and spare checks
+.PHONY: used-spares check-used-spares
+used-spares: $(ECO_RESULTS)/used_spares.txt
+	@{ echo "# Spares that the ECO patch $(ECO_PATCH_FILE) takes, as flow/common/6_eco.tcl writes them"; \
+	  echo "# (copied from $< by make used-spares; make check-used-spares compares)"; \
+	  grep -v '^#' $<; } > eco/used_spares.txt
+
+check-used-spares: $(ECO_RESULTS)/used_spares.txt
+	@grep -v '^#' eco/used_spares.txt > $(ECO_RESULTS)/used_spares.committed; \
+	grep -v '^#' $< > $(ECO_RESULTS)/used_spares.built; \
+	if cmp -s $(ECO_RESULTS)/used_spares.committed $(ECO_RESULTS)/used_spares.built; then \
+	  echo "PASS used spares: eco/used_spares.txt lists the $$(grep -vc '^#' $<) spares that the ECO took"; \
+	else echo "FAIL used spares: eco/used_spares.txt differs from $<"; false; fi

@@ -53,7 +53,7 @@ $(VIEWS_DIR)/core_filter.gds: $(PARTITION_RESULTS)/6_final.gds
 views-core_filter: $(PARTITION_VIEWS)
 
 # The top's views, timed through the partition's model of each corner
-TOP_RESULTS = $(BUILD)/flow/snoop_filter
+TOP_RESULTS ?= $(BUILD)/flow/snoop_filter
 TOP_DB = $(TOP_RESULTS)/6_final.odb
 TOP_LAYOUT_VIEWS = $(addprefix $(VIEWS_DIR)/snoop_filter,.lef .v .spef .def _views.sdc)
 TOP_TIMING_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/snoop_filter_$(corner).lib \

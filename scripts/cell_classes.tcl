@@ -6,7 +6,9 @@
 # counts that synthesis wrote beside its netlist, and CELL_REPORT a file for
 # the table. CELL_UNMATCHED_LIMIT is how many cells may fall in no class
 # (default 10). CELL_SPARES_EXPECTED=1 (the default) fails a level without
-# spare cells.
+# spare cells. CELL_USED_SPARES may name a list of the spares that an ECO
+# took (one name a line, # for comments): they count as logic, or as
+# registers for flops, and are held to no spare rule.
 if {[info exists ::env(CELL_DEF)] && $::env(CELL_DEF) ne ""} {
   set layout $::env(CELL_DEF)
   if {[catch {
@@ -35,6 +37,32 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
   exit 1
 }
 set design [$block getName]
+
+# Spares taken by an ECO
+set used_spares [dict create]
+if {[info exists ::env(CELL_USED_SPARES)] && $::env(CELL_USED_SPARES) ne ""} {
+  if {[catch {open $::env(CELL_USED_SPARES)} channel]} {
+    puts "FAIL cell classes: cannot read $::env(CELL_USED_SPARES)"
+    exit 1
+  }
+  foreach line [split [read $channel] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "#*" $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {![string match spare_g* $name] || $inst eq "NULL"} {
+      puts "FAIL cell classes: $name in $::env(CELL_USED_SPARES) is no spare cell of $design"
+      exit 1
+    }
+    dict set used_spares $name 1
+  }
+  close $channel
+  if {![dict size $used_spares]} {
+    puts "FAIL cell classes: $::env(CELL_USED_SPARES) lists no spare"
+    exit 1
+  }
+}
 set unmatched_limit [expr {[info exists ::env(CELL_UNMATCHED_LIMIT)] ? $::env(CELL_UNMATCHED_LIMIT) : 10}]
 set spares_expected [expr {[info exists ::env(CELL_SPARES_EXPECTED)] ? $::env(CELL_SPARES_EXPECTED) : 1}]
 if {$spares_expected ni {0 1}} {
@@ -285,7 +313,10 @@ proc cell_class {inst} {
     return [expr {$master_name eq "core_filter" ? "partitions" : "macros"}]
   }
   if {[string match spare_g* $name]} {
-    return spares
+    if {![dict exists $::used_spares $name]} {
+      return spares
+    }
+    return [expr {[is_register $master_name] ? "registers" : "logic"}]
   }
   if {[is_register $master_name]} {
     return registers

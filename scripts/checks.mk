@@ -8,10 +8,14 @@ PYTHON ?= python3
 # Inputs: each level's routed DEF, and the final netlists and parasitics of
 # its sign-off run
 ROUTED_DEF_core_filter ?= $(BUILD)/flow/core_filter/6_final.def
-ROUTED_DEF_snoop_filter ?= $(BUILD)/flow/snoop_filter/6_final.def
+TOP_RESULTS ?= $(BUILD)/flow/snoop_filter
+TOP_VARIANT ?= snoop_filter
+FINAL_DB_core_filter ?= $(BUILD)/flow/core_filter/6_final.odb
+FINAL_DB_snoop_filter ?= $(TOP_RESULTS)/6_final.odb
+ROUTED_DEF_snoop_filter ?= $(TOP_RESULTS)/6_final.def
 PARTITION_LEF ?= $(BUILD)/views/core_filter.lef
 SIGNOFF_OUT_core_filter ?= $(BUILD)/signoff/core_filter
-SIGNOFF_OUT_snoop_filter ?= $(BUILD)/signoff/snoop_filter
+SIGNOFF_OUT_snoop_filter ?= $(BUILD)/signoff/$(TOP_VARIANT)
 FINAL_NETLIST_core_filter ?= $(SIGNOFF_OUT_core_filter)/layout/final.v
 FINAL_NETLIST_snoop_filter ?= $(SIGNOFF_OUT_snoop_filter)/layout/final.v
 FLAT_SDC ?= constraints/snoop_filter_MODE.sdc
@@ -63,14 +67,19 @@ CELL_SPARES_EXPECTED ?= 1
 # $(call cells,LAYOUT_VARIABLE,LAYOUT,SPARES_EXPECTED) runs the script on
 # CELL_DB or CELL_DEF
 cells = $(1)=$(2) CELL_SPARES_EXPECTED=$(3) $(OPENROAD_EXE) -exit scripts/cell_classes.tcl
+# Spares that an ECO took, by level (eco/used_spares.txt for the top's ECO)
+CELL_USED_SPARES_core_filter ?=
+CELL_USED_SPARES_snoop_filter ?=
 
-.PHONY: check-cells
-check-cells:
-	@status=0; for level in core_filter snoop_filter; do mkdir -p $(CHECKS_DIR)/$$level; \
-	  CELL_SYNTH_COUNTS=$(BUILD)/synth/$$level/cell_counts.txt CELL_REPORT=$(CHECKS_DIR)/$$level/cells.rpt \
-	    $(call cells,CELL_DB,$(BUILD)/flow/$$level/6_final.odb,$(CELL_SPARES_EXPECTED)) > $(CHECKS_DIR)/$$level/cells.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/$$level/cells.log || { tail -5 $(CHECKS_DIR)/$$level/cells.log; status=1; }; \
-	done; exit $$status
+.PHONY: check-cells check-cells-core_filter check-cells-snoop_filter
+check-cells: check-cells-core_filter check-cells-snoop_filter
+check-cells-core_filter check-cells-snoop_filter: check-cells-%:
+	@mkdir -p $(CHECKS_DIR)/$*; status=0; \
+	CELL_SYNTH_COUNTS=$(BUILD)/synth/$*/cell_counts.txt CELL_REPORT=$(CHECKS_DIR)/$*/cells.rpt \
+	  CELL_USED_SPARES=$(CELL_USED_SPARES_$*) \
+	  $(call cells,CELL_DB,$(FINAL_DB_$*),$(CELL_SPARES_EXPECTED)) > $(CHECKS_DIR)/$*/cells.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/$*/cells.log || { tail -5 $(CHECKS_DIR)/$*/cells.log; status=1; }; \
+	exit $$status
 
 # Placed spare cells of each level, kept in doc/ so that a spare that moves
 # is noticed. spare-tables writes the committed tables from the final
@@ -79,29 +88,27 @@ check-cells:
 SPARE_TABLE_DIR = $(CHECKS_DIR)/spares
 # $(call spare_table,LEVEL,CSV) writes one table, its log beside the build copy
 spare_table = mkdir -p $(SPARE_TABLE_DIR); \
-  SPARE_DB=$(BUILD)/flow/$(1)/6_final.odb SPARE_TABLE=$(2) $(OPENROAD_EXE) -exit scripts/spare_table.tcl \
+  SPARE_DB=$(FINAL_DB_$(1)) SPARE_USED=$(CELL_USED_SPARES_$(1)) SPARE_TABLE=$(2) $(OPENROAD_EXE) -exit scripts/spare_table.tcl \
     > $(SPARE_TABLE_DIR)/$(1).log 2>&1 || status=1; \
   grep -E '^(spare flop reach|PASS|FAIL) ' $(SPARE_TABLE_DIR)/$(1).log || { tail -5 $(SPARE_TABLE_DIR)/$(1).log; status=1; }
 
-.PHONY: spare-tables check-spare-tables
-spare-tables:
-	@status=0; for level in core_filter snoop_filter; do \
-	  $(call spare_table,$$level,doc/spares_$$level.csv); \
-	done; exit $$status
+.PHONY: spare-tables check-spare-tables $(addprefix spare-table-,$(LEVELS)) $(addprefix check-spare-table-,$(LEVELS))
+spare-tables: $(addprefix spare-table-,$(LEVELS))
+$(addprefix spare-table-,$(LEVELS)): spare-table-%:
+	@status=0; $(call spare_table,$*,doc/spares_$*.csv); exit $$status
 
-check-spare-tables:
-	@status=0; for level in core_filter snoop_filter; do \
-	  built=$(SPARE_TABLE_DIR)/spares_$$level.csv; rm -f $$built; \
-	  $(call spare_table,$$level,$$built); \
-	  if [ ! -f doc/spares_$$level.csv ]; then \
-	    echo "FAIL spare table $$level: doc/spares_$$level.csv is missing (make spare-tables writes it)"; status=1; \
-	  elif diff -u doc/spares_$$level.csv $$built > $(SPARE_TABLE_DIR)/$$level.diff; then \
-	    echo "PASS spare table $$level: doc/spares_$$level.csv matches the final database"; \
-	  else \
-	    head -20 $(SPARE_TABLE_DIR)/$$level.diff; \
-	    echo "FAIL spare table $$level: doc/spares_$$level.csv differs from the final database, diff in $(SPARE_TABLE_DIR)/$$level.diff"; status=1; \
-	  fi; \
-	done; exit $$status
+check-spare-tables: $(addprefix check-spare-table-,$(LEVELS))
+$(addprefix check-spare-table-,$(LEVELS)): check-spare-table-%:
+	@status=0; built=$(SPARE_TABLE_DIR)/spares_$*.csv; rm -f $$built; \
+	$(call spare_table,$*,$$built); \
+	if [ ! -f doc/spares_$*.csv ]; then \
+	  echo "FAIL spare table $*: doc/spares_$*.csv is missing (make spare-tables writes it)"; status=1; \
+	elif diff -u doc/spares_$*.csv $$built > $(SPARE_TABLE_DIR)/$*.diff; then \
+	  echo "PASS spare table $*: doc/spares_$*.csv matches the final database"; \
+	else \
+	  head -20 $(SPARE_TABLE_DIR)/$*.diff; \
+	  echo "FAIL spare table $*: doc/spares_$*.csv differs from the final database, diff in $(SPARE_TABLE_DIR)/$*.diff"; status=1; \
+	fi; exit $$status
 
 # Two routed layouts, item by item, since the next release's metal-only ECO
 # must start from a database that rebuilds exactly:
@@ -128,7 +135,43 @@ compare-layouts-core_filter compare-layouts-snoop_filter: compare-layouts-%:
 	  echo "FAIL compare layouts $*: COMPARE_DIR_A must name the other build folder"; exit 1; fi
 	@$(call compare,$(COMPARE_DIR_A)/flow/$*/6_final.odb,$(COMPARE_DIR_B)/flow/$*/6_final.odb,$*)
 
-checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets check-cells check-spare-tables
+# Masks that the top's metal-only ECO changes. The base and ECO GDS are
+# compared layer by layer on the flattened top cell, and the check fails
+# where a layer outside MASK_ALLOWED differs:
+#   make check-masks MASK_BASE_GDS=base.gds MASK_ECO_GDS=eco.gds
+# Wells, fins, gates, implants, LIG, LISD, V0 and M1 come from the cells'
+# own layouts, so a cell that is added, moved or removed shows on them.
+MASK_BASE_GDS ?=
+MASK_ECO_GDS ?=
+MASK_TOP ?= snoop_filter
+MASK_SIGNAL_LAYERS := V1 V2 V3 V4 V5 V6 M2 M3 M4 M5 M6 M7
+MASK_ALLOWED ?= $(MASK_SIGNAL_LAYERS)
+MASK_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyp $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The GDS step keeps the DEF's placement blockages, which the DEF reader
+# puts on 31/0. The kit's map leaves that layer unnamed, so it is named here
+# and compared like the others.
+MASK_LAYER_NAMES ?= 31/0=PLACEMENT_BLK
+MASK_OUT = $(CHECKS_DIR)/masks
+PYTHON_EXE ?= python3
+# $(call masks,BASE,ECO,TOP,ALLOWED,REPORT) compares two GDS files
+masks = $(PYTHON_EXE) scripts/mask_diff.py --base $(1) --eco $(2) --top $(3) --allowed "$(4)" \
+  --layer-map $(MASK_LAYER_MAP) --layer-name $(MASK_LAYER_NAMES) --threads $(THREADS) --report $(5)
+
+.PHONY: check-masks
+check-masks:
+	@if [ -z "$(MASK_BASE_GDS)" ] || [ -z "$(MASK_ECO_GDS)" ] || [ -z "$(MASK_TOP)" ]; then \
+	  echo "FAIL masks: MASK_BASE_GDS, MASK_ECO_GDS and MASK_TOP must name the two GDS files and their top cell"; exit 1; fi
+	@for file in $(MASK_BASE_GDS) $(MASK_ECO_GDS); do \
+	  [ -f $$file ] || { echo "FAIL masks: $$file is missing"; exit 1; }; done
+	@mkdir -p $(MASK_OUT); rm -f $(MASK_OUT)/$(MASK_TOP).rpt; \
+	$(call masks,$(MASK_BASE_GDS),$(MASK_ECO_GDS),$(MASK_TOP),$(MASK_ALLOWED),$(MASK_OUT)/$(MASK_TOP).rpt) \
+	  > $(MASK_OUT)/$(MASK_TOP).log 2>&1; status=$$?; \
+	if grep -Eq '^(PASS|FAIL) masks' $(MASK_OUT)/$(MASK_TOP).rpt 2>/dev/null; then cat $(MASK_OUT)/$(MASK_TOP).rpt; \
+	else tail -5 $(MASK_OUT)/$(MASK_TOP).log; echo "FAIL masks: no verdict, log in $(MASK_OUT)/$(MASK_TOP).log"; status=1; fi; \
+	exit $$status
+
+checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets check-cells check-spare-tables \
+  $(if $(filter snoop_filter_eco,$(TOP_VARIANT)),check-used-spares)
 
 # Hand-off timing views against the layouts: each level's Liberty view in an
 # empty wrapper, and the level's routed netlist with its parasitics, at every
@@ -194,6 +237,9 @@ SELFTEST_DIR = $(CHECKS_DIR)/selftest
 comma := ,
 LAYOUT_CASES = $(SELFTEST_DIR)/layout
 CLOCK_CASES = $(SELFTEST_DIR)/clocks
+MASK_CASES = $(SELFTEST_DIR)/masks
+# $(call mask_case,ECO) compares one ECO case with the base case
+mask_case = $(call masks,$(MASK_CASES)/base.gds,$(MASK_CASES)/$(1).gds,snoop_filter,$(MASK_SIGNAL_LAYERS),$(SELFTEST_DIR)/masks_$(1).rpt)
 expect = log=$(SELFTEST_DIR)/$(2).log; $(3) > $$log 2>&1; status=$$?; \
   case "$(1):$$status" in pass:0|fail:[1-9]*) ;; \
     *) tail -20 $$log; echo "SELFTEST FAIL: $(2) exited with $$status, expected to $(1)"; exit 1;; esac; \
@@ -207,6 +253,7 @@ checks-selftest:
 	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
 	@$(PYTHON) tests/cases/layout_cases.py $(LAYOUT_CASES) > $(SELFTEST_DIR)/cases.log
 	@$(PYTHON) tests/cases/clock_cases.py $(CLOCK_CASES) >> $(SELFTEST_DIR)/cases.log
+	@$(PYTHON_EXE) tests/cases/mask_cases.py $(MASK_CASES) >> $(SELFTEST_DIR)/cases.log
 
 	@$(call expect,pass,rules_core_filter,$(call rules,core_filter,$(LAYOUT_CASES)/core_filter.def),'^PASS rules')
 	@$(call expect,fail,rules_core_filter_bad,$(call rules,core_filter,$(LAYOUT_CASES)/core_filter_bad.def), \
@@ -248,4 +295,14 @@ checks-selftest:
 	@$(call expect,fail,compare_different,COMPARE_A=$(LAYOUT_CASES)/spares.def COMPARE_B=$(LAYOUT_CASES)/spares_bad_output.def \
 	  $(OPENROAD_EXE) -exit scripts/compare_layouts.tcl, \
 	  '^DIFFERENT layouts: 2 differences \(nets 2\)' '^  spare_g00_nand2_0_y: in B alone')
+
+	@$(call expect,pass,masks_same,$(call mask_case,base),'^PASS masks: no layer changed$$')
+	@$(call expect,pass,masks_m3,$(call mask_case,eco_m3),'^M3 +30/0 .* differs +yes$$' '^PASS masks: M3 changed$$')
+	@$(call expect,fail,masks_m1,$(call mask_case,eco_m1),'^M1 +19/0 .* differs +no$$' '^FAIL masks: M1 differs but may not change$$')
+	@$(call expect,fail,masks_moved,$(call mask_case,eco_moved),'^M2 +20/0 .* same +yes$$' \
+	  '^FAIL masks: well fin Gate Active Nselect Pselect LIG LISD V0 M1 M1.pin BOUNDARY differ but may not change$$')
+	@$(call expect,fail,masks_unnamed_layer,$(call mask_case,eco_unnamed_layer),'^unnamed +150/0 ' '^FAIL masks: 150/0 has no name in the layer map$$')
+	@$(call expect,fail,masks_no_top,$(call mask_case,eco_no_top),'^FAIL masks: the ECO GDS .* has no cell snoop_filter$$')
+	@$(call expect,fail,masks_empty,$(call mask_case,eco_empty),'^FAIL masks: snoop_filter holds no shapes in the ECO GDS')
+	@$(call expect,fail,masks_truncated,$(call mask_case,eco_truncated),'^FAIL masks: the ECO GDS .* cannot be read')
 	@echo "checks-selftest: every script passed its clean cases and failed its faulty ones"
