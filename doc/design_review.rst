@@ -9,7 +9,10 @@ freeze (the region table's invalidation port), made from the requirements and
 the specification alone before the change's RTL. U1 to U14 come from a
 review of the count table's update issue change after release 1.0.1 (each
 bank takes its oldest waiting update), made the same way from the
-requirements and the specification alone before its RTL. Each row gives the failing case, its severity, the fix now in
+requirements and the specification alone before its RTL. W1 to W11 come from
+a review of ``ERRORS[2]`` and of the ring node's stated access timing (release
+1.4), made from the requirements and the documents before the new bit's RTL,
+with a bench of the reviewer's own to confirm each case. Each row gives the failing case, its severity, the fix now in
 Region snoop filter: specification, and what covers it.
 
 The logic rows are covered by the testbench's twelve runs in Verilator, the
@@ -425,16 +428,100 @@ run records under ``runs/``.
        B's ``ring_in_credit`` leave one cycle sooner. The bench does not see
        the difference.
      - bench gap
-     - None in the RTL: the interface gives no register access latency, and
-       the mutant still keeps the handshake (proved). The bench of release
-       1.1 is locked, so the gap stays open until the bench may change
-       again. A case that checks the cycle of the response behind a second
-       register access would catch it.
+     - None in the RTL. Release 1.4 states the ring node's access timing in
+       the interface (section Control registers), and the bench times every
+       answer that meets its conditions, with two and three accesses back to
+       back in ``test=ring``.
      - ``make proofs``, job ``register_bridge_release``: task
        ``ring_ports_differ`` keeps the trace (A done in ring cycle 0,
        synchronized acknowledge low from cycle 5, ``ring_out_valid`` and
        ``ring_in_credit`` in cycle 7 against 8); task ``mutant_handshake``
-       proves the handshake.
+       proves the handshake. ``test=ring`` fails on a copy of the RTL with the
+       mutant (an access behind another answered in *r* + 11, expected *r* +
+       12).
+   * - W1
+     - After a mesh reset with broadcasts in flight, their hints arrive with
+       the old epoch or find their entries gone, and set ``ERRORS[2]``,
+       although the mesh did nothing wrong.
+     - question
+     - None in the RTL: the bit is defined as a hint that matched no live
+       entry, with a wrong epoch echo among the causes. The interface now
+       says that such hints set it and that software clears ``ERRORS``
+       once tracking has started, 1,170 or 1,171 cycles after the reset.
+     - ``test=hints``: mesh reset with bit 2 set.
+   * - W2
+     - A hint with a wrong echo to a marked entry read both as "echo
+       differs" (sets bit 2) and as "dropped for its mark" (does not).
+     - ambiguity
+     - The interface now says that bit 2 is set whether or not the entry is
+       marked, and that only a matching hint dropped for its mark leaves it
+       clear, as the specification's outcome table has it.
+     - ``test=hints``: wrong echo to a marked entry.
+   * - W3
+     - "A clearing write performed in *h* + 3 leaves them set" took in
+       ``HINTS_DROPPED``, whose clearing write wins over its increment.
+     - ambiguity
+     - The two rules are stated apart.
+     - Interface, section Hints and the region table.
+   * - W4
+     - The cycle in which a register access is performed was not tied to the
+       ring ports, so a race of a hint with an ``ERRORS`` access could not be
+       checked.
+     - ambiguity
+     - The interface gives the ``clk_mesh`` cycle in which an access taken in
+       ``clk_ring`` cycle *t* is performed. The bench sweeps a hint across a
+       clearing write and checks that bits 1 and 2 agree.
+     - ``test=hints``: clearing write in the cycle of a new error.
+   * - W5
+     - The error answer in *r* + 3 holds only when the mesh reset is already
+       seen when the access is taken. Otherwise it leaves in *r* + 4 to *r* +
+       6, and an access already performed is answered normally.
+     - ambiguity
+     - Stated so in the interface.
+     - ``test=ring``.
+   * - W6
+     - The rule "the later of *a* + 6 and seven cycles after the previous
+       answer" fails after an error answer: an access behind one answered
+       with an error is taken in the cycle the error leaves and answered in
+       *r* + 8, not *r* + 10.
+     - wrong text
+     - The interface now gives the timing from the cycle *t* in which an
+       access is taken: answer in *t* + 5, next access from *t* + 7, and after
+       an error answer in *t* + 2, next access from *t* + 2.
+     - ``test=ring``: back-to-back accesses; top mutant 92 is caught.
+   * - W7
+     - "Without contention" was not tied to cycles: a packet to forward that
+       arrives in *r* + 1 can take the only ``ring_out`` credit and delay the
+       answer to *r* + 15.
+     - ambiguity
+     - The conditions must hold from *r* to *r* + 5.
+     - ``test=ring``.
+   * - W8
+     - With ``CONTROL.allocate_enable`` cleared while an entry is live, that
+       entry's hint still allocates its region, which the interface did not
+       say.
+     - ambiguity
+     - Stated: the bit only stops new broadcasts from being tracked.
+     - Interface, section Misses and requests.
+   * - W9
+     - The integration notes' register table still gave ``ERRORS`` as
+       [1:0].
+     - text
+     - Now [2:0].
+     - Integration notes, section Registers.
+   * - W10
+     - "After a write of 6 the two bits read alike until a mark drop" breaks
+       after a write of 2 or 4.
+     - text
+     - Now: bit 2 is never set while bit 1 is clear, unless a write cleared
+       bit 1 alone.
+     - The reference model checks it on every read of ``ERRORS`` in every
+       run.
+   * - W11
+     - "(write 1 to clear)" sat under bit 2 alone in the register map.
+     - text
+     - Moved to the register's name row.
+     - Interface, section Control registers.
 
 Surviving mutants
 -----------------

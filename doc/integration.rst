@@ -277,7 +277,7 @@ Address   Name                  Bits    Reset   Access
 ========  ====================  ======  ======  ==========================
 0         ``CONTROL``           [2:0]   7       read, write
 1         ``CLUSTER``           [4:0]   strap   read only
-2         ``ERRORS``            [1:0]   0       read, write 1 to clear
+2         ``ERRORS``            [2:0]   0       read, write 1 to clear
 3         ``UPDATES_DROPPED``   [15:0]  0       read, cleared by a write
 4         ``HINTS_DROPPED``     [15:0]  0       read, cleared by a write
 5         ``HINT_LATENCY_MAX``  [11:0]  0       read, cleared by a write

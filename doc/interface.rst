@@ -370,7 +370,9 @@ the request, unless
 * it is within ``HINT_LIFETIME`` of a mesh reset.
 
 No miss ever waits for a table entry. Requests of one core leave in the order
-in which its misses were accepted.
+in which its misses were accepted. ``CONTROL.allocate_enable`` only stops new
+broadcasts from being tracked: the hint of an entry that is already live is
+processed as below and can still allocate its region.
 
 The west edge is the ordering point. A request and a snoop that cross it in the
 same cycle are ordered request first.
@@ -406,11 +408,20 @@ freed. A hint whose echo fields match a live entry frees it even when the
 entry is marked. A hint with a wrong echo leaves the entry live. A second hint
 to an entry freed in the same cycle finds it not live and is dropped.
 A dropped hint sets ``ERRORS[1]``. One whose entry is not live, or whose
-transaction ID, core or epoch echo differs, is a protocol error of the mesh
-and also sets ``ERRORS[2]``; one dropped because its entry is marked does not.
+transaction ID, core or epoch echo differs, matched no live entry and also
+sets ``ERRORS[2]``, whether or not the entry is marked. Only a hint that
+matches a live entry and is dropped for its mark leaves ``ERRORS[2]`` clear.
 Both bits and ``HINTS_DROPPED`` change at the end of cycle *h* + 3, so a
-register access performed in cycle *h* + 4 or later reads them, and a clearing
-write performed in *h* + 3 leaves them set.
+register access performed in cycle *h* + 4 or later reads them. A write 1 to
+clear of ``ERRORS`` performed in *h* + 3 leaves the new bits set, while a
+clearing write of ``HINTS_DROPPED`` in *h* + 3 wins over its increment.
+
+Hints owed from before a mesh reset come back with the old epoch, or find
+their entries gone, so they set ``ERRORS[2]`` too. They arrive within
+``HINT_LIFETIME`` cycles of their broadcasts, which is before tracking starts
+again (see `Mesh reset`_). Software that wants ``ERRORS[2]`` to mean a mesh
+fault clears it once tracking has started, 1,170 or 1,171 cycles after
+``rst_mesh_n`` rises.
 ``HINT_LATENCY_MAX`` takes the hint's cycle at the port minus its request's
 cycle at the port, for every live hint whose echo fields match.
 
@@ -456,14 +467,22 @@ packets. An access that waits for the register bridge holds the packets behind
 it in the input buffer. A write cut by a ring reset may or may not take
 effect.
 
-Without contention (the input buffer empty, no access in progress, a
-``ring_out`` credit held and no packet being forwarded), a read or write packet
-at ``ring_in`` in ``clk_ring`` cycle *r* is answered at ``ring_out`` in cycle
-*r* + 6. The node takes its next access in *r* + 8 at the earliest, so a second
-access that waits behind the first is answered in *r* + 13, seven cycles after
-the first, and in general an access that arrives in cycle *a* is answered in
-the later of *a* + 6 and seven cycles after the previous answer. An access
-answered with an error while the mesh side is in reset leaves in *r* + 3.
+The node takes an access from the head of its buffer in the cycle after it
+arrives at the earliest. An access taken in ``clk_ring`` cycle *t* is
+performed in the ``clk_mesh`` cycle that starts at the second ``clk_mesh`` edge
+after the ``clk_ring`` edge that starts *t* + 1 (the third, when those two edges
+coincide), and its answer is ready to leave in *t* + 4 and is at ``ring_out`` in
+*t* + 5. The node then takes its next access in *t* + 7 at the earliest. An
+access taken while the mesh side is seen in reset is answered with an error at
+``ring_out`` in *t* + 2, and the next access can be taken in *t* + 2.
+
+So without contention (the input buffer empty, no access in progress, and from
+*r* to *r* + 5 a ``ring_out`` credit held and no packet to forward), a read or
+write at ``ring_in`` in cycle *r* is answered at ``ring_out`` in *r* + 6, and a
+second access that arrived behind it is answered in *r* + 13, seven cycles
+after the first. An access that is already performed when the mesh reset
+starts is answered normally. One taken just before the mesh side is seen in
+reset can get its error answer in *r* + 4 to *r* + 6.
 
 =======  ====================  ======  ======  ==================================
 Address  Name                  Bits    Reset   Meaning
@@ -474,9 +493,9 @@ Address  Name                  Bits    Reset   Meaning
 \        \                     [2]     1       allocate_enable
 1        ``CLUSTER``           [4:0]   strap   cluster number, read only
 2        ``ERRORS``            [0]     0       an update was dropped
+         (write 1 to clear)
 \        \                     [1]     0       a hint was dropped
 \        \                     [2]     0       a hint matched no live entry
-                                               (write 1 to clear)
 3        ``UPDATES_DROPPED``   [15:0]  0       count of dropped updates
 4        ``HINTS_DROPPED``     [15:0]  0       count of dropped hints
 5        ``HINT_LATENCY_MAX``  [11:0]  0       longest broadcast-to-hint time in

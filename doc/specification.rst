@@ -549,8 +549,8 @@ not counted. ``DIRECT_c`` and ``BROADCAST_c`` count requests as they leave the
 request register. ``UPDATES_DROPPED`` adds up to four a cycle. A clearing write
 beats an increment in the same cycle, and a new error beats a write-1-to-clear
 of its flag. ``ERRORS[1]`` and ``ERRORS[2]`` are set at the same edge by a hint
-that matched nothing, so after a write of 6 to ``ERRORS`` the two bits read
-alike until a hint is dropped for a mark.
+that matched nothing, so ``ERRORS[2]`` is never set while ``ERRORS[1]`` is clear,
+unless a write cleared bit 1 alone.
 
 An access waits two ``clk_ring`` cycles for the request to cross and be
 acknowledged, so without contention (input buffer empty, bridge idle, a
@@ -1559,45 +1559,63 @@ alone. A change that moves a partition pin changes both levels.
 Procedure
 ~~~~~~~~~
 
-1. Rebuild the base. Check out the release 1.3 commit and run ``make
-   gds-core_filter views-core_filter gds-snoop_filter`` with four threads
-   on the installed tool versions (``tools/README.rst``). Compare each level's ``6_final.odb``
-   with the release run's by ``make compare-layouts-LEVEL``: the databases
-   must be the same, and the release record shows that they are.
-2. Patch the RTL in ``eco/`` and apply it to a copy, so that ``rtl/`` stays
-   as released. Synthesise the patched copy with the release's script.
+1. Rebuild the base. ``rtl/`` holds the new function, so the base is built
+   from release 1.3's own sources in ``build/base`` by ``make eco-base``,
+   which runs release 1.3's make targets there on four threads. The sources
+   come from ``eco/base``: a manifest of every build file of the release
+   commit with its SHA-256, and copies of the few files changed since, which
+   a shallow clone could not reach otherwise. Assembling them fails unless
+   every file matches. Each routed level must then match the digest recorded
+   from release 1.3's release run (cells, places, nets, wires, fill and
+   shapes by category, as ``scripts/compare_layouts.tcl`` reads them), and
+   the ECO stage refuses to start otherwise. The partition that this
+   checkout builds is held to the same digest (``make
+   check-partition-base``).
+2. Synthesise the new RTL with the release's script. This netlist is the
+   reference of the equivalence check.
 3. Compute the patch. No tool computes it. For each register whose next
-   state or output changes, take its fan-in cone from the new netlist,
-   matching registers by name, since gate and net names differ between
-   runs. A new register takes a spare flop of the nearest group, and a gate
-   of the cone a spare of the same function (an AO22 with a spare inverter
-   for a mux, an inverter on QN where the logic needs Q). Gates of the old
-   cone that no longer drive anything are disconnected, their inputs tied to
-   the nearest spare tie net, and they count as spares from then on. Hold
-   fixes use spare buffers and inverter pairs only.
-4. Apply it on the routed database in a new flow variant: read
-   ``6_final.odb``, start an incremental global route, reconnect the spares'
-   pins, destroy the wiring of every net whose pins changed, end the
-   incremental route and run the detailed router on those nets. Fill stays,
-   because it is a base layer. Write the result as the variant's final
-   database and GDS, and the spares that the ECO took to
-   ``eco/used_spares.txt``, so that the spare checks apply to the rest.
+   state or output changes, the cone is written from the new RTL onto
+   spares, reusing nets of the base that already carry the terms it needs
+   (a decode, a register's inverted output), since gate and net names
+   differ between runs. A new register takes a spare flop of the nearest
+   group, and a gate of the cone a spare of the same function (an AO22 with
+   a spare inverter for a mux, an inverter on QN where the logic needs Q).
+   Gates of the old cone that no longer drive anything are disconnected,
+   their inputs tied to the nearest spare tie net, and they count as spares
+   from then on. Hold fixes use spare buffers and inverter pairs only. The
+   patch is a table in ``eco/`` (cell, function, pins, RTL signal), and the
+   equivalence check proves it.
+4. Apply it on the routed database in a new flow variant
+   (``make eco-snoop_filter``): read the base's ``6_final.odb``, start an
+   incremental global route, reconnect the pins (the spares' dont_touch mark
+   is lifted for the edit and set again), destroy the wiring of every net
+   whose pins changed, end the incremental route and run the detailed
+   router. Fill stays, because it is a base layer. The variant writes its
+   final database, DEF, netlist and GDS, and the list of spares taken.
 5. Sign off the variant with a configuration of its own: the same limits,
    and a ``[frozen]`` table (the sign-off command's help on logic, section
-   frozen) whose start is the release's routed database, with ``keep =
+   frozen) whose start is the base's routed DEF (the sign-off command reads
+   DEF, and cannot read the router's newer database), with ``keep =
    ["base_layers", "placement", "clock_tree", "pins", "pin_order",
-   "outline", "ports"]`` and ``layers`` naming the metals that the ECO leaves
-   as they are (M1 at both levels, and M8 and M9 at the top). A moved,
-   added, removed or resized cell, a changed clock sink, pin or outline, or a
-   touched rail then fails it. The spare flops are sinks of the tree already,
-   so an ECO that uses them keeps the clock tree.
+   "outline", "ports"]`` and ``layers`` naming what the ECO leaves as it is
+   (M1, and V7 to M9 at the top). A moved, added, removed or resized cell, a
+   changed clock sink, pin or outline, or a touched rail then fails it. The
+   spare flops are sinks of the tree already, so an ECO that uses them keeps
+   the clock tree. Each rewired net reaches its cells' M1 pins through new
+   V1 vias, whose M1 enclosures lie inside the pins. The M1 mask does not
+   change, but the check counts each enclosure as an M1 change, so the
+   rewired nets are listed as exceptions on M1 and the mask comparison below
+   shows M1 unchanged.
+6. Compare the masks. ``scripts/mask_diff.py`` (``make check-masks``) XORs
+   the base and ECO GDS layer by layer and lists the layers that differ.
+   Only the signal metals and vias of the table above may appear.
 
 Checks of a metal-only release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * SIGNOFF PASS at both levels under the release bars, with the ``[frozen]``
   settings above.
-* Equivalence of each level's final netlist with the patched RTL, by
+* Equivalence of each level's final netlist with the new RTL, by
   sign-off's equivalence check and by the project's equivalence run on the
   patched netlist.
 * Scan flush through every chain of the patched netlists. The used spare
@@ -1605,6 +1623,7 @@ Checks of a metal-only release
 * The manufacturability rules on both routed databases (``make checks``).
 * ``make check-cells`` with the used spares listed, and the spare tables
   written again for the spares that are left.
+* The mask comparison lists only layers that the table above lets change.
 
 Verification
 ------------
