@@ -39,6 +39,7 @@ module broadcast_table
   output logic [CORES-1:0]               hub_alloc_valid,
   output logic [REGION_WIDTH-1:0]        hub_alloc_region,
   output logic                           hint_dropped,
+  output logic                           hint_unmatched,
   output logic                           hint_latency_valid,
   output logic [TIME_WIDTH-1:0]          hint_latency
 );
@@ -230,6 +231,10 @@ module broadcast_table
       hint_latency_valid <= check_matched;
     end
   end
+
+  // The release flag is the registered match, so a dropped hint without it
+  // matched no live entry, and a marked entry sets both.
+  assign hint_unmatched = hint_dropped & ~release_valid;
 
   always_ff @(posedge clk) begin
     release_index <= check_index;

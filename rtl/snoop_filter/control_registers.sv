@@ -20,6 +20,7 @@ module control_registers
 
   input  logic [CORES-1:0]               hub_update_dropped,
   input  logic                           hint_dropped,
+  input  logic                           hint_unmatched,
   input  logic                           hint_latency_valid,
   input  logic [TIME_WIDTH-1:0]          hint_latency,
   input  logic [CORES-1:0]               withheld,
@@ -41,7 +42,7 @@ module control_registers
 
   logic                                          write_strobe;
   logic [2:0]                                    control;
-  logic [1:0]                                    errors;
+  logic [2:0]                                    errors;
   logic [STATISTIC_WIDTH-1:0]                    updates_dropped;
   logic [STATISTIC_WIDTH-1:0]                    hints_dropped;
   logic [TIME_WIDTH-1:0]                         hint_latency_max;
@@ -73,9 +74,9 @@ module control_registers
       errors <= '0;
     end else begin
       if (write_strobe && access_address == ADDRESS_ERRORS) begin
-        errors <= (errors & ~access_write_data[1:0]) | {hint_dropped, |hub_update_dropped};
+        errors <= (errors & ~access_write_data[2:0]) | {hint_unmatched, hint_dropped, |hub_update_dropped};
       end else begin
-        errors <= errors | {hint_dropped, |hub_update_dropped};
+        errors <= errors | {hint_unmatched, hint_dropped, |hub_update_dropped};
       end
     end
   end
@@ -142,7 +143,7 @@ module control_registers
     case (access_address)
       ADDRESS_CONTROL: access_read_data[2:0] = control;
       ADDRESS_CLUSTER: access_read_data[CLUSTER_WIDTH-1:0] = cluster_number;
-      ADDRESS_ERRORS: access_read_data[1:0] = errors;
+      ADDRESS_ERRORS: access_read_data[2:0] = errors;
       ADDRESS_UPDATES_DROPPED: access_read_data[STATISTIC_WIDTH-1:0] = updates_dropped;
       ADDRESS_HINTS_DROPPED: access_read_data[STATISTIC_WIDTH-1:0] = hints_dropped;
       ADDRESS_HINT_LATENCY_MAX: access_read_data[TIME_WIDTH-1:0] = hint_latency_max;

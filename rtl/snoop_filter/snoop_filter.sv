@@ -117,6 +117,7 @@ module snoop_filter
   logic [TABLE_INDEX_WIDTH-1:0]        payload_index;
   logic [REQUEST_FIELDS-1:0]           payload_fields;
   logic                                hint_dropped;
+  logic                                hint_unmatched;
   logic                                hint_latency_valid;
   logic [TIME_WIDTH-1:0]               hint_latency;
 
@@ -393,6 +394,7 @@ module snoop_filter
     .hub_alloc_valid    (hub_alloc_valid),
     .hub_alloc_region   (hub_alloc_region),
     .hint_dropped       (hint_dropped),
+    .hint_unmatched     (hint_unmatched),
     .hint_latency_valid (hint_latency_valid),
     .hint_latency       (hint_latency)
   );
@@ -422,6 +424,7 @@ module snoop_filter
     .access_read_data   (register_read_data),
     .hub_update_dropped (hub_update_dropped),
     .hint_dropped       (hint_dropped),
+    .hint_unmatched     (hint_unmatched),
     .hint_latency_valid (hint_latency_valid),
     .hint_latency       (hint_latency),
     .withheld           (withheld),
