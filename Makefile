@@ -117,14 +117,15 @@ early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v power_views-snoop_filter
 	signoff run signoff/snoop_filter.toml --early $<
 
 # Continuous integration: sources, bench, coverage and mutants of both levels,
-# the project's checks on bad inputs, the four-state check, the formal proofs,
-# the partition through global placement with its floorplan check and proof,
-# and every level's constraints
+# the project's checks on bad inputs, the ECO base's sources, the four-state
+# check, the formal proofs, the partition through global placement with its
+# floorplan check and proof, and every level's constraints
 .PHONY: ci
 ci:
 	signoff run signoff/core_filter.toml --only lock,design,bench,coverage,mutants -j 8
 	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) checks-selftest
+	$(MAKE) check-base-sources
 	$(MAKE) xcheck
 	$(MAKE) proofs
 	$(MAKE) place-core_filter

@@ -65,3 +65,8 @@ check-used-spares: $(ECO_RESULTS)/used_spares.txt
 	if cmp -s $(ECO_RESULTS)/used_spares.committed $(ECO_RESULTS)/used_spares.built; then \
 	  echo "PASS used spares: eco/used_spares.txt lists the $$(grep -vc '^#' $<) spares that the ECO took"; \
 	else echo "FAIL used spares: eco/used_spares.txt differs from $<"; false; fi
+
+# The base's sources assemble from this checkout alone (CI)
+.PHONY: check-base-sources
+check-base-sources:
+	@$(PYTHON_EXE) scripts/base_sources.py assemble --base eco/base --tree $(BASE_DIR)/check
