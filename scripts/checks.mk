@@ -224,7 +224,7 @@ INTEGRATION_TOP_RUN ?=
 
 .PHONY: integration-tables
 integration-tables:
-	$(PYTHON) scripts/integration_tables.py --build $(INTEGRATION_BUILD) --out $(INTEGRATION_TABLES) \
+	$(PYTHON) scripts/integration_tables.py --build $(INTEGRATION_BUILD) --out $(INTEGRATION_TABLES) --top-variant $(TOP_VARIANT) \
 	  --release "$(INTEGRATION_RELEASE)" --partition-run "$(INTEGRATION_PARTITION_RUN)" --top-run "$(INTEGRATION_TOP_RUN)"
 
 # Self-test

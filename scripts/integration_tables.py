@@ -63,12 +63,23 @@ def listing(words):
 class Build:
     """Files of one build folder."""
 
-    def __init__(self, folder):
+    def __init__(self, folder, top_variant=TOP):
         if not os.path.isdir(folder):
             fail(folder, "no such build folder")
         self.folder = folder
+        # A metal-only ECO of the top keeps its layout, sign-off run and
+        # reports in a variant of its own, and its chains are the base's
+        self.moves = {}
+        if top_variant != TOP:
+            self.moves = {f"flow/{TOP}/scan_chains.txt": f"base/build/flow/{TOP}/scan_chains.txt",
+                          f"flow/{TOP}/": f"flow/{top_variant}/",
+                          f"signoff/{TOP}/": f"signoff/{top_variant}/"}
 
     def name(self, relative):
+        for old, new in self.moves.items():
+            if relative.startswith(old):
+                relative = new + relative[len(old):]
+                break
         return os.path.join(self.folder, relative)
 
     def path(self, relative):
@@ -553,13 +564,14 @@ def main():
     parser.add_argument("--release", help="release number, for example 1.3")
     parser.add_argument("--partition-run", help=f"the sign-off run of {PARTITION} in the runs table, for example S17")
     parser.add_argument("--top-run", help=f"the sign-off run of {TOP} in the runs table, for example S14")
+    parser.add_argument("--top-variant", default=TOP, help=f"the top's flow variant, {TOP}_eco for a metal-only ECO")
     options = parser.parse_args()
     for option in ("release", "partition_run", "top_run"):
         value = getattr(options, option)
         if not value or not re.fullmatch(r"[\w.]+", value):
             fail("arguments", f"--{option.replace('_', '-')} is missing or not a plain name (got {value!r})")
 
-    build = Build(options.build)
+    build = Build(options.build, options.top_variant)
     release = options.release
     runs = {PARTITION: options.partition_run, TOP: options.top_run}
 
