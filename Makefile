@@ -13,6 +13,7 @@ SCAN_CHAINS_snoop_filter = $(BASE_BUILD)/flow/snoop_filter/scan_chains.txt $(BUI
 CELL_USED_SPARES_snoop_filter = eco/used_spares.txt
 MASK_BASE_GDS = $(BASE_BUILD)/flow/snoop_filter/6_final.gds
 MASK_ECO_GDS = $(TOP_RESULTS)/6_final.gds
+FLAT_PATHS_FILE = eco/new_paths.txt
 endif
 
 # How synthesis, the router and equivalence checking are run (libraries and

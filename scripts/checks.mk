@@ -35,12 +35,15 @@ targets = $(PYTHON) scripts/check_targets.py $(1) --def $(2) --netlist $(3) \
 FLAT_TIMER ?= $(OPENROAD_EXE)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF TT
+# Named paths to report at each mode and corner (eco/new_paths.txt for the ECO)
+FLAT_PATHS_FILE ?=
 flat = (mkdir -p $(1); failed=0; \
   for mode in $(7); do for corner in $(8); do \
     log=$(1)/$${mode}_$$corner.log; \
     FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(2) FLAT_TOP_NETLIST=$(3) FLAT_PARTITION_NETLIST=$(4) \
-      FLAT_TOP_SPEF=$(5) FLAT_PARTITION_SPEF=$(6) $(FLAT_TIMER) -exit scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
-    grep -E '^(ok|MISS|PASS|FAIL) ' $$log || { tail -5 $$log; echo "FAIL flat $$mode $$corner: no result in $$log"; failed=1; }; \
+      FLAT_TOP_SPEF=$(5) FLAT_PARTITION_SPEF=$(6) FLAT_PATHS_FILE=$(FLAT_PATHS_FILE) \
+      $(FLAT_TIMER) -exit scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+    grep -E '^(ok|MISS|PASS|FAIL|path) ' $$log || { tail -5 $$log; echo "FAIL flat $$mode $$corner: no result in $$log"; failed=1; }; \
   done; done; exit $$failed)
 
 .PHONY: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets checks

@@ -177,6 +177,46 @@ foreach {check kind} {setup max hold min} {
   }
 }
 
+# Named paths (FLAT_PATHS_FILE: start pin or *, end pin, a line each), with
+# the worst slack of each at this corner
+proc find_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {![llength $pin]} {
+    fail "no pin $name for a named path"
+  }
+  return $pin
+}
+if {[info exists ::env(FLAT_PATHS_FILE)] && $::env(FLAT_PATHS_FILE) ne ""} {
+  set channel [open [readable $::env(FLAT_PATHS_FILE)]]
+  set path_lines [split [read $channel] \n]
+  close $channel
+  foreach line $path_lines {
+    if {[string trim $line] eq "" || [string match "#*" [string trim $line]]} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      fail "unreadable named path '$line'"
+    }
+    lassign $line from to
+    set ends [list -to [find_pin $to]]
+    if {$from ne "*"} {
+      lappend ends -from [find_pin $from]
+    }
+    set slacks {}
+    foreach kind {max min} {
+      set paths [find_timing_paths {*}$ends -path_delay $kind]
+      if {![llength $paths]} {
+        fail "no $kind path for '$line'"
+      }
+      lappend slacks [format %.1f [get_property [lindex $paths 0] slack]]
+    }
+    puts "path $from -> $to: setup [lindex $slacks 0] ps, hold [lindex $slacks 1] ps"
+  }
+}
+
 unset_timing_derate
 set tree [clock_figures]
 foreach clock [get_clocks *] {
