@@ -31,7 +31,7 @@ targets = $(PYTHON) scripts/check_targets.py $(1) --def $(2) --netlist $(3) \
 
 # Flat timing runs one session for each mode and corner, in the router or
 # sta, and fails once all have run. $(call flat,FOLDER,SDC,TOP_NETLIST,
-# PARTITION_NETLIST,TOP_SPEF,PARTITION_SPEF,MODES,CORNERS)
+# PARTITION_NETLIST,TOP_SPEF,PARTITION_SPEF,MODES,CORNERS,PATHS_FILE)
 FLAT_TIMER ?= $(OPENROAD_EXE)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF TT
@@ -41,7 +41,7 @@ flat = (mkdir -p $(1); failed=0; \
   for mode in $(7); do for corner in $(8); do \
     log=$(1)/$${mode}_$$corner.log; \
     FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(2) FLAT_TOP_NETLIST=$(3) FLAT_PARTITION_NETLIST=$(4) \
-      FLAT_TOP_SPEF=$(5) FLAT_PARTITION_SPEF=$(6) FLAT_PATHS_FILE=$(FLAT_PATHS_FILE) \
+      FLAT_TOP_SPEF=$(5) FLAT_PARTITION_SPEF=$(6) FLAT_PATHS_FILE=$(9) \
       $(FLAT_TIMER) -exit scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
     grep -E '^(ok|MISS|PASS|FAIL|path) ' $$log || { tail -5 $$log; echo "FAIL flat $$mode $$corner: no result in $$log"; failed=1; }; \
   done; done; exit $$failed)
@@ -55,7 +55,7 @@ check-rules-core_filter check-rules-snoop_filter: check-rules-%:
 	  exit $$status
 
 check-clocks:
-	@$(call flat,$(CHECKS_DIR)/clocks,$(FLAT_SDC),$(FINAL_NETLIST_snoop_filter),$(FINAL_NETLIST_core_filter),$(FLAT_TOP_SPEF),$(FLAT_PARTITION_SPEF),$(FLAT_MODES),$(FLAT_CORNERS))
+	@$(call flat,$(CHECKS_DIR)/clocks,$(FLAT_SDC),$(FINAL_NETLIST_snoop_filter),$(FINAL_NETLIST_core_filter),$(FLAT_TOP_SPEF),$(FLAT_PARTITION_SPEF),$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_PATHS_FILE))
 
 check-targets:
 	@status=0; \
@@ -276,6 +276,9 @@ checks-selftest:
 	  '^PASS flat func SS' '^PASS flat shift FF')
 	@$(call expect,fail,flat_bad,$(call flat,$(SELFTEST_DIR)/flat_bad,$(CLOCK_CASES)/snoop_filter_MODE.sdc,$(CLOCK_CASES)/snoop_filter_bad.v,$(CLOCK_CASES)/core_filter_bad.v,$(CLOCK_CASES)/snoop_filter_bad_CORNER.spef,$(CLOCK_CASES)/core_filter_bad_CORNER.spef,func,SS), \
 	  '^MISS\s+setup' '^MISS\s+hold' '^MISS\s+insertion\s+clk_mesh' '^MISS\s+skew\s+clk_mesh')
+	@printf '* no_such_cell/D\n' > $(SELFTEST_DIR)/flat_paths_bad.txt
+	@$(call expect,fail,flat_paths_bad,$(call flat,$(SELFTEST_DIR)/flat_paths_bad,$(CLOCK_CASES)/snoop_filter_MODE.sdc,$(CLOCK_CASES)/snoop_filter.v,$(CLOCK_CASES)/core_filter.v,$(CLOCK_CASES)/snoop_filter_CORNER.spef,$(CLOCK_CASES)/core_filter_CORNER.spef,func,SS,$(SELFTEST_DIR)/flat_paths_bad.txt), \
+	  '^FAIL flat: no pin no_such_cell/D for a named path')
 
 	@$(call expect,pass,cells_spares,$(call cells,CELL_DEF,$(LAYOUT_CASES)/spares.def,1), \
 	  '^PASS cell classes' '^spare cells +34 ' '^  spare flops. scan links +3$$' '^  other clk_mesh paths +1$$' '^  flops +8$$')
