@@ -36,3 +36,22 @@ snoop_filter,setup_slack_ns,0.067138
 snoop_filter,synth_cells,16428
 snoop_filter,timed_endpoints,23945
 snoop_filter,wire_length_um,341122
+snoop_filter_eco,bench_miss_latency_cycles,5
+snoop_filter_eco,bench_miss_per_kcycle,1000
+snoop_filter_eco,bench_snoop_latency_cycles,6
+snoop_filter_eco,bench_snoop_per_kcycle,1000
+snoop_filter_eco,bench_update_extra_wait_cycles,0
+snoop_filter_eco,bench_update_per_kcycle,1000
+snoop_filter_eco,cell_area_um2,3592.03
+snoop_filter_eco,core_area_um2,64631.5
+snoop_filter_eco,die_area_um2,64800
+snoop_filter_eco,excepted_endpoints,9911
+snoop_filter_eco,exceptions,16
+snoop_filter_eco,hold_slack_ns,0.008909
+snoop_filter_eco,max_delays_ns,11.25
+snoop_filter_eco,period_ns,1.25
+snoop_filter_eco,power_mw,53.8492
+snoop_filter_eco,setup_slack_ns,0.066629
+snoop_filter_eco,synth_cells,16433
+snoop_filter_eco,timed_endpoints,23947
+snoop_filter_eco,wire_length_um,341347
