@@ -100,7 +100,7 @@ picture-core_filter: $(BUILD)/flow/core_filter/6_final.def flow/common/picture.t
 ir-snoop_filter:
 	$(FLOW) LEVEL=snoop_filter ir_drop
 picture-snoop_filter:
-	$(FLOW) LEVEL=snoop_filter picture
+	$(FLOW) LEVEL=snoop_filter PICTURE_SOURCE=$(TOP_RESULTS)/6_final.def picture
 
 # Floorplan and scan targets on the placed partition
 .PHONY: check-floorplan-core_filter

@@ -64,7 +64,8 @@ ir_drop: $(addprefix $(BUILD)/flow/snoop_filter/power/,$(notdir $(MACRO_LIBS))) 
 
 # Picture of the routed top for the README, 800 pixels wide
 .PHONY: picture
-picture: $(BUILD)/flow/snoop_filter/6_final.def
+PICTURE_SOURCE ?= $(BUILD)/flow/snoop_filter/6_final.def
+picture: $(PICTURE_SOURCE)
 	mkdir -p $(BUILD)/flow/snoop_filter/logs
 	PICTURE_DEF=$< PICTURE_PNG=runs/snoop_filter_layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit flow/snoop_filter/picture.tcl > $(BUILD)/flow/snoop_filter/logs/picture.log 2>&1 \
