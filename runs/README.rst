@@ -26,7 +26,9 @@ are their sign-off runs with ``--record``, and the release run of record
 release_1_2 rebuilds them as S16 and S13. Partition runs 13a to 14 and top
 runs 11 to 12 add the spare cells (record spare_cells) in the working
 checkout, and the release run of record release_1_3 rebuilds partition run
-14 and top run 12 as S20 and S17.
+14 and top run 12 as S20 and S17. For release 1.4 the partition is release
+1.3's layout, rebuilt and held to its digest; S21 signs it off with the new
+bench (record eco_errors2).
 
 .. image:: core_filter_layout.png
    :width: 600
@@ -99,6 +101,8 @@ S18  S17 again with ``--record``             PASS                +108.4  0      
 S19  sign-off of 14, working checkout        PASS                +101.5  0       +9.8         0            0    3,686.0
 S20  release run of commit 78ff959           PASS (under         +101.5  0       +9.8         0            0    3,686.0
      (release 1.3)                           --release)
+S21  release 1.3's layout for release 1.4,   PASS                +101.5  0       +9.8         0            0    3,686.0
+     working checkout, with the new bench
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -110,7 +114,8 @@ signs off), core_filter_08 (banks clocked with the flops), core_filter_09
 count table and the outline set again); runs 12a to 12 are in record
 hold_cells and runs 13a to 14 in record spare_cells.
 ``signoff.csv`` is written by ``signoff run --record``, and holds the figures
-of partition run S19 and top run S16.
+of partition run S21, top run S16 (the top built from the RTL, release 1.3)
+and top run S18 (``snoop_filter_eco``, release 1.4).
 
 Top level
 ---------
@@ -124,10 +129,11 @@ from a clean checkout), snoop_filter_hold_trial (cells by class, and a trial
 of ring hold delay at the launch side), snoop_filter_07 (the top on the larger
 partition), snoop_filter_scan_enable (``scan_en`` timed in the shift mode),
 snoop_filter_09 (the top on the partition of the per-bank count table),
-hold_cells (hold delay cells by cause and their repair) and spare_cells (the
+hold_cells (hold delay cells by cause and their repair), eco_errors2 (the
+metal-only ECO of release 1.4) and spare_cells (the
 spare cells). S4 is the sign-off run on the partition's passing run S7, S5 on
 its run S8, S6 on its run S9, S9 on its run S12, S12 on its run S15, S14 on
-its run S17 and S16 on its run S19.
+its run S17, S16 on its run S19 and S18 on its run S21.
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
@@ -195,4 +201,8 @@ S15  sign-off of 12a, stopped after timing      n/r             +56.6   n/r     
 S16  sign-off of 12, partition run S19          PASS            +67.1   0       +8.9         n/r       0    3,592.0
 S17  release run of commit 78ff959              PASS (under     +67.1   0       +8.9         n/r       0    3,592.0
      (release 1.3)                              --release)
+13   ERRORS[2] by a metal-only ECO on run 12    GDS             +66.3   0       +10.2        n/r       0    3,592.0
+     rebuilt as release 1.3 (11 spares)
+S18  sign-off of 13 (snoop_filter_eco),         PASS            +66.6   0       +8.9         n/r       0    3,592.0
+     partition run S21
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============

@@ -12,38 +12,53 @@ hardened once and placed four times under the `snoop_filter` top, on ASAP7 at
 
 ![Routed top level](runs/snoop_filter_layout.png)
 
-The top: the four partitions in a 2 x 2 grid with their M6 corridors (pink),
+The routed top of release 1.4 (top run 13, the ECO on release 1.3's layout):
+the four partitions in a 2 x 2 grid with their M6 corridors (pink),
 the top logic and the two payload macros (green) in the west strip, the
 clock trunk along the central channel, the east port strip, and the spare
 cells highlighted in light green.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 adds spare cells for a later fix in metal only and changes no
-function (record [runs/spare_cells.rst](runs/spare_cells.rst)). Each
-partition carries 26 groups and the top 25, each of four scan flops, twelve
-gates and a tie cell, about 2% of each level's cell area, on a grid over the
-logic area and beside the control logic; every register lies within 28.3 um
-of a group. The spare flops hang on the `clk_mesh` tree and sit in the scan
-chains with D tied. The partition's outline was set again at 48% with the
-spares, its banks stand clear of the M5 straps' vias, and the top's setup
-is repaired to 70 ps on global routes. The procedure of the next, metal-only
-ECO is in Region snoop filter: specification, section Metal-only ECO.
+Release 1.4 adds `ERRORS[2]`, set by a hint that matched no live entry (its
+entry not live, or a transaction ID, core or epoch echo that differs), so
+that the chip's error handling can tell a protocol error of the mesh from a
+hint dropped for a mark (Region snoop filter: interface, section Hints and
+the region table). The RTL in `rtl/` has the new bit; the partition does not
+change. At the top the bit is made in metal only, on release 1.3's routed
+layout (record [runs/eco_errors2.rst](runs/eco_errors2.rst)):
 
-Release 1.3 is commit 78ff959. Its release run, one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout on four threads in 53
-minutes, gave the figures below (record
-[runs/release_1_3.rst](runs/release_1_3.rst)); they equal those of the
-working runs S19 and S16, and the release run's routed databases are the
-same as the working checkout's, cell for cell and wire for wire, so the
-next ECO's base rebuilds exactly from the committed files.
+* `make eco-base` rebuilds release 1.3 from its own build files in
+  `build/base`. The files come from `eco/base`, a manifest of commit 78ff959
+  with copies of the files changed since, so a shallow clone reaches them,
+  and each rebuilt level must match the digest of release 1.3's layout.
+* `eco/errors2_patch.txt` rewires 11 spares of groups 20 and 23 (one scan
+  flop, ten gates) and the read data flop's D pin; `make eco-snoop_filter`
+  applies it to the routed top and routes the 23 touched nets again. No cell
+  is added, moved, resized or removed.
+* The top's sign-off configuration `signoff/snoop_filter_eco.toml` holds the
+  `[frozen]` table: cells_added, cells_removed, cells_resized and
+  cells_moved are 0, 24 nets are rerouted. `make check-masks` compares the
+  GDS layer by layer: V1 to V6 and M2 to M7 change, every other mask is the
+  same.
 
-| Target | Limit | Partition (release run S20) | Top (release run S17) |
+The bench checks the new bit in `test=hints` and times the ring node's
+register accesses, which the interface now states; it failed on release
+1.3's RTL before the RTL changed (record
+[runs/bench_errors2.rst](runs/bench_errors2.rst)) and now catches top mutant
+92. A review of the change gave findings W1 to W11 (Region snoop filter:
+design review).
+
+The figures below come from the working runs S21 (partition) and S18 (top)
+of one `make signoff SIGNOFF_FLAGS=--record` at commit 15ddbff.
+
+| Target | Limit | Partition (run S21) | Top (ECO, run S18) |
 |---|---|---|---|
-| `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +101.5 ps, hold +9.8 ps | setup +67.1 ps, hold +8.9 ps |
+| `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +101.5 ps, hold +9.8 ps | setup +66.6 ps, hold +8.9 ps |
 | `clk_ring` | 100 MHz, asynchronous, 300 ps uncertainty | | met |
 | Modes | `func`, and `shift` at 100 MHz with `scan_en` switching | both met at SS, TT, FF | both met at SS, TT, FF |
 | Flat timing over both levels | setup at SS, hold at FF | | setup +85.7 ps at SS, hold +9.7 ps at FF |
+| New paths of the ECO | setup at SS, hold at FF | | worst +494.4 ps and +40.8 ps (into the read data flop) |
 | Snoop throughput | 1,000 per 1,000 cycles | | 1,000 (bench `workload`) |
 | Miss throughput | 1,000 per 1,000 cycles, every mix | | 1,000, lowest of 57 phases (bench `workload`) |
 | Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | 1,000 (bench `workload`); extra wait of held updates 0 cycles (bench `update_order`) |
@@ -52,43 +67,49 @@ next ECO's base rebuilds exactly from the committed files.
 | Clock skew | 100 ps | 34 ps | 37 ps (own registers); 94 ps flat over both levels |
 | Insertion delay | at most 595 ps | 230 ps mean | 485 ps mean (own registers); 545 ps latest sink, flat |
 | Utilization | 48% | 48.2% | 71.5% (west strip and channels) |
-| Outline | partition 1.5:1, top 2:1; die area at most 10,669 and 64,800 um² | 125.712 x 84.000 um, 1.50:1, 10,560 um² | 360.000 x 180.000 um, 2:1, 64,800 um² |
+| Outline | partition 1.5:1, top 2:1; die area at most 10,560 and 64,800 um² | 125.712 x 84.000 um, 1.50:1, 10,560 um² | 360.000 x 180.000 um, 2:1, 64,800 um² |
 | Channels between partitions | at most 12 um | | 12.0 and 11.5 um |
 | SLVT share | at most 25% of cells | 0.2% | 2.2% |
 | Static IR drop | 0.5% partition, 1.5% top | 0.35% | 1.21%, each partition loaded with its 11.02 mW |
 | Power (TT, workload run) | | 11.02 mW | 53.85 mW, the partitions included |
 | Manufacturability rules | no violation | none | none |
-| Cells | about 22,000 and 16,000 | 19,685 synthesized, 23,817 placed | 16,428 synthesized, 24,940 placed |
-| Spare cells | about 2% of cell area, within about 30 um of every register | 442 in 26 groups, 72.4 um² (1.96%), 22.2 um | 425 in 25 groups, 69.6 um² (1.94%), 28.3 um |
+| Cells | about 22,000 and 16,000 | 19,685 synthesized, 23,817 placed | 16,433 synthesized (the new RTL), 24,940 placed |
+| Spare cells | about 2% of cell area, within about 30 um of every register | 442 in 26 groups | 425 placed in 25 groups, 11 used by the ECO, 414 left |
 | Hold delay cells | at most 7,666 in the block, the partition's four times | 678 (3 on spare links) | 3,036 (5 on spare links); 5,748 in the block |
 | Macros | 4 and 2, 18 in all | 4 | 2, and the four partitions |
 | Router DRC, DRC, LVS | clean | clean | clean |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 30 of 30, 18 of 20 |
+| Frozen layout (ECO) | no cell added, removed, resized or moved | | 0, 0, 0, 0; 24 nets rerouted |
+| Masks changed (ECO) | signal metals and vias only | | V1 to V6, M2 to M7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | 100% | 100% |
 
 Skew and insertion of each level are the sign-off command's, over the level's
-own registers. The flat figures are the project's clock report over every
-sink of both levels, at SS and FF. The spare distance is the largest, over
-the level's registers, to the nearest group's centre along x and y.
+own registers; the top's clock tree is release 1.3's. The flat figures are
+the project's clock report over every sink of both levels, at SS and FF.
+
+Release 1.3 (commit 78ff959, record [runs/release_1_3.rst](runs/release_1_3.rst))
+added the spare cells: each partition carries 26 groups and the top 25, each
+of four scan flops, twelve gates and a tie cell, about 2% of each level's
+cell area (record [runs/spare_cells.rst](runs/spare_cells.rst)).
 
 ## Status
 
-Closed: the block is signed off at release 1.3, and at releases 1.2 and
-1.1.1. The release run of release 1.3 passes every check of the sign-off
-command at both levels under the release bars, and every project check: the
-manufacturability rules, flat timing and clocks over both levels in both
-modes at SS, TT and FF, the targets, cells by class with the spares, the
-spare tables against the layouts, the timing views against the layouts, the
-four-state check, the formal proofs, the scan flush through all 21 chains
-and the equivalence of both placed netlists. `signoff/pending` is empty.
-Release 1.2 (commit 673367e, record [runs/release_1_2.rst](runs/release_1_2.rst))
-and release 1.1.1 (commit 2603745, record
-[runs/release_1_1_1.rst](runs/release_1_1_1.rst)) stay reproducible from
-their commits, as do releases 1.0.1 (commit 1f47c1b) and 1.1 (commit
-69bf153).
+Closed: release 1.4 signs off in the working runs: SIGNOFF PASS at both
+levels, the top with its `[frozen]` check, and every project check but the
+one listed below. Releases 1.3 (commit 78ff959), 1.2 (commit 673367e), 1.1.1
+(commit 2603745), 1.0.1 (commit 1f47c1b) and 1.1 (commit 69bf153) stay
+reproducible from their commits, and release 1.3's layout is rebuilt exactly
+by every run of release 1.4. `signoff/pending` is empty.
 
 Open:
 
+* The equivalence checker does not decide the ECO top's routed netlist
+  against the new RTL (`make equiv-layout-snoop_filter`: inconclusive, no
+  relation between the registers found, with the tree's clock-gate copies
+  and the tied spare flops among the registers it cannot pair). It was only
+  ever asked about placed netlists before. Sign-off's equiv and rtl checks
+  prove the same netlist equal to the resynthesised RTL and to the RTL, and
+  fail on a copy of the patch with two connections exchanged.
 * The top has 3,031 hold delay cells without the spares' own links, 17 over
   its 3,014 of release 1.2 (record spare_cells); the partition has 675, under
   its 685.
@@ -98,9 +119,6 @@ Open:
   uncertainty. Three attempts are in record hold_cells; a launch on the
   other clock edge would change the RTL's cycle timing and leave the scan
   links of chain 20, and was not taken.
-* The partition's new outline (125.712 x 84.000 um, 10,560 um²) lies inside
-  the die-area goal of the limits, which still state the outline of release
-  1.1 (10,669 um²); the top keeps 360 x 180 um.
 
 Figures that rest on the register files' typical-only Liberty (their timing
 and power) are estimates. With its four partitions the block places 120,208
@@ -108,14 +126,14 @@ cells and 18 macros.
 
 Known weaknesses:
 
-* The bench misses one surviving mutant, top 92 (the register bridge
-  skipping its release state): a formal search (`make proofs`, task
-  `ring_ports_differ`) shows the next register access, and the packet and
-  credit behind it, leaving the ring ports one `clk_ring` cycle sooner.
-  The interface gives no access latency, and the mutant still keeps the
-  handshake (proved), but the locked bench does not check that cycle
-  (Region snoop filter: design review, finding V1). Partition 19 and top 98
-  are proved harmless.
+* `ERRORS[2]` is also set by hints owed from before a mesh reset, which come
+  back with the old epoch or find their entries gone (design review, W1);
+  software clears it once tracking has started again, 1,170 or 1,171 cycles
+  after the reset.
+* The sign-off command's mutant draw did not fall on the new lines of
+  `control_registers` and `broadcast_table`; five hand-made faults of the new
+  bit are caught by the bench (record bench_errors2). Partition 19 and top
+  98 survive and are proved harmless.
 * Hold is thin: partition hold is +9.8 ps at FF, top hold +8.9 ps, and flat
   hold over both levels +9.7 ps, with the 10 ps hold uncertainty of the
   constraints.
@@ -136,9 +154,11 @@ Known weaknesses:
   about 36 ps, one buffer ahead of its register tree, and ended 18.4 ps late
   in release 1.3; the partitions' `hub_miss_data` paths into the top then
   take 16 hold cells. A finer last step was not tried.
-* The spares' function is not simulated and no ECO has used them yet; the
-  bench and the gate-level runs see only scan flops that load 0 and gates
-  with open outputs.
+* The ECO's spares are simulated only as part of the final netlist in the
+  scan flush and sign-off's gate-level runs; the 414 spares left still load
+  0 and have open outputs.
+* The frozen check excepts the 21 rewired nets on M1, whose new V1 vias land
+  inside the cells' M1 pins; the mask comparison shows M1 unchanged.
 * Under a long snoop stream to one bank, or with more than two updates held,
   the L2 can wait at the update port for credits; with snoops and updates to
   random banks the bench measures 999 updates per 1,000 cycles on the lowest
