@@ -263,6 +263,14 @@ load 0, which test patterns must expect. A later ECO leaves the base layers,
 the outline, the pins and the clock tree as delivered here, and changes only
 signal wiring (M2 to M6 in a partition, M2 to M7 at the top).
 
+Release 1.4 is such an ECO at the top. It takes 11 spares of groups 20 and
+23 for ``ERRORS[2]``, listed in ``eco/used_spares.txt``, and the top's spare
+table lists the 414 that are left. The used spare flop, ``spare_g23_flop0``,
+now holds ``ERRORS[2]`` and keeps its place in scan chain 16, so test
+patterns see that bit there. Against release 1.3 only the masks of V1 to V6
+and M2 to M7 change at the top, and none in the partition. The top's LEF,
+pins, outline and clock tree are the same as release 1.3's.
+
 Control registers
 -----------------
 
@@ -270,7 +278,10 @@ Registers are reached over the ring, and their fields and side effects are
 specified in Region snoop filter: interface, section Control registers. All
 registers are in the ``clk_mesh`` domain and are reset by the mesh reset only.
 While the mesh side is in reset, the ring node answers an access with an error
-packet.
+packet. ``ERRORS[2]`` (release 1.4) flags a hint that matched no live entry.
+Hints owed from before a mesh reset set it too, so the chip's error handling
+should clear ``ERRORS`` once tracking has started again, 1,170 or 1,171
+cycles after ``rst_mesh_n`` rises, and treat a later bit 2 as a mesh fault.
 
 ========  ====================  ======  ======  ==========================
 Address   Name                  Bits    Reset   Access
