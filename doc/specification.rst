@@ -1617,7 +1617,9 @@ Checks of a metal-only release
   settings above.
 * Equivalence of each level's final netlist with the new RTL, by
   sign-off's equivalence check and by the project's equivalence run on the
-  patched netlist.
+  patched netlist. The project's equivalence checker gives no verdict on a
+  routed netlist of the top, release 1.3's own included, so that run stays
+  a listed miss and sign-off's equiv and rtl checks carry the proof.
 * Scan flush through every chain of the patched netlists. The used spare
   flops stay in their chains.
 * The manufacturability rules on both routed databases (``make checks``).

@@ -170,9 +170,13 @@ The equivalence checker did not decide the ECO top's routed netlist against
 the new RTL: ``INCONCLUSIVE (exit 2): no relation between the registers was
 found``, with the tree's clock-gate copies and the 99 tied spare flops among
 the 333 registers it could not pair. Before this release it was only asked
-about each level's placed netlist, ahead of the clock tree. Sign-off's own
-equiv and rtl checks prove the same netlist equal to the resynthesised RTL
-and to the RTL.
+about each level's placed netlist, ahead of the clock tree. It gives the
+same answer on release 1.3's own routed top against release 1.3's RTL (run
+in the base's build), and with the mesh and ring resets named it used up its
+search budget at 2,428 s without a verdict, so the miss lies in the checker's
+reach on a routed top, not in the patch. The run stays in ``make signoff`` as
+a listed miss. Sign-off's own equiv and rtl checks prove the same netlist
+equal to the resynthesised RTL and to the RTL.
 
 A copy of the patch with two connections exchanged (the address decode on
 the read select's NAND2 and the write flag on the decode's NOR2,

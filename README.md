@@ -106,8 +106,9 @@ Open:
 * The equivalence checker does not decide the ECO top's routed netlist
   against the new RTL (`make equiv-layout-snoop_filter`: inconclusive, no
   relation between the registers found, with the tree's clock-gate copies
-  and the tied spare flops among the registers it cannot pair). It was only
-  ever asked about placed netlists before. Sign-off's equiv and rtl checks
+  and the tied spare flops among the registers it cannot pair). It gives
+  the same answer on release 1.3's own routed top, and was only ever asked
+  about placed netlists before. Sign-off's equiv and rtl checks
   prove the same netlist equal to the resynthesised RTL and to the RTL, and
   fail on a copy of the patch with two connections exchanged.
 * The top has 3,031 hold delay cells without the spares' own links, 17 over
