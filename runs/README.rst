@@ -28,7 +28,8 @@ runs 11 to 12 add the spare cells (record spare_cells) in the working
 checkout, and the release run of record release_1_3 rebuilds partition run
 14 and top run 12 as S20 and S17. For release 1.4 the partition is release
 1.3's layout, rebuilt and held to its digest; S21 signs it off with the new
-bench (record eco_errors2).
+bench (record eco_errors2), and the release run of record release_1_4 does
+so again as S22.
 
 .. image:: core_filter_layout.png
    :width: 600
@@ -103,6 +104,8 @@ S20  release run of commit 78ff959           PASS (under         +101.5  0      
      (release 1.3)                           --release)
 S21  release 1.3's layout for release 1.4,   PASS                +101.5  0       +9.8         0            0    3,686.0
      working checkout, with the new bench
+S22  release run of commit 8f8801d           PASS (under         +101.5  0       +9.8         0            0    3,686.0
+     (release 1.4)                           --release)
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -205,4 +208,6 @@ S17  release run of commit 78ff959              PASS (under     +67.1   0       
      rebuilt as release 1.3 (11 spares)
 S18  sign-off of 13 (snoop_filter_eco),         PASS            +66.6   0       +8.9         n/r       0    3,592.0
      partition run S21
+S19  release run of commit 8f8801d              PASS (under     +66.6   0       +8.9         n/r       0    3,592.0
+     (release 1.4)                              --release)
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============

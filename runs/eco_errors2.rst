@@ -172,9 +172,10 @@ found``, with the tree's clock-gate copies and the 99 tied spare flops among
 the 333 registers it could not pair. Before this release it was only asked
 about each level's placed netlist, ahead of the clock tree. It gives the
 same answer on release 1.3's own routed top against release 1.3's RTL (run
-in the base's build), and with the mesh and ring resets named it used up its
-search budget at 2,428 s without a verdict, so the miss lies in the checker's
-reach on a routed top, not in the patch. The run stays in ``make signoff`` as
+in the base's build). With the mesh and ring resets named it used up its
+search budget without a verdict, both when the netlist may power up freely
+(2,428 s) and when both designs start from the reset (2,421 s), so the miss
+lies in the checker's reach on a routed top, not in the patch. The run stays in ``make signoff`` as
 a listed miss. Sign-off's own equiv and rtl checks prove the same netlist
 equal to the resynthesised RTL and to the RTL.
 

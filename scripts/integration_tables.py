@@ -71,7 +71,8 @@ class Build:
         # reports in a variant of its own, and its chains are the base's
         self.moves = {}
         if top_variant != TOP:
-            self.moves = {f"flow/{TOP}/scan_chains.txt": f"base/build/flow/{TOP}/scan_chains.txt",
+            self.moves = {f"flow/{TOP}/power/": f"flow/{TOP}/power/",
+                          f"flow/{TOP}/scan_chains.txt": f"base/build/flow/{TOP}/scan_chains.txt",
                           f"flow/{TOP}/": f"flow/{top_variant}/",
                           f"signoff/{TOP}/": f"signoff/{top_variant}/"}
 
@@ -953,6 +954,12 @@ def main():
                        [[f"``|{name}|``", f"|{name}|", source] for name, _, source in document.figures]), "")
 
     text = document.text()
+    # Paths in the text name the files that were read, the variant's among them
+    moves = [(old, new, f"\0{index}\0") for index, (old, new) in enumerate(build.moves.items())]
+    for old, _, token in moves:
+        text = text.replace(f"build/{old}", token)
+    for _, new, token in moves:
+        text = text.replace(token, f"build/{new}")
     folder = os.path.dirname(options.out)
     if folder:
         os.makedirs(folder, exist_ok=True)

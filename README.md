@@ -49,10 +49,15 @@ register accesses, which the interface now states; it failed on release
 92. A review of the change gave findings W1 to W11 (Region snoop filter:
 design review).
 
-The figures below come from the working runs S21 (partition) and S18 (top)
-of one `make signoff SIGNOFF_FLAGS=--record` at commit 15ddbff.
+Release 1.4 is commit 8f8801d. Its release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout on four threads in 59
+minutes, rebuilt release 1.3 from `eco/base`, matched both levels to its
+digests, applied the ECO and gave the figures below (record
+[runs/release_1_4.rst](runs/release_1_4.rst)); they equal those of the
+working runs S21 and S18, and its ECO database is the working checkout's,
+item for item.
 
-| Target | Limit | Partition (run S21) | Top (ECO, run S18) |
+| Target | Limit | Partition (release run S22) | Top (ECO, release run S19) |
 |---|---|---|---|
 | `clk_mesh` | 800 MHz; setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +101.5 ps, hold +9.8 ps | setup +66.6 ps, hold +8.9 ps |
 | `clk_ring` | 100 MHz, asynchronous, 300 ps uncertainty | | met |
@@ -94,9 +99,15 @@ cell area (record [runs/spare_cells.rst](runs/spare_cells.rst)).
 
 ## Status
 
-Closed: release 1.4 signs off in the working runs: SIGNOFF PASS at both
-levels, the top with its `[frozen]` check, and every project check but the
-one listed below. Releases 1.3 (commit 78ff959), 1.2 (commit 673367e), 1.1.1
+Closed: the block is signed off at release 1.4. Its release run passes
+every check of the sign-off command at both levels under the release bars,
+the top with its `[frozen]` check (no cell added, removed, resized or
+moved), and every project check but the equivalence run listed below: the
+manufacturability rules, flat timing and clocks over both levels in both
+modes at SS, TT and FF with the ECO's new paths, the targets, cells by class
+with the used spares, the spare tables, the timing views, the four-state
+check, the formal proofs, the scan flush through all 21 chains and the mask
+comparison. Releases 1.3 (commit 78ff959), 1.2 (commit 673367e), 1.1.1
 (commit 2603745), 1.0.1 (commit 1f47c1b) and 1.1 (commit 69bf153) stay
 reproducible from their commits, and release 1.3's layout is rebuilt exactly
 by every run of release 1.4. `signoff/pending` is empty.
