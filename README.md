@@ -226,10 +226,13 @@ make ci
 ```
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, tests the project's own checks on faulty inputs, runs the four-state
-check and the formal proofs, takes the partition through global placement
-and holds it to its floorplan and scan targets, proves that netlist equal to
-the RTL, and runs `signoff run --early` on both levels.
+levels, tests the project's own checks on faulty inputs, assembles the ECO
+base's sources from the checkout, runs the four-state check and the formal
+proofs, takes the partition through global placement and holds it to its
+floorplan and scan targets, proves that netlist equal to the RTL, and runs
+`signoff run --early` on both levels. The top of release 1.4 is the ECO
+variant (`TOP_VARIANT=snoop_filter_eco`, the default); `TOP_VARIANT=snoop_filter`
+selects the top built from the RTL.
 
 Other targets:
 
@@ -239,7 +242,12 @@ Other targets:
 | `make STAGE-LEVEL` | layout up to `floorplan`, `place`, `cts`, `grt`, `route` or `final`; a stage is redone when the content of its inputs changes |
 | `make gds-LEVEL` | the level's GDS |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make signoff` | every level from a clean checkout to GDS and views, the ECO base and the ECO included, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make eco-base` | release 1.3 rebuilt from `eco/base` in `build/base`, each level held to its recorded digest |
+| `make eco-snoop_filter` | the metal-only ECO of the top (`eco/errors2_patch.txt`) on the base's routed top, in `build/flow/snoop_filter_eco` |
+| `make check-masks` | the base and ECO GDS compared layer by layer; fails on a change outside V1 to V6 and M2 to M7 |
+| `make check-partition-base` | this checkout's routed partition against release 1.3's digest |
+| `make check-used-spares` | `eco/used_spares.txt` against the ECO stage's list |
 | `make checks` | the project's own checks on the last layouts: rules, flat clocks and timing, targets, cells by class with the spares, and the spare tables against the layouts |
 | `make spare-tables` | writes `doc/spares_core_filter.csv` and `doc/spares_snoop_filter.csv` from the final databases |
 | `make compare-layouts-LEVEL` | compares the level's routed database in two build folders (`COMPARE_DIR_A`, `COMPARE_DIR_B`) |
