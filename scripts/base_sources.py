@@ -17,6 +17,8 @@ import sys
 # documents are not read by it.
 BUILD_PATHS = ["Makefile", "constraints/", "designs/", "flow/", "models/", "rtl/", "scripts/", "tools/",
                "model/model.mk", "formal/formal.mk"]
+# Of tools/ it reads the make include and the Tcl scripts alone
+TOOL_SUFFIXES = (".mk", ".tcl")
 
 
 def sha256(data):
@@ -31,7 +33,8 @@ def write(commit, base):
     commit = git("rev-parse", "--verify", commit + "^{commit}").decode().strip()
     names = git("ls-tree", "-r", "--name-only", commit).decode().splitlines()
     chosen = [name for name in names
-              if any(name == path or (path.endswith("/") and name.startswith(path)) for path in BUILD_PATHS)]
+              if any(name == path or (path.endswith("/") and name.startswith(path)) for path in BUILD_PATHS)
+              and (not name.startswith("tools/") or name.endswith(TOOL_SUFFIXES))]
     files = base / "files"
     if files.exists():
         shutil.rmtree(files)

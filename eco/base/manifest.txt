@@ -87,8 +87,6 @@ f95626f2b282f1b07dfefbe6798d7e20051a93c2622343fad1b191dc9ac359ed  scripts/compar
 14982c660bd07cfeed8b33fb074e9ff09cd56bf06ca1065342598f9af70fa827  scripts/pin_table.py
 9e631361752b6dda4a408d8d96249ebbe79029fd8c18ca93e4e22cf5edd21dc1  scripts/spare_table.tcl
 e4c0e3a891973b3bca878ca31cb6bb21c3f0a80911d44cfd9db3d597736b4cf4  scripts/view_check.tcl
-f6406b269f9d9ee6df5383a6c1488a287c9bd95f6d4a60aedbc1f963dfb5e288  tools/README.rst
-b1211df10f9b3d9717852645e20daa5a5b9189523edf983735a8410c9c2a7476  tools/eqcheck.sh
 b115736cc7f64e7c2cbc46cf35e7b94ea3c045600d562560b309edbf5ffc4262  tools/router_settings.tcl
 4f068e2d95ea307d18cbdf85883699f3e1122468f0b6ed10269c4234f3001a36  tools/synth.tcl
 285f75b479532e94dc3c3bdb57f27a936275fe42362faa1225388489ad871961  tools/tools.mk
