@@ -83,4 +83,4 @@ Later commits change records, documents and their generators, and narrow the
 base manifest to the build files of ``tools/``. ``make eco-base`` on that
 manifest, from scratch in a folder of its own, matched both of release 1.3's
 digests again. A CI rehearsal of commit 2633a65 passed its 11 steps on a
-fresh clone with an empty HOME in about 14 minutes.
+fresh clone with an empty HOME in about 12 minutes; ``make check-base-sources`` passes on the narrowed manifest.
