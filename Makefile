@@ -2,19 +2,8 @@
 
 BUILD ?= build
 
-# The top of release 1.4 is the metal-only ECO of release 1.3's routed top
-# (eco/eco.mk). TOP_VARIANT=snoop_filter selects the top built from the RTL.
-TOP_VARIANT ?= snoop_filter_eco
+TOP_VARIANT ?= snoop_filter
 TOP_RESULTS = $(BUILD)/flow/$(TOP_VARIANT)
-BASE_BUILD = $(BUILD)/base/build
-ifeq ($(TOP_VARIANT),snoop_filter_eco)
-SCAN_NETLISTS_snoop_filter = $(TOP_RESULTS)/6_final.v $(BUILD)/flow/core_filter/6_final.v
-SCAN_CHAINS_snoop_filter = $(BASE_BUILD)/flow/snoop_filter/scan_chains.txt $(BUILD)/flow/core_filter/scan_chains.txt@0,4,8,12
-CELL_USED_SPARES_snoop_filter = eco/used_spares.txt
-MASK_BASE_GDS = $(BASE_BUILD)/flow/snoop_filter/6_final.gds
-MASK_ECO_GDS = $(TOP_RESULTS)/6_final.gds
-FLAT_PATHS_FILE = eco/new_paths.txt
-endif
 
 # How synthesis, the router and equivalence checking are run (libraries and
 # LEFs of the kit, THREADS, the synth-LEVEL and equiv-LEVEL targets)
@@ -32,9 +21,6 @@ include model/model.mk
 # Formal proofs on the RTL: make proofs
 include formal/formal.mk
 
-# Metal-only ECO of the top on release 1.3
-include eco/eco.mk
-
 OPENROAD_EXE ?= openroad
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 export BUILD THREADS OPENROAD_EXE PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
@@ -45,7 +31,7 @@ SYNTH_SDC_snoop_filter = constraints/snoop_filter_func.sdc
 
 # The first netlist with stitched scan chains, proved against the RTL
 LAYOUT_NETLIST_core_filter = $(BUILD)/flow/core_filter/2_place.v
-LAYOUT_NETLIST_snoop_filter = $(if $(filter snoop_filter_eco,$(TOP_VARIANT)),$(TOP_RESULTS)/6_final.v,$(BUILD)/flow/snoop_filter/2_place.v)
+LAYOUT_NETLIST_snoop_filter = $(BUILD)/flow/snoop_filter/2_place.v
 
 # Synthesis for the layout runs again when the content of its sources,
 # script, constraints or settings changes. The stamp holds their checksums
@@ -118,15 +104,13 @@ early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v power_views-snoop_filter
 	signoff run signoff/snoop_filter.toml --early $<
 
 # Continuous integration: sources, bench, coverage and mutants of both levels,
-# the project's checks on bad inputs, the ECO base's sources, the four-state
-# check, the formal proofs, the partition through global placement with its
+# the project's checks on bad inputs, the four-state check, the formal proofs, the partition through global placement with its
 # floorplan check and proof, and every level's constraints
 .PHONY: ci
 ci:
 	signoff run signoff/core_filter.toml --only lock,design,bench,coverage,mutants -j 8
 	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) checks-selftest
-	$(MAKE) check-base-sources
 	$(MAKE) xcheck
 	$(MAKE) proofs
 	$(MAKE) place-core_filter
@@ -142,9 +126,7 @@ views: views-core_filter views-snoop_filter
 # Sign-off: both levels from sources to GDS, the sign-off command at each
 # level (partition first, since the top reads its run), then the project's
 # own checks. Every step runs even when an earlier one fails, and the target
-# fails if any did. The top of release 1.4 is release 1.3's routed top,
-# rebuilt from its own sources and held to its digest, with the metal-only
-# ECO applied; the partition is built here and held to the same digest.
+# fails if any did.
 # The release run adds the sign-off command's release bars:
 # make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
@@ -153,8 +135,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) gds-core_filter views-core_filter || status=1; \
-	$(MAKE) $(if $(filter snoop_filter_eco,$(TOP_VARIANT)),eco-base check-partition-base synth-snoop_filter) || status=1; \
-	$(MAKE) $(if $(filter snoop_filter_eco,$(TOP_VARIANT)),eco-snoop_filter,gds-snoop_filter) views-snoop_filter || status=1; \
+	$(MAKE) gds-snoop_filter views-snoop_filter || status=1; \
 	$(MAKE) power_views-core_filter power_views-snoop_filter || status=1; \
 	signoff run signoff/core_filter.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP_VARIANT).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
@@ -164,5 +145,4 @@ signoff:
 	$(MAKE) proofs || status=1; \
 	$(MAKE) scan-flush-core_filter scan-flush-snoop_filter || status=1; \
 	$(MAKE) equiv-layout-core_filter equiv-layout-snoop_filter || status=1; \
-	$(if $(filter snoop_filter_eco,$(TOP_VARIANT)),$(MAKE) check-masks || status=1;) \
 	exit $$status

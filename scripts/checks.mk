@@ -35,7 +35,7 @@ targets = $(PYTHON) scripts/check_targets.py $(1) --def $(2) --netlist $(3) \
 FLAT_TIMER ?= $(OPENROAD_EXE)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF TT
-# Named paths to report at each mode and corner (eco/new_paths.txt for the ECO)
+# Named paths to report at each mode and corner
 FLAT_PATHS_FILE ?=
 flat = (mkdir -p $(1); failed=0; \
   for mode in $(7); do for corner in $(8); do \
@@ -70,7 +70,7 @@ CELL_SPARES_EXPECTED ?= 1
 # $(call cells,LAYOUT_VARIABLE,LAYOUT,SPARES_EXPECTED) runs the script on
 # CELL_DB or CELL_DEF
 cells = $(1)=$(2) CELL_SPARES_EXPECTED=$(3) $(OPENROAD_EXE) -exit scripts/cell_classes.tcl
-# Spares that an ECO took, by level (eco/used_spares.txt for the top's ECO)
+# Spares that an ECO took, by level
 CELL_USED_SPARES_core_filter ?=
 CELL_USED_SPARES_snoop_filter ?=
 
@@ -173,8 +173,7 @@ check-masks:
 	else tail -5 $(MASK_OUT)/$(MASK_TOP).log; echo "FAIL masks: no verdict, log in $(MASK_OUT)/$(MASK_TOP).log"; status=1; fi; \
 	exit $$status
 
-checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets check-cells check-spare-tables \
-  $(if $(filter snoop_filter_eco,$(TOP_VARIANT)),check-used-spares)
+checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets check-cells check-spare-tables
 
 # Hand-off timing views against the layouts: each level's Liberty view in an
 # empty wrapper, and the level's routed netlist with its parasitics, at every

@@ -1,4 +1,4 @@
-# snoop_filter top: what the full build and the metal-only ECO of release 1.4 share
+# snoop_filter top: settings that every configuration of the top shares
 design = "designs/snoop_filter.json"
 
 # The partition's own sign-off run, whose power each partition draws here

@@ -1,71 +1,0 @@
-# snoop_filter layout settings
-
-DESIGN_NAME = snoop_filter
-NETLIST = $(BUILD)/synth/snoop_filter/synth.v
-SDC_FILE = constraints/snoop_filter_func.sdc
-
-# The partition's abstract, slow and fast models and layout (make views-core_filter)
-PARTITION_LEF = $(BUILD)/views/core_filter.lef
-PARTITION_LIB_SLOW = $(BUILD)/views/core_filter_slow.lib
-PARTITION_LIB_FAST = $(BUILD)/views/core_filter_fast.lib
-PARTITION_GDS = $(BUILD)/views/core_filter.gds
-PARTITION_CLOCK_SLOW = $(BUILD)/views/core_filter_slow.clock
-export PARTITION_LEF PARTITION_LIB_SLOW PARTITION_LIB_FAST PARTITION_CLOCK_SLOW
-EXTRA_INPUTS_1_floorplan = $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) $(ROUTER_SETTINGS)
-EXTRA_INPUTS_3_cts = $(PARTITION_CLOCK_SLOW)
-
-# Placement
-# The top's cells take under a fifth of the west strip. A bin density near
-# the partition's keeps each unit's cells together, so that the hub and port
-# registers stay near their pins.
-PLACE_DENSITY = 0.55
-
-# Clock tree and repair
-# Hold is repaired with the partition's 10 ps in hand. The L2 inputs' paths
-# into the partition pins, from which routing takes up to 9 ps, get 8 ps more
-# from the flow's own constraints (setup.tcl).
-HOLD_MARGIN = 10
-
-# Setup is repaired on the global routes to 70 ps in hand, as in the
-# partition. With no margin, the top's sign-off setup went from +77.2 ps
-# (run 11) to +56.6 ps (run 12) once synthesis took the new partition view,
-# with the payload macros' write paths worst; at 70 ps it read +67.1 ps on
-# the same netlist.
-SETUP_MARGIN = 70
-TRUNK_LAYERS = M6-M7
-export TRUNK_LAYERS
-
-# Routing
-# The corridors carry long wires and no pin access, so global routing keeps
-# less capacity in hand than on the partition.
-ROUTING_ADJUSTMENT = 0.15
-TOP_ROUTING_LAYER = M7
-
-# GDS, with the partition's layout beside the kit's cells
-GDS_FILES = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(PARTITION_GDS)
-EXTRA_INPUTS_6_final_gds = $(PARTITION_LEF) $(PARTITION_GDS)
-$(BUILD)/flow/snoop_filter/6_final.gds: private MACRO_LEFS += $(PARTITION_LEF)
-
-# Static drop at the typical corner, each partition drawing the power of the
-# partition's own sign-off run: make -f flow/common/flow.mk LEVEL=snoop_filter ir_drop
-# It runs in OpenROAD on the final DEF, as sign-off's does, because the
-# router's own drop analysis put the drop at the partitions' supply pins at a
-# quarter of sign-off's on the same layout.
-PARTITION_LIB_TYPICAL = $(BUILD)/views/core_filter_typical.lib
-PARTITION_SIGNOFF_REPORT ?= $(BUILD)/signoff/core_filter/report.json
-export PARTITION_LIB_TYPICAL PARTITION_SIGNOFF_REPORT PARTITION_GDS
-
-.PHONY: ir_drop
-ir_drop: $(addprefix $(BUILD)/flow/snoop_filter/power/,$(notdir $(MACRO_LIBS))) $(BUILD)/flow/snoop_filter/6_final.def
-	mkdir -p $(BUILD)/flow/snoop_filter/logs
-	openroad -exit flow/snoop_filter/ir_drop.tcl > $(BUILD)/flow/snoop_filter/logs/ir_drop.log 2>&1 \
-	  || (grep -E "^(drop|FAIL)" $(BUILD)/flow/snoop_filter/logs/ir_drop.log || tail -20 $(BUILD)/flow/snoop_filter/logs/ir_drop.log; false)
-	grep -E "^(drop|PASS)" $(BUILD)/flow/snoop_filter/logs/ir_drop.log
-
-# Picture of the routed top for the README, 800 pixels wide
-.PHONY: picture
-picture: $(BUILD)/flow/snoop_filter/6_final.def
-	mkdir -p $(BUILD)/flow/snoop_filter/logs
-	PICTURE_DEF=$< PICTURE_PNG=runs/snoop_filter_layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -exit flow/snoop_filter/picture.tcl > $(BUILD)/flow/snoop_filter/logs/picture.log 2>&1 \
-	  || (tail -20 $(BUILD)/flow/snoop_filter/logs/picture.log; false)

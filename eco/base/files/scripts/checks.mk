@@ -1,251 +1,0 @@
-# The project's own checks of what sign-off does not measure: the
-# manufacturability rules, flat clocks and timing, and the remaining targets.
-# Included by the top Makefile, whose exports give the kit's LEFs and Liberty.
-
-CHECKS_DIR = $(BUILD)/checks
-PYTHON ?= python3
-
-# Inputs: each level's routed DEF, and the final netlists and parasitics of
-# its sign-off run
-ROUTED_DEF_core_filter ?= $(BUILD)/flow/core_filter/6_final.def
-ROUTED_DEF_snoop_filter ?= $(BUILD)/flow/snoop_filter/6_final.def
-PARTITION_LEF ?= $(BUILD)/views/core_filter.lef
-SIGNOFF_OUT_core_filter ?= $(BUILD)/signoff/core_filter
-SIGNOFF_OUT_snoop_filter ?= $(BUILD)/signoff/snoop_filter
-FINAL_NETLIST_core_filter ?= $(SIGNOFF_OUT_core_filter)/layout/final.v
-FINAL_NETLIST_snoop_filter ?= $(SIGNOFF_OUT_snoop_filter)/layout/final.v
-FLAT_SDC ?= constraints/snoop_filter_MODE.sdc
-FLAT_TOP_SPEF ?= $(SIGNOFF_OUT_snoop_filter)/parasitics/CORNER.spef
-FLAT_PARTITION_SPEF ?= $(SIGNOFF_OUT_core_filter)/parasitics/CORNER.spef
-
-# Commands, each a shell command
-# $(call rules,LEVEL,DEF,PARTITION_LEF,REPORT) and $(call targets,LEVEL,DEF,NETLIST,EXTRA_LEF)
-rules = CHECK_LEVEL=$(1) CHECK_DB=$(2) PARTITION_LEFS="$(3)" CHECK_REPORT=$(4) \
-  $(OPENROAD_EXE) -exit scripts/check_rules.tcl
-targets = $(PYTHON) scripts/check_targets.py $(1) --def $(2) --netlist $(3) \
-  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(4)
-
-# Flat timing runs one session for each mode and corner, in the router or
-# sta, and fails once all have run. $(call flat,FOLDER,SDC,TOP_NETLIST,
-# PARTITION_NETLIST,TOP_SPEF,PARTITION_SPEF,MODES,CORNERS)
-FLAT_TIMER ?= $(OPENROAD_EXE)
-FLAT_MODES ?= func shift
-FLAT_CORNERS ?= SS FF TT
-flat = (mkdir -p $(1); failed=0; \
-  for mode in $(7); do for corner in $(8); do \
-    log=$(1)/$${mode}_$$corner.log; \
-    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(2) FLAT_TOP_NETLIST=$(3) FLAT_PARTITION_NETLIST=$(4) \
-      FLAT_TOP_SPEF=$(5) FLAT_PARTITION_SPEF=$(6) $(FLAT_TIMER) -exit scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
-    grep -E '^(ok|MISS|PASS|FAIL) ' $$log || { tail -5 $$log; echo "FAIL flat $$mode $$corner: no result in $$log"; failed=1; }; \
-  done; done; exit $$failed)
-
-.PHONY: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets checks
-check-rules-core_filter check-rules-snoop_filter: check-rules-%:
-	@mkdir -p $(CHECKS_DIR)/$*
-	@$(call rules,$*,$(ROUTED_DEF_$*),$(if $(filter snoop_filter,$*),$(PARTITION_LEF)),$(CHECKS_DIR)/$*/rules.rpt) \
-	  > $(CHECKS_DIR)/$*/rules.log 2>&1; status=$$?; \
-	  grep -E '^  |violations$$|^(PASS|FAIL) ' $(CHECKS_DIR)/$*/rules.log || tail -5 $(CHECKS_DIR)/$*/rules.log; \
-	  exit $$status
-
-check-clocks:
-	@$(call flat,$(CHECKS_DIR)/clocks,$(FLAT_SDC),$(FINAL_NETLIST_snoop_filter),$(FINAL_NETLIST_core_filter),$(FLAT_TOP_SPEF),$(FLAT_PARTITION_SPEF),$(FLAT_MODES),$(FLAT_CORNERS))
-
-check-targets:
-	@status=0; \
-	$(call targets,core_filter,$(ROUTED_DEF_core_filter),$(FINAL_NETLIST_core_filter)) || status=1; \
-	$(call targets,snoop_filter,$(ROUTED_DEF_snoop_filter),$(FINAL_NETLIST_snoop_filter),$(PARTITION_LEF)) || status=1; \
-	exit $$status
-
-# Placed cells of each level by class, against synthesis and the plan.
-# Every level holds spare cells from release 1.3 on, and
-# CELL_SPARES_EXPECTED=0 reads the databases of an earlier release.
-CELL_SPARES_EXPECTED ?= 1
-# $(call cells,LAYOUT_VARIABLE,LAYOUT,SPARES_EXPECTED) runs the script on
-# CELL_DB or CELL_DEF
-cells = $(1)=$(2) CELL_SPARES_EXPECTED=$(3) $(OPENROAD_EXE) -exit scripts/cell_classes.tcl
-
-.PHONY: check-cells
-check-cells:
-	@status=0; for level in core_filter snoop_filter; do mkdir -p $(CHECKS_DIR)/$$level; \
-	  CELL_SYNTH_COUNTS=$(BUILD)/synth/$$level/cell_counts.txt CELL_REPORT=$(CHECKS_DIR)/$$level/cells.rpt \
-	    $(call cells,CELL_DB,$(BUILD)/flow/$$level/6_final.odb,$(CELL_SPARES_EXPECTED)) > $(CHECKS_DIR)/$$level/cells.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/$$level/cells.log || { tail -5 $(CHECKS_DIR)/$$level/cells.log; status=1; }; \
-	done; exit $$status
-
-# Placed spare cells of each level, kept in doc/ so that a spare that moves
-# is noticed. spare-tables writes the committed tables from the final
-# databases, and check-spare-tables writes them again into the build folder
-# and fails where they differ.
-SPARE_TABLE_DIR = $(CHECKS_DIR)/spares
-# $(call spare_table,LEVEL,CSV) writes one table, its log beside the build copy
-spare_table = mkdir -p $(SPARE_TABLE_DIR); \
-  SPARE_DB=$(BUILD)/flow/$(1)/6_final.odb SPARE_TABLE=$(2) $(OPENROAD_EXE) -exit scripts/spare_table.tcl \
-    > $(SPARE_TABLE_DIR)/$(1).log 2>&1 || status=1; \
-  grep -E '^(spare flop reach|PASS|FAIL) ' $(SPARE_TABLE_DIR)/$(1).log || { tail -5 $(SPARE_TABLE_DIR)/$(1).log; status=1; }
-
-.PHONY: spare-tables check-spare-tables
-spare-tables:
-	@status=0; for level in core_filter snoop_filter; do \
-	  $(call spare_table,$$level,doc/spares_$$level.csv); \
-	done; exit $$status
-
-check-spare-tables:
-	@status=0; for level in core_filter snoop_filter; do \
-	  built=$(SPARE_TABLE_DIR)/spares_$$level.csv; rm -f $$built; \
-	  $(call spare_table,$$level,$$built); \
-	  if [ ! -f doc/spares_$$level.csv ]; then \
-	    echo "FAIL spare table $$level: doc/spares_$$level.csv is missing (make spare-tables writes it)"; status=1; \
-	  elif diff -u doc/spares_$$level.csv $$built > $(SPARE_TABLE_DIR)/$$level.diff; then \
-	    echo "PASS spare table $$level: doc/spares_$$level.csv matches the final database"; \
-	  else \
-	    head -20 $(SPARE_TABLE_DIR)/$$level.diff; \
-	    echo "FAIL spare table $$level: doc/spares_$$level.csv differs from the final database, diff in $(SPARE_TABLE_DIR)/$$level.diff"; status=1; \
-	  fi; \
-	done; exit $$status
-
-# Two routed layouts, item by item, since the next release's metal-only ECO
-# must start from a database that rebuilds exactly:
-#   make compare-layouts COMPARE_A=a.odb COMPARE_B=b.odb
-#   make compare-layouts-core_filter COMPARE_DIR_A=other_build [COMPARE_DIR_B=build]
-COMPARE_DIR_B ?= $(BUILD)
-COMPARE_OUT = $(CHECKS_DIR)/compare
-# $(call compare,A,B,NAME) writes NAME.rpt and NAME.log and shows the report
-compare = mkdir -p $(COMPARE_OUT); rm -f $(COMPARE_OUT)/$(3).rpt; \
-  COMPARE_A=$(1) COMPARE_B=$(2) COMPARE_REPORT=$(COMPARE_OUT)/$(3).rpt $(OPENROAD_EXE) -exit scripts/compare_layouts.tcl \
-    > $(COMPARE_OUT)/$(3).log 2>&1; status=$$?; \
-  if [ -f $(COMPARE_OUT)/$(3).rpt ]; then cat $(COMPARE_OUT)/$(3).rpt; \
-  else tail -5 $(COMPARE_OUT)/$(3).log; echo "FAIL compare layouts: no report, log in $(COMPARE_OUT)/$(3).log"; status=1; fi; \
-  exit $$status
-
-.PHONY: compare-layouts compare-layouts-core_filter compare-layouts-snoop_filter
-compare-layouts:
-	@if [ -z "$(COMPARE_A)" ] || [ -z "$(COMPARE_B)" ]; then \
-	  echo "FAIL compare layouts: COMPARE_A and COMPARE_B must name the two layouts"; exit 1; fi
-	@$(call compare,$(COMPARE_A),$(COMPARE_B),layouts)
-
-compare-layouts-core_filter compare-layouts-snoop_filter: compare-layouts-%:
-	@if [ -z "$(COMPARE_DIR_A)" ]; then \
-	  echo "FAIL compare layouts $*: COMPARE_DIR_A must name the other build folder"; exit 1; fi
-	@$(call compare,$(COMPARE_DIR_A)/flow/$*/6_final.odb,$(COMPARE_DIR_B)/flow/$*/6_final.odb,$*)
-
-checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets check-cells check-spare-tables
-
-# Hand-off timing views against the layouts: each level's Liberty view in an
-# empty wrapper, and the level's routed netlist with its parasitics, at every
-# corner, with the partition's pins also timed flat. The corners run side by
-# side, each session with THREADS threads, and the comparison fails once all
-# have run.
-VIEW_CHECK_DIR ?= $(CHECKS_DIR)/views
-VIEW_CHECK_VIEWS ?= $(BUILD)/views
-VIEW_CHECK_CORNERS ?= slow typical fast
-VIEW_CHECK_NETLIST_core_filter ?= $(VIEW_CHECK_VIEWS)/core_filter.v
-VIEW_CHECK_NETLIST_snoop_filter ?= $(VIEW_CHECK_VIEWS)/snoop_filter.v
-VIEW_CHECK_SPEF_core_filter ?= $(VIEW_CHECK_VIEWS)/core_filter.spef
-VIEW_CHECK_SPEF_snoop_filter ?= $(VIEW_CHECK_VIEWS)/snoop_filter.spef
-VIEW_CHECK_TIMER ?= $(OPENROAD_EXE)
-
-# $(call view_session,STEP,LEVEL,CORNER,NAME) runs one session into NAME.tsv and NAME.log
-view_session = VIEW_CHECK_STEP=$(1) VIEW_CHECK_LEVEL=$(2) VIEW_CHECK_CORNER=$(3) \
-  VIEW_CHECK_RESULT=$(VIEW_CHECK_DIR)/$(4).tsv VIEW_CHECK_SDC=constraints/$(2)_func.sdc \
-  VIEW_CHECK_LIBERTY=$(VIEW_CHECK_VIEWS)/$(2)_$(3).lib VIEW_CHECK_CLOCKS=$(VIEW_CHECK_VIEWS)/$(2)_$(3).clock \
-  VIEW_CHECK_LEF=$(VIEW_CHECK_VIEWS)/$(2).lef VIEW_CHECK_NETLIST=$(VIEW_CHECK_NETLIST_$(2)) \
-  VIEW_CHECK_SPEF=$(VIEW_CHECK_SPEF_$(2)) VIEW_CHECK_REFERENCE=$(VIEW_CHECK_DIR)/$(3)_$(2)_layout.tsv \
-  VIEW_CHECK_PARTITION_LEF=$(VIEW_CHECK_VIEWS)/core_filter.lef \
-  VIEW_CHECK_PARTITION_LIBERTY=$(VIEW_CHECK_VIEWS)/core_filter_$(3).lib \
-  VIEW_CHECK_PARTITION_NETLIST=$(VIEW_CHECK_NETLIST_core_filter) VIEW_CHECK_PARTITION_SPEF=$(VIEW_CHECK_SPEF_core_filter) \
-  $(VIEW_CHECK_TIMER) -exit scripts/view_check.tcl > $(VIEW_CHECK_DIR)/$(4).log 2>&1 \
-  || { tail -5 $(VIEW_CHECK_DIR)/$(4).log; echo "FAIL views: $(1) $(2) $(3), log in $(VIEW_CHECK_DIR)/$(4).log"; }
-
-.PHONY: check-views
-check-views:
-	@rm -rf $(VIEW_CHECK_DIR) && mkdir -p $(VIEW_CHECK_DIR)
-	@for corner in $(VIEW_CHECK_CORNERS); do \
-	  { $(call view_session,layout,core_filter,$${corner},$${corner}_core_filter_layout); \
-	    $(call view_session,model,core_filter,$${corner},$${corner}_core_filter_model); \
-	    $(call view_session,layout,snoop_filter,$${corner},$${corner}_snoop_filter_layout); \
-	    $(call view_session,model,snoop_filter,$${corner},$${corner}_snoop_filter_model); \
-	    $(call view_session,flat,snoop_filter,$${corner},$${corner}_flat); } & \
-	done; wait
-	@VIEW_CHECK_STEP=compare VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) VIEW_CHECK_CORNERS="$(VIEW_CHECK_CORNERS)" \
-	  tclsh scripts/view_check.tcl
-
-# Measured tables and figures of the integration notes, read from the build
-# folder of a release run after make signoff. The release and its two
-# sign-off runs are named as in the runs table, for example
-# make integration-tables INTEGRATION_RELEASE=1.3 INTEGRATION_PARTITION_RUN=S17 INTEGRATION_TOP_RUN=S14
-INTEGRATION_BUILD ?= $(BUILD)
-INTEGRATION_TABLES ?= doc/integration_tables.rst
-INTEGRATION_RELEASE ?=
-INTEGRATION_PARTITION_RUN ?=
-INTEGRATION_TOP_RUN ?=
-
-.PHONY: integration-tables
-integration-tables:
-	$(PYTHON) scripts/integration_tables.py --build $(INTEGRATION_BUILD) --out $(INTEGRATION_TABLES) \
-	  --release "$(INTEGRATION_RELEASE)" --partition-run "$(INTEGRATION_PARTITION_RUN)" --top-run "$(INTEGRATION_TOP_RUN)"
-
-# Self-test
-# Each script runs on the clean and the faulty cases that tests/cases writes,
-# and must pass the first and fail the second with the planted faults named.
-# $(call expect,pass|fail,NAME,COMMAND,PATTERNS) runs the command into
-# NAME.log, checks its exit status, and that each extended regular
-# expression is found in the log.
-SELFTEST_DIR = $(CHECKS_DIR)/selftest
-comma := ,
-LAYOUT_CASES = $(SELFTEST_DIR)/layout
-CLOCK_CASES = $(SELFTEST_DIR)/clocks
-expect = log=$(SELFTEST_DIR)/$(2).log; $(3) > $$log 2>&1; status=$$?; \
-  case "$(1):$$status" in pass:0|fail:[1-9]*) ;; \
-    *) tail -20 $$log; echo "SELFTEST FAIL: $(2) exited with $$status, expected to $(1)"; exit 1;; esac; \
-  for pattern in $(4); do \
-    grep -Eq "$$pattern" $$log || { tail -20 $$log; echo "SELFTEST FAIL: no '$$pattern' in $$log"; exit 1; }; \
-  done; \
-  echo "selftest $(2): $(1)ed as expected, $$(grep -E '^(PASS|FAIL|SAME|DIFFERENT) ' $$log | tail -1)"
-
-.PHONY: checks-selftest
-checks-selftest:
-	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
-	@$(PYTHON) tests/cases/layout_cases.py $(LAYOUT_CASES) > $(SELFTEST_DIR)/cases.log
-	@$(PYTHON) tests/cases/clock_cases.py $(CLOCK_CASES) >> $(SELFTEST_DIR)/cases.log
-
-	@$(call expect,pass,rules_core_filter,$(call rules,core_filter,$(LAYOUT_CASES)/core_filter.def),'^PASS rules')
-	@$(call expect,fail,rules_core_filter_bad,$(call rules,core_filter,$(LAYOUT_CASES)/core_filter_bad.def), \
-	  '^trunk\s+[1-9]' '^padding\s+[1-9]' '^reserved\s+[1-9]')
-	@$(call expect,pass,rules_snoop_filter,$(call rules,snoop_filter,$(LAYOUT_CASES)/snoop_filter.def,$(LAYOUT_CASES)/core_filter.lef),'^PASS rules')
-	@$(call expect,fail,rules_snoop_filter_bad,$(call rules,snoop_filter,$(LAYOUT_CASES)/snoop_filter_bad.def,$(LAYOUT_CASES)/core_filter.lef), \
-	  '^trunk\s+[1-9]' '^padding\s+[1-9]' '^reserved\s+[1-9]' 'u_core_filter1.*miss.the.top')
-
-	@$(call expect,pass,targets_core_filter,$(call targets,core_filter,$(LAYOUT_CASES)/core_filter.def,$(LAYOUT_CASES)/core_filter.v),'^PASS targets')
-	@$(call expect,fail,targets_core_filter_bad,$(call targets,core_filter,$(LAYOUT_CASES)/core_filter_bad.def,$(LAYOUT_CASES)/core_filter_bad.v), \
-	  '^FAIL utilization' '^FAIL slvt')
-	@$(call expect,pass,targets_snoop_filter,$(call targets,snoop_filter,$(LAYOUT_CASES)/snoop_filter.def,$(LAYOUT_CASES)/snoop_filter.v,$(LAYOUT_CASES)/core_filter.lef),'^PASS targets')
-	@$(call expect,fail,targets_snoop_filter_bad,$(call targets,snoop_filter,$(LAYOUT_CASES)/snoop_filter_bad.def,$(LAYOUT_CASES)/snoop_filter_bad.v,$(LAYOUT_CASES)/core_filter.lef), \
-	  '^FAIL outline' '^FAIL aspect' '^FAIL channels' '^FAIL slvt')
-
-	@$(call expect,pass,flat,$(call flat,$(SELFTEST_DIR)/flat,$(CLOCK_CASES)/snoop_filter_MODE.sdc,$(CLOCK_CASES)/snoop_filter.v,$(CLOCK_CASES)/core_filter.v,$(CLOCK_CASES)/snoop_filter_CORNER.spef,$(CLOCK_CASES)/core_filter_CORNER.spef,func shift,SS FF TT), \
-	  '^PASS flat func SS' '^PASS flat shift FF')
-	@$(call expect,fail,flat_bad,$(call flat,$(SELFTEST_DIR)/flat_bad,$(CLOCK_CASES)/snoop_filter_MODE.sdc,$(CLOCK_CASES)/snoop_filter_bad.v,$(CLOCK_CASES)/core_filter_bad.v,$(CLOCK_CASES)/snoop_filter_bad_CORNER.spef,$(CLOCK_CASES)/core_filter_bad_CORNER.spef,func,SS), \
-	  '^MISS\s+setup' '^MISS\s+hold' '^MISS\s+insertion\s+clk_mesh' '^MISS\s+skew\s+clk_mesh')
-
-	@$(call expect,pass,cells_spares,$(call cells,CELL_DEF,$(LAYOUT_CASES)/spares.def,1), \
-	  '^PASS cell classes' '^spare cells +34 ' '^  spare flops. scan links +3$$' '^  other clk_mesh paths +1$$' '^  flops +8$$')
-	@$(call expect,fail,cells_spares_bad_output,$(call cells,CELL_DEF,$(LAYOUT_CASES)/spares_bad_output.def,1), \
-	  '^FAIL cell classes core_filter: 1 load on spare outputs.*spare_g00_nand2_0/Y to u_flop2/D')
-	@$(call expect,fail,cells_spares_bad_input,$(call cells,CELL_DEF,$(LAYOUT_CASES)/spares_bad_input.def,1), \
-	  '^FAIL cell classes core_filter: 1 spare input pin .*spare_g01_nor2_1/B \(unconnected\)')
-	@$(call expect,fail,cells_no_spares,$(call cells,CELL_DEF,$(LAYOUT_CASES)/core_filter.def,1), \
-	  '^FAIL cell classes core_filter: no spare cells')
-
-	@$(call expect,pass,spare_table,{ SPARE_DEF=$(LAYOUT_CASES)/spares.def SPARE_TABLE=$(SELFTEST_DIR)/spares.csv \
-	  $(OPENROAD_EXE) -exit scripts/spare_table.tcl && cat $(SELFTEST_DIR)/spares.csv; }, \
-	  '^PASS spare table core_filter: 34 spare cells in 2 groups' '^spare flop reach: [0-9.]+ um Manhattan$(comma) from u_flop2' \
-	  '^g01$(comma)spare_g01_tie$(comma)TIELOx1_ASAP7_75t_L$(comma)[0-9.]+$(comma)[0-9.]+$(comma)(N|FS)$$')
-	@$(call expect,fail,spare_table_none,SPARE_DEF=$(LAYOUT_CASES)/core_filter.def SPARE_TABLE=$(SELFTEST_DIR)/none.csv \
-	  $(OPENROAD_EXE) -exit scripts/spare_table.tcl,'^FAIL spare table: .*no spare cell')
-
-	@$(call expect,pass,compare_same,COMPARE_A=$(LAYOUT_CASES)/spares.def COMPARE_B=$(LAYOUT_CASES)/spares.def \
-	  $(OPENROAD_EXE) -exit scripts/compare_layouts.tcl,'^SAME layouts')
-	@$(call expect,fail,compare_different,COMPARE_A=$(LAYOUT_CASES)/spares.def COMPARE_B=$(LAYOUT_CASES)/spares_bad_output.def \
-	  $(OPENROAD_EXE) -exit scripts/compare_layouts.tcl, \
-	  '^DIFFERENT layouts: 2 differences \(nets 2\)' '^  spare_g00_nand2_0_y: in B alone')
-	@echo "checks-selftest: every script passed its clean cases and failed its faulty ones"
