@@ -1,7 +1,7 @@
 # snoop_filter, functional mode (ps, fF)
 
 # clk_mesh
-create_clock -name clk_mesh -period 1250 [get_ports clk_mesh]
+create_clock -name clk_mesh -period 1111 [get_ports clk_mesh]
 set_clock_uncertainty -setup 35 [get_clocks clk_mesh]
 set_clock_uncertainty -hold 10 [get_clocks clk_mesh]
 
@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 300 [get_clocks clk_ring]
 # the other clock only through two-flop synchronizers, and the bridge's data is
 # held stable by the handshake. The clocks are asynchronous, so setup is bounded
 # to one clk_mesh period to keep the data ahead of its synchronized request.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_mesh] -to [get_clocks clk_ring]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_mesh]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_mesh] -to [get_clocks clk_ring]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_mesh]
 # A hold check between asynchronous clocks compares arbitrary edges, and the
 # synchronizers and the handshake already tolerate any arrival order.
 set_false_path -hold -from [get_clocks clk_mesh] -to [get_clocks clk_ring]
@@ -69,7 +69,7 @@ set_input_delay {*}$mesh -min 0 [get_ports cluster_number*]
 # its hold is not checked because the synchronizer takes either edge at any time.
 set_input_delay {*}$mesh -max 500 [get_ports rst_mesh_n]
 set_input_delay {*}$mesh -min 0 [get_ports rst_mesh_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_mesh_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_mesh_n]
 set_false_path -hold -from [get_ports rst_mesh_n]
 
 # East: L2 miss, snoop and update channels of the four cores
@@ -94,7 +94,7 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # same reason.
 set_input_delay {*}$ring -max 500 [get_ports rst_ring_n]
 set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 
 # South: scan, chain 20 on clk_ring and the rest on clk_mesh

@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 300 [get_clocks clk_ring]
 # the register bridge and the mesh reset state reach the other clock only
 # through two-flop synchronizers. The clocks are asynchronous, so setup is
 # bounded to one functional clk_mesh period, as in the functional mode.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_mesh] -to [get_clocks clk_ring]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_mesh]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_mesh] -to [get_clocks clk_ring]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_mesh]
 # A hold check between asynchronous clocks compares arbitrary edges, and the
 # synchronizers and the handshake already tolerate any arrival order.
 set_false_path -hold -from [get_clocks clk_mesh] -to [get_clocks clk_ring]
