@@ -1,7 +1,7 @@
 # core_filter, functional mode (ps, fF)
 
 # clk_mesh
-create_clock -name clk_mesh -period 1250 [get_ports clk_mesh]
+create_clock -name clk_mesh -period 1111 [get_ports clk_mesh]
 set_clock_uncertainty -setup 35 [get_clocks clk_mesh]
 set_clock_uncertainty -hold 10 [get_clocks clk_mesh]
 
@@ -36,31 +36,32 @@ set_load 4 [all_outputs]
 set_load 30 [get_ports -filter "direction == output" hub_*]
 set_load 40 [get_ports -filter "direction == output" l2_*]
 
-# Port budgets, from the mean clock arrival at the partition's registers.
-# Hub: a top register in the west strip, a BUFx6f and up to 160 um of M6 over
-# the west partition's corridor. At SS that is 84 ps clock to output, 59 ps of
-# buffer into 30 fF and 27 ps along the wire, 179 ps derated, and 279 ps with
-# 100 ps of flat skew. Outputs see the same wire, a two-gate combiner and the
-# top's setup. Both get 300 ps.
-# L2: the top's 625 ps, its east-strip port buffer and up to 145 um of wire
-# over the east partition (80 + 22 ps, 107 ps derated), so 750 ps.
-# rst_n: the top's reset synchronizer and two channel buffers, 256 ps derated
-# plus skew, so 400 ps. Scan: the top's 500 ps and 150 ps of top buffering.
+# Port budgets, from the mean clock arrival at the partition's registers
+# Each is the top's measured share of the cycle ahead of an input pin, or
+# after an output pin, with about 10 ps in hand: the partition's slack at a
+# pin against the budget then equals the top's slack there. The shares come
+# from sign-off timing of both levels (scripts/port_budgets.py, record
+# grade_900_budgets) and include the top's port buffer, its wire, and the
+# offset between the top's reference register and the partition's registers.
+# The L2 inputs cross the east strip and, for the west column, the east
+# column's corridor, so the miss and update buses get budgets of their own.
 source /opt/signoff/sdc.tcl
 set mesh [at_mean_arrival clk_mesh]
 
 # West: hub
 set hub_inputs [get_ports -filter "direction == input" hub_*]
 set hub_outputs [get_ports -filter "direction == output" hub_*]
-set_input_delay {*}$mesh -max 300 $hub_inputs
+set_input_delay {*}$mesh -max 640 $hub_inputs
 set_input_delay {*}$mesh -min 0 $hub_inputs
-set_output_delay {*}$mesh -max 300 $hub_outputs
+set_output_delay {*}$mesh -max 650 $hub_outputs
 set_output_delay {*}$mesh -min 0 $hub_outputs
 
 # East: L2 miss, snoop and update channels
 set l2_inputs [get_ports -filter "direction == input" l2_*]
 set l2_outputs [get_ports -filter "direction == output" l2_*]
-set_input_delay {*}$mesh -max 750 $l2_inputs
+set_input_delay {*}$mesh -max 800 [get_ports -filter "direction == input" l2_miss_*]
+set_input_delay {*}$mesh -max 750 [get_ports -filter "direction == input" l2_snoop_*]
+set_input_delay {*}$mesh -max 790 [get_ports -filter "direction == input" l2_update_*]
 set_input_delay {*}$mesh -min 0 $l2_inputs
 set_output_delay {*}$mesh -max 750 $l2_outputs
 set_output_delay {*}$mesh -min 0 $l2_outputs
@@ -68,7 +69,7 @@ set_output_delay {*}$mesh -min 0 $l2_outputs
 # South: synchronized reset and scan
 set_input_delay {*}$mesh -max 400 [get_ports rst_n]
 set_input_delay {*}$mesh -min 0 [get_ports rst_n]
-set_input_delay {*}$mesh -max 650 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$mesh -max 730 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$mesh -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$mesh -max 650 [get_ports scan_out*]
+set_output_delay {*}$mesh -max 750 [get_ports scan_out*]
 set_output_delay {*}$mesh -min 0 [get_ports scan_out*]

@@ -45,7 +45,7 @@ sdc = ["constraints/core_filter_func.sdc"]
 name = "shift"
 sdc = ["constraints/core_filter_shift.sdc"]
 
-# Port budgets, derived from the top's wires in constraints/core_filter_func.sdc
+# Port budgets, the top's measured share of each port class (constraints/core_filter_func.sdc)
 [[timing.port]]
 name = ["hub_*", "l2_*"]
 load_ff = 30.0
@@ -53,11 +53,23 @@ load_ff = 30.0
 [[timing.port]]
 name = ["hub_*"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
-name = ["l2_*"]
+name = ["l2_miss_*"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["l2_update_*"]
+modes = ["func"]
+input_ns = [0.0, 0.79]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["l2_snoop_*"]
 modes = ["func"]
 input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.75]
@@ -70,8 +82,8 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
+input_ns = [0.0, 0.73]
+output_ns = [0.0, 0.75]
 
 # scan shift: the top's 4 ns and its wiring to the partition
 [[timing.port]]

@@ -6,6 +6,12 @@
 # timing at the top reads hold inside the partition a few ps worse, so hold
 # is repaired whenever it has less than that margin in hand.
 
+# Setup is repaired to 15 ps in hand once routed. At 1.111 ns the hold
+# repair of this round took 27 ps of the partition's setup slack (55.5 to
+# 28.2 ps, partition run 15), and a round that only reaches zero leaves
+# nothing for sign-off's own extraction.
+set setup_target 15.0
+
 # A second round runs on the first round's wires, because a hold buffer
 # added on estimated wires can meet a longer wire once routed.
 foreach parasitics {5_route 6_eco} {
@@ -21,13 +27,13 @@ foreach parasitics {5_route 6_eco} {
   puts "eco: $electrical_misses slew or load misses before"
 
   set hold_short [expr {$hold_slack < $::env(HOLD_MARGIN)}]
-  if {$setup_slack < 0 || $hold_short || $electrical_misses} {
+  if {$setup_slack < $setup_target || $hold_short || $electrical_misses} {
     global_route -start_incremental
     if {$electrical_misses} {
       repair_design
     }
-    if {$setup_slack < 0} {
-      repair_timing -setup
+    if {$setup_slack < $setup_target} {
+      repair_timing -setup -setup_margin $setup_target
     }
     if {$hold_short} {
       repair_hold $::env(HOLD_MARGIN)
@@ -46,7 +52,7 @@ foreach parasitics {5_route 6_eco} {
     detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(TOP_ROUTING_LAYER) \
       -output_drc [report_file 6_final drc] -droute_end_iter 64 -verbose 1
   }
-  if {!($setup_slack < 0 || $hold_short || $electrical_misses)} {
+  if {!($setup_slack < $setup_target || $hold_short || $electrical_misses)} {
     break
   }
 }

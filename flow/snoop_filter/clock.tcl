@@ -320,15 +320,12 @@ if {$partition_mean eq ""} {
 }
 set insertion_limit 595.0
 set delay_cell BUFx4_ASAP7_75t_R
-set delay_step 15.0
+set fine_cell BUFx2_ASAP7_75t_R
 
-# The placement estimate of the trunk's wires read the partition pins 48 ps
-# early against the routed extraction of the 360 um top, and the view's ideal
-# edge at the pin leaves out 15 ps that the trunk's real slew adds inside the
-# partition (flat timing of both levels, record snoop_filter_09). The
-# partition side of the balance carries 55 ps of those 63: the balance moves
-# in 15 ps steps, and 55 and 63 ps give the same seven delay buffers.
-set routed_allowance 55.0
+# Sign-off of the top reads the partition pins 25 ps later than the
+# placement estimate here (219.7 against 194.6 ps in top run 14), so the
+# partition side of the balance carries 25 ps.
+set routed_allowance 25.0
 
 proc pin_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
@@ -350,33 +347,18 @@ proc partition_arrivals {} {
   return [list [expr {[tcl::mathop::+ {*}$means] / [llength $means]}] $latest]
 }
 
-set ::clock_tree_built 1
-estimate_parasitics -placement
-lassign [partition_arrivals] pin_mean pin_latest
-set top_mean [mean_clock_arrival clk_mesh slow]
-puts [format "clock: partition pins at %.1f ps (late %.1f), top registers at %.1f ps, partition registers at %.1f ps" \
-  $pin_mean $pin_latest $top_mean [expr {$pin_mean + $partition_mean + $routed_allowance}]]
-
-# The side that is early takes the delay, until the gap is under half a
-# buffer or the partition's latest sink would pass the limit
-set registers_early [expr {$pin_mean + $partition_mean + $routed_allowance > $top_mean}]
-set added 0
-while {$added < 16} {
-  set gap [expr {abs($pin_mean + $partition_mean + $routed_allowance - $top_mean)}]
-  if {$gap < $delay_step / 2} {
-    break
-  }
-  if {$registers_early} {
+# One delay cell in front of the register tree's root, or in front of the
+# partition trunk's root
+proc add_delay {side master} {
+  global clock_net channel_y dbu block
+  set location [list 2.0 [expr {double($channel_y) / $dbu}]]
+  if {$side eq "registers"} {
     set loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] &&
       [[$iterm getInst] getName] ne "clock_trunk_root" ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}}]
-    insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [list 2.0 [expr {double($channel_y) / $dbu}]] \
+    insert_buffer -buffer_cell $master -load_pins $loads -location $location \
       -buffer_name register_clock_delay -net_name register_clock_delay
   } else {
-    if {$insertion_limit - 10 - $partition_latest - $pin_latest - $routed_allowance < $delay_step} {
-      break
-    }
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clock_trunk_root/A] \
-      -location [list 2.0 [expr {double($channel_y) / $dbu}]] \
+    insert_buffer -buffer_cell $master -load_pins [get_pins clock_trunk_root/A] -location $location \
       -buffer_name partition_clock_delay -net_name partition_clock_delay
   }
   foreach net [$block getNets] {
@@ -384,10 +366,48 @@ while {$added < 16} {
       $net setSigType CLOCK
     }
   }
-  incr added
   estimate_parasitics -placement
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+lassign [partition_arrivals] pin_mean pin_latest
+set top_mean [mean_clock_arrival clk_mesh slow]
+puts [format "clock: partition pins at %.1f ps (late %.1f), top registers at %.1f ps, partition registers at %.1f ps" \
+  $pin_mean $pin_latest $top_mean [expr {$pin_mean + $partition_mean + $routed_allowance}]]
+
+# The side that is early takes whole delay cells while the gap is at least
+# one cell's delay, and then one smaller cell if 8 ps or more remain.
+# A partition pin may take delay only while its latest sink stays 10 ps
+# inside the insertion delay limit of 595 ps.
+set registers_early [expr {$pin_mean + $partition_mean + $routed_allowance > $top_mean}]
+set side [expr {$registers_early ? "registers" : "partitions"}]
+set step ""
+set added 0
+set fine 0
+while {$added < 16} {
+  set gap [expr {abs($pin_mean + $partition_mean + $routed_allowance - $top_mean)}]
+  if {$gap < 8.0} {
+    break
+  }
+  set master [expr {$step ne "" && $gap < $step ? $fine_cell : $delay_cell}]
+  if {!$registers_early && $insertion_limit - 10 - $partition_latest - $pin_latest - $routed_allowance <
+      ($step eq "" ? 35.0 : $step)} {
+    break
+  }
+  set before [expr {$registers_early ? $top_mean : $pin_mean}]
+  add_delay $side $master
   lassign [partition_arrivals] pin_mean pin_latest
   set top_mean [mean_clock_arrival clk_mesh slow]
+  set moved [expr {$registers_early ? $top_mean - $before : $pin_mean - $before}]
+  if {$master eq $fine_cell} {
+    set fine 1
+    break
+  }
+  if {$step eq ""} {
+    set step $moved
+  }
+  incr added
   if {($pin_mean + $partition_mean + $routed_allowance > $top_mean) != $registers_early} {
     break
   }
@@ -398,6 +418,6 @@ foreach name $trunk_cells {
 }
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
-puts [format "clock: %d delay buffers; partition pins at %.1f ps (late %.1f, latest sink %.1f), top registers at %.1f ps,\
-  partition registers at %.1f ps" $added $pin_mean $pin_latest [expr {$pin_latest + $partition_latest}] $top_mean \
+puts [format "clock: %d delay buffers and %d smaller; partition pins at %.1f ps (late %.1f, latest sink %.1f), top registers at %.1f ps,\
+  partition registers at %.1f ps" $added $fine $pin_mean $pin_latest [expr {$pin_latest + $partition_latest}] $top_mean \
   [expr {$pin_mean + $partition_mean + $routed_allowance}]]

@@ -70,11 +70,12 @@ proc level_constraints {} {
 
   # The west outputs' hold counts from the mean register arrival, which flat
   # timing of both levels takes over the partitions' registers too. At the
-  # fast corner those are 25 to 42 ps later than the top's, which the balance
-  # at the slow corner leaves (42 ps in top run 10i, where one output then
-  # read -0.7 ps of flat hold with 25 ps here), so the flow holds the west
-  # outputs 35 ps later.
-  set_output_delay {*}[at_mean_arrival clk_mesh] -min -35 [get_ports -filter "direction == output" mesh_*]
+  # fast corner those are later than the top's, by 25 to 42 ps with the
+  # balance of release 1.4 (42 ps in top run 10i, where one output read
+  # -0.7 ps of flat hold with 25 ps here) and by about 60 ps once the top's
+  # registers were balanced to the partitions' sign-off arrival (top run 15,
+  # -3.9 ps with 35 ps here). The flow holds the west outputs 55 ps later.
+  set_output_delay {*}[at_mean_arrival clk_mesh] -min -55 [get_ports -filter "direction == output" mesh_*]
 
   # Routing takes up to 9 ps of hold from the L2 inputs' paths into the
   # partition pins (10.0 ps after the tree, 1.3 ps routed, record
