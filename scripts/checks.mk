@@ -173,7 +173,16 @@ check-masks:
 	else tail -5 $(MASK_OUT)/$(MASK_TOP).log; echo "FAIL masks: no verdict, log in $(MASK_OUT)/$(MASK_TOP).log"; status=1; fi; \
 	exit $$status
 
-checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets check-cells check-spare-tables
+# The top's pins against those of release 1.4, which the chip's floorplan
+# fixes: every pin's layer and shapes, and the order along each edge
+TOP_PINS_LIST = flow/snoop_filter/pins_release_1_4.txt
+TOP_PINS_LEF ?= $(BUILD)/views/snoop_filter.lef
+.PHONY: check-top-pins
+check-top-pins:
+	@$(PYTHON) scripts/pin_compare.py check $(TOP_PINS_LEF) $(TOP_PINS_LIST)
+
+checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets check-cells check-spare-tables \
+  check-top-pins
 
 # Hand-off timing views against the layouts: each level's Liberty view in an
 # empty wrapper, and the level's routed netlist with its parasitics, at every
@@ -310,4 +319,13 @@ checks-selftest:
 	@$(call expect,fail,masks_no_top,$(call mask_case,eco_no_top),'^FAIL masks: the ECO GDS .* has no cell snoop_filter$$')
 	@$(call expect,fail,masks_empty,$(call mask_case,eco_empty),'^FAIL masks: snoop_filter holds no shapes in the ECO GDS')
 	@$(call expect,fail,masks_truncated,$(call mask_case,eco_truncated),'^FAIL masks: the ECO GDS .* cannot be read')
+
+	@$(PYTHON) tests/cases/pin_cases.py $(SELFTEST_DIR) >> $(SELFTEST_DIR)/cases.log
+	@$(PYTHON) scripts/pin_compare.py write $(SELFTEST_DIR)/pins.lef $(SELFTEST_DIR)/pins.txt > /dev/null
+	@$(call expect,pass,pins_same,$(PYTHON) scripts/pin_compare.py check $(SELFTEST_DIR)/pins.lef $(SELFTEST_DIR)/pins.txt, \
+	  '^PASS pins: ')
+	@$(call expect,fail,pins_moved,$(PYTHON) scripts/pin_compare.py check $(SELFTEST_DIR)/pins_moved.lef $(SELFTEST_DIR)/pins.txt, \
+	  '^  recorded, not in the LEF: pin ' '^FAIL pins: .* \(1 recorded shapes missing, 1 new\)')
+	@$(call expect,fail,pins_swapped,$(PYTHON) scripts/pin_compare.py check $(SELFTEST_DIR)/pins_swapped.lef $(SELFTEST_DIR)/pins.txt, \
+	  '^  pin order differs on the ' '^FAIL pins: ')
 	@echo "checks-selftest: every script passed its clean cases and failed its faulty ones"
