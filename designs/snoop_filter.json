@@ -29,8 +29,8 @@
  "clocks": [
   {
    "port": "clk_mesh",
-   "period_ns": 1.25,
-   "target_ns": 1.25
+   "period_ns": 1.111,
+   "target_ns": 1.111
   },
   {
    "port": "clk_ring",
@@ -60,18 +60,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +cluster=2",
-   "+test=random +seed=1 +cluster=0",
-   "+test=random +seed=2 +cluster=23",
-   "+test=random +seed=3 +cluster=9",
-   "+test=ordering +cluster=5",
-   "+test=hints +cluster=17",
-   "+test=mesh_reset +cluster=1",
-   "+test=ring +cluster=11",
-   "+test=cluster +cluster=4",
-   "+test=cluster +cluster=22",
-   "+test=resets +cluster=14",
-   "+test=update_order +cluster=6"
+   "+test=workload +cluster=2 +period_ns=1.111",
+   "+test=random +seed=1 +cluster=0 +period_ns=1.111",
+   "+test=random +seed=2 +cluster=23 +period_ns=1.111",
+   "+test=random +seed=3 +cluster=9 +period_ns=1.111",
+   "+test=ordering +cluster=5 +period_ns=1.111",
+   "+test=hints +cluster=17 +period_ns=1.111",
+   "+test=mesh_reset +cluster=1 +period_ns=1.111",
+   "+test=ring +cluster=11 +period_ns=1.111",
+   "+test=cluster +cluster=4 +period_ns=1.111",
+   "+test=cluster +cluster=22 +period_ns=1.111",
+   "+test=resets +cluster=14 +period_ns=1.111",
+   "+test=update_order +cluster=6 +period_ns=1.111"
   ]
  },
  "spec": "doc/specification.rst",
