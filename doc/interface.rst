@@ -18,7 +18,7 @@ Clocks and resets
 =============  ===========  ==============================================
 Clock          Period       Logic
 =============  ===========  ==============================================
-``clk_mesh``   1.25 ns      everything except the ring node
+``clk_mesh``   1.111 ns     everything except the ring node
 ``clk_ring``   10 ns        ring node, ring side of the register bridge
 =============  ===========  ==============================================
 
@@ -32,7 +32,7 @@ falls, and ends two or three cycles after the pin rises.
 ==============  ================================  ============================
 Reset           Minimum low time                  Why
 ==============  ================================  ============================
-``rst_mesh_n``  32 ``clk_mesh`` cycles (40 ns)    synchronizer, the six-cycle
+``rst_mesh_n``  32 ``clk_mesh`` cycles (35.6 ns)  synchronizer, the six-cycle
                                                   snoop pipeline, and two
                                                   ``clk_ring`` cycles for the
                                                   ring side to see the reset

@@ -7,7 +7,7 @@ it counts the lines cached in every 16 KB region, so that a snoop to a region
 that a core does not cache is answered at once and never reaches that L2. It
 also remembers, for each core, regions that no other core caches, so that a
 miss to such a region goes straight to memory without a broadcast. The block is
-built on ASAP7 at 800 MHz (slow corner SS 0.63 V 100 C) as one partition,
+built on ASAP7 at 900 MHz (slow corner SS 0.63 V 100 C) as one partition,
 ``core_filter``, placed four times under a top, ``snoop_filter``. What is seen
 at the ports and in the registers is specified in Region snoop filter:
 interface. This page says how the design produces it and how it is laid out.
@@ -793,7 +793,7 @@ has first seen low.
 =======  ============  ===============================================================
 Mode     ``scan_en``   Clocks
 =======  ============  ===============================================================
-func     held at 0     ``clk_mesh`` 1.25 ns, ``clk_ring`` 10 ns, asynchronous
+func     held at 0     ``clk_mesh`` 1.111 ns, ``clk_ring`` 10 ns, asynchronous
 shift    timed         both at 10 ns, asynchronous
 =======  ============  ===============================================================
 
@@ -1164,7 +1164,7 @@ Item                                 Partition                            Top
 ===================================  ===================================  ===================================
 cells                                about 22,000 (locked 44,000)         about 16,000 (locked 32,000)
 macros                               4                                    2
-placed setup slack, slow corner      −62 ps or better (5% of the period)  −62 ps or better
+placed setup slack, slow corner      −56 ps or better (5% of the period)  −56 ps or better
 SLVT cells                           at most 25%                          at most 25%
 insertion delay                      290 ps                               230 ps
 skew share                           50 ps                                50 ps
@@ -1186,27 +1186,148 @@ every port                         4 ns                shift
 all other ports                    500 ps              func
 =================================  ==================  ===============
 
-The partition's budgets are derived from the top's wires and stand in the
-partition's constraints. A hub pin sees a top register in the west strip, a
-``BUFx6f`` and up to 160 um of M6 over the neighbouring corridor. At the slow
-corner that is 84 ps of clock to output, 59 ps of buffer into 30 fF and 27 ps
-of wire, 179 ps derated, and 279 ps with the 100 ps of flat skew, so we give
-the top 300 ps each way. An east pin sees the top's 625 ps, its port buffer and
-up to 145 um of wire, 107 ps derated, so the partition counts 750 ps.
-``rst_n`` comes from the top's reset synchronizer through two channel buffers,
-256 ps derated before skew, so 400 ps. The scan pins get the top's 500 ps and
-150 ps of top buffering in func, and the top's 4 ns and 250 ps in shift.
+The partition's budgets are the top's measured share of each port class and
+stand in the partition's constraints. For every partition port the partition
+alone reports its slack against its budget, and the top, timing the
+partition as its view as sign-off does, reports its slack at the same pin of
+each instance. The budget at which the partition alone would read the top's
+slack is the budget plus the partition's slack less the top's, and the
+largest over a class's ports and the four instances is the class's share
+(``scripts/port_budgets.py``). Each budget is that share with about 10 ps in
+hand, so that a partition meeting its budgets leaves the top its slack at
+every pin. The share counts the top's port buffer, its wire and the offset
+between the top's reference register and the partition's registers, which a
+fixed allowance left out: in release 1.4 the top's share of an ``l2_*`` input
+was about 150 ps where the partition's 750 ps left it 125. Until release 1.4
+the budgets were such allowances (300 ps hub, 750 ps L2, 650 ps scan).
 
-=================================  ==================  ===============
-Partition ports                    Input and output    Mode
-=================================  ==================  ===============
-``hub_*``                          300 ps              func
-``l2_*``                           750 ps              func
-``rst_n``                          400 ps              func
-``scan_en``, ``scan_in``,          650 ps              func
+The shares below were measured on the sign-off runs of partition run 15 and
+top run 14 (record grade_900_budgets). The top's balance then moved its
+registers 31 ps earlier, which takes 31 ps from each input's share and adds
+31 ps to each output's, and the budgets were set from the shares moved so.
+The L2 outputs and ``rst_n`` keep release 1.4's budgets, which exceed their
+shares.
+
+=================================  ===========  ===========  ===============  =========
+Partition ports                    Input        Output       Measured share   Mode
+                                                             (in, out)
+=================================  ===========  ===========  ===============  =========
+``hub_*``                          640 ps       650 ps       652, 608 ps      func
+``l2_miss_*``                      800 ps       750 ps       821, 630 ps      func
+``l2_update_*``                    790 ps       750 ps       807, 631 ps      func
+``l2_snoop_*``                     750 ps       750 ps       766, 701 ps      func
+``rst_n``                          400 ps                    360 ps           func
+``scan_en``, ``scan_in``,          730 ps       750 ps       747, 708 ps      func
 ``scan_out``
-every port                         4.25 ns             shift
-=================================  ==================  ===============
+every port                         4.25 ns      4.25 ns                       shift
+=================================  ===========  ===========  ===============  =========
+
+The 900 MHz grade
+-----------------
+
+Release 2.0 is the block's 900 MHz grade, for a chip whose memory runs at
+DDR5-7200: ``clk_mesh`` at 1.111 ns keeps the home agents at 1:4. It drops
+into release 1.4's place, so the chip's floorplan, its 24 instances and the
+mesh and L2 protocols stay as they are. Release 1.4 stays the 800 MHz part.
+
+===================================  ==========================================  ===========================
+Target                               900 MHz grade                               Release 1.4
+===================================  ==========================================  ===========================
+``clk_mesh`` in func                 1.111 ns, 35 ps setup and 10 ps hold        1.25 ns
+                                     uncertainty, at both levels
+``clk_ring``, shift                  10 ns, 300 ps uncertainty; 10 ns            the same
+top port budgets                     ``mesh_*`` 500 ps, ``l2_*`` 625 ps,          the same
+                                     ``ring_*`` 4 ns, others 500 ps
+partition port budgets               the top's measured share of each class      fixed allowances
+                                     (`Budgets`_)
+crossing and reset bounds            one ``clk_mesh`` period, 1.111 ns           1.25 ns
+macro power for the drop             1.35 mW a bank, 0.675 mW a payload macro    1.2 and 0.6 mW
+===================================  ==========================================  ===========================
+
+Kept from release 1.4: the outlines (125.712 x 84.000 um and 360.000 x
+180.000 um), the top's pin positions and order (``make check-top-pins``
+compares them with release 1.4's abstract), the metal use and track budget,
+the manufacturability rules, the cycle behaviour at every port (response slot
+at *s* + 6, request at *m* + 5, the credits), flat skew of at most 100 ps and
+insertion of at most 595 ps over both levels, SLVT at most 25% of each
+level's cells, at most 7,666 hold delay cells in the block, the drop limits,
+the cell ceilings and the bench goals. The partition's pins may move where a
+reported path needs it, with the reason written here. None has moved.
+
+Release 1.4 at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's layouts were timed at the grade's limits before any change
+(record grade_900_baseline). Setup at SS, WNS in ps with the failing
+endpoints, where sign-off times the top with the partition's views and the
+flat report times both levels end to end:
+
+==================================  =======================  =====================
+Class                               Sign-off, level alone    Flat, both levels
+==================================  =======================  =====================
+partition register to register      −37.5 (69)               −37.5 (276)
+partition ports (L2 inputs)         −24.9 (28)
+top's east ports (``l2_*``)         −74.0 (72)               −49.5 (82)
+top's west ports (``mesh_*``)       −37.9 (1)                +44.6
+top register to register            −44.4 (47)               −44.4 (48)
+between the top and the partitions  +43.3                    +48.3
+macro paths                         over +50                 over +50
+shift mode                          +366.5                   over +50
+==================================  =======================  =====================
+
+Closure plan
+~~~~~~~~~~~~
+
+Each class was planned from release 1.4's slack less the 139 ps that the
+shorter cycle takes, and from what limits it.
+
+===============================  ==========  =====================================================================
+Class                            Needs       Means
+===============================  ==========  =====================================================================
+partition register to register   about       the flow's setup repair at the new clock: the worst paths are RVT
+                                 40 ps       throughout (22 cells, 0/22/0), so LVT and SLVT swaps and sizing
+                                             reach them within the SLVT limit; repair to 15 ps in hand after the
+                                             routed ECO round's hold repair
+partition ports                  about       budgets from the top's measured share, so that the partition's
+                                 40 ps       repair sees the east inputs' real cycle; the region hash and the
+                                             queue index mux behind ``l2_update_*`` are five cells
+top's east ports                 about       the offset between the top's reference register and the
+                                 50 to       partitions' registers (about 90 ps in sign-off): the top's registers
+                                 75 ps       balanced to the partitions' sign-off arrival with a finer last step,
+                                             and the partition's budgets above; the port buffer and wire
+                                             (about 35 and 47 to 67 ps) stay, since the pins stay
+top's west ports                 about       the top's repair at the new clock (one endpoint)
+                                 40 ps
+top register to register         about       the top's repair at the new clock: ``event_region``'s fan-out
+                                 45 ps       buffering (313 ps) and its compares. If the layout cannot close
+                                             it, copies of the ``event_region`` register for the miss queue,
+                                             the broadcast table and the hub, which keep every cycle at the
+                                             ports
+between the top and the          none at     moving the top's registers earlier takes from the partition's
+partitions                       first       outputs into the top (+43.3 ps) what it gives the east inputs;
+                                             the hub budgets above hold the partition to the top's share
+macro paths, shift mode          none        kept
+===============================  ==========  =====================================================================
+
+The plan is checked against these failures:
+
+* Hold after the balance. Moving the top's registers earlier shortens the
+  top's hold on its outputs that flat timing counts from a reference among
+  the partitions' registers. The west outputs are held 55 ps later in the
+  flow (top run 15 read −3.9 ps of flat hold with 35 ps). At the partition
+  pins setup and hold move together, so the balance trades one for the
+  other there. Setup at SS plus hold at FF is at least 75 ps at every
+  ``l2_*`` input of top run 14, so a 31 ps move leaves both positive.
+* The drop with SLVT leakage. Leakage is under 0.1% of the partition's power
+  (9.1 uW of 10.8 mW in release 1.2), so even the SLVT limit of 25% adds
+  little to the drop. The drop itself grows with the clock and the macro
+  power, from 0.35% and 1.21% at 800 MHz.
+* Flat skew. The top's registers move toward the partitions' mean, and the
+  flat skew of 93.7 ps is held to 100 ps by the flat report.
+* The cycle behaviour. No RTL change is planned. One that a class may need
+  keeps every latency cycle, credit count and table size, names the path it
+  fixes, and passes the locked bench, the formal proofs and sign-off's
+  equivalence (`RTL freeze`_).
 
 Sizing
 ------
@@ -1532,9 +1653,13 @@ final databases and fails when they differ from the committed ones.
 Metal-only ECO
 --------------
 
-The next change of function on this block is made in metal on the base
-layers of release 1.3. This section gives the procedure that its script
-follows.
+A change of function late in a release is made in metal on the base layers
+of the release before it. Release 1.4 made ``ERRORS[2]`` this way on release
+1.3's layout, and its patch, base manifest and targets (``eco/``,
+``make eco-base``, ``make eco-snoop_filter``) stand in release 1.4's commit.
+From release 2.0 the top is built from the RTL again, with the bit
+synthesized. The next metal-only change follows the procedure below on the
+release that it starts from, with a base manifest of that release.
 
 Layers
 ~~~~~~
