@@ -12,8 +12,13 @@ bank takes its oldest waiting update), made the same way from the
 requirements and the specification alone before its RTL. W1 to W11 come from
 a review of ``ERRORS[2]`` and of the ring node's stated access timing (release
 1.4), made from the requirements and the documents before the new bit's RTL,
-with a bench of the reviewer's own to confirm each case. Each row gives the failing case, its severity, the fix now in
-Region snoop filter: specification, and what covers it.
+with a bench of the reviewer's own to confirm each case. X1 to X6 come from a
+review of the 900 MHz grade's closure plan (Region snoop filter:
+specification, section The 900 MHz grade), made from the requirements, the
+plan, the clock, tree and power sections and the locked limits alone, for
+failures against the budgets. Each row gives the failing case, its
+severity, the fix now in Region snoop filter: specification, and what
+covers it.
 
 The logic rows are covered by the testbench's twelve runs in Verilator, the
 runs of the sign-off bench check (Testbench of snoop_filter, section Runs), and
@@ -522,6 +527,66 @@ run records under ``runs/``.
      - text
      - Moved to the register's name row.
      - Interface, section Control registers.
+   * - X1
+     - The plan gave the partition's ports and registers about 40 ps to
+       find. At the new budgets (790 ps ``l2_update_*``, 800 ps
+       ``l2_miss_*``) release 1.4's partition reads −64.9 and −74.9 ps on
+       those inputs, and its register paths need 52.5 ps with 15 ps in
+       hand.
+     - serious
+     - Needs restated in the plan. The partition's repair at the new clock
+       and budgets closes both without moving a pin.
+     - Partition run 16, sign-off S24: setup +23.1 ps, worst path
+       ``l2_miss_data[11]`` into the miss queue; every register path over
+       +50 ps.
+   * - X2
+     - The static drop scaled to 900 MHz from the specification's power
+       table (0.46% and 1.30%, runs of release 1.0) passes 0.5% in the
+       partition and leaves the top 0.04%.
+     - serious
+     - The table held figures of release 1.0. It now gives release 1.4's
+       (0.35% and 1.21%) and this grade's sign-off figures. The drop limits
+       are locked.
+     - Sign-off's drop check at both levels in the release run of release
+       2.0 (record release_2_0).
+   * - X3
+     - Setup at SS plus hold at FF of at least 75 ps at every ``l2_*``
+       input does not keep both positive after a 31 ps move: +60 and +15
+       ps passes it and ends at −16 ps of hold. The west outputs' 55 ps of
+       hold delay is charged to no setup budget, and the hold cells that
+       the move costs are not counted.
+     - serious
+     - Hold is judged pin by pin by sign-off at FF at each level and by the
+       flat report, the west outputs' setup by sign-off, and the hold cells
+       by ``make check-cells`` against the 7,666 of the block.
+     - Top run 16, sign-off S22: hold +4.8 ps at FF (an ``l2_update`` pin);
+       flat hold +8.8 ps; west outputs' setup in S22; hold cells 642 a
+       partition and 3,461 at the top, 6,029 in the block.
+   * - X4
+     - Both levels pass their 50 ps skew shares: the partition's latest
+       sink stands 53 ps after its mean, and the top's failing register
+       paths carry −62 to −77 ps of skew.
+     - minor
+     - The limit is the flat one over both levels, which the flat report
+       judges. The top's register paths closed by repair at the new clock.
+     - Flat report on S24 and S22: skew 95.4 ps at SS; no top register
+       path within +50 ps in S22.
+   * - X5
+     - The top's ``min_period`` miss on the partition's view (−50.0 ps)
+       had no row in the plan.
+     - minor
+     - The view's minimum period is the partition's own worst internal
+       check, written with each view. A view of the 1.111 ns partition
+       carries it.
+     - Sign-off S22: ``min_period`` +51.4 ps on the view of partition run
+       16.
+   * - X6
+     - The plan does not say whether the locked bench runs at the grade's
+       9:1 clock ratio.
+     - minor
+     - Every bench run of both levels' designs now runs with
+       ``+period_ns=1.111``.
+     - Sign-off's bench check: 16 of 16 runs pass at 1.111 ns.
 
 Surviving mutants
 -----------------

@@ -1278,18 +1278,19 @@ shift mode                          +366.5                   over +50
 Closure plan
 ~~~~~~~~~~~~
 
-Each class was planned from release 1.4's slack less the 139 ps that the
-shorter cycle takes, and from what limits it.
+Each class was planned from release 1.4's slack at 1.111 ns, with 15 ps in
+hand where the flow repairs, and from what limits it. The partition's needs
+count its new budgets (finding X1).
 
 ===============================  ==========  =====================================================================
 Class                            Needs       Means
 ===============================  ==========  =====================================================================
 partition register to register   about       the flow's setup repair at the new clock: the worst paths are RVT
-                                 40 ps       throughout (22 cells, 0/22/0), so LVT and SLVT swaps and sizing
+                                 55 ps       throughout (22 cells, 0/22/0), so LVT and SLVT swaps and sizing
                                              reach them within the SLVT limit; repair to 15 ps in hand after the
                                              routed ECO round's hold repair
-partition ports                  about       budgets from the top's measured share, so that the partition's
-                                 40 ps       repair sees the east inputs' real cycle; the region hash and the
+partition ports                  65 to       budgets from the top's measured share, so that the partition's
+                                 75 ps       repair sees the east inputs' real cycle; the region hash and the
                                              queue index mux behind ``l2_update_*`` are five cells
 top's east ports                 about       the offset between the top's reference register and the
                                  50 to       partitions' registers (about 90 ps in sign-off): the top's registers
@@ -1314,10 +1315,11 @@ The plan is checked against these failures:
 * Hold after the balance. Moving the top's registers earlier shortens the
   top's hold on its outputs that flat timing counts from a reference among
   the partitions' registers. The west outputs are held 55 ps later in the
-  flow (top run 15 read −3.9 ps of flat hold with 35 ps). At the partition
-  pins setup and hold move together, so the balance trades one for the
-  other there. Setup at SS plus hold at FF is at least 75 ps at every
-  ``l2_*`` input of top run 14, so a 31 ps move leaves both positive.
+  flow (top run 15 read −3.9 ps of flat hold with 35 ps), and sign-off
+  judges their setup. At the partition pins setup and hold move together,
+  so the balance trades one for the other there, and hold is judged pin by
+  pin at FF by sign-off at each level and by the flat report, with the hold
+  cells counted against the block's 7,666 (finding X3).
 * The drop with SLVT leakage. Leakage is under 0.1% of the partition's power
   (9.1 uW of 10.8 mW in release 1.2), so even the SLVT limit of 25% adds
   little to the drop. The drop itself grows with the clock and the macro
