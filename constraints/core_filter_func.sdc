@@ -41,29 +41,32 @@ set_load 40 [get_ports -filter "direction == output" l2_*]
 # after an output pin, with about 10 ps in hand: the partition's slack at a
 # pin against the budget then equals the top's slack there. The shares come
 # from sign-off timing of both levels (scripts/port_budgets.py, record
-# grade_900_budgets) and include the top's port buffer, its wire, and the
-# offset between the top's reference register and the partition's registers.
-# The L2 inputs cross the east strip and, for the west column, the east
-# column's corridor, so the miss and update buses get budgets of their own.
+# grade_900_budgets) and include the top's port buffer, its wire, the offset
+# between the top's reference register and the partition's registers, and
+# the top's logic behind the hub outputs. Each L2 bus and direction gets its
+# own, since the buses cross the east strip, and for the west column the
+# east column's corridor, to different depths of top logic.
 source /opt/signoff/sdc.tcl
 set mesh [at_mean_arrival clk_mesh]
 
 # West: hub
 set hub_inputs [get_ports -filter "direction == input" hub_*]
 set hub_outputs [get_ports -filter "direction == output" hub_*]
-set_input_delay {*}$mesh -max 640 $hub_inputs
+set_input_delay {*}$mesh -max 690 $hub_inputs
 set_input_delay {*}$mesh -min 0 $hub_inputs
-set_output_delay {*}$mesh -max 650 $hub_outputs
+set_output_delay {*}$mesh -max 740 $hub_outputs
 set_output_delay {*}$mesh -min 0 $hub_outputs
 
 # East: L2 miss, snoop and update channels
 set l2_inputs [get_ports -filter "direction == input" l2_*]
 set l2_outputs [get_ports -filter "direction == output" l2_*]
 set_input_delay {*}$mesh -max 800 [get_ports -filter "direction == input" l2_miss_*]
-set_input_delay {*}$mesh -max 750 [get_ports -filter "direction == input" l2_snoop_*]
+set_input_delay {*}$mesh -max 760 [get_ports -filter "direction == input" l2_snoop_*]
 set_input_delay {*}$mesh -max 790 [get_ports -filter "direction == input" l2_update_*]
 set_input_delay {*}$mesh -min 0 $l2_inputs
-set_output_delay {*}$mesh -max 750 $l2_outputs
+set_output_delay {*}$mesh -max 765 [get_ports -filter "direction == output" l2_miss_*]
+set_output_delay {*}$mesh -max 775 [get_ports -filter "direction == output" l2_snoop_*]
+set_output_delay {*}$mesh -max 750 [get_ports -filter "direction == output" l2_update_*]
 set_output_delay {*}$mesh -min 0 $l2_outputs
 
 # South: synchronized reset and scan
@@ -71,5 +74,5 @@ set_input_delay {*}$mesh -max 400 [get_ports rst_n]
 set_input_delay {*}$mesh -min 0 [get_ports rst_n]
 set_input_delay {*}$mesh -max 730 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$mesh -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$mesh -max 750 [get_ports scan_out*]
+set_output_delay {*}$mesh -max 760 [get_ports scan_out*]
 set_output_delay {*}$mesh -min 0 [get_ports scan_out*]

@@ -53,14 +53,14 @@ load_ff = 30.0
 [[timing.port]]
 name = ["hub_*"]
 modes = ["func"]
-input_ns = [0.0, 0.64]
-output_ns = [0.0, 0.65]
+input_ns = [0.0, 0.69]
+output_ns = [0.0, 0.74]
 
 [[timing.port]]
 name = ["l2_miss_*"]
 modes = ["func"]
 input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.765]
 
 [[timing.port]]
 name = ["l2_update_*"]
@@ -71,8 +71,8 @@ output_ns = [0.0, 0.75]
 [[timing.port]]
 name = ["l2_snoop_*"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns = [0.0, 0.76]
+output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -83,7 +83,7 @@ input_ns = [0.0, 0.4]
 name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.73]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.76]
 
 # scan shift: the top's 4 ns and its wiring to the partition
 [[timing.port]]
