@@ -324,8 +324,11 @@ set fine_cell BUFx2_ASAP7_75t_R
 
 # Sign-off of the top reads the partition pins 25 ps later than the
 # placement estimate here (219.7 against 194.6 ps in top run 14), so the
-# partition side of the balance carries 25 ps.
-set routed_allowance 25.0
+# partition side of the balance carries 25 ps. The top's registers then aim
+# 15 ps after the partitions' mean, which centres the flat spread: in top
+# run 17 the top's earliest sink stood 36 ps before its mean and a
+# partition's latest 53 ps after theirs, and the flat skew read 97.2 ps.
+set routed_allowance [expr {25.0 + 15.0}]
 
 proc pin_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
