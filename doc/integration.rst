@@ -85,7 +85,7 @@ Clocks
 =============  =============  ===============================  ==============================================
 Clock          Period         Uncertainty (hold, setup)        Relation
 =============  =============  ===============================  ==============================================
-``clk_mesh``   1.25 ns        10 ps, 35 ps                     1:4 to the DDR5-6400 DRAM clock, so that the
+``clk_mesh``   1.111 ns       10 ps, 35 ps                     1:4 to the DDR5-7200 DRAM clock, so that the
                                                                home agents stay ratioed
 ``clk_ring``   10 ns          300 ps, 300 ps                   asynchronous to ``clk_mesh``
 both, shift    10 ns          as above                         ``scan_en`` high
@@ -125,6 +125,13 @@ Port budgets
 The port budgets are locked in Region snoop filter: specification, section
 Budgets. Each port is timed in the block with a ``BUFx4_ASAP7_75t_R`` driver
 and a 4 fF load, and the chip must stay within these figures on its side.
+They are release 1.4's in picoseconds: at 900 MHz the chip's wires to the
+mesh stop and the L2s keep their delay, and the block takes the whole 139 ps
+by which the cycle shrinks. The chip must therefore give the block a
+``clk_mesh`` of 1.111 ns with no more than the uncertainty above, inputs
+that settle within 500 ps (west) and 625 ps (east) of the block's mean
+register arrival, and take the outputs with the same budgets on its side,
+as at 800 MHz.
 
 ======================  ==================  ===============
 Ports                   Input and output    Mode
