@@ -1201,26 +1201,34 @@ fixed allowance left out: in release 1.4 the top's share of an ``l2_*`` input
 was about 150 ps where the partition's 750 ps left it 125. Until release 1.4
 the budgets were such allowances (300 ps hub, 750 ps L2, 650 ps scan).
 
-The shares below were measured on the sign-off runs of partition run 15 and
-top run 14 (record grade_900_budgets). The top's balance then moved its
-registers 31 ps earlier, which takes 31 ps from each input's share and adds
-31 ps to each output's, and the budgets were set from the shares moved so.
-The L2 outputs and ``rst_n`` keep release 1.4's budgets, which exceed their
-shares.
+The budgets were measured twice. The first shares, on the sign-off runs of
+partition run 15 and top run 14 (release 1.4's allowances at 1.111 ns), were
+moved by the 31 ps by which the top's balance then moved its registers
+earlier (31 ps less for an input, 31 ps more for an output). The second, on
+partition run 16 and top run 16, gave the budgets below, and the table
+compares them with the shares of the final layouts (partition run 17 and top
+run 18, record grade_900_budgets).
 
-=================================  ===========  ===========  ===============  =========
-Partition ports                    Input        Output       Measured share   Mode
+=================================  ===========  ===========  ================  =========
+Partition ports                    Input        Output       Final share       Mode
                                                              (in, out)
-=================================  ===========  ===========  ===============  =========
-``hub_*``                          640 ps       650 ps       652, 608 ps      func
-``l2_miss_*``                      800 ps       750 ps       821, 630 ps      func
-``l2_update_*``                    790 ps       750 ps       807, 631 ps      func
-``l2_snoop_*``                     750 ps       750 ps       766, 701 ps      func
-``rst_n``                          400 ps                    360 ps           func
-``scan_en``, ``scan_in``,          730 ps       750 ps       747, 708 ps      func
+=================================  ===========  ===========  ================  =========
+``hub_*``                          690 ps       740 ps       690, 727 ps       func
+``l2_miss_*``                      800 ps       765 ps       786, 694 ps       func
+``l2_update_*``                    790 ps       750 ps       772, 702 ps       func
+``l2_snoop_*``                     760 ps       775 ps       746, 743 ps       func
+``rst_n``                          400 ps                    407 ps            func
+``scan_en``, ``scan_in``,          730 ps       760 ps       801, 730 ps       func
 ``scan_out``
-every port                         4.25 ns      4.25 ns                       shift
-=================================  ===========  ===========  ===============  =========
+every port                         4.25 ns      4.25 ns                        shift
+=================================  ===========  ===========  ================  =========
+
+Every share of the classes whose slack is small lies within its budget.
+The share of the scan inputs (801 ps) and of ``rst_n`` (407 ps) passes
+their budgets on the final layouts. Both levels keep over 70 ps of slack at
+those pins, so the top meets them, but a partition that met those two
+budgets exactly would not. Their share follows the top's repair, which
+leaves paths with that much slack as they are.
 
 The 900 MHz grade
 -----------------
