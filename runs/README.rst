@@ -29,7 +29,12 @@ checkout, and the release run of record release_1_3 rebuilds partition run
 14 and top run 12 as S20 and S17. For release 1.4 the partition is release
 1.3's layout, rebuilt and held to its digest; S21 signs it off with the new
 bench (record eco_errors2), and the release run of record release_1_4 does
-so again as S22.
+so again as S22. Partition runs 15 to 17 close the 900 MHz grade of release
+2.0 (record grade_900_budgets), S23 to S25 being their sign-off timing
+groups alone (``--only timing``); S26 is the full sign-off of run 17 in the
+working checkout with ``--record``, and the release run of record
+release_2_0 rebuilds it as S27. Record grade_900_baseline times release
+1.4's layout at 1.111 ns before any change.
 
 .. image:: core_filter_layout.png
    :width: 600
@@ -106,6 +111,15 @@ S21  release 1.3's layout for release 1.4,   PASS                +101.5  0      
      working checkout, with the new bench
 S22  release run of commit 8f8801d           PASS (under         +101.5  0       +9.8         0            0    3,686.0
      (release 1.4)                           --release)
+15   clk_mesh at 1.111 ns, release 1.4's     GDS                 +28.2   0       +10.3        n/r          n/r  3,737.5
+     budgets
+S23  sign-off timing of 15                   PARTIAL (timing)    +29.2   0       +9.7         n/r          n/r  3,737.5
+16   budgets from the top's measured share,  GDS                 +18.9   0       +10.4        0            0    3,715.5
+     ECO setup repair to 15 ps
+S24  sign-off timing of 16                   PARTIAL (timing)    +23.1   0       +9.9         n/r          n/r  3,715.5
+17   budgets measured again (hub 690/740,    GDS                 +23.4   0       +10.2        0            0    3,752.3
+     each L2 bus its own)
+S25  sign-off timing of 17                   PARTIAL (timing)    +30.3   0       +9.9         n/r          n/r  3,752.3
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -133,10 +147,12 @@ of ring hold delay at the launch side), snoop_filter_07 (the top on the larger
 partition), snoop_filter_scan_enable (``scan_en`` timed in the shift mode),
 snoop_filter_09 (the top on the partition of the per-bank count table),
 hold_cells (hold delay cells by cause and their repair), eco_errors2 (the
-metal-only ECO of release 1.4) and spare_cells (the
-spare cells). S4 is the sign-off run on the partition's passing run S7, S5 on
-its run S8, S6 on its run S9, S9 on its run S12, S12 on its run S15, S14 on
-its run S17, S16 on its run S19 and S18 on its run S21.
+metal-only ECO of release 1.4), spare_cells (the
+spare cells) and grade_900_budgets (the 900 MHz grade). S4 is the
+sign-off run on the partition's passing run S7, S5 on its run S8, S6 on its
+run S9, S9 on its run S12, S12 on its run S15, S14 on its run S17, S16 on its
+run S19 and S18 on its run S21. At 900 MHz S20 times the top on the
+partition's S23, S21 and S22 on its S24, and S23 and S24 on its S25.
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
@@ -210,4 +226,16 @@ S18  sign-off of 13 (snoop_filter_eco),         PASS            +66.6   0       
      partition run S21
 S19  release run of commit 8f8801d              PASS (under     +66.6   0       +8.9         n/r       0    3,592.0
      (release 1.4)                              --release)
+14   clk_mesh at 1.111 ns on partition 15       GDS             -4.0    -4.0    +10.2        n/r       n/r  n/r
+S20  sign-off timing of 14                      FAIL (setup)    -3.7    -6.6    +7.5         n/r       n/r  n/r
+15   balance to the partitions' sign-off        GDS             +58.6   0       +9.4         n/r       n/r  n/r
+     arrival, on partition 16
+S21  sign-off timing of 15                      PARTIAL         +63.9   0       +9.0         n/r       n/r  n/r
+16   west outputs held 55 ps later              GDS             +58.8   0       +10.0        0         0    3,579.0
+S22  sign-off timing of 16                      PARTIAL         +66.0   0       +4.8         n/r       n/r  3,579.0
+17   on partition 17                            GDS             +45.2   0       +10.2        n/r       n/r  n/r
+S23  sign-off timing of 17                      PARTIAL         +67.9   0       +6.4         n/r       n/r  n/r
+18   registers 15 ps after the partitions'      GDS             +67.3   0       +10.3        0         0    3,572.3
+     mean, finer last step
+S24  sign-off timing of 18                      PARTIAL         +56.7   0       +7.1         n/r       n/r  3,572.3
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
