@@ -1495,6 +1495,14 @@ keeps 360.000 × 180.000 um, and its west strip narrows to 86.544 um. Both
 lie inside the die-area goals of the limits, which can follow: at most
 10,560 um² for the partition and 64,800 um² for the top.
 
+Release 1.4 added ``ERRORS[2]`` in ``control_registers`` and
+``broadcast_table`` (by a metal-only ECO at the top). The 900 MHz grade of
+release 2.0 changes no RTL: each class closed in layout (see `The 900 MHz
+grade`_), so the register copies of ``event_region`` held in reserve there
+were not written, and no latency cycle, credit count or table size moved.
+Release 2.0 lays both levels out again from ``rtl/`` on release 1.4's
+outlines, the top with ``ERRORS[2]`` synthesized.
+
 Scan
 ----
 
