@@ -1,6 +1,6 @@
 #!/bin/bash
 # Equivalence of a netlist with the RTL, run by tools.mk:
-#   tools/eqcheck.sh LEVEL NETLIST FOLDER [hints DIR] [scan] [layout]
+#   tools/eqcheck.sh LEVEL NETLIST FOLDER [hints DIR] [scan] [layout] [routed]
 # The environment gives EQ_FILES, EQ_LIBS, EQ_CLOCKS, EQ_BLACKBOX and EQ_BUDGET_S.
 # Only exit 0 is a pass: 1 is a difference, 2 and up no answer.
 set -euo pipefail
@@ -13,11 +13,13 @@ shift 3
 hints=""
 scan=0
 layout=0
+routed=0
 while [ $# -gt 0 ]; do
   case $1 in
     hints) hints=$2; shift 2 ;;
     scan) scan=1; shift ;;
     layout) layout=1; shift ;;
+    routed) routed=1; shift ;;
     *) echo "eqcheck.sh: unknown word $1" >&2; exit 4 ;;
   esac
 done
@@ -80,6 +82,15 @@ done
     echo "control_rule: off"
   fi
   echo "constants: {scan_en: 0}"
+  # A routed netlist holds the tree's clock gate copies and the spare flops,
+  # which no register of the reference matches: the copies may stand for
+  # their gate, and both designs start from their resets
+  if [ $routed = 1 ]; then
+    echo "cloned_gates: allow"
+    echo "reset: {rst_mesh_n: 0, rst_ring_n: 0}"
+    echo "reset_cycles: 4"
+    echo "unset_registers: chosen_after_reset"
+  fi
   if [ $layout = 1 ]; then
     echo "ignored_cells: [${EQ_IGNORED_CELLS// /, }]"
   fi

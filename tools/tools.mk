@@ -94,7 +94,17 @@ $(foreach level,$(LEVELS),$(BUILD)/eqcheck/$(level)/layout/pass): $(BUILD)/eqche
 	@$(call eqcheck_env,$*) tools/eqcheck.sh $* $< $(@D) $(if $(wildcard $(BUILD)/synth/$*/stages),hints $(BUILD)/synth/$*/stages) scan layout
 	@touch $@
 
-.PHONY: eqcheck $(addprefix eqcheck-,$(LEVELS)) $(addprefix eqcheck-layout-,$(LEVELS))
+# The routed top, with the correspondences that its clock gate copies and
+# spare flops need; no verdict so far (record release_2_0), so it stays out
+# of make signoff
+$(BUILD)/eqcheck/snoop_filter/routed/pass: $(BUILD)/flow/snoop_filter/6_final.v \
+    $$(call read_list,$$(call rtl_list,snoop_filter)) tools/eqcheck.sh
+	@echo "equivalence of $< with the RTL, scan_en held at 0, from the resets, log in $(@D)"
+	@$(call eqcheck_env,snoop_filter) tools/eqcheck.sh snoop_filter $< $(@D) hints $(BUILD)/synth/snoop_filter/stages scan layout routed
+	@touch $@
+
+.PHONY: eqcheck $(addprefix eqcheck-,$(LEVELS)) $(addprefix eqcheck-layout-,$(LEVELS)) eqcheck-routed-snoop_filter
+eqcheck-routed-snoop_filter: $(BUILD)/eqcheck/snoop_filter/routed/pass
 eqcheck: $(addprefix eqcheck-,$(LEVELS))
 $(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(BUILD)/eqcheck/%/synth/pass
 $(addprefix eqcheck-layout-,$(LEVELS)): eqcheck-layout-%: $(BUILD)/eqcheck/%/layout/pass
@@ -163,3 +173,5 @@ xcheck: $(BUILD)/xcheck/pass
 .PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-layout-,$(LEVELS))
 $(addprefix equiv-,$(LEVELS)): equiv-%: eqcheck-%
 $(addprefix equiv-layout-,$(LEVELS)): equiv-layout-%: eqcheck-layout-%
+.PHONY: equiv-routed-snoop_filter
+equiv-routed-snoop_filter: eqcheck-routed-snoop_filter
