@@ -325,7 +325,7 @@ checks-selftest:
 	@$(call expect,pass,pins_same,$(PYTHON) scripts/pin_compare.py check $(SELFTEST_DIR)/pins.lef $(SELFTEST_DIR)/pins.txt, \
 	  '^PASS pins: ')
 	@$(call expect,fail,pins_moved,$(PYTHON) scripts/pin_compare.py check $(SELFTEST_DIR)/pins_moved.lef $(SELFTEST_DIR)/pins.txt, \
-	  '^  recorded, not in the LEF: pin ' '^FAIL pins: .* \(1 recorded shapes missing, 1 new\)')
+	  '^  recorded$(comma) not in the LEF: pin ' '^FAIL pins: .* \(1 recorded shapes missing$(comma) 1 new\)')
 	@$(call expect,fail,pins_swapped,$(PYTHON) scripts/pin_compare.py check $(SELFTEST_DIR)/pins_swapped.lef $(SELFTEST_DIR)/pins.txt, \
 	  '^  pin order differs on the ' '^FAIL pins: ')
 	@echo "checks-selftest: every script passed its clean cases and failed its faulty ones"
