@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The top's pins against a recorded list: every pin's direction, use,
+"""An abstract's pins against a recorded list: every pin's direction, use,
 layer and shapes, and the order of the pins along each edge.
 
     pin_compare.py write LEF LIST     record the pins of LEF in LIST
@@ -69,7 +69,7 @@ def main():
     order_lines = [f"order {edge} {' '.join(names)}" for edge, names in order.items()]
     if args.action == "write":
         with open(args.list, "w") as handle:
-            handle.write("# Pins of the top, written by scripts/pin_compare.py write")
+            handle.write("# Pins of the abstract, written by scripts/pin_compare.py write")
             handle.write(f" from {args.source}\n" if args.source else "\n")
             handle.write("\n".join(lines + order_lines) + "\n")
         print(f"pins: {len(pins)} pins of {args.lef} written to {args.list}")

@@ -24,7 +24,7 @@ ENVIRONMENT = $(foreach name,DESIGN_NAME NETLIST SDC_FILE PLACE_DENSITY HOLD_MAR
 # Inputs of each stage. A level's config.mk may add files of its own as
 # EXTRA_INPUTS_<stage>.
 INPUTS_1_floorplan = flow/common/1_floorplan.tcl $(SETTINGS) $(NETLIST) $(FLOW_DIR)/floorplan.tcl \
-  $(FLOW_DIR)/pdn.tcl flow/scan/scan_swap.tcl
+  $(FLOW_DIR)/pdn.tcl flow/scan/scan_swap.tcl $(FLOW_DIR)/pins_release_1_4.txt
 INPUTS_2_place = flow/common/2_place.tcl $(SETTINGS) $(RESULTS_DIR)/1_floorplan.odb flow/common/spares.tcl \
   $(FLOW_DIR)/spares.tcl flow/scan/scan_stitch.tcl
 INPUTS_3_cts = flow/common/3_cts.tcl $(SETTINGS) $(RESULTS_DIR)/2_place.odb $(FLOW_DIR)/clock.tcl \

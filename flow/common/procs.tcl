@@ -358,3 +358,40 @@ proc add_strap_vias {via_name lower_name upper_name} {
     puts "add_strap_vias: $count $via_name on $net_name"
   }
 }
+
+# Every signal pin where a recorded abstract has it (scripts/pin_compare.py
+# writes the list), over what the pin placer chose. The shapes are made in
+# odb, because place_pin centres a pin on the database grid and an odd
+# length in database units (the 0.069 um M6 pins) then grows by one unit.
+proc place_recorded_pins {path} {
+  set block [flow_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set placed 0
+  foreach line $lines {
+    if {[lindex $line 0] ne "pin" || [lindex $line 3] ne "SIGNAL"} {
+      continue
+    }
+    lassign $line kind name direction use layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "place_recorded_pins: $path names $name on $layer_name, which the design or the kit lacks"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  set signal_ports [llength [get_ports -filter "direction != inout"]]
+  if {$placed != $signal_ports} {
+    error "place_recorded_pins: $path places $placed pins of $signal_ports signal ports"
+  }
+  puts "pins: $placed pins placed as in $path"
+}

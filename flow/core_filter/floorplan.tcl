@@ -140,6 +140,12 @@ set_io_pin_constraint -pin_names [get_ports {clk_mesh rst_n scan_*}] \
   -region bottom:[expr {round($south_middle - 20)}]-[expr {round($south_middle + 20)}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# The pins stay where release 1.4 has them. The top's east ports stand in
+# line with these pins, and the pin placer follows the netlist, which moved
+# 254 of them once synthesis met 1.111 ns (partition run 17). No reported
+# path of the 900 MHz grade asks for a pin to move.
+place_recorded_pins flow/core_filter/pins_release_1_4.txt
+
 # Corridor
 # M6 over the band under the north edge carries top wires, so no partition
 # signal or clock trunk may use it, and only three pairs of supply straps

@@ -261,6 +261,11 @@ for {set x [dict get $m5_straps offset]} {$x < $west_x} {set x [expr {$x + [dict
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -exclude left:[expr {floor($macro_low - 2)}]-[expr {ceil($macro_top + 2)}] {*}$strap_excludes
 
+# The chip's floorplan holds the block's pins where release 1.4 has them,
+# so every pin goes back to its place in that release's abstract; the pin
+# placer follows the netlist, and moved 389 of them in top run 18
+place_recorded_pins flow/snoop_filter/pins_release_1_4.txt
+
 # Reserved tracks
 # One M7 track in four, from the first, is kept for the chip's mesh wiring
 # over the whole die, and over each partition one M6 track in four, on the
