@@ -536,8 +536,8 @@ run records under ``runs/``.
      - serious
      - Needs restated in the plan. The partition's repair at the new clock
        and budgets closes both without moving a pin.
-     - Partition run 16, sign-off S24: setup +23.1 ps, worst path
-       ``l2_miss_data[11]`` into the miss queue; every register path over
+     - Partition runs 16 to 18, sign-off S24 to S26: setup +23.1, +30.3
+       and +14.3 ps, the worst paths L2 inputs; every register path over
        +50 ps.
    * - X2
      - The static drop scaled to 900 MHz from the specification's power
@@ -559,9 +559,9 @@ run records under ``runs/``.
      - Hold is judged pin by pin by sign-off at FF at each level and by the
        flat report, the west outputs' setup by sign-off, and the hold cells
        by ``make check-cells`` against the 7,666 of the block.
-     - Top run 16, sign-off S22: hold +4.8 ps at FF (an ``l2_update`` pin);
-       flat hold +8.8 ps; west outputs' setup in S22; hold cells 642 a
-       partition and 3,461 at the top, 6,029 in the block.
+     - Top runs 16 to 19, sign-off S22 to S25: hold +4.8 to +8.0 ps at FF;
+       flat hold +7.8 ps on top run 19; west outputs' setup in S25; hold
+       cells 727 a partition and 3,359 at the top, 6,267 in the block.
    * - X4
      - Both levels pass their 50 ps skew shares: the partition's latest
        sink stands 53 ps after its mean, and the top's failing register
@@ -569,8 +569,9 @@ run records under ``runs/``.
      - minor
      - The limit is the flat one over both levels, which the flat report
        judges. The top's register paths closed by repair at the new clock.
-     - Flat report on S24 and S22: skew 95.4 ps at SS; no top register
-       path within +50 ps in S22.
+     - Flat report: skew 95.4 ps (top run 16) and 97.2 ps (run 17), then
+       73.6 and 75.2 ps once the balance centred the flat spread (runs 18
+       and 19); no top register path within +49 ps in S25.
    * - X5
      - The top's ``min_period`` miss on the partition's view (−50.0 ps)
        had no row in the plan.
@@ -578,8 +579,8 @@ run records under ``runs/``.
      - The view's minimum period is the partition's own worst internal
        check, written with each view. A view of the 1.111 ns partition
        carries it.
-     - Sign-off S22: ``min_period`` +51.4 ps on the view of partition run
-       16.
+     - Sign-off S25: ``min_period`` +51.6 ps on the view of partition run
+       18.
    * - X6
      - The plan does not say whether the locked bench runs at the grade's
        9:1 clock ratio.

@@ -1206,29 +1206,27 @@ partition run 15 and top run 14 (release 1.4's allowances at 1.111 ns), were
 moved by the 31 ps by which the top's balance then moved its registers
 earlier (31 ps less for an input, 31 ps more for an output). The second, on
 partition run 16 and top run 16, gave the budgets below, and the table
-compares them with the shares of the final layouts (partition run 17 and top
-run 18, record grade_900_budgets).
+compares them with the shares of the final layouts (partition run 18 and top
+run 19, record grade_900_budgets).
 
 =================================  ===========  ===========  ================  =========
 Partition ports                    Input        Output       Final share       Mode
                                                              (in, out)
 =================================  ===========  ===========  ================  =========
-``hub_*``                          690 ps       740 ps       690, 727 ps       func
-``l2_miss_*``                      800 ps       765 ps       786, 694 ps       func
-``l2_update_*``                    790 ps       750 ps       772, 702 ps       func
-``l2_snoop_*``                     760 ps       775 ps       746, 743 ps       func
-``rst_n``                          400 ps                    407 ps            func
-``scan_en``, ``scan_in``,          730 ps       760 ps       801, 730 ps       func
+``hub_*``                          690 ps       740 ps       632, 727 ps       func
+``l2_miss_*``                      800 ps       765 ps       777, 697 ps       func
+``l2_update_*``                    790 ps       750 ps       763, 709 ps       func
+``l2_snoop_*``                     760 ps       775 ps       735, 753 ps       func
+``rst_n``                          400 ps                    253 ps            func
+``scan_en``, ``scan_in``,          730 ps       760 ps       720, 762 ps       func
 ``scan_out``
 every port                         4.25 ns      4.25 ns                        shift
 =================================  ===========  ===========  ================  =========
 
-Every share of the classes whose slack is small lies within its budget.
-The share of the scan inputs (801 ps) and of ``rst_n`` (407 ps) passes
-their budgets on the final layouts. Both levels keep over 70 ps of slack at
-those pins, so the top meets them, but a partition that met those two
-budgets exactly would not. Their share follows the top's repair, which
-leaves paths with that much slack as they are.
+Every share lies within its budget but that of the scan outputs, by 1.6 ps,
+where both levels keep about 160 ps of slack. Shares of pins with that much
+slack follow the top's repair, which leaves such paths as they are: on top
+run 18 the scan inputs' share was 801 ps.
 
 The 900 MHz grade
 -----------------

@@ -29,11 +29,11 @@ checkout, and the release run of record release_1_3 rebuilds partition run
 14 and top run 12 as S20 and S17. For release 1.4 the partition is release
 1.3's layout, rebuilt and held to its digest; S21 signs it off with the new
 bench (record eco_errors2), and the release run of record release_1_4 does
-so again as S22. Partition runs 15 to 17 close the 900 MHz grade of release
-2.0 (record grade_900_budgets), S23 to S25 being their sign-off timing
-groups alone (``--only timing``); S26 is the full sign-off of run 17 in the
+so again as S22. Partition runs 15 to 18 close the 900 MHz grade of release
+2.0 (record grade_900_budgets), S23 to S26 being their sign-off timing
+groups alone (``--only timing``); S27 is the full sign-off of run 18 in the
 working checkout with ``--record``, and the release run of record
-release_2_0 rebuilds it as S27. Record grade_900_baseline times release
+release_2_0 rebuilds it as S28. Record grade_900_baseline times release
 1.4's layout at 1.111 ns before any change.
 
 .. image:: core_filter_layout.png
@@ -120,6 +120,8 @@ S24  sign-off timing of 16                   PARTIAL (timing)    +23.1   0      
 17   budgets measured again (hub 690/740,    GDS                 +23.4   0       +10.2        0            0    3,752.3
      each L2 bus its own)
 S25  sign-off timing of 17                   PARTIAL (timing)    +30.3   0       +9.9         n/r          n/r  3,752.3
+18   the pins of release 1.4                 GDS                 +6.8    0       +10.1        0            0    3,716.0
+S26  sign-off timing of 18                   PARTIAL (timing)    +14.3   0       +9.7         n/r          n/r  3,716.0
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -152,7 +154,9 @@ spare cells) and grade_900_budgets (the 900 MHz grade). S4 is the
 sign-off run on the partition's passing run S7, S5 on its run S8, S6 on its
 run S9, S9 on its run S12, S12 on its run S15, S14 on its run S17, S16 on its
 run S19 and S18 on its run S21. At 900 MHz S20 times the top on the
-partition's S23, S21 and S22 on its S24, and S23 and S24 on its S25.
+partition's S23, S21 and S22 on its S24, S23 and S24 on its S25, and S25 on
+its S26; S26 is the full sign-off of run 19 on the partition's S27, and the
+release run rebuilds it as S27.
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
@@ -238,4 +242,6 @@ S23  sign-off timing of 17                      PARTIAL         +67.9   0       
 18   registers 15 ps after the partitions'      GDS             +67.3   0       +10.3        0         0    3,572.3
      mean, finer last step
 S24  sign-off timing of 18                      PARTIAL         +56.7   0       +7.1         n/r       n/r  3,572.3
+19   the pins of release 1.4, on partition 18   GDS             +63.6   0       +10.3        0         0    3,574.0
+S25  sign-off timing of 19                      PARTIAL         +49.5   0       +8.0         n/r       n/r  3,574.0
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============

@@ -1,9 +1,9 @@
 Closing the 900 MHz grade
 =========================
 
-Partition runs 15 to 17 and top runs 14 to 18 take both levels from release
+Partition runs 15 to 18 and top runs 14 to 19 take both levels from release
 1.4's sources and settings to 1.111 ns, in the working checkout between
-commits a3cea83 and 7f4118c. Each level ran the sign-off command's timing
+commits a3cea83 and b3b442e. Each level ran the sign-off command's timing
 groups alone on each layout (``--only timing``, its own ``--out``), the flat
 report ran over both levels on those sign-off runs (``make check-clocks``),
 and ``scripts/timing_classes.tcl`` with ``scripts/port_budgets.py`` read the
@@ -119,40 +119,73 @@ top 17, S23 (on S25)       +45.2       +67.9       +6.4        +43.7       97.2
                            (+10.2)                             (+7.6)
 top 18, S24 (on S25)       +67.3       +56.7       +7.1        +50.6       73.6
                            (+10.3)                             (+9.4)
+partition 18, S26          +6.8        +14.3       +9.7
+                           (+10.1)
+top 19, S25 (on S26)       +63.6       +49.5       +8.0        +36.2       75.2
+                           (+10.3)                             (+7.8)
 =========================  ==========  ==========  ==========  ==========  ==========
 
 On partition run 17 and top run 18 the worst paths of each level are east
 inputs: ``l2_update_data[6]`` into the update queue's index in the
-partition, and ``l2_3_update_data[16]`` into ``u_core_filter3`` at the top.
+partition, and ``l2_3_update_data[16]`` into ``u_core_filter3`` at the top
+(partition run 18 and top run 19 below keep them).
 No register path of either level lies within +50 ps. The SLVT share is 7.1%
 in the partition and 3.4% at the top, and the hold delay cells are 804 a
 partition and 3,280 at the top, 6,496 in the block against 7,666 (release
 1.4: 678 and 3,036).
 
+Release 1.4's pins
+------------------
+
+``make check-top-pins`` failed on top run 18: 389 of its pins' shapes
+differed from release 1.4's abstract. The pin placer follows the netlist,
+and synthesis at 1.111 ns had given the partition another netlist, so 254 of
+the partition's pins moved, and with them the top's east ports, which stand
+in line with them, and the ports that the placer puts. Both floorplans now
+place every signal pin where release 1.4's abstract has it, from lists
+written from that release's abstracts by ``scripts/pin_compare.py``
+(``flow/*/pins_release_1_4.txt``). The pins are made in odb, since
+``place_pin`` centres a pin on the database grid and made the 0.069 um M6
+pins 0.070 um long. Partition run 18 and top run 19 then match release 1.4's
+pins, every shape and the order along each edge.
+
+::
+
+   PASS pins: 454 pins of build/views/core_filter.lef as in flow/core_filter/pins_release_1_4.txt
+   PASS pins: 1160 pins of build/views/snoop_filter.lef as in flow/snoop_filter/pins_release_1_4.txt
+
+With release 1.4's partition pins the partition's ``l2_update`` paths lost
+16 ps (sign-off +14.3 ps, S26, against +30.3 ps); the top signs off its
+timing at +49.5 ps and +8.0 ps of hold (S25), flat timing over both levels
+at +36.2 ps and +7.8 ps, with 75.2 ps of flat skew. The hold delay cells are
+727 a partition and 3,359 at the top, 6,267 in the block.
+
 Final shares
 ------------
 
-On partition run 17 and top run 18 the shares lie within their budgets
-except two classes with slack to spare at both levels:
+On partition run 18 and top run 19, the release's layouts, every share lies
+within its budget but the scan outputs', by 1.6 ps, where both levels keep
+about 160 ps:
 
 ===============  =====  ======  =====  ==========================================
 Class            Dir    Budget  Share  Worst pin (partition, top slack)
 ===============  =====  ======  =====  ==========================================
-``hub_*``        in     690     689.6  ``u_core_filter0/hub_alloc_region[7]`` (177.9, 178.3)
-``hub_*``        out    740     726.9  ``u_core_filter3/hub_update_dropped`` (126.8, 139.9)
-``l2_miss_*``    in     800     785.6  ``u_core_filter3/l2_miss_data[6]`` (69.6, 84.0)
-``l2_miss_*``    out    765     693.8  ``u_core_filter2/l2_miss_credit`` (134.9, 206.1)
-``l2_update_*``  in     790     771.6  ``u_core_filter3/l2_update_data[16]`` (36.1, 54.5)
-``l2_update_*``  out    750     701.9  ``u_core_filter2/l2_update_credit`` (99.6, 147.7)
-``l2_snoop_*``   in     760     745.5  ``u_core_filter2/l2_snoop_credit`` (117.5, 132.0)
-``l2_snoop_*``   out    775     742.9  ``u_core_filter2/l2_snoop_data[43]`` (118.7, 150.8)
-``rst_n``        in     400     406.5  ``u_core_filter0/rst_n`` (223.5, 217.0)
-``scan_*``       in     730     800.8  ``u_core_filter1/scan_in[1]`` (142.3, 71.5)
-``scan_*``       out    760     729.9  ``u_core_filter1/scan_out[3]`` (142.5, 172.6)
+``hub_*``        in     690     631.5  ``u_core_filter1/hub_snoop_data[16]`` (178.8, 237.3)
+``hub_*``        out    740     727.0  ``u_core_filter3/hub_update_dropped`` (93.9, 106.9)
+``l2_miss_*``    in     800     776.7  ``u_core_filter3/l2_miss_data[67]`` (39.8, 63.1)
+``l2_miss_*``    out    765     697.1  ``u_core_filter2/l2_miss_credit`` (120.1, 188.0)
+``l2_update_*``  in     790     763.3  ``u_core_filter3/l2_update_data[1]`` (46.0, 72.7)
+``l2_update_*``  out    750     709.4  ``u_core_filter2/l2_update_credit`` (98.9, 139.5)
+``l2_snoop_*``   in     760     735.3  ``u_core_filter1/l2_snoop_credit`` (107.1, 131.8)
+``l2_snoop_*``   out    775     752.7  ``u_core_filter2/l2_snoop_data[23]`` (141.6, 163.9)
+``rst_n``        in     400     253.3  ``u_core_filter0/rst_n`` (200.0, 346.7)
+``scan_*``       in     730     720.4  ``u_core_filter1/scan_in[2]`` (139.3, 148.9)
+``scan_*``       out    760     761.6  ``u_core_filter1/scan_out[0]`` (161.5, 159.9)
 ===============  =====  ======  =====  ==========================================
 
-The scan inputs' share rose from 691 ps (top run 16) to 801 ps, along
-top paths that the repair leaves with over 70 ps. It stays listed.
+The shares of pins with slack to spare follow the top's repair, which
+leaves such paths as they are: on top run 18 the scan inputs' share was
+801 ps and that of ``rst_n`` 407 ps.
 
 Not run
 -------
