@@ -5,37 +5,37 @@ core_filter,bench_snoop_latency_cycles,6
 core_filter,bench_snoop_per_kcycle,1000
 core_filter,bench_update_extra_wait_cycles,0
 core_filter,bench_update_per_kcycle,1000
-core_filter,cell_area_um2,3685.96
+core_filter,cell_area_um2,3715.98
 core_filter,core_area_um2,10107.8
 core_filter,die_area_um2,10559.8
 core_filter,excepted_endpoints,0
 core_filter,exceptions,1
-core_filter,hold_slack_ns,0.009838
-core_filter,period_ns,1.25
-core_filter,power_mw,11.0194
-core_filter,setup_slack_ns,0.101541
-core_filter,synth_cells,19685
+core_filter,hold_slack_ns,0.009671
+core_filter,period_ns,1.111
+core_filter,power_mw,12.4637
+core_filter,setup_slack_ns,0.014274
+core_filter,synth_cells,19728
 core_filter,timed_endpoints,24071
-core_filter,wire_length_um,219288
+core_filter,wire_length_um,212798
 snoop_filter,bench_miss_latency_cycles,5
 snoop_filter,bench_miss_per_kcycle,1000
 snoop_filter,bench_snoop_latency_cycles,6
 snoop_filter,bench_snoop_per_kcycle,1000
 snoop_filter,bench_update_extra_wait_cycles,0
 snoop_filter,bench_update_per_kcycle,1000
-snoop_filter,cell_area_um2,3592.03
+snoop_filter,cell_area_um2,3573.97
 snoop_filter,core_area_um2,64631.5
 snoop_filter,die_area_um2,64800
-snoop_filter,excepted_endpoints,9907
+snoop_filter,excepted_endpoints,9795
 snoop_filter,exceptions,16
-snoop_filter,hold_slack_ns,0.008887
-snoop_filter,max_delays_ns,11.25
-snoop_filter,period_ns,1.25
-snoop_filter,power_mw,53.8488
-snoop_filter,setup_slack_ns,0.067138
-snoop_filter,synth_cells,16428
-snoop_filter,timed_endpoints,23945
-snoop_filter,wire_length_um,341122
+snoop_filter,hold_slack_ns,0.008003
+snoop_filter,max_delays_ns,11.111
+snoop_filter,period_ns,1.111
+snoop_filter,power_mw,60.7143
+snoop_filter,setup_slack_ns,0.049463
+snoop_filter,synth_cells,16378
+snoop_filter,timed_endpoints,23773
+snoop_filter,wire_length_um,327235
 snoop_filter_eco,bench_miss_latency_cycles,5
 snoop_filter_eco,bench_miss_per_kcycle,1000
 snoop_filter_eco,bench_snoop_latency_cycles,6
