@@ -270,13 +270,12 @@ load 0, which test patterns must expect. A later ECO leaves the base layers,
 the outline, the pins and the clock tree as delivered here, and changes only
 signal wiring (M2 to M6 in a partition, M2 to M7 at the top).
 
-Release 1.4 is such an ECO at the top. It takes 11 spares of groups 20 and
-23 for ``ERRORS[2]``, listed in ``eco/used_spares.txt``, and the top's spare
-table lists the 414 that are left. The used spare flop, ``spare_g23_flop0``,
-now holds ``ERRORS[2]`` and keeps its place in scan chain 16, so test
-patterns see that bit there. Against release 1.3 only the masks of V1 to V6
-and M2 to M7 change at the top, and none in the partition. The top's LEF,
-pins, outline and clock tree are the same as release 1.3's.
+Release 1.4 made ``ERRORS[2]`` as such an ECO at the top, on 11 spares.
+Release 2.0 is laid out again from the RTL, with the bit synthesized, so all
+442 spares of each partition and 425 of the top are free again, and the
+bit's flop is an ordinary register of the top's scan chains. The top's pins
+and outline are release 1.4's (release 1.3's), but every other layer, the
+clock tree and the chains' order are new.
 
 Control registers
 -----------------

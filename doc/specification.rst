@@ -1093,8 +1093,8 @@ four, with VDD and VSS in a checkerboard. Each pad is joined to the M9 straps
 of its own net under it.
 
 Static drop is shared as 0.5% in the partition and 1.5% at the top, 2% in all
-per rail. The sign-off configuration adds 1.2 mW for each bank and 0.6 mW for
-each payload macro. The macros' own Liberty charges 1.345 pJ on each edge of
+per rail. The sign-off configuration adds 1.35 mW for each bank and 0.675 mW
+for each payload macro at 900 MHz (1.2 and 0.6 mW at 800 MHz). The macros' own Liberty charges 1.345 pJ on each edge of
 each of their two clock pins, about 4.3 mW at 800 MHz, which would count the
 macro power twice. The power and drop runs therefore use a Liberty view written
 at run time under ``build/`` with the macros' internal energy removed and the
@@ -1102,7 +1102,7 @@ timing arcs unchanged.
 
 At the top each partition is a hardened abstract. The top's drop run loads
 every ``core_filter`` instance with its partition's measured power, cells plus
-the four banks at their 1.2 mW, drawn through the partition's M6 supply pins.
+the four banks at their 1.35 mW, drawn through the partition's M6 supply pins.
 The sign-off command does this when the partition's Liberty view carries no
 power of its own. It then adds the power figure of the partition's own passing
 sign-off run to each instance. The partition's Liberty view is therefore
@@ -1110,18 +1110,22 @@ written without power tables. The flow's own drop analysis at the top sets the
 same figure on each instance with ``set_pdnsim_inst_power`` and stops with an
 error when the partition's report or its power figure is missing, so the top
 can never pass with most of its load absent. Each payload macro draws its
-specified 0.6 mW.
+specified 0.675 mW.
 
-=========  ========================  ====================================  ======  ======  =====
-Level      Run                       Load                                  VDD     VSS     Limit
-=========  ========================  ====================================  ======  ======  =====
-partition  partition run S12         10.83 mW                              0.46%   0.45%   0.5%
-top        run S9 of the top         52.8 mW, each partition at 10.83 mW   1.30%   1.29%   1.5%
-=========  ========================  ====================================  ======  ======  =====
+=========  ==========================  ====================================  ======  ======  =====
+Level      Run                         Load                                  VDD     VSS     Limit
+=========  ==========================  ====================================  ======  ======  =====
+partition  release 1.4, run S22        11.02 mW, banks at 1.2 mW             0.35%   0.34%   0.5%
+top        release 1.4, run S19        53.85 mW, each partition at 11.02 mW  1.21%   1.21%   1.5%
+partition  900 MHz, run S27            12.46 mW, banks at 1.35 mW            0.40%   0.38%   0.5%
+top        900 MHz, run S26            60.71 mW, each partition at 12.46 mW  1.37%   1.37%   1.5%
+=========  ==========================  ====================================  ======  ======  =====
 
-The two levels add up to 1.76% on VDD and 1.74% on VSS, inside the 2%. The top's margin is
-small, and a partition drawing more than about 12 mW would take the top over
-its 1.5%.
+At 900 MHz the two levels add up to 1.77% on VDD and 1.76% on VSS, inside
+the 2%. The power and the drop grow with the clock and the macro power by
+about 13%. Leakage is 0.03 mW of the partition's 12.46 mW, so the SLVT
+share adds nothing that the drop shows. The top's margin is small: a
+partition drawing more than about 13.6 mW would take the top over its 1.5%.
 
 Manufacturability rules
 -----------------------
