@@ -1341,6 +1341,29 @@ The plan is checked against these failures:
   fixes, and passes the locked bench, the formal proofs and sign-off's
   equivalence (`RTL freeze`_).
 
+Result
+~~~~~~
+
+Every class closed in layout, without an RTL change and without moving a
+partition pin (partition run 18 and top run 19, record grade_900_budgets).
+Setup at SS, WNS in ps:
+
+==================================  =======================  =====================
+Class                               Sign-off, level alone    Flat, both levels
+==================================  =======================  =====================
+partition register to register      over +50                 over +36
+partition ports (L2 inputs)         +14.3
+top's east ports (``l2_*``)         +49.5                    +36.2
+top's west ports (``mesh_*``)       over +49                 over +36
+top register to register            over +49                 over +36
+between the top and the partitions  over +49                 over +36
+shift mode                          +424.0 top, +5,239       +423.6
+==================================  =======================  =====================
+
+Hold at FF is +9.7 ps in the partition, +8.0 ps at the top and +7.8 ps
+flat; the flat skew is 75.2 ps and the latest sink 512.3 ps; the SLVT share
+5.9% and 2.6%; the hold delay cells 6,267 in the block.
+
 Sizing
 ------
 
