@@ -122,6 +122,9 @@ S24  sign-off timing of 16                   PARTIAL (timing)    +23.1   0      
 S25  sign-off timing of 17                   PARTIAL (timing)    +30.3   0       +9.9         n/r          n/r  3,752.3
 18   the pins of release 1.4                 GDS                 +6.8    0       +10.1        0            0    3,716.0
 S26  sign-off timing of 18                   PARTIAL (timing)    +14.3   0       +9.7         n/r          n/r  3,716.0
+S27  sign-off of 18, working checkout        PASS                +14.3   0       +9.7         0            0    3,716.0
+S28  release run of commit fe368d0           PASS (under         +14.3   0       +9.7         0            0    3,716.0
+     (release 2.0)                           --release)
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -133,8 +136,8 @@ signs off), core_filter_08 (banks clocked with the flops), core_filter_09
 count table and the outline set again); runs 12a to 12 are in record
 hold_cells and runs 13a to 14 in record spare_cells.
 ``signoff.csv`` is written by ``signoff run --record``, and holds the figures
-of partition run S21, top run S16 (the top built from the RTL, release 1.3)
-and top run S18 (``snoop_filter_eco``, release 1.4).
+of partition run S27 and top run S26 (release 2.0), and those of top run S18
+(``snoop_filter_eco``, release 1.4).
 
 Top level
 ---------
@@ -244,4 +247,7 @@ S23  sign-off timing of 17                      PARTIAL         +67.9   0       
 S24  sign-off timing of 18                      PARTIAL         +56.7   0       +7.1         n/r       n/r  3,572.3
 19   the pins of release 1.4, on partition 18   GDS             +63.6   0       +10.3        0         0    3,574.0
 S25  sign-off timing of 19                      PARTIAL         +49.5   0       +8.0         n/r       n/r  3,574.0
+S26  sign-off of 19, partition run S27          PASS            +49.5   0       +8.0         0         0    3,574.0
+S27  release run of commit fe368d0              PASS (under     +49.5   0       +8.0         0         0    3,574.0
+     (release 2.0)                              --release)
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
