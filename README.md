@@ -43,8 +43,8 @@ snoop filter: specification, section The 900 MHz grade).
 * Both levels' routed ECO rounds repair setup to 15 ps in hand, and both
   floorplans place every pin where release 1.4's abstract has it.
 * One reviewer read the closure plan; findings X1 to X6 are in the design
-  review with the runs that answer them (record
-  [runs/grade_900_budgets.rst](runs/grade_900_budgets.rst)).
+  review with the runs that answer them. The closure runs are in record
+  [runs/grade_900_budgets.rst](runs/grade_900_budgets.rst).
 
 Release 2.0 is commit fe368d0. Its release run, one `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout on four threads in 52
