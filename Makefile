@@ -1,13 +1,44 @@
 # Region snoop filter: synthesis, layout and checks, from the repository root
 
+# Product: release 2.0's block, or with VARIANT=rf64 the derivative whose
+# count table banks are built from 64-row register files. The derivative has
+# its own build folder, file lists, partition constraints, layout settings
+# and sign-off configurations; the modules keep their names.
+VARIANT ?=
+ifeq ($(VARIANT),rf64)
+BUILD := $(if $(filter command line,$(origin BUILD)),$(BUILD),build/rf64)
+LEVEL_SUFFIX := _rf64
+RTL_LIST_core_filter := rtl/core_filter_rf64.f
+RTL_LIST_snoop_filter := rtl/snoop_filter_rf64.f
+else ifneq ($(VARIANT),)
+$(error VARIANT=$(VARIANT) is not a product of this tree; rf64 is the only variant)
+endif
+export VARIANT
 BUILD ?= build
 
 TOP_VARIANT ?= snoop_filter
 TOP_RESULTS = $(BUILD)/flow/$(TOP_VARIANT)
 
+# Each level's sign-off configuration and the folder its run writes
+SIGNOFF_NAME_core_filter := core_filter$(LEVEL_SUFFIX)
+SIGNOFF_NAME_snoop_filter := $(TOP_VARIANT)$(LEVEL_SUFFIX)
+SIGNOFF_OUT_core_filter := build/signoff/$(SIGNOFF_NAME_core_filter)
+SIGNOFF_OUT_snoop_filter := build/signoff/$(SIGNOFF_NAME_snoop_filter)
+
+# Each level's constraints of one mode: constraints/$(SDC_PREFIX_LEVEL)_MODE.sdc
+SDC_PREFIX_core_filter := core_filter$(LEVEL_SUFFIX)
+SDC_PREFIX_snoop_filter := snoop_filter
+
 # How synthesis, the router and equivalence checking are run (libraries and
 # LEFs of the kit, THREADS, the synth-LEVEL and equiv-LEVEL targets)
 include tools/tools.mk
+
+# The derivative's count table banks
+ifeq ($(VARIANT),rf64)
+MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeregfile_32x46.lib
+MACRO_LEFS := $(ASAP7_LEF_DIR)/fakeregfile_64x64.lef $(ASAP7_LEF_DIR)/fakeregfile_32x46.lef
+MACRO_MODELS := models/fakeregfile_64x64.v models/fakeregfile_32x46.v
+endif
 
 # Hand-off views of the partition, which the top reads
 include flow/views.mk
@@ -26,7 +57,7 @@ FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 export BUILD THREADS OPENROAD_EXE PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
 
 # Synthesis reads each level's functional constraints
-SYNTH_SDC_core_filter = constraints/core_filter_func.sdc
+SYNTH_SDC_core_filter = constraints/$(SDC_PREFIX_core_filter)_func.sdc
 SYNTH_SDC_snoop_filter = constraints/snoop_filter_func.sdc
 
 # The first netlist with stitched scan chains, proved against the RTL
@@ -76,7 +107,7 @@ $(BUILD)/flow/%.png: $(BUILD)/flow/%.def flow/common/picture.tcl
 # The partition's picture for runs/, 800 pixels wide
 .PHONY: picture-core_filter
 picture-core_filter: $(BUILD)/flow/core_filter/6_final.def flow/common/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=runs/core_filter_layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=runs/core_filter$(LEVEL_SUFFIX)_layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit flow/common/picture.tcl > $(BUILD)/flow/core_filter/logs/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/flow/core_filter/logs/picture.log; false)
 
@@ -99,9 +130,9 @@ check-floorplan-core_filter: place-core_filter
 # Constraints and taps before routing
 .PHONY: early-core_filter early-snoop_filter
 early-core_filter: place-core_filter power_views-core_filter
-	signoff run signoff/core_filter.toml --early $(BUILD)/flow/core_filter/2_place.def
+	signoff run signoff/$(SIGNOFF_NAME_core_filter).toml --early $(BUILD)/flow/core_filter/2_place.def
 early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v power_views-snoop_filter
-	signoff run signoff/snoop_filter.toml --early $<
+	signoff run signoff/$(SIGNOFF_NAME_snoop_filter).toml --early $<
 
 # Continuous integration: sources, bench, coverage and mutants of both levels,
 # the project's checks on bad inputs, the four-state check, the formal proofs, the partition through global placement with its
@@ -137,12 +168,24 @@ signoff:
 	$(MAKE) gds-core_filter views-core_filter || status=1; \
 	$(MAKE) gds-snoop_filter views-snoop_filter || status=1; \
 	$(MAKE) power_views-core_filter power_views-snoop_filter || status=1; \
-	signoff run signoff/core_filter.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP_VARIANT).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(SIGNOFF_NAME_core_filter).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(SIGNOFF_NAME_snoop_filter).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) proofs || status=1; \
 	$(MAKE) scan-flush-core_filter scan-flush-snoop_filter || status=1; \
 	$(MAKE) equiv-layout-core_filter equiv-layout-snoop_filter || status=1; \
+	exit $$status
+
+# Release 2.1, the derivative: its sign-off as above in its own build folder,
+# and release 2.0's two levels rebuilt in theirs and held to the digests of
+# release 2.0's release run, since the derivative shares their scripts.
+# make signoff-rf64 SIGNOFF_FLAGS=--release
+.PHONY: signoff-rf64
+signoff-rf64:
+	@status=0; \
+	$(MAKE) signoff VARIANT=rf64 BUILD=build/rf64 || status=1; \
+	$(MAKE) VARIANT= BUILD=build final-core_filter gds-core_filter views-core_filter final-snoop_filter || status=1; \
+	$(MAKE) VARIANT= BUILD=build check-release-2-0-layouts || status=1; \
 	exit $$status

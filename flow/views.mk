@@ -24,9 +24,9 @@ PARTITION_MODE_SDCS = $(foreach mode,func shift,$(VIEWS_DIR)/core_filter_$(mode)
 PARTITION_VIEWS = $(PARTITION_LAYOUT_VIEWS) $(PARTITION_TIMING_VIEWS) $(PARTITION_MODE_SDCS) $(VIEWS_DIR)/core_filter.gds
 
 view_env = VIEW_DESIGN=core_filter VIEW_ABSTRACT=partition VIEW_DB=$(PARTITION_DB) VIEWS_DIR=$(VIEWS_DIR) \
-  VIEW_SDC=constraints/core_filter_func.sdc THREADS=$(THREADS)
+  VIEW_SDC=constraints/$(SDC_PREFIX_core_filter)_func.sdc THREADS=$(THREADS)
 
-$(PARTITION_LAYOUT_VIEWS) &: $(PARTITION_DB) flow/common/views.tcl constraints/core_filter_func.sdc
+$(PARTITION_LAYOUT_VIEWS) &: $(PARTITION_DB) flow/common/views.tcl constraints/$(SDC_PREFIX_core_filter)_func.sdc
 	@mkdir -p $(VIEWS_DIR)/logs
 	$(view_env) VIEW_STEP=layout $(OPENROAD_EXE) -exit flow/common/views.tcl > $(VIEWS_DIR)/logs/layout.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/logs/layout.log; false)
@@ -89,9 +89,9 @@ SYNTH_EXTRA_LIBS_snoop_filter := $(wildcard $(VIEWS_DIR)/core_filter_slow.lib)
 
 # Each level's constraints of each mode as the timer reads them on the routed
 # level, at the slow corner
-$(PARTITION_MODE_SDCS): $(VIEWS_DIR)/core_filter_%.sdc: $(VIEWS_DIR)/core_filter.spef constraints/core_filter_%.sdc \
+$(PARTITION_MODE_SDCS): $(VIEWS_DIR)/core_filter_%.sdc: $(VIEWS_DIR)/core_filter.spef constraints/$(SDC_PREFIX_core_filter)_%.sdc \
     flow/common/views.tcl
-	$(view_env) VIEW_STEP=sdc VIEW_MODE=$* VIEW_SDC=constraints/core_filter_$*.sdc VIEW_LIBS="$(VIEW_LIBS_slow)" \
+	$(view_env) VIEW_STEP=sdc VIEW_MODE=$* VIEW_SDC=constraints/$(SDC_PREFIX_core_filter)_$*.sdc VIEW_LIBS="$(VIEW_LIBS_slow)" \
 	  $(OPENROAD_EXE) -exit flow/common/views.tcl > $(VIEWS_DIR)/logs/sdc_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/logs/sdc_$*.log; false)
 	@grep "^views:" $(VIEWS_DIR)/logs/sdc_$*.log

@@ -138,6 +138,22 @@ compare-layouts-core_filter compare-layouts-snoop_filter: compare-layouts-%:
 	  echo "FAIL compare layouts $*: COMPARE_DIR_A must name the other build folder"; exit 1; fi
 	@$(call compare,$(COMPARE_DIR_A)/flow/$*/6_final.odb,$(COMPARE_DIR_B)/flow/$*/6_final.odb,$*)
 
+# Release 2.0's routed layouts against the digests of its release run
+# (commit fe368d0, runs/digests), written by compare_layouts.tcl with
+# DIGEST_OUT. The derivative shares release 2.0's layout scripts, so a tree
+# that changed one of them must still rebuild release 2.0 exactly; this runs
+# on release 2.0's build folder once both levels are routed.
+RELEASE_2_0_BUILD ?= build
+.PHONY: check-release-2-0-layouts
+check-release-2-0-layouts:
+	@status=0; mkdir -p $(COMPARE_OUT); for level in core_filter snoop_filter; do \
+	  COMPARE_A=$(RELEASE_2_0_BUILD)/flow/$$level/6_final.odb COMPARE_DIGEST=runs/digests/release_2_0_$$level.txt \
+	    COMPARE_REPORT=$(COMPARE_OUT)/release_2_0_$$level.rpt $(OPENROAD_EXE) -exit scripts/compare_layouts.tcl \
+	    > $(COMPARE_OUT)/release_2_0_$$level.log 2>&1 || status=1; \
+	  grep -E '^(SAME|DIFFERENT|FAIL) ' $(COMPARE_OUT)/release_2_0_$$level.log | sed "s/^/$$level: /" \
+	    || { tail -5 $(COMPARE_OUT)/release_2_0_$$level.log; status=1; }; \
+	done; exit $$status
+
 # Masks that the top's metal-only ECO changes. The base and ECO GDS are
 # compared layer by layer on the flattened top cell, and the check fails
 # where a layer outside MASK_ALLOWED differs:
@@ -174,12 +190,14 @@ check-masks:
 	exit $$status
 
 # The top's pins against those of release 1.4, which the chip's floorplan
-# fixes: every pin's layer and shapes, and the order along each edge
+# fixes: every pin's layer and shapes, and the order along each edge. The
+# derivative's larger die keeps the edges and the order only.
 TOP_PINS_LIST = flow/snoop_filter/pins_release_1_4.txt
 TOP_PINS_LEF ?= $(BUILD)/views/snoop_filter.lef
+TOP_PINS_MODE = $(if $(filter rf64,$(VARIANT)),order,check)
 .PHONY: check-top-pins
 check-top-pins:
-	@$(PYTHON) scripts/pin_compare.py check $(TOP_PINS_LEF) $(TOP_PINS_LIST)
+	@$(PYTHON) scripts/pin_compare.py $(TOP_PINS_MODE) $(TOP_PINS_LEF) $(TOP_PINS_LIST)
 
 checks: check-rules-core_filter check-rules-snoop_filter check-clocks check-targets check-cells check-spare-tables \
   check-top-pins
@@ -200,7 +218,7 @@ VIEW_CHECK_TIMER ?= $(OPENROAD_EXE)
 
 # $(call view_session,STEP,LEVEL,CORNER,NAME) runs one session into NAME.tsv and NAME.log
 view_session = VIEW_CHECK_STEP=$(1) VIEW_CHECK_LEVEL=$(2) VIEW_CHECK_CORNER=$(3) \
-  VIEW_CHECK_RESULT=$(VIEW_CHECK_DIR)/$(4).tsv VIEW_CHECK_SDC=constraints/$(2)_func.sdc \
+  VIEW_CHECK_RESULT=$(VIEW_CHECK_DIR)/$(4).tsv VIEW_CHECK_SDC=constraints/$(SDC_PREFIX_$(2))_func.sdc \
   VIEW_CHECK_LIBERTY=$(VIEW_CHECK_VIEWS)/$(2)_$(3).lib VIEW_CHECK_CLOCKS=$(VIEW_CHECK_VIEWS)/$(2)_$(3).clock \
   VIEW_CHECK_LEF=$(VIEW_CHECK_VIEWS)/$(2).lef VIEW_CHECK_NETLIST=$(VIEW_CHECK_NETLIST_$(2)) \
   VIEW_CHECK_SPEF=$(VIEW_CHECK_SPEF_$(2)) VIEW_CHECK_REFERENCE=$(VIEW_CHECK_DIR)/$(3)_$(2)_layout.tsv \
@@ -328,4 +346,12 @@ checks-selftest:
 	  '^  recorded$(comma) not in the LEF: pin ' '^FAIL pins: .* \(1 recorded shapes missing$(comma) 1 new\)')
 	@$(call expect,fail,pins_swapped,$(PYTHON) scripts/pin_compare.py check $(SELFTEST_DIR)/pins_swapped.lef $(SELFTEST_DIR)/pins.txt, \
 	  '^  pin order differs on the ' '^FAIL pins: ')
+	@$(call expect,pass,pins_order_scaled,$(PYTHON) scripts/pin_compare.py order $(SELFTEST_DIR)/pins_scaled.lef $(SELFTEST_DIR)/pins.txt, \
+	  '^PASS pins: 5 signal pins .* positions not compared')
+	@$(call expect,fail,pins_order_swapped,$(PYTHON) scripts/pin_compare.py order $(SELFTEST_DIR)/pins_swapped.lef $(SELFTEST_DIR)/pins.txt, \
+	  '^  pin order differs on the west edge: ' '^FAIL pins: ')
+	@$(call expect,fail,pins_order_edge,$(PYTHON) scripts/pin_compare.py order $(SELFTEST_DIR)/pins_edge.lef $(SELFTEST_DIR)/pins.txt, \
+	  '^  ring_in is on the south edge$(comma) the list has it on the north edge' '^FAIL pins: ')
+	@$(call expect,pass,pins_order_leave,$(PYTHON) scripts/pin_compare.py order $(SELFTEST_DIR)/pins_scaled.lef $(SELFTEST_DIR)/pins_leave.txt, \
+	  '^PASS pins: .* 1 left to the floorplan')
 	@echo "checks-selftest: every script passed its clean cases and failed its faulty ones"

@@ -2,12 +2,15 @@
 # The top Makefile runs it as: make -f flow/common/flow.mk LEVEL=NAME STAGE
 
 BUILD ?= build
-include flow/$(LEVEL)/config.mk
+FLOW_DIR = flow/$(LEVEL)$(if $(VARIANT),_$(VARIANT))
+include $(FLOW_DIR)/config.mk
+
+# The signal pins' places, which a level's config.mk may name
+PIN_LIST ?= $(FLOW_DIR)/pins_release_1_4.txt
 
 RESULTS_DIR = $(BUILD)/flow/$(LEVEL)
-FLOW_DIR = flow/$(LEVEL)
 STAMP_DIR = $(RESULTS_DIR)/stamps
-export DESIGN_NAME NETLIST SDC_FILE PLACE_DENSITY HOLD_MARGIN SETUP_MARGIN ROUTING_ADJUSTMENT TOP_ROUTING_LAYER RESULTS_DIR FLOW_DIR
+export PIN_LIST DESIGN_NAME NETLIST SDC_FILE PLACE_DENSITY HOLD_MARGIN SETUP_MARGIN ROUTING_ADJUSTMENT TOP_ROUTING_LAYER RESULTS_DIR FLOW_DIR
 
 # A failed stage leaves no database that a later make would take as current
 .DELETE_ON_ERROR:
@@ -24,7 +27,7 @@ ENVIRONMENT = $(foreach name,DESIGN_NAME NETLIST SDC_FILE PLACE_DENSITY HOLD_MAR
 # Inputs of each stage. A level's config.mk may add files of its own as
 # EXTRA_INPUTS_<stage>.
 INPUTS_1_floorplan = flow/common/1_floorplan.tcl $(SETTINGS) $(NETLIST) $(FLOW_DIR)/floorplan.tcl \
-  $(FLOW_DIR)/pdn.tcl flow/scan/scan_swap.tcl $(FLOW_DIR)/pins_release_1_4.txt
+  $(FLOW_DIR)/pdn.tcl flow/scan/scan_swap.tcl $(PIN_LIST)
 INPUTS_2_place = flow/common/2_place.tcl $(SETTINGS) $(RESULTS_DIR)/1_floorplan.odb flow/common/spares.tcl \
   $(FLOW_DIR)/spares.tcl flow/scan/scan_stitch.tcl
 INPUTS_3_cts = flow/common/3_cts.tcl $(SETTINGS) $(RESULTS_DIR)/2_place.odb $(FLOW_DIR)/clock.tcl \

@@ -363,7 +363,7 @@ proc add_strap_vias {via_name lower_name upper_name} {
 # writes the list), over what the pin placer chose. The shapes are made in
 # odb, because place_pin centres a pin on the database grid and an odd
 # length in database units (the 0.069 um M6 pins) then grows by one unit.
-proc place_recorded_pins {path} {
+proc place_recorded_pins {path {kept {}}} {
   set block [flow_block]
   set tech [[ord::get_db] getTech]
   set dbu [$tech getDbUnitsPerMicron]
@@ -390,6 +390,9 @@ proc place_recorded_pins {path} {
     incr placed
   }
   set signal_ports [llength [get_ports -filter "direction != inout"]]
+  if {$kept ne ""} {
+    incr signal_ports -[llength [get_ports -filter "direction != inout" $kept]]
+  }
   if {$placed != $signal_ports} {
     error "place_recorded_pins: $path places $placed pins of $signal_ports signal ports"
   }

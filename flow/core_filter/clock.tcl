@@ -6,7 +6,7 @@
 # register tree after it.
 set bank_clock_pins {}
 set bank_clock_net ""
-foreach bank [find_insts_of fakeregfile_128x64] {
+foreach bank [find_insts_of fakeregfile_*] {
   foreach pin_name {rclk wclk} {
     set iterm [$bank findITerm $pin_name]
     lappend bank_clock_pins $iterm
@@ -27,7 +27,7 @@ foreach bank [find_insts_of fakeregfile_128x64] {
 # Only their leaf nets, which may use any layer, run up to the flops in the
 # row. A clock gate that placement left in the row is moved out first.
 set core [[flow_block] getCoreArea]
-set bank_bottom [lindex [lsort -integer [lmap bank [find_insts_of fakeregfile_128x64] {[$bank getBBox] yMin}]] 0]
+set bank_bottom [lindex [lsort -integer [lmap bank [find_insts_of fakeregfile_*] {[$bank getBBox] yMin}]] 0]
 set row_height [[[lindex [[flow_block] getRows] 0] getSite] getHeight]
 set bank_row_bottom [expr {[$core yMin] + ($bank_bottom - [$core yMin]) / $row_height * $row_height}]
 set moved 0

@@ -263,8 +263,13 @@ place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_t
 
 # The chip's floorplan holds the block's pins where release 1.4 has them,
 # so every pin goes back to its place in that release's abstract; the pin
-# placer follows the netlist, and moved 389 of them in top run 18
-place_recorded_pins flow/snoop_filter/pins_release_1_4.txt
+# placer follows the netlist, and moved 389 of them in top run 18. A level
+# may keep the ports that match recorded_pins_keep where they were placed
+# above, and list the others.
+if {![info exists recorded_pins_keep]} {
+  set recorded_pins_keep {}
+}
+place_recorded_pins $::env(PIN_LIST) $recorded_pins_keep
 
 # Reserved tracks
 # One M7 track in four, from the first, is kept for the chip's mesh wiring

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""A small abstract for the pin comparison's self-test, and two faulty
-copies of it: one pin moved along its edge, and two pins whose names are
-exchanged."""
+"""A small abstract for the pin comparison's self-test, and faulty copies
+of it: one pin moved along its edge, two pins whose names are exchanged,
+and one pin on another edge. A copy on a larger outline and a list that
+leaves the east pin to the floorplan serve the order comparison."""
 
 import re
 import sys
@@ -16,9 +17,9 @@ PINS = [
 ]
 
 
-def abstract():
-    lines = ["VERSION 5.8 ;", "MACRO cases", "  CLASS BLOCK ;", "  SIZE 40 BY 30 ;"]
-    for name, direction, layer, rect in PINS:
+def abstract(pins=PINS, size=(40, 30)):
+    lines = ["VERSION 5.8 ;", "MACRO cases", "  CLASS BLOCK ;", f"  SIZE {size[0]} BY {size[1]} ;"]
+    for name, direction, layer, rect in pins:
         lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT",
                   f"      LAYER {layer} ;", "        RECT  {:.3f} {:.3f} {:.3f} {:.3f} ;".format(*rect),
                   "    END", f"  END {name}"]
@@ -49,7 +50,27 @@ def main():
                      lambda match: f"{match.group(1)} {second if match.group(2) == first else first}\n", text)
     with open(f"{folder}/pins_swapped.lef", "w") as handle:
         handle.write(swapped)
-    print(f"pin cases: pins.lef, {names[0]} moved, {first} and {second} exchanged, in {folder}")
+
+    # Every position 1.2 times further out, on a 48 x 36 outline
+    scaled = [(name, direction, layer, tuple(round(value * 1.2, 3) for value in rect))
+              for name, direction, layer, rect in PINS]
+    with open(f"{folder}/pins_scaled.lef", "w") as handle:
+        handle.write(abstract(scaled, (48, 36)))
+
+    # The ring pin on the south edge instead of the north
+    edge = [(name, direction, layer, (rect[0], 0.0, rect[2], 0.07) if name == "ring_in" else rect)
+            for name, direction, layer, rect in PINS]
+    with open(f"{folder}/pins_edge.lef", "w") as handle:
+        handle.write(abstract(edge))
+
+    # A list without the east pin, which the floorplan places
+    with open(f"{folder}/pins_leave.txt", "w") as handle:
+        handle.write("size 40.000 30.000\nleave east l2_*\n")
+        for name, direction, layer, rect in PINS:
+            if name != "l2_out":
+                handle.write(f"pin {name} {direction.lower()} SIGNAL {layer} " + " ".join(f"{value:.3f}" for value in rect) + "\n")
+    print(f"pin cases: pins.lef, {names[0]} moved, {first} and {second} exchanged, ring_in on the south edge, "
+          f"all scaled by 1.2, a list leaving l2_out, in {folder}")
     return 0
 
 

@@ -1,0 +1,2 @@
+# core_filter of the 64-row derivative: release 2.0's libraries, corners and settings
+source flow/core_filter/setup.tcl
