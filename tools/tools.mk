@@ -160,9 +160,11 @@ export ROUTER_SETTINGS
 
 # Four-state check: no valid or credit output is unknown after reset. The
 # reset epoch flop has no reset by design, so it alone starts two-state.
-$(BUILD)/xcheck/pass: tests/xcheck/xcheck.f tests/xcheck/xcheck_tb.sv $(shell cat rtl/snoop_filter.f rtl/core_filter.f | grep '^rtl/')
+# The derivative has a list of its own, since its bank has other macros
+XCHECK_LIST = tests/xcheck/xcheck$(LEVEL_SUFFIX).f
+$(BUILD)/xcheck/pass: $(XCHECK_LIST) tests/xcheck/xcheck_tb.sv $(call read_list,$(XCHECK_LIST))
 	@mkdir -p $(@D)
-	@$(SIM) sim -f tests/xcheck/xcheck.f --top xcheck_tb --seed $(SIM_SEED) --two-state=random:$(SIM_SEED) --two-state-module reset_epoch > $(@D)/sim.log 2>&1 || (tail -30 $(@D)/sim.log; false)
+	@$(SIM) sim -f $(XCHECK_LIST) --top xcheck_tb --seed $(SIM_SEED) --two-state=random:$(SIM_SEED) --two-state-module reset_epoch > $(@D)/sim.log 2>&1 || (tail -30 $(@D)/sim.log; false)
 	@grep 'XCHECK PASS' $(@D)/sim.log
 	@touch $@
 
