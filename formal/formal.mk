@@ -3,7 +3,7 @@
 # every task ends as expected, so an undecided proof or a time-out fails here.
 
 FORMAL_BUILD ?= $(or $(BUILD),build)/formal
-FORMAL_JOBS := snoop_free_backlog count_table_reset count_table_credits register_bridge_release count_table_queue_pairs
+FORMAL_JOBS := snoop_free_backlog count_table_reset count_table_credits register_bridge_release count_table_queue_pairs bank_halves
 
 .PHONY: proofs $(addprefix proof-,$(FORMAL_JOBS))
 proofs: $(addprefix proof-,$(FORMAL_JOBS))
@@ -46,4 +46,34 @@ $(FORMAL_BUILD)/mutants/%/register_bridge_mutant.sv: rtl/snoop_filter/register_b
 	    -e 's/^\([[:space:]]*ring_state <= \)RELEASING;/\1IDLE;/' \
 	    $(BRIDGE_FAULT_$*) $< > $@.new
 	test "$$(diff $< $@.new | grep -c '^>')" = $(if $(BRIDGE_FAULT_$*),3,2)
+	mv $@.new $@
+
+# Copies of both count table banks, which share the module name ram_128x64.
+# The copies of the two-half bank other than halves carry one fault each.
+BANK_COPIES := halves select_reloaded both_halves_read both_halves_written
+BANK_BUILD := $(FORMAL_BUILD)/banks
+
+BANK_FAULT_select_reloaded := -e '/^    if (read_enable)$$/d'
+BANK_FAULT_both_halves_read := -e 's/^\([[:space:]]*\.ren_in    (read_enable\) & ~*read_address\[6\])/\1)/'
+BANK_FAULT_both_halves_written := -e 's/^\([[:space:]]*\.wen_in    (write_enable\) & ~*write_address\[6\])/\1)/'
+
+BANK_CHANGED_halves := 2
+BANK_CHANGED_select_reloaded := 3
+BANK_CHANGED_both_halves_read := 6
+BANK_CHANGED_both_halves_written := 6
+
+proof-bank_halves: $(BANK_BUILD)/single/ram_128x64_single.sv \
+                   $(foreach copy,$(BANK_COPIES),$(BANK_BUILD)/$(copy)/ram_128x64_halves.sv)
+
+$(BANK_BUILD)/single/ram_128x64_single.sv: rtl/common/ram_128x64.sv
+	@mkdir -p $(@D)
+	sed -e 's/^module ram_128x64 (/module ram_128x64_single (/' $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^[<>]')" = 2
+	mv $@.new $@
+
+$(BANK_BUILD)/%/ram_128x64_halves.sv: rtl/rf64/ram_128x64.sv
+	@mkdir -p $(@D)
+	sed -e 's/^module ram_128x64 (/module ram_128x64_halves (/' \
+	    $(BANK_FAULT_$*) $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^[<>]')" = $(BANK_CHANGED_$*)
 	mv $@.new $@

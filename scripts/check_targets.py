@@ -27,6 +27,20 @@ TARGETS = {
         "partitions": 4,
         "channel_max_um": 12.0,
     },
+    "core_filter_rf64": {
+        "module": "core_filter",
+        "die_um": (135.216, 90.144),
+        "core_um": (1.08, 1.08, 134.136, 88.868),
+        "aspect": 1.5,
+        "utilization_pct": (46.0, 50.0),
+    },
+    "snoop_filter_rf64": {
+        "module": "snoop_filter",
+        "die_um": (384.576, 192.288),
+        "aspect": 2.0,
+        "partitions": 4,
+        "channel_max_um": 12.0,
+    },
 }
 ASPECT_TOLERANCE = 0.02
 OUTLINE_TOLERANCE_UM = 0.001
@@ -188,7 +202,7 @@ def main():
         sizes = lef_sizes(args.lef)
         sizes.update(site_sizes(args.lef))
         layout = read_def(args.def_file)
-        counts = netlist_cells(args.netlist, args.level)
+        counts = netlist_cells(args.netlist, target.get("module", args.level))
     except Unreadable as error:
         print(f"FAIL targets {args.level}: {error}")
         return 1
@@ -272,7 +286,7 @@ def main():
         result("slvt", share <= SLVT_MAX_PCT,
                f"{share:.1f}% of {total} cells (LVT {flavours['L']}, RVT {flavours['R']}, SLVT {flavours['SL']}), at most {SLVT_MAX_PCT:.0f}%")
     else:
-        result("slvt", False, f"no library cell in module {args.level}")
+        result("slvt", False, f"no library cell in module {target.get('module', args.level)}")
 
     failed = results.count(False)
     print(f"{'FAIL' if failed else 'PASS'} targets {args.level}: {failed} of {len(results)} missed")

@@ -59,8 +59,8 @@ check-clocks:
 
 check-targets:
 	@status=0; \
-	$(call targets,core_filter,$(ROUTED_DEF_core_filter),$(FINAL_NETLIST_core_filter)) || status=1; \
-	$(call targets,snoop_filter,$(ROUTED_DEF_snoop_filter),$(FINAL_NETLIST_snoop_filter),$(PARTITION_LEF)) || status=1; \
+	$(call targets,core_filter$(LEVEL_SUFFIX),$(ROUTED_DEF_core_filter),$(FINAL_NETLIST_core_filter)) || status=1; \
+	$(call targets,snoop_filter$(LEVEL_SUFFIX),$(ROUTED_DEF_snoop_filter),$(FINAL_NETLIST_snoop_filter),$(PARTITION_LEF)) || status=1; \
 	exit $$status
 
 # Placed cells of each level by class, against synthesis and the plan.
@@ -98,19 +98,19 @@ spare_table = mkdir -p $(SPARE_TABLE_DIR); \
 .PHONY: spare-tables check-spare-tables $(addprefix spare-table-,$(LEVELS)) $(addprefix check-spare-table-,$(LEVELS))
 spare-tables: $(addprefix spare-table-,$(LEVELS))
 $(addprefix spare-table-,$(LEVELS)): spare-table-%:
-	@status=0; $(call spare_table,$*,doc/spares_$*.csv); exit $$status
+	@status=0; $(call spare_table,$*,doc/spares_$*$(LEVEL_SUFFIX).csv); exit $$status
 
 check-spare-tables: $(addprefix check-spare-table-,$(LEVELS))
 $(addprefix check-spare-table-,$(LEVELS)): check-spare-table-%:
-	@status=0; built=$(SPARE_TABLE_DIR)/spares_$*.csv; rm -f $$built; \
+	@status=0; built=$(SPARE_TABLE_DIR)/spares_$*.csv; table=doc/spares_$*$(LEVEL_SUFFIX).csv; rm -f $$built; \
 	$(call spare_table,$*,$$built); \
-	if [ ! -f doc/spares_$*.csv ]; then \
-	  echo "FAIL spare table $*: doc/spares_$*.csv is missing (make spare-tables writes it)"; status=1; \
-	elif diff -u doc/spares_$*.csv $$built > $(SPARE_TABLE_DIR)/$*.diff; then \
-	  echo "PASS spare table $*: doc/spares_$*.csv matches the final database"; \
+	if [ ! -f $$table ]; then \
+	  echo "FAIL spare table $*: $$table is missing (make spare-tables writes it)"; status=1; \
+	elif diff -u $$table $$built > $(SPARE_TABLE_DIR)/$*.diff; then \
+	  echo "PASS spare table $*: $$table matches the final database"; \
 	else \
 	  head -20 $(SPARE_TABLE_DIR)/$*.diff; \
-	  echo "FAIL spare table $*: doc/spares_$*.csv differs from the final database, diff in $(SPARE_TABLE_DIR)/$*.diff"; status=1; \
+	  echo "FAIL spare table $*: $$table differs from the final database, diff in $(SPARE_TABLE_DIR)/$*.diff"; status=1; \
 	fi; exit $$status
 
 # Two routed layouts, item by item, since the next release's metal-only ECO
