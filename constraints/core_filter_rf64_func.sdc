@@ -40,8 +40,8 @@ set_load 40 [get_ports -filter "direction == output" l2_*]
 # Each is the top's measured share of the cycle ahead of an input pin, or
 # after an output pin, with about 10 ps in hand: the partition's slack at a
 # pin against the budget then equals the top's slack there. The shares come
-# from sign-off timing of both levels (scripts/port_budgets.py, record
-# grade_900_budgets) and include the top's port buffer, its wire, the offset
+# from sign-off timing of the derivative's two levels (scripts/port_budgets.py,
+# record rf64_closure) and include the top's port buffer, its wire, the offset
 # between the top's reference register and the partition's registers, and
 # the top's logic behind the hub outputs. Each L2 bus and direction gets its
 # own, since the buses cross the east strip, and for the west column the
@@ -52,27 +52,27 @@ set mesh [at_mean_arrival clk_mesh]
 # West: hub
 set hub_inputs [get_ports -filter "direction == input" hub_*]
 set hub_outputs [get_ports -filter "direction == output" hub_*]
-set_input_delay {*}$mesh -max 690 $hub_inputs
+set_input_delay {*}$mesh -max 700 $hub_inputs
 set_input_delay {*}$mesh -min 0 $hub_inputs
-set_output_delay {*}$mesh -max 740 $hub_outputs
+set_output_delay {*}$mesh -max 725 $hub_outputs
 set_output_delay {*}$mesh -min 0 $hub_outputs
 
 # East: L2 miss, snoop and update channels
 set l2_inputs [get_ports -filter "direction == input" l2_*]
 set l2_outputs [get_ports -filter "direction == output" l2_*]
-set_input_delay {*}$mesh -max 800 [get_ports -filter "direction == input" l2_miss_*]
-set_input_delay {*}$mesh -max 760 [get_ports -filter "direction == input" l2_snoop_*]
-set_input_delay {*}$mesh -max 790 [get_ports -filter "direction == input" l2_update_*]
+set_input_delay {*}$mesh -max 795 [get_ports -filter "direction == input" l2_miss_*]
+set_input_delay {*}$mesh -max 750 [get_ports -filter "direction == input" l2_snoop_*]
+set_input_delay {*}$mesh -max 785 [get_ports -filter "direction == input" l2_update_*]
 set_input_delay {*}$mesh -min 0 $l2_inputs
-set_output_delay {*}$mesh -max 765 [get_ports -filter "direction == output" l2_miss_*]
+set_output_delay {*}$mesh -max 730 [get_ports -filter "direction == output" l2_miss_*]
 set_output_delay {*}$mesh -max 775 [get_ports -filter "direction == output" l2_snoop_*]
-set_output_delay {*}$mesh -max 750 [get_ports -filter "direction == output" l2_update_*]
+set_output_delay {*}$mesh -max 740 [get_ports -filter "direction == output" l2_update_*]
 set_output_delay {*}$mesh -min 0 $l2_outputs
 
 # South: synchronized reset and scan
-set_input_delay {*}$mesh -max 400 [get_ports rst_n]
+set_input_delay {*}$mesh -max 430 [get_ports rst_n]
 set_input_delay {*}$mesh -min 0 [get_ports rst_n]
-set_input_delay {*}$mesh -max 730 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$mesh -max 745 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$mesh -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$mesh -max 760 [get_ports scan_out*]
+set_output_delay {*}$mesh -max 770 [get_ports scan_out*]
 set_output_delay {*}$mesh -min 0 [get_ports scan_out*]

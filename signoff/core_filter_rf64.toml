@@ -45,7 +45,8 @@ sdc = ["constraints/core_filter_rf64_func.sdc"]
 name = "shift"
 sdc = ["constraints/core_filter_rf64_shift.sdc"]
 
-# Port budgets, the top's measured share of each port class (constraints/core_filter_rf64_func.sdc)
+# Port budgets, the derivative top's measured share of each port class
+# (constraints/core_filter_rf64_func.sdc)
 [[timing.port]]
 name = ["hub_*", "l2_*"]
 load_ff = 30.0
@@ -53,37 +54,37 @@ load_ff = 30.0
 [[timing.port]]
 name = ["hub_*"]
 modes = ["func"]
-input_ns = [0.0, 0.69]
-output_ns = [0.0, 0.74]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.725]
 
 [[timing.port]]
 name = ["l2_miss_*"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.765]
+input_ns = [0.0, 0.795]
+output_ns = [0.0, 0.73]
 
 [[timing.port]]
 name = ["l2_update_*"]
 modes = ["func"]
-input_ns = [0.0, 0.79]
-output_ns = [0.0, 0.75]
+input_ns = [0.0, 0.785]
+output_ns = [0.0, 0.74]
 
 [[timing.port]]
 name = ["l2_snoop_*"]
 modes = ["func"]
-input_ns = [0.0, 0.76]
+input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.775]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.73]
-output_ns = [0.0, 0.76]
+input_ns = [0.0, 0.745]
+output_ns = [0.0, 0.77]
 
 # scan shift: the top's 4 ns and its wiring to the partition
 [[timing.port]]

@@ -26,36 +26,27 @@ pdngen
 # blockages and builds no via onto a strap one track wide, so the M6 straps
 # and their vias are drawn here. In every eighth group of four tracks, VSS
 # takes the first free track above the reserved one and VDD the third, up to
-# the corridor. The straps are the partition's supply pins.
+# the rows' north edge. The straps are the partition's supply pins.
+# Release 2.0 crossed its corridor with a pair every 40 groups only. Here
+# the band also holds cell rows under the bank row and eight bank halves at
+# 0.94 mW each, and the first layout read 0.71% (VDD) and 0.78% (VSS) of
+# drop at a clock buffer under the bank row (partition run 1), so the
+# straps go on through the corridor, one group further up. In both rows of
+# the top that puts them on the tracks which the top's own straps take
+# outside the partitions, and which its port wires over the corridors leave
+# free (flow/snoop_filter/floorplan.tcl).
+set rows_top [expr {double([[[flow_block] getCoreArea] yMax]) / $dbu}]
 set straps {}
-for {set group 0} {1} {incr group 8} {
+for {set group 0} {1} {incr group} {
   set reserved [expr {$m6_offset + 4 * $group * $m6_pitch}]
   set vdd [expr {$reserved + 3 * $m6_pitch}]
-  if {$vdd + $m6_pitch > $corridor_y} {
+  if {$vdd + $m6_pitch > $rows_top} {
     break
   }
-  if {$reserved > $core_y} {
+  set in_corridor [expr {$vdd + $m6_pitch > $corridor_y}]
+  if {$reserved > $core_y && $group % 8 == ($in_corridor ? 1 : 0)} {
     lappend straps [list VSS [expr {$reserved + $m6_pitch}]] [list VDD $vdd]
   }
-}
-
-# Corridor straps
-# Over the bank row the corridor keeps M6 for the top's wires, and the logic in
-# the bank channels would draw its current down the M5 straps from the last
-# strap south of the corridor, up to 34 um away. A pair in the same pattern
-# therefore crosses the corridor every corridor_step groups (10.24 um), the
-# northmost half a step under the rows' north edge. Each pair takes two of the
-# top's free tracks there.
-set corridor_step 40
-set rows_top [expr {double([[[flow_block] getCoreArea] yMax]) / $dbu}]
-set group_pitch [expr {4 * $m6_pitch}]
-set group [expr {int(floor(($rows_top - $corridor_step * $group_pitch / 2 - $m6_offset) / $group_pitch))}]
-for {} {1} {incr group -$corridor_step} {
-  set reserved [expr {$m6_offset + $group * $group_pitch}]
-  if {$reserved < $corridor_y} {
-    break
-  }
-  lappend straps [list VSS [expr {$reserved + $m6_pitch}]] [list VDD [expr {$reserved + 3 * $m6_pitch}]]
 }
 
 add_track_straps M6 $straps $core_x [expr {$core_x + $core_width}]

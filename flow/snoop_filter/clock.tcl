@@ -328,7 +328,10 @@ set fine_cell BUFx2_ASAP7_75t_R
 # 15 ps after the partitions' mean, which centres the flat spread: in top
 # run 17 the top's earliest sink stood 36 ps before its mean and a
 # partition's latest 53 ps after theirs, and the flat skew read 97.2 ps.
-set routed_allowance [expr {25.0 + 15.0}]
+# A level that sources this file may set its own allowance first.
+if {![info exists routed_allowance]} {
+  set routed_allowance [expr {25.0 + 15.0}]
+}
 
 proc pin_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
