@@ -134,13 +134,17 @@ early-core_filter: place-core_filter power_views-core_filter
 early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v power_views-snoop_filter
 	signoff run signoff/$(SIGNOFF_NAME_snoop_filter).toml --early $<
 
-# Continuous integration: sources, bench, coverage and mutants of both levels,
-# the project's checks on bad inputs, the four-state check, the formal proofs, the partition through global placement with its
+# Continuous integration: sources, bench, coverage and mutants of both levels
+# of both products, the derivative's four-state check, the project's checks
+# on bad inputs, the four-state check, the formal proofs, the partition through global placement with its
 # floorplan check and proof, and every level's constraints
 .PHONY: ci
 ci:
 	signoff run signoff/core_filter.toml --only lock,design,bench,coverage,mutants -j 8
 	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/core_filter_rf64.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/snoop_filter_rf64.toml --only lock,design,bench,coverage,mutants -j 8
+	$(MAKE) xcheck VARIANT=rf64
 	$(MAKE) checks-selftest
 	$(MAKE) xcheck
 	$(MAKE) proofs

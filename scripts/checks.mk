@@ -354,4 +354,11 @@ checks-selftest:
 	  '^  ring_in is on the south edge$(comma) the list has it on the north edge' '^FAIL pins: ')
 	@$(call expect,pass,pins_order_leave,$(PYTHON) scripts/pin_compare.py order $(SELFTEST_DIR)/pins_scaled.lef $(SELFTEST_DIR)/pins_leave.txt, \
 	  '^PASS pins: .* 1 left to the floorplan')
+
+	@$(call expect,pass,bump_map_release_2_0,$(PYTHON) scripts/bump_map.py --die 360 180 --origin 25 13.5 \
+	  --compare signoff/snoop_filter_common.toml,'^PASS bump map: VDD 140 points' '^PASS bump map: VSS 210 points')
+	@$(call expect,pass,bump_map_rf64,$(PYTHON) scripts/bump_map.py --die 384.576 192.288 --centre \
+	  --compare signoff/snoop_filter_rf64_feed.toml,'^PASS bump map: VDD 240 points' '^PASS bump map: VSS 240 points')
+	@$(call expect,fail,bump_map_shifted,$(PYTHON) scripts/bump_map.py --die 360 180 --origin 30 13.5 \
+	  --compare signoff/snoop_filter_common.toml,'^FAIL bump map: VDD differs .*70 points missing$(comma) 70 new')
 	@echo "checks-selftest: every script passed its clean cases and failed its faulty ones"
