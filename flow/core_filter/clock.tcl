@@ -25,9 +25,13 @@ foreach bank [find_insts_of fakeregfile_*] {
 # layer rule. A placement blockage over the row, from the cell row that the
 # banks' bottom edge crosses, keeps the tree builder's new cells south of it.
 # Only their leaf nets, which may use any layer, run up to the flops in the
-# row. A clock gate that placement left in the row is moved out first.
+# row. A clock gate that placement left in the row is moved out first. A
+# level whose corridor reaches below the bank row sets bank_bottom to the
+# corridor's south edge (dbu) before it sources this file.
 set core [[flow_block] getCoreArea]
-set bank_bottom [lindex [lsort -integer [lmap bank [find_insts_of fakeregfile_*] {[$bank getBBox] yMin}]] 0]
+if {![info exists bank_bottom]} {
+  set bank_bottom [lindex [lsort -integer [lmap bank [find_insts_of fakeregfile_*] {[$bank getBBox] yMin}]] 0]
+}
 set row_height [[[lindex [[flow_block] getRows] 0] getSite] getHeight]
 set bank_row_bottom [expr {[$core yMin] + ($bank_bottom - [$core yMin]) / $row_height * $row_height}]
 set moved 0
