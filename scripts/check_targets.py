@@ -30,7 +30,7 @@ TARGETS = {
     "core_filter_rf64": {
         "module": "core_filter",
         "die_um": (135.216, 90.144),
-        "core_um": (1.08, 1.08, 134.136, 88.868),
+        "core_um": (1.08, 1.08, 134.136, 88.83),
         "aspect": 1.5,
         "utilization_pct": (46.0, 50.0),
     },
