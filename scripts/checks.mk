@@ -245,8 +245,11 @@ check-views:
 # folder of a release run after make signoff. The release and its two
 # sign-off runs are named as in the runs table, for example
 # make integration-tables INTEGRATION_RELEASE=1.3 INTEGRATION_PARTITION_RUN=S17 INTEGRATION_TOP_RUN=S14
+# The derivative (VARIANT=rf64) reads its sign-off runs from build/signoff,
+# beside its build folder.
 INTEGRATION_BUILD ?= $(BUILD)
-INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_SIGNOFF ?= $(patsubst %/,%,$(dir $(SIGNOFF_OUT_core_filter)))
+INTEGRATION_TABLES ?= doc/integration_tables$(LEVEL_SUFFIX).rst
 INTEGRATION_RELEASE ?=
 INTEGRATION_PARTITION_RUN ?=
 INTEGRATION_TOP_RUN ?=
@@ -254,7 +257,20 @@ INTEGRATION_TOP_RUN ?=
 .PHONY: integration-tables
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --build $(INTEGRATION_BUILD) --out $(INTEGRATION_TABLES) --top-variant $(TOP_VARIANT) \
+	  $(if $(LEVEL_SUFFIX),--variant $(VARIANT) --signoff $(INTEGRATION_SIGNOFF)) \
 	  --release "$(INTEGRATION_RELEASE)" --partition-run "$(INTEGRATION_PARTITION_RUN)" --top-run "$(INTEGRATION_TOP_RUN)"
+
+# Pin tables of the two levels' abstracts. The header names the runs that
+# wrote them, for example
+# make pin-tables VARIANT=rf64 PIN_TABLE_RUNS="top run 6 and partition run 7 of the derivative"
+PIN_TABLE_VIEWS ?= $(BUILD)/views
+PIN_TABLES ?= doc/pins$(LEVEL_SUFFIX).rst
+PIN_TABLE_RUNS ?=
+
+.PHONY: pin-tables
+pin-tables:
+	$(PYTHON) scripts/pin_table.py --out $(PIN_TABLES) --runs "$(PIN_TABLE_RUNS)" \
+	  $(PIN_TABLE_VIEWS)/snoop_filter.lef $(PIN_TABLE_VIEWS)/core_filter.lef
 
 # Self-test
 # Each script runs on the clean and the faulty cases that tests/cases writes,

@@ -61,12 +61,20 @@ def listing(words):
 
 
 class Build:
-    """Files of one build folder."""
+    """Files of one build folder and of the sign-off runs that judged it."""
 
-    def __init__(self, folder, top_variant=TOP):
+    def __init__(self, folder, top_variant=TOP, signoff=None, variant=""):
         if not os.path.isdir(folder):
             fail(folder, "no such build folder")
         self.folder = folder
+        self.signoff = signoff if signoff else os.path.join(folder, "signoff")
+        if not os.path.isdir(self.signoff):
+            fail(self.signoff, "no such sign-off folder")
+        # A product variant builds in a sub-folder of the repository's build
+        # folder, and its sign-off runs are named LEVEL_VARIANT beside
+        # release 2.0's in build/signoff
+        self.suffix = f"_{variant}" if variant else ""
+        self.shown = f"build/{variant}" if variant else "build"
         # A metal-only ECO of the top keeps its layout, sign-off run and
         # reports in a variant of its own, and its chains are the base's
         self.moves = {}
@@ -76,12 +84,39 @@ class Build:
                           f"flow/{TOP}/": f"flow/{top_variant}/",
                           f"signoff/{TOP}/": f"signoff/{top_variant}/"}
 
-    def name(self, relative):
+    def moved(self, relative):
         for old, new in self.moves.items():
             if relative.startswith(old):
-                relative = new + relative[len(old):]
-                break
+                return new + relative[len(old):]
+        return relative
+
+    def name(self, relative):
+        relative = self.moved(relative)
+        if relative.startswith("signoff/"):
+            run, _, rest = relative[len("signoff/"):].partition("/")
+            return os.path.join(self.signoff, run + self.suffix, rest)
         return os.path.join(self.folder, relative)
+
+    def where(self, relative):
+        """A file's path as the notes give it."""
+        relative = self.moved(relative)
+        if relative.startswith("signoff/"):
+            run, slash, rest = relative[len("signoff/"):].partition("/")
+            return f"build/signoff/{run}{self.suffix}{slash}{rest}"
+        return f"{self.shown}/{relative}"
+
+    def input_file(self, key):
+        """The file that a sign-off run's input key names, or None outside the build folders."""
+        if key.startswith("build/signoff/"):
+            full = os.path.join(self.signoff, key[len("build/signoff/"):])
+            if not os.path.isfile(full):
+                fail(full, "missing")
+            return full
+        if key.startswith(self.shown + "/"):
+            return self.path(key[len(self.shown) + 1:])
+        if key.startswith("build/"):
+            fail(key, f"is a sign-off input outside {self.shown}, so it cannot be checked here")
+        return None
 
     def path(self, relative):
         full = self.name(relative)
@@ -173,9 +208,9 @@ def check_inputs(build, report):
     """Every build file that the sign-off run read must be the one in this folder."""
     checked = 0
     for key, digest in sorted(report["inputs"].items()):
-        if not key.startswith("build/"):
+        full = build.input_file(key)
+        if full is None:
             continue
-        full = build.path(key[len("build/"):])
         if sha256(full) != digest:
             fail(full, f"differs from the file that {report['path']} judged")
         checked += 1
@@ -560,19 +595,29 @@ class Document:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--build", default="build", help="the release run's build folder")
+    parser.add_argument("--build", help="the release run's build folder, build or build/VARIANT unless given")
     parser.add_argument("--out", default="doc/integration_tables.rst")
     parser.add_argument("--release", help="release number, for example 1.3")
     parser.add_argument("--partition-run", help=f"the sign-off run of {PARTITION} in the runs table, for example S17")
     parser.add_argument("--top-run", help=f"the sign-off run of {TOP} in the runs table, for example S14")
     parser.add_argument("--top-variant", default=TOP, help=f"the top's flow variant, {TOP}_eco for a metal-only ECO")
+    parser.add_argument("--variant", default="", help="the product variant, rf64 for the 64-row derivative")
+    parser.add_argument("--signoff", help="the folder of the sign-off runs, BUILD/signoff unless given, "
+                        "or beside BUILD for a variant")
     options = parser.parse_args()
     for option in ("release", "partition_run", "top_run"):
         value = getattr(options, option)
         if not value or not re.fullmatch(r"[\w.]+", value):
             fail("arguments", f"--{option.replace('_', '-')} is missing or not a plain name (got {value!r})")
 
-    build = Build(options.build, options.top_variant)
+    if options.variant and not re.fullmatch(r"[a-z0-9]+", options.variant):
+        fail("arguments", f"--variant is not a plain name (got {options.variant!r})")
+    if not options.build:
+        options.build = os.path.join("build", options.variant) if options.variant else "build"
+    if options.variant and not options.signoff:
+        options.signoff = os.path.join(os.path.dirname(os.path.normpath(options.build)), "signoff")
+    build = Build(options.build, options.top_variant, options.signoff, options.variant)
+    where = build.where
     release = options.release
     runs = {PARTITION: options.partition_run, TOP: options.top_run}
 
@@ -597,8 +642,9 @@ def main():
     # Runs
     document.section("runs", "Runs")
     document.piece("runs", (
-        f"The sign-off verdicts are read from ``build/signoff/{PARTITION}/report.json`` and "
-        f"``build/signoff/{TOP}/report.json``, and the project's checks from their logs under ``build/checks``. "
+        f"The sign-off verdicts are read from ``{where(f'signoff/{PARTITION}/report.json')}`` and "
+        f"``{where(f'signoff/{TOP}/report.json')}``, and the project's checks from their logs under "
+        f"``{where('checks')}``. "
         f"Every one of the {checked} build files that the two sign-off runs list as inputs has the checksum "
         f"recorded there. The comparison step of ``make check-views`` keeps no verdict in the build folder, "
         f"so only its timing sessions are counted."), table(["Run or check", "Result"], [
@@ -616,9 +662,9 @@ def main():
     document.substitute("partition_signoff", runs[PARTITION], "the --partition-run option")
     document.substitute("top_signoff", runs[TOP], "the --top-run option")
     for level, name in ((PARTITION, "partition_verdict"), (TOP, "top_verdict")):
-        document.substitute(name, verdict(reports[level]), f"``build/signoff/{level}/report.json``, verdict")
+        document.substitute(name, verdict(reports[level]), f"``{where(f'signoff/{level}/report.json')}``, verdict")
     for level, name in ((PARTITION, "partition_rule_violations"), (TOP, "top_rule_violations")):
-        document.substitute(name, f"{rules[level][0]} violations", f"``build/checks/{level}/rules.log``")
+        document.substitute(name, f"{rules[level][0]} violations", f"``{where(f'checks/{level}/rules.log')}``")
 
     # Clock arrival
     document.section("clock-arrival", "Clock arrival")
@@ -640,9 +686,10 @@ def main():
             rows.append([f"``{clock}``", corner, ", ".join(ps(value) for value in top_clocks[clock]), partition_cell,
                          ps(session[("insertion", clock)]), ps(session[("skew", clock)])])
     document.piece("clock-arrival", (
-        f"Read from the clock files ``build/views/{TOP}_CORNER.clock`` and ``build/views/{PARTITION}_CORNER.clock`` "
+        f"Read from the clock files ``{where(f'views/{TOP}_CORNER.clock')}`` and "
+        f"``{where(f'views/{PARTITION}_CORNER.clock')}`` "
         f"of release {release}, and from the flat report of ``make check-clocks`` on the sign-off netlists and "
-        f"parasitics of both levels (``build/checks/clocks/func_SS.log``, ``func_TT.log`` and ``func_FF.log``)."),
+        f"parasitics of both levels (``{where('checks/clocks/func_SS.log')}``, ``func_TT.log`` and ``func_FF.log``)."),
         table(["Clock", "Corner", "Top, register\nmean and latest\nsink", "Partition,\nregister mean\nand latest sink",
                "Flat, latest sink\nfrom the port", "Flat skew"], rows))
 
@@ -659,7 +706,7 @@ def main():
                         + [ps(limits.pop()), count(registers.pop())])
     document.piece("port-registers", (
         f"Read from the clocks check of the {run_name[PARTITION]} and the {run_name[TOP]} "
-        f"(``build/signoff/LEVEL/report.json``, items ``port_skew/func/CORNER/CLOCK``): the largest distance, "
+        f"(``{where('signoff/LEVEL/report.json')}``, items ``port_skew/func/CORNER/CLOCK``): the largest distance, "
         f"in ps, between the clock arrival at a register on a port path and the mean arrival at the level's "
         f"registers, in the functional mode."),
         table(["Level", "Clock", "Slow", "Typical", "Fast", "Limit", "Port registers"], rows))
@@ -671,11 +718,16 @@ def main():
     places = partition_places(build)
     instances = sorted(places)
     numbers = []
+    prefixes = set()
     for instance in instances:
-        match = re.fullmatch(r"\D*(\d+)", instance)
+        match = re.fullmatch(r"(\D*)(\d+)", instance)
         if not match:
             fail(build.name(f"flow/{TOP}/6_final.def"), f"partition instance {instance} has no number")
-        numbers.append(int(match.group(1)))
+        prefixes.add(match.group(1))
+        numbers.append(int(match.group(2)))
+    if len(prefixes) != 1:
+        fail(build.name(f"flow/{TOP}/6_final.def"), f"partition instances are named {listing(instances)}")
+    prefix = prefixes.pop()
     stride = len(partition_chains)
     if sorted(partition_chains) != list(range(stride)) or sorted(numbers) != list(range(len(instances))):
         fail(build.name(f"flow/{PARTITION}/scan_chains.txt"), "chains or partition instances are not numbered from 0")
@@ -711,17 +763,18 @@ def main():
         bits = f"{members[0]}" if len(members) == 1 else f"{members[-1]}:{members[0]}"
         rows.append([f"``[{bits}]``", clock, count(length), count(spares), f"the top's ``{clock}`` flops"])
     document.piece("scan-chains", (
-        f"Read from the chain files ``build/flow/{PARTITION}/scan_chains.txt`` and "
-        f"``build/flow/{TOP}/scan_chains.txt`` of release {release}, which the scan flush runs through. "
-        f"Partition *p* is instance ``u_{PARTITION}``\\ *p* and drives chains {stride}\\ *p* to {stride}\\ *p* + {stride - 1}. "
+        f"Read from the chain files ``{where(f'flow/{PARTITION}/scan_chains.txt')}`` and "
+        f"``{where(f'flow/{TOP}/scan_chains.txt')}`` of release {release}, which the scan flush runs through. "
+        f"Partition *p* is instance ``{prefix}``\\ *p* and drives chains {stride}\\ *p* to {stride}\\ *p* + {stride - 1}. "
         f"Spare flops are those named ``spare_*``."),
         table(["Chains", "Clock", "Flops each", "Spare flops\neach", "Contents"], rows))
     flops = len(instances) * sum(entry["length"] for entry in partition_chains.values()) + \
         sum(entry["length"] for entry in top_chains.values())
     spares = len(instances) * sum(entry["spares"] for entry in partition_chains.values()) + \
         sum(entry["spares"] for entry in top_chains.values())
-    document.substitute("scan_flops", f"{count(flops)} scan flops", "``build/flow/LEVEL/scan_chains.txt``")
-    document.substitute("scan_spare_flops", f"{count(spares)} spare flops", "``build/flow/LEVEL/scan_chains.txt``")
+    document.substitute("scan_flops", f"{count(flops)} scan flops", f"``{where('flow/LEVEL/scan_chains.txt')}``")
+    document.substitute("scan_spare_flops", f"{count(spares)} spare flops",
+                        f"``{where('flow/LEVEL/scan_chains.txt')}``")
 
     # Scan enable in the shift mode
     document.section("scan-enable", "Scan enable in the shift mode")
@@ -737,11 +790,11 @@ def main():
         fail(build.name(f"signoff/{TOP}/timing/shift/SS/sta.tsv"), "times no setup path from scan_en to a partition")
     document.piece("scan-enable", (
         f"Read from the shift mode's timing of the {run_name[PARTITION]} and the {run_name[TOP]} "
-        f"(``build/signoff/LEVEL/timing/shift/CORNER/sta.tsv``): the worst slack, in ns, of every path that "
+        f"(``{where('signoff/LEVEL/timing/shift/CORNER/sta.tsv')}``): the worst slack, in ns, of every path that "
         f"starts at ``scan_en``, over the slow, typical and fast corners."),
         table(["Level", "Side", "Slack", "Corner", "Endpoint"], rows))
     document.substitute("scan_enable_shift_slack", f"{min(partition_pins.values()):.2f} ns",
-                        f"``build/signoff/{TOP}/timing/shift/SS/sta.tsv``, worst setup slack from ``scan_en`` "
+                        f"``{where(f'signoff/{TOP}/timing/shift/SS/sta.tsv')}``, worst setup slack from ``scan_en`` "
                         f"to a partition's ``scan_en`` pin")
 
     # Timing views against the layout
@@ -756,13 +809,13 @@ def main():
                   f"hold {first}", f"hold {second}", "diff"]
         if label == "context-view":
             source = (f"Read from ``make check-views`` on the views and layouts of release {release}: the top timed "
-                      f"through the partition's view (``build/checks/views/CORNER_{TOP}_layout.tsv``, context rows) "
-                      f"against both levels flat (``build/checks/views/CORNER_flat.tsv``), slack in ps.")
+                      f"through the partition's view (``{where(f'checks/views/CORNER_{TOP}_layout.tsv')}``, "
+                      f"context rows) against both levels flat (``{where('checks/views/CORNER_flat.tsv')}``), slack in ps.")
             title_text = f"Partition pins in the top against {title}"
         else:
             source = (f"Read from ``make check-views`` on the views and layouts of release {release}: the view in "
-                      f"its wrapper (``build/checks/views/CORNER_{level}_model.tsv``) against {title} "
-                      f"(``build/checks/views/CORNER_{level}_layout.tsv``), slack in ps.")
+                      f"its wrapper (``{where(f'checks/views/CORNER_{level}_model.tsv')}``) against {title} "
+                      f"(``{where(f'checks/views/CORNER_{level}_layout.tsv')}``), slack in ps.")
             title_text = f"``{level}`` view against {title}"
         document.section(label, title_text)
         document.piece(label, source, table(header, rows))
@@ -796,7 +849,7 @@ def main():
     document.piece("output-credits", (
         f"Read from the same results of ``make check-views``: each output row of the slow corner whose view and "
         f"layout differ by more than {CREDIT_ROW_DIFFERENCE:.0f} ps, with the clock reconvergence pessimism "
-        f"that the layout's worst path removes (``build/checks/views/slow_LEVEL_layout.tsv``), in ps."),
+        f"that the layout's worst path removes (``{where('checks/views/slow_LEVEL_layout.tsv')}``), in ps."),
         table(["Level", "Group", "Side", "Difference", "Credit", "Worst pin in the layout"], rows))
     widest = max(gaps_slow)
     document.substitute("credit_gap_slow", f"{ps(widest[0])} ps", "``make check-views``, credit table")
@@ -804,7 +857,7 @@ def main():
     document.substitute("credit_gap_other",
                         f"{ps(max(gaps_other))} ps" if gaps_other else "any margin, since no such row is over "
                         f"{CREDIT_ROW_DIFFERENCE:.0f} ps there",
-                        "``make check-views``, output rows over 5 ps at the typical and fast corners")
+                        f"``make check-views``, output rows over {CREDIT_ROW_DIFFERENCE:.0f} ps at the typical and fast corners")
 
     # Port budget references
     document.section("port-references", "Port budget references")
@@ -818,8 +871,8 @@ def main():
         moves.append((corner, flat_late - top_late, top_early - flat_early))
     document.piece("port-references", (
         f"Read from ``make check-views``: the mean ``clk_mesh`` arrival over the registers and the early and late "
-        f"arrival at the reference register, flat (``build/checks/views/CORNER_flat.tsv``) and at the top alone "
-        f"(``build/checks/views/CORNER_{TOP}_layout.tsv``), in ps."),
+        f"arrival at the reference register, flat (``{where('checks/views/CORNER_flat.tsv')}``) and at the top alone "
+        f"(``{where(f'checks/views/CORNER_{TOP}_layout.tsv')}``), in ps."),
         table(["Corner", "Flat mean", "Flat reference,\nearly and late", "Top mean", "Top reference,\nearly and late"],
               rows))
 
@@ -842,8 +895,8 @@ def main():
                 rows.append([corner, level, clock, ps(mean), ps(measured), ps(driver), signed(difference)])
     document.piece("clock-views", (
         f"Read from ``make check-views``: the clock files' mean register arrival "
-        f"(``build/checks/views/CORNER_LEVEL_model.tsv``) against the layout's with the sign-off driver at the "
-        f"clock port (``build/checks/views/CORNER_LEVEL_layout.tsv``), in ps."),
+        f"(``{where('checks/views/CORNER_LEVEL_model.tsv')}``) against the layout's with the sign-off driver at the "
+        f"clock port (``{where('checks/views/CORNER_LEVEL_layout.tsv')}``), in ps."),
         table(["corner", "level", "clock", "view", "layout", "driver", "diff"], rows))
     document.substitute("clock_file_early", f"{ps(min(early)[0])} to {ps(max(early)[0])} ps",
                         "``make check-views``, clock views")
@@ -866,11 +919,11 @@ def main():
         fail(views.file("slow", "layout", TOP), "the worst rst_in setup path is not bound by set_max_delay")
     reset_difference, _ = tables["top-view"][("slow", "rst_in", "setup")]
     document.substitute("reset_bound_slack", f"{ps(reset['slack'])} ps",
-                        f"``build/checks/views/slow_{TOP}_layout.tsv``, ``rst_in`` setup")
+                        f"``{where(f'checks/views/slow_{TOP}_layout.tsv')}``, ``rst_in`` setup")
     document.substitute("reset_view_optimism", f"{ps(reset_difference)} ps",
                         "``make check-views``, ``rst_in`` setup at the slow corner")
     document.substitute("reset_view_pin", f"``{reset['start']}``",
-                        f"``build/checks/views/slow_{TOP}_layout.tsv``, ``rst_in`` setup")
+                        f"``{where(f'checks/views/slow_{TOP}_layout.tsv')}``, ``rst_in`` setup")
 
     registers = [abs(difference) for (corner, group, side), (difference, bound) in tables["context-view"].items()
                  if group in ("hub_in", "hub_out", "rst_n")]
@@ -896,7 +949,7 @@ def main():
             if row is None:
                 fail(views.file("slow", "flat", PARTITION), f"no {group} {side} path")
             document.substitute(f"flat_credit_{group}_{side}", f"{ps(row['credit'])} ps",
-                                f"``build/checks/views/slow_flat.tsv``, {group} {side}")
+                                f"``{where('checks/views/slow_flat.tsv')}``, {group} {side}")
     negative = []
     for corner, _ in CORNERS:
         results = [views.row(corner, source, PARTITION, "scan_in", "setup") for source in ("context", "flat")]
@@ -914,21 +967,22 @@ def main():
     loads = l2_output_loads(build, west)
     load, pin = max(loads.values())
     document.substitute("west_l2_load", f"{load:.1f} fF",
-                        f"``build/signoff/{TOP}/parasitics/SS.spef``, largest wire capacitance, pins aside, of a net "
-                        f"on an L2 output of "
+                        f"``{where(f'signoff/{TOP}/parasitics/SS.spef')}``, largest wire capacitance, pins aside, "
+                        f"of a net on an L2 output of "
                         f"{' and '.join(f'``{instance}``' for instance in west)} (``{pin}``)")
 
     partition_power = figure(reports[PARTITION], "power_mw")
     top_power = figure(reports[TOP], "power_mw")
     document.substitute("partition_power", f"{partition_power:.2f} mW",
-                        f"``build/signoff/{PARTITION}/report.json``, figure ``power_mw``")
-    document.substitute("top_power", f"{top_power:.1f} mW", f"``build/signoff/{TOP}/report.json``, figure ``power_mw``")
+                        f"``{where(f'signoff/{PARTITION}/report.json')}``, figure ``power_mw``")
+    document.substitute("top_power", f"{top_power:.1f} mW",
+                        f"``{where(f'signoff/{TOP}/report.json')}``, figure ``power_mw``")
     partition_drop, _ = drop_limit(reports[PARTITION])
     top_drop, top_share = drop_limit(reports[TOP])
     document.substitute("partition_drop", f"{partition_drop:.2f}%",
-                        f"``build/signoff/{PARTITION}/report.json``, figure ``ir_drop_pct`` (worse supply net)")
+                        f"``{where(f'signoff/{PARTITION}/report.json')}``, figure ``ir_drop_pct`` (worse supply net)")
     document.substitute("top_drop", f"{top_drop:.2f}%",
-                        f"``build/signoff/{TOP}/report.json``, figure ``ir_drop_pct`` (worse supply net)")
+                        f"``{where(f'signoff/{TOP}/report.json')}``, figure ``ir_drop_pct`` (worse supply net)")
     document.substitute("block_drop", f"{partition_drop + top_drop:.2f}%", "sum of the two levels' drops")
 
     # The top's drop is taken to grow in proportion to the block's power,
@@ -941,10 +995,10 @@ def main():
     for level, name in ((PARTITION, "partition_hold_fast"), (TOP, "top_hold_fast")):
         hold = min(figure(reports[level], f"hold_slack_{mode}_FF_ns") for mode in ("func", "shift")) * 1000
         document.substitute(name, f"{ps(hold)} ps",
-                            f"``build/signoff/{level}/report.json``, figures ``hold_slack_func_FF_ns`` and "
+                            f"``{where(f'signoff/{level}/report.json')}``, figures ``hold_slack_func_FF_ns`` and "
                             f"``hold_slack_shift_FF_ns``")
     document.substitute("flat_hold_fast", f"{ps(min(flat[(mode, 'FF')]['hold'] for mode in ('func', 'shift')))} ps",
-                        "``build/checks/clocks/func_FF.log`` and ``shift_FF.log``, hold WNS")
+                        f"``{where('checks/clocks/func_FF.log')}`` and ``shift_FF.log``, hold WNS")
 
     # Substitutions, and a table that traces each of them
     document.section("figures", "Figures in the text")
@@ -954,12 +1008,6 @@ def main():
                        [[f"``|{name}|``", f"|{name}|", source] for name, _, source in document.figures]), "")
 
     text = document.text()
-    # Paths in the text name the files that were read, the variant's among them
-    moves = [(old, new, f"\0{index}\0") for index, (old, new) in enumerate(build.moves.items())]
-    for old, _, token in moves:
-        text = text.replace(f"build/{old}", token)
-    for _, new, token in moves:
-        text = text.replace(token, f"build/{new}")
     folder = os.path.dirname(options.out)
     if folder:
         os.makedirs(folder, exist_ok=True)
