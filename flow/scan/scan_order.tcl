@@ -203,6 +203,7 @@ foreach chain $chains {
   dict set flops_by_clock $clock [concat [expr {[dict exists $flops_by_clock $clock] ? [dict get $flops_by_clock $clock] : {}}] $flops]
 }
 
+set swapped_port_inverters 0
 set report [open $chain_file.new w]
 puts $report "# $design scan chains: chain, scan input, scan output, clock, length, then its flops from scan input to scan output"
 set freed_nets {}
@@ -302,6 +303,17 @@ dict for {clock bits} $bits_by_clock {
       error "scan_order: scan_out\[$bit\] has no port buffer with a connected input"
     }
 
+    # The placement's repair may leave an inverter on the port, the second of
+    # a pair whose first drives the old last flop's link. Linked to the new
+    # last flop it would invert the chain's output (the derivative's top run
+    # 8 flushed scan_out[20] inverted), so the port takes a buffer in its
+    # place.
+    set port_driver [$tail_pin getInst]
+    if {[string match INV* [[$port_driver getMaster] getName]]} {
+      $port_driver swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+      incr swapped_port_inverters
+    }
+
     # Ends toward their ports
     lassign [order_center [lindex $chain 0]] x0 y0
     lassign [order_center [lindex $chain end]] x1 y1
@@ -365,4 +377,5 @@ dict for {clock bits} $bits_by_clock {
 }
 close $report
 file rename -force $chain_file.new $chain_file
-puts "scan_order: [remove_unloaded_buffers $freed_nets] scan-only buffers removed"
+puts "scan_order: [remove_unloaded_buffers $freed_nets] scan-only buffers removed, $swapped_port_inverters port\
+  inverters replaced by buffers"
