@@ -16,7 +16,11 @@ with a bench of the reviewer's own to confirm each case. X1 to X6 come from a
 review of the 900 MHz grade's closure plan (Region snoop filter:
 specification, section The 900 MHz grade), made from the requirements, the
 plan, the clock, tree and power sections and the locked limits alone, for
-failures against the budgets. Each row gives the failing case, its
+failures against the budgets. D1 to D5 come from a review of the 64-row
+derivative's plan (Region snoop filter: specification, section The 64-row
+derivative), made from the requirements, the plan, release 2.0's figures and
+the derivative's draft limits alone, for faults in operation, at limits and
+mode changes, and against the budgets. Each row gives the failing case, its
 severity, the fix now in Region snoop filter: specification, and what
 covers it.
 
@@ -588,6 +592,81 @@ run records under ``runs/``.
      - Every bench run of both levels' designs now runs with
        ``+period_ns=1.111``.
      - Sign-off's bench check: 16 of 16 runs pass at 1.111 ns.
+   * - D1
+     - With both halves of every bank charged 0.94 mW, a partition draws
+       about 14.6 mW (7.06 mW of cells, 7.52 mW of macros) against 12.46 mW
+       in release 2.0. On release 2.0's grids the drop scales to about 0.47%
+       in the partition and 1.60% at the top, 2.07% in all, over the top's
+       1.5%. Release 2.0's seven by four pads also leave the east 53 to 58 um
+       and the north 21 to 24 um of the larger die without a pad.
+     - serious
+     - The macro charge stays, stated as conservative. The derivative's top
+       has its own assumed bump map, eight by four pads on the 50 um pitch
+       centred on its die, and the partition more supply pins for the top's
+       M7 straps. The drop of both levels is run on the first floorplan and
+       grid, before placement is tuned.
+     - Sign-off's drop check at both levels on the first floorplan and grid
+       (record rf64_closure): partition run 1 failed at 0.78% under the bank
+       row, fixed by M6 straps through the corridor (0.40%, run 2); top run 1
+       read 0.67%. Final sign-off: partition 0.34% (run 8), top 1.14%
+       (run 9).
+   * - D2
+     - Four facing pairs of halves with release 2.0's 15 um channel fill
+       126.9 um of the core and leave about 3 um at each end of the row.
+       There the 441 hub and L2 wires must leave the corridor band on M3 and
+       M5, well over the track budget's 70%, on the L2 inputs that carry the
+       partition's worst paths. A corridor derived from the 28 um macro
+       height would shrink to 29.1 um and put the hub bus at 70.1% of its
+       free M6 tracks.
+     - serious
+     - Each bank's channel is sized for one bank's logic by a trial
+       placement, the row's ends are kept free and their escape counted in
+       the track budget, and the corridor is set at 34.6 um by value.
+     - The end escape rows of the track budget (Region snoop filter:
+       specification, section The 64-row derivative): 41% of the free
+       tracks at the west end and 34% at the east end, with 10 um channels
+       from a trial placement. The first global route of the partition
+       (run 1) and of the top (run 1) left no edge without a free track.
+   * - D3
+     - The plan's fallback for a slow read mux, a register after it, brings
+       read data two cycles after the address and moves the response slot
+       from *s* + 6.
+     - fault
+     - The fallback is one 8-way select of half and lane, both registered
+       with the read already, in place of the lane select and the half mux.
+       It adds no stage.
+     - The locked bench on the derivative: ``bench_snoop_latency_cycles``
+       6 and ``bench_miss_latency_cycles`` 5, as in release 2.0 (partition
+       and top sign-off runs of record rf64_closure). The read mux closed
+       without the fallback.
+   * - D4
+     - The bench reads a bank only in the cycle after its own read. A
+       wrapper that loads its half select in every cycle returns the other
+       half's data in a later cycle without a read, and still passes the
+       bench and the reference model.
+     - bench gap
+     - A formal proof of the derivative's bank against the 128-row bank and
+       its model over every read and write sequence, with the 64x64 model's
+       same-edge behaviour as an assumption.
+     - The proof of the bank's halves in ``make proofs``: the two banks
+       are proved equal (k-induction, 74 s), and the copy with the select
+       loaded in every cycle fails at step 2, as does a copy that writes
+       both halves. A copy that reads both halves is proved equal: the
+       unselected half's output is never used, so enabling it costs read
+       power only and the finding's second case is not a fault.
+   * - D5
+     - The plan's top outline gave the west strip about 102 um, leaving out
+       the 10 um east strip, and took a partition height that the
+       floorplan's 1.536 um steps cannot give.
+     - minor
+     - The outline is derived at the legal 90.144 um: the partition is
+       135.216 x 90.144 um and the top 384.576 x 192.288 um with a 92.112 um
+       west strip. The ceilings stay 12,600 and 76,300 um², which follow
+       each other.
+     - The derivation in Region snoop filter: specification, section The
+       64-row derivative. Sign-off's die-area goals at both levels, at most
+       12,600 and 76,300 um², on outlines of 12,189 and 73,951 um²
+       (partition run 8, top run 9).
 
 Surviving mutants
 -----------------

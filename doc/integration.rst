@@ -489,3 +489,89 @@ Known limits and estimates
 .. include:: integration_tables.rst
    :start-after: start of figures
    :end-before: end of figures
+
+The 64-row derivative
+---------------------
+
+Release 2.1 is the same block with each count table bank built from two
+64-row register files (Region snoop filter: specification, section The 64-row
+derivative). Its ports, clocks, resets, straps, port budgets, registers, scan
+and reserved tracks are those of the sections above, and so is everything the
+chip must do for the mesh stop and the L2s. Only the items below differ. The
+derivative's figures come from its own sign-off runs, those of the release
+run of release 2.1 (record release_2_1), and its measured tables are in the
+integration tables of the derivative (``doc/integration_tables_rf64.rst``).
+
+Outlines
+~~~~~~~~
+
+=================================  ======================  ======================
+Item                               Release 2.0             Release 2.1
+=================================  ======================  ======================
+block, ``snoop_filter``            360.000 x 180.000 um    384.576 x 192.288 um
+partition, ``core_filter``         125.712 x 84.000 um     135.216 x 90.144 um
+partition columns, west edge at    x = 86.544, 224.256 um  x = 92.112, 239.328 um
+partition rows, south edge at      y = 0.512 (MX),         y = 0.512 (MX),
+                                   96.000 um               102.144 um
+channel between the columns        12 um                   12 um
+central channel                    11.488 um               11.488 um
+west strip                         86.544 um               92.112 um
+east port strip                    10.032 um               10.032 um
+=================================  ======================  ======================
+
+The block stays 2:1 east-west and routes signals on M2 to M7, with M8 and M9
+for power. The pins keep release 2.0's edges and layers and their order along
+each edge, and their positions follow the longer edges. The L2 ports of cores
+0 and 1 stand in line with their partitions' pins, as before. The derivative's
+pin tables are written from its abstracts in the form of the tables above.
+
+Macros
+~~~~~~
+
+Each partition holds eight ``fakeregfile_64x64`` register files (8.360 x
+28.000 um, pins on the west edge on M4), two for each count table bank. With
+the top's two ``fakeregfile_32x46`` the block holds 34 macros, where release
+2.0 holds 18. Their timing view is typical only, as for release 2.0's macros,
+so every figure that rests on them is an estimate. The power runs charge each
+``fakeregfile_64x64`` 0.94 mW at 900 MHz, fitted in bits to the specified
+figures of the other two macros, and count both halves of a bank at that
+figure.
+A partition then draws about 14.6 mW, against 12.46 mW in release 2.0.
+
+Power and bump map
+~~~~~~~~~~~~~~~~~~
+
+The supply pins are M9 straps in release 2.0's pattern over the larger die.
+The chip's bump map is still not defined, so the derivative's drop runs
+assume one of their own. The block is fed through 16 um pads on release 2.0's
+50 um grid, eight columns from x = 17.288 um and four rows from y = 21.144 um,
+centred on the die, with VDD and VSS alternating in a checkerboard and each
+pad joined to the M9 straps of its own net under it. Release 2.0's seven by
+four grid would have left the east and north edges of the larger die without
+a pad. The chip must confirm that its bumps feed the block at least as well,
+or rerun the top's drop with its own bump map.
+
+The sign-off runs measured 0.34% in the partition and 1.14% at the top,
+so 1.48% in all against the 2% limit, with the block drawing 68.99 mW.
+
+Views and build
+~~~~~~~~~~~~~~~
+
+The derivative is delivered with the same set of views as release 2.0 (see
+`Views`_): GDS, LEF, Liberty timing views at the slow, typical and fast corners with
+their clock files, netlist, SPEF and SDC, and its pin tables. The hardened
+cells keep the names ``core_filter`` and ``snoop_filter``, so a chip reads
+the views of one product only. Both levels are built from a clean checkout
+with
+
+::
+
+   make signoff VARIANT=rf64
+
+which lays out ``core_filter_rf64`` and ``snoop_filter_rf64`` into
+``build/rf64/``, writes the views into ``build/rf64/views`` and runs the
+sign-off command and the project's checks at both levels. The same targets
+without ``VARIANT`` build release 2.0. The release run of the derivative,
+``make signoff-rf64 SIGNOFF_FLAGS=--release``, adds release 2.0's two
+levels rebuilt in ``build/`` and compared with the digests of release 2.0's
+release run.

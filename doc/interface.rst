@@ -531,3 +531,16 @@ Scan
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every flop is a
 scan flop, chains never mix the two clocks, and every clock gate passes the
 clock while ``scan_en`` is 1.
+
+The 64-row derivative
+---------------------
+
+Release 2.1 builds each count table bank from two ``fakeregfile_64x64``
+register files (32 in the block) instead of one ``fakeregfile_128x64``.
+Nothing of this shows at the ports. The derivative has the same ports,
+widths, edges, clocks, resets, cycle timing, credits, flits and registers,
+and every statement on this page holds for it as written. Only the block's
+outline and the positions of its pins differ. Each pin stays on its edge, and
+the pins keep their order along each edge. The positions are in the
+derivative's pin tables (Region snoop filter: integration notes, section The
+64-row derivative).

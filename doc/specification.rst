@@ -1899,3 +1899,409 @@ the line has crossed this cluster's west edge, resets only when nothing is in
 flight, an owner writes at once) are listed with the models. The demotion
 offsets, the hint-and-snoop cases and the count-path cases that the models
 produced are bench cases of the ``ordering``, ``hints`` and ``cluster`` runs.
+
+The 64-row derivative
+---------------------
+
+Release 2.1 is a second product built from the same tree, for a chip whose
+register file library has no 64-bit instance taller than 64 rows. Each count
+table bank is built from two ``fakeregfile_64x64`` register files instead of
+one ``fakeregfile_128x64``, and nothing else changes in function. Every port,
+latency, credit count and table size is release 2.0's, and the locked bench
+and the reference model run on the derivative unchanged. Release 2.0 stays as
+it is and can still be built from the same checkout.
+
+Scope
+~~~~~
+
+The derivative is signed off at two levels of its own, ``core_filter_rf64``
+(the partition, placed four times) and ``snoop_filter_rf64`` (the top). The
+modules keep their names, ``core_filter`` and ``snoop_filter``, so the bench
+instantiates the same names for both products. The product is chosen by the
+file list and not by a parameter: ``rtl/core_filter_rf64.f`` and
+``rtl/snoop_filter_rf64.f`` read ``rtl/rf64/ram_128x64.sv`` where release
+2.0's lists read ``rtl/common/ram_128x64.sv``, and every other source is
+common to both. With ``VARIANT=rf64``, ``make`` builds the derivative into
+``build/rf64/`` with its own partition constraints, layout settings and
+sign-off configurations. Without it, ``make`` builds release 2.0 exactly as
+before.
+
+Bank
+~~~~
+
+The derivative's ``ram_128x64`` keeps the ports and timing of the
+single-macro bank. Read data comes in the cycle after the address and holds
+until the next read, and every bit has its own write mask. Inside, bit 6 of
+an address picks the half: rows 0 to 63 are in ``u_lower`` and rows 64 to 127
+in ``u_upper``. A read or a write enables the addressed half only, so the
+other half neither writes nor changes its output.
+
+=================  =====  ======  ==================================================
+Signal             Width  Dir     Use
+=================  =====  ======  ==================================================
+``clk``            1      in      read and write clock of both halves
+``read_enable``    1      in      read at this edge
+``read_address``   7      in      [6] the half, [5:0] the row within it
+``read_data``      64     out     the row of the last read, from the cycle after it
+``write_enable``   1      in      write at this edge
+``write_address``  7      in      [6] the half, [5:0] the row within it
+``write_data``     64     in      data to write
+``write_mask``     64     in      1 writes that bit
+``read_upper``     1      flop    the half of the last read, loaded only with a read
+=================  =====  ======  ==================================================
+
+``read_upper`` drives the select of the read data mux. It loads with the
+read and at no other time, so the muxed data stays that of the last read
+through any number of cycles without one, as the single macro's output does.
+For example, a read of row 70 followed by three idle cycles with row 5 on
+the read address keeps row 70 at ``read_data``. A select loaded in every
+cycle would switch to the lower half's old output in the first idle cycle. A
+read and a write of one row at the same edge reach the same half and return
+the old row, as before (see `Memories`_). A read and a write to different
+halves in one cycle do not meet at all.
+
+The mux adds one gate between the macro output and the count word register
+at the end of *s* + 3, inside each bank's read-modify-write loop. It closed
+with room: the worst path through a half's read data or the half select
+keeps 160.7 ps at the slow corner (partition run 8, to
+``u_count_table.write_count[2][14]``). Had it not, the fallback would have
+been a merged select. The half bit and the 16-bit lane are both registered
+with the read already, so one 8-way AND-OR select of the two halves' four
+lanes could replace the lane select and the half mux, in the update path and
+in the snoop's count word, without a new stage. A register after the mux is
+not an option, because it would put read data two cycles after the address
+and move the response slot from *s* + 6 (finding D3).
+
+Bank proof
+~~~~~~~~~~
+
+The bench reads bank data only in the cycle after its own read, so it cannot
+see read data that changes without a read, and a wrapper that reloads its
+select in every cycle passes every run. The proof of the bank's halves in
+``make proofs`` closes this gap. It drives the derivative's bank and the 128-row
+bank with its model from the same free inputs, over every sequence of reads
+and writes: a read and a write of one row at the same edge, a read and a
+write to different halves in one cycle, and idle cycles of any number. It
+proves that every row is equal in the two and that the read data is equal in
+every cycle after the first read. The 64x64 model's behaviour at a read and
+a write of one row on the same edge, which returns the old row, is written
+as an assumption about the macro, like that of the 128-row macro. Among the
+job's failing cases is a copy of the wrapper that loads ``read_upper`` in
+every cycle, and the job passes only when that copy fails (finding D4).
+
+Outline
+~~~~~~~
+
+The partition is sized by release 2.0's rules: 48% of the routed cells, taps
+and macros, 1.5:1, routed on M1 to M6. Before any layout only the macros
+change. The eight halves take 8 × 8.360 × 28.000 = 1,872.6 um², where four
+banks took 4 × 8.36 × 33.6 = 1,123.6 um², so the macros grow by 749 um².
+At 48% that adds about 1,560 um² to release 2.0's die of 10,560 um², and
+the wrappers' selects, enables and hold buffers add a little, which gives
+about 12,200 um².
+
+The die height moves in steps of 1.536 um from 84.000 um, so that the
+reserved M6 tracks and the M4 pins of a mirrored copy stay on the top's grids
+(see `Top`_). Four steps give 90.144 um, the height at which 1.5:1 comes
+nearest that area. The die width must be a multiple of the M5 pitch and the
+rows a whole number of groups of eight sites. The core is therefore 2,464
+sites by 325 rows (133.056 × 87.75 um) from (1.08, 1.08), in a die of
+135.216 × 90.144 um, 12,189 um² against the limits' 12,600 um².
+
+As in every release, the outline is confirmed from the first routed area.
+Partition run 1 routed with 5,679 um² of cells, taps and macros, 48.6% of
+its core, and the final run 8 with 5,700 um² (48.8%), so the outline stands
+(record rf64_closure).
+
+The top keeps release 2.0's rules: 2:1 east-west, routed on M1 to M7, the
+partitions in the same 2 × 2 grid and channels of at most 12 um. Its height
+is two partition dies, the central channel and the south row's offset,
+2 × 90.144 + 11.488 + 0.512 = 192.288 um, and its width is then 384.576 um,
+73,951 um² against the limits' 76,300 um². The partitions and the 12 um
+channel between the columns take 2 × 135.216 + 12 = 282.432 um of the width,
+the east port strip 10.032 um and the west strip the remaining 92.112 um.
+The columns stand at x = 92.112 and 239.328 um, the south row at y = 0.512 um
+(MX) and the north row at y = 102.144 um. These meet the alignment rules of
+`Top`_. The partition's die height is 0.032 um over 88 groups of four M6
+pitches and 0.288 um over 117 × 0.768 um, the north row's y is 133 × 0.768
+um, and both columns' x are multiples of 0.048 um. A first draft of this
+outline left the east strip out of the west strip's width and used a
+partition height that the 1.536 um steps cannot give (finding D5).
+
+Bank row and corridor
+~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+     x = 0                                                                x = 135
+  y=90 +--------------------------------------------------------------------+
+       | hub   :  0 >ch< 0     1 >ch< 1     2 >ch< 2     3 >ch< 3  :   l2   |  corridor
+       | pins  : (MY)  (R0)                                        :  pins  |  (north 34.6 um)
+       |   |   :                                                   :   |    |
+  y=56 +---|-------------------------------------------------------------|----+
+       |   v  snoop path        region table         miss and update   v    |
+       |      and hash          (centre)             paths                  |
+       |                                                                    |
+   y=0 +-------------------- clk_mesh, rst_n, scan -------------------------+
+
+The eight halves stand in four facing pairs under the north edge, one pair
+for each bank, inside the corridor band. In each pair the west half is
+mirrored (MY), so that the pin edges of the bank's two halves face each other
+across the bank's channel. The channel holds one bank's logic: the half
+selects of the read data, the write registers of the bank's pipeline, the
+read address selects and the hold buffers of both halves' inputs. Its width
+is set by a trial placement of that logic at 10 um, in which the bank's
+logic fills 31% to 48% of the channel's rows, the partition's own density
+(partition run 1, ``scripts/bank_channels.tcl``). It is not taken over from
+release 2.0, whose 15 um channel served two banks. With 15 um the four
+pairs would take 4 × (2 × 8.36 + 15) = 126.9 um of the 133.056 um core and
+leave about 3 um at each end (finding D2). The halves keep release 2.0's
+placement rules: they stand 4 nm above the rows so that every pin is on an
+M4 track, and each moves by whole M5 pitches until no M5 strap crosses its
+pin edge.
+
+The ends of the row are left free, because the hub wires at the west edge and
+the L2 wires at the east edge leave the corridor band there. Their pins are on
+M4 inside the corridor, as in release 2.0, and the macros block M1 to M4 while
+the corridor keeps M6 for the top. Each wire therefore runs south on M3 or M5
+in the free width at its end of the row, down to the logic below (the arrows
+in the sketch).
+
+The corridor is the north 34.6 um of the partition, set by value as in
+release 2.0. The halves are only 28 um tall, and a corridor derived from the
+row's height, as release 2.0's was, would shrink to about 29.1 um and put the
+hub bus at 70.1% of its free M6 tracks. At 34.6 um the corridor keeps release
+2.0's tracks (see `Track budget`_). The rows between the halves' south edge
+and the corridor's south edge place logic that routes on M1 to M5.
+
+The end escape joins the track budget. In a free width *w* at one end of the
+row the vertical tracks are
+
+   *N*\ (*w*) = ⌊*w* / 0.036⌋ + ⌊*w* / 0.048⌋ − *S*\ (*w*)
+
+on M3 (36 nm pitch) and M5 (48 nm pitch), where *S*\ (*w*) counts the M5
+tracks under the supply strap pairs in *w* (one pair every 2.88 um). Only
+the wires whose pins lie within the row's height need the escape, 186 of the
+235 hub pins and 157 of the 206 L2 pins. The pairs are packed towards the
+centre with 3 um between them, which leaves each end 9.6 um, and the use
+stays well inside the budget's 70%. The first global route (partition run
+1) confirmed it with no edge short of a free track.
+
+======================  =====  ==========  ===========  =======
+End of the bank row     Wires  Free width  Free tracks  Use
+                               *w*         *N*\ (*w*)
+======================  =====  ==========  ===========  =======
+west, hub wires         186    9.640 um    459          41%
+east, L2 wires          157    9.664 um    461          34%
+======================  =====  ==========  ===========  =======
+
+Power grids
+~~~~~~~~~~~
+
+Each half is charged 0.94 mW. The requirements' two macro figures, 1.2 mW at
+8,192 bits and 0.6 mW at 1,472 bits, fitted linearly in bits give 0.47 mW
+and 0.089 uW a bit at 800 MHz, so 0.83 mW at 4,096 bits, and 9/8 of that at
+900 MHz. Both halves of a bank count at that figure in the drop runs. A bank
+makes at most one read and one write a cycle, so at most one half reads and
+one writes, and charging both at a whole macro's power is conservative. We
+keep it until a characterized view gives the macro's power. A partition then
+draws about 14.6 mW, release 2.0's 7.06 mW of cells and 8 × 0.94 = 7.52 mW of
+macros, against 12.46 mW in release 2.0.
+
+Scaled on release 2.0's grids the drop would be 0.40% × 14.58 / 12.46 =
+0.47% in the partition and 1.37% × 14.58 / 12.46 = 1.60% at the top, over
+the top's 1.5% (finding D1). Release 2.0's seven by four pads would also
+leave the east 53 to 58 um and the north 21 to 24 um of the larger die
+without a pad. The derivative's top therefore has its own assumed bump map,
+16 um pads on release 2.0's 50 um grid, eight columns by four rows centred on
+the die (the first pad at 17.288, 21.144 um), with VDD and VSS in a
+checkerboard and each pad joined to the M9 straps of its own net under it.
+``scripts/bump_map.py`` writes it, and the same script reproduces release
+2.0's map from that die's size and first pad. The partition gets more feed
+from the top through more supply pins: its M6 straps run on through the
+corridor band every eighth group of tracks, where release 2.0 crossed the
+band with a pair every 40 groups, so each net has 43 M6 pin shapes instead
+of 29 for the top's M7 straps to land on. The straps there sit one group
+higher than below the band, which in both rows of the top puts them on the
+tracks that the top's own M6 straps take outside the partitions and that its
+port wires over the corridors leave free.
+
+The drop of both levels is run on the first floorplan and grid, before
+placement is tuned, so that a weak grid is found while it is still cheap to
+change.
+
+=========  ==============================  ========================  =======  =======  =====
+Level      Run                             Load                      VDD      VSS      Limit
+=========  ==============================  ========================  =======  =======  =====
+partition  scaled from release 2.0         14.58 mW                  0.47%    0.44%    0.5%
+top        scaled from release 2.0         each partition at 14.58   1.60%    1.60%    1.5%
+                                           mW
+partition  first grid, partition run 1     14.51 mW                  0.714%   0.776%   0.5%
+partition  straps through the corridor,    14.51 mW                  0.329%   0.398%   0.5%
+           partition run 2
+top        first grid, top run 1           each partition at 14.51   0.672%   0.454%   1.5%
+                                           mW
+partition  sign-off, partition run 8       14.47 mW                  0.342%   0.242%   0.5%
+top        sign-off, top run 9             each partition at 14.47   1.140%   1.016%   1.5%
+                                           mW
+=========  ==============================  ========================  =======  =======  =====
+
+The first partition layout failed its limit under the bank row, where
+release 2.0's corridor had only one pair of M6 straps every 40 groups, and
+the straps through the corridor fixed it. The top's own bump map took the
+top's drop from the 1.60% scaled from release 2.0 to 0.67% on the first
+floorplan. At sign-off the top read 1.14%, worst at a partition's supply
+pins, within its limit. That rise was not analysed.
+
+Top pins
+~~~~~~~~
+
+The top keeps release 2.0's pin edges and layers and the order of its pins
+along each edge. The positions follow the new edge lengths, since the
+derivative needs a new chip floorplan in any case. The mesh ports are on the
+west edge with ``clk_mesh`` at the height of the central channel, the ring
+ports at the west end of the north edge and the scan ports at the west end
+of the south edge. The L2 ports of cores 0 and 1 are on M4 exactly in line
+with their partition's pins, and those of cores 2 and 3 on M6 over the
+corridors that carry their buses, as in release 2.0. The project's pin check
+(``make check-top-pins VARIANT=rf64``) compares the order along each edge
+for this level, not the positions. The partition keeps its pin edges, layers
+and order too, with its pins in the derivative's corridor.
+
+Limits and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are release 2.0's: ``clk_mesh`` at 1.111 ns, the top's port
+budgets of 500 ps (``mesh_*``), 625 ps (``l2_*``) and 4 ns (``ring_*``), 10
+ns in the shift mode, cell ceilings of 44,000 and 32,000, SLVT at most 25% of
+each level's cells, static drop of 0.5% and 1.5%, flat skew at most 100 ps
+and insertion at most 595 ps, at most 7,666 hold delay cells in the block and
+no violation of the manufacturability rules.
+
+The partition's budgets are measured again from the derivative's top with
+``scripts/port_budgets.py`` (see `Budgets`_), because the top's share of each
+port class moves with the new outline, its longer wires and its clock
+balance. Each budget is the larger of two measurements with about 10 ps in
+hand (record rf64_closure). The shares below are those of the final runs,
+partition run 8 and top run 7. Those of the scan inputs and the L2 update
+outputs read over their budgets there, where both levels keep 100 ps or more
+of slack, and such shares follow the top's repair from run to run.
+
+=================================  ==============  ================  ================  =========
+Partition ports                    Release 2.0     Share on the      Budget            Mode
+                                   (in, out)       derivative        (in, out)
+                                                   (in, out)
+=================================  ==============  ================  ================  =========
+``hub_*``                          690, 740 ps     674, 690 ps       700, 725 ps       func
+``l2_miss_*``                      800, 765 ps     790, 674 ps       795, 730 ps       func
+``l2_update_*``                    790, 750 ps     783, 747 ps       785, 740 ps       func
+``l2_snoop_*``                     760, 775 ps     750, 755 ps       750, 775 ps       func
+``rst_n``                          400 ps          393 ps            430 ps            func
+``scan_en``, ``scan_in``,          730, 760 ps     767, 750 ps       745, 770 ps       func
+``scan_out``
+every port                         4.25 ns         not measured      4.25 ns           shift
+=================================  ==============  ================  ================  =========
+
+Spare groups
+~~~~~~~~~~~~
+
+The spares follow release 1.3's plan (see `Spare cells`_): the same group of
+cells, 26 groups in the partition on a 5 × 4 grid with six more at its
+control logic, and 25 at the top on a 3 × 6 grid over the west strip with
+seven more. The grids stretch with the outlines, to cells of about 26.6 ×
+21.9 um in the partition and about 30.5 × 32.0 um at the top.
+
+=========  ======  =====  ========  ==========  =================
+Level      Groups  Cells  Area      Cell area   Farthest register
+=========  ======  =====  ========  ==========  =================
+partition  26      442    72.4 um²  1.9%        39.3 um
+top        25      425    69.6 um²  1.9%        30.4 um
+=========  ======  =====  ========  ==========  =================
+
+Distances are Manhattan, from the farthest register to its nearest group's
+flops. The partition misses the 30 um of release 1.3's plan: the grid's
+north row falls on the bank row, where no group fits in a channel's 5.7 um
+of rows (a group's four flops take 5.7 um with their gaps), so those groups
+stand under the row, and the count table's registers high in a channel
+(``u_count_table.done_word[1][6]``) are 39.3 um from the nearest, 30.1 um in
+a straight line. Channels of 11 um, or a group with its flops in two rows,
+would bring a group into each channel.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures at SS unless a corner is named, from the partition's sign-off run
+DS1 (partition run 8) and the top's DS2 (top run 9), record rf64_closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 20 20
+
+   * - Target
+     - Limit
+     - Partition
+     - Top
+   * - ``clk_mesh`` setup and hold
+     - 1.111 ns, 35 ps setup and 10 ps hold uncertainty, 5% OCV
+     - setup +8.5 ps, hold +10.1 ps at FF
+     - setup +36.2 ps, hold +5.0 ps at FF
+   * - Flat timing over both levels
+     - setup at SS, hold at FF
+     -
+     - setup +23.0 ps at SS, hold +9.3 ps at FF
+   * - Latency
+     - snoop at most 7, miss at most 6 cycles
+     -
+     - 6 and 5
+   * - Throughput
+     - 1,000 snoops, misses and updates per 1,000 cycles
+     -
+     - 1,000 of each
+   * - Skew and insertion, flat
+     - at most 100 ps and 595 ps
+     -
+     - 84.9 ps and 501.9 ps (latest sink)
+   * - Die area
+     - at most 12,600 and 76,300 um²
+     - 12,189 um²
+     - 73,949 um²
+   * - Utilization
+     - 48%
+     - 48.8%
+     - 71.4% (strips and channels)
+   * - Global route overflow
+     - none, bank row ends and corridors
+     - no edge without a free track
+     - no edge without a free track
+   * - SLVT share
+     - at most 25% of cells
+     - 9.0%
+     - 2.7%
+   * - Static drop
+     - 0.5% and 1.5%, each half at 0.94 mW
+     - 0.34%
+     - 1.14%, each partition at 14.47 mW
+   * - Power (TT, workload run)
+     -
+     - 14.47 mW
+     - 68.99 mW, the partitions included
+   * - Hold delay cells
+     - at most 7,666 in the block
+     - 560
+     - 3,284, 5,524 in the block
+   * - Cells, placed
+     - 44,000 and 32,000
+     - 24,866
+     - 25,133
+   * - Macros
+     - 8 and 2, 34 in the block
+     - 8
+     - 2, and the four partitions
+   * - Manufacturability rules
+     - no violation
+     - none
+     - none
+   * - Router DRC, DRC, LVS
+     - clean
+     - clean
+     - clean
