@@ -136,8 +136,9 @@ signs off), core_filter_08 (banks clocked with the flops), core_filter_09
 count table and the outline set again); runs 12a to 12 are in record
 hold_cells and runs 13a to 14 in record spare_cells.
 ``signoff.csv`` is written by ``signoff run --record``, and holds the figures
-of partition run S27 and top run S26 (release 2.0), and those of top run S18
-(``snoop_filter_eco``, release 1.4).
+of partition run S27 and top run S26 (release 2.0), those of top run S18
+(``snoop_filter_eco``, release 1.4), and those of the derivative's DS1 and
+DS2.
 
 Top level
 ---------
@@ -251,3 +252,27 @@ S26  sign-off of 19, partition run S27          PASS            +49.5   0       
 S27  release run of commit fe368d0              PASS (under     +49.5   0       +8.0         0         0    3,574.0
      (release 2.0)                              --release)
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
+
+The 64-row derivative
+---------------------
+
+The derivative's levels, ``core_filter_rf64`` and ``snoop_filter_rf64``,
+are numbered on their own, partition runs P1 to P8 and top runs T1 to T9
+(record rf64_closure, which holds their table). Their full sign-off runs in
+the working checkout, with ``--record``, wrote the derivative's rows of
+``signoff.csv``: DS1 for partition run P8 and DS2 for top run T9. The
+release run of record release_2_1 rebuilds them as DS3 and DS4.
+
+.. image:: core_filter_rf64_layout.png
+   :width: 600
+
+The derivative's routed partition of run P8, with the eight bank halves in
+four facing pairs along the north edge.
+
+===  ======================================  ==========  ======  ===========  ======
+Run  State                                   Verdict     WNS ps  Hold WNS ps  Drop
+===  ======================================  ==========  ======  ===========  ======
+DS1  sign-off of P8, working checkout        PASS        +8.5    +10.1        0.34%
+DS2  sign-off of T9 on DS1, working          PASS        +36.2   +5.0         1.14%
+     checkout
+===  ======================================  ==========  ======  ===========  ======

@@ -17,6 +17,24 @@ core_filter,setup_slack_ns,0.014274
 core_filter,synth_cells,19728
 core_filter,timed_endpoints,24071
 core_filter,wire_length_um,212798
+core_filter_rf64,bench_miss_latency_cycles,5
+core_filter_rf64,bench_miss_per_kcycle,1000
+core_filter_rf64,bench_snoop_latency_cycles,6
+core_filter_rf64,bench_snoop_per_kcycle,1000
+core_filter_rf64,bench_update_extra_wait_cycles,0
+core_filter_rf64,bench_update_per_kcycle,1000
+core_filter_rf64,cell_area_um2,3759.48
+core_filter_rf64,core_area_um2,11675.7
+core_filter_rf64,die_area_um2,12188.9
+core_filter_rf64,excepted_endpoints,0
+core_filter_rf64,exceptions,1
+core_filter_rf64,hold_slack_ns,0.010074
+core_filter_rf64,period_ns,1.111
+core_filter_rf64,power_mw,14.4748
+core_filter_rf64,setup_slack_ns,0.008517
+core_filter_rf64,synth_cells,20098
+core_filter_rf64,timed_endpoints,25211
+core_filter_rf64,wire_length_um,200373
 snoop_filter,bench_miss_latency_cycles,5
 snoop_filter,bench_miss_per_kcycle,1000
 snoop_filter,bench_snoop_latency_cycles,6
@@ -55,3 +73,22 @@ snoop_filter_eco,setup_slack_ns,0.066629
 snoop_filter_eco,synth_cells,16433
 snoop_filter_eco,timed_endpoints,23947
 snoop_filter_eco,wire_length_um,341347
+snoop_filter_rf64,bench_miss_latency_cycles,5
+snoop_filter_rf64,bench_miss_per_kcycle,1000
+snoop_filter_rf64,bench_snoop_latency_cycles,6
+snoop_filter_rf64,bench_snoop_per_kcycle,1000
+snoop_filter_rf64,bench_update_extra_wait_cycles,0
+snoop_filter_rf64,bench_update_per_kcycle,1000
+snoop_filter_rf64,cell_area_um2,3613.83
+snoop_filter_rf64,core_area_um2,73819
+snoop_filter_rf64,die_area_um2,73949.3
+snoop_filter_rf64,excepted_endpoints,9819
+snoop_filter_rf64,exceptions,16
+snoop_filter_rf64,hold_slack_ns,0.005024
+snoop_filter_rf64,max_delays_ns,11.111
+snoop_filter_rf64,period_ns,1.111
+snoop_filter_rf64,power_mw,68.9937
+snoop_filter_rf64,setup_slack_ns,0.036168
+snoop_filter_rf64,synth_cells,16408
+snoop_filter_rf64,timed_endpoints,23809
+snoop_filter_rf64,wire_length_um,351686

@@ -9,7 +9,10 @@ also keeps, per core, 48 regions that no other core caches, so that a miss to
 one of them goes to memory without a broadcast. A `core_filter` partition is
 hardened once and placed four times under the `snoop_filter` top, on ASAP7 at
 900 MHz (SS, 0.63 V, 100 C), with 18 register-file macros. Release 1.4 is the
-same block at 800 MHz.
+same block at 800 MHz. Release 2.1 is a derivative of release 2.0 for a
+register file library without a 128-row instance: each count table bank is
+built from two 64-row register files, 34 macros in the block, with the same
+function and cycle behaviour at every port.
 
 ![Routed top level](runs/snoop_filter_layout.png)
 
@@ -85,9 +88,107 @@ Skew and insertion of each level are the sign-off command's, over the level's
 own registers. The flat figures are the project's clock report over every
 sink of both levels, at SS and FF.
 
+## Release 2.1, the 64-row derivative
+
+The derivative is a second product of the same tree, built with
+`VARIANT=rf64` into `build/rf64/` and signed off at its own levels
+`core_filter_rf64` and `snoop_filter_rf64`; the modules keep their names, so
+the locked bench and model run on it unchanged. Only the count table bank
+differs in the RTL (`rtl/rf64/ram_128x64.sv`, chosen by the file lists
+`rtl/core_filter_rf64.f` and `rtl/snoop_filter_rf64.f`). Release 2.0 is
+built exactly as before, and `make check-release-2-0-layouts` holds its two
+routed layouts to the digests of its release run, since the derivative shares
+its layout scripts (Region snoop filter: specification, section The 64-row
+derivative).
+
+* Address bit 6 picks one of two `fakeregfile_64x64` halves, and the half of
+  the last read is registered with the read, so read data still holds until
+  the next read. A formal proof (`make proof-bank_halves`) shows the bank
+  equal to release 2.0's over every read and write sequence; a copy that
+  reloads its select every cycle fails it.
+* The partition grows to 135.216 x 90.144 um with the eight halves in four
+  facing pairs, one 10 um channel for each bank's logic and 9.6 um at each end
+  of the row for the hub and L2 wires. The top grows to 384.576 x 192.288 um,
+  with release 2.0's pin edges and order along each edge
+  (`make check-top-pins VARIANT=rf64`).
+* The grids are built for a partition of 14.5 mW: its M6 straps run on
+  through the corridor (drop 0.78% to 0.34%), and the top has its own assumed
+  bump map centred on the larger die.
+* The partition's budgets are the derivative top's measured shares, and the
+  top's clock balance carries 15 ps instead of release 2.0's 40, since
+  sign-off reads the derivative's partition pins where the placement
+  estimate puts them.
+* One reviewer read the derivative's plan; findings D1 to D5 are in the
+  design review with the runs that answer them. The closure runs are in
+  record [runs/rf64_closure.rst](runs/rf64_closure.rst).
+
+![Routed derivative top](runs/snoop_filter_rf64_layout.png)
+
+The routed top of the derivative (top run T9), on the same scale of colours
+as release 2.0's: the four larger partitions with their corridors, the top
+logic in the 92 um west strip and the east port strip.
+
+The figures below are those of the derivative's full sign-off runs in the
+working checkout at commit 0c186f3, DS1 (partition run P8) and DS2 (top run
+T9), which wrote its rows of `runs/signoff.csv`, and of the project's flat
+report over both. Release 2.0's release run stands beside them.
+
+| Target | Limit | Partition (DS1, run P8) | Top (DS2, run T9) | Release 2.0 (partition; top) |
+|---|---|---|---|---|
+| `clk_mesh` | 900 MHz (1.111 ns); setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +8.5 ps, hold +10.1 ps | setup +36.2 ps, hold +5.0 ps | +14.3, +9.7 ps; +49.5, +8.0 ps |
+| Modes | `func` and `shift` | both met at SS, TT, FF | both met at SS, TT, FF | both met |
+| Flat timing over both levels | setup at SS, hold at FF | | setup +23.0 ps at SS, hold +9.3 ps at FF | +36.2, +7.8 ps |
+| Port budgets | top: `mesh_*` 500 ps, `l2_*` 625 ps, ring 4 ns; partition: the top's measured share | met | met | met |
+| Snoop, miss, update throughput | 1,000 per 1,000 cycles | | 1,000 each; extra wait of held updates 0 cycles | 1,000 each |
+| Snoop and miss latency | at most 7 and 6 cycles | | 6 and 5 | 6 and 5 |
+| Clock skew | 100 ps | 35 ps | 34 ps (own registers); 84.9 ps flat | 30; 32, 75.2 flat |
+| Insertion delay | at most 595 ps | 230 ps mean | 426 ps mean (own registers); 501.9 ps latest sink, flat | 233; 444, 512.3 flat |
+| Outline | at most 12,600 and 76,300 um² | 135.216 x 90.144 um (12,189 um²), 48.8% used | 384.576 x 192.288 um (73,951 um²) | 10,560; 64,800 um² |
+| Pins | release 2.0's edges and order | moved with the outline | in release 2.0's order on every edge | release 1.4's |
+| SLVT share | at most 25% of cells | 9.0% | 2.7% | 5.9%; 2.6% |
+| Static IR drop | 0.5% partition, 1.5% top, each half at 0.94 mW | 0.34% | 1.14%, each partition at its 14.47 mW | 0.40%; 1.37% |
+| Power (TT, workload run) | | 14.47 mW | 68.99 mW, the partitions included | 12.46; 60.71 mW |
+| Manufacturability rules | no violation | none | none | none |
+| Cells | 44,000 and 32,000 | 20,098 synthesized, 24,866 placed | 16,408 synthesized, 25,133 placed | 19,728, 24,231; 16,378, 24,870 |
+| Hold delay cells | at most 7,666 in the block | 560 | 3,284; 5,524 in the block | 727; 3,359, 6,267 |
+| Macros | 8 and 2, 34 in all | 8 | 2, and the four partitions | 4; 2, 18 in all |
+| Router DRC, DRC, LVS | clean | clean | clean | clean |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 29 of 30, 20 of 20; 30 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 100% | 100% | 100% |
+
 ## Status
 
-Closed: the block is signed off at release 2.0, at 900 MHz. Its release run
+Release 2.1, the 64-row derivative: both levels give SIGNOFF PASS at 900 MHz
+with the locked bench unchanged (DS1 and DS2), and every project check
+passes on them: the rules, flat timing and clocks over both levels in both
+modes at SS, TT and FF (skew 84.9 ps, latest sink 501.9 ps), the targets,
+cells by class, the spare tables, the top's pin order against release 2.0's,
+the timing views, the four-state check, the formal proofs with the bank's,
+the scan flush through all 21 chains and the equivalence of both placed
+netlists. Release 2.0's two routed layouts rebuild equal to the digests of
+its release run. No class needed a third attempt, and
+`signoff/pending` stays empty.
+
+Open for release 2.1:
+
+* The spare groups miss release 1.3's 30 um at the partition: the count
+  table's registers high in a bank channel are 39.3 um (Manhattan) from the
+  nearest group, because no group fits in a channel's 5.7 um of rows and the
+  grid's north row stands under the bank row. The top's farthest register
+  is 29.9 um away.
+* The shares of two slack-rich classes read over their budgets on the final
+  runs: the scan inputs 767.4 ps against 745 ps and the L2 update outputs
+  746.8 against 740 ps, where both levels keep 100 ps or more.
+* The top's hold is +5.0 ps at FF, thinner than release 2.0's +8.0 ps.
+* The top's drop rose from 0.67% on the first floorplan (top run T1) to
+  1.14% at sign-off, now worst at a partition's supply pins, within the
+  1.5% limit; the cause was not analysed.
+* Not run on the derivative: the routed-top equivalence run, the project's
+  own top drop run (`make ir-snoop_filter`) and the placed partition's
+  floorplan check (`make check-floorplan-core_filter`, whose bank rules are
+  written for the 128-row banks).
+
+Release 2.0: the block is signed off at release 2.0, at 900 MHz. Its release run
 passes every check of the sign-off command at both levels under the release
 bars, and every project check: the manufacturability rules, flat timing and
 clocks over both levels in both modes at SS, TT and FF, the targets, cells
@@ -178,16 +279,16 @@ Known weaknesses:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `rtl/core_filter.f` and `rtl/snoop_filter.f` give the compile order |
-| `models/` | the project's own models of the two register files and of the clock gate cell |
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/core_filter.f` and `rtl/snoop_filter.f` give the compile order, `rtl/core_filter_rf64.f` and `rtl/snoop_filter_rf64.f` that of the derivative, whose bank is `rtl/rf64/ram_128x64.sv` |
+| `models/` | the project's own models of the three register files and of the clock gate cell |
 | `tb/` | the self-checking top-level testbench and its reference model |
 | `tests/` | the four-state check, the scan flush and the generated inputs of the project's checks |
-| `formal/` | proofs on the RTL of what two surviving mutants change |
+| `formal/` | proofs on the RTL of what two surviving mutants change, and of the derivative's bank against release 2.0's |
 | `model/` | the two protocol models, run by `make model` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the layout scripts: shared stages in `flow/common`, setup, floorplan, power grid, clock and ECO per level |
+| `flow/` | the layout scripts: shared stages in `flow/common`, setup, floorplan, power grid, clock and ECO per level; `flow/core_filter_rf64` and `flow/snoop_filter_rf64` are the derivative's, most of them sourcing release 2.0's |
 | `scripts/` | the project's own checks of what sign-off does not measure |
-| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's locked limits |
+| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's locked limits; `*_rf64*` are the derivative's |
 | `designs/` | each level's sources, clocks, resets and bench runs for sign-off |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -208,8 +309,8 @@ make ci
 ```
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, tests the project's own checks on faulty inputs, runs the four-state
-check and the formal proofs, takes the partition through global placement
+levels of both products, tests the project's own checks on faulty inputs,
+runs the four-state check of both products and the formal proofs, takes the partition through global placement
 and holds it to its floorplan and scan targets, proves that netlist equal to
 the RTL, and runs `signoff run --early` on both levels.
 
@@ -222,16 +323,19 @@ Other targets:
 | `make gds-LEVEL` | the level's GDS |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make ... VARIANT=rf64` | the same targets for the derivative, in `build/rf64/` |
+| `make signoff-rf64` | release 2.1: `make signoff VARIANT=rf64`, then release 2.0's two levels rebuilt in `build/` and held to its release run's digests (`make check-release-2-0-layouts`) |
 | `make checks` | the project's own checks on the last layouts: rules, flat clocks and timing, targets, cells by class with the spares, the spare tables against the layouts, and the top's pins against release 1.4's (`check-top-pins`) |
 | `make spare-tables` | writes `doc/spares_core_filter.csv` and `doc/spares_snoop_filter.csv` from the final databases |
 | `make compare-layouts-LEVEL` | compares the level's routed database in two build folders (`COMPARE_DIR_A`, `COMPARE_DIR_B`) |
 | `make integration-tables` | writes the integration notes' measured tables from a release run's build folder |
 | `make check-views` | the timing views of both levels against their layouts, port group by port group |
-| `make proofs` | the formal proofs on the RTL |
+| `make proofs` | the formal proofs on the RTL, among them the derivative's bank (`make proof-bank_halves`) |
 | `make equiv-routed-snoop_filter` | the equivalence run on the routed top (no verdict so far, outside `make signoff`) |
 | `make check-masks` | two GDS files compared layer by layer (`MASK_BASE_GDS`, `MASK_ECO_GDS`), for a metal-only ECO |
 | `scripts/timing_classes.tcl`, `scripts/port_budgets.py` | setup paths by class and the partition budgets that the top's timing asks for, run in OpenSTA on sign-off's netlists and parasitics (record grade_900_budgets) |
 | `make picture-LEVEL` | the level's layout picture in `runs/` |
+| `make pin-tables`, `make integration-tables` | the pin tables and the integration notes' measured tables from a release build, by product |
 | `make model` | the protocol models (outside CI) |
 
 `build/` is made by the flow and never committed.
