@@ -184,12 +184,14 @@ signoff:
 
 # Release 2.1, the derivative: its sign-off as above in its own build folder,
 # and release 2.0's two levels rebuilt in theirs and held to the digests of
-# release 2.0's release run, since the derivative shares their scripts.
+# release 2.0's release run, since the derivative shares their scripts. The
+# top is built in a make of its own, which finds the partition's views.
 # make signoff-rf64 SIGNOFF_FLAGS=--release
 .PHONY: signoff-rf64
 signoff-rf64:
 	@status=0; \
 	$(MAKE) signoff VARIANT=rf64 BUILD=build/rf64 || status=1; \
-	$(MAKE) VARIANT= BUILD=build final-core_filter gds-core_filter views-core_filter final-snoop_filter || status=1; \
+	$(MAKE) VARIANT= BUILD=build gds-core_filter views-core_filter || status=1; \
+	$(MAKE) VARIANT= BUILD=build final-snoop_filter || status=1; \
 	$(MAKE) VARIANT= BUILD=build check-release-2-0-layouts || status=1; \
 	exit $$status
