@@ -502,6 +502,10 @@ derivative's figures come from its own sign-off runs, those of the release
 run of release 2.1 (record release_2_1), and its measured tables are in the
 integration tables of the derivative (``doc/integration_tables_rf64.rst``).
 
+.. include:: integration_tables_rf64.rst
+   :start-after: start of runs
+   :end-before: end of runs
+
 Outlines
 ~~~~~~~~
 

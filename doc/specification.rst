@@ -2232,6 +2232,9 @@ Targets and results
 
 Figures at SS unless a corner is named, from the partition's sign-off run
 DS1 (partition run 8) and the top's DS2 (top run 9), record rf64_closure.
+The release run of release 2.1 (record release_2_1) rebuilt both from a
+clean checkout of its commit as DS3 and DS4, SIGNOFF PASS under the release
+bars, with every figure below unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -269,10 +269,14 @@ release run of record release_2_1 rebuilds them as DS3 and DS4.
 The derivative's routed partition of run P8, with the eight bank halves in
 four facing pairs along the north edge.
 
-===  ======================================  ==========  ======  ===========  ======
-Run  State                                   Verdict     WNS ps  Hold WNS ps  Drop
-===  ======================================  ==========  ======  ===========  ======
-DS1  sign-off of P8, working checkout        PASS        +8.5    +10.1        0.34%
-DS2  sign-off of T9 on DS1, working          PASS        +36.2   +5.0         1.14%
+===  ======================================  ===========  ======  ===========  ======
+Run  State                                   Verdict      WNS ps  Hold WNS ps  Drop
+===  ======================================  ===========  ======  ===========  ======
+DS1  sign-off of P8, working checkout        PASS         +8.5    +10.1        0.34%
+DS2  sign-off of T9 on DS1, working          PASS         +36.2   +5.0         1.14%
      checkout
-===  ======================================  ==========  ======  ===========  ======
+DS3  release run of commit ce8aa39           PASS (under  +8.5    +10.1        0.34%
+     (release 2.1), P8 rebuilt               --release)
+DS4  release run of commit ce8aa39           PASS (under  +36.2   +5.0         1.14%
+     (release 2.1), T9 on DS3                --release)
+===  ======================================  ===========  ======  ===========  ======

@@ -128,12 +128,17 @@ The routed top of the derivative (top run T9), on the same scale of colours
 as release 2.0's: the four larger partitions with their corridors, the top
 logic in the 92 um west strip and the east port strip.
 
-The figures below are those of the derivative's full sign-off runs in the
-working checkout at commit 0c186f3, DS1 (partition run P8) and DS2 (top run
-T9), which wrote its rows of `runs/signoff.csv`, and of the project's flat
-report over both. Release 2.0's release run stands beside them.
+Release 2.1 is commit ce8aa39. Its release run, one `make signoff-rf64
+SIGNOFF_FLAGS=--release` from a clean checkout on four threads in 77
+minutes, signed off both derivative levels as DS3 (partition) and DS4
+(top), passed every project check and rebuilt release 2.0's two layouts
+equal to their digests (record [runs/release_2_1.rst](runs/release_2_1.rst)).
+The figures below are those of that run and of the project's flat report
+over both levels in it; they equal those of the working runs DS1 (partition
+run P8) and DS2 (top run T9), which wrote the derivative's rows of
+`runs/signoff.csv`. Release 2.0's release run stands beside them.
 
-| Target | Limit | Partition (DS1, run P8) | Top (DS2, run T9) | Release 2.0 (partition; top) |
+| Target | Limit | Partition (release run DS3, run P8) | Top (release run DS4, run T9) | Release 2.0 (partition; top) |
 |---|---|---|---|---|
 | `clk_mesh` | 900 MHz (1.111 ns); setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +8.5 ps, hold +10.1 ps | setup +36.2 ps, hold +5.0 ps | +14.3, +9.7 ps; +49.5, +8.0 ps |
 | Modes | `func` and `shift` | both met at SS, TT, FF | both met at SS, TT, FF | both met |
@@ -158,15 +163,17 @@ report over both. Release 2.0's release run stands beside them.
 
 ## Status
 
-Release 2.1, the 64-row derivative: both levels give SIGNOFF PASS at 900 MHz
-with the locked bench unchanged (DS1 and DS2), and every project check
-passes on them: the rules, flat timing and clocks over both levels in both
-modes at SS, TT and FF (skew 84.9 ps, latest sink 501.9 ps), the targets,
+Release 2.1, the 64-row derivative: signed off at release 2.1, commit
+ce8aa39. Its release run gives SIGNOFF PASS at both levels at 900 MHz under
+the release bars with the locked bench unchanged (DS3 and DS4, equal to the
+working runs DS1 and DS2), and every project check passes on them: the
+rules, flat timing and clocks over both levels in both modes at SS, TT and
+FF (skew 84.9 ps, latest sink 501.9 ps), the targets,
 cells by class, the spare tables, the top's pin order against release 2.0's,
 the timing views, the four-state check, the formal proofs with the bank's,
 the scan flush through all 21 chains and the equivalence of both placed
-netlists. Release 2.0's two routed layouts rebuild equal to the digests of
-its release run. No class needed a third attempt, and
+netlists. In the same make run, release 2.0's two routed layouts rebuild
+equal to the digests of its release run. No class needed a third attempt, and
 `signoff/pending` stays empty.
 
 Open for release 2.1:
