@@ -115,7 +115,8 @@ picture-core_filter: $(BUILD)/flow/core_filter/6_final.def flow/common/picture.t
 # its picture with the partition abstracts and the upper-layer wiring
 .PHONY: ir-snoop_filter picture-snoop_filter
 ir-snoop_filter:
-	$(FLOW) LEVEL=snoop_filter ir_drop
+	$(FLOW) $(if $(LEVEL_SUFFIX),-f flow/snoop_filter$(LEVEL_SUFFIX)/ir_drop.mk PARTITION_SIGNOFF_REPORT=$(SIGNOFF_OUT_core_filter)/report.json) \
+	  LEVEL=snoop_filter ir_drop
 picture-snoop_filter:
 	$(FLOW) LEVEL=snoop_filter PICTURE_SOURCE=$(TOP_RESULTS)/6_final.def picture
 

@@ -13,8 +13,15 @@ set out [file join $results ir]
 file mkdir $out
 set_thread_count $::env(THREADS)
 
-# Limit, specified macro power and feed points of the sign-off configuration
+# Limit, specified macro power and feed points of the sign-off configuration:
+# release 2.0's, or the one that IR_CONFIG names (the derivative's)
 set config signoff/snoop_filter.toml
+if {[info exists ::env(IR_CONFIG)]} {
+  set config $::env(IR_CONFIG)
+}
+if {![file readable $config]} {
+  fail "$config is missing"
+}
 set limit ""
 set macro_mw {}
 set sources {}
