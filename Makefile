@@ -123,7 +123,7 @@ picture-snoop_filter:
 # Floorplan and scan targets on the placed partition
 .PHONY: check-floorplan-core_filter
 check-floorplan-core_filter: place-core_filter
-	CHECK_DB=$(BUILD)/flow/core_filter/2_place.odb $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl \
+	CHECK_DB=$(BUILD)/flow/core_filter/2_place.odb CHECK_VARIANT=$(VARIANT) $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl \
 	  > $(BUILD)/flow/core_filter/logs/check_floorplan.log 2>&1 \
 	  || (grep -E "^(PASS|FAIL)|check_floorplan|rror" $(BUILD)/flow/core_filter/logs/check_floorplan.log; false)
 	grep -E "^(PASS|FAIL)|check_floorplan" $(BUILD)/flow/core_filter/logs/check_floorplan.log
