@@ -609,7 +609,11 @@ run records under ``runs/``.
        (record rf64_closure): partition run 1 failed at 0.78% under the bank
        row, fixed by M6 straps through the corridor (0.40%, run 2); top run 1
        read 0.67%. Final sign-off: partition 0.34% (run 8), top 1.14%
-       (run 9).
+       (run 9). The project's own drop run on the release layout (1.135%
+       with the partitions charged, 0.712% without) shows that top run 1
+       did not charge the partitions at their pins, so the top's grid was
+       first judged under its whole load at run 9 (specification, section
+       The 64-row derivative, Power grids); it meets the 1.5%.
    * - D2
      - Four facing pairs of halves with release 2.0's 15 um channel fill
        126.9 um of the core and leave about 3 um at each end of the row.

@@ -2140,18 +2140,40 @@ partition  first grid, partition run 1     14.51 mW                  0.714%   0.
 partition  straps through the corridor,    14.51 mW                  0.329%   0.398%   0.5%
            partition run 2
 top        first grid, top run 1           each partition at 14.51   0.672%   0.454%   1.5%
-                                           mW
+                                           mW as set, not seen at
+                                           its pins (below)
 partition  sign-off, partition run 8       14.47 mW                  0.342%   0.242%   0.5%
 top        sign-off, top run 9             each partition at 14.47   1.140%   1.016%   1.5%
                                            mW
+top        the project's own run, top run  each partition at 14.475  1.135%   1.015%   1.5%
+           9 (release run)                 mW
+top        the project's own run, top run  partitions at 0 mW        0.712%   0.541%   1.5%
+           9 (release run)
 =========  ==============================  ========================  =======  =======  =====
 
 The first partition layout failed its limit under the bank row, where
 release 2.0's corridor had only one pair of M6 straps every 40 groups, and
-the straps through the corridor fixed it. The top's own bump map took the
-top's drop from the 1.60% scaled from release 2.0 to 0.67% on the first
-floorplan. At sign-off the top read 1.14%, worst at a partition's supply
-pins, within its limit. That rise was not analysed.
+the straps through the corridor fixed it. The top read 0.67% on the first
+floorplan and 1.14% at sign-off, worst at a partition's supply pins, within
+its limit.
+
+The rise from 0.67% is the partitions' load, not a change of the grid. The
+project's own drop run (``make ir-snoop_filter VARIANT=rf64``) on the
+release run's top layout reads 1.135% with each partition at its sign-off
+power, as sign-off does, worst at the four partitions' supply pins (7.95,
+7.73, 6.66 and 6.58 mV on VDD, the east column worst) and next at the
+payload macros (5.02 mV). With the partitions at 0 mW the same layout reads
+0.712%, worst at the payload macro ``u_broadcast_table.u_payload_low``
+(4.98 mV), and the partitions' pins move by 0.55 mV for each milliwatt that
+a partition draws. Top run 1 read 0.672%, worst at the same macro (4.71
+mV), where partitions at 14.5 mW would have put their own pins near 8 mV:
+that run cannot have charged the partitions their power at their pins,
+though the table lists them at 14.51 mW, and top run 7's 0.67% is as low.
+Why is not known, since their run folders are gone. The east-edge M5 change
+of top run 8 is not the cause: the top rebuilt without it reads the same
+1.135%. So the top's first-floorplan figure did not test its grid under the
+whole load (finding D1), and the first top drop run with the partitions
+charged was that of top run 9, 1.14% of the 1.5%.
 
 Top pins
 ~~~~~~~~

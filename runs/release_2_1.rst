@@ -110,10 +110,57 @@ T9 and partition run P8 put it. The timing views at the three corners, LEF,
 GDS, netlists, SPEF and SDC are in ``build/rf64/views`` of the run and are
 not committed.
 
+After the release run
+---------------------
+
+Three runs were made later on the release run's build folder, outside
+``make signoff-rf64``.
+
+The project's own drop run of the derivative's top (``make ir-snoop_filter
+VARIANT=rf64``, added by a later commit without a change to any layout
+stage), with each partition at the power of DS3:
+
+::
+
+   drop: each core_filter at 14.475 mW from build/signoff/core_filter_rf64/report.json (PASS)
+   drop: VDD 7.95 mV 1.135 % over 688328 pins
+   drop: VSS 7.10 mV 1.015 % over 688328 pins
+   PASS drop: 1.135 % within the limit of 1.50 %
+
+The worst pins are the four partitions' supply pins, east column first, as
+in sign-off's 1.14%. The same run with a copy of DS3's report that gives the
+partition 0 mW read 0.712% (VDD), worst at the payload macro
+``u_broadcast_table.u_payload_low`` (4.98 mV), near top run T1's 0.672% at
+that macro; with one that gives 40 mW it failed at 3.135%, and with a
+missing configuration it failed before loading the design. The first
+floorplan's top figure therefore did not charge the partitions at their
+pins (specification, section The 64-row derivative, Power grids). A top
+rebuilt without the east-edge M5 keep-out of top run T8 read the same
+1.135%, so that change is not the cause of the rise.
+
+The floorplan check of the derivative's placed partition (``make
+check-floorplan-core_filter VARIANT=rf64``, added by a later commit) passed
+every check:
+
+::
+
+   PASS utilization            47.3% of the core (cells, taps and macros), target at most 48%
+   PASS bank_placement         8 banks in MY-R0 pairs, channels 10.06 9.91 10.34 10.06 um
+   PASS corridor               M6 blocked over 55.48-90.14 um
+   PASS reserved_tracks        353 reserved M6 tracks (one in 4), 0 without an obstruction, ...
+   PASS scan_chains            4 chains of 1132 1132 1132 1131 flops
+   check_floorplan: every check passed on build/rf64/flow/core_filter/2_place.odb
+
+It was first written with the nominal 10 um channel as the minimum and
+failed on the 9.91 um channel, which the halves' moves by M5 pitches leave;
+the minimum is now 9.0 um, 1 um under the nominal as release 2.0's 14 um is
+under its 15 um. On release 2.0's placed partition it fails (0 banks of 8),
+and release 2.0's own check passes as before.
+
 Not run in this release run
 ---------------------------
 
 The routed-top equivalence run, the project's own top drop run and the
-placed partition's floorplan check were not run on the derivative, as listed
-in the README's open items; sign-off's equiv, rtl and ir checks passed at
-both levels.
+placed partition's floorplan check are not part of ``make signoff-rf64``;
+the last two ran afterwards as above, and sign-off's equiv, rtl and ir
+checks passed at both levels.
