@@ -113,7 +113,7 @@ not committed.
 After the release run
 ---------------------
 
-Three runs were made later on the release run's build folder, outside
+Four runs were made later on the release run's build folder, outside
 ``make signoff-rf64``.
 
 The project's own drop run of the derivative's top (``make ir-snoop_filter
@@ -157,10 +157,27 @@ the minimum is now 9.0 um, 1 um under the nominal as release 2.0's 14 um is
 under its 15 um. On release 2.0's placed partition it fails (0 banks of 8),
 and release 2.0's own check passes as before.
 
+The project's equivalence run on the routed top (``make
+equiv-routed-snoop_filter VARIANT=rf64``, release 2.0's settings: clock gate
+copies allowed to stand for their gate, both designs from their resets,
+``scan_en`` at 0, budget 3,600 s) ended without a verdict, as release 2.0's
+did:
+
+::
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share
+   at 2393 s; no-proof no relation between the registers was found
+   diagnosis: 287 registers have no partner
+
+The registers without a partner are the 100 spare flops and the clock
+tree's gate copies. It stays a listed miss outside ``make signoff-rf64``;
+the placed netlists are proved at both levels in the release run, and
+sign-off's equiv and rtl checks prove the routed netlists.
+
 Not run in this release run
 ---------------------------
 
 The routed-top equivalence run, the project's own top drop run and the
 placed partition's floorplan check are not part of ``make signoff-rf64``;
-the last two ran afterwards as above, and sign-off's equiv, rtl and ir
-checks passed at both levels.
+they ran afterwards as above. Sign-off's equiv, rtl and ir checks passed at
+both levels in the release run.

@@ -195,6 +195,14 @@ Open for release 2.1:
   macro as in T1. So the grid was first judged under its whole load at
   sign-off, where it meets the 1.5% (specification, section The 64-row
   derivative, Power grids); why the early runs left the load out is not known.
+* The project's equivalence checker does not decide the derivative's routed
+  top against the RTL either: one run on the release layout (`make
+  equiv-routed-snoop_filter VARIANT=rf64`, outside `make signoff`, the same
+  settings as release 2.0's) ended INCONCLUSIVE after 2,393 s of its 3,600 s
+  budget with no relation between the registers found; 287 registers have
+  no partner (the 100 spare flops and the clock tree's gate copies). The
+  placed netlists are proved at both levels in the release run, and
+  sign-off's equiv and rtl checks prove the routed netlists.
 * Outside the release run: the derivative's own top drop run and the placed
   partition's floorplan check (`make check-floorplan-core_filter
   VARIANT=rf64`, added after the release commit) ran afterwards on the
