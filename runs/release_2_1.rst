@@ -169,8 +169,8 @@ did:
    at 2393 s; no-proof no relation between the registers was found
    diagnosis: 287 registers have no partner
 
-The registers without a partner are the 100 spare flops and the clock
-tree's gate copies. It stays a listed miss outside ``make signoff-rf64``;
+Among the registers without a partner are the 100 spare flops and 156 of
+the clock tree's gate copies. It stays a listed miss outside ``make signoff-rf64``;
 the placed netlists are proved at both levels in the release run, and
 sign-off's equiv and rtl checks prove the routed netlists.
 

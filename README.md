@@ -200,7 +200,7 @@ Open for release 2.1:
   equiv-routed-snoop_filter VARIANT=rf64`, outside `make signoff`, the same
   settings as release 2.0's) ended INCONCLUSIVE after 2,393 s of its 3,600 s
   budget with no relation between the registers found; 287 registers have
-  no partner (the 100 spare flops and the clock tree's gate copies). The
+  no partner, among them the 100 spare flops and 156 clock gate copies. The
   placed netlists are proved at both levels in the release run, and
   sign-off's equiv and rtl checks prove the routed netlists.
 * Outside the release run: the derivative's own top drop run and the placed
