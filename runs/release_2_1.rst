@@ -158,9 +158,9 @@ under its 15 um. On release 2.0's placed partition it fails (0 banks of 8),
 and release 2.0's own check passes as before.
 
 The project's equivalence run on the routed top (``make
-equiv-routed-snoop_filter VARIANT=rf64``, release 2.0's settings: clock gate
-copies allowed to stand for their gate, both designs from their resets,
-``scan_en`` at 0, budget 3,600 s) ended without a verdict, as release 2.0's
+equiv-routed-snoop_filter VARIANT=rf64``, with release 2.0's
+correspondences: clock gate copies allowed to stand for their gate, both
+designs from their resets, ``scan_en`` at 0; budget 3,600 s) ended without a verdict, as release 2.0's
 did:
 
 ::

@@ -168,13 +168,14 @@ ce8aa39. Its release run gives SIGNOFF PASS at both levels at 900 MHz under
 the release bars with the locked bench unchanged (DS3 and DS4, equal to the
 working runs DS1 and DS2), and every project check passes on them: the
 rules, flat timing and clocks over both levels in both modes at SS, TT and
-FF (skew 84.9 ps, latest sink 501.9 ps), the targets,
-cells by class, the spare tables, the top's pin order against release 2.0's,
-the timing views, the four-state check, the formal proofs with the bank's,
-the scan flush through all 21 chains and the equivalence of both placed
-netlists. In the same make run, release 2.0's two routed layouts rebuild
-equal to the digests of its release run. No class needed a third attempt, and
-`signoff/pending` stays empty.
+FF (skew 84.9 ps, latest sink 501.9 ps), the targets, cells by class, the
+spare tables, the top's pin order against release 2.0's, the timing views,
+the four-state check, the formal proofs with the bank's, the scan flush
+through all 21 chains and the equivalence of both placed netlists. In the
+same make run, release 2.0's two routed layouts rebuild equal to the digests
+of its release run. No class needed a third attempt, and `signoff/pending`
+stays empty. Later commits add checks and records only; the layouts of both
+products are those of commit ce8aa39.
 
 Open for release 2.1:
 
@@ -197,8 +198,9 @@ Open for release 2.1:
   derivative, Power grids); why the early runs left the load out is not known.
 * The project's equivalence checker does not decide the derivative's routed
   top against the RTL either: one run on the release layout (`make
-  equiv-routed-snoop_filter VARIANT=rf64`, outside `make signoff`, the same
-  settings as release 2.0's) ended INCONCLUSIVE after 2,393 s of its 3,600 s
+  equiv-routed-snoop_filter VARIANT=rf64`, outside `make signoff`, with
+  release 2.0's correspondences: gate copies allowed, both designs from
+  their resets) ended INCONCLUSIVE after 2,393 s of its 3,600 s
   budget with no relation between the registers found; 287 registers have
   no partner, among them the 100 spare flops and 156 clock gate copies. The
   placed netlists are proved at both levels in the release run, and
