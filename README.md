@@ -335,7 +335,7 @@ levels of both products, tests the project's own checks on faulty inputs,
 runs the four-state check of both products and the formal proofs, takes
 release 2.0's partition through global placement and holds it to its
 floorplan and scan targets, proves that netlist equal to the RTL, and runs
-`signoff run --early` on both levels. On this machine's four threads it took
+`signoff run --early` on both levels. On this machine it took
 24 to 30 minutes with an empty HOME (fresh clones of ce8aa39 and e04e044),
 over the 20 minutes aimed at: the four sign-off runs go one after the other,
 each with its mutant run of 4 to 6 minutes.
