@@ -26,7 +26,7 @@ model = ["models/fakeregfile_32x46.v"]
 # Reserved bits of the miss flit must be zero and are not read
 [[allow]]
 what = "unread_input"
-names = ["l2_miss_data[68]", "l2_miss_data[69]", "l2_miss_data[7*]"]
+names = ["l2_miss_data[68]", "l2_miss_data[69]", "l2_miss_data[70]", "l2_miss_data[71]", "l2_miss_data[72]", "l2_miss_data[73]", "l2_miss_data[74]", "l2_miss_data[75]", "l2_miss_data[76]", "l2_miss_data[77]", "l2_miss_data[78]", "l2_miss_data[79]"]
 reason = "l2_miss_data[79:68] is reserved in the miss flit (Region snoop filter: interface, Miss)"
 
 # Scan flops are swapped in after the floorplan and stitched after placement,
