@@ -486,7 +486,9 @@ run records under ``runs/``.
        seen when the access is taken. Otherwise it leaves in *r* + 4 to *r* +
        6, and an access already performed is answered normally.
      - ambiguity
-     - Stated so in the interface.
+     - Stated so in the interface. An access performed less than two
+       ``clk_ring`` cycles before the reset takes effect can be answered with
+       an error instead.
      - ``test=ring``.
    * - W6
      - The rule "the later of *a* + 6 and seven cycles after the previous

@@ -59,7 +59,7 @@ from Region snoop filter: interface, section Clocks and resets.
 ==============  ==================================  ============================================
 Reset           Minimum low time                    Resets
 ==============  ==================================  ============================================
-``rst_mesh_n``  32 ``clk_mesh`` cycles (40 ns)      the whole block but the ring node
+``rst_mesh_n``  32 ``clk_mesh`` cycles (35.6 ns)    the whole block but the ring node
 ``rst_ring_n``  4 ``clk_ring`` cycles (40 ns)       the ring node and the ring side of the
                                                     register bridge
 ==============  ==================================  ============================================

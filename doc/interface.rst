@@ -52,6 +52,10 @@ the west channels are reset with it. It clears the region tables, the
 broadcast table, the queues, the credit counters, the statistics and the error
 flags, and sets ``CONTROL`` to its reset value. It leaves the ring node alone.
 
+* Until the reset takes effect, two or three cycles after ``rst_mesh_n``
+  falls, the ports accept transfers as usual. A snoop accepted then gets its
+  slot in *s* + 6 with *region present* 1, and nothing else of these
+  transfers has an effect after the reset.
 * Snoops accepted in the six cycles before the reset still get their response
   slot (see `Response slot`_). If ``rst_mesh_n`` falls after a snoop is accepted
   and before its slot, the slot still comes in cycle *s* + 6 with *response
@@ -211,7 +215,8 @@ Ring packet (``ring_in_data`` and ``ring_out_data``):
 =========  ===============================================
 Bits       Field
 =========  ===============================================
-[31:0]     data: write data, or read data in a response
+[31:0]     data: write data, or read data in a
+           response; not interpreted in a read
 [36:32]    register address
 [41:37]    hop count
 [43:42]    type: 0 read, 1 write, 2 response, 3 error
@@ -250,8 +255,8 @@ credit from the far end. The response slot in ``mesh_request_data[79:78]``
 needs no credit. The far ends may hold at most 31 credits of ``l2_N_snoop``
 and of ``mesh_request``, and at most 3 of ``ring_out``. After a credit pulse in
 cycle *c*, the block sends at the earliest in cycle *c* + 2 on ``l2_N_snoop``
-and *c* + 3 on ``mesh_request``. While valid is 0, ``l2_N_snoop_data`` and
-``ring_out_data`` keep stale contents.
+and *c* + 3 on ``mesh_request``. While valid is 0, ``ring_out_data`` holds its
+last packet and ``l2_N_snoop_data`` has no meaning.
 
 Snoops
 ------
@@ -284,6 +289,11 @@ them under `Counts`_:
 * the broadcast table holds a live broadcast of a local core other than the
   snoop's source to the snoop's region, or
 * filtering is off, or the snoop was cut by a mesh reset.
+
+A broadcast granted in cycle *g*, whose hint is at the port in cycle *h*,
+counts as live for the snoops of cycles *g* + 1 to *h* + 2. For a request
+that is valid at ``mesh_request`` in cycle *x* and waited for no credit, *g*
+is *x* − 2.
 
 Counts
 ------
@@ -389,9 +399,8 @@ has crossed it, later than the broadcast whose hint allocated the region:
 
 A direct miss that such a snoop or broadcast may have overtaken is sent as a
 broadcast instead, tracked if it has not yet passed table allocation and
-untracked otherwise. The block may also demote a miss that such a snoop or
-broadcast follows by at most two cycles; a demotion is never wrong, only
-slower. With ``CONTROL.direct_enable`` 0 every miss is sent as a broadcast and
+untracked otherwise. Only such a snoop or broadcast that crosses before the
+request can demote it. A demotion is never wrong, only slower. With ``CONTROL.direct_enable`` 0 every miss is sent as a broadcast and
 is tracked by the usual rules.
 
 Hints and the region table
@@ -447,8 +456,9 @@ also invalidates core *c*'s own entry for its region. The mesh sends the echo
 of a broadcast before its hint, so the echo never removes the entry that the
 hint allocates.
 
-Each region table holds 48 entries. When a region table is full, an
-allocation replaces an entry in round robin order.
+Each region table holds 48 entries. An allocation takes the lowest-numbered
+free entry. When the table is full it replaces entries 0, 1, 2 and so on in
+turn, from entry 0 after a mesh reset, wrapping after 47.
 
 Control registers
 -----------------
@@ -472,16 +482,19 @@ arrives at the earliest. An access taken in ``clk_ring`` cycle *t* is
 performed in the ``clk_mesh`` cycle that starts at the second ``clk_mesh`` edge
 after the ``clk_ring`` edge that starts *t* + 1 (the third, when those two edges
 coincide), and its answer is ready to leave in *t* + 4 and is at ``ring_out`` in
-*t* + 5. The node then takes its next access in *t* + 7 at the earliest. An
-access taken while the mesh side is seen in reset is answered with an error at
+*t* + 5. The node then takes its next access in *t* + 7 at the earliest.
+When a mesh reset starts during an access, the next access can be taken
+sooner and is answered with an error. An access taken while the mesh side is seen in reset is answered with an error at
 ``ring_out`` in *t* + 2, and the next access can be taken in *t* + 2.
 
 So without contention (the input buffer empty, no access in progress, and from
 *r* to *r* + 5 a ``ring_out`` credit held and no packet to forward), a read or
 write at ``ring_in`` in cycle *r* is answered at ``ring_out`` in *r* + 6, and a
 second access that arrived behind it is answered in *r* + 13, seven cycles
-after the first. An access that is already performed when the mesh reset
-starts is answered normally. One taken just before the mesh side is seen in
+after the first. An access performed less than two ``clk_ring`` cycles
+before the mesh reset takes effect can be answered with an error instead, and
+the reset then clears whatever it did. An earlier one is answered normally.
+One taken just before the mesh side is seen in
 reset can get its error answer in *r* + 4 to *r* + 6.
 
 =======  ====================  ======  ======  ==================================
@@ -511,6 +524,16 @@ wins over an increment in the same cycle, and a new error wins over a
 write-1-to-clear of its flag. ``WITHHELD_c`` counts only snoops withheld for a
 zero count, not those from core *c* itself nor slots cut by a reset. All registers are in
 the ``clk_mesh`` domain and are reset by the mesh reset only.
+
+``WITHHELD_c`` changes at the end of the slot cycle *s* + 6, ``DIRECT_c`` and
+``BROADCAST_c`` at the end of the cycle in which the request is valid, and
+``UPDATES_DROPPED`` and ``ERRORS[0]`` at the end of *u* + 1 for an update
+accepted in *u*. An access performed in a later cycle reads the change.
+
+A write to ``CONTROL`` performed in cycle *P* sets ``filter_enable`` for the
+snoops accepted from *P* + 1, ``direct_enable`` for the misses granted from
+*P* + 1 and ``allocate_enable`` for the broadcasts granted from *P*. A miss is
+granted at least two cycles before its request is valid.
 
 Memories
 --------

@@ -159,8 +159,9 @@ Every ``hub_*`` output is driven straight from a flop and every ``hub_*`` input
 is captured straight into a flop. The only logic on a hub wire is the top's
 source register, so the channel wires have a whole cycle to themselves. In a
 cycle without a result ``hub_region_present`` and ``hub_miss_hit`` are 0.
-``hub_miss_data`` and ``l2_snoop_data`` keep stale contents while their valid
-is 0.
+``hub_miss_data`` keeps stale contents while its valid is 0. ``l2_snoop_data``
+has no meaning then, because it is loaded from the east queue's head in every
+cycle and can show a snoop that has not been sent.
 
 The top's units are these.
 
@@ -655,8 +656,9 @@ A snoop qualifies for a miss of core *p* if its source is not *p*'s global core
 number, and a broadcast of core *q* qualifies for misses of every other core.
 A match turns the miss into a broadcast. A miss caught in or before its grant
 cycle may still be tracked, because the table allocates in the cycle after the
-grant, and a miss caught in the grant register leaves untracked. Extra
-demotions are allowed. For a remote snoop to the region of an uncontended
+grant, and a miss caught in the grant register leaves untracked. A
+demotion that was not needed is allowed, but only a qualifying snoop or
+broadcast that crossed before the request can cause one. For a remote snoop to the region of an uncontended
 direct miss of cycle *m*, the request in *m* + 5 is as follows.
 
 ====================  ===========================================================
