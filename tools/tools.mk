@@ -171,6 +171,33 @@ $(BUILD)/xcheck/pass: $(XCHECK_LIST) tests/xcheck/xcheck_tb.sv $(call read_list,
 .PHONY: xcheck
 xcheck: $(BUILD)/xcheck/pass
 
+# Update throughput of the product's top under random snoops and updates,
+# both feeds on UPDATE_SEEDS seeds. It fails on today's RTL (the update port
+# wait in tb/pending), so neither ci nor checks runs it. Every run must print
+# its line and the bench its verdict, or the target fails.
+UPDATE_SEEDS ?= 4
+UPDATE_CYCLES ?= 20000
+UPDATE_THROUGHPUT_DIR := $(BUILD)/update_throughput/snoop_filter$(LEVEL_SUFFIX)
+UPDATE_THROUGHPUT_FILES = $(call read_list,$(call rtl_list,snoop_filter)) $(MACRO_MODELS) models/ICGx1_ASAP7_75t_R.sv \
+  tb/snoop_filter_model_pkg.sv tests/update_throughput/update_throughput_tb.sv
+
+$(UPDATE_THROUGHPUT_DIR)/pass: $$(UPDATE_THROUGHPUT_FILES) $$(call rtl_list,snoop_filter) $$(call nested_lists,$$(call rtl_list,snoop_filter))
+	@mkdir -p $(@D)
+	@echo "update throughput of snoop_filter$(LEVEL_SUFFIX), $(UPDATE_SEEDS) seeds a feed, log in $(@D)/sim.log"
+	@$(SIM) sim --threads 1 --build-threads $(THREADS) $(UPDATE_THROUGHPUT_FILES) --top update_throughput_tb --seed $(SIM_SEED) \
+	  +seeds=$(UPDATE_SEEDS) +cycles=$(UPDATE_CYCLES) > $(@D)/sim.log 2>&1; status=$$?; \
+	  grep -E '^(feed [AB] seed [0-9]+:|UPDATE THROUGHPUT )' $(@D)/sim.log; \
+	  runs=$$(grep -cE '^feed [AB] seed [0-9]+:' $(@D)/sim.log); \
+	  if [ $$status -ne 0 ] || [ $$runs -ne $$((2 * $(UPDATE_SEEDS))) ] || ! grep -qx 'UPDATE THROUGHPUT PASS' $(@D)/sim.log; then \
+	    if grep -q '^UPDATE THROUGHPUT ' $(@D)/sim.log; then grep '^ERROR' $(@D)/sim.log | head -20; else tail -30 $(@D)/sim.log; fi; \
+	    echo "update throughput failed: simulator exit $$status, $$runs of $$((2 * $(UPDATE_SEEDS))) runs reported"; \
+	    false; \
+	  fi
+	@touch $@
+
+.PHONY: update-throughput
+update-throughput: $(UPDATE_THROUGHPUT_DIR)/pass
+
 # Tool-neutral names for the equivalence proofs, which the Makefile uses
 .PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-layout-,$(LEVELS))
 $(addprefix equiv-,$(LEVELS)): equiv-%: eqcheck-%
