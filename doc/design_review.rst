@@ -411,13 +411,13 @@ run records under ``runs/``.
      - Under a long snoop stream on one bank no finite queue keeps the other
        banks moving at the port.
      - question
-     - Requirement 3 is read as allowing a stall at the port that comes from
-       updates deferred by a bank conflict with a snoop, through the queue or
-       through credits that they hold. The specification and the interface
-       state it, with the bench's random-bank rate.
-     - Stated in Region snoop filter: interface, section Counts;
-       ``test=workload``, random-bank phase: 999 updates per 1,000 cycles
-       on the lowest core.
+     - Open. A stall of updates to a bank that no snoop reads, while held
+       updates keep the credits, is a miss of requirement 3. The
+       specification and the interface state it with its figures, and the
+       README lists it as not met.
+     - ``test=update_order``, port wait pattern: 57 cycles (the sign-off
+       goal is 0, open in ``tb/pending``). ``make update-throughput``:
+       996 and 975 updates in the worst 1,000-cycle window.
    * - U13
      - The bench's update cases described the old rule.
      - text

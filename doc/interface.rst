@@ -343,10 +343,15 @@ without a stall, and so it is with up to two updates held by snoops to their
 banks, for an L2 that sends at most two cycles after a credit pulse. A held
 fill counts as non-zero throughout. A credit comes back only after its
 update reads, so while more updates are held, or the backlog holds credits
-back, the L2 can run short of credits and its updates to other banks wait at
-the port. With snoops and updates to random banks the bench measures 999
-updates per 1,000 cycles on the lowest core, for an L2 that sends one cycle
-after a pulse.
+back, the L2 can run short of credits and its updates to banks that no snoop
+reads wait at the port. This is a miss of requirement 3, which defers an
+update only for a bank conflict with a snoop. When six fills are held by 60
+snoops to their bank, the fills that follow to an idle bank wait 57 cycles at
+the port (``test=update_order``). With a snoop to a random bank in every
+cycle and an L2 that sends whenever it holds a credit, the lowest core takes
+996 updates in its worst 1,000-cycle window when the updates go to
+independent random regions, and 975 when each region gets a fill and then
+an evict (``make update-throughput``, four seeds of 20,000 cycles).
 
 Update credits go back at most one a cycle. In each cycle one credit falls
 due for each update of the core that reads its bank and one for an update

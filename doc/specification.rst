@@ -416,11 +416,16 @@ after several reads in one cycle, the L2 can run short of credits and wait
 at the port although no snoop reads the bank of its next update. Under a
 long snoop stream on one bank the queue fills with updates for that bank,
 and the port then stalls until the stream ends. Such a stream is up to 256
-snoops to one 16 KB region, back to back. Requirement 3 is read as allowing
-these stalls, since each comes from updates deferred by a bank conflict with
-a snoop. With snoops and updates to random banks the lowest core still gets
-999 updates per 1,000 cycles in the bench, for an L2 that sends one cycle
-after a pulse.
+snoops to one 16 KB region, back to back. These stalls are a miss of
+requirement 3, which defers an update only for a bank conflict with a snoop,
+since the waiting updates are for banks that no snoop reads. Six fills held
+by 60 snoops to their bank keep the fills that follow to an idle bank waiting
+57 cycles at the port. With a snoop to a random bank in every cycle, the
+lowest core takes 996 updates in its worst 1,000-cycle window for updates to
+independent random regions, and 975 for a fill and then an evict of each
+region. The cause is the interface's credit rule, which returns a credit
+only when its update reads. The bench's reference model checks every pulse
+against that rule, so the queue can only be mended together with it.
 
 Credits go back to the L2 at most one a cycle, through a backlog counter.
 In each cycle one credit falls due for each update that reads its bank, one
@@ -1855,7 +1860,11 @@ FIGURE line               Meaning                                             Bo
 ``test=update_order`` prints ``update_extra_wait_cycles``, the longest wait of
 a held update beyond the rule of Region snoop filter: interface, section
 Counts, and fails above 0. The top's limits hold it as the goal
-``bench_update_extra_wait_cycles``, at most 0.
+``bench_update_extra_wait_cycles``, at most 0. It also prints
+``update_port_wait_cycles``, the cycles in which an update to a bank that no
+snoop reads was due while the L2 held no credit, which the goal
+``bench_update_port_wait_cycles`` bounds at 0. It reads 57 (see section
+Update), and the goal is open in ``tb/pending``.
 
 Each path has one cycle in hand against its bound, for a stage that placement
 may ask for.
