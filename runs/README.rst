@@ -33,7 +33,9 @@ so again as S22. Partition runs 15 to 18 close the 900 MHz grade of release
 2.0 (record grade_900_budgets), S23 to S26 being their sign-off timing
 groups alone (``--only timing``); S27 is the full sign-off of run 18 in the
 working checkout with ``--record``, and the release run of record
-release_2_0 rebuilds it as S28. Record grade_900_baseline times release
+release_2_0 rebuilds it as S28. S29 signs run 18 off again, rebuilt
+unchanged, under the bench's port wait pattern (record update_port_wait).
+Record grade_900_baseline times release
 1.4's layout at 1.111 ns before any change.
 
 .. image:: core_filter_layout.png
@@ -125,6 +127,8 @@ S26  sign-off timing of 18                   PARTIAL (timing)    +14.3   0      
 S27  sign-off of 18, working checkout        PASS                +14.3   0       +9.7         0            0    3,716.0
 S28  release run of commit fe368d0           PASS (under         +14.3   0       +9.7         0            0    3,716.0
      (release 2.0)                           --release)
+S29  sign-off of 18 rebuilt, commit          PASS (with          +14.3   0       +9.7         0            0    3,716.0
+     da7c7da, new bench                      ``--record``)
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -160,7 +164,9 @@ run S9, S9 on its run S12, S12 on its run S15, S14 on its run S17, S16 on its
 run S19 and S18 on its run S21. At 900 MHz S20 times the top on the
 partition's S23, S21 and S22 on its S24, S23 and S24 on its S25, and S25 on
 its S26; S26 is the full sign-off of run 19 on the partition's S27, and the
-release run rebuilds it as S27.
+release run rebuilds it as S27. S28 is run 19 rebuilt unchanged and signed
+off on the partition's S29 under the bench's port wait pattern, open on its
+goal (record update_port_wait).
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
@@ -251,6 +257,8 @@ S25  sign-off timing of 19                      PARTIAL         +49.5   0       
 S26  sign-off of 19, partition run S27          PASS            +49.5   0       +8.0         0         0    3,574.0
 S27  release run of commit fe368d0              PASS (under     +49.5   0       +8.0         0         0    3,574.0
      (release 2.0)                              --release)
+S28  sign-off of 19 rebuilt on S29, commit      OPEN (goals,    +49.5   0       +8.0         0         0    3,574.0
+     da7c7da, new bench                         ``--record``)
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 
 The 64-row derivative
@@ -261,7 +269,9 @@ are numbered on their own, partition runs P1 to P8 and top runs T1 to T9
 (record rf64_closure, which holds their table). Their full sign-off runs in
 the working checkout, with ``--record``, wrote the derivative's rows of
 ``signoff.csv``: DS1 for partition run P8 and DS2 for top run T9. The
-release run of record release_2_1 rebuilds them as DS3 and DS4.
+release run of record release_2_1 rebuilds them as DS3 and DS4. DS5 and
+DS6 sign them off again, rebuilt unchanged, under the bench's port wait
+pattern and its goal (record update_port_wait).
 
 .. image:: core_filter_rf64_layout.png
    :width: 600
@@ -279,4 +289,9 @@ DS3  release run of commit ce8aa39           PASS (under  +8.5    +10.1        0
      (release 2.1), P8 rebuilt               --release)
 DS4  release run of commit ce8aa39           PASS (under  +36.2   +5.0         1.14%
      (release 2.1), T9 on DS3                --release)
+DS5  sign-off of P8 rebuilt, commit          PASS         +8.5    +10.1        0.34%
+     da7c7da, new bench, ``--record``
+DS6  sign-off of T9 rebuilt on DS5, commit   OPEN         +36.2   +5.0         1.14%
+     da7c7da, new bench, ``--record``,
+     goal open
 ===  ======================================  ===========  ======  ===========  ======

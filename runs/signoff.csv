@@ -5,6 +5,7 @@ core_filter,bench_snoop_latency_cycles,6
 core_filter,bench_snoop_per_kcycle,1000
 core_filter,bench_update_extra_wait_cycles,0
 core_filter,bench_update_per_kcycle,1000
+core_filter,bench_update_port_wait_cycles,57
 core_filter,cell_area_um2,3715.98
 core_filter,core_area_um2,10107.8
 core_filter,die_area_um2,10559.8
@@ -23,6 +24,7 @@ core_filter_rf64,bench_snoop_latency_cycles,6
 core_filter_rf64,bench_snoop_per_kcycle,1000
 core_filter_rf64,bench_update_extra_wait_cycles,0
 core_filter_rf64,bench_update_per_kcycle,1000
+core_filter_rf64,bench_update_port_wait_cycles,57
 core_filter_rf64,cell_area_um2,3759.48
 core_filter_rf64,core_area_um2,11675.7
 core_filter_rf64,die_area_um2,12188.9
@@ -41,6 +43,7 @@ snoop_filter,bench_snoop_latency_cycles,6
 snoop_filter,bench_snoop_per_kcycle,1000
 snoop_filter,bench_update_extra_wait_cycles,0
 snoop_filter,bench_update_per_kcycle,1000
+snoop_filter,bench_update_port_wait_cycles,57
 snoop_filter,cell_area_um2,3573.97
 snoop_filter,core_area_um2,64631.5
 snoop_filter,die_area_um2,64800
@@ -79,6 +82,7 @@ snoop_filter_rf64,bench_snoop_latency_cycles,6
 snoop_filter_rf64,bench_snoop_per_kcycle,1000
 snoop_filter_rf64,bench_update_extra_wait_cycles,0
 snoop_filter_rf64,bench_update_per_kcycle,1000
+snoop_filter_rf64,bench_update_port_wait_cycles,57
 snoop_filter_rf64,cell_area_um2,3613.83
 snoop_filter_rf64,core_area_um2,73819
 snoop_filter_rf64,die_area_um2,73949.3

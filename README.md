@@ -65,7 +65,7 @@ Release 1.4's figures at 800 MHz stand beside them.
 | Port budgets | top: `mesh_*` 500 ps, `l2_*` 625 ps, ring 4 ns; partition: the top's measured share | met | met | met |
 | Snoop throughput | 1,000 per 1,000 cycles | | 1,000 (bench `workload`) | 1,000 |
 | Miss throughput | 1,000 per 1,000 cycles, every mix | | 1,000, lowest of 57 phases | 1,000 |
-| Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | 1,000; extra wait of held updates 0 cycles | 1,000; 0 |
+| Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | **not met**: updates to an idle bank wait 57 cycles at the port behind six held fills (goal 0, sign-off run S28); worst 1,000-cycle window 996 (random regions) and 975 (fill and evict pairs) under random snoops (`make update-throughput`); workload run 1,000, extra wait of held updates 0 cycles | 1,000; 0 |
 | Snoop latency | at most 7 cycles | | 6 | 6 |
 | Miss latency | at most 6 cycles | | 5 | 5 |
 | Clock skew | 100 ps | 30 ps | 32 ps (own registers); 75.2 ps flat over both levels | 34 ps; 37 ps, 93.7 ps flat |
@@ -144,7 +144,8 @@ run P8) and DS2 (top run T9), which wrote the derivative's rows of
 | Modes | `func` and `shift` | both met at SS, TT, FF | both met at SS, TT, FF | both met |
 | Flat timing over both levels | setup at SS, hold at FF | | setup +23.0 ps at SS, hold +9.3 ps at FF | +36.2, +7.8 ps |
 | Port budgets | top: `mesh_*` 500 ps, `l2_*` 625 ps, ring 4 ns; partition: the top's measured share | met | met | met |
-| Snoop, miss, update throughput | 1,000 per 1,000 cycles | | 1,000 each; extra wait of held updates 0 cycles | 1,000 each |
+| Snoop and miss throughput | 1,000 per 1,000 cycles | | 1,000 each | 1,000 each |
+| Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | **not met**: port wait 57 cycles (goal 0, sign-off run DS6); worst window 996 and 975 (`make update-throughput VARIANT=rf64`); workload run 1,000, extra wait 0 cycles | not met, the same figures |
 | Snoop and miss latency | at most 7 and 6 cycles | | 6 and 5 | 6 and 5 |
 | Clock skew | 100 ps | 35 ps | 34 ps (own registers); 84.9 ps flat | 30; 32, 75.2 flat |
 | Insertion delay | at most 595 ps | 230 ps mean | 426 ps mean (own registers); 501.9 ps latest sink, flat | 233; 444, 512.3 flat |
@@ -163,6 +164,43 @@ run P8) and DS2 (top run T9), which wrote the derivative's rows of
 
 ## Status
 
+Against the current limits neither product is signed off. The locked
+bench's port wait pattern shows a miss of requirement 3, and its goal
+`bench_update_port_wait_cycles` stands open in `tb/pending` at both tops, so
+sign-off of each top ends SIGNOFF OPEN while those rows stand. The sign-off
+runs of commit da7c7da in the working checkout, on the layouts of release 2.0
+and release 2.1 rebuilt unchanged, are S29 (partition, SIGNOFF PASS) and S28
+(top, SIGNOFF OPEN on that goal alone) for release 2.0's levels, and DS5 (partition,
+SIGNOFF PASS) and DS6 (top, SIGNOFF OPEN on that goal alone) for the
+derivative's. Each of their other figures equals that of the release runs
+(S28 and S27 of release 2.0, DS3 and DS4 of release 2.1), and release 2.0's
+two routed layouts match the digests of its release run. The project's
+checks that `make signoff` runs after the sign-off command (rules, flat
+timing and clocks, targets, cell classes, spare tables, pins, timing views,
+four-state check, proofs, scan flush and placed-netlist equivalence) pass
+on both products' builds of that commit. Releases 2.0 and 2.1 were signed
+off under the limits before that goal, as below.
+
+Open for both products:
+
+* Requirement 3 is not met at the update port. An update credit comes back
+  only when its update reads its bank, so updates held by a snoop stream to
+  their bank keep the L2's credits, and its updates to banks that no snoop
+  reads wait at the port. Six fills held by 60 snoops make the fills to an
+  idle bank wait 57 cycles (goal 0). Under a snoop to a random bank in every
+  cycle, the lowest core takes 996 updates in its worst 1,000-cycle window
+  with updates to random regions and 975 with a fill and an evict of each
+  region (`make update-throughput`, four seeds, both products alike). The
+  credit rule is the interface's, and the locked bench's reference model
+  checks every credit pulse against it: a trial count table that gives
+  credits back while its 12-entry queue has room read 1,000 in every window
+  but failed all 12 runs of the locked bench (record
+  [runs/update_port_wait.rst](runs/update_port_wait.rst)). The RTL is
+  unchanged, since the locked bench rejects the mend, and the miss stands
+  until its reference model takes a credit rule that allows it.
+* The update throughput bench fails on this miss, so it is not part of
+  `make ci` or `make checks`.
+
 Release 2.1, the 64-row derivative: signed off at release 2.1, commit
 ce8aa39. Its release run gives SIGNOFF PASS at both levels at 900 MHz under
 the release bars with the locked bench unchanged (DS3 and DS4, equal to the
@@ -174,7 +212,7 @@ the four-state check, the formal proofs with the bank's, the scan flush
 through all 21 chains and the equivalence of both placed netlists. In the
 same make run, release 2.0's two routed layouts rebuild equal to the digests
 of its release run. No class needed a third attempt, and `signoff/pending`
-stays empty. Later commits add checks and records only; the layouts of both
+stays empty. Later commits change no RTL or layout script; the layouts of both
 products are those of commit ce8aa39.
 
 Open for release 2.1:
@@ -278,9 +316,6 @@ Known weaknesses:
 * The spares are simulated only as part of the final netlist in the scan
   flush and sign-off's gate-level runs; they still load 0 and have open
   outputs.
-* Under a long snoop stream to one bank, or with more than two updates held,
-  the L2 can wait at the update port for credits (Region snoop filter:
-  specification, section Update).
 * Four updates of a core never read in one cycle with six credits, so the
   fourth bank's issue in the same cycle is untested (a formal proof shows at
   most three).
@@ -336,9 +371,10 @@ runs the four-state check of both products and the formal proofs, takes
 release 2.0's partition through global placement and holds it to its
 floorplan and scan targets, proves that netlist equal to the RTL, and runs
 `signoff run --early` on both levels. On this machine it took
-24 to 30 minutes with an empty HOME (fresh clones of ce8aa39 and e04e044),
-over the 20 minutes aimed at: the four sign-off runs go one after the other,
-each with its mutant run of 4 to 6 minutes.
+24 to 30 minutes with an empty HOME (fresh clones of ce8aa39, e04e044 and
+da7c7da, the last 24m53s beside two top sign-off runs), over the 20 minutes
+aimed at: the four sign-off runs go one after the other, each with its
+mutant run of 4 to 6 minutes.
 
 Other targets:
 
@@ -363,5 +399,6 @@ Other targets:
 | `make picture-LEVEL` | the level's layout picture in `runs/` |
 | `make pin-tables`, `make integration-tables` | the pin tables and the integration notes' measured tables from a release build, by product |
 | `make model` | the protocol models (outside CI) |
+| `make update-throughput` | updates per core in every 1,000-cycle window under random snoops, both feeds (outside CI, since it fails on the update port miss) |
 
 `build/` is made by the flow and never committed.
