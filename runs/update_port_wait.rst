@@ -17,16 +17,17 @@ credits. The six held fills keep all six credits until the stream ends, so
 the fills to the idle bank find the L2 without a credit from the seventh
 cycle of the pattern to the end of the stream.
 
-==================================================  ===================
-Measure                                             Today's RTL
-==================================================  ===================
-``FIGURE update_port_wait_cycles`` (sign-off      57
-runs S28 and DS6)
-``make update-throughput``, feed A (independent     997, 996, 996, 996
+=================================================  ===================
+Measure                                            Today's RTL
+=================================================  ===================
+``FIGURE update_port_wait_cycles``, sign-off       57
+runs S28 and DS6
+``make update-throughput``, feed A (independent    997, 996, 996, 996
 random regions), worst window of seeds 1 to 4
-``make update-throughput``, feed B (fill then       987, 975, 985, 986
-evict of one region), worst window of seeds 1 to 4
-==================================================  ===================
+``make update-throughput``, feed B (a fill and     987, 975, 985, 986
+then an evict of each region), worst window of
+seeds 1 to 4
+=================================================  ===================
 
 Both products read the same, since the count table is shared and only the
 bank macro differs. A longer run of the throughput bench, 16 seeds of
