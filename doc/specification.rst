@@ -2290,9 +2290,11 @@ bars, with every figure below unchanged.
      -
      - 6 and 5
    * - Throughput
-     - 1,000 snoops, misses and updates per 1,000 cycles
+     - 1,000 snoops, misses and updates per 1,000 cycles, updates deferred
+       only by a bank conflict with a snoop
      -
-     - 1,000 of each
+     - 1,000 of each in the workload run; the update deferral is not met
+       (section Update)
    * - Skew and insertion, flat
      - at most 100 ps and 595 ps
      -
