@@ -65,7 +65,7 @@ Release 1.4's figures at 800 MHz stand beside them.
 | Port budgets | top: `mesh_*` 500 ps, `l2_*` 625 ps, ring 4 ns; partition: the top's measured share | met | met | met |
 | Snoop throughput | 1,000 per 1,000 cycles | | 1,000 (bench `workload`) | 1,000 |
 | Miss throughput | 1,000 per 1,000 cycles, every mix | | 1,000, lowest of 57 phases | 1,000 |
-| Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | **not met**: updates to an idle bank wait 57 cycles at the port behind six held fills (goal 0, sign-off run S28); worst 1,000-cycle window 996 (random regions) and 975 (fill and evict pairs) under random snoops (`make update-throughput`); workload run 1,000, extra wait of held updates 0 cycles | 1,000; 0 |
+| Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | **not met**: updates to an idle bank wait 57 cycles at the port behind six held fills (goal 0, top sign-off run S28 of commit da7c7da); worst 1,000-cycle window 996 (random regions) and 975 (fill and evict pairs) under random snoops (`make update-throughput`); workload run 1,000, extra wait of held updates 0 cycles | 1,000; 0 |
 | Snoop latency | at most 7 cycles | | 6 | 6 |
 | Miss latency | at most 6 cycles | | 5 | 5 |
 | Clock skew | 100 ps | 30 ps | 32 ps (own registers); 75.2 ps flat over both levels | 34 ps; 37 ps, 93.7 ps flat |
@@ -145,7 +145,7 @@ run P8) and DS2 (top run T9), which wrote the derivative's rows of
 | Flat timing over both levels | setup at SS, hold at FF | | setup +23.0 ps at SS, hold +9.3 ps at FF | +36.2, +7.8 ps |
 | Port budgets | top: `mesh_*` 500 ps, `l2_*` 625 ps, ring 4 ns; partition: the top's measured share | met | met | met |
 | Snoop and miss throughput | 1,000 per 1,000 cycles | | 1,000 each | 1,000 each |
-| Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | **not met**: port wait 57 cycles (goal 0, sign-off run DS6); worst window 996 and 975 (`make update-throughput VARIANT=rf64`); workload run 1,000, extra wait 0 cycles | not met, the same figures |
+| Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | **not met**: port wait 57 cycles (goal 0, sign-off run DS6 of commit da7c7da); worst window 996 and 975 (`make update-throughput VARIANT=rf64`); workload run 1,000, extra wait 0 cycles | not met, the same figures |
 | Snoop and miss latency | at most 7 and 6 cycles | | 6 and 5 | 6 and 5 |
 | Clock skew | 100 ps | 35 ps | 34 ps (own registers); 84.9 ps flat | 30; 32, 75.2 flat |
 | Insertion delay | at most 595 ps | 230 ps mean | 426 ps mean (own registers); 501.9 ps latest sink, flat | 233; 444, 512.3 flat |
