@@ -371,10 +371,10 @@ runs the four-state check of both products and the formal proofs, takes
 release 2.0's partition through global placement and holds it to its
 floorplan and scan targets, proves that netlist equal to the RTL, and runs
 `signoff run --early` on both levels. On this machine it took
-24 to 30 minutes with an empty HOME (fresh clones of ce8aa39, e04e044 and
-da7c7da, the last 24m53s beside two top sign-off runs), over the 20 minutes
-aimed at: the four sign-off runs go one after the other, each with its
-mutant run of 4 to 6 minutes.
+24 to 35 minutes with an empty HOME (fresh clones of ce8aa39, e04e044,
+da7c7da and fc40477, the last 35m07s), over the 20 minutes aimed at: the
+four sign-off runs go one after the other, each with its mutant run of 4 to
+9 minutes.
 
 Other targets:
 
