@@ -321,45 +321,46 @@ it.
 Every snoop accepted at the west port in cycle *s* reads its bank in all four
 partitions in *s* + 2, whether filtering is on or off and whatever its source.
 
-Each core's updates wait in a queue of six, oldest first. Bank *b* holds the
-indices whose bits [1:0] are *b*, and each bank takes at most one update of
-the core in each cycle. In cycle *t* a queued update reads its bank unless
+Each core's updates wait in a queue of twelve, oldest first. Bank *b* holds
+the indices whose bits [1:0] are *b*, and each bank takes at most one update
+of the core in each cycle. In cycle *t* a queued update reads its bank unless
 
 * the snoop accepted at the west port in cycle *t* − 2 reads the same bank
   (snoops always have a bank's read port first), or
 * an older update of its core for the same bank is still in the queue.
 
 So in each cycle every bank that the snoop does not read takes the oldest
-queued update for it, and up to three updates of a core read in one cycle. An
+queued update for it, and up to four updates of a core read in one cycle. An
 update accepted in cycle *u* reads its bank in *u* + 1 unless the snoop of
 *u* − 1 reads that bank or an older update of its core for that bank is still
 queued, and an update that waits reads in the first cycle in which neither
 holds. An update with operation 00 or 11 never enters the queue. Updates of
 one core to one bank, and so to one index, are applied in the order in which
 they were accepted, and in the queue an update never waits for an update to
-another bank. At one update per cycle per core with snoops to other banks,
-every update reads its bank in the cycle after it is accepted and is accepted
-without a stall, and so it is with up to two updates held by snoops to their
-banks, for an L2 that sends at most two cycles after a credit pulse. A held
-fill counts as non-zero throughout. A credit comes back only after its
-update reads, so while more updates are held, or the backlog holds credits
-back, the L2 can run short of credits and its updates to banks that no snoop
-reads wait at the port. This is a miss of requirement 3, which defers an
-update only for a bank conflict with a snoop. When six fills are held by 60
-snoops to their bank, the fills that follow to an idle bank wait 57 cycles at
-the port (``test=update_order``). With a snoop to a random bank in every
-cycle and an L2 that sends whenever it holds a credit, the lowest core takes
-996 updates in its worst 1,000-cycle window when the updates go to
-independent random regions, and 975 when each region gets a fill and then
-an evict (``make update-throughput``, four seeds of 20,000 cycles).
+another bank. A held fill counts as non-zero throughout.
 
-Update credits go back at most one a cycle. In each cycle one credit falls
-due for each update of the core that reads its bank and one for an update
-with operation 00 or 11 accepted in the cycle before. ``l2_N_update_credit``
-pulses in the next cycle whenever credits are due in that cycle or owed from
-earlier ones, and the others wait. After a mesh reset the queue's six credits
-fall due in cycle 143 and pulse in cycles 144 to 149, cycle 0 being the first
-cycle in which the partitions' synchronized reset is high.
+Update credits. The L2 starts from no credit at a mesh reset and holds at most
+six. Let *H*\ (*t*) be the L2's credits at the end of cycle *t*: the
+``l2_N_update_credit`` pulses of cycles up to *t* less the updates sent in
+cycles up to *t*, whatever their operation. Let *Q*\ (*t*) be the core's
+updates in the queue at the end of cycle *t*: those accepted with operation 01
+or 10 in cycle *t* or earlier that have not read their bank by the end of
+*t*. With cycle 0 the first cycle in which the partitions' synchronized reset
+is high, ``l2_N_update_credit`` pulses in cycle *t* + 1, for *t* ≥ 143,
+exactly when
+
+* *H*\ (*t*) < 6, and
+* *H*\ (*t*) + *Q*\ (*t*) < 12.
+
+So the credit pulses at most once a cycle, the queue never holds more than
+twelve updates, and an update with operation 00 or 11 frees its credit in its
+own cycle. After a mesh reset the credits pulse in cycles 144 to 149, and go
+on as the L2 spends them.
+
+Updates held by snoops to their bank take queue entries and leave the L2 its
+credits for the other banks. Only a run of held updates longer than the queue
+absorbs leaves the L2 without a credit (Region snoop filter: specification,
+section Update, gives the bound).
 
 Misses and requests
 -------------------

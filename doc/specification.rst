@@ -210,9 +210,9 @@ The partition's units are these.
    Bits [1:0] pick the bank, [8:2] the row and [10:9] the 16-bit lane.
 
 ``count_table``
-   Four ``ram_128x64`` banks, the update queue (six entries), a
+   Four ``ram_128x64`` banks, the update queue (twelve entries), a
    read-modify-write pipeline with forwarding for each bank, the pending-fill
-   tracking, the credit backlog and the zeroing sweep.
+   tracking, the update credit counters and the zeroing sweep.
 
 ``region_table``
    ``REGION_TABLE_ENTRIES`` tags in flops with three search ports. The snoop
@@ -364,11 +364,10 @@ Cycle  Action
 =====  =========================================================================
 u      update queue captures the update and its hashed index. An update with
        operation 00 or 11 never enters the queue, and ``hub_update_dropped``
-       pulses in u+1. Its credit falls due in u+1, so a credit pulse comes in
-       u+2.
+       pulses in u+1. The credit counters count the update as sent.
 u+1    read of the update's bank, unless the snoop reads that bank in this
        cycle or an older update of the core for the same bank is still in the
-       queue. The credit falls due in the cycle of the read.
+       queue. A credit pulse can come in this cycle.
 u+2    read data, lane select, saturating add or subtract, forwarding from the
        update one or two stages ahead in the same bank when the index is the
        same, the nearer one when both are
@@ -377,11 +376,9 @@ u+3    masked write of the one 16-bit lane
 
 Each bank takes, in every cycle in which the snoop does not read it, the oldest
 queued update of the core for that bank. Several updates of a core can
-therefore read in one cycle, one a bank. With one snooped bank a cycle, one
-update accepted a cycle and six credits, at most three read together (a
-formal proof, ``count_table_credits``), but any three banks can, so each bank
-has its own read-modify-write pipeline with its own forwarding and its own
-write port.
+therefore read in one cycle, one a bank, and up to four read together after a
+cycle without a snoop, so each bank has its own read-modify-write pipeline
+with its own forwarding and its own write port.
 In the queue an update waits only for a bank conflict: while the snoop reads
 its bank, or while an older update of its core for that same bank is still in
 the queue. Both tests depend on the queue's registers and the snoop's bank
@@ -398,46 +395,53 @@ fill reads bank 0 in cycle 15, the first cycle that the snoop leaves it. An
 evict to the fill's index accepted in cycle 12 is held behind the fill and
 reads in cycle 16, taking the fill's new count from the forwarding.
 
-The queue has six entries, oldest first, and the core holds six update
-credits. In each cycle the entries that read leave it together, the others
-close up in order, and the update accepted in that cycle joins behind them.
-The queue still takes one update a cycle, and a fill counts as pending until
-it is written, however long it waits.
+The queue has twelve entries, oldest first. In each cycle the entries that
+read leave it together, the others close up in order, and the update accepted
+in that cycle joins behind them. The queue takes one update a cycle, and a
+fill counts as pending until it is written, however long it waits.
 
-Six credits are what keep the port at one update a cycle while updates are
-held. An update holds its credit until it reads, and a credit comes back to
-the L2 at the earliest two cycles after its update was accepted, so with one
-update a cycle three credits are always in the loop between the L2 and the
-reads, and one more for an L2 that sends two cycles after a pulse. Four
-credits left nothing for a held update, so a fill held by snoops stopped the
-L2's updates to the other banks too. With six, two updates may be held
-while the others flow. With more held, or with credits waiting in the backlog
-after several reads in one cycle, the L2 can run short of credits and wait
-at the port although no snoop reads the bank of its next update. Under a
-long snoop stream on one bank the queue fills with updates for that bank,
-and the port then stalls until the stream ends. Such a stream is up to 256
-snoops to one 16 KB region, back to back. These stalls are a miss of
-requirement 3, which defers an update only for a bank conflict with a snoop,
-since the waiting updates are for banks that no snoop reads. Six fills held
-by 60 snoops to their bank keep the fills that follow to an idle bank waiting
-57 cycles at the port. With a snoop to a random bank in every cycle, the
-lowest core takes 996 updates in its worst 1,000-cycle window for updates to
-independent random regions, and 975 for a fill and then an evict of each
-region. The cause is the interface's credit rule, which returns a credit
-only when its update reads. The bench's reference model checks every pulse
-against that rule, so the queue can only be mended together with it.
+The L2 holds at most six update credits, and a credit does not wait for its
+update's read. Two counters follow the credits. ``credits_held`` is the L2's
+credits: a pulse adds one and each update sent takes one, whatever its
+operation. ``credits_reserved`` is the L2's credits and the queued updates
+together: a pulse adds one, and each read and each update with operation 00
+or 11 takes one. A pulse comes in the next cycle when, at the end of this
+one, the L2 would hold fewer than six credits and both together would be
+fewer than twelve (Region snoop filter: interface, section Counts, gives the
+rule in cycles). So the queue never overflows. The counters have three and
+four bits, and the formal proof ``count_table_credits`` shows both bounds and
+that ``credits_held`` equals the L2's own count.
 
-Credits go back to the L2 at most one a cycle, through a backlog counter.
-In each cycle one credit falls due for each update that reads its bank, one
-for an update with operation 00 or 11 accepted in the cycle before, and the
-queue's six at the credit start. A credit pulses in the next cycle whenever
-the backlog plus the credits due is non-zero, and the rest stays in the
-backlog. So when three updates read in one cycle and nothing else falls due,
-their credits pulse in the three cycles that follow. The L2's credits, the
-queued updates, a dropped update's credit on its way, the backlog and the
-credit pulse always add up to six, so the backlog can never pass six. The
-formal proof ``count_table_credits`` shows that sum and a tighter bound of
-five, and its counter has four bits.
+An update accepted in cycle *u* brings a pulse in *u* + 1, which an L2 can
+spend in *u* + 2, so two credits in the loop keep the port at one update a
+cycle, and six leave room for an L2 that sends up to five cycles after a
+pulse. The other six entries hold updates that snoops to their bank keep
+waiting. They take entries instead of credits, so the L2 goes on sending
+updates to the other banks. For example, six fills to bank 0 sent in cycles
+10 to 15 while snoops read bank 0 in every cycle from 11 to 70 all wait in the
+queue. The L2 gets a pulse in each cycle from 11 to 16, keeps four or five
+credits after that and sends a fill to bank 1 in every cycle from 16, each of
+which reads in the cycle after it is accepted.
+
+Only a run of held updates longer than the queue stops the port. Whatever the
+L2 sends, from cycle 145 after a mesh reset it holds no update credit in
+cycle *t* + 1 only if at least eleven of its updates are queued at the end of
+cycle *t* − 1. At least ten of them were then accepted by cycle *t* − 2 and
+have not read their bank by the end of *t* − 1, each held there by the snoop
+to its bank or behind an older queued update of its bank. A testbench can
+check this from the ports, with the queue replayed by the issue rule above.
+For example, twelve fills to bank 0 sent back to back into a snoop stream on
+bank 0 fill the queue, and the L2's next updates, to any bank, wait at the
+port until the stream leaves bank 0. Under the traffic of requirement 3, a
+snoop to a random bank in every cycle and an update from every core whenever
+its L2 holds a credit, every core takes 1,000 updates in every 1,000-cycle
+window of four seeds of 20,000 cycles, both with updates to independent
+random regions and with a fill and then an evict of each region (``make
+update-throughput``). Over sixteen seeds of 1,000,000 cycles the
+fill-and-evict feed falls to 993 in a few windows, and a feed whose snoops
+crowd one region at a time to 954, and in every cycle in which an L2 was
+without a credit its queue had held eleven or twelve updates two cycles
+before, as the bound allows (``make update-throughput-long``).
 
 A fill counts as a non-zero count for a snoop with the same index from the
 cycle after it is accepted until one cycle after its write cycle. The extra

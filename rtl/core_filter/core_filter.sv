@@ -124,7 +124,7 @@ module core_filter
     .update_valid   (update_accepted),
     .update_region  (l2_update_data[37:0]),
     .update_fill    (l2_update_data[38]),
-    .update_dropped (hub_update_dropped),
+    .update_sent    (l2_update_valid),
     .credit_start   (credit_start),
     .update_credit  (l2_update_credit),
     .sweep_active   (sweep_active)

@@ -24,7 +24,8 @@ package core_filter_pkg;
   // Queues and credits
   localparam int unsigned SNOOP_QUEUE_DEPTH = 16;
   localparam int unsigned MISS_QUEUE_DEPTH = 4;
-  localparam int unsigned UPDATE_QUEUE_DEPTH = 6;
+  localparam int unsigned UPDATE_QUEUE_DEPTH = 12;
+  localparam int unsigned UPDATE_CREDITS = 6;
   localparam int unsigned HUB_MISS_CREDITS = 4;
   localparam int unsigned L2_SNOOP_CREDITS_MAX = 31;
   localparam int unsigned CREDIT_START_DELAY = 16;

@@ -5,6 +5,9 @@
 // with saturation in its own pipeline and writes the lane two cycles after the read.
 // A fill that is queued or not yet written counts as non-zero for a snoop of its
 // index. After reset a sweep writes zero to row r of every bank in cycle r.
+// Update credits keep the L2 at six at most, and its credits and the queued
+// updates together at twelve at most, so that updates held by a snoop to their
+// bank leave the L2 credits for the other banks.
 
 module count_table
   import core_filter_pkg::*;
@@ -19,14 +22,15 @@ module count_table
   input  logic                    update_valid,
   input  logic [REGION_WIDTH-1:0] update_region,
   input  logic                    update_fill,
-  input  logic                    update_dropped,
+  input  logic                    update_sent,
   input  logic                    credit_start,
   output logic                    update_credit,
 
   output logic                    sweep_active
 );
 
-  localparam int unsigned CREDIT_WIDTH = $clog2(UPDATE_QUEUE_DEPTH) + 1;
+  localparam int unsigned CREDIT_WIDTH = $clog2(UPDATE_CREDITS + 1);
+  localparam int unsigned RESERVED_WIDTH = $clog2(UPDATE_QUEUE_DEPTH + 1);
   localparam int unsigned WORD_WIDTH = INDEX_WIDTH - 2;
   localparam int unsigned SHIFT_WIDTH = $clog2(UPDATE_QUEUE_DEPTH) + 1;
 
@@ -91,8 +95,19 @@ module count_table
   logic [COUNT_WIDTH-1:0]        done_count [BANKS];
 
   logic [ROW_ADDRESS_WIDTH-1:0]  sweep_row;
-  logic [CREDIT_WIDTH-1:0]       credit_owed;
-  logic [CREDIT_WIDTH-1:0]       credit_total;
+  logic                          update_unqueued;
+  logic                          credits_on;
+  logic                          credits_on_next;
+  logic [CREDIT_WIDTH-1:0]       credits_held;
+  logic [CREDIT_WIDTH-1:0]       held_kept;
+  logic [CREDIT_WIDTH-1:0]       held_spent;
+  logic [RESERVED_WIDTH-1:0]     credits_reserved;
+  logic [RESERVED_WIDTH-1:0]     reserved_kept;
+  logic [RESERVED_WIDTH-1:0]     reserved_freed;
+  logic                          room_kept;
+  logic                          room_spent;
+  logic                          space_kept;
+  logic                          space_freed;
 
   // Index of an arriving update
   region_hash u_update_hash (
@@ -327,17 +342,36 @@ module count_table
   end
 
   // Update credits
-  // Each issue and each dropped update owes one credit, and at most one goes out a
-  // cycle, so several issues in one cycle leave the rest in the backlog.
-  assign credit_total = credit_owed + (credit_start ? CREDIT_WIDTH'(UPDATE_QUEUE_DEPTH) : '0) + CREDIT_WIDTH'(update_dropped);
+  // credits_held counts the L2's credits: each pulse adds one and each update
+  // sent, whatever its operation, takes one. credits_reserved counts those and
+  // the queued updates together: each pulse adds one, and each issue and each
+  // update with operation 00 or 11 takes one. The pulse of the next cycle comes
+  // while the L2 would hold fewer than six credits and both together would be
+  // fewer than twelve at the end of this cycle, so the queue never overflows.
+  // The update port's valid and operation bits come late, so each count is
+  // worked out both ways ahead and the port only selects.
+  assign update_unqueued = update_sent & ~update_valid;
+  assign credits_on_next = credits_on | credit_start;
+  assign held_kept = credits_held + CREDIT_WIDTH'(update_credit);
+  assign held_spent = held_kept - CREDIT_WIDTH'(1);
+  assign reserved_kept = credits_reserved + RESERVED_WIDTH'(update_credit) - RESERVED_WIDTH'(issue_count);
+  assign reserved_freed = reserved_kept - RESERVED_WIDTH'(1);
+  assign room_kept = held_kept < CREDIT_WIDTH'(UPDATE_CREDITS);
+  assign room_spent = held_spent < CREDIT_WIDTH'(UPDATE_CREDITS);
+  assign space_kept = reserved_kept < RESERVED_WIDTH'(UPDATE_QUEUE_DEPTH);
+  assign space_freed = reserved_freed < RESERVED_WIDTH'(UPDATE_QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_credit <= 1'b0;
-      credit_owed <= '0;
+      credits_on <= 1'b0;
+      credits_held <= '0;
+      credits_reserved <= '0;
     end else begin
-      update_credit <= (|queue_issue) | (|credit_total);
-      credit_owed <= credit_total + CREDIT_WIDTH'(issue_count) - CREDIT_WIDTH'((|queue_issue) | (|credit_total));
+      update_credit <= credits_on_next & (update_sent ? room_spent : room_kept) & (update_unqueued ? space_freed : space_kept);
+      credits_on <= credits_on_next;
+      credits_held <= update_sent ? held_spent : held_kept;
+      credits_reserved <= update_unqueued ? reserved_freed : reserved_kept;
     end
   end
 
@@ -351,7 +385,21 @@ module count_table
   end
 
   // Credit checks
+  // The reserved count is the L2's credits and the queued updates
+  logic [RESERVED_WIDTH-1:0] queued;
+
+  always_comb begin
+    queued = '0;
+    for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
+      queued = queued + RESERVED_WIDTH'(queue_valid[i]);
+    end
+  end
+
   update_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) update_valid |-> !(&kept_valid));
-  update_credit_backlog: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) credit_owed <= CREDIT_WIDTH'(UPDATE_QUEUE_DEPTH));
+  update_sent_without_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) update_sent |-> credits_held != '0);
+  update_credits_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) credits_held <= CREDIT_WIDTH'(UPDATE_CREDITS));
+  update_credits_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+                                            credits_reserved == RESERVED_WIDTH'(credits_held) + queued
+                                            && credits_reserved <= RESERVED_WIDTH'(UPDATE_QUEUE_DEPTH));
 
 endmodule
