@@ -171,32 +171,53 @@ $(BUILD)/xcheck/pass: $(XCHECK_LIST) tests/xcheck/xcheck_tb.sv $(call read_list,
 .PHONY: xcheck
 xcheck: $(BUILD)/xcheck/pass
 
-# Update throughput of the product's top under random snoops and updates,
-# both feeds on UPDATE_SEEDS seeds. It fails on today's RTL (the update port
-# wait in tb/pending), so neither ci nor checks runs it. Every run must print
-# its line and the bench its verdict, or the target fails.
+# Update throughput of the product's top under random snoops and updates.
+# update-throughput runs feeds A and B on UPDATE_SEEDS seeds and needs every
+# window full. update-throughput-long adds feed C, whose snoops crowd one
+# region, and passes a short window only when the credit bound explains every
+# cycle without a credit in it. UPDATE_BOUND is the queue that the bound needs
+# two cycles before such a cycle. The run folders carry the settings, so that
+# a change of them runs again. Every run must print its line, every feed its
+# total and the bench its verdict, or the target fails.
 UPDATE_SEEDS ?= 4
 UPDATE_CYCLES ?= 20000
+UPDATE_LONG_SEEDS ?= 16
+UPDATE_LONG_CYCLES ?= 1000000
+UPDATE_BOUND ?= 11
 UPDATE_THROUGHPUT_DIR := $(BUILD)/update_throughput/snoop_filter$(LEVEL_SUFFIX)
+UPDATE_SHORT_DIR := $(UPDATE_THROUGHPUT_DIR)/seeds$(UPDATE_SEEDS)_cycles$(UPDATE_CYCLES)_bound$(UPDATE_BOUND)
+UPDATE_LONG_DIR := $(UPDATE_THROUGHPUT_DIR)/long_seeds$(UPDATE_LONG_SEEDS)_cycles$(UPDATE_LONG_CYCLES)_bound$(UPDATE_BOUND)
 UPDATE_THROUGHPUT_FILES = $(call read_list,$(call rtl_list,snoop_filter)) $(MACRO_MODELS) models/ICGx1_ASAP7_75t_R.sv \
-  tb/snoop_filter_model_pkg.sv tests/update_throughput/update_throughput_tb.sv
+  tests/update_throughput/update_throughput_tb.sv
 
-$(UPDATE_THROUGHPUT_DIR)/pass: $$(UPDATE_THROUGHPUT_FILES) $$(call rtl_list,snoop_filter) $$(call nested_lists,$$(call rtl_list,snoop_filter))
+# Arguments: feeds, number of feeds, seeds, cycles, more plusargs
+define update_throughput_run
 	@mkdir -p $(@D)
-	@echo "update throughput of snoop_filter$(LEVEL_SUFFIX), $(UPDATE_SEEDS) seeds a feed, log in $(@D)/sim.log"
+	@echo "update throughput of snoop_filter$(LEVEL_SUFFIX), feeds $(1), $(3) seeds a feed, log in $(@D)/sim.log"
 	@$(SIM) sim --threads 1 --build-threads $(THREADS) $(UPDATE_THROUGHPUT_FILES) --top update_throughput_tb --seed $(SIM_SEED) \
-	  +seeds=$(UPDATE_SEEDS) +cycles=$(UPDATE_CYCLES) > $(@D)/sim.log 2>&1; status=$$?; \
-	  grep -E '^(feed [AB] seed [0-9]+:|UPDATE THROUGHPUT )' $(@D)/sim.log; \
-	  runs=$$(grep -cE '^feed [AB] seed [0-9]+:' $(@D)/sim.log); \
-	  if [ $$status -ne 0 ] || [ $$runs -ne $$((2 * $(UPDATE_SEEDS))) ] || ! grep -qx 'UPDATE THROUGHPUT PASS' $(@D)/sim.log; then \
+	  +feeds=$(1) +seeds=$(3) +cycles=$(4) +bound=$(UPDATE_BOUND) $(5) > $(@D)/sim.log 2>&1; status=$$?; \
+	  grep -E '^(feed [ABC]( seed [0-9]+)?:|UPDATE THROUGHPUT )' $(@D)/sim.log; \
+	  runs=$$(grep -cE '^feed [ABC] seed [0-9]+:' $(@D)/sim.log); \
+	  totals=$$(grep -cE '^feed [ABC]:' $(@D)/sim.log); \
+	  if [ $$status -ne 0 ] || [ $$runs -ne $$(($(2) * $(3))) ] || [ $$totals -ne $(2) ] || ! grep -qx 'UPDATE THROUGHPUT PASS' $(@D)/sim.log; then \
 	    if grep -q '^UPDATE THROUGHPUT ' $(@D)/sim.log; then grep '^ERROR' $(@D)/sim.log | head -20; else tail -30 $(@D)/sim.log; fi; \
-	    echo "update throughput failed: simulator exit $$status, $$runs of $$((2 * $(UPDATE_SEEDS))) runs reported"; \
+	    echo "update throughput failed: simulator exit $$status, $$runs of $$(($(2) * $(3))) runs and $$totals of $(2) feeds reported"; \
 	    false; \
 	  fi
 	@touch $@
+endef
 
-.PHONY: update-throughput
-update-throughput: $(UPDATE_THROUGHPUT_DIR)/pass
+UPDATE_THROUGHPUT_DEPENDS = $$(UPDATE_THROUGHPUT_FILES) $$(call rtl_list,snoop_filter) $$(call nested_lists,$$(call rtl_list,snoop_filter))
+
+$(UPDATE_SHORT_DIR)/pass: $(UPDATE_THROUGHPUT_DEPENDS)
+	$(call update_throughput_run,AB,2,$(UPDATE_SEEDS),$(UPDATE_CYCLES))
+
+$(UPDATE_LONG_DIR)/pass: $(UPDATE_THROUGHPUT_DEPENDS)
+	$(call update_throughput_run,ABC,3,$(UPDATE_LONG_SEEDS),$(UPDATE_LONG_CYCLES),+explained_windows=1)
+
+.PHONY: update-throughput update-throughput-long
+update-throughput: $(UPDATE_SHORT_DIR)/pass
+update-throughput-long: $(UPDATE_LONG_DIR)/pass
 
 # Tool-neutral names for the equivalence proofs, which the Makefile uses
 .PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-layout-,$(LEVELS))
