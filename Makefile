@@ -136,9 +136,10 @@ early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v power_views-snoop_filter
 	signoff run signoff/$(SIGNOFF_NAME_snoop_filter).toml --early $<
 
 # Continuous integration: sources, bench, coverage and mutants of both levels
-# of both products, the derivative's four-state check, the project's checks
-# on bad inputs, the four-state check, the formal proofs, the partition through global placement with its
-# floorplan check and proof, and every level's constraints
+# of both products, the derivative's four-state check and update throughput,
+# the project's checks on bad inputs, the four-state check and update
+# throughput, the formal proofs, the partition through global placement with
+# its floorplan check and proof, and every level's constraints
 .PHONY: ci
 ci:
 	signoff run signoff/core_filter.toml --only lock,design,bench,coverage,mutants -j 8
@@ -146,8 +147,10 @@ ci:
 	signoff run signoff/core_filter_rf64.toml --only lock,design,bench,coverage,mutants -j 8
 	signoff run signoff/snoop_filter_rf64.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) xcheck VARIANT=rf64
+	$(MAKE) update-throughput VARIANT=rf64
 	$(MAKE) checks-selftest
 	$(MAKE) xcheck
+	$(MAKE) update-throughput
 	$(MAKE) proofs
 	$(MAKE) place-core_filter
 	$(MAKE) check-floorplan-core_filter
@@ -183,16 +186,8 @@ signoff:
 	$(MAKE) equiv-layout-core_filter equiv-layout-snoop_filter || status=1; \
 	exit $$status
 
-# Release 2.1, the derivative: its sign-off as above in its own build folder,
-# and release 2.0's two levels rebuilt in theirs and held to the digests of
-# release 2.0's release run, since the derivative shares their scripts. The
-# top is built in a make of its own, which finds the partition's views.
+# The derivative's sign-off as above, in its own build folder:
 # make signoff-rf64 SIGNOFF_FLAGS=--release
 .PHONY: signoff-rf64
 signoff-rf64:
-	@status=0; \
-	$(MAKE) signoff VARIANT=rf64 BUILD=build/rf64 || status=1; \
-	$(MAKE) VARIANT= BUILD=build gds-core_filter views-core_filter || status=1; \
-	$(MAKE) VARIANT= BUILD=build final-snoop_filter || status=1; \
-	$(MAKE) VARIANT= BUILD=build check-release-2-0-layouts || status=1; \
-	exit $$status
+	$(MAKE) signoff VARIANT=rf64 BUILD=build/rf64

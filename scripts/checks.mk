@@ -140,9 +140,10 @@ compare-layouts-core_filter compare-layouts-snoop_filter: compare-layouts-%:
 
 # Release 2.0's routed layouts against the digests of its release run
 # (commit fe368d0, runs/digests), written by compare_layouts.tcl with
-# DIGEST_OUT. The derivative shares release 2.0's layout scripts, so a tree
-# that changed one of them must still rebuild release 2.0 exactly; this runs
-# on release 2.0's build folder once both levels are routed.
+# DIGEST_OUT. It held release 2.0's layouts while the derivative changed the
+# shared layout scripts, and runs on a build of a commit whose RTL is release
+# 2.0's (fe368d0 to 7d1365a). Later RTL gives new layouts, so neither make
+# signoff nor CI runs it.
 RELEASE_2_0_BUILD ?= build
 .PHONY: check-release-2-0-layouts
 check-release-2-0-layouts:
