@@ -10,32 +10,34 @@ module count_table_credits
   input  logic                    rst_n,
   input  logic                    lookup_valid,
   input  logic [INDEX_WIDTH-1:0]  lookup_index,
-  input  logic                    update_valid,
+  input  logic                    update_sent,
+  input  logic                    update_operation_valid,
   input  logic [REGION_WIDTH-1:0] update_region,
   input  logic                    update_fill,
-  input  logic                    send_dropped,
   input  logic                    credit_start
 );
 
-  logic       update_dropped;
+  logic       update_valid;
   logic       update_credit;
   logic       credits_started;
   logic [3:0] l2_credits;
   logic       started = 1'b0;
 
+  assign update_valid = update_sent & update_operation_valid;
+
   count_table u_count_table (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .lookup_valid   (lookup_valid),
-    .lookup_index   (lookup_index),
-    .count_nonzero  (),
-    .update_valid   (update_valid),
-    .update_region  (update_region),
-    .update_fill    (update_fill),
-    .update_dropped (update_dropped),
-    .credit_start   (credit_start),
-    .update_credit  (update_credit),
-    .sweep_active   ()
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .lookup_valid  (lookup_valid),
+    .lookup_index  (lookup_index),
+    .count_nonzero (),
+    .update_valid  (update_valid),
+    .update_region (update_region),
+    .update_fill   (update_fill),
+    .update_sent   (update_sent),
+    .credit_start  (credit_start),
+    .update_credit (update_credit),
+    .sweep_active  ()
   );
 
   // Reset in the first cycle
@@ -57,42 +59,33 @@ module count_table_credits
   proof_assume u_start_once (.condition (!credit_start || (rst_n && !credits_started)));
 
   // L2 credits
-  // An update with operation 00 or 11 spends a credit like any other and comes
-  // back as update_dropped in the next cycle. EXTRA_CREDITS hands the L2 more
-  // credits at the credit start than the queue has entries.
+  // Every update sent spends a credit, whatever its operation. EXTRA_CREDITS
+  // hands the L2 credits at the credit start that the count table never gave.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_credits <= '0;
-      update_dropped <= 1'b0;
     end else begin
-      l2_credits <= l2_credits + 4'(update_credit) - 4'(update_valid) - 4'(send_dropped)
+      l2_credits <= l2_credits + 4'(update_credit) - 4'(update_sent)
                   + (credit_start ? 4'(EXTRA_CREDITS) : '0);
-      update_dropped <= send_dropped;
     end
   end
 
-  proof_assume u_one_update (.condition (!(update_valid && send_dropped)));
-  proof_assume u_spend_held (.condition (!(update_valid || send_dropped) || (rst_n && l2_credits != '0)));
+  proof_assume u_spend_held (.condition (!update_sent || (rst_n && l2_credits != '0)));
 
-  // Credits in the loop
-  logic [5:0] queued;
-  logic [5:0] loop_credits;
+  // Queued updates
+  logic [4:0] queued;
 
   always_comb begin
     queued = '0;
     for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
-      queued = queued + 6'(u_count_table.queue_valid[i]);
+      queued = queued + 5'(u_count_table.queue_valid[i]);
     end
   end
 
-  assign loop_credits = 6'(l2_credits) + queued + 6'(u_count_table.credit_owed)
-                      + 6'(update_dropped) + 6'(update_credit);
-
 `ifndef BOUNDS_ONLY
   // Induction strengthening
-  // Every credit of the queue is held by the L2, a queue entry, the backlog,
-  // a dropped update on its way or the credit pulse register. Queue entries
-  // fill from entry 0 up, and a non-zero backlog comes with a pulse.
+  // Nothing moves before the credit start, a pulse in flight always has room
+  // under both limits, and the queue fills from entry 0 up.
   logic queue_packed;
 
   always_comb begin
@@ -102,26 +95,55 @@ module count_table_credits
     end
   end
 
-  proof_assert u_every_credit_held (.condition (!started
-                                                 || loop_credits == (credits_started ? 6'(UPDATE_QUEUE_DEPTH) : '0)));
+  proof_assert u_credits_on (.condition (!started || u_count_table.credits_on == credits_started));
+  proof_assert u_idle_before_start (.condition (!started || u_count_table.credits_on
+                                                || (u_count_table.credits_held == '0
+                                                    && u_count_table.credits_reserved == '0
+                                                    && !update_credit)));
+  proof_assert u_pulse_has_room (.condition (!started || !update_credit
+                                             || (u_count_table.credits_held < 4'(UPDATE_CREDITS)
+                                                 && u_count_table.credits_reserved < 5'(UPDATE_QUEUE_DEPTH))));
   proof_assert u_queue_packed (.condition (!started || queue_packed));
-  proof_assert u_backlog_behind_pulse (.condition (!started || u_count_table.credit_owed == '0 || update_credit));
 
-  // Tighter bounds
-  // One of the credits due always goes out as the pulse, so the backlog peaks
-  // one below the queue depth, right after the credit start. The credits also
-  // keep a fourth bank's update from being ready in a cycle in which three
-  // others are, so at most three updates issue together.
-  proof_assert u_backlog_below_depth (.condition (!started || 6'(u_count_table.credit_owed) < 6'(UPDATE_QUEUE_DEPTH)));
-  proof_assert u_three_issues_at_most (.condition (!started || u_count_table.issue_count <= 3));
+  // L2 agreement
+  proof_assert u_l2_credits (.condition (!started || (l2_credits == u_count_table.credits_held
+                                                      && l2_credits <= 4'(UPDATE_CREDITS))));
+
+  // Credit starvation
+  // The L2 can be left without a credit only behind a queue of eleven or more,
+  // from the second cycle after the credit start on.
+  logic       credits_on_before;
+  logic [4:0] queued_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_on_before <= 1'b0;
+    end else begin
+      credits_on_before <= u_count_table.credits_on;
+    end
+    queued_before <= queued;
+  end
+
+  proof_assert u_starved_behind_queue (.condition (!started || !credits_on_before
+                                                   || u_count_table.credits_held != '0
+                                                   || queued_before >= 5'(UPDATE_QUEUE_DEPTH - 1)));
+`endif
+
+`ifdef BOUNDS_REACHED
+  // Every bound reached
+  proof_cover u_four_reads (.condition (started && rst_n && u_count_table.issue_count == 4));
+  proof_cover u_six_held (.condition (started && u_count_table.credits_held == 4'(UPDATE_CREDITS)));
+  proof_cover u_twelve_reserved (.condition (started && u_count_table.credits_reserved == 5'(UPDATE_QUEUE_DEPTH)));
+  proof_cover u_starved (.condition (started && credits_on_before && u_count_table.credits_held == '0
+                                     && queued_before == 5'(UPDATE_QUEUE_DEPTH - 1)));
 `endif
 
 `ifdef QUEUE_PAIRS
   // Same-bank entry pairs
-  // Entry i waits on exactly one older entry j of its bank only for the seven
-  // pairs with i below 4, or i = 4 on j = 3. For the other eight pairs that
-  // would take more than six credits. REACHABLE_PAIR states the same for the
-  // pair (3, 4) alone, which traffic does reach.
+  // Entry i waits on exactly one older entry j of its bank for every pair with
+  // i up to 9, and for (9, 10). Eleven or more queued updates leave the L2 at
+  // most one credit, and entries 0 to 8 of one bank.
+  // REACHABLE_PAIR states the pair (9, 10) alone.
   logic [UPDATE_QUEUE_DEPTH-1:0] same_bank [UPDATE_QUEUE_DEPTH];
   logic [UPDATE_QUEUE_DEPTH-1:0] only_older [UPDATE_QUEUE_DEPTH];
   logic                          unreachable_pair_held;
@@ -145,22 +167,52 @@ module count_table_credits
     end
     unreachable_pair_held = 1'b0;
     if (REACHABLE_PAIR) begin
-      unreachable_pair_held = only_older[4][3];
+      unreachable_pair_held = only_older[10][9];
     end else begin
-      for (int j = 0; j < 5; j++) begin
-        unreachable_pair_held = unreachable_pair_held || only_older[5][j];
+      for (int j = 0; j < 11; j++) begin
+        unreachable_pair_held = unreachable_pair_held || only_older[11][j];
       end
-      for (int j = 0; j < 3; j++) begin
-        unreachable_pair_held = unreachable_pair_held || only_older[4][j];
+      for (int j = 0; j < 9; j++) begin
+        unreachable_pair_held = unreachable_pair_held || only_older[10][j];
       end
     end
   end
 
-  proof_assert u_no_unreachable_pair (.condition (!started || !unreachable_pair_held));
+`ifndef BOUNDS_ONLY
+  // Queue shape near full
+  logic nearly_full_one_bank;
+  logic full_one_bank;
+
+  always_comb begin
+    nearly_full_one_bank = 1'b1;
+    for (int i = 1; i < 9; i++) begin
+      nearly_full_one_bank = nearly_full_one_bank && same_bank[0][i];
+    end
+    full_one_bank = nearly_full_one_bank && same_bank[0][9] && same_bank[0][10];
+  end
+
+  proof_assert u_nearly_full_one_bank (.condition (!started || queued < 5'd11 || nearly_full_one_bank));
+  proof_assert u_full_one_bank (.condition (!started || queued < 5'd12 || full_one_bank));
 `endif
 
-  // Backlog bound and queue overflow
-  proof_assert u_backlog_bound (.condition (!started || 6'(u_count_table.credit_owed) <= 6'(UPDATE_QUEUE_DEPTH)));
+`ifdef PAIR_COVERS
+  for (genvar i = 1; i < 11; i++) begin : gen_pair_entry
+    for (genvar j = 0; j < i; j++) begin : gen_pair_older
+      if (i < 10 || j == 9) begin : gen_reachable
+        proof_cover u_pair (.condition (started && only_older[i][j]));
+      end
+    end
+  end
+`else
+  proof_assert u_no_unreachable_pair (.condition (!started || !unreachable_pair_held));
+`endif
+`endif
+
+  // Credit bounds and queue overflow
+  proof_assert u_held_bound (.condition (!started || u_count_table.credits_held <= 4'(UPDATE_CREDITS)));
+  proof_assert u_reserved_sum (.condition (!started || u_count_table.credits_reserved
+                                                       == 5'(u_count_table.credits_held) + queued));
+  proof_assert u_reserved_bound (.condition (!started || u_count_table.credits_reserved <= 5'(UPDATE_QUEUE_DEPTH)));
   proof_assert u_no_overflow (.condition (!started || !rst_n || !update_valid || !(&u_count_table.kept_valid)));
 
 endmodule

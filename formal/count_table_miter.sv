@@ -10,7 +10,7 @@ module count_table_miter
   input  logic                    update_valid,
   input  logic [REGION_WIDTH-1:0] update_region,
   input  logic                    update_fill,
-  input  logic                    update_dropped,
+  input  logic                    update_sent,
   input  logic                    credit_start
 );
 
@@ -31,7 +31,7 @@ module count_table_miter
     .update_valid   (update_valid),
     .update_region  (update_region),
     .update_fill    (update_fill),
-    .update_dropped (update_dropped),
+    .update_sent    (update_sent),
     .credit_start   (credit_start),
     .update_credit  (original_update_credit),
     .sweep_active   (original_sweep_active)
@@ -46,7 +46,7 @@ module count_table_miter
     .update_valid   (update_valid),
     .update_region  (update_region),
     .update_fill    (update_fill),
-    .update_dropped (update_dropped),
+    .update_sent    (update_sent),
     .credit_start   (credit_start),
     .update_credit  (mutant_update_credit),
     .sweep_active   (mutant_sweep_active)
@@ -62,10 +62,10 @@ module count_table_miter
   // One start state for both copies
   // The memories are cut out by the proof script and both copies read the same
   // free data, which stands for any common contents of the banks.
-  logic same_start;
+  logic same_state;
 
   always_comb begin
-    same_start = u_original.queue_valid == u_mutant.queue_valid
+    same_state = u_original.queue_valid == u_mutant.queue_valid
                && u_original.queue_fill == u_mutant.queue_fill
                && u_original.sweep_active == u_mutant.sweep_active
                && u_original.sweep_row == u_mutant.sweep_row
@@ -78,15 +78,16 @@ module count_table_miter
                && u_original.modify_from_done == u_mutant.modify_from_done
                && u_original.write_valid == u_mutant.write_valid
                && u_original.write_fill == u_mutant.write_fill
-               && u_original.done_valid == u_mutant.done_valid
                && u_original.done_fill == u_mutant.done_fill
                && u_original.update_credit == u_mutant.update_credit
-               && u_original.credit_owed == u_mutant.credit_owed;
+               && u_original.credits_on == u_mutant.credits_on
+               && u_original.credits_held == u_mutant.credits_held
+               && u_original.credits_reserved == u_mutant.credits_reserved;
     for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
-      same_start = same_start && u_original.queue_index[i] == u_mutant.queue_index[i];
+      same_state = same_state && u_original.queue_index[i] == u_mutant.queue_index[i];
     end
     for (int b = 0; b < BANKS; b++) begin
-      same_start = same_start
+      same_state = same_state
                  && u_original.modify_word[b] == u_mutant.modify_word[b]
                  && u_original.write_word[b] == u_mutant.write_word[b]
                  && u_original.write_count[b] == u_mutant.write_count[b]
@@ -95,7 +96,7 @@ module count_table_miter
     end
   end
 
-  proof_assume u_same_start (.condition (started || same_start));
+  proof_assume u_same_start (.condition (started || (same_state && u_original.done_valid == u_mutant.done_valid)));
 
   // Outputs
   proof_assert u_same_count_nonzero (.condition (!started || original_count_nonzero == mutant_count_nonzero));
@@ -127,67 +128,16 @@ module count_table_miter
 
 `ifndef OUTPUTS_ONLY
   // Induction strengthening
-  // The copies hold the same state, except that after a reset edge the mutant's
-  // done_valid is all ones while no snoop word is checked and no update is in
-  // flight in any bank. A count register only has to match while its stage is
-  // valid, and the registered forwarding choice of a valid modify stage only
-  // ever points at a valid stage.
-  logic same_control;
-  logic same_queue;
-  logic same_counts;
-  logic forward_sources_valid;
+  // The copies hold the same state apart from done_valid, which differs only in
+  // the cycles after a reset edge. No snoop word is checked and no update is in
+  // flight in any bank then.
   logic done_apart_safe;
 
-  always_comb begin
-    same_control = u_original.queue_valid == u_mutant.queue_valid
-                 && u_original.sweep_active == u_mutant.sweep_active
-                 && u_original.sweep_row == u_mutant.sweep_row
-                 && u_original.check_valid == u_mutant.check_valid
-                 && u_original.check_index == u_mutant.check_index
-                 && u_original.count_nonzero == u_mutant.count_nonzero
-                 && u_original.modify_valid == u_mutant.modify_valid
-                 && u_original.modify_fill == u_mutant.modify_fill
-                 && u_original.modify_from_write == u_mutant.modify_from_write
-                 && u_original.modify_from_done == u_mutant.modify_from_done
-                 && u_original.write_valid == u_mutant.write_valid
-                 && u_original.write_fill == u_mutant.write_fill
-                 && u_original.done_fill == u_mutant.done_fill
-                 && u_original.update_credit == u_mutant.update_credit
-                 && u_original.credit_owed == u_mutant.credit_owed;
-    for (int b = 0; b < BANKS; b++) begin
-      same_control = same_control
-                   && u_original.modify_word[b] == u_mutant.modify_word[b]
-                   && u_original.write_word[b] == u_mutant.write_word[b]
-                   && u_original.done_word[b] == u_mutant.done_word[b];
-    end
-    same_queue = 1'b1;
-    for (int i = 0; i < UPDATE_QUEUE_DEPTH; i++) begin
-      same_queue = same_queue
-                 && (!u_original.queue_valid[i]
-                     || (u_original.queue_index[i] == u_mutant.queue_index[i]
-                         && u_original.queue_fill[i] == u_mutant.queue_fill[i]));
-    end
-    same_counts = 1'b1;
-    for (int b = 0; b < BANKS; b++) begin
-      same_counts = same_counts
-                  && (!u_original.write_valid[b] || u_original.write_count[b] == u_mutant.write_count[b])
-                  && (!u_original.done_valid[b] || u_original.done_count[b] == u_mutant.done_count[b]);
-    end
-    forward_sources_valid = 1'b1;
-    for (int b = 0; b < BANKS; b++) begin
-      forward_sources_valid = forward_sources_valid
-                            && (!u_original.modify_valid[b] || !u_original.modify_from_write[b] || u_original.write_valid[b])
-                            && (!u_original.modify_valid[b] || !u_original.modify_from_done[b] || u_original.done_valid[b]);
-    end
-    done_apart_safe = u_original.done_valid == u_mutant.done_valid
-                    || (u_original.done_valid == '0 && !u_original.check_valid
-                        && u_original.modify_valid == '0 && u_original.write_valid == '0);
-  end
+  assign done_apart_safe = u_original.done_valid == u_mutant.done_valid
+                         || (u_original.done_valid == '0 && !u_original.check_valid
+                             && u_original.modify_valid == '0 && u_original.write_valid == '0);
 
-  proof_assert u_same_control (.condition (!started || same_control));
-  proof_assert u_same_queue (.condition (!started || same_queue));
-  proof_assert u_same_counts (.condition (!started || same_counts));
-  proof_assert u_forward_sources_valid (.condition (!started || forward_sources_valid));
+  proof_assert u_same_state (.condition (!started || same_state));
   proof_assert u_done_apart_safe (.condition (!started || done_apart_safe));
 `endif
 
