@@ -206,6 +206,38 @@ module count_table_credits
 `else
   proof_assert u_no_unreachable_pair (.condition (!started || !unreachable_pair_held));
 `endif
+
+  // Issues below entry 10
+  // With entries 0 to 8 of one bank, only entries 0 and 9 can issue below a
+  // valid entry 10. Sign-off's mutant 26 inverts bit 0 of the index that entry
+  // 10 carries into slot 6, which takes four issues below it.
+`ifdef PAIR_COVERS
+  proof_cover u_entry_ten_two_below (.condition (started && rst_n && u_count_table.queue_stay[10]
+                                                 && u_count_table.issued_below[10] == 5'd2));
+`else
+`ifndef BOUNDS_ONLY
+  // Slot 6 under mutant 26
+  logic [INDEX_WIDTH-1:0] mutant_slot_six_index;
+
+  always_comb begin
+    mutant_slot_six_index = '0;
+    for (int j = 6; j < UPDATE_QUEUE_DEPTH; j++) begin
+      if (u_count_table.queue_stay[j] && u_count_table.issued_below[j] == 5'(j - 6)) begin
+        mutant_slot_six_index = mutant_slot_six_index | u_count_table.queue_index[j];
+        if (j == 10) begin
+          mutant_slot_six_index[0] = ~mutant_slot_six_index[0];
+        end
+      end
+    end
+  end
+
+  proof_assert u_entry_ten_issued_below (.condition (!started || !u_count_table.queue_valid[10]
+                                                     || u_count_table.issued_below[10] <= 5'd2));
+  proof_assert u_mutant_slot_six (.condition ((mutant_slot_six_index != u_count_table.kept_index[6])
+                                              == (u_count_table.queue_stay[10]
+                                                  && u_count_table.issued_below[10] == 5'd4)));
+`endif
+`endif
 `endif
 
   // Credit bounds and queue overflow
