@@ -237,8 +237,10 @@ run records under ``runs/``.
        next, so two update credits fall due in one cycle. If one is lost, the
        L2 runs out of update credits after four such cases.
      - fault in the text
-     - The count table already keeps a backlog of owed credits and sends at
-       most one a cycle. The specification's Update section now says so.
+     - No credit is lost. Credits now follow the L2's count and the queue
+       (twelve entries), at most one pulse a cycle, and a dropped update
+       frees its credit in its own cycle (Region snoop filter: interface,
+       section Counts).
      - ``test=update_order`` checks every ``l2_N_update_credit`` pulse
        against the model's replay of the queue, with dropped updates mixed
        in, and passes.
@@ -358,29 +360,31 @@ run records under ``runs/``.
        (852 per 1,000 cycles with snoops to random banks, in the reviewer's
        model of the rule).
      - serious
-     - The queue and the ``l2_N_update`` credits go from four to six, so two
-       updates can be held while the others flow. The specification derives
-       the count and states where the port still stalls.
-     - ``test=update_order`` and ``test=workload`` with six credits; the
-       formal job ``count_table_credits`` proves the credit sum.
+     - The queue has twelve entries and the L2 up to six credits, and a
+       credit no longer waits for its update's read, so held updates take
+       queue entries instead of credits (U12). The specification derives
+       both counts and states the bound that remains.
+     - ``test=update_order`` and ``test=workload``; the formal job
+       ``count_table_credits`` proves both credit bounds.
    * - U7
      - With four entries at most three updates could read in one cycle, so
        "up to four" could not be tested, and the backlog bound's reason left
        out dropped updates and the credit start.
      - text
-     - The text says several updates read together, and at most three, which
-       a formal proof shows for six credits. The backlog bound is argued from
-       the sum of the L2's credits, the queue, the credits in flight and the
-       backlog.
-     - ``count_table_credits``: the sum is six, the backlog never passes
-       five, and at most three updates issue in one cycle.
+     - With twelve entries four updates can read in one cycle, and the text
+       says up to four. The credit bounds follow from the two counters
+       (the L2's credits, and those plus the queue).
+     - ``count_table_credits``: at most six credits and twelve in all, and a
+       cover trace with four reads in one cycle; ``test=update_order``
+       reads four in one cycle.
    * - U8
      - Credit timing was worded loosely ("at once", "in the order of
        Counts", the credit start's cycle), which can put a bench one cycle
        off.
      - text
-     - Credits fall due and pulse as Counts states; the six start credits
-       fall due in cycle 143 and pulse in 144 to 149.
+     - Counts states the pulse rule in cycles from the L2's credits and the
+       queue at the end of each cycle; the first six pulses come in cycles
+       144 to 149.
      - The bench's exact credit check from the first pulse after each reset.
    * - U9
      - The text did not say where the read address selects sit or that they
@@ -411,19 +415,22 @@ run records under ``runs/``.
      - Under a long snoop stream on one bank no finite queue keeps the other
        banks moving at the port.
      - question
-     - Open. A stall of updates to a bank that no snoop reads, while held
-       updates keep the credits, is a miss of requirement 3. The
-       specification and the interface state it with its figures, and the
-       README lists it as not met.
-     - ``test=update_order``, port wait pattern: 57 cycles (the sign-off
-       goal is 0, open in ``tb/pending``). ``make update-throughput``:
-       996 and 975 updates in the worst 1,000-cycle window.
+     - Held updates now take queue entries instead of credits: twelve
+       entries, up to six credits at the L2, and a pulse whenever the L2
+       holds fewer than six and its credits and the queue fewer than twelve.
+       Only a run of more than ten held updates leaves the L2 without a
+       credit. The specification, section Update, states that bound with
+       its figures.
+     - ``test=update_order``, port wait pattern: 0 cycles (sign-off goal
+       0). ``make update-throughput``: 1,000 in every window of both feeds;
+       ``make update-throughput-long`` checks every cycle without a credit
+       against the bound.
    * - U13
      - The bench's update cases described the old rule.
      - text
      - ``test=update_order`` holds updates by snoop bursts and by older
-       updates, reads three and four updates in one cycle, and prints
-       ``update_extra_wait_cycles``.
+       updates, reads three and four updates in one cycle, fills all twelve
+       queue slots, and prints ``update_extra_wait_cycles``.
      - ``test=update_order``.
    * - U14
      - Rule 3 of Ordering still said "before it" and "the update pipeline".
@@ -681,7 +688,9 @@ The sign-off command's mutant runs of the release 1.1 run (partition S13, top
 S10) leave three mutants that the bench does not catch. None of them led to a
 change of the RTL. Two are proved harmless, and one shows a gap of the bench. Survivors 11 and 21 of the partition's first run of the
 per-bank count table, and the earlier survivors 13, 20 and 93, are caught or
-gone.
+gone. The partition's mutant runs on the twelve-entry queue (S30 and DS7)
+leave survivors 17, 23 and 26 of their draw: one is caught by a case added
+to the bench since, and two are proved harmless.
 
 ==========  ============================================  ==================================================
 Mutant      Change                                        Status
@@ -696,11 +705,22 @@ top 92      the register bridge goes from waiting to      a gap of the bench (fi
                                                           trace). The mutant still keeps the handshake
                                                           (task ``mutant_handshake``, abc pdr). The
                                                           interface gives no access latency.
-top 98      in partition 3, queue entry *i* ignores one   proved harmless: the bench builds the 7 slot pairs
-            older entry *j* of its bank                   (*j*, *i*) in which *j* can be the one older entry
-                                                          of *i*'s bank and catches each; for the other 8
-                                                          (*i* = 5, and *i* = 4 behind *j* < 3) that state
-                                                          is unreachable within six credits (``make
-                                                          proofs``, k-induction on smtbmc with z3). The
-                                                          draw does not name its pair.
+top 98      in partition 3, queue entry *i* ignores one   on release 2.0's six-entry queue, proved harmless:
+            older entry *j* of its bank                   the 8 pairs (*j*, *i*) that the bench did not
+                                                          build were unreachable within six credits. With
+                                                          twelve entries the bench builds the 46 pairs in
+                                                          which *j* can be the one older entry of *i*'s
+                                                          bank, and the other 20 are unreachable (``make
+                                                          proofs``, k-induction on smtbmc with z3)
+partition   queue entry 11 tests the snoop of bank        a gap of the bench: the state needs twelve queued
+17 (S30)    (its bank mod 2)                              updates with entries 0 to 10 held on one bank.
+                                                          ``test=update_order`` now runs the slot-11 fill
+                                                          beside each other bank, and fails on a copy of the
+                                                          RTL with the mutant (the fill's snoop withheld,
+                                                          then missing credit pulses)
+partition   bit 4 of the snoop-free backlog stuck at 0    the mutant of partition 19, proved harmless by the
+23 (S30)                                                  same job
+partition   queue entry 10's index bit 0 inverted when    proved harmless: it needs four issues below entry
+26 (S30)    it closes up into slot 6                      10, and at most two come while it is valid (``make
+                                                          proofs``, job ``count_table_queue_pairs``)
 ==========  ============================================  ==================================================

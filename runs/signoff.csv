@@ -5,58 +5,58 @@ core_filter,bench_snoop_latency_cycles,6
 core_filter,bench_snoop_per_kcycle,1000
 core_filter,bench_update_extra_wait_cycles,0
 core_filter,bench_update_per_kcycle,1000
-core_filter,bench_update_port_wait_cycles,57
-core_filter,cell_area_um2,3715.98
+core_filter,bench_update_port_wait_cycles,0
+core_filter,cell_area_um2,3846.01
 core_filter,core_area_um2,10107.8
 core_filter,die_area_um2,10559.8
 core_filter,excepted_endpoints,0
 core_filter,exceptions,1
-core_filter,hold_slack_ns,0.009671
+core_filter,hold_slack_ns,0.009666
 core_filter,period_ns,1.111
-core_filter,power_mw,12.4637
-core_filter,setup_slack_ns,0.014274
-core_filter,synth_cells,19728
-core_filter,timed_endpoints,24071
-core_filter,wire_length_um,212798
+core_filter,power_mw,12.4837
+core_filter,setup_slack_ns,0.021906
+core_filter,synth_cells,20798
+core_filter,timed_endpoints,24481
+core_filter,wire_length_um,213650
 core_filter_rf64,bench_miss_latency_cycles,5
 core_filter_rf64,bench_miss_per_kcycle,1000
 core_filter_rf64,bench_snoop_latency_cycles,6
 core_filter_rf64,bench_snoop_per_kcycle,1000
 core_filter_rf64,bench_update_extra_wait_cycles,0
 core_filter_rf64,bench_update_per_kcycle,1000
-core_filter_rf64,bench_update_port_wait_cycles,57
-core_filter_rf64,cell_area_um2,3759.48
+core_filter_rf64,bench_update_port_wait_cycles,0
+core_filter_rf64,cell_area_um2,3886.02
 core_filter_rf64,core_area_um2,11675.7
 core_filter_rf64,die_area_um2,12188.9
 core_filter_rf64,excepted_endpoints,0
 core_filter_rf64,exceptions,1
-core_filter_rf64,hold_slack_ns,0.010074
+core_filter_rf64,hold_slack_ns,0.009954
 core_filter_rf64,period_ns,1.111
-core_filter_rf64,power_mw,14.4748
-core_filter_rf64,setup_slack_ns,0.008517
-core_filter_rf64,synth_cells,20098
-core_filter_rf64,timed_endpoints,25211
-core_filter_rf64,wire_length_um,200373
+core_filter_rf64,power_mw,14.9042
+core_filter_rf64,setup_slack_ns,0.010087
+core_filter_rf64,synth_cells,21135
+core_filter_rf64,timed_endpoints,25621
+core_filter_rf64,wire_length_um,215663
 snoop_filter,bench_miss_latency_cycles,5
 snoop_filter,bench_miss_per_kcycle,1000
 snoop_filter,bench_snoop_latency_cycles,6
 snoop_filter,bench_snoop_per_kcycle,1000
 snoop_filter,bench_update_extra_wait_cycles,0
 snoop_filter,bench_update_per_kcycle,1000
-snoop_filter,bench_update_port_wait_cycles,57
-snoop_filter,cell_area_um2,3573.97
+snoop_filter,bench_update_port_wait_cycles,0
+snoop_filter,cell_area_um2,3571.39
 snoop_filter,core_area_um2,64631.5
 snoop_filter,die_area_um2,64800
-snoop_filter,excepted_endpoints,9795
+snoop_filter,excepted_endpoints,9701
 snoop_filter,exceptions,16
-snoop_filter,hold_slack_ns,0.008003
+snoop_filter,hold_slack_ns,0.005009
 snoop_filter,max_delays_ns,11.111
 snoop_filter,period_ns,1.111
-snoop_filter,power_mw,60.7143
-snoop_filter,setup_slack_ns,0.049463
-snoop_filter,synth_cells,16378
-snoop_filter,timed_endpoints,23773
-snoop_filter,wire_length_um,327235
+snoop_filter,power_mw,60.7296
+snoop_filter,setup_slack_ns,0.04965
+snoop_filter,synth_cells,16290
+snoop_filter,timed_endpoints,23632
+snoop_filter,wire_length_um,335143
 snoop_filter_eco,bench_miss_latency_cycles,5
 snoop_filter_eco,bench_miss_per_kcycle,1000
 snoop_filter_eco,bench_snoop_latency_cycles,6
@@ -82,17 +82,17 @@ snoop_filter_rf64,bench_snoop_latency_cycles,6
 snoop_filter_rf64,bench_snoop_per_kcycle,1000
 snoop_filter_rf64,bench_update_extra_wait_cycles,0
 snoop_filter_rf64,bench_update_per_kcycle,1000
-snoop_filter_rf64,bench_update_port_wait_cycles,57
-snoop_filter_rf64,cell_area_um2,3613.83
+snoop_filter_rf64,bench_update_port_wait_cycles,0
+snoop_filter_rf64,cell_area_um2,3612.2
 snoop_filter_rf64,core_area_um2,73819
 snoop_filter_rf64,die_area_um2,73949.3
-snoop_filter_rf64,excepted_endpoints,9819
+snoop_filter_rf64,excepted_endpoints,9795
 snoop_filter_rf64,exceptions,16
-snoop_filter_rf64,hold_slack_ns,0.005024
+snoop_filter_rf64,hold_slack_ns,0.008796
 snoop_filter_rf64,max_delays_ns,11.111
 snoop_filter_rf64,period_ns,1.111
-snoop_filter_rf64,power_mw,68.9937
-snoop_filter_rf64,setup_slack_ns,0.036168
-snoop_filter_rf64,synth_cells,16408
-snoop_filter_rf64,timed_endpoints,23809
-snoop_filter_rf64,wire_length_um,351686
+snoop_filter_rf64,power_mw,70.6137
+snoop_filter_rf64,setup_slack_ns,0.035189
+snoop_filter_rf64,synth_cells,16330
+snoop_filter_rf64,timed_endpoints,23773
+snoop_filter_rf64,wire_length_um,352014
