@@ -1841,7 +1841,7 @@ has these runs, under 40 seconds together.
    * - ``test=resets``
      - Count saturation at 0 and 65,535, counter saturation, and each reset released with the far end late by every skew up to the bound.
    * - ``test=update_order``
-     - The update issue rule of Region snoop filter: interface, section Counts: an update held by a burst of snoops to its bank while the core sends an evict to another bank every cycle, updates held by snoops and by older updates that must read together in three banks, younger updates of a held update's index one and two cycles behind it, three reads in one cycle with an update joining, dropped updates while credits are owed, the example of `Update`_, and snoops to one bank every cycle while every core updates all four banks. A probe snoop after each held evict gives its extra wait from the ports. The workload run ends with a phase of snoops and updates to random banks, which prints a note of the lowest core's updates per 1,000 cycles.
+     - The update issue rule of Region snoop filter: interface, section Counts: an update held by a burst of snoops to its bank while the core sends an evict to another bank every cycle, updates held by snoops and by older updates that must read together in three banks, younger updates of a held update's index one and two cycles behind it, three reads in one cycle with an update joining, dropped updates with the L2's credits and the queue at twelve, fills from all twelve queue slots and the same-bank slot pairs that the credit rule can build, four reads in one cycle, the queue filled until the L2 is out of credits, the example of `Update`_, and snoops to one bank every cycle while every core updates all four banks. A probe snoop after each held evict gives its extra wait from the ports. The workload run ends with a phase of snoops and updates to random banks, which prints a note of the lowest core's updates per 1,000 cycles.
    * - ``test=random``, seeds 1, 2 and 3
      - Random traffic with index aliases, stalled receivers, register traffic and a reset in mid-traffic.
 
@@ -1867,8 +1867,8 @@ Counts, and fails above 0. The top's limits hold it as the goal
 ``bench_update_extra_wait_cycles``, at most 0. It also prints
 ``update_port_wait_cycles``, the cycles in which an update to a bank that no
 snoop reads was due while the L2 held no credit, which the goal
-``bench_update_port_wait_cycles`` bounds at 0. It reads 57 (see section
-Update), and the goal is open in ``tb/pending``.
+``bench_update_port_wait_cycles`` bounds at 0. It reads 0, where a queue
+that returned a credit only when its update read would read 57.
 
 Each path has one cycle in hand against its bound, for a stage that placement
 may ask for.
@@ -2251,8 +2251,8 @@ seven more. The grids stretch with the outlines, to cells of about 26.6 ×
 =========  ======  =====  ========  ==========  =================
 Level      Groups  Cells  Area      Cell area   Farthest register
 =========  ======  =====  ========  ==========  =================
-partition  26      442    72.4 um²  1.9%        39.3 um
-top        25      425    69.6 um²  1.9%        30.4 um
+partition  26      442    72.4 um²  1.9%        39.7 um
+top        25      425    69.6 um²  1.9%        29.0 um
 =========  ======  =====  ========  ==========  =================
 
 Distances are Manhattan, from the farthest register to its nearest group's
@@ -2260,7 +2260,7 @@ flops. The partition misses the 30 um of release 1.3's plan: the grid's
 north row falls on the bank row, where no group fits in a channel's 5.7 um
 of rows (a group's four flops take 5.7 um with their gaps), so those groups
 stand under the row, and the count table's registers high in a channel
-(``u_count_table.done_word[1][6]``) are 39.3 um from the nearest, 30.1 um in
+(``u_count_table.done_word[1][1]``) are 39.7 um from the nearest, 30.3 um in
 a straight line. Channels of 11 um, or a group with its flops in two rows,
 would bring a group into each channel.
 
@@ -2268,10 +2268,8 @@ Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
 Figures at SS unless a corner is named, from the partition's sign-off run
-DS1 (partition run 8) and the top's DS2 (top run 9), record rf64_closure.
-The release run of release 2.1 (record release_2_1) rebuilt both from a
-clean checkout of its commit as DS3 and DS4, SIGNOFF PASS under the release
-bars, with every figure below unchanged.
+DS7 (partition run P9) and the top's DS8 (top run T10), on the update queue
+of twelve entries (record update_credits).
 
 .. list-table::
    :header-rows: 1
@@ -2283,12 +2281,12 @@ bars, with every figure below unchanged.
      - Top
    * - ``clk_mesh`` setup and hold
      - 1.111 ns, 35 ps setup and 10 ps hold uncertainty, 5% OCV
-     - setup +8.5 ps, hold +10.1 ps at FF
-     - setup +36.2 ps, hold +5.0 ps at FF
+     - setup +10.1 ps, hold +10.0 ps at FF
+     - setup +35.2 ps, hold +8.8 ps at FF
    * - Flat timing over both levels
      - setup at SS, hold at FF
      -
-     - setup +23.0 ps at SS, hold +9.3 ps at FF
+     - setup +13.0 ps at SS, hold +7.0 ps at FF
    * - Latency
      - snoop at most 7, miss at most 6 cycles
      -
@@ -2297,19 +2295,19 @@ bars, with every figure below unchanged.
      - 1,000 snoops, misses and updates per 1,000 cycles, updates deferred
        only by a bank conflict with a snoop
      -
-     - 1,000 of each in the workload run; the update deferral is not met
-       (section Update)
+     - 1,000 of each in the workload run; update port wait 0 cycles, and
+       the bound of section Update
    * - Skew and insertion, flat
      - at most 100 ps and 595 ps
      -
-     - 84.9 ps and 501.9 ps (latest sink)
+     - 82.0 ps and 501.6 ps (latest sink)
    * - Die area
      - at most 12,600 and 76,300 um²
      - 12,189 um²
      - 73,949 um²
    * - Utilization
      - 48%
-     - 48.8%
+     - 49.9%
      - 71.4% (strips and channels)
    * - Global route overflow
      - none, bank row ends and corridors
@@ -2317,24 +2315,24 @@ bars, with every figure below unchanged.
      - no edge without a free track
    * - SLVT share
      - at most 25% of cells
-     - 9.0%
-     - 2.7%
+     - 5.6%
+     - 2.5%
    * - Static drop
      - 0.5% and 1.5%, each half at 0.94 mW
-     - 0.34%
-     - 1.14%, each partition at 14.47 mW
+     - 0.29%
+     - 1.17%, each partition at 14.90 mW
    * - Power (TT, workload run)
      -
-     - 14.47 mW
-     - 68.99 mW, the partitions included
+     - 14.90 mW
+     - 70.61 mW, the partitions included
    * - Hold delay cells
      - at most 7,666 in the block
-     - 560
-     - 3,284, 5,524 in the block
+     - 682
+     - 3,315, 6,043 in the block
    * - Cells, placed
      - 44,000 and 32,000
-     - 24,866
-     - 25,133
+     - 25,605
+     - 25,156
    * - Macros
      - 8 and 2, 34 in the block
      - 8

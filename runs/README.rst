@@ -35,13 +35,15 @@ groups alone (``--only timing``); S27 is the full sign-off of run 18 in the
 working checkout with ``--record``, and the release run of record
 release_2_0 rebuilds it as S28. S29 signs run 18 off again, rebuilt
 unchanged, under the bench's port wait pattern (record update_port_wait).
+Partition run 19 carries the update queue of twelve entries, and S30 is its
+sign-off in the working checkout with ``--record`` (record update_credits).
 Record grade_900_baseline times release
 1.4's layout at 1.111 ns before any change.
 
 .. image:: core_filter_layout.png
    :width: 600
 
-The routed partition of run 14, with the four banks along the north edge,
+The routed partition of run 19, with the four banks along the north edge,
 M5 straps in red, M6 straps in blue and the spare cells in green.
 
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
@@ -129,6 +131,9 @@ S28  release run of commit fe368d0           PASS (under         +14.3   0      
      (release 2.0)                           --release)
 S29  sign-off of 18 rebuilt, commit          PASS (with          +14.3   0       +9.7         0            0    3,716.0
      da7c7da, new bench                      ``--record``)
+19   update queue of twelve entries          GDS                 +15.5   0       +10.1        0            0    3,846.0
+S30  sign-off of 19, working checkout        PASS (with          +21.9   0       +9.7         0            0    3,846.0
+                                             ``--record``)
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -140,9 +145,9 @@ signs off), core_filter_08 (banks clocked with the flops), core_filter_09
 count table and the outline set again); runs 12a to 12 are in record
 hold_cells and runs 13a to 14 in record spare_cells.
 ``signoff.csv`` is written by ``signoff run --record``, and holds the figures
-of partition run S27 and top run S26 (release 2.0), those of top run S18
-(``snoop_filter_eco``, release 1.4), and those of the derivative's DS1 and
-DS2.
+of partition run S30 and top run S29, those of top run S18
+(``snoop_filter_eco``, release 1.4), and those of the derivative's DS7 and
+DS8.
 
 Top level
 ---------
@@ -166,7 +171,9 @@ partition's S23, S21 and S22 on its S24, S23 and S24 on its S25, and S25 on
 its S26; S26 is the full sign-off of run 19 on the partition's S27, and the
 release run rebuilds it as S27. S28 is run 19 rebuilt unchanged and signed
 off on the partition's S29 under the bench's port wait pattern, open on its
-goal (record update_port_wait).
+goal (record update_port_wait). Top run 20 is laid out on partition run 19
+with the update queue of twelve entries, and S29 signs it off on the
+partition's S30 (record update_credits).
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
@@ -259,6 +266,8 @@ S27  release run of commit fe368d0              PASS (under     +49.5   0       
      (release 2.0)                              --release)
 S28  sign-off of 19 rebuilt on S29, commit      OPEN (goals,    +49.5   0       +8.0         0         0    3,574.0
      da7c7da, new bench                         ``--record``)
+20   on partition 19, update queue of twelve    GDS             +53.8   0       +10.2        0         0    3,571.4
+S29  sign-off of 20 on S30, working checkout    PASS            +49.6   0       +5.0         0         0    3,571.4
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 
 The 64-row derivative
@@ -271,12 +280,15 @@ the working checkout, with ``--record``, wrote the derivative's rows of
 ``signoff.csv``: DS1 for partition run P8 and DS2 for top run T9. The
 release run of record release_2_1 rebuilds them as DS3 and DS4. DS5 and
 DS6 sign them off again, rebuilt unchanged, under the bench's port wait
-pattern and its goal (record update_port_wait).
+pattern and its goal (record update_port_wait). Partition run P9 and top
+run T10 carry the update queue of twelve entries (flow figures +15.1 and
++41.7 ps setup, +10.2 and +10.4 ps hold), and DS7 and DS8 are their sign-off
+runs in the working checkout with ``--record`` (record update_credits).
 
 .. image:: core_filter_rf64_layout.png
    :width: 600
 
-The derivative's routed partition of run P8, with the eight bank halves in
+The derivative's routed partition of run P9, with the eight bank halves in
 four facing pairs along the north edge.
 
 ===  ======================================  ===========  ======  ===========  ======
@@ -294,4 +306,8 @@ DS5  sign-off of P8 rebuilt, commit          PASS         +8.5    +10.1        0
 DS6  sign-off of T9 rebuilt on DS5, commit   OPEN         +36.2   +5.0         1.14%
      da7c7da, new bench, ``--record``,
      goal open
+DS7  sign-off of P9, working checkout,       PASS         +10.1   +10.0        0.29%
+     ``--record``
+DS8  sign-off of T10 on DS7, working         PASS         +35.2   +8.8         1.17%
+     checkout, ``--record``
 ===  ======================================  ===========  ======  ===========  ======
