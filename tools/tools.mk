@@ -52,8 +52,10 @@ SYNTH_EXTRA_LIBS_snoop_filter ?=
 
 .SECONDEXPANSION:
 
+# The top is timed through the partition's slow view when there is one, so
+# that view is brought up to date first
 $(foreach level,$(LEVELS),$(BUILD)/synth/$(level)/synth.v): $(BUILD)/synth/%/synth.v: tools/synth.tcl $$(call rtl_list,$$*) $$(call nested_lists,$$(call rtl_list,$$*)) \
-    $$(call read_list,$$(call rtl_list,$$*)) $$(call synth_sdc,$$*)
+    $$(call read_list,$$(call rtl_list,$$*)) $$(call synth_sdc,$$*) $$(SYNTH_EXTRA_LIBS_$$*)
 	@mkdir -p $(@D)
 	@echo "synthesis of $* with $(call synth_sdc,$*), log in $(@D)/synth.log"
 	@$(SYNTH) tools/synth.tcl top $* out $(@D) threads $(THREADS) \
