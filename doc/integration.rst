@@ -46,8 +46,11 @@ L2 controllers
 
 Each L2 must send the fill update for a line no later than its miss for that
 line, and the evict update only once the line is gone and its writeback is
-complete. Only operations 01 (fill) and 10 (evict) count. The L2s are reset
-with ``rst_mesh_n`` and follow the same credit start rule as the mesh stop.
+complete. Only operations 01 (fill) and 10 (evict) count. An L2 holds at most
+six update credits, and its updates held by snoops to their bank leave it
+credits for the other banks (Region snoop filter: interface, section Counts).
+The L2s are reset with ``rst_mesh_n`` and follow the same credit start rule as
+the mesh stop.
 
 Resets and straps
 -----------------

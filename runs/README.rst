@@ -36,7 +36,8 @@ working checkout with ``--record``, and the release run of record
 release_2_0 rebuilds it as S28. S29 signs run 18 off again, rebuilt
 unchanged, under the bench's port wait pattern (record update_port_wait).
 Partition run 19 carries the update queue of twelve entries, and S30 is its
-sign-off in the working checkout with ``--record`` (record update_credits).
+sign-off in the working checkout with ``--record``, and S31 its rebuild from
+a clean clone under the release bars (record update_credits).
 Record grade_900_baseline times release
 1.4's layout at 1.111 ns before any change.
 
@@ -134,6 +135,8 @@ S29  sign-off of 18 rebuilt, commit          PASS (with          +14.3   0      
 19   update queue of twelve entries          GDS                 +15.5   0       +10.1        0            0    3,846.0
 S30  sign-off of 19, working checkout        PASS (with          +21.9   0       +9.7         0            0    3,846.0
                                              ``--record``)
+S31  run 19 rebuilt from a clean clone of    PASS (under         +21.9   0       +9.7         0            0    3,846.0
+     commit aab958f                          --release)
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -145,9 +148,9 @@ signs off), core_filter_08 (banks clocked with the flops), core_filter_09
 count table and the outline set again); runs 12a to 12 are in record
 hold_cells and runs 13a to 14 in record spare_cells.
 ``signoff.csv`` is written by ``signoff run --record``, and holds the figures
-of partition run S30 and top run S29, those of top run S18
+of partition run S30 and top run S31, those of top run S18
 (``snoop_filter_eco``, release 1.4), and those of the derivative's DS7 and
-DS8.
+DS11.
 
 Top level
 ---------
@@ -173,7 +176,9 @@ release run rebuilds it as S27. S28 is run 19 rebuilt unchanged and signed
 off on the partition's S29 under the bench's port wait pattern, open on its
 goal (record update_port_wait). Top run 20 is laid out on partition run 19
 with the update queue of twelve entries, and S29 signs it off on the
-partition's S30 (record update_credits).
+partition's S30. Top run 21 is the clean build of commit aab958f, whose
+synthesis read partition run 19's final views; S30 failed only its record
+and S31 signs it off with ``--record`` (record update_credits).
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
@@ -268,6 +273,10 @@ S28  sign-off of 19 rebuilt on S29, commit      OPEN (goals,    +49.5   0       
      da7c7da, new bench                         ``--record``)
 20   on partition 19, update queue of twelve    GDS             +53.8   0       +10.2        0         0    3,571.4
 S29  sign-off of 20 on S30, working checkout    PASS            +49.6   0       +5.0         0         0    3,571.4
+21   clean clone of commit aab958f, the top     GDS             n/r     n/r     n/r          0         0    3,552.6
+     synthesized on partition run 19's views
+S30  sign-off of 21 under --release             FAIL (record)   +61.8   0       +4.8         0         0    3,552.6
+S31  sign-off of 21 with ``--record``           PASS            +61.8   0       +4.8         0         0    3,552.6
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 
 The 64-row derivative
@@ -283,7 +292,10 @@ DS6 sign them off again, rebuilt unchanged, under the bench's port wait
 pattern and its goal (record update_port_wait). Partition run P9 and top
 run T10 carry the update queue of twelve entries (flow figures +15.1 and
 +41.7 ps setup, +10.2 and +10.4 ps hold), and DS7 and DS8 are their sign-off
-runs in the working checkout with ``--record`` (record update_credits).
+runs in the working checkout with ``--record``. The clean build of commit
+aab958f rebuilt P9 (DS9) but gave a different top, T11, since the working
+build had synthesized T10 on the partition's older views; DS10 failed only
+its record, and DS11 signs T11 off with ``--record`` (record update_credits).
 
 .. image:: core_filter_rf64_layout.png
    :width: 600
@@ -291,23 +303,28 @@ runs in the working checkout with ``--record`` (record update_credits).
 The derivative's routed partition of run P9, with the eight bank halves in
 four facing pairs along the north edge.
 
-===  ======================================  ===========  ======  ===========  ======
-Run  State                                   Verdict      WNS ps  Hold WNS ps  Drop
-===  ======================================  ===========  ======  ===========  ======
-DS1  sign-off of P8, working checkout        PASS         +8.5    +10.1        0.34%
-DS2  sign-off of T9 on DS1, working          PASS         +36.2   +5.0         1.14%
-     checkout
-DS3  release run of commit ce8aa39           PASS (under  +8.5    +10.1        0.34%
-     (release 2.1), P8 rebuilt               --release)
-DS4  release run of commit ce8aa39           PASS (under  +36.2   +5.0         1.14%
-     (release 2.1), T9 on DS3                --release)
-DS5  sign-off of P8 rebuilt, commit          PASS         +8.5    +10.1        0.34%
-     da7c7da, new bench, ``--record``
-DS6  sign-off of T9 rebuilt on DS5, commit   OPEN         +36.2   +5.0         1.14%
-     da7c7da, new bench, ``--record``,
-     goal open
-DS7  sign-off of P9, working checkout,       PASS         +10.1   +10.0        0.29%
-     ``--record``
-DS8  sign-off of T10 on DS7, working         PASS         +35.2   +8.8         1.17%
-     checkout, ``--record``
-===  ======================================  ===========  ======  ===========  ======
+====  ======================================  ===========  ======  ===========  ======
+Run   State                                   Verdict      WNS ps  Hold WNS ps  Drop
+====  ======================================  ===========  ======  ===========  ======
+DS1   sign-off of P8, working checkout        PASS         +8.5    +10.1        0.34%
+DS2   sign-off of T9 on DS1, working          PASS         +36.2   +5.0         1.14%
+      checkout
+DS3   release run of commit ce8aa39           PASS (under  +8.5    +10.1        0.34%
+      (release 2.1), P8 rebuilt               --release)
+DS4   release run of commit ce8aa39           PASS (under  +36.2   +5.0         1.14%
+      (release 2.1), T9 on DS3                --release)
+DS5   sign-off of P8 rebuilt, commit          PASS         +8.5    +10.1        0.34%
+      da7c7da, new bench, ``--record``
+DS6   sign-off of T9 rebuilt on DS5, commit   OPEN         +36.2   +5.0         1.14%
+      da7c7da, new bench, ``--record``,
+      goal open
+DS7   sign-off of P9, working checkout,       PASS         +10.1   +10.0        0.29%
+      ``--record``
+DS8   sign-off of T10 on DS7, working         PASS         +35.2   +8.8         1.17%
+      checkout, ``--record``
+DS9   P9 rebuilt from a clean clone of        PASS (under  +10.1   +10.0        0.29%
+      commit aab958f                          --release)
+DS10  T11, the top of that clean build,       FAIL         +0.8    +10.0        1.17%
+      under --release                         (record)
+DS11  T11 with ``--record``                   PASS         +0.8    +10.0        1.17%
+====  ======================================  ===========  ======  ===========  ======

@@ -44,19 +44,19 @@ snoop_filter,bench_snoop_per_kcycle,1000
 snoop_filter,bench_update_extra_wait_cycles,0
 snoop_filter,bench_update_per_kcycle,1000
 snoop_filter,bench_update_port_wait_cycles,0
-snoop_filter,cell_area_um2,3571.39
+snoop_filter,cell_area_um2,3552.59
 snoop_filter,core_area_um2,64631.5
 snoop_filter,die_area_um2,64800
-snoop_filter,excepted_endpoints,9701
+snoop_filter,excepted_endpoints,9833
 snoop_filter,exceptions,16
-snoop_filter,hold_slack_ns,0.005009
+snoop_filter,hold_slack_ns,0.004804
 snoop_filter,max_delays_ns,11.111
 snoop_filter,period_ns,1.111
-snoop_filter,power_mw,60.7296
-snoop_filter,setup_slack_ns,0.04965
-snoop_filter,synth_cells,16290
-snoop_filter,timed_endpoints,23632
-snoop_filter,wire_length_um,335143
+snoop_filter,power_mw,60.6508
+snoop_filter,setup_slack_ns,0.061767
+snoop_filter,synth_cells,16318
+snoop_filter,timed_endpoints,23830
+snoop_filter,wire_length_um,329778
 snoop_filter_eco,bench_miss_latency_cycles,5
 snoop_filter_eco,bench_miss_per_kcycle,1000
 snoop_filter_eco,bench_snoop_latency_cycles,6
@@ -83,16 +83,16 @@ snoop_filter_rf64,bench_snoop_per_kcycle,1000
 snoop_filter_rf64,bench_update_extra_wait_cycles,0
 snoop_filter_rf64,bench_update_per_kcycle,1000
 snoop_filter_rf64,bench_update_port_wait_cycles,0
-snoop_filter_rf64,cell_area_um2,3612.2
+snoop_filter_rf64,cell_area_um2,3615.15
 snoop_filter_rf64,core_area_um2,73819
 snoop_filter_rf64,die_area_um2,73949.3
-snoop_filter_rf64,excepted_endpoints,9795
+snoop_filter_rf64,excepted_endpoints,9831
 snoop_filter_rf64,exceptions,16
-snoop_filter_rf64,hold_slack_ns,0.008796
+snoop_filter_rf64,hold_slack_ns,0.009995
 snoop_filter_rf64,max_delays_ns,11.111
 snoop_filter_rf64,period_ns,1.111
-snoop_filter_rf64,power_mw,70.6137
-snoop_filter_rf64,setup_slack_ns,0.035189
-snoop_filter_rf64,synth_cells,16330
-snoop_filter_rf64,timed_endpoints,23773
-snoop_filter_rf64,wire_length_um,352014
+snoop_filter_rf64,power_mw,70.788
+snoop_filter_rf64,setup_slack_ns,0.000774
+snoop_filter_rf64,synth_cells,16321
+snoop_filter_rf64,timed_endpoints,23827
+snoop_filter_rf64,wire_length_um,353310

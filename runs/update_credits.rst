@@ -81,6 +81,67 @@ The project's checks (rules, flat timing and clocks, targets, cell classes,
 spare tables, pins, timing views, four-state check, proofs, scan flush and
 placed-netlist equivalence) passed on both builds.
 
+Clean builds
+------------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` and one ``make signoff-rf64
+SIGNOFF_FLAGS=--release`` ran side by side from clean clones of commit
+aab958f, on four threads each (75 min 17 s and 76 min 43 s), beside a CI
+rehearsal. The partitions rebuilt equal to partition run 19 and P9 and were
+signed off under the release bars as S31 and DS9 (SIGNOFF PASS, every
+figure within the record). The tops were not:
+
+::
+
+  FAIL  record       21 of 22 items passed, 0 s
+          fail excepted_endpoints: 9833, recorded as 9701 (within 0.02)
+  SIGNOFF FAIL snoop_filter (not signed off): 28 passed; failed: record
+  FAIL  record       20 of 22 items passed, 0 s
+          fail excepted_endpoints: 9831, recorded as 9795 (within 0.02)
+          fail setup_slack_ns: 0.000774, recorded as 0.035189 (within 0.0222)
+  SIGNOFF FAIL snoop_filter_rf64 (not signed off): 28 passed; failed: record
+
+The working build had written the partition's views twice, first from the
+routed stage and then from the final stage after its ECO round, and the
+top's synthesis, which reads the partition's slow view without depending on
+it in make, had run in between. Its tops (top run 20 and T10) were therefore
+synthesized on the older view (16,290 and 16,330 cells against 16,318 and
+16,321 in the clean builds) and placed differently. The flow now makes the
+view a prerequisite of the top's synthesis (commit 4906183). The clean
+builds are the ones that rebuild from the committed files, so their tops
+were signed off again with ``--record`` on the same build folders: top
+S31 and derivative DS11, both SIGNOFF PASS. Top run 20 and T10 and their
+sign-off runs S29 and DS8 stand only as the working runs. The clean builds'
+tops are top run 21 and T11.
+
+=============================  ===================  ===================
+Top                            Working build        Clean build
+=============================  ===================  ===================
+900 MHz block: run             top run 20, S29      top run 21, S31
+cells, synthesized / placed    16,290 / 25,159      16,318 / 24,614
+setup / hold, sign-off         +49.6 / +5.0 ps      +61.8 / +4.8 ps
+flat setup SS / hold FF        +40.4 / +8.0 ps      +40.4 / +5.3 ps
+derivative: run                T10, DS8             T11, DS11
+cells, synthesized / placed    16,330 / 25,156      16,321 / 25,397
+setup / hold, sign-off         +35.2 / +8.8 ps      +0.8 / +10.0 ps
+flat setup SS / hold FF        +13.0 / +7.0 ps      -9.6 / +10.0 ps
+=============================  ===================  ===================
+
+The partitions' sign-off runs S31 and DS9 caught 28 of 30 mutants: the bench
+now catches survivor 17.
+
+In the clean builds the project's checks failed twice: the top's spare
+table (written from top run 20) and, in the derivative, flat timing over
+both levels at SS, setup -9.6 ps (TNS -78.6 ps) with the 5% OCV derates.
+The check names no path; timed again with the derates off, the worst path
+runs from ``l2_1_update_data[4]`` through the region hash into
+``u_core_filter1/u_count_table.queue_index[3][4]`` (+51.7 ps then). The
+derivative top alone reads +0.8 ps on the same input up to the partition's
+pin, and
+its routed ECO round could not repair it (three endpoints, no cell to
+change on the port-to-pin wire). The spare tables are written again from
+the clean builds; the flat setup miss stays open.
+
 Not done here: the class shares of the port budgets
 (``scripts/timing_classes.tcl``) were not measured again on these layouts,
 and the derivative partition's spare reach is 39.7 um, as before.
