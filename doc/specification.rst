@@ -2268,8 +2268,9 @@ Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
 Figures at SS unless a corner is named, from the partition's sign-off run
-DS7 (partition run P9) and the top's DS8 (top run T10), on the update queue
-of twelve entries (record update_credits).
+DS9 (partition run P9) and the top's DS11 (top run T11), the clean build of
+commit aab958f with the update queue of twelve entries (record
+update_credits).
 
 .. list-table::
    :header-rows: 1
@@ -2282,11 +2283,11 @@ of twelve entries (record update_credits).
    * - ``clk_mesh`` setup and hold
      - 1.111 ns, 35 ps setup and 10 ps hold uncertainty, 5% OCV
      - setup +10.1 ps, hold +10.0 ps at FF
-     - setup +35.2 ps, hold +8.8 ps at FF
+     - setup +0.8 ps, hold +10.0 ps at FF
    * - Flat timing over both levels
      - setup at SS, hold at FF
      -
-     - setup +13.0 ps at SS, hold +7.0 ps at FF
+     - not met: setup -9.6 ps at SS; hold +10.0 ps at FF
    * - Latency
      - snoop at most 7, miss at most 6 cycles
      -
@@ -2300,7 +2301,7 @@ of twelve entries (record update_credits).
    * - Skew and insertion, flat
      - at most 100 ps and 595 ps
      -
-     - 82.0 ps and 501.6 ps (latest sink)
+     - 74.7 ps and 498.1 ps (latest sink)
    * - Die area
      - at most 12,600 and 76,300 um²
      - 12,189 um²
@@ -2316,7 +2317,7 @@ of twelve entries (record update_credits).
    * - SLVT share
      - at most 25% of cells
      - 5.6%
-     - 2.5%
+     - 3.5%
    * - Static drop
      - 0.5% and 1.5%, each half at 0.94 mW
      - 0.29%
@@ -2324,15 +2325,15 @@ of twelve entries (record update_credits).
    * - Power (TT, workload run)
      -
      - 14.90 mW
-     - 70.61 mW, the partitions included
+     - 70.79 mW, the partitions included
    * - Hold delay cells
      - at most 7,666 in the block
      - 682
-     - 3,315, 6,043 in the block
+     - 3,519, 6,247 in the block
    * - Cells, placed
      - 44,000 and 32,000
      - 25,605
-     - 25,156
+     - 25,397
    * - Macros
      - 8 and 2, 34 in the block
      - 8
