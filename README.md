@@ -206,8 +206,8 @@ Open:
   100 spare flops and the clock gate copies that it could not pair. The
   placed netlists are proved at both levels of both products, and sign-off's
   equiv and rtl checks prove the routed netlists.
-* `make ci` takes more than the 20 minutes aimed at (28m50s, section Tools
-  and commands).
+* `make ci` takes more than the 20 minutes aimed at (24 to 29 minutes,
+  section Tools and commands).
 
 Figures that rest on the register files' typical-only Liberty (their timing
 and power) are estimates, and the chip's bump map for the drop runs is
@@ -305,9 +305,9 @@ runs the four-state check and the update throughput bench of both products
 and the formal proofs, takes
 release 2.0's partition through global placement and holds it to its
 floorplan and scan targets, proves that netlist equal to the RTL, and runs
-`signoff run --early` on both levels. On this machine it took 28m50s with
-an empty HOME on a fresh clone of commit b42444d, beside the two release
-runs of that commit, over the 20 minutes aimed at: the four sign-off runs go
+`signoff run --early` on both levels. On this machine it took 24m02s with
+an empty HOME on a fresh clone of commit b66139c, and 28m50s on one of
+b42444d beside two sign-off builds, over the 20 minutes aimed at: the four sign-off runs go
 one after the other, each with its mutant run of about five minutes.
 
 Other targets:
