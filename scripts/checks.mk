@@ -63,6 +63,28 @@ check-targets:
 	$(call targets,snoop_filter$(LEVEL_SUFFIX),$(ROUTED_DEF_snoop_filter),$(FINAL_NETLIST_snoop_filter),$(PARTITION_LEF)) || status=1; \
 	exit $$status
 
+# The partition's port shares: for every partition port, the budget at which
+# the partition alone would read the slack that the top, timing the
+# partition as its slow view, reads at that pin of its worst instance
+# (scripts/port_budgets.py), at SS in the functional mode, on the sign-off
+# runs' netlists and parasitics. Outside make signoff; run after it.
+PORT_SHARES_DIR = $(CHECKS_DIR)/port_shares
+port_share_session = CLASS_TOP=$(1) CLASS_CORNER=SS CLASS_SDC=$(2) CLASS_TOP_NETLIST=$(FINAL_NETLIST_$(1)) \
+  CLASS_TOP_SPEF=$(SIGNOFF_OUT_$(1))/parasitics/SS.spef CLASS_JSON=$(PORT_SHARES_DIR)/$(1).json \
+  CLASS_PIN_SLACKS=$(PORT_SHARES_DIR)/$(1)_pins.txt $(3) \
+  $(OPENROAD_EXE) -exit scripts/timing_classes.tcl > $(PORT_SHARES_DIR)/$(1).log 2>&1 \
+  || { tail -5 $(PORT_SHARES_DIR)/$(1).log; false; }
+
+.PHONY: port-shares
+port-shares:
+	@rm -rf $(PORT_SHARES_DIR) && mkdir -p $(PORT_SHARES_DIR)
+	@$(call port_share_session,core_filter,constraints/$(SDC_PREFIX_core_filter)_func.sdc,)
+	@$(call port_share_session,snoop_filter,constraints/snoop_filter_func.sdc,CLASS_PARTITION=core_filter CLASS_VIEW_LIB=$(BUILD)/views/core_filter_slow.lib)
+	@grep -h "^timing classes:" $(PORT_SHARES_DIR)/core_filter.log $(PORT_SHARES_DIR)/snoop_filter.log
+	@$(PYTHON) scripts/port_budgets.py $(PORT_SHARES_DIR)/core_filter_pins.txt $(PORT_SHARES_DIR)/snoop_filter_pins.txt \
+	  --sdc constraints/$(SDC_PREFIX_core_filter)_func.sdc > $(PORT_SHARES_DIR)/shares.txt; \
+	  status=$$?; cat $(PORT_SHARES_DIR)/shares.txt; exit $$status
+
 # Placed cells of each level by class, against synthesis and the plan.
 # Every level holds spare cells from release 1.3 on, and
 # CELL_SPARES_EXPECTED=0 reads the databases of an earlier release.
@@ -378,4 +400,15 @@ checks-selftest:
 	  --compare signoff/snoop_filter_rf64_feed.toml,'^PASS bump map: VDD 240 points' '^PASS bump map: VSS 240 points')
 	@$(call expect,fail,bump_map_shifted,$(PYTHON) scripts/bump_map.py --die 360 180 --origin 30 13.5 \
 	  --compare signoff/snoop_filter_common.toml,'^FAIL bump map: VDD differs .*70 points missing$(comma) 70 new')
+	@$(PYTHON) tests/cases/budget_cases.py $(SELFTEST_DIR)/budgets >> $(SELFTEST_DIR)/cases.log
+	@$(call expect,pass,port_budgets,$(PYTHON) scripts/port_budgets.py $(SELFTEST_DIR)/budgets/budgets_partition.txt \
+	  $(SELFTEST_DIR)/budgets/budgets_top.txt --sdc $(SELFTEST_DIR)/budgets/budgets.sdc, \
+	  '^l2_update_\* +input +785 +790.0 +-5.0 +u_a/l2_update_data\[1\]' '^hub_\* +input +700 +710.0 ' \
+	  '^PASS port budgets: 5 classes measured$(comma) 1 within their budgets$(comma) 4 over')
+	@$(call expect,fail,port_budgets_unclassed,$(PYTHON) scripts/port_budgets.py $(SELFTEST_DIR)/budgets/budgets_unclassed.txt \
+	  $(SELFTEST_DIR)/budgets/budgets_top.txt --sdc $(SELFTEST_DIR)/budgets/budgets.sdc, \
+	  '^FAIL port budgets: 1 timed partition ports in no class$(comma) such as mesh_spare')
+	@$(call expect,fail,port_budgets_bad_sdc,$(PYTHON) scripts/port_budgets.py $(SELFTEST_DIR)/budgets/budgets_partition.txt \
+	  $(SELFTEST_DIR)/budgets/budgets_top.txt --sdc $(SELFTEST_DIR)/budgets/budgets_bad.sdc, \
+	  '^FAIL port budgets: .*budgets_bad.sdc:9: unreadable ports')
 	@echo "checks-selftest: every script passed its clean cases and failed its faulty ones"
