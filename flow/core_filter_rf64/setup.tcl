@@ -8,10 +8,19 @@ source flow/core_filter/setup.tcl
 # hub and L2 ports are kept: each stage after it marks them dont_touch when
 # it loads. The scan ports' buffers stay free, since the chains are ordered
 # again along the clock tree.
+# The wire from an input pin to its buffer is kept too, so that no repair
+# puts a cell ahead of the buffer. The L2 inputs of the two west partitions
+# come over about 156 um of corridor wire from the east strip, and in flat
+# timing of the derivative's layouts (partition run P10 under top run T15)
+# sign-off read 206 ps of slew at the first cell inside the partition. There
+# a hold delay cell (BUFx4) between the pin and the port buffer took 95 ps at
+# SS, and flat setup missed by 3.1 ps from l2_3_update_valid. Behind the
+# port buffer the slew is the partition's own.
 rename design_settings level_design_settings
 proc design_settings {} {
   level_design_settings
   set buffers {}
+  set input_wires {}
   foreach bterm [[flow_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || ![regexp {^(hub|l2)_} [$bterm getName]]} {
@@ -22,10 +31,16 @@ proc design_settings {} {
       if {[string match BUF* [$master getName]] &&
           ([$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
         lappend buffers [[$iterm getInst] getName]
+        if {[$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 1} {
+          lappend input_wires [$net getName]
+        }
       }
     }
   }
   if {[llength $buffers]} {
     set_dont_touch [get_cells $buffers]
+  }
+  if {[llength $input_wires]} {
+    set_dont_touch [get_nets $input_wires]
   }
 }
