@@ -44,3 +44,18 @@ proc design_settings {} {
     set_dont_touch [get_nets $input_wires]
   }
 }
+
+# scan_en switches only in the shift mode, at ten times the period, and the
+# functional constraints hold it low, so no sign-off mode times it within one
+# period of clk_mesh. The flow leaves it free for the shift paths' hold
+# repair (read_constraints), and times its setup at eight periods, as the
+# top's flow does. Timed within one period at its 745 ps budget, its tree to
+# the 4,505 scan enables took 634 buffers of setup repair on partition run
+# P14 (293 on P9), and the partition's cells came to 50.05% of its core,
+# over the 50% that its outline allows.
+rename level_constraints level_constraints_release_2_0
+proc level_constraints {} {
+  level_constraints_release_2_0
+  set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk_mesh]
+  set_multicycle_path -hold 7 -from [get_ports scan_en] -to [get_clocks clk_mesh]
+}
