@@ -578,7 +578,15 @@ with
 which lays out ``core_filter_rf64`` and ``snoop_filter_rf64`` into
 ``build/rf64/``, writes the views into ``build/rf64/views`` and runs the
 sign-off command and the project's checks at both levels. The same targets
-without ``VARIANT`` build release 2.0. The release run of the derivative,
-``make signoff-rf64 SIGNOFF_FLAGS=--release``, adds release 2.0's two
-levels rebuilt in ``build/`` and compared with the digests of release 2.0's
-release run.
+without ``VARIANT`` build the 900 MHz block. The derivative's release run
+is ``make signoff-rf64 SIGNOFF_FLAGS=--release``.
+
+Spare cells
+~~~~~~~~~~~
+
+Each partition of the derivative carries 30 groups of spare cells (510
+cells), four more than release 2.0's partition: one below each bank
+channel, since no group fits in a channel's rows. The top carries 25, as in
+release 2.0. Every spare is listed in ``doc/spares_core_filter_rf64.csv``
+and ``doc/spares_snoop_filter_rf64.csv``, and the rules of `Spare cells`_
+apply unchanged.

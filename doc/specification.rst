@@ -1243,6 +1243,31 @@ where both levels keep about 160 ps of slack. Shares of pins with that much
 slack follow the top's repair, which leaves such paths as they are: on top
 run 18 the scan inputs' share was 801 ps.
 
+Measured again with ``make port-shares`` on the layouts of the twelve-entry
+update queue (partition S33, top S33, the clean build of commit e8af14b,
+equal to S31 and S31 of commit aab958f), the shares are:
+
+=================================  ================  ================  ================
+Partition ports                    Budget            Share             In hand
+                                   (in, out)         (in, out)         (in, out)
+=================================  ================  ================  ================
+``hub_*``                          690, 740 ps       670, 715 ps       20, 25 ps
+``l2_miss_*``                      800, 765 ps       775, 731 ps       26, 34 ps
+``l2_update_*``                    790, 750 ps       767, 716 ps       23, 34 ps
+``l2_snoop_*``                     760, 775 ps       746, 782 ps       14, −7 ps
+``rst_n``                          400 ps            339 ps            62 ps
+``scan_en``, ``scan_in``,          730, 760 ps       738, 789 ps       −8, −29 ps
+``scan_out``
+=================================  ================  ================  ================
+
+The L2 snoop outputs, the scan inputs and the scan outputs read over their
+budgets, all at pins where both levels keep 70 ps or more (79.0 and 72.0 ps,
+151.8 and 144.2 ps, 135.9 and 107.1 ps). A partition laid out with those
+budgets at 795, 750 and 800 ps (partition run 20, record rf64_flat_setup)
+read setup +20.1 ps against +21.9 ps, and the top laid out on it +31.1 ps
+against +61.8 ps, since its update inputs came out slower inside the
+partition; so the 900 MHz block keeps the budgets above and its layouts.
+
 The 900 MHz grade
 -----------------
 
@@ -1867,8 +1892,7 @@ Counts, and fails above 0. The top's limits hold it as the goal
 ``bench_update_extra_wait_cycles``, at most 0. It also prints
 ``update_port_wait_cycles``, the cycles in which an update to a bank that no
 snoop reads was due while the L2 held no credit, which the goal
-``bench_update_port_wait_cycles`` bounds at 0. It reads 0, where a queue
-that returned a credit only when its update read would read 57.
+``bench_update_port_wait_cycles`` bounds at 0. It reads 0.
 
 Each path has one cycle in hand against its bound, for a stage that placement
 may ask for.
@@ -2215,29 +2239,70 @@ each level's cells, static drop of 0.5% and 1.5%, flat skew at most 100 ps
 and insertion at most 595 ps, at most 7,666 hold delay cells in the block and
 no violation of the manufacturability rules.
 
-The partition's budgets are measured again from the derivative's top with
-``scripts/port_budgets.py`` (see `Budgets`_), because the top's share of each
-port class moves with the new outline, its longer wires and its clock
-balance. Each budget is the larger of two measurements with about 10 ps in
-hand (record rf64_closure). The shares below are those of the final runs,
-partition run 8 and top run 7. Those of the scan inputs and the L2 update
-outputs read over their budgets there, where both levels keep 100 ps or more
-of slack, and such shares follow the top's repair from run to run.
+The partition's budgets are measured from the derivative's top with
+``make port-shares`` (``scripts/port_budgets.py``, see `Budgets`_), because
+the top's share of each port class moves with the new outline, its longer
+wires and its clock balance. Each budget was set at a share measured on top
+run T14 or T16 with about 10 ps in hand, or kept where that share fitted
+within it. The shares below are those of the final layouts,
+partition run P15 under top run T21 (record rf64_flat_setup). Where both levels keep 30 ps or more at the worst
+pin, the share follows the top's repair, which leaves such paths as they
+are, and moves from one layout to the next: ``rst_n`` read 321 to 431 ps over
+top runs T14 to T21.
+``scan_en`` keeps 745 ps: the top holds it in the functional mode, so no
+share is measured for it, and at 805 ps it broke the clock gate checks
+(record rf64_closure).
 
 =================================  ==============  ================  ================  =========
 Partition ports                    Release 2.0     Share on the      Budget            Mode
                                    (in, out)       derivative        (in, out)
                                                    (in, out)
 =================================  ==============  ================  ================  =========
-``hub_*``                          690, 740 ps     674, 690 ps       700, 725 ps       func
-``l2_miss_*``                      800, 765 ps     790, 674 ps       795, 730 ps       func
-``l2_update_*``                    790, 750 ps     783, 747 ps       785, 740 ps       func
-``l2_snoop_*``                     760, 775 ps     750, 755 ps       750, 775 ps       func
-``rst_n``                          400 ps          393 ps            430 ps            func
-``scan_en``, ``scan_in``,          730, 760 ps     767, 750 ps       745, 770 ps       func
-``scan_out``
+``hub_*``                          690, 740 ps     666, 677 ps       700, 725 ps       func
+``l2_miss_*``                      800, 765 ps     766, 713 ps       795, 755 ps       func
+``l2_update_*``                    790, 750 ps     761, 754 ps       785, 765 ps       func
+``l2_snoop_*``                     760, 775 ps     731, 791 ps       760, 805 ps       func
+``rst_n``                          400 ps          409 ps            430 ps            func
+``scan_in``, ``scan_out``          730, 760 ps     713, 777 ps       780, 825 ps       func
+``scan_en``                        730 ps          not measured      745 ps            func
 every port                         4.25 ns         not measured      4.25 ns           shift
 =================================  ==============  ================  ================  =========
+
+Every share lies within its budget. The L2 inputs of the two west partitions
+come over about 156 um of corridor wire from a ``BUFx12f`` in the east
+strip, with no row to stand a repeater on, and sign-off's extraction reads
+up to 206 ps of slew at the partition's pin. The wire from every hub and L2
+input pin to its port buffer is therefore kept free of other cells, so that
+no delay cell of the partition's hold repair meets that slew (on partition
+run P10 one took 95 ps there).
+
+Flat timing
+~~~~~~~~~~~
+
+Flat timing over both levels counts the top's input budgets from the mean
+arrival over every register of both levels, which at SS lies about 15 ps
+after the top's own registers, and at FF about 27 ps after them; the top
+alone counts from its own. So an L2 input into a partition needs more hold
+delay ahead of the pin for the top alone than flat, and every such cell
+costs the flat setup of that path. The top's hold repair adds whole delay
+cells at the clock tree and again after global routing, and on the clean
+build of commit aab958f ``l2_1_update_data[4]`` carried two ``HB2xp67``
+with 35.1 ps of hold at the pin, and flat setup missed by 9.6 ps. The
+derivative's routed round at the top therefore makes each delay cell of the
+hold repair on a path within 30 ps of setup the next lighter cell of its
+kind, where the hold through it keeps 17 ps. It repairs the top's hold to
+12 ps with the L2 and scan inputs timed 5 ps early, since sign-off read
+those ports' hold up to 5.1 ps under the router's extraction. Record
+rf64_flat_setup gives the runs. On the final layouts (partition run P15, top
+run T21) the first step finds no such cell, and flat setup is met by 24.6
+ps at SS.
+
+The partition's flow times ``scan_en`` at eight periods, as the top's flow
+does, since no sign-off mode times it within one period: the functional
+constraints hold it low and the shift mode runs at 10 ns. Timed within one
+period at its 745 ps budget, its tree to the 4,505 scan enables took 634
+buffers of setup repair on partition run P14, and the partition's cells
+came to 50.05% of its core; with the multicycle, 155 and 49.44% (P15).
 
 Spare groups
 ~~~~~~~~~~~~
@@ -2246,31 +2311,37 @@ The spares follow release 1.3's plan (see `Spare cells`_): the same group of
 cells, 26 groups in the partition on a 5 × 4 grid with six more at its
 control logic, and 25 at the top on a 3 × 6 grid over the west strip with
 seven more. The grids stretch with the outlines, to cells of about 26.6 ×
-21.9 um in the partition and about 30.5 × 32.0 um at the top.
+21.9 um in the partition and about 30.5 × 32.0 um at the top. In the
+partition the grid's north rows fall on the bank row, where no group fits
+in a channel's 5.7 um of rows (a group's four flops take 5.7 um with their
+gaps), so those groups stand under the row at the grid's columns, which fall
+on the bank halves, and the count table's registers high in a channel were
+39.7 um from the nearest (partition run P9). The derivative's partition
+therefore has one group below each bank channel, anchored at its bank's
+read select register, which stands in the channel, and its grid has three
+rows instead of four, since the fourth had stood just above the third below
+the bank row (``flow/core_filter_rf64/spares.tcl``): 15 grid groups, six at
+the control logic and four at the channels, 25 in all.
 
 =========  ======  =====  ========  ==========  =================
 Level      Groups  Cells  Area      Cell area   Farthest register
 =========  ======  =====  ========  ==========  =================
-partition  26      442    72.4 um²  1.9%        39.7 um
-top        25      425    69.6 um²  1.9%        29.0 um
+partition  25      425    69.6 um²  1.8%        28.6 um
+top        25      425    69.6 um²  1.9%        31.0 um
 =========  ======  =====  ========  ==========  =================
 
 Distances are Manhattan, from the farthest register to its nearest group's
-flops. The partition misses the 30 um of release 1.3's plan: the grid's
-north row falls on the bank row, where no group fits in a channel's 5.7 um
-of rows (a group's four flops take 5.7 um with their gaps), so those groups
-stand under the row, and the count table's registers high in a channel
-(``u_count_table.done_word[1][1]``) are 39.7 um from the nearest, 30.3 um in
-a straight line. Channels of 11 um, or a group with its flops in two rows,
-would bring a group into each channel.
+flops, on partition run P15 and top run T21 (``make spare-tables
+VARIANT=rf64``). The top's farthest register,
+``u_broadcast_table.g_tag[31].region[13]``, is 1.0 um beyond the 30 um of
+release 1.3's plan; on top run T11 the farthest was 29.0 um.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
 Figures at SS unless a corner is named, from the partition's sign-off run
-DS9 (partition run P9) and the top's DS11 (top run T11), the clean build of
-commit aab958f with the update queue of twelve entries (record
-update_credits).
+DS14 (partition run P15) and the top's DS15 (top run T21), the clean build
+of commit 4071527 (record rf64_flat_setup).
 
 .. list-table::
    :header-rows: 1
@@ -2282,12 +2353,12 @@ update_credits).
      - Top
    * - ``clk_mesh`` setup and hold
      - 1.111 ns, 35 ps setup and 10 ps hold uncertainty, 5% OCV
-     - setup +10.1 ps, hold +10.0 ps at FF
-     - setup +0.8 ps, hold +10.0 ps at FF
+     - setup +19.1 ps, hold +9.8 ps at FF
+     - setup +39.8 ps, hold +10.4 ps at FF
    * - Flat timing over both levels
      - setup at SS, hold at FF
      -
-     - not met: setup -9.6 ps at SS; hold +10.0 ps at FF
+     - setup +24.6 ps at SS, hold +9.8 ps at FF
    * - Latency
      - snoop at most 7, miss at most 6 cycles
      -
@@ -2301,39 +2372,39 @@ update_credits).
    * - Skew and insertion, flat
      - at most 100 ps and 595 ps
      -
-     - 74.7 ps and 498.1 ps (latest sink)
+     - 83.4 ps and 502.1 ps (latest sink)
    * - Die area
      - at most 12,600 and 76,300 um²
      - 12,189 um²
-     - 73,949 um²
+     - 73,951 um²
    * - Utilization
      - 48%
-     - 49.9%
-     - 71.4% (strips and channels)
+     - 49.4%
+     - 71.5% (strips and channels)
    * - Global route overflow
      - none, bank row ends and corridors
-     - no edge without a free track
-     - no edge without a free track
+     - none
+     - none
    * - SLVT share
      - at most 25% of cells
-     - 5.6%
-     - 3.5%
+     - 8.1%
+     - 3.9%
    * - Static drop
      - 0.5% and 1.5%, each half at 0.94 mW
-     - 0.29%
-     - 1.17%, each partition at 14.90 mW
+     - 0.26%
+     - 1.17%, each partition at 14.81 mW
    * - Power (TT, workload run)
      -
-     - 14.90 mW
-     - 70.79 mW, the partitions included
+     - 14.81 mW
+     - 70.35 mW, the partitions included
    * - Hold delay cells
      - at most 7,666 in the block
-     - 682
-     - 3,519, 6,247 in the block
+     - 606
+     - 3,453, 5,877 in the block
    * - Cells, placed
      - 44,000 and 32,000
-     - 25,605
-     - 25,397
+     - 25,049
+     - 25,298
    * - Macros
      - 8 and 2, 34 in the block
      - 8

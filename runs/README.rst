@@ -137,6 +137,11 @@ S30  sign-off of 19, working checkout        PASS (with          +21.9   0      
                                              ``--record``)
 S31  run 19 rebuilt from a clean clone of    PASS (under         +21.9   0       +9.7         0            0    3,846.0
      commit aab958f                          --release)
+20   budgets of 795, 750 and 800 ps on the   GDS                 +13.7   0       +10.2        n/r          n/r  n/r
+     L2 snoop outputs and scan ports (trial)
+S32  sign-off timing of 20                   PARTIAL (timing)    +20.1   0       +9.9         n/r          n/r  n/r
+S33  run 19 rebuilt from a clean clone of    PASS (under         +21.9   0       +9.7         0            0    3,846.0
+     commit e8af14b                          --release)
 ===  ======================================  ==================  ======  ======  ===========  ===========  ===  =============
 
 The records are core_filter_01 (outline), core_filter_02 (first sign-off),
@@ -146,11 +151,13 @@ the bank row, and the tree kept south of it), core_filter_07 (the partition
 signs off), core_filter_08 (banks clocked with the flops), core_filter_09
 (the invalidation port and the new outline) and core_filter_11 (the per-bank
 count table and the outline set again); runs 12a to 12 are in record
-hold_cells and runs 13a to 14 in record spare_cells.
+hold_cells, runs 13a to 14 in record spare_cells, and run 20, a trial of the
+port budgets that was not kept, in record rf64_flat_setup. S33 rebuilds run
+19 from a clean clone of commit e8af14b under the release bars.
 ``signoff.csv`` is written by ``signoff run --record``, and holds the figures
 of partition run S30 and top run S31, those of top run S18
-(``snoop_filter_eco``, release 1.4), and those of the derivative's DS7 and
-DS11.
+(``snoop_filter_eco``, release 1.4), and those of the derivative's DS14 and
+DS15.
 
 Top level
 ---------
@@ -178,7 +185,10 @@ goal (record update_port_wait). Top run 20 is laid out on partition run 19
 with the update queue of twelve entries, and S29 signs it off on the
 partition's S30. Top run 21 is the clean build of commit aab958f, whose
 synthesis read partition run 19's final views; S30 failed only its record
-and S31 signs it off with ``--record`` (record update_credits).
+and S31 signs it off with ``--record`` (record update_credits). Top run 22
+is the top laid out on the trial partition run 20, whose port budgets were
+not kept (record rf64_flat_setup), and S33 is the release-bar sign-off of
+run 21 rebuilt from a clean clone of commit e8af14b, on the partition's S33.
 
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 Run  State                                      Stage reached   WNS ps  TNS ps  Hold WNS ps  Overflow  DRC  Cell area um²
@@ -277,6 +287,10 @@ S29  sign-off of 20 on S30, working checkout    PASS            +49.6   0       
      synthesized on partition run 19's views
 S30  sign-off of 21 under --release             FAIL (record)   +61.8   0       +4.8         0         0    3,552.6
 S31  sign-off of 21 with ``--record``           PASS            +61.8   0       +4.8         0         0    3,552.6
+22   on partition run 20 (trial)                GDS             +62.2   0       +10.3        n/r       n/r  n/r
+S32  sign-off timing of 22                      PARTIAL         +31.1   0       +6.6         n/r       n/r  n/r
+S33  run 21 rebuilt from a clean clone of       PASS (under     +61.8   0       +4.8         0         0    3,552.6
+     commit e8af14b                             --release)
 ===  =========================================  ==============  ======  ======  ===========  ========  ===  =============
 
 The 64-row derivative
@@ -296,12 +310,20 @@ runs in the working checkout with ``--record``. The clean build of commit
 aab958f rebuilt P9 (DS9) but gave a different top, T11, since the working
 build had synthesized T10 on the partition's older views; DS10 failed only
 its record, and DS11 signs T11 off with ``--record`` (record update_credits).
+Partition runs P10 to P15 and top runs T12 to T21 restore the flat setup
+over both levels that T11 missed (record rf64_flat_setup, which holds their
+table). DS12 and DS13 sign off the clean build of commit e8af14b (P12 and
+T20) with ``--record``; its partition failed the project's utilization
+target (50.24%). DS14 and DS15 sign off the clean build of commit 4071527
+(P15 and T21) with ``--record``, and wrote the derivative's rows of
+``signoff.csv``.
 
 .. image:: core_filter_rf64_layout.png
    :width: 600
 
-The derivative's routed partition of run P9, with the eight bank halves in
-four facing pairs along the north edge.
+The derivative's routed partition of run P15, with the eight bank halves in
+four facing pairs along the north edge and a spare group below each bank
+channel.
 
 ====  ======================================  ===========  ======  ===========  ======
 Run   State                                   Verdict      WNS ps  Hold WNS ps  Drop
@@ -327,4 +349,10 @@ DS9   P9 rebuilt from a clean clone of        PASS (under  +10.1   +10.0        
 DS10  T11, the top of that clean build,       FAIL         +0.8    +10.0        1.17%
       under --release                         (record)
 DS11  T11 with ``--record``                   PASS         +0.8    +10.0        1.17%
+DS12  P12 from a clean clone of commit        PASS         +14.5   +11.3        0.32%
+      e8af14b, ``--record``
+DS13  T20 on DS12, ``--record``               PASS         +32.8   +9.1         1.17%
+DS14  P15 from a clean clone of commit        PASS         +19.1   +9.8         0.26%
+      4071527, ``--record``
+DS15  T21 on DS14, ``--record``               PASS         +39.8   +10.4        1.17%
 ====  ======================================  ===========  ======  ===========  ======

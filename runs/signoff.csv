@@ -25,18 +25,18 @@ core_filter_rf64,bench_snoop_per_kcycle,1000
 core_filter_rf64,bench_update_extra_wait_cycles,0
 core_filter_rf64,bench_update_per_kcycle,1000
 core_filter_rf64,bench_update_port_wait_cycles,0
-core_filter_rf64,cell_area_um2,3886.02
+core_filter_rf64,cell_area_um2,3832.5
 core_filter_rf64,core_area_um2,11675.7
 core_filter_rf64,die_area_um2,12188.9
 core_filter_rf64,excepted_endpoints,0
 core_filter_rf64,exceptions,1
-core_filter_rf64,hold_slack_ns,0.009954
+core_filter_rf64,hold_slack_ns,0.009786
 core_filter_rf64,period_ns,1.111
-core_filter_rf64,power_mw,14.9042
-core_filter_rf64,setup_slack_ns,0.010087
-core_filter_rf64,synth_cells,21135
-core_filter_rf64,timed_endpoints,25621
-core_filter_rf64,wire_length_um,215663
+core_filter_rf64,power_mw,14.8058
+core_filter_rf64,setup_slack_ns,0.019062
+core_filter_rf64,synth_cells,21061
+core_filter_rf64,timed_endpoints,25609
+core_filter_rf64,wire_length_um,213789
 snoop_filter,bench_miss_latency_cycles,5
 snoop_filter,bench_miss_per_kcycle,1000
 snoop_filter,bench_snoop_latency_cycles,6
@@ -83,16 +83,16 @@ snoop_filter_rf64,bench_snoop_per_kcycle,1000
 snoop_filter_rf64,bench_update_extra_wait_cycles,0
 snoop_filter_rf64,bench_update_per_kcycle,1000
 snoop_filter_rf64,bench_update_port_wait_cycles,0
-snoop_filter_rf64,cell_area_um2,3615.15
+snoop_filter_rf64,cell_area_um2,3630.2
 snoop_filter_rf64,core_area_um2,73819
 snoop_filter_rf64,die_area_um2,73949.3
-snoop_filter_rf64,excepted_endpoints,9831
+snoop_filter_rf64,excepted_endpoints,9777
 snoop_filter_rf64,exceptions,16
-snoop_filter_rf64,hold_slack_ns,0.009995
+snoop_filter_rf64,hold_slack_ns,0.010353
 snoop_filter_rf64,max_delays_ns,11.111
 snoop_filter_rf64,period_ns,1.111
-snoop_filter_rf64,power_mw,70.788
-snoop_filter_rf64,setup_slack_ns,0.000774
-snoop_filter_rf64,synth_cells,16321
-snoop_filter_rf64,timed_endpoints,23827
-snoop_filter_rf64,wire_length_um,353310
+snoop_filter_rf64,power_mw,70.353
+snoop_filter_rf64,setup_slack_ns,0.039792
+snoop_filter_rf64,synth_cells,16193
+snoop_filter_rf64,timed_endpoints,23746
+snoop_filter_rf64,wire_length_um,353422

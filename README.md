@@ -24,61 +24,40 @@ strip, and the spare cells highlighted in light green.
 ## The update port
 
 Requirement 3 asks for fill and evict updates at one per cycle per core,
-deferred only by a bank conflict with a snoop. Up to release 2.1 an update
-credit came back only when its update read its bank, so updates held by a
-snoop stream kept the L2's credits and its updates to banks that no snoop
-reads waited at the port (57 cycles behind six held fills). Now the count
-table's update queue has twelve entries, and the L2 gets a credit
-whenever it holds fewer than six and its credits and the queued updates
-together are fewer than twelve. Held updates take queue entries instead of
-credits, and only a run of more than ten held updates can leave the L2
-without a credit (Region snoop filter: interface, section Counts, and
-specification, section Update, which states that bound). Everything else at
-the ports is as in releases 2.0 and 2.1: outlines, pins, port budgets, metal
-use and the cycle behaviour of snoops, misses and hints.
+deferred only by a bank conflict with a snoop. The count table's update
+queue has twelve entries, and the L2 gets a credit whenever it holds fewer
+than six and its credits and the queued updates together are fewer than
+twelve. Held updates take queue entries instead of credits, and only a run
+of more than ten held updates can leave the L2 without a credit (Region
+snoop filter: interface, section Counts, and specification, section Update,
+which states that bound).
 
-* The bench's reference model checks every credit pulse against the new
-  rule, and `test=update_order` fills all twelve queue slots, builds every
+* The bench's reference model checks every credit pulse against that rule,
+  and `test=update_order` fills all twelve queue slots, builds every
   same-bank slot pair that the rule can reach, reads four updates in one
   cycle and fills the queue until the L2 is out of credits. The port wait
-  pattern reads 0 cycles (57 before).
+  pattern reads 0 cycles.
 * `make update-throughput` replays each core's queue from the ports and
   holds every cycle without a credit to the bound; both feeds read 1,000 in
-  every 1,000-cycle window, and it is now part of `make ci`. The long run
+  every 1,000-cycle window, and it is part of `make ci`. The long run
   (`make update-throughput-long`, 16 seeds of 1,000,000 cycles) reads 993 at
   worst with a fill and an evict of each region and 954 with snoops crowding
   one region, every short window explained by the bound.
 * The formal proofs show the two credit bounds, the L2's count equal to the
   table's, the bound behind eleven queued updates, and which queue slot pairs
   are reachable (`make proofs`).
-* Both products are laid out again from the new RTL with the layout scripts
-  of releases 2.0 and 2.1 unchanged. The partition has about 1,070 cells
-  more (49.8% of its core, 48.5% before). Record
-  [runs/update_credits.rst](runs/update_credits.rst) gives the change, its
-  timing and the runs.
-
-Both products were built from a clean checkout of commit aab958f with `make
-signoff SIGNOFF_FLAGS=--release` and `make signoff-rf64
-SIGNOFF_FLAGS=--release`, on four threads side by side (75 and 77 minutes).
-The partitions are signed off under the release bars (partition sign-off
-S31, derivative DS9), equal to the working runs. The tops passed every release bar but the record: the
-working build that had written `runs/signoff.csv` synthesized its tops on
-the partition's views of the routed stage, before its final ECO round, so
-its top layouts differ from a clean build's (since fixed in the flow). The
-tops of the clean builds were then signed off again with `--record` (top
-sign-off S31, derivative DS11, SIGNOFF PASS), and the tables give their figures (record
-[runs/update_credits.rst](runs/update_credits.rst)). No release run has
-been made on the renewed record, so this state carries no release number.
+* Record [runs/update_credits.rst](runs/update_credits.rst) gives the
+  change, its timing and its runs.
 
 ### The 900 MHz block
 
-| Target | Limit | Partition (S31, release bars) | Top (S31) | Release 2.0 (partition; top) |
+| Target | Limit | Partition (S33, release bars) | Top (S33, release bars) | Release 2.0 (partition; top) |
 |---|---|---|---|---|
 | `clk_mesh` | 900 MHz (1.111 ns); setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +21.9 ps, hold +9.7 ps | setup +61.8 ps, hold +4.8 ps | +14.3, +9.7 ps; +49.5, +8.0 ps |
 | `clk_ring` | 100 MHz, asynchronous, 300 ps uncertainty | | met | met |
 | Modes | `func`, and `shift` at 100 MHz with `scan_en` switching | both met at SS, TT, FF | both met at SS, TT, FF | both met |
 | Flat timing over both levels | setup at SS, hold at FF | | setup +40.4 ps at SS, hold +5.3 ps at FF | +36.2, +7.8 ps |
-| Port budgets | top: `mesh_*` 500 ps, `l2_*` 625 ps, ring 4 ns; partition: the top's measured share | met | met | met |
+| Port budgets | top: `mesh_*` 500 ps, `l2_*` 625 ps, ring 4 ns; partition: the top's measured share | met; the measured shares of three classes with 70 ps or more at both levels read over (Status) | met | met |
 | Snoop and miss throughput | 1,000 per 1,000 cycles, every mix | | 1,000 (bench `workload`, lowest of 57 miss phases) | 1,000 |
 | Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | port wait 0 cycles (goal 0); 1,000 in every window of both feeds (`make update-throughput`); workload run 1,000, extra wait of held updates 0 cycles | port wait 57 cycles, worst windows 996 and 975 |
 | Snoop latency | at most 7 cycles | | 6 | 6 |
@@ -122,33 +101,44 @@ the file lists `rtl/core_filter_rf64.f` and `rtl/snoop_filter_rf64.f`)
 * The grids are built for a partition of 14.5 mW, and the top has its own
   assumed bump map centred on the larger die. The closure runs of release
   2.1 are in record [runs/rf64_closure.rst](runs/rf64_closure.rst).
+* Flat timing over both levels counts the L2 inputs' budget from the mean
+  over every register, later than the top's own registers, so hold delay
+  that the top alone needs ahead of a partition pin costs flat setup. The
+  derivative's routed round at the top makes the hold repair's delay cells
+  lighter on paths near setup where hold keeps 17 ps, and repairs the
+  inputs' hold with 5 ps for sign-off's extraction; in the partition no cell
+  stands between an input pin and its port buffer, where the west column's
+  corridor wires bring up to 206 ps of slew, and `scan_en` is timed at the
+  shift period, as at the top. The port budgets are measured again (`make
+  port-shares`), and a spare group stands below each bank channel (record
+  [runs/rf64_flat_setup.rst](runs/rf64_flat_setup.rst)).
 
 ![Routed derivative top](runs/snoop_filter_rf64_layout.png)
 
-The routed top of the derivative (top run T11), on the same scale of colours:
+The routed top of the derivative (top run T21), on the same scale of colours:
 the four larger partitions with their corridors, the top logic in the 92 um
 west strip and the east port strip.
 
-| Target | Limit | Partition (DS9, release bars) | Top (DS11) | Release 2.1 (partition; top) |
+| Target | Limit | Partition (DS14) | Top (DS15) | Release 2.1 (partition; top) |
 |---|---|---|---|---|
-| `clk_mesh` | 900 MHz (1.111 ns); setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +10.1 ps, hold +10.0 ps | setup +0.8 ps, hold +10.0 ps | +8.5, +10.1 ps; +36.2, +5.0 ps |
+| `clk_mesh` | 900 MHz (1.111 ns); setup 35 ps, hold 10 ps uncertainty; 5% OCV | setup +19.1 ps, hold +9.8 ps | setup +39.8 ps, hold +10.4 ps | +8.5, +10.1 ps; +36.2, +5.0 ps |
 | Modes | `func` and `shift` | both met at SS, TT, FF | both met at SS, TT, FF | both met |
-| Flat timing over both levels | setup at SS, hold at FF | | **not met**: setup -9.6 ps at SS (Status); hold +10.0 ps at FF | +23.0, +9.3 ps |
-| Port budgets | top: `mesh_*` 500 ps, `l2_*` 625 ps, ring 4 ns; partition: the top's measured share | met | met | met |
+| Flat timing over both levels | setup at SS, hold at FF | | setup +24.6 ps at SS, hold +9.8 ps at FF | +23.0, +9.3 ps |
+| Port budgets | top: `mesh_*` 500 ps, `l2_*` 625 ps, ring 4 ns; partition: the top's measured share | met; every class's share within its budget (`make port-shares`) | met | met |
 | Snoop and miss throughput | 1,000 per 1,000 cycles | | 1,000 each | 1,000 each |
 | Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | port wait 0 cycles (goal 0); 1,000 in every window of both feeds (`make update-throughput VARIANT=rf64`); workload run 1,000, extra wait 0 cycles | port wait 57 cycles, worst windows 996 and 975 |
 | Snoop and miss latency | at most 7 and 6 cycles | | 6 and 5 | 6 and 5 |
-| Clock skew | 100 ps | 31 ps | 29 ps (own registers); 74.7 ps flat | 35; 34 ps, 84.9 ps flat |
-| Insertion delay | at most 595 ps | 230 ps mean | 426 ps mean (own registers); 498.1 ps latest sink, flat | 230; 426 ps, 501.9 ps flat |
-| Outline | at most 12,600 and 76,300 um² | 135.216 x 90.144 um (12,189 um²), 49.9% used | 384.576 x 192.288 um (73,951 um²) | the same, 48.8% used |
+| Clock skew | 100 ps | 39 ps | 25 ps (own registers); 83.4 ps flat | 35; 34 ps, 84.9 ps flat |
+| Insertion delay | at most 595 ps | 229 ps mean | 422 ps mean (own registers); 502.1 ps latest sink, flat | 230; 426 ps, 501.9 ps flat |
+| Outline | at most 12,600 and 76,300 um² | 135.216 x 90.144 um (12,189 um²), 49.4% used | 384.576 x 192.288 um (73,951 um²) | the same, 48.8% used |
 | Pins | release 2.0's edges and order | moved with the outline | in release 2.0's order on every edge | the same |
-| SLVT share | at most 25% of cells | 5.6% | 3.5% | 9.0%; 2.7% |
-| Static IR drop | 0.5% partition, 1.5% top, each half at 0.94 mW | 0.29% | 1.17%, each partition at its 14.90 mW | 0.34%; 1.14% |
-| Power (TT, workload run) | | 14.90 mW | 70.79 mW, the partitions included | 14.47; 68.99 mW |
+| SLVT share | at most 25% of cells | 8.1% | 3.9% | 9.0%; 2.7% |
+| Static IR drop | 0.5% partition, 1.5% top, each half at 0.94 mW | 0.26% | 1.17%, each partition at its 14.81 mW | 0.34%; 1.14% |
+| Power (TT, workload run) | | 14.81 mW | 70.35 mW, the partitions included | 14.47; 68.99 mW |
 | Manufacturability rules | no violation | none | none | none |
-| Cells | 44,000 and 32,000 | 21,135 synthesized, 25,605 placed | 16,321 synthesized, 25,397 placed | 20,098, 24,866; 16,408, 25,133 |
-| Spare cells | about 2% of cell area, within about 30 um of every register | 442 in 26 groups, 39.7 um at most | 425 in 25 groups, 29.0 um at most | 442 and 425, 39.3 and 29.9 um |
-| Hold delay cells | at most 7,666 in the block | 682 | 3,519; 6,247 in the block | 560; 3,284, 5,524 |
+| Cells | 44,000 and 32,000 | 21,061 synthesized, 25,049 placed | 16,193 synthesized, 25,298 placed | 20,098, 24,866; 16,408, 25,133 |
+| Spare cells | about 2% of cell area, within about 30 um of every register | 425 in 25 groups, 28.6 um at most | 425 in 25 groups, 31.0 um at most | 442 and 425, 39.3 and 29.9 um |
+| Hold delay cells | at most 7,666 in the block | 606 | 3,453; 5,877 in the block | 560; 3,284, 5,524 |
 | Macros | 8 and 2, 34 in all | 8 | 2, and the four partitions | the same |
 | Router DRC, DRC, LVS | clean | clean | clean | clean |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20; 30 of 30, 19 of 20 |
@@ -156,31 +146,48 @@ west strip and the east port strip.
 
 ## Status
 
-Both products are signed off at commit aab958f, on the clean builds of that
-commit: SIGNOFF PASS for the partitions under the release bars (partition
-sign-off S31, derivative DS9) and for the tops with `--record` (top sign-off
-S31, derivative DS11). The port wait goal reads 0 at both tops, and
-`tb/pending` and `signoff/pending` hold no rows. Every project check that
-`make signoff` runs passes on the 900 MHz block's clean build, with its
-spare tables written again from it. On the derivative's clean build all pass
-but flat timing over both levels at SS (below). No release run has been
-made on the renewed record, so this state has no release number; releases
-2.0 and 2.1 stay the released products.
+Both products are signed off on clean builds, and every project check that
+`make signoff` runs passes on both, flat timing over both levels among them.
+`tb/pending` and `signoff/pending` hold no rows, and the port wait goal reads
+0 at both tops.
+
+* The 900 MHz block: one `make signoff SIGNOFF_FLAGS=--release` from a clean
+  clone of commit e8af14b, SIGNOFF PASS at both levels under the release bars
+  (partition sign-off S33, top S33), every figure equal to S31's of commit
+  aab958f; its layouts and budgets are unchanged.
+* The derivative: one `make signoff-rf64 SIGNOFF_FLAGS=--record` from a clean
+  clone of commit 4071527, SIGNOFF PASS at both levels (DS14, DS15), which
+  wrote the derivative's rows of `runs/signoff.csv`; flat setup +24.6 ps at
+  SS and hold +9.8 ps at FF. No run under the release bars has been made
+  on that record.
+
+Commits after e8af14b change the derivative's partition flow only, which the
+900 MHz block does not use, and documents, records and tables; those after
+4071527 change documents, records and tables only. No release number is
+given to this state; releases 2.0 and 2.1 stay the released products.
 
 Open:
 
-* The derivative misses the project's flat timing over both levels at SS
-  by 9.6 ps (TNS 78.6 ps) with the 5% OCV derates, on the east update
-  inputs through the region hash into the update queue's index registers
-  (`l2_1_update_data[4]` to `u_core_filter1/u_count_table.queue_index[3][4]`);
-  the top alone reads +0.8 ps up to the partition's pin, and sign-off, which
-  times the top through the partition's view, passes. The routed ECO
-  round found no cell to change on that port-to-pin wire. The partition's
-  `l2_update_*` input budget (785 ps) was measured on release 2.1's
-  layouts, before the queue grew, and has not been measured again.
-* The integration notes' measured tables and pin tables are still those of
-  the release runs of releases 2.0 and 2.1; they are written from a release
-  run's build folder, and none has been made on these layouts.
+* On the 900 MHz block three port classes read over their budgets, all on
+  pins where both levels keep 70 ps or more (`make port-shares`, record
+  [runs/rf64_flat_setup.rst](runs/rf64_flat_setup.rst)): the L2 snoop
+  outputs 782.0 ps against 775, the scan inputs 737.6 against 730 and the
+  scan outputs 788.8 against 760. A partition laid out with budgets of 795,
+  750 and 800 ps (partition run 20) read setup +20.1 ps where S31 reads
+  +21.9, and the top laid out on it +31.1 ps where S31 reads +61.8, so the
+  block keeps its budgets and layouts.
+* On the derivative, figures that the final layouts (DS14, DS15) read worse
+  than the clean build of aab958f (DS9, DS11), all within their limits:
+  partition hold +9.8 ps (+10.0), flat hold +9.8 ps at FF (+10.0), flat skew
+  83.4 ps at SS (74.7, of 100 allowed) and the latest sink 502.1 ps (498.1),
+  the partition's own skew 39 ps (31), SLVT 8.1% and 3.9% of the cells (5.6%
+  and 3.5%), and the top's farthest register 31.0 um from a spare group
+  (29.0 um, where release 1.3's plan asks about 30 um). The partition's
+  farthest is now 28.6 um (39.7 before).
+* The integration notes' measured tables and pin tables, and their
+  derivative figures for drop and power, are still those of the release runs
+  of releases 2.0 and 2.1; they are written from a release run's build
+  folder, and none has been made on these layouts.
 * A run of more than ten updates held by snoops to their bank still leaves
   the L2 without a credit, so its next updates wait at the port whatever
   their bank (specification, section Update). Under a snoop to a random bank
@@ -191,14 +198,6 @@ Open:
   two minutes a product).
 * The top's hold is +4.8 ps at FF in the 900 MHz block (release 2.0: +8.0),
   and its flat hold over both levels +5.3 ps.
-* The derivative's partition misses release 1.3's 30 um spare reach: the
-  count table's registers high in a bank channel are 39.7 um (Manhattan)
-  from the nearest group, because no group fits in a channel's 5.7 um of
-  rows. The 900 MHz block's partition reaches 22.2 um, and both tops 29 um.
-* The class shares of the port budgets (`scripts/timing_classes.tcl`) were
-  not measured again on these layouts. On release 2.1's layouts the scan
-  inputs read 767.4 ps against 745 ps and the L2 update outputs 746.8
-  against 740 ps, where both levels kept 100 ps or more.
 * The project's equivalence checker has not decided a routed top against
   the RTL (`make equiv-routed-snoop_filter`, outside `make signoff`, not run
   on these layouts): on release 2.0's and 2.1's routed tops it ran out of
@@ -206,7 +205,7 @@ Open:
   100 spare flops and the clock gate copies that it could not pair. The
   placed netlists are proved at both levels of both products, and sign-off's
   equiv and rtl checks prove the routed netlists.
-* `make ci` takes more than the 20 minutes aimed at (24 to 29 minutes,
+* `make ci` takes more than the 20 minutes aimed at (24 to 34 minutes,
   section Tools and commands).
 
 Figures that rest on the register files' typical-only Liberty (their timing
@@ -215,13 +214,22 @@ assumed (integration notes).
 
 Known weaknesses:
 
-* Hold is thin: partition hold is +9.7 and +10.0 ps at FF, with the 10 ps
+* Hold is thin: partition hold is +9.7 and +9.8 ps at FF, with the 10 ps
   hold uncertainty of the constraints.
-* The partitions' setup is +21.9 and +10.1 ps, on `l2_miss_data` inputs
-  into the miss queue, whose hold delay cells take part of the setup
-  margin; the port budgets count from one register at the mean clock
-  arrival.
-* Hold delay cells are 6,337 and 6,247 in the block, of 7,666. `clk_ring`
+* The partitions' setup is +21.9 and +19.1 ps, on L2 inputs into the miss
+  and update queues, whose hold delay cells take part of the setup margin;
+  the port budgets count from one register at the mean clock arrival.
+* Sign-off's reduced extraction of the derivative's 156 um corridor wires
+  reads up to 40 ps more delay than the router's on the same resistance and
+  capacitance (record rf64_flat_setup), so the top's flow sees those L2
+  inputs as faster than sign-off does; the partition's budgets carry it.
+* Shares of port classes whose pins keep slack at both levels move with the
+  top's repair from layout to layout (`rst_n` of the derivative: 321 to 431
+  ps over seven top runs), so a budget met today can read over on the next
+  layout without any path getting slower.
+* The derivative top's lighter-cell step found nothing to change on the
+  final layouts; it changed 22 cells on the layouts of aab958f.
+* Hold delay cells are 6,337 and 5,877 in the block, of 7,666. `clk_ring`
   paths keep most of the top's: every ring register reaches its own input
   and the next scan flop, and each launch needs about 310 ps of delay for
   the clock's 300 ps of hold uncertainty (record hold_cells).
@@ -305,10 +313,11 @@ runs the four-state check and the update throughput bench of both products
 and the formal proofs, takes
 release 2.0's partition through global placement and holds it to its
 floorplan and scan targets, proves that netlist equal to the RTL, and runs
-`signoff run --early` on both levels. On this machine it took 24m02s with
-an empty HOME on a fresh clone of commit b66139c, and 28m50s on one of
-b42444d beside two sign-off builds, over the 20 minutes aimed at: the four sign-off runs go
-one after the other, each with its mutant run of about five minutes.
+`signoff run --early` on both levels. On this machine it took 34m20s with
+an empty HOME on a fresh clone of commit fc66ca3, beside a sign-off build
+(24m02s on one of b66139c alone), over the 20 minutes aimed at: the four
+sign-off runs go one after the other, each with its mutant run of about five
+minutes.
 
 Other targets:
 
@@ -320,6 +329,7 @@ Other targets:
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make signoff` | every level from a clean checkout to GDS and views, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make ... VARIANT=rf64` | the same targets for the derivative, in `build/rf64/` |
+| `make port-shares` | each partition port class's share of the cycle as the top's timing asks for it, against the partition's budgets, on the sign-off runs (after `make signoff`) |
 | `make signoff-rf64` | the derivative's sign-off: `make signoff VARIANT=rf64 BUILD=build/rf64` |
 | `make checks` | the project's own checks on the last layouts: rules, flat clocks and timing, targets, cells by class with the spares, the spare tables against the layouts, and the top's pins against release 1.4's (`check-top-pins`) |
 | `make spare-tables` | writes `doc/spares_core_filter.csv` and `doc/spares_snoop_filter.csv` from the final databases |
@@ -329,7 +339,7 @@ Other targets:
 | `make proofs` | the formal proofs on the RTL, among them the derivative's bank (`make proof-bank_halves`) |
 | `make equiv-routed-snoop_filter` | the equivalence run on the routed top (no verdict so far, outside `make signoff`) |
 | `make check-masks` | two GDS files compared layer by layer (`MASK_BASE_GDS`, `MASK_ECO_GDS`), for a metal-only ECO |
-| `scripts/timing_classes.tcl`, `scripts/port_budgets.py` | setup paths by class and the partition budgets that the top's timing asks for, run in OpenSTA on sign-off's netlists and parasitics (record grade_900_budgets) |
+| `scripts/timing_classes.tcl`, `scripts/port_budgets.py` | setup paths by class and the partition budgets that the top's timing asks for, with the budgets read from the partition's SDC, on sign-off's netlists and parasitics (`make port-shares`; records grade_900_budgets and rf64_flat_setup) |
 | `make picture-LEVEL` | the level's layout picture in `runs/` |
 | `make pin-tables`, `make integration-tables` | the pin tables and the integration notes' measured tables from a release build, by product |
 | `make model` | the protocol models (outside CI) |
