@@ -70,7 +70,8 @@ kept 16 ps (17 ps from T20): 22 ``HB2xp67`` became ``HB1xp67``, all on L2
 inputs. The router's setup went from +4.4 to +25.3 ps, sign-off's from +0.5
 to +19.3 ps, and flat setup from -9.6 to +8.5 ps at SS with hold unchanged
 at +10.0 ps. This step stays in the derivative's routed round
-(``flow/snoop_filter_rf64/eco.tcl``).
+(``flow/snoop_filter_rf64/eco.tcl``); on the final layouts it finds no such
+cell.
 
 The port shares were then measured on T14 (``make port-shares``): the L2
 update inputs read 782.5 ps against 785 ps, and the L2 outputs, the L2
@@ -95,8 +96,9 @@ hold at +7.8 ps, on ``scan_in[17]``, where the router had read +12.9 ps.
 Top run T20 repairs hold to 12 ps with the L2 and scan inputs timed 5 ps
 early, and reads +9.1 ps. Partition run P13 tried more in hand on the
 classes with slack to spare (hub outputs 745, L2 outputs 765/815/775,
-``rst_n`` 450, scan 790/835 ps): its setup fell to +7.7 ps and the scan
-outputs' share moved to 840.6 ps, so it was not kept, and P12's SDC stands.
+``rst_n`` 450, scan 790/835 ps): its setup fell to +7.7 ps and, under top
+run T19, the scan outputs' share moved to 840.6 ps, so it was not kept, and
+P12's SDC stands.
 P12 built again equalled P12.
 
 The clean build of commit e8af14b (P12 and T20; sign-off DS12 and DS13 with
@@ -117,10 +119,10 @@ ps at SS and +9.8 ps at FF, and every port share lies within its budget.
 P15 and T21 are the final layouts.
 
 The 900 MHz block's shares, measured on its clean build of commit aab958f
-(partition S31, top S31) and again on that of e8af14b (S33, S33), are within their budgets but for the L2 snoop
-outputs (782.0 against 775 ps), the scan inputs (737.6 against 730 ps) and
-the scan outputs (788.8 against 760 ps), where both levels keep 70 ps or
-more. Partition run 20 took budgets of 795, 750 and 800 ps there: its setup
+(partition S31, top S31) and again on that of e8af14b (S33, S33), are
+within their budgets but for the L2 snoop outputs (782.0 against 775 ps),
+the scan inputs (737.6 against 730 ps) and the scan outputs (788.8 against
+760 ps), where both levels keep 70 ps or more. Partition run 20 took budgets of 795, 750 and 800 ps there: its setup
 read +20.1 ps against S31's +21.9 ps, and the top built on it (top run 22)
 +31.1 ps against +61.8 ps, since the partition's update inputs came out 30
 ps slower inside. The 900 MHz block's layouts and budgets were therefore
