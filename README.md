@@ -313,11 +313,11 @@ runs the four-state check and the update throughput bench of both products
 and the formal proofs, takes
 release 2.0's partition through global placement and holds it to its
 floorplan and scan targets, proves that netlist equal to the RTL, and runs
-`signoff run --early` on both levels. On this machine it took 34m20s with
-an empty HOME on a fresh clone of commit fc66ca3, beside a sign-off build
-(24m02s on one of b66139c alone), over the 20 minutes aimed at: the four
-sign-off runs go one after the other, each with its mutant run of about five
-minutes.
+`signoff run --early` on both levels. On this machine it took 33m47s with
+an empty HOME on a fresh clone of commit 20e6c14, 34m20s on one of fc66ca3
+beside a sign-off build, and 24m02s on one of b66139c, over the 20 minutes
+aimed at: the four sign-off runs go one after the other, each with its
+mutant run of about five minutes.
 
 Other targets:
 
