@@ -221,6 +221,41 @@ $(UPDATE_LONG_DIR)/pass: $(UPDATE_THROUGHPUT_DEPENDS)
 update-throughput: $(UPDATE_SHORT_DIR)/pass
 update-throughput-long: $(UPDATE_LONG_DIR)/pass
 
+# Miss throughput of the product's top: broadcast, direct and mixed misses
+# from each of the 15 sets of streaming L2 ports. MISS_WINDOW is the measured
+# window of each phase, a multiple of 12. The reset epoch flop starts
+# two-state as in the four-state check, because an unknown epoch makes every
+# hint's echo compare unknown and the broadcast table with it. Every phase
+# must print its line, and the bench its setup line and verdict, or the
+# target fails.
+MISS_WINDOW ?= 1200
+MISS_PHASES := 45
+MISS_THROUGHPUT_DIR := $(BUILD)/miss_throughput/snoop_filter$(LEVEL_SUFFIX)/window$(MISS_WINDOW)_seed$(SIM_SEED)
+MISS_THROUGHPUT_FILES = $(call read_list,$(call rtl_list,snoop_filter)) $(MACRO_MODELS) models/ICGx1_ASAP7_75t_R.sv \
+  tests/miss_throughput/miss_throughput_tb.sv
+MISS_THROUGHPUT_DEPENDS = $$(MISS_THROUGHPUT_FILES) $$(call rtl_list,snoop_filter) $$(call nested_lists,$$(call rtl_list,snoop_filter))
+
+$(MISS_THROUGHPUT_DIR)/pass: $(MISS_THROUGHPUT_DEPENDS)
+	@mkdir -p $(@D)
+	@echo "miss throughput of snoop_filter$(LEVEL_SUFFIX), $(MISS_PHASES) phases of $(MISS_WINDOW) cycles, log in $(@D)/sim.log"
+	@$(SIM) sim --threads 1 --build-threads $(THREADS) $(MISS_THROUGHPUT_FILES) --top miss_throughput_tb --seed $(SIM_SEED) \
+	  --two-state=random:$(SIM_SEED) --two-state-module reset_epoch +window=$(MISS_WINDOW) +seed=$(SIM_SEED) \
+	  > $(@D)/sim.log 2>&1; status=$$?; \
+	  grep -E '^(setup:|phase |phases:|MISS THROUGHPUT )' $(@D)/sim.log; \
+	  phases=$$(grep -cE '^phase (broadcast|direct|mixed) ports [0-3](,[0-3])*: ' $(@D)/sim.log); \
+	  setups=$$(grep -c '^setup: ' $(@D)/sim.log); \
+	  errors=$$(grep -c '^ERROR' $(@D)/sim.log); \
+	  if [ $$status -ne 0 ] || [ $$phases -ne $(MISS_PHASES) ] || [ $$setups -ne 1 ] || [ $$errors -ne 0 ] \
+	      || ! grep -qx 'MISS THROUGHPUT PASS' $(@D)/sim.log; then \
+	    if grep -q '^MISS THROUGHPUT ' $(@D)/sim.log; then grep '^ERROR' $(@D)/sim.log | head -20; else tail -30 $(@D)/sim.log; fi; \
+	    echo "miss throughput failed: simulator exit $$status, $$phases of $(MISS_PHASES) phases and $$setups setup lines reported, $$errors errors"; \
+	    false; \
+	  fi
+	@touch $@
+
+.PHONY: miss-throughput
+miss-throughput: $(MISS_THROUGHPUT_DIR)/pass
+
 # Tool-neutral names for the equivalence proofs, which the Makefile uses
 .PHONY: $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-layout-,$(LEVELS))
 $(addprefix equiv-,$(LEVELS)): equiv-%: eqcheck-%
