@@ -136,10 +136,10 @@ early-snoop_filter: $(BUILD)/synth/snoop_filter/synth.v power_views-snoop_filter
 	signoff run signoff/$(SIGNOFF_NAME_snoop_filter).toml --early $<
 
 # Continuous integration: sources, bench, coverage and mutants of both levels
-# of both products, the derivative's four-state check and update throughput,
-# the project's checks on bad inputs, the four-state check and update
-# throughput, the formal proofs, the partition through global placement with
-# its floorplan check and proof, and every level's constraints
+# of both products, the derivative's four-state check, update and miss
+# throughput, the project's checks on bad inputs, the four-state check,
+# update and miss throughput, the formal proofs, the partition through global
+# placement with its floorplan check and proof, and every level's constraints
 .PHONY: ci
 ci:
 	signoff run signoff/core_filter.toml --only lock,design,bench,coverage,mutants -j 8
@@ -148,9 +148,11 @@ ci:
 	signoff run signoff/snoop_filter_rf64.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) xcheck VARIANT=rf64
 	$(MAKE) update-throughput VARIANT=rf64
+	$(MAKE) miss-throughput VARIANT=rf64
 	$(MAKE) checks-selftest
 	$(MAKE) xcheck
 	$(MAKE) update-throughput
+	$(MAKE) miss-throughput
 	$(MAKE) proofs
 	$(MAKE) place-core_filter
 	$(MAKE) check-floorplan-core_filter

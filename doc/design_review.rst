@@ -690,7 +690,8 @@ change of the RTL. Two are proved harmless, and one shows a gap of the bench. Su
 per-bank count table, and the earlier survivors 13, 20 and 93, are caught or
 gone. The partition's mutant runs on the twelve-entry queue (S30 and DS7)
 leave survivors 17, 23 and 26 of their draw: one is caught by a case added
-to the bench since, and two are proved harmless.
+to the bench since, and two are proved harmless. One more fault, outside the
+draw, passed every test that CI runs, and a bench of its own now catches it.
 
 ==========  ============================================  ==================================================
 Mutant      Change                                        Status
@@ -723,4 +724,10 @@ partition   bit 4 of the snoop-free backlog stuck at 0    the mutant of partitio
 partition   queue entry 10's index bit 0 inverted when    proved harmless: it needs four issues below entry
 26 (S30)    it closes up into slot 6                      10, and at most two come while it is valid (``make
                                                           proofs``, job ``count_table_queue_pairs``)
+top, hub     the top gives each partition three hub miss  a gap of CI: one port alone gets three misses in
+credits     credits after reset instead of four           four cycles, which the workload run prints (750
+                                                          per 1,000) but does not fail on, and CI reads no
+                                                          sign-off goal. ``make miss-throughput`` (in CI)
+                                                          fails on it in the 12 single-port phases, 900
+                                                          requests in 1,200 cycles
 ==========  ============================================  ==================================================

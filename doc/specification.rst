@@ -340,7 +340,14 @@ the miss port, fed from the hub input register like the snoop port, and each
 port searches in every cycle. A partition takes its own miss in every cycle in
 which it holds a hub credit, so the ports never stall each other and the top
 grants one miss a cycle under any mix of ports and of direct and broadcast
-misses.
+misses. One port streaming alone needs all four hub credits, since each comes
+back four cycles after the search that spent it. The miss throughput bench
+checks this from the ports (``make miss-throughput``). For each of the 15
+sets of streaming L2 ports, with broadcast, direct and mixed misses, it needs
+a request in every cycle of a 1,200-cycle window and each streaming port's
+exact round-robin share, and every set passes on both products. With three
+hub credits instead of four, each port alone reads 900 requests in 1,200
+cycles.
 
 The extra port is one more 38-bit comparator on each of the 48 entries and
 one more 48-bit match register, about 2,500 cells (see `Sizing`_). It adds no

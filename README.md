@@ -58,7 +58,7 @@ which states that bound).
 | Modes | `func`, and `shift` at 100 MHz with `scan_en` switching | both met at SS, TT, FF | both met at SS, TT, FF | both met |
 | Flat timing over both levels | setup at SS, hold at FF | | setup +40.4 ps at SS, hold +5.3 ps at FF | +36.2, +7.8 ps |
 | Port budgets | top: `mesh_*` 500 ps, `l2_*` 625 ps, ring 4 ns; partition: the top's measured share | met; the measured shares of three classes with 70 ps or more at both levels read over (Status) | met | met |
-| Snoop and miss throughput | 1,000 per 1,000 cycles, every mix | | 1,000 (bench `workload`, lowest of 57 miss phases) | 1,000 |
+| Snoop and miss throughput | 1,000 per 1,000 cycles, every mix | | 1,000 (bench `workload`, lowest of 57 miss phases); a request in every cycle and exact round-robin shares in all 45 phases of `make miss-throughput` | 1,000 |
 | Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | port wait 0 cycles (goal 0); 1,000 in every window of both feeds (`make update-throughput`); workload run 1,000, extra wait of held updates 0 cycles | port wait 57 cycles, worst windows 996 and 975 |
 | Snoop latency | at most 7 cycles | | 6 | 6 |
 | Miss latency | at most 6 cycles | | 5 | 5 |
@@ -125,7 +125,7 @@ west strip and the east port strip.
 | Modes | `func` and `shift` | both met at SS, TT, FF | both met at SS, TT, FF | both met |
 | Flat timing over both levels | setup at SS, hold at FF | | setup +24.6 ps at SS, hold +9.8 ps at FF | +23.0, +9.3 ps |
 | Port budgets | top: `mesh_*` 500 ps, `l2_*` 625 ps, ring 4 ns; partition: the top's measured share | met; every class's share within its budget (`make port-shares`) | met | met |
-| Snoop and miss throughput | 1,000 per 1,000 cycles | | 1,000 each | 1,000 each |
+| Snoop and miss throughput | 1,000 per 1,000 cycles | | 1,000 each; a request in every cycle and exact shares in all 45 phases of `make miss-throughput VARIANT=rf64` | 1,000 each |
 | Update throughput | 1,000 per 1,000 cycles, each core, deferred only by a bank conflict with a snoop | | port wait 0 cycles (goal 0); 1,000 in every window of both feeds (`make update-throughput VARIANT=rf64`); workload run 1,000, extra wait 0 cycles | port wait 57 cycles, worst windows 996 and 975 |
 | Snoop and miss latency | at most 7 and 6 cycles | | 6 and 5 | 6 and 5 |
 | Clock skew | 100 ps | 39 ps | 25 ps (own registers); 83.4 ps flat | 35; 34 ps, 84.9 ps flat |
@@ -163,7 +163,8 @@ Both products are signed off on clean builds, and every project check that
 
 Commits after e8af14b change the derivative's partition flow only, which the
 900 MHz block does not use, and documents, records and tables; those after
-4071527 change documents, records and tables only. No release number is
+4071527 change documents, records, tables and tests only (the miss
+throughput bench and its place in `make ci`), none an input of a layout. No release number is
 given to this state; releases 2.0 and 2.1 stay the released products.
 
 Open:
@@ -219,6 +220,11 @@ Known weaknesses:
 * The partitions' setup is +21.9 and +19.1 ps, on L2 inputs into the miss
   and update queues, whose hold delay cells take part of the setup margin;
   the port budgets count from one register at the mean clock arrival.
+* The testbench's workload run prints the miss, snoop and update rates as
+  figures but does not fail on a low one. Only sign-off's throughput goals
+  read them, and `make ci` runs no goals, so in CI the miss rate rests on
+  `make miss-throughput` and the snoop and update rates on `make
+  update-throughput`.
 * Sign-off's reduced extraction of the derivative's 156 um corridor wires
   reads up to 40 ps more delay than the router's on the same resistance and
   capacitance (record rf64_flat_setup), so the top's flow sees those L2
@@ -309,11 +315,11 @@ make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both
 levels of both products, tests the project's own checks on faulty inputs,
-runs the four-state check and the update throughput bench of both products
-and the formal proofs, takes
-release 2.0's partition through global placement and holds it to its
-floorplan and scan targets, proves that netlist equal to the RTL, and runs
-`signoff run --early` on both levels. On this machine it took 33m47s with
+runs the four-state check and the update and miss throughput benches of
+both products and the formal proofs, takes release 2.0's partition through
+global placement and holds it to its floorplan and scan targets, proves
+that netlist equal to the RTL, and runs `signoff run --early` on both
+levels. On this machine it took 33m47s with
 an empty HOME on a fresh clone of commit 20e6c14, 34m20s on one of fc66ca3
 beside a sign-off build, and 24m02s on one of b66139c, over the 20 minutes
 aimed at: the four sign-off runs go one after the other, each with its
@@ -344,6 +350,7 @@ Other targets:
 | `make pin-tables`, `make integration-tables` | the pin tables and the integration notes' measured tables from a release build, by product |
 | `make model` | the protocol models (outside CI) |
 | `make update-throughput` | updates per core in every 1,000-cycle window under random snoops, both feeds, each cycle without a credit held to the bound (in CI) |
+| `make miss-throughput` | one request a cycle and each port's exact round-robin share at the top's ports, for every set of streaming L2 ports with broadcast, direct and mixed misses (in CI) |
 | `make update-throughput-long` | the same on three feeds, 16 seeds of 1,000,000 cycles, short windows passed only where the bound explains them (outside CI) |
 | `make check-release-2-0-layouts` | release 2.0's routed layouts against its release run's digests, on a build of a commit from fe368d0 to 7d1365a (outside CI) |
 
