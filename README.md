@@ -206,7 +206,7 @@ Open:
   100 spare flops and the clock gate copies that it could not pair. The
   placed netlists are proved at both levels of both products, and sign-off's
   equiv and rtl checks prove the routed netlists.
-* `make ci` takes more than the 20 minutes aimed at (24 to 34 minutes,
+* `make ci` takes more than the 20 minutes aimed at (24 to 35 minutes,
   section Tools and commands).
 
 Figures that rest on the register files' typical-only Liberty (their timing
@@ -319,8 +319,9 @@ runs the four-state check and the update and miss throughput benches of
 both products and the formal proofs, takes release 2.0's partition through
 global placement and holds it to its floorplan and scan targets, proves
 that netlist equal to the RTL, and runs `signoff run --early` on both
-levels. On this machine it took 33m47s with
-an empty HOME on a fresh clone of commit 20e6c14, 34m20s on one of fc66ca3
+levels. On this machine it took 35m18s (17 steps) with
+an empty HOME on a fresh clone of commit 3513680, 33m47s (15 steps) on one
+of 20e6c14, 34m20s on one of fc66ca3
 beside a sign-off build, and 24m02s on one of b66139c, over the 20 minutes
 aimed at: the four sign-off runs go one after the other, each with its
 mutant run of about five minutes.
