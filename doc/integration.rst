@@ -260,6 +260,8 @@ shift mode at both levels, with these worst slacks:
    :start-after: start of scan-enable
    :end-before: end of scan-enable
 
+.. _spare-cell-rules:
+
 Spare cells
 -----------
 
@@ -584,9 +586,10 @@ is ``make signoff-rf64 SIGNOFF_FLAGS=--release``.
 Spare cells
 ~~~~~~~~~~~
 
-Each partition of the derivative carries 30 groups of spare cells (510
-cells), four more than release 2.0's partition: one below each bank
+Each partition of the derivative carries 25 groups of spare cells (425
+cells, partition run P15), one fewer than the partitions of releases 2.0
+and 2.1: its grid has three rows, and one group stands below each bank
 channel, since no group fits in a channel's rows. The top carries 25, as in
 release 2.0. Every spare is listed in ``doc/spares_core_filter_rf64.csv``
-and ``doc/spares_snoop_filter_rf64.csv``, and the rules of `Spare cells`_
-apply unchanged.
+and ``doc/spares_snoop_filter_rf64.csv``, and the rules of `Spare cells
+<spare-cell-rules_>`_ apply unchanged.
